@@ -1,0 +1,491 @@
+.. ============================================================================
+.. interface.rst : ports, packets, registers and ordering rules
+.. ============================================================================
+
+======================================
+Longforden-JBS interface specification
+======================================
+
+1. Overview
+===========
+
+Longforden-JBS takes VITA-49-style signal-data packets on four ingress ports,
+holds each flow's samples in a reorder ring, plays every flow out at one sample
+per rotation and sums the flows into four output ports. Configuration arrives
+as packets on port 0 and is acknowledged on the status stream. This document
+gives every port, packet field, register and ordering rule that a testbench or
+an integrator needs. The architecture and floorplan are given in the
+specification (``doc/specification.rst``).
+
+Every port is synchronous to ``clk`` (``core_clk``, 8.70 ns). Numbers are
+decimal unless written as ``0x``. Samples are 16-bit two's complement I and Q.
+
+1.1 Parameters
+--------------
+
+The design has one sizing parameter, ``FLOWS``. The depths follow from it.
+
+================  ==================  ==================  ===========================
+Name              FLOWS = 6 to 8      FLOWS = 9 or 10     Use
+================  ==================  ==================  ===========================
+``FLOWS``         6, 7 or 8           9 or 10             flows per partition, slots
+``RING``          128                 64                  ring samples per flow
+``DESCS``         32                  16                  descriptor slots per flow
+``FLOW_BITS``     3                   4                   flow index width
+``SPS``           115,000,000 / FLOWS, rounded down        samples per second of a channel
+``READ_QUEUE``    8                   8                   read responses held
+================  ==================  ==================  ===========================
+
+The delivered configuration sets ``FLOWS`` = 8 (``rtl/jbs_pkg.sv``), which gives
+``SPS`` = 14,375,000.
+
+2. Top-level ports
+==================
+
+The top level ``jbs_top`` has the following ports. Edges refer to the die
+outline.
+
+===================  =====  =====  ====  ==================================================
+Port                 Dir    Width  Edge  Function
+===================  =====  =====  ====  ==================================================
+``clk``              in     1      W     core clock, 115 MHz
+``rst_n``            in     1      W     reset, active low, asynchronous assertion
+``in<p>_tdata``      in     64     W     ingress p = 0..3, words 2n and 2n+1 of a packet
+``in<p>_tkeep``      in     8      W     byte enables, 0xFF or 0x0F on the last beat
+``in<p>_tlast``      in     1      W     last beat of a packet
+``in<p>_tvalid``     in     1      W     beat valid
+``in<p>_tready``     out    1      W     beat accepted when tvalid and tready are high
+``out<k>_tdata``     out    32     E     output k = 0..3, I in [15:0], Q in [31:16]
+``out<k>_tuser``     out    8      E     grant tag {rotation[3:0], slot[3:0]}
+``out<k>_tvalid``    out    1      E     high in every cycle outside reset
+``stat_tdata``       out    32     E     status stream
+``stat_tlast``       out    1      E     last beat of a status message
+``stat_tvalid``      out    1      E     status beat valid
+``stat_tready``      in     1      E     status beat accepted
+``scan_en``          in     1      W     scan shift enable, 0 in functional mode
+``scan_in``          in     4      W     scan chain inputs
+``scan_out``         out    4      E     scan chain outputs
+===================  =====  =====  ====  ==================================================
+
+The output ports carry no ready signal. Each output port presents one sample
+in every cycle, so a channel of slot ``s`` runs at 115/``FLOWS`` Msps and the
+port at 115 Msps.
+
+3. Packets
+==========
+
+3.1 Beat and word order
+-----------------------
+
+A packet is a sequence of 32-bit words. Beat n carries word 2n in
+``tdata[31:0]`` and word 2n+1 in ``tdata[63:32]``. A packet with an odd number
+of words ends with ``tkeep`` = 0x0F, every other beat has 0xFF. ``tlast`` is
+high on the beat that holds the last word.
+
+3.2 Signal-data packet
+----------------------
+
+Every packet has a five-word header followed by N samples, one sample a word.
+
+=======  ===========  ==========================================================
+Word     Bits         Field
+=======  ===========  ==========================================================
+W0       [31:28]      packet type, must be 0x1 (signal data with stream ID)
+W0       [27:16]      ignored (indicators, TSI, TSF, packet count)
+W0       [15:0]       packet size in words, header included, N + 5
+W1       [31:0]       stream ID
+W2       [31:0]       integer timestamp, seconds
+W3       [31:0]       fractional timestamp, upper word, ignored
+W4       [31:0]       fractional timestamp, lower word, samples within the second
+W5 ...   [15:0]       sample I
+W5 ...   [31:16]      sample Q
+=======  ===========  ==========================================================
+
+N is 4 to ``RING`` samples, so the packet size is 9 to ``RING`` + 5 words.
+The minimum length of 4 samples keeps two packets that do not overlap in
+different descriptor slots.
+
+The front end forms one continuous sample time from the two timestamp fields::
+
+    t = (W2 * SPS + W4) mod 2^28
+
+so the fraction's return to 0 at a second boundary continues the count without
+a step. At ``FLOWS`` = 8 a second is 14,375,000 samples. Every later comparison
+of sample times is a 28-bit two's complement difference.
+
+3.3 Packet checks in the front end
+----------------------------------
+
+The front end of port p accepts every beat that the port presents while
+``in<p>_tready`` is high, and drops a packet in the following cases. Each drop
+increments one counter of the port (section 6.1). A dropped packet writes
+nothing into the partition.
+
+================================================  =====================
+Case                                              Counter
+================================================  =====================
+W0[31:28] is not 0x1                              ``DROP_FORMAT[p]``
+size below 9 or above ``RING`` + 5                ``DROP_FORMAT[p]``
+``tlast`` before the beat that the size implies   ``DROP_FORMAT[p]``
+no ``tlast`` on the beat that the size implies    ``DROP_FORMAT[p]``
+stream ID matches no enabled table entry          ``DROP_UNKNOWN[p]``
+================================================  =====================
+
+When ``tlast`` is missing, the front end discards beats up to and including the
+next beat with ``tlast``. When ``tlast`` comes early, the packet ends there.
+A packet that was already passed to the partition when the fault is found is
+ended with the error flag, so that the partition sets no descriptor for it.
+
+The stream table of port p has ``FLOWS`` entries. Entry f holds a stream ID
+(``STREAM_ID[p][f]``) and an enable bit (``STREAM_EN[p]`` bit f). A packet
+whose stream ID equals an enabled entry's goes to flow f of partition p. Where
+several enabled entries match, the lowest f is taken.
+
+3.4 Configuration packet
+------------------------
+
+On port 0 a packet with stream ID 0xFFFF_FFFF is a configuration packet. On
+ports 1 to 3 that ID is an ordinary stream ID. A configuration packet has the
+header of section 3.2 with W2[15:0] as its sequence number (W3 and W4 are
+ignored), followed by commands of two words each.
+
+=========  ===========  ===================================================
+Word       Bits         Field
+=========  ===========  ===================================================
+command    [31:30]      operation: 01 write, 10 read, 00 and 11 ignored
+command    [29:16]      ignored
+command    [15:0]       register address (section 6)
+data       [31:0]       write data, ignored by a read
+=========  ===========  ===================================================
+
+The size is 5 + 2K words for K commands, K = 0 to 64. A configuration packet
+with an odd size or with a size above 133 is dropped and counted in
+``DROP_FORMAT[0]``. Commands execute in packet order, at most one a cycle.
+
+After the last beat of a configuration packet, ``in0_tready`` stays low until
+every write of that packet has landed in its register, and at most 12 cycles.
+A packet that starts on any port after ``in0_tready`` rises again sees every
+write.
+
+4. Status stream
+================
+
+The status stream carries two kinds of message. Messages are never
+interleaved, and a message holds ``stat_tvalid`` until each of its beats is
+accepted.
+
+=================  ======  ================================================  =====
+Message            Beat    ``stat_tdata``                                    tlast
+=================  ======  ================================================  =====
+Acknowledgement    1       {4'h1, 12'h000, sequence[15:0]}                   1
+Read response      1       {4'h2, 12'h000, address[15:0]}                    0
+Read response      2       register value                                    1
+=================  ======  ================================================  =====
+
+Writes are acknowledged cumulatively. When every write of a configuration
+packet has landed, its sequence number becomes the pending acknowledgement and
+replaces any older pending one. An acknowledgement of sequence n therefore
+acknowledges every packet up to n. A configuration packet with no write is
+acknowledged too.
+
+Read responses leave in the order of the reads. Up to ``READ_QUEUE`` = 8
+responses wait for ``stat_tready``. A read that finds 8 responses waiting is
+dropped and ``READ_DROPS`` increments. The order of an acknowledgement and a
+read response is free. The status stream never stalls ``in0``: with
+``stat_tready`` held low, port 0 keeps accepting traffic and configuration
+packets, writes still land, and only reads beyond the queue are lost.
+
+A read of ``REF_TIME`` returns the reference time of the first cycle in which
+its data beat is presented on ``stat_tdata``.
+
+5. Playout and output
+=====================
+
+5.1 Reference time
+------------------
+
+The reference time ``ref_time[31:0]`` is {rotation[27:0], slot[3:0]}. Slot
+counts 0 to ``FLOWS`` - 1 and rotation counts whole rotations in binary, with
+a wrap from 2^28 - 1 to 0. The counter in the top advances one slot every cycle.
+Reset sets it to 0. A write to ``REF_TIME`` loads it (a slot field of
+``FLOWS`` or above loads slot 0) and counting continues from the loaded value.
+
+The counter's value reaches the reference-time register of every partition
+exactly 2 cycles later, through one station in the band: a value that the
+counter holds in cycle c is in the partition's register in cycle c + 2. Each
+partition returns its register's low byte to the top over a path with the same
+two registers, and the top holds the loop delay of partition p in cycles
+(counter less returned value, in rotations times ``FLOWS`` plus slots) in
+``REF_LOOP[p]``, which reads 4. The reference latency of a partition is half
+its loop delay.
+
+5.2 Ring and descriptors
+------------------------
+
+Flow f's ring holds ``RING`` samples. Sample time t is kept at ring position
+``t mod RING``. Even positions lie in the even ring SRAM and odd positions in
+the odd one, at word address ``f * RING/2 + (position >> 1)``. Each ring SRAM
+has its own address on both ports, so one ingress beat and one playout read
+always cover two neighbouring positions, whatever the parity of the first.
+
+Each flow has ``DESCS`` descriptor slots. Slot ``(t mod RING) >> 2`` holds the
+descriptor of a packet that starts at sample time t. A descriptor word at
+address ``f * DESCS + slot`` in the descriptor SRAM holds
+{8'h00, start time[15:0], length[7:0]}. Each slot has a valid flag in a
+flip-flop. The full start time is recovered as
+``rp + (start[15:0] - rp[15:0])`` with a 16-bit signed difference.
+
+5.3 Per-flow state
+------------------
+
+Each flow has a read pointer ``rp`` (28 bits, the sample time of the next
+sample of the new stream), a head ``head`` (28 bits, one past the last sample
+of any accepted packet), an aligned flag, a coverage interval
+``[cover_start, cover_end)``, a crossfade step, a rate accumulator and an
+integrator. Reset clears every valid flag and the aligned flags.
+
+5.4 Accepting a packet
+----------------------
+
+For a packet of flow f with start time s and length n, the writer applies these
+tests at the header, in order. Each failing test drops the packet and
+increments one field of ``DROPS[f]``. A dropped packet writes neither ring nor
+descriptor.
+
+============================================================  ===============
+Test (28-bit signed differences)                              Field
+============================================================  ===============
+the flow is aligned and s - rp < 0                            late
+the flow is aligned and s + n - rp > ``RING``                 overflow
+the valid flag of slot ``(s mod RING) >> 2`` is set           slot taken
+============================================================  ===============
+
+If the flow is not aligned, the packet aligns it: ``rp`` becomes
+s - ``TARGET_FILL[f]``, ``head`` becomes s, the accumulator and the crossfade
+step are cleared, and the flow is aligned from then on. The new ``rp`` takes
+effect at the flow's next visit.
+
+An accepted packet writes its descriptor word at the header and its samples as
+they arrive. At the packet's end the writer repeats the late test against the
+current ``rp``. If it passes and the packet ends without the error flag, the
+slot's valid flag is set, ``head`` becomes the later of ``head`` and s + n,
+and ``ACCEPTED[f]`` increments. Otherwise the flag stays clear and late (or
+error) increments. The flag is set at least one cycle after the descriptor
+word is written.
+
+Packets that overlap without sharing a slot are both accepted, and where their
+samples overlap the later packet's samples are played.
+
+5.5 Visits and grants
+---------------------
+
+In every cycle in which a partition's reference-time register holds slot f,
+flow f is granted: its ring read address is presented to both ring SRAMs.
+One grant is one visit of the flow. At a visit the scheduler does the
+following.
+
+1. If the flow is aligned and ``head - rp <= 0``, the flow becomes unaligned,
+   and the visit plays silence.
+2. A correction that the rate loop decided at the flow's previous visit
+   (section 5.6) starts now. It moves ``rp`` by +1 (drop) or -1 (insert)
+   before the read, and starts a crossfade (section 5.7).
+3. The descriptor of slot ``(rp mod RING) >> 2`` is read. If its flag is set
+   and its start time s satisfies ``s - rp <= 1`` and its end e = s + n lies
+   after ``cover_end``, the interval is extended: to ``[cover_start, e)`` when
+   s is at most ``cover_end``, else to ``[s, e)``.
+4. The sample is covered when ``cover_start <= rp < cover_end``.
+5. The pair of positions (``rp``, ``rp`` + 1) is read, or (``rp`` - 1, ``rp``)
+   while a crossfade after a drop runs.
+6. ``rp`` advances by 1. When the slot of the new ``rp`` is the slot after the
+   old one, the old slot's valid flag is cleared. That clear has priority over
+   a set of the same flag in the same cycle.
+
+The played sample is 0 when the flow is not aligned or the sample is not
+covered. ``UNDERRUN[f]`` counts uncovered samples of an aligned flow.
+
+5.6 Rate loop
+-------------
+
+One loop serves every flow of a partition in turn. It runs at every visit of
+an aligned flow, after step 1, with ``head`` and ``rp`` as they stand before
+step 2, and a correction that it decides starts at the flow's next visit. With
+fill
+``F = clamp(head - rp, 0, RING)`` (0 when not aligned) and target
+``T = TARGET_FILL[f]``::
+
+    e     = F - T                                   (signed, samples)
+    u     = (e << KP) + (integ >>> 8)
+    rate  = clamp(u, -2^20, +2^20)
+    acc   = acc + rate                               (saturates at +-(2^25 - 1))
+    integ = integ + (e << KI)   unless frozen         (32-bit, saturating)
+
+The integrator is frozen while ``|u| >= 2^20``, while F is 0 or ``RING``,
+and while ``LOOP`` bit 8 is 0. A flow that is not aligned leaves its
+accumulator and integrator unchanged. A correction is decided when ``LOOP``
+bit 8 is 1, no crossfade will still run at the next visit, and the updated
+``acc >= 2^24`` (drop, acc -= 2^24) or ``acc <= -2^24`` (insert,
+acc += 2^24). With the rate limit of 2^20 the corrections are at least 16
+visits apart. ``e << KP`` and ``e << KI`` are arithmetic shifts of the signed
+error.
+
+5.7 Splice
+----------
+
+A correction starts a crossfade of 8 visits, i = 0 to 7. At step i the output
+is ``y = a + round(c[i] * (b - a) / 2^16)`` for I and Q alike, where b is the
+new stream's sample at ``rp`` and a the old stream's, at ``rp`` - 1 after a
+drop and ``rp`` + 1 after an insert. The weight of the new sample is
+``c[i] = round(2^16 * w(i)^2)`` with ``w(i) = sin(pi (i + 0.5) / 16)``, the
+window of "Time-Compression Overlap-Add (TC-OLA) for Wireless Communications",
+section 3, equation (3.1), with M = 16. The old sample has weight
+``1 - w(i)^2``. Because the two weights add to one, a correction leaves a
+constant signal unchanged. Rounding is half up (add 2^15, shift right
+arithmetically), and the result saturates to 16 bits.
+
+====  ======  ====  ======
+i     c[i]    i     c[i]
+====  ======  ====  ======
+0     630     4     39161
+1     5522    5     50973
+2     14563   6     60014
+3     26375   7     64906
+====  ======  ====  ======
+
+5.8 Gain and output
+-------------------
+
+The gain stage computes ``sat16((x * GAIN[f] + 2^11) >>> 12)`` for I and Q,
+with ``GAIN[f]`` unsigned in Q4.12 (0x1000 is 1.0).
+
+Output port k presents, in each cycle, the samples of one slot s of the four
+partitions, summed over the partitions p whose bit is set in ``ROUTE[k][s]``.
+I and Q are summed separately and saturated to 16 bits. ``out<k>_tuser`` holds
+the grant tag, the partition's reference time {rotation[3:0], slot[3:0]} in
+the grant cycle, which is the same in all four partitions.
+
+5.9 Latencies and how they are observed
+---------------------------------------
+
+Latencies are counted in clock edges between register loads. The grant of a
+sample is the edge at which the ring SRAMs take its read address, which ends
+the cycle in which the partition's reference-time register holds the flow's
+slot.
+
+=======================================  =======  ==========
+Latency                                  Edges    Bound
+=======================================  =======  ==========
+reference counter to partition register  2        4, equal
+grant to output register                 10       12
+=======================================  =======  ==========
+
+The ten playout edges are the read data register (1), the splice (3), the gain
+(3), the partition's ``play_`` register (1), the crossbar input register (1)
+and the output register, which holds the masked sum (1). No bus station is
+needed on the playout path, so two edges of the budget stay unused.
+
+Both latencies are observed at the ports. A read of ``REF_TIME`` gives the
+counter's value in a known cycle, and from it the counter's value in every
+other cycle. A read of ``REF_LOOP[p]`` gives twice the reference latency of
+partition p. A sample whose tag g is on the output pins from cycle c on was
+granted at the edge that ends cycle c\ :sub:`g` + L\ :sub:`ref`, where the
+counter held g in cycle c\ :sub:`g`. The playout latency is then
+c - c\ :sub:`g` - L\ :sub:`ref` - 1, which is 10, so a sample leaves 13
+cycles after the counter held its tag.
+
+6. Registers
+============
+
+Addresses are byte addresses of 32-bit registers. Bits [1:0] are ignored.
+Address bit 15 selects the top (0) or a partition (1), and bits [14:13] the
+partition. Unlisted addresses read 0 and ignore writes. Counters are 16 or 8
+bits wide, wrap, and are cleared only by reset.
+
+6.1 Top registers
+-----------------
+
+The top holds the following registers.
+
+=========================  ====  ==============  =================================================
+Address                    Type  Reset           Function
+=========================  ====  ==============  =================================================
+0x0000                     RO    0x4A42_5301     identification
+0x0004                     RO    ``FLOWS``       flows per partition
+0x0008                     RW    0               ``REF_TIME``, section 5.1
+0x000C                     RO    0               ``READ_DROPS``, reads lost to a full queue, 16 bits
+0x0010 + 4p                RO    --              ``REF_LOOP[p]``, 8 bits
+0x0020 + 4p                RW    0               ``STREAM_EN[p]``, bit f enables entry f
+0x0100 + 0x40p + 4f        RW    0               ``STREAM_ID[p][f]``
+0x0200 + 0x40k + 4s        RW    k = s ? 1 : 0   ``ROUTE[k][s]``, bit p adds partition p
+0x0300 + 0x10p             RO    0               ``PKT_COUNT[p]``, packets passed to partition p, 16 bits
+0x0304 + 0x10p             RO    0               ``DROP_UNKNOWN[p]``, 16 bits
+0x0308 + 0x10p             RO    0               ``DROP_FORMAT[p]``, 16 bits
+=========================  ====  ==============  =================================================
+
+The reset value of ``ROUTE`` connects slot k of partition 0 to output k for
+k below 4 and routes nothing else.
+
+6.2 Partition registers
+-----------------------
+
+Each partition holds the following registers, at address 0x8000 + 0x2000p +
+offset.
+
+==================  ====  ==========  =======================================================
+Offset              Type  Reset       Function
+==================  ====  ==========  =======================================================
+0x000 + 0x20f       RW    0x1000      ``GAIN[f]``, [15:0], unsigned Q4.12
+0x004 + 0x20f       RW    RING / 2    ``TARGET_FILL[f]``, [7:0], 1 to ``RING`` - 1
+0x008 + 0x20f       RO    0           ``ACCEPTED[f]``, packets accepted, 16 bits
+0x00C + 0x20f       RO    0           ``DROPS[f]``: late [7:0], slot taken [15:8], overflow [23:16], error [31:24]
+0x010 + 0x20f       RO    0           ``UNDERRUN[f]``, uncovered samples while aligned, 16 bits
+0x014 + 0x20f       RO    0           ``CORRECTIONS[f]``: drops [7:0], inserts [15:8]
+0x018 + 0x20f       RO    0           ``FILL[f]``: fill [7:0], valid descriptors [15:8], aligned [16]
+0x400               RW    0x0000_0108 ``LOOP``: KP [3:0], KI [7:4], loop enable [8]
+==================  ====  ==========  =======================================================
+
+The count of valid descriptors in ``FILL[f]`` is the number of set valid
+flags of the flow, so it cannot drift from the flags.
+
+7. Ordering where requests meet
+===============================
+
+The following table gives the outcome wherever two requests meet on one
+address or resource.
+
+=============================================================  ===========================================================
+Case                                                           Outcome
+=============================================================  ===========================================================
+ring word written and read in the same cycle                   the read returns the new data
+descriptor word written and read in the same cycle             the read is ignored, since the slot's flag is still clear
+packet for a slot whose flag is set                            dropped, slot taken counted
+valid flag cleared by the scheduler and set by the writer      the clear wins, the packet's end test then counts it late
+alignment and a visit of the same flow in one cycle            the alignment applies at the next visit
+configuration write meeting traffic on the same flow           samples in the affected stage in that cycle use either value
+stream table write meeting a header check in one cycle         the header check uses the old entry
+``REF_TIME`` write                                             every partition sees the loaded value 2 cycles later
+read with ``READ_QUEUE`` responses waiting                     dropped, ``READ_DROPS`` counted
+acknowledgement and read response both ready                   order free, messages never interleave
+=============================================================  ===========================================================
+
+8. Reset
+========
+
+``rst_n`` low clears every control register of the top and the partitions at
+once. Its rise passes a two-flop synchronizer in the top, and the internal
+reset ends at the second rising edge of ``clk`` after it. The minimum
+assertion is 4 cycles of ``clk``, with the clock running, which covers the
+synchronizer and lets every pipeline register that has no reset be flushed by
+qualified valid bits. The synchronizer flops are kept out of the scan chains,
+so that they hold 1 while ``rst_n`` is high and leaving scan shift resets
+nothing.
+
+While the internal reset is active:
+
+* ``in<p>_tready``, ``out<k>_tvalid`` and ``stat_tvalid`` are 0, so no port
+  accepts or presents a transfer;
+* the ring and descriptor SRAMs keep their contents, but every valid flag and
+  aligned flag is clear, so nothing of them is played.
+
+``in<p>_tready`` rises within 4 cycles after ``rst_n`` rises. A beat presented
+in the first cycle after ``rst_n`` rises is held by the sender until it is
+accepted, as AXI4-Stream requires.
