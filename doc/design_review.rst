@@ -1,0 +1,180 @@
+.. ============================================================================
+.. design_review.rst : review findings, fixes and covering tests
+.. ============================================================================
+
+=========================
+Design review of the plan
+=========================
+
+1. Scope
+========
+
+The architecture plan was reviewed against the requirements by working
+concrete cases through it: area and pin counts against the floorplan, timing
+budgets across boundaries and corners, clock and power plans, and the design's
+own hazards. Findings DR1 to DR11 came from the first review, R1 to R6 from a
+second reading of the plan. Each finding below gives the failing case, its
+severity, the fix and the test or run that covers it. Bench runs are named by
+their plusargs (``test=odd`` is the run with ``+test=odd``).
+
+2. First review
+===============
+
+The following table lists the findings of the first review.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR1
+     - A packet that starts at an odd ring position has its second sample
+       written to the wrong even word, and a splice at an odd position reads
+       the wrong neighbour.
+     - high
+     - Each ring SRAM has its own address on both ports, lanes swap on bit 0
+       of the first position, and a beat with one valid sample writes one
+       SRAM (interface 5.2).
+     - ``test=odd``, sample by sample against the reference model, splices at
+       both parities
+   * - DR2
+     - A 32-bit reference time taken modulo FLOWS skips slots at its wrap
+       when FLOWS is not a power of two.
+     - high
+     - ``ref_time`` is {rotation[27:0], slot[3:0]} with the slot counting
+       modulo FLOWS (interface 5.1).
+     - ``test=refwrap``; lint and a short simulation at FLOWS = 6, 8 and 10
+   * - DR3
+     - Partitions at x 40-1,520 and 1,800-3,280 left a 280 um channel above
+       the keep-out.
+     - high
+     - Keep-out moved into the band, partitions of a row 40 um apart.
+     - floorplan check in CI on the placed top
+   * - DR4
+     - The partition units added up to 17,700 cells against a 16,000-cell
+       outline.
+     - medium
+     - Estimates rebalanced, outline derived from area per cell.
+     - first synthesis cell count in the runs table, FLOWS chosen from it
+   * - DR5
+     - FLOWS other than 8 gave ring and queue depths that are not whole
+       numbers.
+     - medium
+     - Power-of-two depths, 128 and 32 up to 8 flows, 64 and 16 at 9 and 10.
+     - lint and a short simulation at FLOWS = 6, 8 and 10
+   * - DR6
+     - The descriptor SRAM does not fit beside the two ring SRAMs.
+     - medium
+     - Centred on the band-facing edge, flipped to face the logic.
+     - floorplan check in CI (orientation and pin side)
+   * - DR7
+     - Counting payload samples, a back-to-back burst of 64-sample packets
+       carries only 210 Msps.
+     - medium
+     - ``burst_msps`` counts two samples for each beat accepted, header beats
+       included.
+     - ``test=burst``
+   * - DR8
+     - A configuration write lands after the next packet's stream-ID check.
+     - medium
+     - ``in0_tready`` stays low after a configuration packet until its writes
+       have landed (interface 3.4).
+     - ``test=cfgnext``, on port 0 and port 2
+   * - DR9
+     - The PI integrator winds up while a flow is stopped and then drops
+       packets after the restart.
+     - medium
+     - At most one correction in 16 visits, none during a crossfade,
+       integrator frozen at the rate limit and with the ring empty or full.
+     - ``test=restart``
+   * - DR10
+     - Status backpressure stalls port 0 or loses acknowledgements.
+     - medium
+     - ``in0`` never stalls for status, cumulative acknowledgements, a read
+       queue of 8, further reads dropped and counted (interface 4).
+     - ``test=statstall``
+   * - DR11
+     - Descriptor slots derived from the timestamp collide undetected, and a
+       duplicated packet makes the flow's count drift.
+     - medium
+     - One valid flag per slot, tested and set by the writer and cleared by
+       the scheduler; the count is taken from the flags.
+     - ``test=dup``
+
+3. Second review
+================
+
+The following table lists the findings of the second review, with the
+outcome on the design as specified in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - No rule re-aligns a flow's read pointer. A flow that stops for 1 s is
+       millions of samples from its pointer, every new packet is judged late
+       or overflowing, and the flow never restarts.
+     - high
+     - A flow becomes unaligned when its read pointer reaches its head. The
+       first packet accepted by an unaligned flow, and the first after reset,
+       loads the pointer with its start time less the target fill. Late and
+       overflow tests use only that pointer (interface 5.4, 5.5).
+     - ``test=restart``; model self-test of a stop and restart
+   * - R2
+     - The fraction of the timestamp restarts every second. Taken as a binary
+       count, the first sample of a new second lands at ring position 0
+       instead of 88 and is judged 14 million samples late.
+     - high
+     - The front end forms ``(seconds * SPS + fraction) mod 2^28``, with
+       SPS = 14,375,000 at FLOWS = 8 (interface 3.2).
+     - ``test=second``; model self-test across a second boundary
+   * - R3
+     - A packet that becomes late while its payload is written sets its
+       valid flag after the scheduler has passed the slot, and the stale flag
+       then blocks a later packet as a duplicate.
+     - medium
+     - The late test is repeated in the cycle that would set the flag, and
+       the scheduler clears every slot that its pointer leaves, with priority
+       over a set (interface 5.4, 5.5, 7).
+     - ``test=dup``
+   * - R4
+     - Applying w(i) itself to neighbouring, nearly equal samples gives a
+       3 dB bump (14,074 for a constant 10,000 at i = 4).
+     - medium
+     - The new sample is weighted by w(i)^2 and the old one by 1 - w(i)^2,
+       stored as a table of squares (interface 5.7).
+     - model self-test of a constant input; ``test=odd`` against the table
+   * - R5
+     - Leaving scan shift resets the chip before capture when a shifted
+       pattern leaves 0 in the reset synchronizer.
+     - medium
+     - The synchronizer flops are kept out of the scan chains and the scan
+       bypass of the reset is removed, so both flops hold 1 while ``rst_n``
+       is high (interface 8).
+     - scan-chain listing of the placed design; a shift-capture-shift
+       simulation is planned with the scan flow
+   * - R6
+     - Packets that overlap but start in different slots are both accepted,
+       and the scheduler stops at the first packet's end, so the second
+       packet's tail is not played.
+     - medium
+     - Partial overlaps are accepted and the later packet's samples win. The
+       scheduler reads the descriptor of every slot it passes and extends its
+       coverage interval to that descriptor's end (interface 5.5).
+     - ``test=dup``; model self-test of overlapping packets
+
+4. Status
+=========
+
+Every fix above is in the interface specification and the reference model.
+Whether each listed test passes is recorded in the runs table.

@@ -1,0 +1,326 @@
+.. ============================================================================
+.. specification.rst : architecture, floorplan and clocking
+.. ============================================================================
+
+===========================
+Longforden-JBS datasheet
+===========================
+
+1. Description
+==============
+
+Longforden-JBS is the packet jitter-buffer switch of a satellite
+ground-gateway modem. Four ingress ports take VITA-49-style signal-data
+packets on 64-bit AXI4-Stream, two 16-bit complex samples a beat. Each port
+feeds one instance of a hardened partition, ``jbs_part``, which holds eight
+flows. A partition writes each packet's samples into its flow's ring by
+timestamp, plays every flow out at one sample per rotation of eight slots,
+steers each flow's read rate with a time-shared PI loop, splices the resulting
+drops and inserts with a sine-window crossfade and applies a per-flow gain.
+The top level, ``jbs_top``, parses the headers, checks stream IDs, decodes
+configuration packets, broadcasts the reference time and sums slot k of the
+four partitions into four output ports through a masked, saturating crossbar.
+
+The block is built in IHP SG13G2 for a 115 MHz core clock. The ports,
+packets, registers and ordering rules are given in the interface
+specification (``doc/interface.rst``).
+
+1.1 Main figures
+----------------
+
+The following table gives the main figures of the design. Measured values
+and the runs that made them are kept in ``runs/``.
+
+=================================  ==========================================
+Item                               Value
+=================================  ==========================================
+Core clock                         115 MHz (8.70 ns), ``core_clk`` on ``clk``
+Scan shift clock                   25 MHz (40.0 ns)
+Ingress                            4 ports, 230 Msps burst, 115 Msps sustained
+Output                             4 ports, 115 Msps each
+Flows                              8 per partition, 32 in all
+Channel rate                       14.375 Msps (115 / FLOWS)
+Ring                               128 samples per flow
+Descriptors                        32 per flow
+Playout latency                    10 edges, bound 12
+Reference latency                  2 edges to every partition, bound 4
+SRAMs                              12 (3 per partition)
+Size (plan)                        16,000 cells per partition, 14,000 top
+=================================  ==========================================
+
+2. Architecture
+===============
+
+2.1 Data flow
+-------------
+
+A packet enters on port p and passes the ingress front end p in the top. The
+front end registers the pins, parses the five-word header, forms the 28-bit
+sample time from the integer and fractional timestamps, looks the stream ID
+up in the port's table and realigns the samples, which start in the upper
+half of the third beat, to two samples a beat. The parsed packet then crosses
+the band to partition p.
+
+In the partition the writer tests the packet against the flow's read pointer
+(late, overflow, slot taken), writes its descriptor and places its samples by
+time into the flow's ring. The scheduler visits one flow a cycle, in the order
+that the reference time's slot gives, reads the descriptor of the slot at the
+read pointer, extends the flow's coverage interval and grants the ring read.
+Read data then passes the splice, the gain and the partition's ``play_``
+register. In the top the crossbar registers the four partitions' samples,
+sums them by the route masks of the current slot and registers the sums at
+the output pins.
+
+2.2 Top-level units
+-------------------
+
+The top contains the following units. Cell counts are the plan's estimates;
+the synthesized counts are recorded in ``runs/``.
+
+=========================  ==================  ====================================================
+Unit                       Module              Function
+=========================  ==================  ====================================================
+Ingress front end (x4)     ``jbs_ingress``     pin and skid registers, header parse, sample time,
+                                               stream-ID table lookup, realignment, drop counts
+Configuration and status   ``jbs_config``      configuration commands, top registers, register
+                                               access to the partitions, acknowledgements, read
+                                               queue, status stream
+Reference time             ``jbs_reftime``     counter, broadcast station, return path and loop
+                                               delay
+Crossbar                   ``jbs_crossbar``    input registers, route masks, masked saturating
+                                               sums, output registers
+Reset synchronizer         ``jbs_reset_sync``  two-flop synchronizer of ``rst_n``
+=========================  ==================  ====================================================
+
+2.3 Partition units
+-------------------
+
+Each partition contains the following units.
+
+=======================  ====================  ======================================================
+Unit                     Module                Function
+=======================  ====================  ======================================================
+Ingress writer           ``jbs_writer``        acceptance tests, alignment, descriptor and ring writes
+Descriptor control       ``jbs_desc_ctrl``     one valid flag per descriptor slot, per-flow count
+Playout scheduler        ``jbs_scheduler``     slot, read pointer, coverage, corrections, read grant
+Ring read                ``jbs_ring_read``     ring read addresses, read data register, bypass
+PI loop                  ``jbs_pi_loop``       fill error, proportional and integral terms, rate
+                                               accumulator
+Splice                   ``jbs_splice``        sine-window crossfade over a drop or insert
+Gain                     ``jbs_gain``          per-flow gain, rounding and saturation
+Registers and status     ``jbs_part_regs``     register decode, per-flow counters
+=======================  ====================  ======================================================
+
+2.4 Sizing
+----------
+
+``FLOWS`` sets the number of flows per partition, and with it the number of
+slots in a rotation and each channel's rate of 115 / ``FLOWS`` Msps. The
+ring and descriptor depths are powers of two, so that ring addresses and
+descriptor slots are bit fields of the sample time: 128 samples and 32
+descriptors per flow up to 8 flows, and 64 and 16 at 9 and 10 flows. One ring
+SRAM pair then always holds 1,024 samples. ``FLOWS`` is chosen from the first
+synthesis to come nearest 16,000 cells a partition, and the choice is recorded
+in ``runs/``.
+
+3. Memories
+===========
+
+Each partition contains three two-port SRAMs. Port A of each is written by the
+ingress writer and port B is read by playout.
+
+=======================  ==================================  ================  =======
+Instance                 Macro                               Size (um)         Use
+=======================  ==================================  ================  =======
+``u_ring_even``          RM_IHPSG13_2P_512x32_c2_bm_bist     685.49 x 219.77   even ring positions
+``u_ring_odd``           RM_IHPSG13_2P_512x32_c2_bm_bist     685.49 x 219.77   odd ring positions
+``u_desc``               RM_IHPSG13_2P_256x32_c2_bm_bist     702.83 x 136.97   descriptors
+=======================  ==================================  ================  =======
+
+The SRAMs sit behind the wrappers ``jbs_sram_ring`` and ``jbs_sram_desc``.
+The BIST inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1,
+as the macro's datasheet requires. The macro has no conflict handling, so the
+logic resolves a write and a read of one word in one cycle (interface 7).
+
+At the slow corner the 512x32 read data arrives 6.6 ns after the clock and the
+256x32 data after 5.3 ns. The read data therefore goes straight into a flop
+beside the macro pins, with no logic in front of it. After the 5% derate,
+0.26 ns of uncertainty and a scan flop's setup, about 1.2 ns remain for the
+wire, so the SRAM clock must not arrive later than the clock of its read data
+flops.
+
+4. Clocking and reset
+=====================
+
+4.1 Clocks and modes
+--------------------
+
+``core_clk`` on the ``clk`` port is the only functional clock. It clocks every
+register and every SRAM in the top and in the partitions. Scan shift uses the
+same port at 40.0 ns.
+
+=========  ==========  =========  ==================================
+Mode       ``scan_en``  Period     Use
+=========  ==========  =========  ==================================
+``func``   0           8.70 ns    functional operation
+``shift``  1           40.0 ns    scan shift
+=========  ==========  =========  ==================================
+
+Register banks with an enable are clocked through ``jbs_clock_gate``, a
+wrapper of ``sg13g2_slgcp_1`` whose test enable is ``scan_en``, so that every
+gated register shifts in scan mode.
+
+Timing is signed off at ``slow_1p08V_125C`` for setup and hold and at
+``fast_1p32V_m40C`` for hold, with 5% on-chip variation early and late on
+cells and nets, 0.26 ns of setup uncertainty and 0.05 ns of hold uncertainty.
+
+4.2 Reset
+---------
+
+``rst_n`` is asserted asynchronously and released through a two-flop
+synchronizer in the top. The synchronized reset goes to every register of the
+top and to each partition's ``rst_n`` pin, where it is timed by recovery and
+removal checks. The synchronizer flops are not part of any scan chain and the
+reset has no scan bypass, so shifting a pattern never changes the reset, and
+capture starts from the shifted state. The minimum reset length and the state
+of each port in reset are given in the interface specification, section 8.
+
+4.3 Scan
+--------
+
+Scan is inserted after synthesis. Every flop except the two synchronizer
+flops is replaced by a scan flop. Each partition has four chains, and the four
+chip chains each run through the top's own segment, then ``u_part0``,
+``u_part1``, ``u_part2`` and ``u_part3``, stitched by location. The ports
+``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` are declared in the RTL at
+both levels.
+
+5. Pipeline and latencies
+=========================
+
+5.1 Playout latency
+-------------------
+
+The playout latency is counted in clock edges from the grant, the edge at which
+the ring SRAMs take a sample's read address, to the edge at which the output
+register takes it. The budget is 12 edges, of which the design uses 10.
+
+=====================================================  =======  =======
+Segment                                                Budget   Design
+=====================================================  =======  =======
+Read grant to read data registered                     1        1
+Splice difference, window multiply, sum                3        3
+Gain multiply, round, saturate                         3        3
+Partition output register (``play_``)                  1        1
+Partition to crossbar input register across the band   1        1
+Masked sum, saturate, register at the output pins      1        1
+Held for bus stations                                  2        0
+Total                                                  12       10
+=====================================================  =======  =======
+
+The two spare edges are held for bus stations on the playout routes from
+``u_part0`` and ``u_part1``, which run about 1.8 mm along the band. They are
+used only if those routes do not close in one cycle, and then for all four
+partitions alike, so that slot k of every partition still reaches the
+crossbar in the same cycle.
+
+5.2 Reference-time latency
+--------------------------
+
+The reference time leaves its counter register, passes one station register
+in the passage and is registered at each partition's input: 2 edges to every
+partition, against a bound of 4 with no spread. Each partition returns the low
+byte of its register over two registers, and the top measures the loop delay
+of each partition (interface 5.1).
+
+6. Floorplan
+============
+
+6.1 Die and partitions
+----------------------
+
+A partition needs about 1.39 mm2 at a starting utilization of 52%: 16,000
+cells at about 20 um2 each (one cell in six a flip-flop of 49 um2) and
+397,567 um2 of SRAM, divided by 0.52. The partitions are about 1,650 x 845 um
+and the die one rectangle of about 3,420 x 2,150 um (1.59:1). Both outlines
+are fixed at RTL freeze from the synthesized netlist.
+
+=======================================  ===========================================  =================
+Region                                   Place (die coordinates, um)                  Contents
+=======================================  ===========================================  =================
+North-west, north-east partitions        x 40-1,690 and 1,730-3,380, y 1,265-2,110    ``u_part0``, ``u_part2``, R0
+South-west, south-east partitions        same x, y 40-885                             ``u_part1``, ``u_part3``, MX
+Band                                     full width, y 885-1,265                      top logic, every top-level bus
+Monitor keep-out                         x 1,600-1,820, y 1,035-1,255                 nothing below TopMetal2
+Passage                                  band below the keep-out, y 885-1,025         buses past the middle
+Channels                                 x 1,690-1,730 above and below the band       plain, 40 um
+=======================================  ===========================================  =================
+
+The keep-out for the chip's process and temperature monitor has a placement
+blockage and routing blockages on Metal1 to TopMetal1. Every bus that passes
+the middle of the die runs through the 140 um passage below it, which offers
+about 660 tracks on Metal3 and Metal5.
+
+6.2 Top level
+-------------
+
+The band holds the top's standard cells along its whole length, so no bus
+crosses a partition and no partition needs a feedthrough. The ingress front
+ends sit at the band's west end, the reference-time counter and the
+configuration unit in the passage, and the crossbar and output registers at
+the band's east end. Ingress, clock, reset and scan-in pins lie on the west
+edge level with the band, and output, status and scan-out pins on the east
+edge, on Metal3 and Metal5.
+
+6.3 Partition
+-------------
+
+Inside a partition data flows from west to east. The ports lie on the
+band-facing edge, ``ing_*`` at its west end and ``play_*``, ``ref_time``,
+``cfg_*`` and ``clk`` at its east end. The two ring SRAMs sit side by side
+along the outer edge (1,371 um of 1,650) with their pins facing the logic.
+The descriptor SRAM is centred on the band-facing edge, flipped to face the
+logic, between the two port groups, which have about 470 um each. The ingress
+to the near pair and the playout from the far pair are therefore short, while
+the ingress to ``u_part2`` and ``u_part3`` and the playout from ``u_part0`` and
+``u_part1`` run about 1.8 mm along the band.
+
+6.4 Layers and power
+--------------------
+
+Partitions route on Metal1 to TopMetal1. Their grid has Metal5 straps over the
+SRAMs, whose supply pins run upright on Metal4, and TopMetal1 straps as the
+partition's supply pins. The top routes signals on Metal1 to TopMetal1 in the
+band and uses TopMetal2 only for power. Its TopMetal2 straps join the
+partitions' TopMetal1 straps and are fed at the die's west and east edges,
+where the chip's ring meets them. Wide TopMetal2 lines keep 5 um apart where
+they run side by side for more than 50 um. The 3% static IR-drop limit is
+shared as 1.5% in the partition and 1.5% in the top, since the two drops add.
+
+6.5 Clock distribution
+----------------------
+
+The clock enters on the west edge and runs as a trunk along the band. The top's
+tree is balanced to the four partition clock pins against the insertion delay
+that the partition's timing view states, and to the top's own flops. SRAM
+clocks must not arrive later than the clocks of their read data flops.
+
+7. Port timing
+==============
+
+The following budgets apply at the top-level ports. Port delays count from the
+mean clock arrival at the port registers.
+
+===================================  =========  ==========  ================================
+Ports                                Input      Output      Source
+===================================  =========  ==========  ================================
+``in<p>_*``, ``rst_n``, ``scan_*``   3.5 ns     3.5 ns      adjacent packet fabric
+``out<k>_*``                         --         4.35 ns     upconverter interface
+``stat_*``                           3.5 ns     3.9 ns      status receiver
+===================================  =========  ==========  ================================
+
+Every outside port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. In
+``shift`` mode the ports keep the same shares of the 40 ns period, 40% for
+inputs and 50% for outputs. The partition's own port budgets are derived from
+the longest route between a top station and a partition register, and are
+given in the partition's sign-off configuration.
