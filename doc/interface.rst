@@ -159,8 +159,11 @@ data       [31:0]       write data, ignored by a read
 =========  ===========  ===================================================
 
 The size is 5 + 2K words for K commands, K = 0 to 64. A configuration packet
-with an odd size or with a size above 133 is dropped and counted in
-``DROP_FORMAT[0]``. Commands execute in packet order, at most one a cycle.
+with an even size or with a size above 133 is dropped and counted in
+``DROP_FORMAT[0]``. The size limits of section 3.3 apply to signal-data
+packets only. When a configuration packet ends early or lacks its ``tlast``,
+the commands of the beats before the faulty beat are executed, and the packet
+is counted in ``DROP_FORMAT[0]`` and not acknowledged. Commands execute in packet order, at most one a cycle.
 
 After the last beat of a configuration packet, ``in0_tready`` stays low until
 every write of that packet has landed in its register, and at most 12 cycles.
@@ -260,17 +263,20 @@ the flow is aligned and s + n - rp > ``RING``                 overflow
 the valid flag of slot ``(s mod RING) >> 2`` is set           slot taken
 ============================================================  ===============
 
-If the flow is not aligned, the packet aligns it: ``rp`` becomes
-s - ``TARGET_FILL[f]``, ``head`` becomes s, the accumulator and the crossfade
-step are cleared, and the flow is aligned from then on. The new ``rp`` takes
-effect at the flow's next visit.
+The late and overflow tests apply only to an aligned flow. If the flow is not
+aligned and the packet passes the slot test, the packet aligns it: ``rp``
+becomes s - ``TARGET_FILL[f]``, ``head`` becomes s, the coverage interval
+becomes empty (``[s, s)``), the accumulator, the crossfade step and any
+decided correction are cleared, and the flow is aligned from then on. The new
+``rp`` takes effect at the flow's next visit.
 
 An accepted packet writes its descriptor word at the header and its samples as
 they arrive. At the packet's end the writer repeats the late test against the
 current ``rp``. If it passes and the packet ends without the error flag, the
 slot's valid flag is set, ``head`` becomes the later of ``head`` and s + n,
 and ``ACCEPTED[f]`` increments. Otherwise the flag stays clear and late (or
-error) increments. The flag is set at least one cycle after the descriptor
+error) increments. A packet that is both late and in error at its end counts
+once, as late. The flag is set at least one cycle after the descriptor
 word is written.
 
 Packets that overlap without sharing a slot are both accepted, and where their
@@ -297,11 +303,14 @@ following.
 5. The pair of positions (``rp``, ``rp`` + 1) is read, or (``rp`` - 1, ``rp``)
    while a crossfade after a drop runs.
 6. ``rp`` advances by 1. When the slot of the new ``rp`` is the slot after the
-   old one, the old slot's valid flag is cleared. That clear has priority over
+   slot of ``rp`` at the start of the visit (before step 2), that earlier
+   slot's valid flag is cleared. That clear has priority over
    a set of the same flag in the same cycle.
 
 The played sample is 0 when the flow is not aligned or the sample is not
-covered. ``UNDERRUN[f]`` counts uncovered samples of an aligned flow.
+covered. Coverage is judged on the new stream's sample at ``rp`` only. During a
+crossfade the old stream's neighbouring sample is read from the ring as it
+stands. A correction counts in ``CORRECTIONS[f]`` when it starts. ``UNDERRUN[f]`` counts uncovered samples of an aligned flow.
 
 5.6 Rate loop
 -------------

@@ -1,0 +1,156 @@
+# ============================================================================
+# test_model.py : self-test of the reference model
+# ============================================================================
+
+import os
+import sys
+import unittest
+
+sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
+from jbs_model import (READ, WRITE, WEIGHTS, FADE_STEPS, Partition, Switch, config_packet,
+                       data_packet, splice, timestamp, window_weight)
+
+STREAM = 0x0001_0003
+
+
+def tone(base, count):
+    return [(base + n, -(base + n)) for n in range(count)]
+
+
+def play(partition, flow, visits):
+    return [partition.visit(flow) for _ in range(visits)]
+
+
+def audible(samples):
+    return [sample for sample in samples if sample != (0, 0)]
+
+
+class Timestamp(unittest.TestCase):
+    def test_second_boundary(self):
+        self.assertEqual(timestamp(1, 0), 14_375_000)
+        self.assertEqual(timestamp(0, 14_374_999) + 1, timestamp(1, 0))
+        self.assertEqual(timestamp(2**32 - 1, 0), ((2**32 - 1) * 14_375_000) % 2**28)
+
+        # the packet after the boundary lands at ring position 88
+        switch = Switch()
+        switch.send(0, config_packet(1, [(WRITE, 0x014C, STREAM), (WRITE, 0x0024, 0x08)]), 0)
+        switch.run(10)
+        switch.send(1, data_packet(STREAM, 0, 14_374_995, tone(0x100, 5)))
+        switch.send(1, data_packet(STREAM, 1, 0, tone(0x200, 6)))
+        switch.run(2)
+        partition = switch.partitions[1]
+        self.assertEqual(partition.ring[3][88], (0x200, -0x200))
+        self.assertEqual(partition.ring[3][87], (0x104, -0x104))
+        self.assertEqual(partition.read(0x008 + 0x60), 2)
+
+
+class Splice(unittest.TestCase):
+    def test_weights(self):
+        self.assertEqual([window_weight(i) for i in range(FADE_STEPS)], list(WEIGHTS))
+
+    def test_constant_level(self):
+        level = (10_000, 10_000)
+        for step in range(FADE_STEPS):
+            self.assertEqual(splice(level, level, step), level)
+
+        # through a partition with a drop, then an insert
+        partition = Partition()
+        partition.loop = 0x008
+        partition.receive(0, 100, [level] * 120)
+        samples = play(partition, 0, 70)
+        partition.state[0].pending = 1
+        samples += play(partition, 0, 20)
+        partition.state[0].pending = -1
+        samples += play(partition, 0, 20)
+        self.assertEqual(partition.read(0x014), 0x0101)
+        self.assertEqual(audible(samples), [level] * len(audible(samples)))
+        self.assertEqual(len(audible(samples)), 110 - 64)
+
+    def test_ramp_drop(self):
+        ramp = [(-50 * n, 100 * n) for n in range(128)]
+        partition = Partition()
+        partition.loop = 0x008
+        partition.state[0].target = 20
+        partition.receive(0, 20, ramp[20:100])
+        play(partition, 0, 36)
+        partition.state[0].pending = 1
+        samples = play(partition, 0, 12)
+        expected = [splice(ramp[36 + i], ramp[37 + i], i) for i in range(FADE_STEPS)]
+        self.assertEqual(samples[:FADE_STEPS], expected)
+        self.assertEqual(samples[FADE_STEPS:], ramp[45:49])
+
+
+class Accept(unittest.TestCase):
+    def setUp(self):
+        self.partition = Partition()
+        self.partition.loop = 0x008
+
+    def drops(self, field):
+        return (self.partition.read(0x00C) >> (8 * field)) & 0xFF
+
+    def test_late(self):
+        self.assertTrue(self.partition.receive(0, 100, tone(0x100, 8)))
+        play(self.partition, 0, 70)
+        self.assertFalse(self.partition.receive(0, 104, tone(0x200, 8)))
+        self.assertEqual(self.drops(0), 1)
+        self.assertEqual(self.partition.read(0x008), 1)
+
+    def test_slot_taken(self):
+        self.assertTrue(self.partition.receive(0, 100, tone(0x100, 8)))
+        self.assertFalse(self.partition.receive(0, 102, tone(0x200, 8)))
+        self.assertEqual(self.drops(1), 1)
+        self.assertEqual(self.partition.read(0x018) >> 8, 0x101)
+
+    def test_overlap(self):
+        self.assertTrue(self.partition.receive(0, 100, tone(0x100, 20)))
+        self.assertTrue(self.partition.receive(0, 108, tone(0x200, 20)))
+        self.assertEqual(self.partition.read(0x008), 2)
+        samples = audible(play(self.partition, 0, 100))
+        self.assertEqual(samples, tone(0x100, 8) + tone(0x200, 20))
+        self.assertEqual(self.partition.state[0].cover_end, 128)
+
+    def test_restart(self):
+        self.partition.receive(0, 100, tone(0x100, 16))
+        first = play(self.partition, 0, 120)
+        self.assertEqual(audible(first), tone(0x100, 16))
+        self.assertEqual(self.partition.read(0x018) >> 16, 0)
+
+        self.assertTrue(self.partition.receive(0, 400, tone(0x300, 16)))
+        self.assertEqual(self.partition.read(0x018), 0x1_01_50)
+        second = play(self.partition, 0, 120)
+        self.assertEqual(second[64:80], tone(0x300, 16))
+        self.assertEqual(audible(second), tone(0x300, 16))
+        self.assertEqual(self.partition.read(0x010), 128)
+
+
+class Registers(unittest.TestCase):
+    def test_write_then_read(self):
+        switch = Switch()
+        commands = [(WRITE, 0xA000 + 0x40, 0x0800), (WRITE, 0x0100 + 0x80 + 0x14, 0x1234_5678),
+                    (READ, 0xA040, 0), (READ, 0x0194, 0), (READ, 0x0000, 0)]
+        switch.send(0, config_packet(0x0042, commands), 0)
+        switch.run(20)
+        messages = switch.config.messages()
+        self.assertIn((0x1000_0042,), messages)
+        responses = [message for message in messages if len(message) == 2]
+        self.assertEqual(responses, [(0x2000_A040, 0x0800), (0x2000_0194, 0x1234_5678),
+                                     (0x2000_0000, 0x4A42_5301)])
+        self.assertEqual(switch.partitions[1].state[2].gain, 0x0800)
+
+    def test_read_queue_full(self):
+        switch = Switch()
+        switch.config.stat_ready = False
+        switch.send(0, config_packet(5, [(READ, 0x0004, 0)] * 9), 0)
+        switch.run(20)
+        self.assertEqual(switch.config.read(0x000C), 1)
+        self.assertEqual(switch.config.messages(), [])
+
+        switch.config.stat_ready = True
+        switch.run(40)
+        messages = switch.config.messages()
+        self.assertEqual(messages.count((0x2000_0004, 8)), 8)
+        self.assertIn((0x1000_0005,), messages)
+
+
+if __name__ == "__main__":
+    unittest.main()
