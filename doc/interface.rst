@@ -212,6 +212,10 @@ counts 0 to ``FLOWS`` - 1 and rotation counts whole rotations in binary, with
 a wrap from 2^28 - 1 to 0. The counter in the top advances one slot every cycle.
 Reset sets it to 0. A write to ``REF_TIME`` loads it (a slot field of
 ``FLOWS`` or above loads slot 0) and counting continues from the loaded value.
+A load that breaks the slot sequence disturbs playout for up to 8 cycles after
+it reaches a partition: the samples granted in those cycles can be silent or
+belong to another flow. The reference time is meant to be loaded once, before
+traffic starts.
 
 The counter's value reaches the reference-time register of every partition
 exactly 2 cycles later, through one station in the band: a value that the
@@ -276,7 +280,7 @@ current ``rp``. If it passes and the packet ends without the error flag, the
 slot's valid flag is set, ``head`` becomes the later of ``head`` and s + n,
 and ``ACCEPTED[f]`` increments. Otherwise the flag stays clear and late (or
 error) increments. A packet that is both late and in error at its end counts
-once, as late. The flag is set at least one cycle after the descriptor
+once, as an error. The flag is set at least one cycle after the descriptor
 word is written.
 
 Packets that overlap without sharing a slot are both accepted, and where their
@@ -299,7 +303,10 @@ following.
    and its start time s satisfies ``s - rp <= 1`` and its end e = s + n lies
    after ``cover_end``, the interval is extended: to ``[cover_start, e)`` when
    s is at most ``cover_end``, else to ``[s, e)``.
-4. The sample is covered when ``cover_start <= rp < cover_end``.
+4. The sample is covered when ``cover_start <= rp < cover_end``. Both
+   comparisons are 28-bit signed differences. Once ``rp`` has reached
+   ``cover_start``, the start is no longer compared, so that coverage that
+   lasts longer than 2^27 samples does not wrap.
 5. The pair of positions (``rp``, ``rp`` + 1) is read, or (``rp`` - 1, ``rp``)
    while a crossfade after a drop runs.
 6. ``rp`` advances by 1. When the slot of the new ``rp`` is the slot after the

@@ -193,10 +193,10 @@ class Partition:
 
     def end(self, f, start, length, error=False):
         st = self.state[f]
-        if st.aligned and diff28(start, st.rp) < 0:
-            st.late += 1
-        elif error:
+        if error:
             st.error += 1
+        elif st.aligned and diff28(start, st.rp) < 0:
+            st.late += 1
         else:
             self.valid[f][self.slot(start)] = True
             if diff28(start + length, st.head) > 0:
