@@ -1,0 +1,98 @@
+# ============================================================================
+# Makefile : synthesis and layout of Longforden-JBS
+# ============================================================================
+
+SHELL        := /bin/bash
+.SHELLFLAGS  := -o pipefail -c
+.DELETE_ON_ERROR:
+
+ORFS         ?= /opt/orfs/flow
+NUM_CORES    ?= 8
+export TMPDIR ?= /tmp
+
+.PHONY: all
+all: part-place
+
+-include flow/top.mk
+
+# ============================================================================
+# Partition jbs_part
+# ============================================================================
+
+PART_BUILD   := build/jbs_part
+PART_CONFIG  := flow/jbs_part/config.mk
+PART_SDC     := flow/jbs_part.sdc
+PART_SCRIPTS := flow/part
+PART_ORFS    := $(abspath $(PART_BUILD)/orfs)
+PART_RESULTS := $(PART_ORFS)/results/ihp-sg13g2/jbs_part/base
+PART_REPORTS := $(PART_ORFS)/reports/ihp-sg13g2/jbs_part/base
+
+# ORFS runs in a clean environment, since included configurations export
+# ORFS variables of their own
+PART_ENV = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp PDK_ROOT=$(PDK_ROOT) \
+  FLOW_HOME=$(ORFS) PYTHON_EXE=$(or $(PYTHON_EXE),/usr/bin/python3)
+
+# The RTL list is the one that config.mk gives ORFS
+PART_RTL := $(shell printf 'include $(PART_CONFIG)\nall:;@echo $$(VERILOG_FILES)\n' \
+              | $(PART_ENV) $(MAKE) -s --no-print-directory -f - all)
+
+PART_OPENROAD = cd $(PART_BUILD) && QT_QPA_PLATFORM=offscreen \
+  PROJECT_DIR=$(CURDIR) PART_SCRIPTS=$(abspath $(PART_SCRIPTS)) PART_SDC=$(abspath $(PART_SDC)) \
+  openroad -threads $(NUM_CORES) -no_init -exit
+
+# Content stamps: a stamp is rewritten only when the hash of its inputs
+# changes, so a rebuilt but identical file does not rerun later stages.
+define content_stamp
+$(PART_BUILD)/stamps/$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+
+$(eval $(call content_stamp,synth,$(PART_RTL) $(PART_CONFIG) $(PART_SDC)))
+$(eval $(call content_stamp,floorplan,$(PART_BUILD)/synth.v $(PART_SDC) $(PART_SCRIPTS)/setup.tcl $(PART_SCRIPTS)/floorplan.tcl))
+$(eval $(call content_stamp,scan,$(PART_BUILD)/floorplan.odb $(PART_SCRIPTS)/setup.tcl $(PART_SCRIPTS)/scan_replace.tcl))
+$(eval $(call content_stamp,pdn,$(PART_BUILD)/scan.odb $(PART_SCRIPTS)/setup.tcl $(PART_SCRIPTS)/pdn.tcl))
+$(eval $(call content_stamp,place,$(PART_BUILD)/pdn.odb $(PART_SDC) $(PART_SCRIPTS)/setup.tcl $(PART_SCRIPTS)/place.tcl $(PART_SCRIPTS)/scan_stitch.tcl))
+
+.PHONY: FORCE part-synth part-floorplan part-place part-clean
+FORCE:
+
+part-synth:     $(PART_BUILD)/synth.v
+part-floorplan: $(PART_BUILD)/pdn.odb
+part-place:     $(PART_BUILD)/place.odb
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+$(PART_BUILD)/synth.v: $(PART_BUILD)/stamps/synth
+	mkdir -p $(PART_BUILD)/logs $(PART_BUILD)/reports
+	$(PART_ENV) $(MAKE) -C $(ORFS) --no-print-directory DESIGN_CONFIG=$(abspath $(PART_CONFIG)) \
+	  WORK_HOME=$(PART_ORFS) NUM_CORES=$(NUM_CORES) clean_synth synth \
+	  2>&1 | tee $(PART_BUILD)/logs/synth.log
+	cp $(PART_REPORTS)/synth_stat.txt $(PART_BUILD)/reports/synth_stat.txt
+	cp $(PART_RESULTS)/1_2_yosys.v $@
+
+# ----------------------------------------------------------------------------
+# Floorplan, scan replacement and power grid
+# ----------------------------------------------------------------------------
+
+$(PART_BUILD)/floorplan.odb: $(PART_BUILD)/stamps/floorplan
+	$(PART_OPENROAD) $(abspath $(PART_SCRIPTS))/floorplan.tcl 2>&1 | tee $(CURDIR)/$(PART_BUILD)/logs/floorplan.log
+
+$(PART_BUILD)/scan.odb: $(PART_BUILD)/stamps/scan
+	$(PART_OPENROAD) $(abspath $(PART_SCRIPTS))/scan_replace.tcl 2>&1 | tee $(CURDIR)/$(PART_BUILD)/logs/scan_replace.log
+
+$(PART_BUILD)/pdn.odb: $(PART_BUILD)/stamps/pdn
+	$(PART_OPENROAD) $(abspath $(PART_SCRIPTS))/pdn.tcl 2>&1 | tee $(CURDIR)/$(PART_BUILD)/logs/pdn.log
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+
+$(PART_BUILD)/place.odb: $(PART_BUILD)/stamps/place
+	$(PART_OPENROAD) $(abspath $(PART_SCRIPTS))/place.tcl 2>&1 | tee $(CURDIR)/$(PART_BUILD)/logs/place.log
+
+part-clean:
+	rm -rf $(PART_BUILD)
