@@ -1,0 +1,108 @@
+# ============================================================================
+# config.mk : settings of the jbs_top flow, by stage
+# ============================================================================
+
+PROJECT_DIR := $(abspath $(dir $(lastword $(MAKEFILE_LIST)))/../..)
+
+export PLATFORM    = ihp-sg13g2
+export DESIGN_NAME = jbs_top
+
+# ============================================================================
+# Synthesis (ORFS)
+# ============================================================================
+
+# The partition is hardened on its own. Synthesis reads only its ports, from
+# a stub that top.mk cuts out of its RTL.
+TOP_PART_BLACKBOX ?= $(PROJECT_DIR)/build/jbs_top/jbs_part_blackbox.sv
+export SYNTH_BLACKBOXES = jbs_part
+
+export VERILOG_FILES ?= $(addprefix $(PROJECT_DIR)/rtl/, \
+  jbs_pkg.sv \
+  jbs_top.sv \
+  jbs_reset_sync.sv \
+  jbs_ingress.sv \
+  jbs_config.sv \
+  jbs_reftime.sv \
+  jbs_crossbar.sv \
+  jbs_clock_gate.sv) \
+  $(TOP_PART_BLACKBOX)
+export SDC_FILE ?= $(PROJECT_DIR)/flow/jbs_top.sdc
+
+export SYNTH_HDL_FRONTEND = slang
+
+# Units stay modules, so that placement can give each its region. Every
+# module is kept, since the size threshold has no cost for the black box.
+export SYNTH_HIERARCHICAL      = 1
+export SYNTH_MINIMUM_KEEP_SIZE =
+
+# Map against the slow corner, where the clock binds
+export LIB_FILES              = $(SLOW_LIB_FILES)
+export ABC_CLOCK_PERIOD_IN_PS = 8700
+export ABC_AREA               = 1
+export REMOVE_ABC_BUFFERS     = 1
+
+# ============================================================================
+# Floorplan (flow/top/floorplan.tcl)
+# ============================================================================
+
+# Partition master; its outline comes from its LEF
+export TOP_PART_MASTER ?= jbs_part
+
+# Die and band, in um; rows keep clear of the partitions by the clearance
+export TOP_MARGIN        = 40
+export TOP_CHANNEL       = 40
+export TOP_BAND_HEIGHT   = 380
+export TOP_ROW_CLEARANCE = 2
+
+# Orientation of the north and south partition rows
+export TOP_NORTH_ORIENT = R0
+export TOP_SOUTH_ORIENT = MX
+
+# Monitor keep-out: width and height, centred on the die's x, at a rise
+# above the band's floor that leaves the passage below it
+export TOP_KEEPOUT_WIDTH  = 220
+export TOP_KEEPOUT_HEIGHT = 220
+export TOP_KEEPOUT_RISE   = 150
+export TOP_KEEPOUT_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
+
+# Unit regions: the front ends at the band's west end, the reference time
+# and configuration in the passage, the crossbar at the east end
+export TOP_WEST_MODULES    = jbs_ingress
+export TOP_PASSAGE_MODULES = jbs_reftime jbs_config
+export TOP_EAST_MODULES    = jbs_crossbar
+export TOP_REGION_DENSITY  = 0.35
+
+# Pins on the west and east edges, level with the band
+export TOP_PIN_LAYERS = Metal3 Metal5
+export TOP_WEST_PINS  = clk rst_n in* scan_en scan_in*
+export TOP_EAST_PINS  = out* stat_* scan_out*
+
+# ============================================================================
+# Power grid (flow/top/pdn.tcl)
+# ============================================================================
+
+# TopMetal2 pairs across the die, fed at both ends; 10 um lines keep the
+# 5 um wide-line spacing between the nets
+export TOP_STRAP_WIDTH   = 10
+export TOP_STRAP_SPACING = 6
+export TOP_STRAP_PITCH   = 100
+export TOP_STRAP_OFFSET  = 20
+
+# Band rails up to TopMetal1 pairs, at about this pitch, with a pair in
+# each margin and in the middle channel
+export TOP_BAND_STRAP_WIDTH   = 2.2
+export TOP_BAND_STRAP_SPACING = 10
+export TOP_BAND_STRAP_PITCH   = 70
+export TOP_BAND_STRAP_OFFSET  = 12.8
+
+# ============================================================================
+# Placement and routing layers (flow/top/place.tcl)
+# ============================================================================
+
+export TOP_PLACE_DENSITY   = 0.55
+export MIN_ROUTING_LAYER   = Metal2
+export MAX_ROUTING_LAYER   = TopMetal1
+export TOP_SUPPLY_LAYER    = TopMetal2
+
+# Scan chains through the top and the four partitions
+export TOP_SCAN_CHAINS = 4
