@@ -263,7 +263,7 @@ descriptor.
 Test (28-bit signed differences)                              Field
 ============================================================  ===============
 the flow is aligned and s - rp < 0                            late
-the flow is aligned and s + n - rp > ``RING``                 overflow
+the flow is aligned and s + n - rp > ``RING`` - 1             overflow
 the valid flag of slot ``(s mod RING) >> 2`` is set           slot taken
 ============================================================  ===============
 
@@ -276,7 +276,8 @@ decided correction are cleared, and the flow is aligned from then on. The new
 
 An accepted packet writes its descriptor word at the header and its samples as
 they arrive. At the packet's end the writer repeats the late test against the
-current ``rp``. If it passes and the packet ends without the error flag, the
+current ``rp``, and the test also fails when the flow is no longer aligned.
+If it passes and the packet ends without the error flag, the
 slot's valid flag is set, ``head`` becomes the later of ``head`` and s + n,
 and ``ACCEPTED[f]`` increments. Otherwise the flag stays clear and late (or
 error) increments. A packet that is both late and in error at its end counts
@@ -355,7 +356,9 @@ drop and ``rp`` + 1 after an insert. The weight of the new sample is
 window of "Time-Compression Overlap-Add (TC-OLA) for Wireless Communications",
 section 3, equation (3.1), with M = 16. The old sample has weight
 ``1 - w(i)^2``. Because the two weights add to one, a correction leaves a
-constant signal unchanged. Rounding is half up (add 2^15, shift right
+constant signal unchanged. When the old stream's sample is not covered, a is
+taken equal to b, so that no sample of an earlier ring lap is mixed in. The
+overflow test keeps one ring position free behind ``rp`` for this sample. Rounding is half up (add 2^15, shift right
 arithmetically), and the result saturates to 16 bits.
 
 ====  ======  ====  ======
@@ -450,7 +453,7 @@ offset.
 Offset              Type  Reset       Function
 ==================  ====  ==========  =======================================================
 0x000 + 0x20f       RW    0x1000      ``GAIN[f]``, [15:0], unsigned Q4.12
-0x004 + 0x20f       RW    RING / 2    ``TARGET_FILL[f]``, [7:0], 1 to ``RING`` - 1
+0x004 + 0x20f       RW    RING / 2    ``TARGET_FILL[f]``, [7:0], see below
 0x008 + 0x20f       RO    0           ``ACCEPTED[f]``, packets accepted, 16 bits
 0x00C + 0x20f       RO    0           ``DROPS[f]``: late [7:0], slot taken [15:8], overflow [23:16], error [31:24]
 0x010 + 0x20f       RO    0           ``UNDERRUN[f]``, uncovered samples while aligned, 16 bits
@@ -461,6 +464,12 @@ Offset              Type  Reset       Function
 
 The count of valid descriptors in ``FILL[f]`` is the number of set valid
 flags of the flow, so it cannot drift from the flags.
+
+``TARGET_FILL[f]`` must lie below ``RING`` - 1 and above the number of visits
+during which the flow's longest packet loads, plus 2: (N + 5) / (2 ``FLOWS``)
++ 2 for N samples, which is 14 for 128-sample packets at ``FLOWS`` = 6. With a
+smaller value every packet that aligns the flow ends late, and a stopped flow
+never plays again.
 
 7. Ordering where requests meet
 ===============================

@@ -167,7 +167,8 @@ class Partition:
         if st.aligned and diff28(start, st.rp) < 0:
             st.late += 1
             return False
-        if st.aligned and diff28(start + length, st.rp) > self.ring_size:
+        # One position stays free behind rp for the crossfade neighbour.
+        if st.aligned and diff28(start + length, st.rp) > self.ring_size - 1:
             st.overflow += 1
             return False
         slot = self.slot(start)
@@ -195,7 +196,7 @@ class Partition:
         st = self.state[f]
         if error:
             st.error += 1
-        elif st.aligned and diff28(start, st.rp) < 0:
+        elif not st.aligned or diff28(start, st.rp) < 0:
             st.late += 1
         else:
             self.valid[f][self.slot(start)] = True
@@ -250,7 +251,10 @@ class Partition:
         ring = self.ring[f]
         sample = ring[rp % self.ring_size]
         if st.fade_step is not None:
-            old = ring[(rp - st.fade_kind) % self.ring_size]
+            neighbour = (rp - st.fade_kind) & TIME_MASK
+            old = sample
+            if diff28(neighbour, st.cover_start) >= 0 and diff28(neighbour, st.cover_end) < 0:
+                old = ring[neighbour % self.ring_size]
             sample = splice(old, sample, st.fade_step)
 
         # A drop can move rp across a slot edge before the read, so the slot left behind is taken
