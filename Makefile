@@ -14,6 +14,7 @@ export TMPDIR ?= /tmp
 all: part-place
 
 -include flow/top.mk
+-include flow/model.mk
 
 # ============================================================================
 # Partition jbs_part
