@@ -71,12 +71,6 @@ module jbs_config
   // Top registers
   // ==========================================================================
 
-  // The gated clocks run during reset as well, so that the reset values of
-  // the gated banks do not depend on an edge of the reset itself
-  logic                   gate_force;
-
-  assign gate_force = scan_en || !rst_n;
-
   assign ref_load       = write && top_space && word == 8'h02;
   assign ref_load_value = cmd_wdata;
 
@@ -86,8 +80,9 @@ module jbs_config
 
     jbs_clock_gate u_enable_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (write && top_space && word == 8'(8 + p)),
-      .scan_en   (gate_force),
+      .scan_en   (scan_en),
       .gated_clk (enable_clk)
     );
 
@@ -110,8 +105,9 @@ module jbs_config
       // stream ID of entry f
       jbs_clock_gate u_id_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (write && top_space && word == 8'(64 + 16 * p + f)),
-        .scan_en   (gate_force),
+        .scan_en   (scan_en),
         .gated_clk (id_clk)
       );
 
@@ -128,8 +124,9 @@ module jbs_config
       // route of output p, slot f
       jbs_clock_gate u_route_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (write && top_space && word == 8'(128 + 16 * p + f)),
-        .scan_en   (gate_force),
+        .scan_en   (scan_en),
         .gated_clk (route_clk)
       );
 
@@ -153,8 +150,9 @@ module jbs_config
 
   jbs_clock_gate u_part_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (cmd_valid && address[15]),
-    .scan_en   (gate_force),
+    .scan_en   (scan_en),
     .gated_clk (part_clk)
   );
 
@@ -300,8 +298,9 @@ module jbs_config
 
     jbs_clock_gate u_entry_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (push && write_pointer == QUEUE_BITS'(i)),
-      .scan_en   (gate_force),
+      .scan_en   (scan_en),
       .gated_clk (entry_clk)
     );
 

@@ -102,6 +102,7 @@ module jbs_desc_ctrl
 
     jbs_clock_gate u_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (align_we | end_we),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)

@@ -283,6 +283,7 @@ module jbs_ingress
 
   jbs_clock_gate u_header_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (first),
     .scan_en   (scan_en),
     .gated_clk (header_clk)
@@ -392,6 +393,7 @@ module jbs_ingress
 
   jbs_clock_gate u_seconds_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (later && beat_index == BEAT_BITS'(1)),
     .scan_en   (scan_en),
     .gated_clk (seconds_clk)
@@ -399,6 +401,7 @@ module jbs_ingress
 
   jbs_clock_gate u_fraction_gate (
     .clk       (clk),
+    .rst_n     (rst_n),
     .enable    (later && beat_index == BEAT_BITS'(2)),
     .scan_en   (scan_en),
     .gated_clk (fraction_clk)

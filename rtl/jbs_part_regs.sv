@@ -186,6 +186,7 @@ module jbs_part_regs
     for (genvar g = 0; g < 9; g++) begin : g_gate
       jbs_clock_gate u_gate (
         .clk       (clk),
+        .rst_n     (rst_n),
         .enable    (enable[g]),
         .scan_en   (scan_en),
         .gated_clk (gated_clk[g])
@@ -284,6 +285,7 @@ module jbs_part_regs
 
     jbs_clock_gate u_gate_gain (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (gain_we),
       .scan_en   (scan_en),
       .gated_clk (gain_clk)
@@ -291,6 +293,7 @@ module jbs_part_regs
 
     jbs_clock_gate u_gate_target (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (target_we),
       .scan_en   (scan_en),
       .gated_clk (target_clk)

@@ -243,6 +243,7 @@ module jbs_scheduler
 
     jbs_clock_gate u_gate (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (visit_we | align_we),
       .scan_en   (scan_en),
       .gated_clk (gated_clk)
@@ -514,6 +515,7 @@ module jbs_scheduler
 
     jbs_clock_gate u_gate_end (
       .clk       (clk),
+      .rst_n     (rst_n),
       .enable    (e_end_we & (e_flow == FLOW_BITS'(f))),
       .scan_en   (scan_en),
       .gated_clk (end_clk)

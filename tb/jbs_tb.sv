@@ -1,0 +1,3081 @@
+// ============================================================================
+// jbs_tb.sv : self-checking top-level testbench of the switch
+// ============================================================================
+
+module jbs_tb;
+
+  import jbs_pkg::*;
+  import jbs_bench_pkg::*;
+
+  localparam int NFL      = 4 * FLOWS;
+  localparam int FL_CFG   = -2;
+  localparam int PLAY_EXP = PLAY_LATENCY;
+
+  // ==========================================================================
+  // Clock, reset and cycle count
+  // ==========================================================================
+
+  real    period_ns;
+  int     clock_mhz;
+  logic   clk;
+  logic   rst_n;
+  longint cyc;
+  longint watchdog;
+
+  // The Msps figures count samples per cycle times the clock rate in whole
+  // MHz. The 8.70 ns period is the 115 MHz clock rounded to 10 ps, so the
+  // rate is taken as 1000 / period_ns rounded to the nearest MHz.
+  initial begin
+    period_ns = 8.7;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    clock_mhz = int'(1000.0 / period_ns);
+    clk = 1'b0;
+    forever #(period_ns / 2.0) clk = ~clk;
+  end
+
+  initial begin
+    cyc      = 0;
+    watchdog = 40000;
+    rst_n    = 1'b0;
+  end
+
+  always @(posedge clk) begin
+    cyc <= cyc + 1;
+    if (cyc >= watchdog)
+      fail($sformatf("watchdog expired after %0d cycles", cyc));
+  end
+
+  // ==========================================================================
+  // Device under test
+  // ==========================================================================
+
+  logic [63:0] in_tdata  [4];
+  logic [7:0]  in_tkeep  [4];
+  logic        in_tlast  [4];
+  logic        in_tvalid [4];
+  wire         in_tready [4];
+  wire  [31:0] out_tdata [4];
+  wire  [7:0]  out_tuser [4];
+  wire         out_tvalid[4];
+  wire  [31:0] stat_tdata;
+  wire         stat_tlast;
+  wire         stat_tvalid;
+  logic        stat_tready;
+  wire  [3:0]  scan_out;
+
+  jbs_top dut (
+    .clk         (clk),
+    .rst_n       (rst_n),
+    .in0_tdata   (in_tdata[0]),
+    .in0_tkeep   (in_tkeep[0]),
+    .in0_tlast   (in_tlast[0]),
+    .in0_tvalid  (in_tvalid[0]),
+    .in0_tready  (in_tready[0]),
+    .in1_tdata   (in_tdata[1]),
+    .in1_tkeep   (in_tkeep[1]),
+    .in1_tlast   (in_tlast[1]),
+    .in1_tvalid  (in_tvalid[1]),
+    .in1_tready  (in_tready[1]),
+    .in2_tdata   (in_tdata[2]),
+    .in2_tkeep   (in_tkeep[2]),
+    .in2_tlast   (in_tlast[2]),
+    .in2_tvalid  (in_tvalid[2]),
+    .in2_tready  (in_tready[2]),
+    .in3_tdata   (in_tdata[3]),
+    .in3_tkeep   (in_tkeep[3]),
+    .in3_tlast   (in_tlast[3]),
+    .in3_tvalid  (in_tvalid[3]),
+    .in3_tready  (in_tready[3]),
+    .out0_tdata  (out_tdata[0]),
+    .out0_tuser  (out_tuser[0]),
+    .out0_tvalid (out_tvalid[0]),
+    .out1_tdata  (out_tdata[1]),
+    .out1_tuser  (out_tuser[1]),
+    .out1_tvalid (out_tvalid[1]),
+    .out2_tdata  (out_tdata[2]),
+    .out2_tuser  (out_tuser[2]),
+    .out2_tvalid (out_tvalid[2]),
+    .out3_tdata  (out_tdata[3]),
+    .out3_tuser  (out_tuser[3]),
+    .out3_tvalid (out_tvalid[3]),
+    .stat_tdata  (stat_tdata),
+    .stat_tlast  (stat_tlast),
+    .stat_tvalid (stat_tvalid),
+    .stat_tready (stat_tready),
+    .scan_en     (1'b0),
+    .scan_in     (4'h0),
+    .scan_out    (scan_out)
+  );
+
+  // ==========================================================================
+  // Verdict and random numbers
+  // ==========================================================================
+
+  string       test_name;
+  bit          trace;
+  int          seed;
+  logic [31:0] rng;
+
+  bit failed;
+
+  function automatic void fail(input string reason);
+    $display("BENCH FAIL %s (cycle %0d)", reason, cyc);
+    failed = 1'b1;
+    $finish;
+  endfunction
+
+  function automatic void note(input string text);
+    $display("[%0d] %s", cyc, text);
+  endfunction
+
+  function automatic logic [31:0] rnd();
+    rng = rng ^ (rng << 13);
+    rng = rng ^ (rng >> 17);
+    rng = rng ^ (rng << 5);
+    return rng;
+  endfunction
+
+  function automatic int rnd_range(input int lo, input int hi);
+    return lo + int'(rnd() % 32'(hi - lo + 1));
+  endfunction
+
+  // ==========================================================================
+  // Packet store and sources
+  // ==========================================================================
+
+  logic [31:0] words    [$];
+  int          pk_first [$];
+  int          pk_nw    [$];
+  int          pk_port  [$];
+  int          pk_flow  [$];
+  int          pk_start [$];
+  int          pk_len   [$];
+  int          pk_out   [$];
+  int          pk_stall [$];
+  int          pk_seq   [$];
+  bit          pk_gate  [$];
+  bit          pk_pass  [$];
+  bit          pk_hold  [$];
+  bit          pk_loop  [$];
+  longint      pk_due   [$];
+  longint      pk_hcyc  [$];
+  longint      pk_ecyc  [$];
+
+  int     sched_q [4][$];
+  int     asap_q  [4][$];
+  int     cur     [4];
+  int     beat    [4];
+  int     nbeat   [4];
+  int     stall_left[4];
+  int     gap_pct [4];
+  bit     flush_req;
+  longint beats_acc[4];
+  bit     cfg_tail;
+  bit     in0_back;
+  int     in0_low;
+  int     in0_low_max;
+
+  function automatic int new_packet(input int port, input int flow, input int start, input int len,
+                                    input int outcome, input longint due);
+    int id;
+    id = pk_first.size();
+    pk_first.push_back(words.size());
+    pk_nw.push_back(0);
+    pk_port.push_back(port);
+    pk_flow.push_back(flow);
+    pk_start.push_back(start);
+    pk_len.push_back(len);
+    pk_out.push_back(outcome);
+    pk_stall.push_back(0);
+    pk_seq.push_back(-1);
+    pk_gate.push_back(1'b0);
+    pk_pass.push_back(outcome != PO_FORMAT && outcome != PO_UNKNOWN && outcome != PO_CONFIG
+                      && outcome != PO_CFG_BAD && outcome != PO_NONE);
+    pk_hold.push_back(1'b0);
+    pk_loop.push_back(1'b0);
+    pk_due.push_back(due);
+    pk_hcyc.push_back(-1);
+    pk_ecyc.push_back(-1);
+    return id;
+  endfunction
+
+  function automatic void put_word(input int id, input logic [31:0] w);
+    words.push_back(w);
+    pk_nw[id] = pk_nw[id] + 1;
+  endfunction
+
+  // scheduled packets leave in order of due cycle
+  function automatic void send_at(input int id);
+    int p;
+    int i;
+    p = pk_port[id];
+    i = sched_q[p].size();
+    while (i > 0 && pk_due[sched_q[p][i - 1]] > pk_due[id])
+      i--;
+    sched_q[p].insert(i, id);
+  endfunction
+
+  function automatic void send_now(input int id);
+    asap_q[pk_port[id]].push_back(id);
+  endfunction
+
+  function automatic bit may_start(input int id);
+    if (pk_gate[id] && !in0_back)
+      return 1'b0;
+    return 1'b1;
+  endfunction
+
+  function automatic void pick(input int p);
+    int id;
+    id = -1;
+    if (sched_q[p].size() > 0 && pk_due[sched_q[p][0]] <= cyc && may_start(sched_q[p][0]))
+      id = sched_q[p].pop_front();
+    else if (asap_q[p].size() > 0 && may_start(asap_q[p][0]))
+      id = asap_q[p].pop_front();
+    if (id < 0)
+      return;
+    if (pk_gate[id] || pk_flow[id] == FL_CFG)
+      in0_back = 1'b0;
+    cur[p]        = id;
+    beat[p]       = 0;
+    nbeat[p]      = (pk_nw[id] + 1) / 2;
+    stall_left[p] = pk_stall[id];
+  endfunction
+
+  always @(posedge clk) begin : sources
+    int  id;
+    bit  took;
+    int  base;
+    logic [31:0] w0;
+    logic [31:0] w1;
+    bit  last;
+
+    if (flush_req) begin
+      flush_req = 1'b0;
+      cfg_tail  = 1'b0;
+      in0_back  = 1'b0;
+      for (int p = 0; p < 4; p++) begin
+        sched_q[p].delete();
+        asap_q[p].delete();
+        cur[p] = -1;
+        in_tvalid[p] <= 1'b0;
+        in_tlast[p]  <= 1'b0;
+      end
+    end else begin
+
+      // configuration tail: in0_tready returns within 12 cycles
+      if (cfg_tail && rst_n) begin
+        if (in_tready[0]) begin
+          cfg_tail = 1'b0;
+          in0_back = 1'b1;
+        end else begin
+          in0_low++;
+          if (in0_low > in0_low_max)
+            in0_low_max = in0_low;
+          if (in0_low > 12)
+            fail($sformatf("in0_tready low for %0d cycles after a configuration packet", in0_low));
+        end
+      end
+
+      for (int p = 0; p < 4; p++) begin
+        took = 1'b0;
+        if (in_tvalid[p] && in_tready[p]) begin
+          id = cur[p];
+          took = 1'b1;
+          beats_acc[p]++;
+          if (beat[p] == 0)
+            header_done(id);
+          if (beat[p] == nbeat[p] - 1) begin
+            packet_done(id);
+            if (pk_flow[id] == FL_CFG) begin
+              cfg_tail = 1'b1;
+              in0_low  = 0;
+            end
+            cur[p] = -1;
+          end else begin
+            beat[p]++;
+          end
+        end else if (in_tvalid[p]) begin
+          continue;
+        end
+
+        if (cur[p] < 0)
+          pick(p);
+
+        if (cur[p] >= 0 && took && gap_pct[p] > 0 && int'(rnd() % 100) < gap_pct[p]) begin
+          in_tvalid[p] <= 1'b0;
+          in_tdata[p]  <= {rnd(), rnd()};
+        end else if (cur[p] >= 0 && beat[p] == nbeat[p] - 1 && stall_left[p] > 0) begin
+          stall_left[p]--;
+          in_tvalid[p] <= 1'b0;
+        end else if (cur[p] >= 0) begin
+          id   = cur[p];
+          base = pk_first[id] + 2 * beat[p];
+          last = (beat[p] == nbeat[p] - 1);
+          w0   = words[base];
+          w1   = (2 * beat[p] + 1 < pk_nw[id]) ? words[base + 1] : rnd();
+          in_tdata[p]  <= {w1, w0};
+          in_tkeep[p]  <= (last && pk_nw[id] % 2 == 1) ? 8'h0F : 8'hFF;
+          in_tlast[p]  <= last;
+          in_tvalid[p] <= 1'b1;
+        end else begin
+          in_tvalid[p] <= 1'b0;
+          in_tlast[p]  <= 1'b0;
+          in_tdata[p]  <= {rnd(), rnd()};
+        end
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Expected counters and register shadows
+  // ==========================================================================
+
+  int x_pkt      [4];
+  int x_pkt_hi   [4];
+  int x_unknown  [4];
+  int x_format   [4];
+  int x_acc      [NFL];
+  int x_late     [NFL];
+  int x_taken    [NFL];
+  int x_over     [NFL];
+  int x_err      [NFL];
+  int x_err_hi   [NFL];
+  int x_under    [NFL];
+  longint samples_acc[4];
+
+  int     route_m [4][FLOWS];
+  int     gain_m  [NFL];
+  int     tfill_m [NFL];
+  int     loop_m  [4];
+  longint loop_grace[4];
+  int     hold_cnt;
+  bit     hold_on;
+
+  function automatic void shadow_reset();
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      for (int s = 0; s < FLOWS; s++)
+        route_m[k][s] = (k == s) ? 1 : 0;
+    end
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      gain_m[fl]  = 'h1000;
+      tfill_m[fl] = RING / 2;
+      x_acc[fl]   = 0;
+      x_late[fl]  = 0;
+      x_taken[fl] = 0;
+      x_over[fl]  = 0;
+      x_err[fl]   = 0;
+      x_err_hi[fl] = 0;
+      x_under[fl] = 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      loop_m[p]     = 'h108;
+      loop_grace[p] = 0;
+      x_pkt[p]      = 0;
+      x_pkt_hi[p]   = 0;
+      x_unknown[p]  = 0;
+      x_format[p]   = 0;
+      samples_acc[p] = 0;
+    end
+    hold_cnt = 0;
+    hold_on  = 1'b0;
+  endfunction
+
+  // ==========================================================================
+  // Flow model
+  // ==========================================================================
+
+  int          fl_kind  [NFL];
+  int          fl_seed  [NFL];
+  int unsigned vmap     [NFL][int];
+  int          st       [NFL];
+  int          rp       [NFL];
+  int          head     [NFL];
+  int          xf_kind  [NFL];
+  int          xf_i     [NFL];
+  longint      visits   [NFL];
+  longint      last_corr[NFL];
+  int          align_rp [NFL];
+  longint      align_cyc[NFL];
+  int          lock_t   [NFL];
+  int          locks    [NFL];
+  int          n_drop   [NFL];
+  int          n_ins    [NFL];
+  int          par_drop [NFL][2];
+  int          par_ins  [NFL][2];
+  int          min_gap  [NFL];
+  int          step_plain[NFL];
+  int          step_splice[NFL];
+  logic [31:0] last_obs [NFL];
+  bit          last_obs_v[NFL];
+  bit          cap_on   [NFL];
+  logic [31:0] cap_q    [NFL][$];
+  int          lock_d_min;
+  int          lock_d_max;
+  int          under_slack[NFL];
+
+  function automatic void flows_reset();
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      vmap[fl].delete();
+      st[fl]         = FS_SILENT;
+      xf_kind[fl]    = 0;
+      xf_i[fl]       = 0;
+      visits[fl]     = 0;
+      last_corr[fl]  = -1000;
+      last_obs_v[fl] = 1'b0;
+    end
+  endfunction
+
+  function automatic void flow_stats_reset();
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      locks[fl]       = 0;
+      n_drop[fl]      = 0;
+      n_ins[fl]       = 0;
+      par_drop[fl][0] = 0;
+      par_drop[fl][1] = 0;
+      par_ins[fl][0]  = 0;
+      par_ins[fl][1]  = 0;
+      min_gap[fl]     = 1 << 30;
+      step_plain[fl]  = 0;
+      step_splice[fl] = 0;
+      cap_on[fl]      = 1'b0;
+      cap_q[fl].delete();
+    end
+    lock_d_min = 1 << 30;
+    lock_d_max = -(1 << 30);
+  endfunction
+
+  function automatic logic [31:0] sample_of(input int kind, input int vseed, input int t);
+    /* verilator no_inline_task */
+    if (kind == SK_TRI)
+      return sample_tri(vseed, t);
+    return sample_hash(vseed, t);
+  endfunction
+
+  function automatic logic [31:0] val(input int fl, input int t);
+    int k;
+    k = tm(t);
+    if (vmap[fl].exists(k))
+      return vmap[fl][k];
+    return 32'h0;
+  endfunction
+
+  function automatic bit cov(input int fl, input int t);
+    return vmap[fl].exists(tm(t));
+  endfunction
+
+  // front end took the header
+  function automatic void header_done(input int id);
+    int fl;
+    int p;
+    pk_hcyc[id] = cyc;
+    if (trace)
+      note($sformatf("port %0d header of packet %0d, flow %0d, start 0x%07h, %0d samples", pk_port[id], id,
+                     pk_flow[id], pk_start[id], pk_len[id]));
+    p  = pk_port[id];
+    fl = pk_flow[id];
+    case (pk_out[id])
+      PO_FORMAT, PO_CFG_BAD, PO_ERROR: x_format[p]++;
+      PO_UNKNOWN: x_unknown[p]++;
+      default: ;
+    endcase
+    if (pk_out[id] == PO_ERROR) begin
+      x_pkt_hi[p]++;
+    end else if (pk_pass[id]) begin
+      x_pkt[p]++;
+      x_pkt_hi[p]++;
+    end
+    if (fl >= 0 && pk_pass[id] && pk_out[id] != PO_ERROR && st[fl] == FS_SILENT) begin
+      st[fl]        = FS_WAIT;
+      align_rp[fl]  = tm(pk_start[id] - tfill_m[fl]);
+      head[fl]      = tm(pk_start[id]);
+      align_cyc[fl] = cyc;
+    end
+  endfunction
+
+  // last beat taken
+  function automatic void packet_done(input int id);
+    int fl;
+    int s;
+    int e;
+    pk_ecyc[id] = cyc;
+    fl = pk_flow[id];
+    s  = pk_start[id];
+    case (pk_out[id])
+      PO_ACCEPT: begin
+        x_acc[fl]++;
+        samples_acc[pk_port[id]] += pk_len[id];
+        for (int i = 0; i < pk_len[id]; i++) begin
+          /*verilator unroll_disable*/
+          vmap[fl][tm(s + i)] = words[pk_first[id] + 5 + i];
+        end
+        e = tm(s + pk_len[id]);
+        if (tdiff(e, head[fl]) > 0)
+          head[fl] = e;
+      end
+      PO_LATE:  x_late[fl]++;
+      PO_TAKEN: x_taken[fl]++;
+      PO_OVER:  x_over[fl]++;
+      PO_ERROR: x_err_hi[fl]++;
+      PO_CONFIG: config_done(id);
+      default: ;
+    endcase
+  endfunction
+
+  // ==========================================================================
+  // Status stream
+  // ==========================================================================
+
+  int          stat_mode;
+  int          stat_pct;
+  int          rd_exp     [$];
+  logic [15:0] rsp_addr   [$];
+  logic [31:0] rsp_data   [$];
+  longint      rsp_cyc    [$];
+  int          rd_missing;
+  bit          rd_strict;
+  int          st_state;
+  logic [15:0] st_addr;
+  bit          st_seen;
+  longint      st_cyc;
+  bit          st_stalled;
+  logic [31:0] st_data_q;
+  logic        st_last_q;
+  int          seq_next;
+  int          seq_last;
+  int          cfg_done_pos[int];
+  int          cfg_done_n;
+  int          ack_pos;
+  int          ack_seq;
+  int          acks;
+  int          cfg_hold_seq;
+  int          cfg_loop_seq[4];
+
+  function automatic void status_reset();
+    rd_exp.delete();
+    rsp_addr.delete();
+    rsp_data.delete();
+    rsp_cyc.delete();
+    cfg_done_pos.delete();
+    st_state     = 0;
+    st_seen      = 1'b0;
+    st_stalled   = 1'b0;
+    cfg_done_n   = 0;
+    ack_pos      = -1;
+    ack_seq      = -1;
+    seq_last     = -1;
+    cfg_hold_seq = -1;
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      cfg_loop_seq[p] = -1;
+    end
+  endfunction
+
+  function automatic void config_done(input int id);
+    cfg_done_pos[pk_seq[id]] = cfg_done_n;
+    cfg_done_n++;
+  endfunction
+
+  function automatic bit acked(input int seq);
+    if (seq < 0)
+      return 1'b1;
+    if (!cfg_done_pos.exists(seq))
+      return 1'b0;
+    return ack_pos >= cfg_done_pos[seq];
+  endfunction
+
+  function automatic void got_ack(input int seq);
+    if (!cfg_done_pos.exists(seq))
+      fail($sformatf("acknowledgement of sequence %0d, which no received configuration packet carries", seq));
+    if (cfg_done_pos[seq] < ack_pos)
+      fail($sformatf("acknowledgement of sequence %0d after a newer one", seq));
+    ack_pos = cfg_done_pos[seq];
+    ack_seq = seq;
+    acks++;
+    if (cfg_hold_seq >= 0 && acked(cfg_hold_seq)) begin
+      cfg_hold_seq = -1;
+      hold_cnt = 24;
+    end
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      if (cfg_loop_seq[p] >= 0 && acked(cfg_loop_seq[p])) begin
+        cfg_loop_seq[p] = -1;
+        loop_grace[p] = cyc + 40;
+      end
+    end
+  endfunction
+
+  function automatic void got_response(input logic [15:0] a, input logic [31:0] d, input longint c);
+    while (rd_exp.size() > 0 && 16'(rd_exp[0]) != a) begin
+      if (rd_strict)
+        fail($sformatf("read response for 0x%04h, expected 0x%04h", a, rd_exp[0]));
+      void'(rd_exp.pop_front());
+      rd_missing++;
+    end
+    if (rd_exp.size() == 0)
+      fail($sformatf("read response for 0x%04h, which was never read", a));
+    void'(rd_exp.pop_front());
+    rsp_addr.push_back(a);
+    rsp_data.push_back(d);
+    rsp_cyc.push_back(c);
+  endfunction
+
+  always @(posedge clk) begin : status
+    if (!rst_n) begin
+      stat_tready <= 1'b0;
+    end else begin
+      if (st_stalled && (!stat_tvalid || stat_tdata != st_data_q || stat_tlast != st_last_q))
+        fail("status beat changed before it was accepted");
+      st_stalled = stat_tvalid && !stat_tready;
+      st_data_q  = stat_tdata;
+      st_last_q  = stat_tlast;
+      if (st_state == 1 && stat_tvalid && !st_seen) begin
+        st_seen = 1'b1;
+        st_cyc  = cyc;
+      end
+      if (stat_tvalid && stat_tready) begin
+        if (trace)
+          note($sformatf("status %08h last %0d", stat_tdata, stat_tlast));
+        if (st_state == 0) begin
+          if (stat_tdata[31:28] == MSG_ACK && stat_tdata[27:16] == 12'h000 && stat_tlast)
+            got_ack(int'(stat_tdata[15:0]));
+          else if (stat_tdata[31:28] == MSG_RDATA && stat_tdata[27:16] == 12'h000 && !stat_tlast) begin
+            st_state = 1;
+            st_addr  = stat_tdata[15:0];
+            st_seen  = 1'b0;
+          end else
+            fail($sformatf("malformed status beat 0x%08h last %0d", stat_tdata, stat_tlast));
+        end else begin
+          if (!stat_tlast)
+            fail("read response data beat without tlast");
+          got_response(st_addr, stat_tdata, st_cyc);
+          st_state = 0;
+        end
+      end
+      case (stat_mode)
+        0: stat_tready <= 1'b1;
+        1: stat_tready <= 1'b0;
+        default: stat_tready <= int'(rnd() % 100) < stat_pct;
+      endcase
+    end
+  end
+
+  // ==========================================================================
+  // Outputs: reset, tags, latency and samples
+  // ==========================================================================
+
+  int          rst_age;
+  bit          tag_v;
+  int          tag_prev;
+  bit          jump_pend;
+  int          jump_to;
+  bit          tag_free;
+  bit          anc_v;
+  longint      anc_cyc;
+  longint      anc_lin;
+  int          lref;
+  int          play_min;
+  int          play_max;
+  bit          eg_on;
+  longint      eg_count[4];
+  longint      eg_cycles;
+  longint      checked;
+  longint      unchecked;
+  bit          known_c [4];
+  logic [31:0] contrib_c[4];
+
+  function automatic void check_quiet(input string phase);
+    for (int p = 0; p < 4; p++)
+      if (in_tready[p] !== 1'b0)
+        fail($sformatf("in%0d_tready not low during %s", p, phase));
+    for (int k = 0; k < 4; k++)
+      if (out_tvalid[k] !== 1'b0)
+        fail($sformatf("out%0d_tvalid not low during %s", k, phase));
+    if (stat_tvalid !== 1'b0)
+      fail($sformatf("stat_tvalid not low during %s", phase));
+  endfunction
+
+  function automatic bit loop_on(input int p);
+    return loop_m[p][8] || cyc < loop_grace[p] || cfg_loop_seq[p] >= 0;
+  endfunction
+
+  function automatic int observer(input int p, input int s);
+    if (hold_cnt > 0 || cfg_hold_seq >= 0)
+      return -1;
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      if (route_m[k][s] == (1 << p))
+        return k;
+    end
+    return -1;
+  endfunction
+
+  function automatic int step_of(input logic [31:0] a, input logic [31:0] b);
+    int di;
+    int dq;
+    di = s_i(a) - s_i(b);
+    dq = s_q(a) - s_q(b);
+    if (di < 0)
+      di = -di;
+    if (dq < 0)
+      dq = -dq;
+    return (di > dq) ? di : dq;
+  endfunction
+
+  function automatic void flow_visit(input int fl, input int k);
+    int          p;
+    logic [31:0] obs;
+    logic [31:0] plain;
+    logic [31:0] yd;
+    logic [31:0] yi;
+    logic [31:0] a;
+    logic [31:0] b;
+    int          t;
+    int          d;
+    bit          splice;
+    p = fl / FLOWS;
+    obs = (k >= 0) ? out_tdata[k] : 32'h0;
+    known_c[p]   = 1'b1;
+    contrib_c[p] = 32'h0;
+    splice = 1'b0;
+    visits[fl]++;
+    case (st[fl])
+      FS_FREE: known_c[p] = 1'b0;
+
+      FS_WAIT: begin
+        if (k < 0) begin
+          known_c[p] = 1'b0;
+          if (hold_cnt == 0 && cfg_hold_seq < 0) begin
+            st[fl] = FS_FREE;
+            note($sformatf("flow %0d.%0d waits unobserved and is no longer checked", p, fl % FLOWS));
+          end
+        end else if (obs != 32'h0) begin
+          t = -1;
+          for (int i = 0; i < 3 * RING; i++)
+            if (t < 0 && cov(fl, align_rp[fl] + i))
+              t = tm(align_rp[fl] + i);
+          if (t < 0)
+            fail($sformatf("flow %0d.%0d plays 0x%08h before any accepted sample", p, fl % FLOWS, obs));
+          x_under[fl] += tdiff(t, align_rp[fl]);
+
+          // leading samples of value 0 look like silence
+          while (gain_apply(gain_m[fl], val(fl, t)) == 32'h0 && cov(fl, t + 1))
+            t = tm(t + 1);
+          plain = gain_apply(gain_m[fl], val(fl, t));
+          if (obs != plain)
+            fail($sformatf("flow %0d.%0d first sample 0x%08h, expected 0x%08h of time 0x%07h", p, fl % FLOWS,
+                           obs, plain, t));
+          // cycles from the aligning header to the visit that played align_rp
+          d = int'(cyc - (PLAY_EXP + 1) - align_cyc[fl]) - 8 * tdiff(t, align_rp[fl]);
+          if (d < 1 || d > 40)
+            fail($sformatf("flow %0d.%0d plays time 0x%07h %0d cycles after its aligning header, expected %0d to %0d",
+                           p, fl % FLOWS, t, int'(cyc - (PLAY_EXP + 1) - align_cyc[fl]),
+                           8 * tdiff(t, align_rp[fl]) + 1, 8 * tdiff(t, align_rp[fl]) + 40));
+          if (d < lock_d_min)
+            lock_d_min = d;
+          if (d > lock_d_max)
+            lock_d_max = d;
+          st[fl]     = FS_LOCKED;
+          last_obs_v[fl] = 1'b0;
+          rp[fl]     = tm(t + 1);
+          lock_t[fl] = t;
+          locks[fl]++;
+          contrib_c[p] = obs;
+          last_corr[fl] = -1000;
+        end
+      end
+
+      FS_LOCKED: begin
+        if (tdiff(head[fl], rp[fl]) <= 0) begin
+          st[fl] = FS_SILENT;
+          under_slack[fl]++;
+          xf_kind[fl] = 0;
+          vmap[fl].delete();
+        end else if (xf_kind[fl] != 0) begin
+          b = val(fl, rp[fl]);
+          a = (xf_kind[fl] == 1) ? val(fl, rp[fl] - 1) : val(fl, rp[fl] + 1);
+          if (!cov(fl, rp[fl]))
+            x_under[fl]++;
+          else
+            contrib_c[p] = gain_apply(gain_m[fl], crossfade(a, b, xf_i[fl]));
+          if (!cov(fl, (xf_kind[fl] == 1) ? rp[fl] - 1 : rp[fl] + 1) && cov(fl, rp[fl]))
+            known_c[p] = 1'b0;
+          splice = 1'b1;
+          xf_i[fl]++;
+          if (xf_i[fl] == 8)
+            xf_kind[fl] = 0;
+          rp[fl] = tm(rp[fl] + 1);
+        end else begin
+          plain = cov(fl, rp[fl]) ? gain_apply(gain_m[fl], val(fl, rp[fl])) : 32'h0;
+          contrib_c[p] = plain;
+          if (k >= 0 && obs != plain && loop_on(p)) begin
+            yd = cov(fl, rp[fl] + 1) ? gain_apply(gain_m[fl], crossfade(val(fl, rp[fl]), val(fl, rp[fl] + 1), 0)) : 32'h0;
+            yi = cov(fl, rp[fl] - 1) ? gain_apply(gain_m[fl], crossfade(val(fl, rp[fl]), val(fl, rp[fl] - 1), 0)) : 32'h0;
+            if (obs == yd && cov(fl, rp[fl] + 1)) begin
+              rp[fl] = tm(rp[fl] + 1);
+              xf_kind[fl] = 1;
+              n_drop[fl]++;
+              par_drop[fl][rp[fl] & 1]++;
+            end else if (obs == yi && cov(fl, rp[fl] - 1)) begin
+              rp[fl] = tm(rp[fl] - 1);
+              xf_kind[fl] = 2;
+              n_ins[fl]++;
+              par_ins[fl][rp[fl] & 1]++;
+            end else begin
+              fail($sformatf("flow %0d.%0d at time 0x%07h plays 0x%08h: neither the sample 0x%08h nor a splice (drop 0x%08h, insert 0x%08h)",
+                             p, fl % FLOWS, rp[fl], obs, plain, yd, yi));
+            end
+            if (visits[fl] - last_corr[fl] < 16)
+              fail($sformatf("flow %0d.%0d corrections %0d visits apart", p, fl % FLOWS, visits[fl] - last_corr[fl]));
+            if (last_corr[fl] >= 0 && int'(visits[fl] - last_corr[fl]) < min_gap[fl])
+              min_gap[fl] = int'(visits[fl] - last_corr[fl]);
+            last_corr[fl] = visits[fl];
+            xf_i[fl] = 1;
+            contrib_c[p] = obs;
+            splice = 1'b1;
+          end else if (!cov(fl, rp[fl])) begin
+            x_under[fl]++;
+          end
+          rp[fl] = tm(rp[fl] + 1);
+        end
+      end
+
+      default: ;
+    endcase
+
+    if (k >= 0 && st[fl] == FS_LOCKED) begin
+      if (last_obs_v[fl] && obs != 32'h0 && last_obs[fl] != 32'h0) begin
+        if (splice) begin
+          if (step_of(obs, last_obs[fl]) > step_splice[fl])
+            step_splice[fl] = step_of(obs, last_obs[fl]);
+        end else if (step_of(obs, last_obs[fl]) > step_plain[fl]) begin
+          step_plain[fl] = step_of(obs, last_obs[fl]);
+        end
+      end
+      last_obs[fl]   = obs;
+      last_obs_v[fl] = 1'b1;
+    end
+    if (k >= 0 && cap_on[fl] && obs != 32'h0)
+      cap_q[fl].push_back(obs);
+  endfunction
+
+  function automatic void observe();
+    logic [7:0]  tag;
+    int          lin7;
+    int          s;
+    longint      now;
+    int          play;
+    longint      si;
+    longint      sq;
+    bit          ok;
+    logic [31:0] expv;
+
+    tag = out_tuser[0];
+    if (trace)
+      note($sformatf("tag %02h out %08h %08h %08h %08h", tag, out_tdata[0], out_tdata[1], out_tdata[2], out_tdata[3]));
+    for (int k = 1; k < 4; k++)
+      if (out_tuser[k] != tag)
+        fail($sformatf("out%0d_tuser 0x%02h differs from out0_tuser 0x%02h", k, out_tuser[k], tag));
+    if (tag[3])
+      fail($sformatf("tag 0x%02h holds a slot beyond the last flow", tag));
+    lin7 = {tag[7:4], tag[2:0]};
+
+    // tag sequence
+    if (tag_v && !tag_free && lin7 != (tag_prev + 1) % 128) begin
+      if (jump_pend && lin7 == jump_to)
+        jump_pend = 1'b0;
+      else
+        fail($sformatf("tag 0x%02h follows tag 0x%02h", tag, {tag_prev[6:3], 1'b0, tag_prev[2:0]}));
+    end
+    tag_v    = 1'b1;
+    tag_prev = lin7;
+
+    // latency against the read reference time
+    if (anc_v) begin
+      now  = (anc_lin + (cyc - anc_cyc)) % 128;
+      play = int'((now - lin7 + 256) % 128) - lref - 1;
+      if (play < play_min)
+        play_min = play;
+      if (play > play_max)
+        play_max = play;
+      if (play != PLAY_EXP)
+        fail($sformatf("tag 0x%02h on the pins %0d cycles after the counter held it: playout latency %0d, expected %0d",
+                       tag, play + lref + 1, play, PLAY_EXP));
+    end
+
+    // visits of slot s in the four partitions
+    s = tag[2:0];
+    for (int p = 0; p < 4; p++)
+      flow_visit(p * FLOWS + s, observer(p, s));
+
+    // sums
+    for (int k = 0; k < 4; k++) begin
+      si = 0;
+      sq = 0;
+      ok = 1'b1;
+      for (int p = 0; p < 4; p++)
+        if (route_m[k][s][p]) begin
+          if (!known_c[p])
+            ok = 1'b0;
+          si += s_i(contrib_c[p]);
+          sq += s_q(contrib_c[p]);
+        end
+      expv = iq(sat16(si), sat16(sq));
+      if (ok && hold_cnt == 0 && cfg_hold_seq < 0) begin
+        checked++;
+        if (out_tdata[k] != expv)
+          fail($sformatf("out%0d tag 0x%02h sample 0x%08h, expected 0x%08h", k, tag, out_tdata[k], expv));
+      end else begin
+        unchecked++;
+      end
+      if (eg_on && out_tdata[k] != 32'h0)
+        eg_count[k]++;
+    end
+    if (eg_on)
+      eg_cycles++;
+  endfunction
+
+  always @(posedge clk) begin : outputs
+    if (!rst_n) begin
+      if (rst_age != 0) begin
+        tag_v = 1'b0;
+        anc_v = 1'b0;
+        flows_reset();
+        status_reset();
+      end
+      rst_age = 0;
+
+      // At power-up the first edge samples whatever the flops started with.
+      if (cyc >= 2)
+        check_quiet("reset");
+    end else begin
+      if (rst_age < 1000000)
+        rst_age++;
+      if (rst_age <= 2) begin
+        check_quiet("the internal reset");
+      end else begin
+        if (rst_age == 4)
+          for (int p = 0; p < 4; p++)
+            if (!in_tready[p])
+              fail($sformatf("in%0d_tready still low 4 cycles after rst_n rose", p));
+        if (rst_age >= 4) begin
+          for (int k = 0; k < 4; k++) begin
+            if (out_tvalid[k] !== 1'b1)
+              fail($sformatf("out%0d_tvalid low outside reset", k));
+            if (rst_age < 24 && out_tdata[k] !== 32'h0)
+              fail($sformatf("out%0d presents 0x%08h right after reset", k, out_tdata[k]));
+          end
+
+          // tags follow the counter once the playout pipeline has filled
+          if (rst_age >= 24)
+            observe();
+        end
+      end
+      if (hold_cnt > 0)
+        hold_cnt--;
+    end
+  end
+
+  // ==========================================================================
+  // Configuration and register access
+  // ==========================================================================
+
+  // Loops from here on carry unroll_disable. Verilator inlines every task
+  // into the test processes, and unrolled loops make those too large to compile.
+
+  logic [31:0] cmd_buf[$];
+  bit          cmd_hold;
+  int          cmd_loop;
+  int          ref_loop[4];
+  int          read_drops_exp;
+
+  logic [15:0] ck_addr [$];
+  int          ck_shift[$];
+  longint      ck_mask [$];
+  longint      ck_lo   [$];
+  longint      ck_hi   [$];
+  string       ck_name [$];
+  int          ck_issued;
+
+  function automatic void shadow_write(input logic [15:0] addr, input logic [31:0] d);
+    logic [15:0] a;
+    int          p;
+    int          off;
+    a = addr & 16'hFFFC;
+    if (!a[15]) begin
+      if (a >= 16'h0200 && a < 16'h0300 && a[5:0] < 6'(4 * FLOWS)) begin
+        route_m[a[7:6]][a[5:2]] = int'(d[3:0]);
+        cmd_hold = 1'b1;
+      end
+      if (a == A_REF_TIME) begin
+        jump_pend = 1'b1;
+        jump_to   = {d[7:4], (d[3:0] >= FLOWS) ? 3'd0 : d[2:0]};
+        anc_v     = 1'b0;
+      end
+    end else begin
+      p   = a[14:13];
+      off = int'(a[12:0]);
+      if (off < 'h20 * FLOWS && off % 'h20 == R_GAIN) begin
+        gain_m[p * FLOWS + off / 'h20] = int'(d[15:0]);
+        cmd_hold = 1'b1;
+      end
+      if (off < 'h20 * FLOWS && off % 'h20 == R_TARGET_FILL)
+        tfill_m[p * FLOWS + off / 'h20] = int'(d[7:0]);
+      if (off == R_LOOP) begin
+        loop_m[p] = int'(d[8:0]);
+        cmd_loop  = cmd_loop | (1 << p);
+      end
+    end
+  endfunction
+
+  function automatic void cmd_write(input logic [15:0] a, input logic [31:0] d);
+    cmd_buf.push_back({2'b01, 14'(rnd()), a});
+    cmd_buf.push_back(d);
+    shadow_write(a, d);
+  endfunction
+
+  function automatic void cmd_read(input logic [15:0] a);
+    cmd_buf.push_back({2'b10, 14'(rnd()), a});
+    cmd_buf.push_back(rnd());
+  endfunction
+
+  // configuration packets of at most 64 commands each
+  function automatic int cfg_flush(input bit force_empty = 1'b0);
+    int id;
+    int k;
+    int nreads;
+    logic [31:0] w;
+    id = -1;
+    while (cmd_buf.size() > 0 || force_empty) begin
+      force_empty = 1'b0;
+      k = 0;
+      nreads = 0;
+      while (k < cmd_buf.size() / 2 && k < 64 && !(nreads == READ_QUEUE && cmd_buf[2 * k][31:30] == 2'b10)) begin
+        if (cmd_buf[2 * k][31:30] == 2'b10)
+          nreads++;
+        k++;
+      end
+      id = new_packet(0, FL_CFG, 0, 0, PO_CONFIG, 0);
+      put_word(id, {4'h1, 12'(rnd()), 16'(5 + 2 * k)});
+      put_word(id, CFG_STREAM_ID);
+      put_word(id, {16'(rnd()), 16'(seq_next)});
+      put_word(id, rnd());
+      put_word(id, rnd());
+      for (int i = 0; i < 2 * k; i++) begin
+        /*verilator unroll_disable*/
+        w = cmd_buf.pop_front();
+        put_word(id, w);
+        if (i % 2 == 0 && w[31:30] == 2'b10)
+          rd_exp.push_back(int'(w[15:0]));
+      end
+      pk_seq[id] = seq_next;
+      seq_last   = seq_next;
+      seq_next   = (seq_next + 1) % 65536;
+      send_now(id);
+    end
+    if (id >= 0) begin
+      if (cmd_hold)
+        cfg_hold_seq = seq_last;
+      for (int p = 0; p < 4; p++) begin
+        /*verilator unroll_disable*/
+        if (cmd_loop[p])
+          cfg_loop_seq[p] = seq_last;
+      end
+    end
+    cmd_hold = 1'b0;
+    cmd_loop = 0;
+    return id;
+  endfunction
+
+  task automatic cfg_wait();
+    longint t0;
+    t0 = cyc;
+    while (!(acked(seq_last) && rd_exp.size() == 0)) begin
+      @(posedge clk);
+      if (cyc - t0 > 20000)
+        fail($sformatf("configuration sequence %0d not acknowledged, %0d reads outstanding", seq_last, rd_exp.size()));
+    end
+  endtask
+
+  task automatic cfg_apply();
+    void'(cfg_flush());
+    cfg_wait();
+  endtask
+
+  task automatic rsp_pop(output logic [15:0] a, output logic [31:0] d, output longint c);
+    longint t0;
+    t0 = cyc;
+    while (rsp_addr.size() == 0) begin
+      @(posedge clk);
+      if (cyc - t0 > 20000)
+        fail("read response missing");
+    end
+    a = rsp_addr.pop_front();
+    d = rsp_data.pop_front();
+    c = rsp_cyc.pop_front();
+  endtask
+
+  function automatic void ck(input logic [15:0] a, input int shift, input longint mask, input longint lo,
+                             input longint hi, input string name);
+    ck_addr.push_back(a);
+    ck_shift.push_back(shift);
+    ck_mask.push_back(mask);
+    ck_lo.push_back(lo);
+    ck_hi.push_back(hi);
+    ck_name.push_back(name);
+  endfunction
+
+  function automatic void ck_eq(input logic [15:0] a, input longint mask, input longint v, input string name);
+    ck(a, 0, mask, v & mask, v & mask, name);
+  endfunction
+
+  // Reads go out eight at a time: commands run one a cycle and responses
+  // leave at two beats each, so a longer burst would find the queue full.
+  function automatic void ck_issue();
+    for (int i = ck_issued; i < ck_addr.size() && i < ck_issued + READ_QUEUE; i++) begin
+      /*verilator unroll_disable*/
+      cmd_read(ck_addr[i]);
+    end
+    ck_issued = (ck_addr.size() < ck_issued + READ_QUEUE) ? ck_addr.size() : ck_issued + READ_QUEUE;
+    void'(cfg_flush());
+  endfunction
+
+  task automatic ck_run(input string label);
+    logic [15:0] a;
+    logic [31:0] d;
+    longint      c;
+    longint      v;
+    int          n;
+    void'(cfg_flush());
+    n = ck_addr.size();
+    for (int i = 0; i < n; i++) begin
+      /*verilator unroll_disable*/
+      if (ck_issued == 0)
+        ck_issue();
+      rsp_pop(a, d, c);
+      ck_issued--;
+      if (a != ck_addr[0])
+        fail($sformatf("%s: response for 0x%04h, expected 0x%04h", label, a, ck_addr[0]));
+      v = (longint'(d) >> ck_shift[0]) & ck_mask[0];
+      if (v < ck_lo[0] || v > ck_hi[0]) begin
+        if (ck_lo[0] == ck_hi[0])
+          fail($sformatf("%s: %s (0x%04h) reads %0d (0x%08h), expected %0d", label, ck_name[0], a, v, d, ck_lo[0]));
+        else
+          fail($sformatf("%s: %s (0x%04h) reads %0d (0x%08h), expected %0d to %0d", label, ck_name[0], a, v, d,
+                         ck_lo[0], ck_hi[0]));
+      end
+      void'(ck_addr.pop_front());
+      void'(ck_shift.pop_front());
+      void'(ck_mask.pop_front());
+      void'(ck_lo.pop_front());
+      void'(ck_hi.pop_front());
+      void'(ck_name.pop_front());
+    end
+    cfg_wait();
+    note($sformatf("check %s: %0d registers as expected", label, n));
+  endtask
+
+  task automatic reg_read(input logic [15:0] addr, output logic [31:0] d, output longint c);
+    logic [15:0] a;
+    cmd_read(addr);
+    void'(cfg_flush());
+    rsp_pop(a, d, c);
+    if (a != addr)
+      fail($sformatf("response for 0x%04h, expected 0x%04h", a, addr));
+  endtask
+
+  // reference time and loop delays
+  task automatic anchor(input bit loops = 1'b1);
+    logic [15:0] a;
+    logic [31:0] d;
+    longint      c;
+    int          lo;
+    int          hi;
+    if (loops) begin
+      for (int p = 0; p < 4; p++) begin
+        /*verilator unroll_disable*/
+        cmd_read(16'(A_REF_LOOP + 4 * p));
+      end
+      void'(cfg_flush());
+      lo = 1 << 30;
+      hi = 0;
+      for (int p = 0; p < 4; p++) begin
+        /*verilator unroll_disable*/
+        rsp_pop(a, d, c);
+        ref_loop[p] = int'(d[7:0]);
+        if (d[31:8] != 0)
+          fail($sformatf("REF_LOOP[%0d] reads 0x%08h, wider than 8 bits", p, d));
+        if (ref_loop[p] != 2 * REF_LATENCY)
+          fail($sformatf("REF_LOOP[%0d] reads %0d, expected %0d", p, ref_loop[p], 2 * REF_LATENCY));
+        if (ref_loop[p] < lo)
+          lo = ref_loop[p];
+        if (ref_loop[p] > hi)
+          hi = ref_loop[p];
+      end
+      lref = hi / 2;
+    end
+    reg_read(A_REF_TIME, d, c);
+    if (d[3:0] >= FLOWS)
+      fail($sformatf("REF_TIME reads 0x%08h, slot beyond the last flow", d));
+    anc_lin = ((longint'(d[31:4]) * FLOWS) + d[3:0]);
+    anc_cyc = c;
+    anc_v   = 1'b1;
+  endtask
+
+  function automatic longint ref_now(input longint c);
+    return (anc_lin + (c - anc_cyc)) % (longint'(1) << (TIME_BITS + 3));
+  endfunction
+
+  // ==========================================================================
+  // Test helpers
+  // ==========================================================================
+
+  int     sid_m[NFL];
+  longint abs_next[NFL];
+
+  task automatic wait_cycles(input int n);
+    repeat (n) @(posedge clk);
+  endtask
+
+  // rst_n moves at the falling edge, away from the edge that samples it
+  task automatic reset_dut(input int n);
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(posedge clk);
+    flush_req = 1'b1;
+    shadow_reset();
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      under_slack[fl] = 0;
+    end
+    jump_pend = 1'b0;
+    read_drops_exp = 0;
+    rd_missing = 0;
+    repeat (n - 1) @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic boot();
+    reset_dut(8);
+    wait_cycles(6);
+    anchor();
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      ck_eq(a_part(p, R_LOOP), 'h1FF, 'h108, $sformatf("LOOP[%0d]", p));
+      for (int f = 0; f < FLOWS; f += FLOWS - 1) begin
+        /*verilator unroll_disable*/
+        ck_eq(a_flow(p, f, R_GAIN), 'hFFFF, 'h1000, $sformatf("GAIN[%0d][%0d]", p, f));
+        ck_eq(a_flow(p, f, R_TARGET_FILL), 'hFF, RING / 2, $sformatf("TARGET_FILL[%0d][%0d]", p, f));
+      end
+    end
+    ck_run("partition registers after the power-up reset");
+    note($sformatf("reset done, REF_LOOP %0d %0d %0d %0d, reference time anchored", ref_loop[0], ref_loop[1],
+                   ref_loop[2], ref_loop[3]));
+  endtask
+
+  function automatic void streams(input int p, input logic [7:0] mask);
+    for (int f = 0; f < FLOWS; f++) begin
+      /*verilator unroll_disable*/
+      if (mask[f])
+        cmd_write(a_stream_id(p, f), sid_m[p * FLOWS + f]);
+    end
+    cmd_write(a_stream_en(p), {24'h0, mask});
+  endfunction
+
+  // output k sums slot s of partition k only
+  function automatic void routes_own();
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      for (int s = 0; s < FLOWS; s++)
+        cmd_write(a_route(k, s), 32'(1 << k));
+    end
+  endfunction
+
+  function automatic int data_packet(input int p, input int f, input longint abs_t, input int n, input int vseed,
+                                     input int outcome, input longint due);
+    int fl;
+    int id;
+    fl = p * FLOWS + f;
+    id = new_packet(p, fl, tm(abs_t), n, outcome, due);
+    put_word(id, {4'h1, 12'(rnd()), 16'(n + HEADER_WORDS)});
+    put_word(id, sid_m[fl]);
+    put_word(id, 32'(abs_t / SPS));
+    put_word(id, rnd());
+    put_word(id, 32'(abs_t % SPS));
+    for (int i = 0; i < n; i++) begin
+      /*verilator unroll_disable*/
+      put_word(id, sample_of(fl_kind[fl], vseed, tm(abs_t + i)));
+    end
+    return id;
+  endfunction
+
+  // One sample per rotation: packet j leaves when the flow's playout is n/2
+  // samples short of the target ahead of it, so the fill swings around the target.
+  function automatic longint plan_nominal(input int p, input int f, input longint abs0, input int n,
+                                          input longint c0, input int count, input int first = 0);
+    int     fl;
+    longint due;
+    fl = p * FLOWS + f;
+    due = c0;
+    for (int j = first; j < count; j++) begin
+      /*verilator unroll_disable*/
+      due = (j == 0) ? c0 : c0 + 8 * (longint'(j) * n + n / 2);
+      send_at(data_packet(p, f, abs0 + longint'(j) * n, n, fl_seed[fl], PO_ACCEPT, due));
+    end
+    abs_next[fl] = abs0 + longint'(count) * n;
+    return due;
+  endfunction
+
+  task automatic wait_sent(input int p);
+    longint t0;
+    t0 = cyc;
+    while (sched_q[p].size() > 0 || asap_q[p].size() > 0 || cur[p] >= 0) begin
+      @(posedge clk);
+      if (cyc - t0 > 100000)
+        fail($sformatf("port %0d never finished sending", p));
+    end
+  endtask
+
+  task automatic wait_all_sent();
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      wait_sent(p);
+    end
+  endtask
+
+  task automatic wait_state(input logic [31:0] flows, input int state, input int limit, input string what);
+    longint t0;
+    bit     done;
+    t0 = cyc;
+    done = 1'b0;
+    while (!done) begin
+      done = 1'b1;
+      for (int fl = 0; fl < NFL; fl++) begin
+        /*verilator unroll_disable*/
+        if (flows[fl] && st[fl] != state)
+          done = 1'b0;
+      end
+      if (!done) begin
+        @(posedge clk);
+        if (cyc - t0 > limit)
+          for (int fl = 0; fl < NFL; fl++) begin
+            /*verilator unroll_disable*/
+            if (flows[fl] && st[fl] != state)
+              fail($sformatf("flow %0d.%0d not %s after %0d cycles (state %0d)", fl / FLOWS, fl % FLOWS, what,
+                             limit, st[fl]));
+          end
+      end
+    end
+  endtask
+
+  // the flow's rp now, from the last visit seen on the pins
+  function automatic int rp_now(input int fl);
+    return tm(rp[fl] + 2);
+  endfunction
+
+  function automatic void ck_top(input string label);
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      ck(a_pkt_count(p), 0, 'hFFFF, x_pkt[p], x_pkt_hi[p], $sformatf("PKT_COUNT[%0d]", p));
+      ck_eq(16'(a_pkt_count(p) + 4), 'hFFFF, x_unknown[p], $sformatf("DROP_UNKNOWN[%0d]", p));
+      ck_eq(16'(a_pkt_count(p) + 8), 'hFFFF, x_format[p], $sformatf("DROP_FORMAT[%0d]", p));
+    end
+    ck_eq(A_READ_DROPS, 'hFFFF, read_drops_exp, "READ_DROPS");
+  endfunction
+
+  function automatic void ck_flow(input int fl);
+    int    p;
+    int    f;
+    string n;
+    p = fl / FLOWS;
+    f = fl % FLOWS;
+    n = $sformatf("[%0d][%0d]", p, f);
+    ck_eq(a_flow(p, f, R_ACCEPTED), 'hFFFF, x_acc[fl], {"ACCEPTED", n});
+    ck(a_flow(p, f, R_DROPS), 0, 'hFF, x_late[fl], x_late[fl], {"DROPS late", n});
+    ck(a_flow(p, f, R_DROPS), 8, 'hFF, x_taken[fl], x_taken[fl], {"DROPS slot taken", n});
+    ck(a_flow(p, f, R_DROPS), 16, 'hFF, x_over[fl], x_over[fl], {"DROPS overflow", n});
+    ck(a_flow(p, f, R_DROPS), 24, 'hFF, x_err[fl], x_err_hi[fl], {"DROPS error", n});
+    if (st[fl] != FS_WAIT)
+      ck(a_flow(p, f, R_UNDERRUN), 0, 'hFFFF, x_under[fl], x_under[fl] + under_slack[fl], {"UNDERRUN", n});
+    ck(a_flow(p, f, R_CORRECTIONS), 0, 'hFF, n_drop[fl] % 256, n_drop[fl] % 256, {"CORRECTIONS drops", n});
+    ck(a_flow(p, f, R_CORRECTIONS), 8, 'hFF, n_ins[fl] % 256, n_ins[fl] % 256, {"CORRECTIONS inserts", n});
+    if (st[fl] == FS_SILENT) begin
+      ck(a_flow(p, f, R_FILL), 0, 'h1FFFF, 0, 0, {"FILL (drained)", n});
+    end else if (st[fl] == FS_LOCKED) begin
+      ck(a_flow(p, f, R_FILL), 16, 1, 1, 1, {"FILL aligned", n});
+      ck(a_flow(p, f, R_FILL), 8, 'hFF, 0, DESCS, {"FILL descriptors", n});
+      ck(a_flow(p, f, R_FILL), 0, 'hFF, 1, RING, {"FILL fill", n});
+    end
+  endfunction
+
+  // while every flow plays without a gap: underruns and fill
+  task automatic check_steady(input string label, input logic [31:0] flows);
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      if (flows[fl] && st[fl] == FS_LOCKED) begin
+        ck_eq(a_flow(fl / FLOWS, fl % FLOWS, R_UNDERRUN), 'hFFFF, x_under[fl],
+              $sformatf("UNDERRUN[%0d][%0d]", fl / FLOWS, fl % FLOWS));
+        ck(a_flow(fl / FLOWS, fl % FLOWS, R_FILL), 16, 1, 1, 1, $sformatf("FILL aligned[%0d][%0d]", fl / FLOWS, fl % FLOWS));
+        ck(a_flow(fl / FLOWS, fl % FLOWS, R_FILL), 0, 'hFF, 1, RING, $sformatf("FILL fill[%0d][%0d]", fl / FLOWS, fl % FLOWS));
+      end
+    end
+    ck_run(label);
+  endtask
+
+  task automatic check_counters(input string label, input logic [31:0] flows);
+    ck_top(label);
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      if (flows[fl] && st[fl] != FS_FREE)
+        ck_flow(fl);
+    end
+    ck_run(label);
+  endtask
+
+  task automatic check_samples(input longint least);
+    if (checked < least)
+      fail($sformatf("only %0d output samples checked, at least %0d needed", checked, least));
+    note($sformatf("check outputs: %0d samples equal the model, %0d not compared", checked, unchecked));
+  endtask
+
+  function automatic void bench_init();
+    rng = 32'h1234_5678 ^ (32'(seed) * 32'h9E37_79B9);
+    if (rng == 0)
+      rng = 1;
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      cur[p]        = -1;
+      gap_pct[p]    = 0;
+      beats_acc[p]  = 0;
+      in_tvalid[p]  = 1'b0;
+      in_tlast[p]   = 1'b0;
+      in_tkeep[p]   = 8'hFF;
+      in_tdata[p]   = 64'h0;
+    end
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      fl_kind[fl]  = SK_HASH;
+      fl_seed[fl]  = fl * 7919 + seed * 104729;
+      sid_m[fl]    = stream_of(fl / FLOWS, fl % FLOWS);
+      under_slack[fl] = 0;
+      abs_next[fl] = 0;
+    end
+    flush_req   = 1'b0;
+    cfg_tail    = 1'b0;
+    in0_back    = 1'b0;
+    in0_low     = 0;
+    in0_low_max = 0;
+    stat_mode   = 0;
+    stat_pct    = 100;
+    stat_tready = 1'b0;
+    rd_strict   = 1'b1;
+    rd_missing  = 0;
+    ck_issued   = 0;
+    seq_next    = 1;
+    acks        = 0;
+    cmd_hold    = 1'b0;
+    cmd_loop    = 0;
+    rst_age     = 0;
+    tag_v       = 1'b0;
+    tag_free    = 1'b0;
+    jump_pend   = 1'b0;
+    anc_v       = 1'b0;
+    lref        = REF_LATENCY;
+    play_min    = 1 << 30;
+    play_max    = -(1 << 30);
+    eg_on       = 1'b0;
+    eg_cycles   = 0;
+    checked     = 0;
+    unchecked   = 0;
+    read_drops_exp = 0;
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      eg_count[k] = 0;
+    end
+    shadow_reset();
+    flows_reset();
+    flow_stats_reset();
+    status_reset();
+  endfunction
+
+  // ==========================================================================
+  // Figures
+  // ==========================================================================
+
+  function automatic real msps(input longint samples, input longint cycles);
+    return real'(samples) * real'(clock_mhz) / real'(cycles);
+  endfunction
+
+  // Sustained ingress rate: the samples of the packets due in the window over
+  // the window's length. A packet that is taken later than one period of its
+  // flow (8n cycles) after it fell due shows a port that falls behind, and
+  // its excess delay lengthens the window.
+  function automatic real ingress_rate(input int p, input longint w0, input longint w1, output real offered);
+    longint sum;
+    longint lag;
+    sum = 0;
+    lag = 0;
+    for (int id = 0; id < pk_first.size(); id++) begin
+      /*verilator unroll_disable*/
+      if (pk_port[id] == p && pk_flow[id] >= 0 && pk_due[id] >= w0 && pk_due[id] < w1) begin
+        if (pk_out[id] != PO_ACCEPT || pk_ecyc[id] < 0)
+          fail($sformatf("port %0d packet %0d due in the window was not taken", p, id));
+        sum += pk_len[id];
+        if (pk_ecyc[id] - pk_due[id] - 8 * pk_len[id] > lag)
+          lag = pk_ecyc[id] - pk_due[id] - 8 * pk_len[id];
+      end
+    end
+    offered = msps(sum, w1 - w0);
+    return msps(sum, w1 - w0 + lag);
+  endfunction
+
+  task automatic latency_figures();
+    int lo;
+    int hi;
+    if (play_min > play_max)
+      fail("no output tag was compared with the reference time");
+    if (play_min != play_max)
+      fail($sformatf("playout latency varies from %0d to %0d", play_min, play_max));
+    lo = 1 << 30;
+    hi = 0;
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      if (ref_loop[p] < lo)
+        lo = ref_loop[p];
+      if (ref_loop[p] > hi)
+        hi = ref_loop[p];
+    end
+    note($sformatf("check latencies: playout %0d cycles, REF_LOOP %0d %0d %0d %0d", play_max, ref_loop[0],
+                   ref_loop[1], ref_loop[2], ref_loop[3]));
+    $display("FIGURE playout_latency_cycles %0d", play_max);
+    $display("FIGURE ref_latency_cycles %0d", hi / 2);
+    $display("FIGURE ref_latency_spread_cycles %0d", hi / 2 - lo / 2);
+  endtask
+
+  // ==========================================================================
+  // Test: workload
+  // ==========================================================================
+
+  // Every flow of every port at one sample per rotation. Output k sums the
+  // slots of partition k, so each output carries eight flows. The egress rate
+  // counts the samples that an output presents with tvalid and a value other
+  // than silence, per second, over the steady window.
+  task automatic t_workload();
+    longint c0;
+    longint w0;
+    longint w1;
+    int     n;
+    int     fl;
+    real    r;
+    real    offered;
+    real    least;
+    real    least_offered;
+    watchdog = 20000;
+    boot();
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      streams(p, 8'hFF);
+    end
+    routes_own();
+    cfg_apply();
+
+    c0 = cyc + 16;
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      for (int f = 0; f < FLOWS; f++) begin
+        n  = (f % 2 == 0) ? 32 : ((f % 4 == 1) ? 16 : 64);
+        fl = p * FLOWS + f;
+        void'(plan_nominal(p, f, 64'd40_000_000 + longint'(fl) * 1_234_567 + rnd_range(0, 999), n,
+                           c0 + 32 * f + 8 * p, 7168 / (8 * n)));
+      end
+    end
+    wait_state('1, FS_LOCKED, 1500, "playing");
+    note("all 32 flows play");
+
+    w0 = c0 + 1024;
+    w1 = w0 + 4096;
+    while (cyc < w0)
+      @(posedge clk);
+    eg_on = 1'b1;
+    $display("FIGURE steady_start_ns %0d", longint'(real'(cyc) * period_ns));
+    while (cyc < w1)
+      @(posedge clk);
+    eg_on = 1'b0;
+    $display("FIGURE steady_end_ns %0d", longint'(real'(cyc) * period_ns));
+    check_steady("steady underruns and fill", '1);
+
+    wait_all_sent();
+    wait_state('1, FS_SILENT, 2000, "drained");
+    wait_cycles(16);
+    check_counters("drained counters", '1);
+    check_samples(25000);
+
+    least = 1.0e9;
+    least_offered = 1.0e9;
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      r = ingress_rate(p, w0, w1, offered);
+      note($sformatf("port %0d offered %0.1f Msps, took %0.1f Msps without loss", p, offered, r));
+      if (r < least)
+        least = r;
+      if (offered < least_offered)
+        least_offered = offered;
+    end
+    if (least_offered < 115.0)
+      fail($sformatf("workload offers only %0.1f Msps on a port", least_offered));
+    $display("FIGURE ingress_msps %0.1f", least);
+    least = 1.0e9;
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      r = msps(eg_count[k], eg_cycles);
+      note($sformatf("out%0d presents %0.1f Msps", k, r));
+      if (r < least)
+        least = r;
+    end
+    $display("FIGURE egress_msps %0.1f", least);
+    latency_figures();
+  endtask
+
+  // ==========================================================================
+  // Test: burst
+  // ==========================================================================
+
+  task automatic t_burst();
+    longint c0;
+    longint last;
+    longint beats;
+    longint abs_t[NFL];
+    int     n;
+    int     id;
+    real    r;
+    real    least;
+    watchdog = 12000;
+    boot();
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      streams(p, 8'hFF);
+      for (int f = 0; f < FLOWS; f++) begin
+        /*verilator unroll_disable*/
+        cmd_write(a_flow(p, f, R_TARGET_FILL), 8);
+      end
+    end
+    routes_own();
+    cfg_apply();
+
+    // 32 packets a port, all due at once, so tvalid stays high
+    c0 = cyc + 4;
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      abs_t[fl] = 64'd90_000_000 + longint'(fl) * 777_777;
+    end
+    for (int j = 0; j < 4; j++) begin
+      /*verilator unroll_disable*/
+      for (int p = 0; p < 4; p++)
+        for (int f = 0; f < FLOWS; f++) begin
+          n  = 24 + (j + f) % 2;
+          id = data_packet(p, f, abs_t[p * FLOWS + f], n, fl_seed[p * FLOWS + f], PO_ACCEPT, c0);
+          send_at(id);
+          abs_t[p * FLOWS + f] += n;
+        end
+    end
+    wait_all_sent();
+
+    least = 1.0e9;
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      last  = 0;
+      beats = 0;
+      for (int i = 0; i < pk_first.size(); i++) begin
+        /*verilator unroll_disable*/
+        if (pk_port[i] == p && pk_flow[i] >= 0) begin
+          beats += (pk_nw[i] + 1) / 2;
+          if (pk_ecyc[i] > last)
+            last = pk_ecyc[i];
+        end
+      end
+      r = msps(2 * beats, last - c0);
+      note($sformatf("port %0d took %0d beats in %0d cycles: %0.1f Msps", p, beats, last - c0, r));
+      if (r < least)
+        least = r;
+    end
+    $display("FIGURE burst_msps %0.1f", least);
+
+    wait_state('1, FS_LOCKED, 1500, "playing");
+    wait_state('1, FS_SILENT, 2000, "drained");
+    wait_cycles(16);
+    check_counters("burst counters", '1);
+    check_samples(6000);
+  endtask
+
+  // ==========================================================================
+  // Test: reference time wrap
+  // ==========================================================================
+
+  task automatic ref_load(input logic [27:0] rotation, input logic [3:0] slot);
+    longint t0;
+    logic [31:0] d;
+    longint c;
+    longint expect_lin;
+    cmd_write(A_REF_TIME, {rotation, slot});
+    cfg_apply();
+    t0 = cyc;
+    while (jump_pend) begin
+      @(posedge clk);
+      if (cyc - t0 > 40)
+        fail($sformatf("no tag jump to 0x%02h after the REF_TIME write", {jump_to[6:3], 1'b0, jump_to[2:0]}));
+    end
+    note($sformatf("check REF_TIME load 0x%07h/%0d: tags jump to 0x%02h and continue", rotation, slot,
+                   {jump_to[6:3], 1'b0, jump_to[2:0]}));
+    anchor(1'b0);
+    expect_lin = longint'(rotation) * FLOWS + ((slot >= FLOWS) ? 0 : slot);
+    if (((anc_lin - expect_lin) & ((longint'(1) << 31) - 1)) > 200)
+      fail($sformatf("REF_TIME reads rotation 0x%07h slot %0d, not shortly after the loaded value",
+                     anc_lin / FLOWS, anc_lin % FLOWS));
+  endtask
+
+  // The reference time is loaded before traffic starts, as a load that
+  // breaks the slot sequence may disturb playout for 8 cycles.
+  task automatic t_refwrap();
+    longint c0;
+    logic [31:0] d;
+    longint c;
+    watchdog = 12000;
+    boot();
+
+    // a slot field of FLOWS or above loads slot 0
+    ref_load(28'hFFF_FFFF - 4, 4'd11);
+    wait_cycles(8 * 10);
+    reg_read(A_REF_TIME, d, c);
+    if (longint'(d[31:4]) * FLOWS + d[3:0] != ref_now(c))
+      fail($sformatf("REF_TIME reads 0x%08h after the wrap, expected rotation 0x%07h slot %0d", d,
+                     ref_now(c) / FLOWS, ref_now(c) % FLOWS));
+    if (d[31:4] > 100)
+      fail($sformatf("REF_TIME rotation 0x%07h did not wrap", d[31:4]));
+    note($sformatf("check wrap: REF_TIME reads rotation %0d slot %0d after 2^28 - 1", d[31:4], d[3:0]));
+
+    // the next wrap falls in the middle of the traffic
+    ref_load(28'hFFF_FFFF - 220, 4'd5);
+    for (int p = 0; p < 4; p++)
+      streams(p, 8'hFF);
+    routes_own();
+    cfg_apply();
+    c0 = cyc + 16;
+    for (int p = 0; p < 4; p++)
+      for (int f = 0; f < FLOWS; f++)
+        void'(plan_nominal(p, f, 64'd70_000_000 + longint'(p * FLOWS + f) * 999_331, 32, c0 + 32 * f + 8 * p, 14));
+    wait_state('1, FS_LOCKED, 1500, "playing");
+    while (ref_now(cyc) > 8 * 16)
+      @(posedge clk);
+    note("reference time wrapped while every flow plays");
+    wait_cycles(8 * 20);
+    reg_read(A_REF_TIME, d, c);
+    if (longint'(d[31:4]) * FLOWS + d[3:0] != ref_now(c))
+      fail($sformatf("REF_TIME reads 0x%08h after the second wrap, expected rotation 0x%07h slot %0d", d,
+                     ref_now(c) / FLOWS, ref_now(c) % FLOWS));
+
+    wait_all_sent();
+    wait_state('1, FS_SILENT, 2000, "drained");
+    wait_cycles(16);
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      if (locks[fl] != 1)
+        fail($sformatf("flow %0d.%0d started %0d times, expected once", fl / FLOWS, fl % FLOWS, locks[fl]));
+    end
+    check_counters("refwrap counters", '1);
+    check_samples(15000);
+    latency_figures();
+  endtask
+
+  // ==========================================================================
+  // Test: second boundary
+  // ==========================================================================
+
+  task automatic t_second();
+    longint c0;
+    longint base[5];
+    int     pf[5];
+    int     len[5];
+    watchdog = 12000;
+    boot();
+    pf[0] = 0 * FLOWS + 0;  base[0] = 64'd5 * SPS - 100;                      len[0] = 32;
+    pf[1] = 1 * FLOWS + 1;  base[1] = 64'd1000 * SPS - 37;                    len[1] = 29;
+    pf[2] = 2 * FLOWS + 2;  base[2] = 64'd3 * (64'd1 << TIME_BITS) - 70;      len[2] = 32;
+    pf[3] = 3 * FLOWS + 7;  base[3] = 64'd77 * SPS - 64;                      len[3] = 32;
+    pf[4] = 0 * FLOWS + 5;  base[4] = 64'hFFFF_FF00 * SPS + SPS - 50;         len[4] = 27;
+    streams(0, 8'b0010_0001);
+    streams(1, 8'b0000_0010);
+    streams(2, 8'b0000_0100);
+    streams(3, 8'b1100_0000);
+    routes_own();
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      cmd_write(a_part(p, R_LOOP), 32'h148);
+    end
+    cfg_apply();
+    c0 = cyc + 16;
+
+    // one packet of RING samples, which only a flow that is not aligned can take
+    send_at(data_packet(3, 6, 64'd90_000_000, RING, fl_seed[30], PO_ACCEPT, c0 + 300));
+    for (int i = 0; i < 5; i++) begin
+      /*verilator unroll_disable*/
+      fl_kind[pf[i]] = (i % 2 == 0) ? SK_TRI : SK_HASH;
+      void'(plan_nominal(pf[i] / FLOWS, pf[i] % FLOWS, base[i], len[i], c0 + 40 * i, 11));
+    end
+    wait_all_sent();
+    wait_state(32'hC004_0221, FS_SILENT, 2500, "drained");
+    wait_cycles(16);
+    if (locks[30] != 1 || x_acc[30] != 1)
+      fail("the packet of RING samples did not play");
+    for (int i = 0; i < 5; i++) begin
+      /*verilator unroll_disable*/
+      if (locks[pf[i]] != 1 || x_acc[pf[i]] != 11)
+        fail($sformatf("flow %0d.%0d started %0d times", pf[i] / FLOWS, pf[i] % FLOWS, locks[pf[i]]));
+    end
+    note("check second boundaries: five streams across W2 steps and the 28-bit wrap play without a gap");
+    check_counters("second counters", 32'hC004_0221);
+    check_samples(8000);
+  endtask
+
+  // ==========================================================================
+  // Test: configuration followed at once by data
+  // ==========================================================================
+
+  task automatic t_cfgnext();
+    int     id;
+    int     cfg;
+    longint c0;
+    watchdog = 12000;
+    boot();
+    routes_own();
+    cfg_apply();
+    sid_m[0 * FLOWS + 2] = 32'h0C0F_0002;
+    sid_m[2 * FLOWS + 4] = 32'h0C0F_2004;
+    sid_m[3 * FLOWS + 1] = 32'h0C0F_3001;
+
+    // before its entry is enabled the stream is unknown
+    cmd_write(a_stream_id(2, 4), sid_m[2 * FLOWS + 4]);
+    cfg_apply();
+    send_now(data_packet(2, 4, 64'd11_000_000, 16, 1, PO_UNKNOWN, 0));
+    wait_sent(2);
+
+    // port 0: the data packet follows the configuration packet's last beat
+    streams(0, 8'b0000_0100);
+    cfg = cfg_flush();
+    id = data_packet(0, 2, 64'd12_000_000, 16, fl_seed[2], PO_ACCEPT, 0);
+    send_now(id);
+    c0 = cyc + 40;
+    void'(plan_nominal(0, 2, 64'd12_000_000, 16, c0, 12, 1));
+    cfg_wait();
+    wait_sent(0);
+    note($sformatf("check cfgnext port 0: data header %0d cycles after the configuration's last beat",
+                   pk_hcyc[id] - pk_ecyc[cfg]));
+
+    // port 2: the data packet starts in the cycle after in0_tready rises
+    cmd_write(a_stream_en(2), 32'h10);
+    cfg = cfg_flush();
+    id = data_packet(2, 4, 64'd13_000_000, 16, fl_seed[2 * FLOWS + 4], PO_ACCEPT, 0);
+    pk_gate[id] = 1'b1;
+    send_now(id);
+    c0 = cyc + 40;
+    void'(plan_nominal(2, 4, 64'd13_000_000, 16, c0, 12, 1));
+    cfg_wait();
+    wait_sent(2);
+    note($sformatf("check cfgnext port 2: data header %0d cycles after the configuration's last beat",
+                   pk_hcyc[id] - pk_ecyc[cfg]));
+
+    // 64 commands, the enabling write last
+    for (int i = 0; i < 31; i++) begin
+      /*verilator unroll_disable*/
+      cmd_write(a_flow(1, i % FLOWS, R_GAIN), 32'h1000);
+    end
+    for (int i = 0; i < 31; i++) begin
+      /*verilator unroll_disable*/
+      cmd_write(a_flow(1, i % FLOWS, R_TARGET_FILL), RING / 2);
+    end
+    streams(3, 8'b0000_0010);
+    cfg = cfg_flush();
+    id = data_packet(3, 1, 64'd14_000_000, 16, fl_seed[3 * FLOWS + 1], PO_ACCEPT, 0);
+    pk_gate[id] = 1'b1;
+    send_now(id);
+    c0 = cyc + 120;
+    void'(plan_nominal(3, 1, 64'd14_000_000, 16, c0, 12, 1));
+    cfg_wait();
+    wait_sent(3);
+    note($sformatf("check cfgnext port 3: data header %0d cycles after a 64-command packet, in0_tready low at most %0d cycles",
+                   pk_hcyc[id] - pk_ecyc[cfg], in0_low_max));
+
+    wait_all_sent();
+    wait_state(32'h0210_0004, FS_SILENT, 2500, "drained");
+    wait_cycles(16);
+    check_counters("cfgnext counters", 32'h0210_0004);
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      if ((fl == 2 || fl == 20 || fl == 25) && (locks[fl] != 1 || x_acc[fl] != 12))
+        fail($sformatf("flow %0d.%0d did not play its packets", fl / FLOWS, fl % FLOWS));
+    end
+    check_samples(3000);
+  endtask
+
+  // ==========================================================================
+  // Test: status stream held
+  // ==========================================================================
+
+  task automatic t_statstall();
+    longint c0;
+    logic [15:0] a;
+    logic [31:0] d;
+    longint c;
+    int     reads_before;
+    int     seq_stall;
+    longint beats0;
+    logic [15:0] ra[12];
+    watchdog = 14000;
+    boot();
+    streams(0, 8'h0F);
+    routes_own();
+    cfg_apply();
+    c0 = cyc + 16;
+    for (int f = 0; f < 4; f++) begin
+      /*verilator unroll_disable*/
+      void'(plan_nominal(0, f, 64'd20_000_000 + f * 100_000, 32, c0 + 32 * f, 16));
+    end
+    wait_state(32'h0000_000F, FS_LOCKED, 1500, "playing");
+
+    // twelve reads while stat_tready is low: eight wait, four are lost
+    stat_mode = 1;
+    beats0 = beats_acc[0];
+    wait_cycles(4);
+    rd_strict = 1'b0;
+    ra[0] = A_ID;
+    ra[1] = A_FLOWS;
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      ra[2 + i] = a_stream_id(0, i);
+    end
+    ra[6] = a_stream_en(0);
+    ra[7] = a_route(2, 2);
+    for (int i = 0; i < 4; i++) begin
+      /*verilator unroll_disable*/
+      ra[8 + i] = a_flow(0, 7, R_GAIN);
+    end
+    for (int i = 0; i < 12; i++) begin
+      /*verilator unroll_disable*/
+      cmd_read(ra[i]);
+    end
+    void'(cfg_flush());
+    wait_cycles(100);
+
+    // writes still land and are acknowledged cumulatively
+    for (int i = 0; i < 3; i++) begin
+      /*verilator unroll_disable*/
+      cmd_write(a_flow(0, 5 + i, R_TARGET_FILL), 40 + i);
+      if (i == 2)
+        cmd_read(A_READ_DROPS);
+      void'(cfg_flush());
+      wait_cycles(150);
+    end
+    seq_stall = seq_last;
+    wait_cycles(1100 - 550);
+    if (stat_tvalid !== 1'b1)
+      fail("no status beat waits while stat_tready is low");
+    note($sformatf("check statstall: port 0 took %0d beats while stat_tready was low, in0_tready low at most %0d cycles",
+                   beats_acc[0] - beats0, in0_low_max));
+    stat_mode = 0;
+
+    for (int i = 0; i < 8; i++) begin
+      /*verilator unroll_disable*/
+      rsp_pop(a, d, c);
+      if (a != ra[i])
+        fail($sformatf("response %0d for 0x%04h, expected 0x%04h", i, a, ra[i]));
+      case (i)
+        0: if (d != ID_VALUE) fail($sformatf("ID reads 0x%08h", d));
+        1: if (d != FLOWS) fail($sformatf("FLOWS reads 0x%08h", d));
+        2, 3, 4, 5: if (d != sid_m[i - 2]) fail($sformatf("STREAM_ID[0][%0d] reads 0x%08h", i - 2, d));
+        6: if (d != 32'h0F) fail($sformatf("STREAM_EN[0] reads 0x%08h", d));
+        7: if (d[3:0] != 4'h4) fail($sformatf("ROUTE[2][2] reads 0x%08h", d));
+        default: ;
+      endcase
+    end
+    wait_cycles(40);
+    if (ack_seq != seq_stall)
+      fail($sformatf("last acknowledgement %0d, expected the newest sequence %0d", ack_seq, seq_stall));
+    note($sformatf("check statstall: 8 responses in order, last acknowledgement %0d of %0d messages", ack_seq, acks));
+    read_drops_exp = 5;
+    ck_eq(A_READ_DROPS, 'hFFFF, 5, "READ_DROPS");
+    for (int i = 0; i < 3; i++) begin
+      /*verilator unroll_disable*/
+      ck_eq(a_flow(0, 5 + i, R_TARGET_FILL), 'hFF, 40 + i, "TARGET_FILL written while stalled");
+    end
+    ck_run("statstall reads");
+    if (rd_missing != 5)
+      fail($sformatf("%0d reads lost, expected 5", rd_missing));
+
+    // random stat_tready: batches of eight reads
+    stat_mode = 2;
+    stat_pct  = 30;
+    rd_strict = 1'b1;
+    for (int b = 0; b < 6; b++) begin
+      /*verilator unroll_disable*/
+      for (int i = 0; i < 8; i++) begin
+        /*verilator unroll_disable*/
+        ck_eq(a_stream_id(0, i % 4), 'hFFFF_FFFF, sid_m[i % 4], "STREAM_ID");
+      end
+      ck_run("reads with random stat_tready");
+    end
+    stat_mode = 0;
+
+    wait_all_sent();
+    wait_state(32'h0000_000F, FS_SILENT, 2500, "drained");
+    wait_cycles(16);
+    check_counters("statstall counters", 32'h0000_00FF);
+    check_samples(4000);
+  endtask
+
+  // ==========================================================================
+  // Test: duplicates, reordering, overlaps and late packets
+  // ==========================================================================
+
+  int     pc_s [$];
+  int     pc_n [$];
+  int     pc_w [$];
+  longint pc_due[$];
+
+  // Due cycles that keep every packet of a list ahead of playout and within
+  // the ring. rp is bounded from the first packet's due cycle c0: it is at
+  // most align + ceil((c - c0) / 8) and at least 3 below that.
+  function automatic void pace_plan(input int align, input longint c0, input string what);
+    longint c;
+    longint busy;
+    longint want;
+    int     hi;
+    pc_due.delete();
+    busy = c0;
+    for (int j = 0; j < pc_s.size(); j++) begin
+      /*verilator unroll_disable*/
+      if (j == 0) begin
+        c = c0;
+      end else begin
+        want = c0 + 8 * longint'(tdiff(tm(pc_s[j] + pc_n[j] - 125), align));
+        c = (want > busy) ? want : busy;
+        if (c < pc_due[j - 1])
+          c = pc_due[j - 1];
+      end
+      hi = tm(align + int'((c - c0 + 7) / 8));
+      if (j > 0 && tdiff(pc_s[j], hi) < 2)
+        fail($sformatf("%s: packet %0d cannot be paced ahead of playout", what, j));
+      pc_due.push_back(c);
+      busy = c + (pc_w[j] + 1) / 2 + 2;
+    end
+  endfunction
+
+  task automatic t_dup();
+    longint c0;
+    longint base[6];
+    int     id;
+    int     fl;
+    int     s0;
+    int     off[9];
+    int     len[9];
+    int     k;
+    longint due;
+    watchdog = 14000;
+    boot();
+    cmd_write(a_part(2, R_LOOP), 32'h008);
+    streams(2, 8'h1F);
+    routes_own();
+    cfg_apply();
+    for (int f = 0; f < 5; f++) begin
+      /*verilator unroll_disable*/
+      base[f] = 64'd30_000_000 + f * 50_000;
+    end
+    c0 = cyc + 16;
+
+    // flow 0: a duplicate while the first copy waits, one after it played
+    fl = 2 * FLOWS + 0;
+    void'(plan_nominal(2, 0, base[0], 16, c0, 24));
+    send_at(data_packet(2, 0, base[0] + 3 * 16, 16, fl_seed[fl], PO_TAKEN, c0 + 8 * (3 * 16 + 8) + 48));
+    send_at(data_packet(2, 0, base[0] + 1 * 16, 16, fl_seed[fl], PO_LATE, c0 + 8 * (12 * 16 + 8) + 24));
+
+    // flow 1: the second packet aligns the flow, pairs arrive swapped
+    fl = 2 * FLOWS + 1;
+    for (int j = 0; j < 24; j++) begin
+      /*verilator unroll_disable*/
+      k = (j == 0) ? 1 : (j == 1) ? 0 : (j == 4) ? 5 : (j == 5) ? 4 : j;
+      due = (j < 2) ? c0 + 4 + 16 * j : c0 + 4 + 8 * (j * 16 + 8);
+      send_at(data_packet(2, 1, base[1] + k * 16, 16, fl_seed[fl], PO_ACCEPT, due));
+    end
+
+    // flow 2: overlaps that start in other slots, later data wins
+    fl = 2 * FLOWS + 2;
+    off = '{0, 10, 40, 36, 60, 92, 100, 124, 160};
+    len = '{20, 20, 20, 12, 32, 32, 10, 36, 16};
+    pc_s.delete();
+    pc_n.delete();
+    pc_w.delete();
+    for (int j = 0; j < 9; j++) begin
+      /*verilator unroll_disable*/
+      pc_s.push_back(tm(base[2] + off[j]));
+      pc_n.push_back(len[j]);
+      pc_w.push_back(len[j] + HEADER_WORDS);
+    end
+    pace_plan(tm(base[2] - RING / 2), c0 + 8, "overlaps");
+    for (int j = 0; j < 9; j++) begin
+      /*verilator unroll_disable*/
+      send_at(data_packet(2, 2, base[2] + off[j], len[j], fl_seed[fl] + 1000 * j, PO_ACCEPT, pc_due[j]));
+    end
+
+    // flow 3: a gap of 16 samples; flow 4: plain
+    for (int j = 0; j < 24; j++) begin
+      /*verilator unroll_disable*/
+      if (j != 6)
+        send_at(data_packet(2, 3, base[3] + j * 16, 16, fl_seed[2 * FLOWS + 3], PO_ACCEPT,
+                            (j == 0) ? c0 + 12 : c0 + 12 + 8 * (j * 16 + 8)));
+    end
+    void'(plan_nominal(2, 4, base[4], 16, c0 + 20, 24));
+
+    wait_state(32'h001F_0000, FS_LOCKED, 1500, "playing");
+
+    // late at its end: the header arrives 8 samples ahead, the last beat after rp passed
+    fl = 2 * FLOWS + 3;
+    s0 = tm(base[3] + 96);
+    while (tdiff(s0, rp_now(fl)) > 8)
+      @(posedge clk);
+    id = data_packet(2, 3, base[3] + 96, 8, 77, PO_LATE, 0);
+    pk_stall[id] = 8 * 14;
+    send_now(id);
+    wait_sent(2);
+
+    // late at its header
+    send_now(data_packet(2, 3, base[3] + 96 + tdiff(rp_now(fl), s0) - 20, 8, 78, PO_LATE, 0));
+
+    // overflow: it would end beyond the ring
+    send_now(data_packet(2, 4, base[4] + tdiff(rp_now(2 * FLOWS + 4), tm(base[4])) + 120, 16, 79, PO_OVER, 0));
+    wait_sent(2);
+    wait_all_sent();
+    wait_state(32'h001F_0000, FS_SILENT, 3000, "drained");
+    wait_cycles(16);
+    note($sformatf("check dup: drops counted, late data won in overlaps, %0d uncovered samples of flow 2.3",
+                   x_under[2 * FLOWS + 3]));
+    check_counters("dup counters", 32'h001F_0000);
+    check_samples(5000);
+  endtask
+
+  // ==========================================================================
+  // Test: restart after a stop
+  // ==========================================================================
+
+  task automatic t_restart();
+    longint c0;
+    longint c1;
+    int     fl;
+    watchdog = 16000;
+    boot();
+    cmd_write(a_part(3, R_LOOP), 32'h10C);
+    streams(3, 8'h0F);
+    routes_own();
+    cfg_apply();
+    for (int f = 0; f < 4; f++) begin
+      /*verilator unroll_disable*/
+      fl_kind[3 * FLOWS + f] = SK_TRI;
+    end
+    c0 = cyc + 16;
+    fl = 3 * FLOWS;
+    void'(plan_nominal(3, 0, 64'd50_000_000, 32, c0, 6));
+    for (int f = 1; f < 4; f++) begin
+      /*verilator unroll_disable*/
+      void'(plan_nominal(3, f, 64'd51_000_000 + f * 10_000, 32, c0 + 32 * f, 26));
+    end
+    wait_state(32'h0F00_0000, FS_LOCKED, 1500, "playing");
+    while (cyc < c0 + 8 * (5 * 32 + 16) + 40)
+      @(posedge clk);
+
+    // much later timestamps while the flow is still aligned overflow
+    send_now(data_packet(3, 0, 64'd50_000_000 + 1_000_000, 32, fl_seed[fl], PO_OVER, 0));
+    wait_state(32'h0100_0000, FS_SILENT, 1500, "drained");
+    note($sformatf("check restart: flow 3.0 ran dry after %0d samples", x_acc[fl] * 32));
+    wait_cycles(8 * 120);
+
+    // restart far ahead: the flow realigns
+    c1 = cyc + 8;
+    void'(plan_nominal(3, 0, 64'd50_000_000 + 1_000_000, 32, c1, 14));
+    wait_state(32'h0100_0000, FS_LOCKED, 1000, "playing again");
+    if (lock_t[fl] != tm(64'd51_000_000))
+      fail($sformatf("flow 3.0 restarts at time 0x%07h, expected 0x%07h", lock_t[fl], tm(64'd51_000_000)));
+    note("check restart: flow 3.0 realigned to the new timestamps");
+
+    // a far target: drops at the rate limit
+    cmd_write(a_part(3, R_LOOP), 32'h10F);
+    cmd_write(a_flow(3, 0, R_TARGET_FILL), 24);
+    cfg_apply();
+    wait_cycles(8 * 240);
+    cmd_write(a_part(3, R_LOOP), 32'h00C);
+    cfg_apply();
+    wait_all_sent();
+    wait_state(32'h0F00_0000, FS_SILENT, 3000, "drained");
+    wait_cycles(16);
+    if (n_drop[fl] < 8)
+      fail($sformatf("flow 3.0 made only %0d drops toward the far target", n_drop[fl]));
+    if (step_splice[fl] >= 2 * step_plain[fl])
+      fail($sformatf("largest step at a splice %0d, twice the signal's %0d", step_splice[fl], step_plain[fl]));
+    note($sformatf("check restart: %0d drops %0d inserts, corrections at least %0d visits apart, largest step %0d at splices and %0d elsewhere",
+                   n_drop[fl], n_ins[fl], min_gap[fl], step_splice[fl], step_plain[fl]));
+    if (x_over[fl] != 1)
+      fail("overflow drops after the restart");
+    check_counters("restart counters", 32'h0F00_0000);
+    check_samples(5000);
+  endtask
+
+  // ==========================================================================
+  // Test: odd starts, odd lengths and splices
+  // ==========================================================================
+
+  localparam int FILE_WORDS = 65536;
+
+  logic [32:0] f_pkts  [FILE_WORDS];
+  logic [32:0] f_lens  [4096];
+  logic [32:0] f_exp   [FILE_WORDS];
+  logic [32:0] f_table [32];
+
+  task automatic check_weights();
+    real w;
+    int  c;
+    for (int i = 0; i < 8; i++) begin
+      /*verilator unroll_disable*/
+      w = $sin(3.14159265358979 * (real'(i) + 0.5) / 16.0);
+      c = int'(65536.0 * w * w);
+      if (c != XFADE[i])
+        fail($sformatf("splice weight c[%0d] %0d from the window, table gives %0d", i, c, XFADE[i]));
+    end
+    note("check splice weights: c[0..7] equal round(2^16 sin^2(pi (i + 0.5) / 16))");
+  endtask
+
+  // Ramp x[n] = {Q 100n, I -50n}. Each block of the table holds 16 visits:
+  // 4 plain samples, the 8 crossfade steps and 4 plain samples. The new
+  // stream is at position 37 at step 0 of the drop and at 38 of the insert.
+  function automatic logic [31:0] ramp(input int n);
+    return iq(-50 * n, 100 * n);
+  endfunction
+
+  task automatic check_splice_table();
+    int          n;
+    int          q;
+    int          kind;
+    int          first;
+    logic [31:0] y;
+    for (int i = 0; i < 32; i++) begin
+      /*verilator unroll_disable*/
+      f_table[i] = 33'h1_0000_0000;
+    end
+    $readmemh("tests/cases/splice_table.hex", f_table);
+    n = 0;
+    while (n < 32 && !f_table[n][32])
+      n++;
+    if (n != 32)
+      fail($sformatf("splice table holds %0d entries, expected 32", n));
+    for (int blk = 0; blk < 2; blk++) begin
+      /*verilator unroll_disable*/
+      q     = (blk == 0) ? 37 : 38;
+      kind  = (blk == 0) ? 1 : -1;
+      first = q - kind;
+      for (int i = 0; i < 16; i++) begin
+        /*verilator unroll_disable*/
+        if (i < 4)
+          y = ramp(first - 4 + i);
+        else if (i < 12)
+          y = crossfade(ramp(q + i - 4 - kind), ramp(q + i - 4), i - 4);
+        else
+          y = ramp(q + 8 + i - 12);
+        if (y != f_table[16 * blk + i][31:0])
+          fail($sformatf("splice table %s entry %0d is 0x%08h, the crossfade gives 0x%08h",
+                         blk == 0 ? "drop" : "insert", i, f_table[16 * blk + i][31:0], y));
+      end
+    end
+    note("check splice table: drop at 37 and insert at 38 equal the crossfade of the interface specification");
+  endtask
+
+  task automatic t_odd();
+    longint c0;
+    int     fl;
+    int     nw;
+    int     np;
+    int     at;
+    int     id;
+    int     ne;
+    int     s;
+    longint abs_t;
+    logic [31:0] w2;
+    logic [31:0] w4;
+    int     first_of[$];
+    logic [31:0] expv[$];
+    int     off[13];
+    int     len[13];
+    int     drops;
+    int     inserts;
+    watchdog = 30000;
+    check_weights();
+    check_splice_table();
+
+    for (int i = 0; i < FILE_WORDS; i++) begin
+      /*verilator unroll_disable*/
+      f_pkts[i] = 33'h1_0000_0000;
+      f_exp[i]  = 33'h1_0000_0000;
+    end
+    for (int i = 0; i < 4096; i++) begin
+      /*verilator unroll_disable*/
+      f_lens[i] = 33'h1_0000_0000;
+    end
+    $readmemh("tests/cases/dr1_packets.hex", f_pkts);
+    $readmemh("tests/cases/dr1_lengths.hex", f_lens);
+    $readmemh("tests/cases/dr1_expected.hex", f_exp);
+    nw = 0;
+    while (nw < FILE_WORDS && !f_pkts[nw][32])
+      nw++;
+    np = 0;
+    while (np < 4096 && !f_lens[np][32])
+      np++;
+    ne = 0;
+    while (ne < FILE_WORDS && !f_exp[ne][32])
+      ne++;
+    if (nw == 0 || np == 0 || ne == 0)
+      fail($sformatf("DR1 case files incomplete: %0d words, %0d packets, %0d expected samples", nw, np, ne));
+
+    boot();
+    cmd_write(a_flow(1, 3, R_TARGET_FILL), 16);
+    cmd_write(a_part(1, R_LOOP), 32'h008);
+    cmd_write(a_part(2, R_LOOP), 32'h008);
+    cmd_write(a_part(3, R_LOOP), 32'h008);
+    streams(1, 8'b0000_1000);
+    streams(2, 8'b0000_0011);
+    streams(3, 8'b0010_0000);
+    routes_own();
+    cmd_write(a_route(3, 3), 32'h2);
+    cfg_apply();
+    c0 = cyc + 16;
+
+    // DR1 packets from the model, port 1 flow 3, heard on output 3
+    fl = 1 * FLOWS + 3;
+    fl_kind[fl] = SK_FILE;
+    cap_on[fl]  = 1'b1;
+    pc_s.delete();
+    pc_n.delete();
+    pc_w.delete();
+    at = 0;
+    for (int j = 0; j < np; j++) begin
+      /*verilator unroll_disable*/
+      w2 = f_pkts[at + 2][31:0];
+      w4 = f_pkts[at + 4][31:0];
+      pc_s.push_back(tm(longint'(w2) * SPS + w4));
+      pc_n.push_back(int'(f_lens[j][15:0]) - HEADER_WORDS);
+      pc_w.push_back(int'(f_lens[j][15:0]));
+      first_of.push_back(at);
+      at += int'(f_lens[j][15:0]);
+    end
+    if (at != nw)
+      fail($sformatf("DR1 lengths add up to %0d words, the packet file holds %0d", at, nw));
+    pace_plan(tm(pc_s[0] - 16), c0, "DR1");
+    for (int j = 0; j < np; j++) begin
+      /*verilator unroll_disable*/
+      id = new_packet(1, fl, pc_s[j], pc_n[j], PO_ACCEPT, pc_due[j]);
+      for (int i = 0; i < pc_w[j]; i++) begin
+        /*verilator unroll_disable*/
+        put_word(id, f_pkts[first_of[j] + i][31:0]);
+      end
+      send_at(id);
+    end
+    note($sformatf("DR1: %0d packets, %0d expected samples", np, ne));
+
+    // own odd packets, port 3 flow 5
+    fl = 3 * FLOWS + 5;
+    off = '{0, 9, 22, 27, 55, 71, 75, 91, 80, 108, 225, 258, 267};
+    len = '{9, 13, 5, 31, 11, 7, 5, 17, 11, 117, 33, 9, 21};
+    abs_t = 64'd60_000_001 + 4 * rnd_range(0, 1000);
+    pc_s.delete();
+    pc_n.delete();
+    pc_w.delete();
+    for (int j = 0; j < 13; j++) begin
+      /*verilator unroll_disable*/
+      pc_s.push_back(tm(abs_t + off[j]));
+      pc_n.push_back(len[j]);
+      pc_w.push_back(len[j] + HEADER_WORDS);
+    end
+    pace_plan(tm(abs_t - RING / 2), c0 + 8, "odd packets");
+    for (int j = 0; j < 13; j++) begin
+      /*verilator unroll_disable*/
+      send_at(data_packet(3, 5, abs_t + off[j], len[j], fl_seed[fl] + 1000 * j, PO_ACCEPT, pc_due[j]));
+    end
+
+    // splices, port 2 flows 0 and 1
+    for (int f = 0; f < 2; f++) begin
+      /*verilator unroll_disable*/
+      fl_kind[2 * FLOWS + f] = SK_TRI;
+      void'(plan_nominal(2, f, 64'd61_000_000 + f * 77_777, 32, c0 + 16 + 32 * f, 22));
+    end
+    wait_state(32'h0003_0000, FS_LOCKED, 1500, "playing");
+    cmd_write(a_part(2, R_LOOP), 32'h10F);
+    cmd_write(a_flow(2, 0, R_TARGET_FILL), 16);
+    cmd_write(a_flow(2, 1, R_TARGET_FILL), 16);
+    cfg_apply();
+    wait_cycles(8 * 170);
+    drops = n_drop[16] + n_drop[17];
+    cmd_write(a_flow(2, 0, R_TARGET_FILL), 112);
+    cmd_write(a_flow(2, 1, R_TARGET_FILL), 112);
+    cfg_apply();
+    wait_cycles(8 * 170);
+    cmd_write(a_part(2, R_LOOP), 32'h00F);
+    cfg_apply();
+    inserts = n_ins[16] + n_ins[17];
+
+    wait_all_sent();
+    wait_state(32'h2003_0800, FS_SILENT, 3000, "drained");
+    wait_cycles(16);
+
+    // played samples of DR1 against the model's
+    fl = 1 * FLOWS + 3;
+    for (int i = 0; i < ne; i++) begin
+      /*verilator unroll_disable*/
+      if (f_exp[i][31:0] != 32'h0)
+        expv.push_back(f_exp[i][31:0]);
+    end
+    if (cap_q[fl].size() != expv.size())
+      fail($sformatf("DR1 played %0d samples, the model %0d", cap_q[fl].size(), expv.size()));
+    for (int i = 0; i < expv.size(); i++) begin
+      /*verilator unroll_disable*/
+      if (cap_q[fl][i] != expv[i])
+        fail($sformatf("DR1 sample %0d is 0x%08h, the model's 0x%08h", i, cap_q[fl][i], expv[i]));
+    end
+    note($sformatf("check DR1: %0d played samples equal the model's", expv.size()));
+
+    if (drops < 4 || inserts < 4)
+      fail($sformatf("splice phases made %0d drops and %0d inserts", drops, inserts));
+    if (par_drop[16][0] + par_drop[17][0] == 0 || par_drop[16][1] + par_drop[17][1] == 0
+        || par_ins[16][0] + par_ins[17][0] == 0 || par_ins[16][1] + par_ins[17][1] == 0)
+      fail("corrections did not happen at both parities");
+    note($sformatf("check splices: drops at even/odd %0d/%0d, inserts at even/odd %0d/%0d, every sample plain or crossfaded",
+                   par_drop[16][0] + par_drop[17][0], par_drop[16][1] + par_drop[17][1],
+                   par_ins[16][0] + par_ins[17][0], par_ins[16][1] + par_ins[17][1]));
+    check_counters("odd counters", 32'h2003_0800);
+    check_samples(6000);
+  endtask
+
+  // ==========================================================================
+  // Reset checks
+  // ==========================================================================
+
+  function automatic void ck_reset_values(input int unknown = 0);
+    ck_eq(A_ID, 'hFFFF_FFFF, ID_VALUE, "ID");
+    ck_eq(A_FLOWS, 'hFFFF_FFFF, FLOWS, "FLOWS");
+    ck_eq(A_READ_DROPS, 'hFFFF_FFFF, 0, "READ_DROPS");
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      ck_eq(16'(A_REF_LOOP + 4 * p), 'hFFFF_FFFF, 2 * REF_LATENCY, $sformatf("REF_LOOP[%0d]", p));
+      ck_eq(a_stream_en(p), 'hFF, 0, $sformatf("STREAM_EN[%0d]", p));
+      ck_eq(a_pkt_count(p), 'hFFFF, 0, $sformatf("PKT_COUNT[%0d]", p));
+      ck_eq(16'(a_pkt_count(p) + 4), 'hFFFF, (p > 0) ? unknown : 0, $sformatf("DROP_UNKNOWN[%0d]", p));
+      ck_eq(16'(a_pkt_count(p) + 8), 'hFFFF, 0, $sformatf("DROP_FORMAT[%0d]", p));
+      ck_eq(a_part(p, R_LOOP), 'h1FF, 'h108, $sformatf("LOOP[%0d]", p));
+      for (int f = 0; f < FLOWS; f++) begin
+        /*verilator unroll_disable*/
+        ck_eq(a_stream_id(p, f), 'hFFFF_FFFF, 0, $sformatf("STREAM_ID[%0d][%0d]", p, f));
+        ck_eq(a_route(p, f), 'hF, (p == f) ? 1 : 0, $sformatf("ROUTE[%0d][%0d]", p, f));
+        ck_eq(a_flow(p, f, R_GAIN), 'hFFFF, 'h1000, $sformatf("GAIN[%0d][%0d]", p, f));
+        ck_eq(a_flow(p, f, R_TARGET_FILL), 'hFF, RING / 2, $sformatf("TARGET_FILL[%0d][%0d]", p, f));
+        ck_eq(a_flow(p, f, R_ACCEPTED), 'hFFFF, 0, $sformatf("ACCEPTED[%0d][%0d]", p, f));
+        ck_eq(a_flow(p, f, R_DROPS), 'hFFFF_FFFF, 0, $sformatf("DROPS[%0d][%0d]", p, f));
+        ck_eq(a_flow(p, f, R_UNDERRUN), 'hFFFF, 0, $sformatf("UNDERRUN[%0d][%0d]", p, f));
+        ck_eq(a_flow(p, f, R_CORRECTIONS), 'hFFFF, 0, $sformatf("CORRECTIONS[%0d][%0d]", p, f));
+        ck_eq(a_flow(p, f, R_FILL), 'h1FFFF, 0, $sformatf("FILL[%0d][%0d]", p, f));
+      end
+    end
+  endfunction
+
+  // the counter restarts from 0 when the internal reset ends
+  task automatic check_ref_after_reset(input longint released);
+    anchor(1'b0);
+    if (anc_lin > anc_cyc - released || anc_lin < anc_cyc - released - 6)
+      fail($sformatf("REF_TIME reads %0d slots %0d cycles after rst_n rose", anc_lin, anc_cyc - released));
+    note($sformatf("check reset: REF_TIME restarted from 0 (%0d slots %0d cycles after rst_n rose)", anc_lin,
+                   anc_cyc - released));
+  endtask
+
+  task automatic t_reset_mid();
+    longint c0;
+    longint released;
+    longint held[4];
+    watchdog = 16000;
+    boot();
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      streams(p, 8'hFF);
+    end
+    routes_own();
+    cfg_apply();
+    c0 = cyc + 16;
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      void'(plan_nominal(fl / FLOWS, fl % FLOWS, 64'd80_000_000 + longint'(fl) * 333_333, 32,
+                         c0 + 32 * (fl % FLOWS) + 8 * (fl / FLOWS), 8));
+    end
+    wait_state('1, FS_LOCKED, 1500, "playing");
+    wait_cycles(300);
+
+    // four cycles of rst_n, accesses already waiting when it rises
+    @(negedge clk);
+    rst_n = 1'b0;
+    @(posedge clk);
+    flush_req = 1'b1;
+    shadow_reset();
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      under_slack[fl] = 0;
+    end
+    jump_pend = 1'b0;
+    read_drops_exp = 0;
+    @(posedge clk);
+    ck_eq(A_ID, 'hFFFF_FFFF, ID_VALUE, "ID");
+    ck_eq(A_FLOWS, 'hFFFF_FFFF, FLOWS, "FLOWS");
+    ck_eq(A_READ_DROPS, 'hFFFF_FFFF, 0, "READ_DROPS");
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      ck_eq(a_stream_en(p), 'hFF, 0, $sformatf("STREAM_EN[%0d]", p));
+    end
+    ck_eq(a_part(2, R_LOOP), 'h1FF, 'h108, "LOOP[2]");
+    ck_issue();
+    held[0] = pk_first.size() - 1;
+    for (int p = 1; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      held[p] = data_packet(p, 0, 64'd80_000_000 + longint'(p * FLOWS) * 333_333 + 4 * 32, 16, 5, PO_UNKNOWN, 0);
+      send_now(int'(held[p]));
+    end
+    @(posedge clk);
+    @(posedge clk);
+    @(negedge clk);
+    rst_n = 1'b1;
+    released = cyc;
+    note("rst_n held low for 4 cycles in mid-traffic");
+    ck_run("registers read in the first cycle after reset");
+    ck_reset_values(1);
+    ck_run("register values after reset");
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      held[p] = pk_hcyc[held[p]];
+      if (held[p] < released || held[p] > released + 5)
+        fail($sformatf("port %0d took the beat waiting over the reset %0d cycles after rst_n rose", p,
+                       held[p] - released));
+    end
+    note("check reset: the beats presented in the first cycle after rst_n rose were taken within 5 cycles");
+    check_ref_after_reset(released);
+    for (int p = 1; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      if (x_unknown[p] != 1)
+        fail($sformatf("port %0d packet waiting over the reset was not taken", p));
+    end
+
+    // traffic resumes on the same streams
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      streams(p, 8'hFF);
+    end
+    routes_own();
+    cfg_apply();
+    c0 = cyc + 16;
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      void'(plan_nominal(fl / FLOWS, fl % FLOWS, 64'd80_000_000 + longint'(fl) * 333_333 + 4 * 32, 32,
+                         c0 + 32 * (fl % FLOWS) + 8 * (fl / FLOWS), 6));
+    end
+    wait_state('1, FS_LOCKED, 1500, "playing after reset");
+    wait_all_sent();
+    wait_state('1, FS_SILENT, 2500, "drained");
+    wait_cycles(16);
+    check_counters("counters after reset", '1);
+    check_samples(20000);
+  endtask
+
+  task automatic random_traffic(input longint stop_at);
+    int     p;
+    int     f;
+    int     kind;
+    int     n;
+    int     id;
+    longint abs_t;
+    while (cyc < stop_at) begin
+      p = rnd_range(0, 3);
+      f = rnd_range(0, FLOWS - 1);
+      n = rnd_range(MIN_SAMPLES, RING);
+      abs_t = 64'd100_000_000 + longint'(p * FLOWS + f) * 10_000 + cyc / 8 + rnd_range(-40, 120);
+      if (asap_q[p].size() < 3) begin
+        kind = rnd_range(0, 9);
+        id = data_packet(p, f, abs_t, n, rnd(), PO_NONE, 0);
+        case (kind)
+          0: words[pk_first[id]][31:28] = 4'(rnd_range(2, 15));
+          1: words[pk_first[id] + 1] = rnd();
+          2: pk_nw[id] = rnd_range(1, pk_nw[id]);
+          3: for (int i = 0; i < rnd_range(1, 9); i++) begin
+            /*verilator unroll_disable*/
+               put_word(id, rnd());
+          end
+          default: ;
+        endcase
+        send_now(id);
+      end
+      if (rnd_range(0, 15) == 0) begin
+        for (int i = 0; i < rnd_range(1, 6); i++) begin
+          /*verilator unroll_disable*/
+          case (rnd_range(0, 7))
+            0: cmd_write(a_route(rnd_range(0, 3), rnd_range(0, FLOWS - 1)), rnd());
+            1: cmd_write(a_flow(rnd_range(0, 3), rnd_range(0, FLOWS - 1), R_GAIN), rnd());
+            2: cmd_write(a_flow(rnd_range(0, 3), rnd_range(0, FLOWS - 1), R_TARGET_FILL), rnd_range(1, RING - 1));
+            3: cmd_write(a_part(rnd_range(0, 3), R_LOOP), rnd());
+            4: cmd_write(A_REF_TIME, rnd());
+            5: cmd_write(a_stream_en(rnd_range(0, 3)), rnd());
+            default: cmd_read(16'(rnd()));
+          endcase
+        end
+        void'(cfg_flush());
+      end
+      for (int fl = 0; fl < NFL; fl++) begin
+        /*verilator unroll_disable*/
+        st[fl] = FS_FREE;
+      end
+      wait_cycles(rnd_range(4, 40));
+    end
+  endtask
+
+  task automatic t_reset_min();
+    longint c0;
+    longint released;
+    watchdog = 25000;
+    boot();
+
+    // random start state
+    tag_free  = 1'b1;
+    rd_strict = 1'b0;
+    stat_mode = 2;
+    stat_pct  = rnd_range(10, 90);
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      gap_pct[p] = rnd_range(0, 40);
+      for (int f = 0; f < FLOWS; f++) begin
+        /*verilator unroll_disable*/
+        cmd_write(a_stream_id(p, f), sid_m[p * FLOWS + f]);
+      end
+      cmd_write(a_stream_en(p), rnd());
+    end
+    void'(cfg_flush());
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      st[fl] = FS_FREE;
+    end
+    random_traffic(cyc + rnd_range(1500, 5000));
+    wait_cycles(rnd_range(0, 7));
+    note($sformatf("random traffic until cycle %0d, then the shortest reset", cyc));
+
+    reset_dut(4);
+    released = cyc;
+    tag_free  = 1'b0;
+    rd_strict = 1'b1;
+    stat_mode = 0;
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      gap_pct[p] = 0;
+    end
+    wait_cycles(4);
+    ck_reset_values();
+    ck_run("register values after the shortest reset");
+    check_ref_after_reset(released);
+
+    // the first packets play as after a clean reset
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      streams(p, 8'h0F);
+    end
+    routes_own();
+    cfg_apply();
+    c0 = cyc + 16;
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      for (int f = 0; f < 4; f++)
+        void'(plan_nominal(p, f, 64'd100_000_000 + longint'(p * FLOWS + f) * 10_000 + cyc / 8 + 200, 32,
+                           c0 + 32 * f + 8 * p, 6));
+    end
+    wait_state(32'h0F0F_0F0F, FS_LOCKED, 1500, "playing after reset");
+    wait_all_sent();
+    wait_state(32'h0F0F_0F0F, FS_SILENT, 2500, "drained");
+    wait_cycles(16);
+    check_counters("counters after the shortest reset", 32'h0F0F_0F0F);
+    check_samples(8000);
+  endtask
+
+  // ==========================================================================
+  // Test: packet format, stream table, register map, gain and sums
+  // ==========================================================================
+
+  // a malformed packet of port p aimed at the gap [s, s + 8) of flow fl
+  function automatic int bad_packet(input int p, input int fl, input longint abs_t, input int kind);
+    int id;
+    case (kind)
+      0: begin
+        id = data_packet(p, fl % FLOWS, abs_t, 8, 91, PO_FORMAT, 0);
+        words[pk_first[id]][31:28] = 4'h2;
+      end
+      1: id = data_packet(p, fl % FLOWS, abs_t, 3, 92, PO_FORMAT, 0);
+      2: id = data_packet(p, fl % FLOWS, abs_t, RING + 1, 93, PO_FORMAT, 0);
+      3: begin
+        id = data_packet(p, fl % FLOWS, abs_t, 8, 94, PO_FORMAT, 0);
+        pk_nw[id] = 4;
+      end
+      4: begin
+        id = data_packet(p, fl % FLOWS, abs_t, 8, 95, PO_ERROR, 0);
+        pk_nw[id] = 11;
+      end
+      5: begin
+        id = data_packet(p, fl % FLOWS, abs_t, 8, 96, PO_ERROR, 0);
+        for (int i = 0; i < 6; i++) begin
+          /*verilator unroll_disable*/
+          put_word(id, rnd());
+        end
+      end
+      6: begin
+        id = data_packet(p, fl % FLOWS, abs_t, 8, 97, PO_UNKNOWN, 0);
+        words[pk_first[id] + 1] = 32'h0BAD_0000 | (p << 8);
+      end
+      7: begin
+        id = data_packet(p, fl % FLOWS, abs_t, 8, 98, PO_FORMAT, 0);
+        pk_nw[id] = 2;
+      end
+      8: begin
+        id = data_packet(p, fl % FLOWS, abs_t, 8, 99, PO_FORMAT, 0);
+        words[pk_first[id]][15:0] = 16'h0000;
+      end
+      default: begin
+        id = data_packet(p, fl % FLOWS, abs_t, 8, 100, PO_ERROR, 0);
+        for (int i = 0; i < 41; i++) begin
+          /*verilator unroll_disable*/
+          put_word(id, rnd());
+        end
+      end
+    endcase
+    return id;
+  endfunction
+
+  function automatic int cfg_packet(input int size, input int outcome);
+    int id;
+    id = new_packet(0, FL_CFG, 0, 0, outcome, 0);
+    put_word(id, {4'h1, 12'h0, 16'(size)});
+    put_word(id, CFG_STREAM_ID);
+    put_word(id, {16'h0, 16'(seq_next)});
+    put_word(id, rnd());
+    put_word(id, rnd());
+    for (int i = HEADER_WORDS; i < size; i += 2) begin
+      /*verilator unroll_disable*/
+      put_word(id, {2'b01, 14'h0, a_flow(0, 7, R_GAIN)});
+      if (i + 1 < size)
+        put_word(id, 32'h1234);
+    end
+    pk_seq[id] = seq_next;
+    if (outcome == PO_CONFIG)
+      seq_last = seq_next;
+    seq_next = (seq_next + 1) % 65536;
+    return id;
+  endfunction
+
+  task automatic t_format();
+    longint c0;
+    longint base1;
+    longint base2;
+    int     fl;
+    int     id;
+    int     g;
+    int     kind;
+    watchdog = 20000;
+    boot();
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      cmd_write(a_part(p, R_LOOP), 32'h008);
+    end
+    sid_m[1 * FLOWS + 2] = CFG_STREAM_ID;
+    sid_m[2 * FLOWS + 5] = sid_m[2 * FLOWS + 3];
+    sid_m[3 * FLOWS + 6] = 32'h0C0F_3006;
+    streams(0, 8'h0F);
+    streams(1, 8'h0F);
+    streams(2, 8'h2F);
+    streams(3, 8'h4F);
+    cmd_write(a_stream_en(3), 32'h0F);
+    routes_own();
+    cfg_apply();
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      gap_pct[p] = 10 + 10 * p;
+    end
+
+    // flow 1.1 leaves a gap of 8 after every 24 samples, flow 1.2 is sent by rounds
+    c0 = cyc + 16;
+    base1 = 64'd120_000_000;
+    base2 = 64'd121_000_000;
+    for (int j = 0; j < 18; j++) begin
+      /*verilator unroll_disable*/
+      send_at(data_packet(1, 1, base1 + 32 * j, 24, fl_seed[9], PO_ACCEPT, (j == 0) ? c0 : c0 + 8 * (32 * j + 12)));
+    end
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      for (int f = 0; f < 4; f++)
+        if (!(p == 1 && (f == 1 || f == 2)))
+          void'(plan_nominal(p, f, 64'd122_000_000 + longint'(p * FLOWS + f) * 55_555, 32, c0 + 32 * f + 8 * p, 18));
+    end
+
+    for (int r = 0; r < 18; r++) begin
+      /*verilator unroll_disable*/
+      while (cyc < c0 + 256 * r + 40)
+        @(posedge clk);
+
+      if (r == 3)
+        wait_state(32'h0F0F_0F0F, FS_LOCKED, 1500, "playing");
+
+      // malformed packets take the gap of flow 1.1 that lies 16 to 48 samples ahead
+      kind = r - 3;
+      if (kind >= 0 && kind <= 9) begin
+        fl = 1 * FLOWS + 1;
+        g = 0;
+        for (int j = 0; j < 18; j++) begin
+          /*verilator unroll_disable*/
+          if (g == 0 && tdiff(tm(base1 + 32 * j + 24), rp_now(fl)) >= 16)
+            g = 32 * j + 24;
+        end
+        send_now(bad_packet(1, fl, base1 + g, kind));
+      end
+      if (r == 10)
+        send_now(data_packet(3, 6, base1, 16, 98, PO_UNKNOWN, 0));
+
+      // a good packet follows at once
+      id = data_packet(1, 2, base2 + 32 * r, 32, fl_seed[10], PO_ACCEPT, 0);
+      send_now(id);
+
+      // configuration packets: odd size, too long, wrong type, ignored operations, no command
+      case (r)
+        11: send_now(cfg_packet(12, PO_CFG_BAD));
+        12: send_now(cfg_packet(135, PO_CFG_BAD));
+        13: begin
+          id = cfg_packet(9, PO_CFG_BAD);
+          words[pk_first[id]][31:28] = 4'h3;
+          send_now(id);
+        end
+        14: begin
+          cmd_buf.push_back({2'b00, 14'h0, a_flow(0, 7, R_GAIN)});
+          cmd_buf.push_back(32'h4321);
+          cmd_buf.push_back({2'b11, 14'h0, a_flow(0, 7, R_GAIN)});
+          cmd_buf.push_back(32'h4321);
+          cmd_buf.push_back({2'b11, 14'h0, A_ID});
+          cmd_buf.push_back(32'h0);
+          void'(cfg_flush());
+        end
+        15: void'(cfg_flush(1'b1));
+
+        // ends early, then lacks its tlast: the first command still lands
+        16, 17: begin
+          id = cfg_packet((r == 16) ? 11 : 9, PO_CFG_BAD);
+          words[pk_first[id] + 5] = {2'b01, 14'h0, a_flow(0, (r == 16) ? 6 : 4, R_GAIN)};
+          words[pk_first[id] + 6] = (r == 16) ? 32'h0ABC : 32'h0DEF;
+          words[pk_first[id] + 7] = {2'b00, 14'h0, a_flow(0, 7, R_GAIN)};
+          if (r == 16) begin
+            words[pk_first[id] + 9] = {2'b00, 14'h0, a_flow(0, 7, R_GAIN)};
+            pk_nw[id] = 9;
+          end else begin
+            put_word(id, rnd());
+            put_word(id, rnd());
+          end
+          send_now(id);
+        end
+        default: ;
+      endcase
+    end
+    cfg_wait();
+    note("check format: malformed packets dropped, the packets after them taken");
+
+    // register map: unlisted addresses, address bits [1:0], read back
+    cmd_write(16'h0040, 32'hFFFF_FFFF);
+    cmd_write(a_part(1, 'h01C), 32'hFFFF_FFFF);
+    cmd_write(a_part(2, 'h500), 32'hFFFF_FFFF);
+    cfg_apply();
+    ck_eq(16'h0040, 'hFFFF_FFFF, 0, "unlisted 0x0040");
+    ck_eq(16'h0400, 'hFFFF_FFFF, 0, "unlisted 0x0400");
+    ck_eq(16'h7FFC, 'hFFFF_FFFF, 0, "unlisted 0x7FFC");
+    ck_eq(a_part(1, 'h01C), 'hFFFF_FFFF, 0, "unlisted partition offset 0x01C");
+    ck_eq(a_part(2, 'h500), 'hFFFF_FFFF, 0, "unlisted partition offset 0x500");
+    ck_eq(16'h0003, 'hFFFF_FFFF, ID_VALUE, "ID at address 0x0003");
+    ck_eq(16'(a_flow(0, 7, R_GAIN) + 2), 'hFFFF, 'h1000, "GAIN[0][7] untouched by dropped or ignored commands");
+    ck_eq(a_flow(0, 6, R_GAIN), 'hFFFF, 'h0ABC, "GAIN[0][6] written before an early tlast");
+    ck_eq(a_flow(0, 4, R_GAIN), 'hFFFF, 'h0DEF, "GAIN[0][4] written before a missing tlast");
+    ck_eq(a_stream_id(1, 2), 'hFFFF_FFFF, CFG_STREAM_ID, "STREAM_ID[1][2]");
+    ck_eq(a_stream_id(3, 6), 'hFFFF_FFFF, 32'h0C0F_3006, "STREAM_ID[3][6]");
+    ck_eq(a_stream_en(2), 'hFF, 'h2F, "STREAM_EN[2]");
+    ck_eq(a_stream_en(3), 'hFF, 'h0F, "STREAM_EN[3]");
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      ck_eq(a_part(p, R_LOOP), 'h1FF, 'h008, $sformatf("LOOP[%0d]", p));
+    end
+    ck_run("register map");
+
+    // gains and sums over partitions
+    cmd_write(a_flow(0, 0, R_GAIN), 32'h2000);
+    cmd_write(a_flow(1, 0, R_GAIN), 32'h1800);
+    cmd_write(a_flow(2, 0, R_GAIN), 32'h0800);
+    cmd_write(a_flow(3, 0, R_GAIN), 32'hFFFF);
+    cmd_write(a_flow(1, 3, R_GAIN), 32'h0000);
+    cmd_write(a_flow(2, 1, R_GAIN), 32'h0001);
+    cmd_write(a_route(0, 0), 32'hF);
+    cmd_write(a_route(1, 0), 32'h6);
+    cmd_write(a_route(2, 1), 32'h0);
+    cmd_write(16'(a_route(3, 1) + 2), 32'hA);
+    cmd_write(a_route(3, 2), 32'h5);
+    cmd_write(a_route(2, 3), 32'h7);
+    cmd_write(a_route(0, 3), 32'h9);
+    cfg_apply();
+    ck_eq(a_flow(3, 0, R_GAIN), 'hFFFF, 'hFFFF, "GAIN[3][0]");
+    ck_eq(a_route(3, 1), 'hF, 'hA, "ROUTE[3][1]");
+    ck_eq(a_route(0, 0), 'hF, 'hF, "ROUTE[0][0]");
+    ck_run("gain and route read back");
+    note("gains and sums over partitions applied");
+
+    wait_all_sent();
+    wait_state(32'h0F0F_0F0F, FS_SILENT, 3000, "drained");
+    wait_cycles(16);
+    check_counters("format counters", 32'h4F2F_0F0F);
+    check_samples(15000);
+  endtask
+
+  // ==========================================================================
+  // Run
+  // ==========================================================================
+
+  bit bench_ready;
+
+  function automatic void pass();
+    if (failed)
+      return;
+    if (lock_d_min <= lock_d_max)
+      note($sformatf("flows started %0d to %0d cycles after the aligning header's target", lock_d_min, lock_d_max));
+    $display("BENCH PASS");
+    $finish;
+  endfunction
+
+  initial begin
+    bench_ready = 1'b0;
+    failed = 1'b0;
+    seed = 1;
+    test_name = "workload";
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    trace = $test$plusargs("trace");
+    period_ns = 8.7;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    bench_init();
+    note($sformatf("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns));
+    if (!(test_name inside {"workload", "burst", "odd", "refwrap", "cfgnext", "restart", "statstall", "dup", "second", "reset_mid", "reset_min", "format"}))
+      fail($sformatf("unknown test %s", test_name));
+    bench_ready = 1'b1;
+  end
+
+  // one process a test keeps each compiled function small
+  initial begin
+    wait (bench_ready);
+    if (test_name == "workload") begin
+      t_workload();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "burst") begin
+      t_burst();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "odd") begin
+      t_odd();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "refwrap") begin
+      t_refwrap();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "cfgnext") begin
+      t_cfgnext();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "restart") begin
+      t_restart();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "statstall") begin
+      t_statstall();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "dup") begin
+      t_dup();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "second") begin
+      t_second();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_mid") begin
+      t_reset_mid();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "reset_min") begin
+      t_reset_min();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "format") begin
+      t_format();
+      pass();
+    end
+  end
+
+endmodule
