@@ -177,22 +177,36 @@ module jbs_config
   // Top read data
   // ==========================================================================
 
+  logic [READ_STAGES-1:0]  stage_valid;
+  logic [READ_STAGES-1:0]  stage_part;
+  logic [15:0]             stage_address [READ_STAGES];
+  logic [31:0]             stage_data    [1:READ_STAGES-1];
+
+  // Read data is selected a cycle after the command, from the registered
+  // address, to keep the 32-bit select off the command's long route. A
+  // register reads its value of that cycle, after every earlier write.
   logic [15:0]            read_drops;
   logic [31:0]            top_data;
+  logic [15:0]            read_address;
+  logic                   read_top;
+  logic [7:0]             read_word;
   logic                   flow_ok;
   logic [FLOW_BITS-1:0]   flow_index;
   logic [1:0]             unit;
 
-  assign flow_ok    = word[3:0] < 4'(FLOWS);
-  assign flow_index = word[FLOW_BITS-1:0];
-  assign unit       = word[5:4];
+  assign read_address = stage_address[0];
+  assign read_top     = read_address[15:10] == 6'd0;
+  assign read_word    = read_address[9:2];
+  assign flow_ok      = read_word[3:0] < 4'(FLOWS);
+  assign flow_index   = read_word[FLOW_BITS-1:0];
+  assign unit         = read_word[5:4];
 
   always_comb begin
     top_data = '0;
-    if (top_space) begin
-      case (word[7:6])
+    if (read_top) begin
+      case (read_word[7:6])
         2'b00: begin
-          case (word[5:0])
+          case (read_word[5:0])
             6'h00:   top_data = ID_VALUE;
             6'h01:   top_data = 32'(FLOWS);
             6'h03:   top_data = {16'h0000, read_drops};
@@ -219,10 +233,10 @@ module jbs_config
         end
         default: begin
           if (unit == 2'd0) begin
-            case (word[1:0])
-              2'd0:    top_data = 32'(pkt_count[word[3:2]]);
-              2'd1:    top_data = 32'(drop_unknown[word[3:2]]);
-              2'd2:    top_data = 32'(drop_format[word[3:2]]);
+            case (read_word[1:0])
+              2'd0:    top_data = 32'(pkt_count[read_word[3:2]]);
+              2'd1:    top_data = 32'(drop_unknown[read_word[3:2]]);
+              2'd2:    top_data = 32'(drop_format[read_word[3:2]]);
               default: top_data = '0;
             endcase
           end
@@ -235,10 +249,6 @@ module jbs_config
   // Read pipeline, aligned to the partition read latency
   // ==========================================================================
 
-  logic [READ_STAGES-1:0]  stage_valid;
-  logic [READ_STAGES-1:0]  stage_part;
-  logic [15:0]             stage_address [READ_STAGES];
-  logic [31:0]             stage_data    [READ_STAGES];
   logic [31:0]             part_data;
   logic [31:0]             response_data;
 
@@ -253,10 +263,12 @@ module jbs_config
   always_ff @(posedge clk) begin
     stage_part       <= {stage_part[READ_STAGES-2:0], address[15]};
     stage_address[0] <= address;
-    stage_data[0]    <= top_data;
+    stage_data[1]    <= top_data;
     for (int i = 1; i < READ_STAGES; i++) begin
       stage_address[i] <= stage_address[i-1];
-      stage_data[i]    <= stage_data[i-1];
+    end
+    for (int i = 2; i < READ_STAGES; i++) begin
+      stage_data[i] <= stage_data[i-1];
     end
   end
 

@@ -482,25 +482,33 @@ module jbs_ingress
   // is misplaced, and a packet passed to the partition counts whatever its end
   logic                   unknown_end;
   logic                   format_end;
+  logic                   unknown_drop;
+  logic                   format_drop;
 
   assign unknown_end = first ? header_ok && pin_last && !config_id && !(|match)
                              : ended && !config_packet && !known;
   assign format_end  = first ? header_ok && pin_last && (config_id || (|match))
                              : fault && (config_packet || known);
 
+  // The drop counters count a cycle after the decision, which comes late
+  // from the stream lookup
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pkt_count    <= '0;
       drop_unknown <= '0;
       drop_format  <= '0;
+      unknown_drop <= 1'b0;
+      format_drop  <= 1'b0;
     end else begin
+      unknown_drop <= unknown_end;
+      format_drop  <= (first && !header_ok) || format_end;
       if ((emit && beat_index == BEAT_BITS'(SOP_BEAT)) || (flush && beat_index < BEAT_BITS'(SOP_BEAT))) begin
         pkt_count <= pkt_count + 16'd1;
       end
-      if (unknown_end) begin
+      if (unknown_drop) begin
         drop_unknown <= drop_unknown + 16'd1;
       end
-      if ((first && !header_ok) || format_end) begin
+      if (format_drop) begin
         drop_format <= drop_format + 16'd1;
       end
     end

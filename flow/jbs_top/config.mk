@@ -100,6 +100,7 @@ export TOP_BAND_STRAP_OFFSET  = 12.8
 # ============================================================================
 
 export TOP_PLACE_DENSITY   = 0.55
+export TOP_SETUP_MARGIN    = 0.2
 export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = TopMetal1
 export TOP_SUPPLY_LAYER    = TopMetal2

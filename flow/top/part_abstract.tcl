@@ -33,4 +33,48 @@ read_sdc $::env(ABSTRACT_SDC)
 source $platform/setRC.tcl
 estimate_parasitics -placement
 
-write_timing_model -library_name jbs_part_$corner $out/jbs_part_$corner.lib
+set view $out/jbs_part_$corner.lib
+write_timing_model -library_name jbs_part_$corner $view
+
+# ----------------------------------------------------------------------------
+# clock tree arcs
+# ----------------------------------------------------------------------------
+
+# The placed partition has no clock tree, so the model's clock insertion is
+# that of an unbuffered net of about 8 pF (9 to 11 ns at the slow corner).
+# Its setup and hold arcs are taken with the ideal clock, and the top, timed
+# with an ideal clock too, would subtract that insertion from every required
+# time. The arcs are removed, and this step must go once the views are
+# written from a database with the partition's clock tree.
+set file [open $view]
+set lines [split [read $file] \n]
+close $file
+
+set kept {}
+set removed 0
+for {set index 0} {$index < [llength $lines]} {incr index} {
+  set line [lindex $lines $index]
+  if {[regexp {^\s*timing\(\) \{$} $line]
+      && [regexp {timing_type : (min|max)_clock_tree_path;} [lindex $lines [expr {$index + 2}]]]} {
+    set depth 0
+    for {} {$index < [llength $lines]} {incr index} {
+      set line [lindex $lines $index]
+      incr depth [regexp -all {\{} $line]
+      incr depth -[regexp -all {\}} $line]
+      if {$depth == 0} {
+        break
+      }
+    }
+    incr removed
+    continue
+  }
+  lappend kept $line
+}
+if {$removed != 2} {
+  error "expected 2 clock tree arcs in $view, found $removed"
+}
+
+set file [open $view w]
+puts -nonewline $file [join $kept \n]
+close $file
+puts "removed $removed clock tree arcs from $view"

@@ -45,8 +45,17 @@ foreach region [$block getRegions] {
 # Repair and legalization
 # ============================================================================
 
+# Each switching port gets its own buffer, which also keeps a port's
+# driver off long nets such as scan_en's
+buffer_ports -inputs -outputs
+
 estimate_parasitics -placement
 repair_design
+
+# The band's routes cross the die between regions, so setup is repaired
+# here too, ahead of legalization
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $::env(TOP_SETUP_MARGIN) -repair_tns 100
 detailed_placement
 optimize_mirroring
 global_connect
