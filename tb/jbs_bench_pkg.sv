@@ -22,6 +22,11 @@ package jbs_bench_pkg;
   localparam int SK_HASH = 0;
   localparam int SK_TRI  = 1;
   localparam int SK_FILE = 2;
+  localparam int SK_EDGE = 3;
+
+  // values whose sums and gains land on the 16-bit limits
+  localparam int EDGES [16] = '{16383, 16384, -16384, -16385, 32767, -32768, 21845, 21844,
+                                -21845, -21846, 1, -1, 8191, -8192, 10922, -10923};
 
   // ---------------------------------------------------------------- packet outcomes
   localparam int PO_ACCEPT  = 0;
@@ -153,6 +158,13 @@ package jbs_bench_pkg;
   function automatic logic [31:0] sample_tri(input int seed, input int t);
     /* verilator no_inline_task */
     return iq(triangle(longint'(t) + seed * 37, 150, 24000), triangle(longint'(t) + seed * 91, 98, 19600));
+  endfunction
+
+  function automatic logic [31:0] sample_edge(input int seed, input int t);
+    /* verilator no_inline_task */
+    logic [31:0] h;
+    h = mix32(mix32(32'(seed)) ^ 32'(t));
+    return iq(EDGES[h[3:0]], EDGES[h[7:4]]);
   endfunction
 
   // ---------------------------------------------------------------- register map

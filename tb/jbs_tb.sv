@@ -416,6 +416,12 @@ module jbs_tb;
   int          lock_d_min;
   int          lock_d_max;
   int          under_slack[NFL];
+  bit          probe_on [NFL];
+  longint      probe_vis[NFL];
+  longint      probe_g  [NFL];
+  int          probe_end[NFL];
+  int          probe_cv [NFL][$];
+  int          probe_ck [NFL][$];
 
   function automatic void flows_reset();
     for (int fl = 0; fl < NFL; fl++) begin
@@ -445,6 +451,10 @@ module jbs_tb;
       step_splice[fl] = 0;
       cap_on[fl]      = 1'b0;
       cap_q[fl].delete();
+      probe_on[fl]    = 1'b0;
+      probe_end[fl]   = -1;
+      probe_cv[fl].delete();
+      probe_ck[fl].delete();
     end
     lock_d_min = 1 << 30;
     lock_d_max = -(1 << 30);
@@ -454,6 +464,8 @@ module jbs_tb;
     /* verilator no_inline_task */
     if (kind == SK_TRI)
       return sample_tri(vseed, t);
+    if (kind == SK_EDGE)
+      return sample_edge(vseed, t);
     return sample_hash(vseed, t);
   endfunction
 
@@ -785,6 +797,8 @@ module jbs_tb;
           rp[fl]     = tm(t + 1);
           lock_t[fl] = t;
           locks[fl]++;
+          probe_vis[fl] = visits[fl];
+          probe_g[fl]   = cyc - (PLAY_EXP + 1);
           contrib_c[p] = obs;
           last_corr[fl] = -1000;
         end
@@ -794,6 +808,8 @@ module jbs_tb;
         if (tdiff(head[fl], rp[fl]) <= 0) begin
           st[fl] = FS_SILENT;
           under_slack[fl]++;
+          if (probe_on[fl])
+            probe_end[fl] = int'(visits[fl] - probe_vis[fl]);
           xf_kind[fl] = 0;
           vmap[fl].delete();
         end else if (xf_kind[fl] != 0) begin
@@ -816,6 +832,10 @@ module jbs_tb;
           if (k >= 0 && obs != plain && loop_on(p)) begin
             yd = cov(fl, rp[fl] + 1) ? gain_apply(gain_m[fl], crossfade(val(fl, rp[fl]), val(fl, rp[fl] + 1), 0)) : 32'h0;
             yi = cov(fl, rp[fl] - 1) ? gain_apply(gain_m[fl], crossfade(val(fl, rp[fl]), val(fl, rp[fl] - 1), 0)) : 32'h0;
+            if (probe_on[fl]) begin
+              probe_cv[fl].push_back(int'(visits[fl] - probe_vis[fl]));
+              probe_ck[fl].push_back((obs == yd) ? 1 : 2);
+            end
             if (obs == yd && cov(fl, rp[fl] + 1)) begin
               rp[fl] = tm(rp[fl] + 1);
               xf_kind[fl] = 1;
@@ -1627,8 +1647,8 @@ module jbs_tb;
       if (offered < least_offered)
         least_offered = offered;
     end
-    if (least_offered < 115.0)
-      fail($sformatf("workload offers only %0.1f Msps on a port", least_offered));
+    if (least_offered < real'(clock_mhz))
+      fail($sformatf("workload offers only %0.1f Msps on a port, less than a sample a cycle", least_offered));
     $display("FIGURE ingress_msps %0.1f", least);
     least = 1.0e9;
     for (int k = 0; k < 4; k++) begin
@@ -2130,7 +2150,7 @@ module jbs_tb;
       send_at(data_packet(2, 2, base[2] + off[j], len[j], fl_seed[fl] + 1000 * j, PO_ACCEPT, pc_due[j]));
     end
 
-    // flow 3: a gap of 16 samples; flow 4: plain
+    // flow 3 leaves a gap of 16 samples, flow 4 runs plain
     for (int j = 0; j < 24; j++) begin
       /*verilator unroll_disable*/
       if (j != 6)
@@ -2299,6 +2319,143 @@ module jbs_tb;
     note("check splice table: drop at 37 and insert at 38 equal the crossfade of the interface specification");
   endtask
 
+  // ==========================================================================
+  // Rate loop model
+  // ==========================================================================
+
+  // One packet of n samples aligns a fresh flow with target T. Head stays at
+  // the start until the visit h that first sees the packet's end, then it is
+  // constant, so the loop's course is fixed once h is known. Visits count
+  // from the lock (the visit that plays the start). The model gives the
+  // visits and kinds of the corrections and the visit that finds the flow
+  // empty; a mismatch is returned as text.
+  function automatic string loop_model(input int fl, input int T, input int n, input int kp, input int ki,
+                                       input int h);
+    longint acc;
+    longint integ;
+    longint u;
+    longint rate;
+    longint e;
+    int     f;
+    int     rp_rel;
+    int     hd;
+    int     pend;
+    int     xf_start;
+    int     dec;
+    int     ci;
+    bit     frozen;
+    acc      = 0;
+    integ    = 0;
+    rp_rel   = -T;
+    hd       = 0;
+    pend     = 0;
+    xf_start = -100;
+    ci       = 0;
+    for (int v = 0; v < 4000; v++) begin
+      /*verilator unroll_disable*/
+      if (v == h)
+        hd = n;
+      if (hd - rp_rel <= 0) begin
+        if (ci != probe_cv[fl].size())
+          return $sformatf("model ends with %0d corrections, %0d seen", ci, probe_cv[fl].size());
+        if (v - T != probe_end[fl])
+          return $sformatf("model runs dry %0d visits after the start, seen %0d", v - T, probe_end[fl]);
+        return "";
+      end
+      f = hd - rp_rel;
+      if (f < 0)
+        f = 0;
+      if (f > RING)
+        f = RING;
+      e     = f - T;
+      u     = (e <<< kp) + (integ >>> 8);
+      rate  = (u > (1 << 20)) ? (1 << 20) : (u < -(1 << 20)) ? -(1 << 20) : u;
+      acc   = acc + rate;
+      if (acc > (1 << 25) - 1)
+        acc = (1 << 25) - 1;
+      if (acc < -((1 << 25) - 1))
+        acc = -((1 << 25) - 1);
+      frozen = (u >= (1 << 20)) || (u <= -(1 << 20)) || f == 0 || f == RING;
+      if (!frozen) begin
+        integ = integ + (e <<< ki);
+        if (integ > 64'sh7FFF_FFFF)
+          integ = 64'sh7FFF_FFFF;
+        if (integ < -64'sh8000_0000)
+          integ = -64'sh8000_0000;
+      end
+      dec = 0;
+      if (pend == 0 && v + 1 > xf_start + 7) begin
+        if (acc >= (1 << 24)) begin
+          dec = 1;
+          acc = acc - (1 << 24);
+        end else if (acc <= -(1 << 24)) begin
+          dec = 2;
+          acc = acc + (1 << 24);
+        end
+      end
+      if (pend != 0) begin
+        rp_rel   = rp_rel + ((pend == 1) ? 1 : -1);
+        xf_start = v;
+        if (ci >= probe_cv[fl].size() || probe_cv[fl][ci] != v - T || probe_ck[fl][ci] != pend)
+          return $sformatf("model corrects (%s) at visit %0d, correction %0d seen %s", (pend == 1) ? "drop" : "insert",
+                           v - T, ci, (ci < probe_cv[fl].size()) ? $sformatf("at visit %0d", probe_cv[fl][ci]) : "none");
+        ci++;
+      end
+      pend   = dec;
+      rp_rel = rp_rel + 1;
+    end
+    return "model never runs dry";
+  endfunction
+
+  // The packet's end reaches the flow state a small delay L after its last
+  // beat, the same for every flow. Each L is tried, and the one that fits
+  // every probe must exist.
+  int pr_fl[$];
+  int pr_T [$];
+  int pr_n [$];
+  int pr_id[$];
+
+  task automatic check_probes(input int kp, input int ki);
+    string why;
+    string first;
+    int    h;
+    int    fits;
+    int    lo;
+    int    hi;
+    lo = 1000;
+    hi = -1000;
+    first = "";
+    for (int lat = -8; lat <= 40; lat++) begin
+      /*verilator unroll_disable*/
+      fits = 0;
+      for (int k = 0; k < pr_fl.size(); k++) begin
+        /*verilator unroll_disable*/
+        h = 0;
+        while (probe_g[pr_fl[k]] + 8 * (h - pr_T[k]) < pk_ecyc[pr_id[k]] + lat)
+          h++;
+        why = loop_model(pr_fl[k], pr_T[k], pr_n[k], kp, ki, h);
+        if (why == "")
+          fits++;
+        else if (first == "")
+          first = $sformatf("flow %0d.%0d, %s", pr_fl[k] / FLOWS, pr_fl[k] % FLOWS, why);
+      end
+      if (fits == pr_fl.size()) begin
+        if (lat < lo)
+          lo = lat;
+        if (lat > hi)
+          hi = lat;
+      end
+    end
+    if (hi < lo)
+      fail($sformatf("rate loop differs from the model: %s", first));
+    for (int k = 0; k < pr_fl.size(); k++) begin
+      /*verilator unroll_disable*/
+      note($sformatf("check rate loop of flow %0d.%0d: %0d corrections at the model's visits, dry %0d visits after the start",
+                     pr_fl[k] / FLOWS, pr_fl[k] % FLOWS, probe_cv[pr_fl[k]].size(), probe_end[pr_fl[k]]));
+    end
+    note($sformatf("rate loop probes agree with the model for a packet-end delay of %0d to %0d cycles", lo, hi));
+  endtask
+
   task automatic t_odd();
     longint c0;
     int     fl;
@@ -2350,13 +2507,30 @@ module jbs_tb;
     cmd_write(a_part(1, R_LOOP), 32'h008);
     cmd_write(a_part(2, R_LOOP), 32'h008);
     cmd_write(a_part(3, R_LOOP), 32'h008);
+    streams(0, 8'b0000_0111);
     streams(1, 8'b0000_1000);
     streams(2, 8'b0000_0011);
     streams(3, 8'b0010_0000);
     routes_own();
     cmd_write(a_route(3, 3), 32'h2);
+    cmd_write(a_part(0, R_LOOP), 32'h1CD);
+    pr_fl = '{0, 1, 2};
+    pr_T  = '{24, 100, 120};
+    pr_n  = '{RING, 50, 100};
+    for (int k = 0; k < 3; k++) begin
+      /*verilator unroll_disable*/
+      cmd_write(a_flow(0, k, R_TARGET_FILL), pr_T[k]);
+    end
     cfg_apply();
     c0 = cyc + 16;
+
+    // rate loop probes: one packet each, the fill far above or below the target
+    for (int k = 0; k < 3; k++) begin
+      /*verilator unroll_disable*/
+      probe_on[k] = 1'b1;
+      pr_id.push_back(data_packet(0, k, 64'd62_000_000 + k * 500_000, pr_n[k], fl_seed[k], PO_ACCEPT, c0 + 80 * k));
+      send_at(pr_id[k]);
+    end
 
     // DR1 packets from the model, port 1 flow 3, heard on output 3
     fl = 1 * FLOWS + 3;
@@ -2432,8 +2606,9 @@ module jbs_tb;
     inserts = n_ins[16] + n_ins[17];
 
     wait_all_sent();
-    wait_state(32'h2003_0800, FS_SILENT, 3000, "drained");
+    wait_state(32'h2003_0807, FS_SILENT, 3000, "drained");
     wait_cycles(16);
+    check_probes(13, 12);
 
     // played samples of DR1 against the model's
     fl = 1 * FLOWS + 3;
@@ -2459,7 +2634,7 @@ module jbs_tb;
     note($sformatf("check splices: drops at even/odd %0d/%0d, inserts at even/odd %0d/%0d, every sample plain or crossfaded",
                    par_drop[16][0] + par_drop[17][0], par_drop[16][1] + par_drop[17][1],
                    par_ins[16][0] + par_ins[17][0], par_ins[16][1] + par_ins[17][1]));
-    check_counters("odd counters", 32'h2003_0800);
+    check_counters("odd counters", 32'h2003_0807);
     check_samples(6000);
   endtask
 
@@ -2753,6 +2928,11 @@ module jbs_tb;
         id = data_packet(p, fl % FLOWS, abs_t, 8, 99, PO_FORMAT, 0);
         words[pk_first[id]][15:0] = 16'h0000;
       end
+      9: begin
+        id = data_packet(p, fl % FLOWS, abs_t, 8, 101, PO_ERROR, 0);
+        put_word(id, rnd());
+        put_word(id, rnd());
+      end
       default: begin
         id = data_packet(p, fl % FLOWS, abs_t, 8, 100, PO_ERROR, 0);
         for (int i = 0; i < 41; i++) begin
@@ -2813,6 +2993,11 @@ module jbs_tb;
       /*verilator unroll_disable*/
       gap_pct[p] = 10 + 10 * p;
     end
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      if (fl % FLOWS < 4 && fl != 1 * FLOWS + 1)
+        fl_kind[fl] = SK_EDGE;
+    end
 
     // flow 1.1 leaves a gap of 8 after every 24 samples, flow 1.2 is sent by rounds
     c0 = cyc + 16;
@@ -2839,7 +3024,7 @@ module jbs_tb;
 
       // malformed packets take the gap of flow 1.1 that lies 16 to 48 samples ahead
       kind = r - 3;
-      if (kind >= 0 && kind <= 9) begin
+      if (kind >= 0 && kind <= 10) begin
         fl = 1 * FLOWS + 1;
         g = 0;
         for (int j = 0; j < 18; j++) begin
@@ -2856,8 +3041,13 @@ module jbs_tb;
       id = data_packet(1, 2, base2 + 32 * r, 32, fl_seed[10], PO_ACCEPT, 0);
       send_now(id);
 
-      // configuration packets: odd size, too long, wrong type, ignored operations, no command
+      // configuration packets: even size, too long, wrong type, ignored operations, no command
       case (r)
+        10: begin
+          id = cfg_packet(7, PO_CFG_BAD);
+          pk_nw[id] = 2;
+          send_now(id);
+        end
         11: send_now(cfg_packet(12, PO_CFG_BAD));
         12: send_now(cfg_packet(135, PO_CFG_BAD));
         13: begin
