@@ -461,7 +461,6 @@ module jbs_tb;
   endfunction
 
   function automatic logic [31:0] sample_of(input int kind, input int vseed, input int t);
-    /* verilator no_inline_task */
     if (kind == SK_TRI)
       return sample_tri(vseed, t);
     if (kind == SK_EDGE)
@@ -684,6 +683,9 @@ module jbs_tb;
   int          rst_age;
   bit          tag_v;
   int          tag_prev;
+
+  // tags hold four bits of rotation and the slot
+  localparam int TAG_SPAN = 16 * FLOWS;
   bit          jump_pend;
   int          jump_to;
   bit          tag_free;
@@ -783,11 +785,11 @@ module jbs_tb;
             fail($sformatf("flow %0d.%0d first sample 0x%08h, expected 0x%08h of time 0x%07h", p, fl % FLOWS,
                            obs, plain, t));
           // cycles from the aligning header to the visit that played align_rp
-          d = int'(cyc - (PLAY_EXP + 1) - align_cyc[fl]) - 8 * tdiff(t, align_rp[fl]);
+          d = int'(cyc - (PLAY_EXP + 1) - align_cyc[fl]) - FLOWS * tdiff(t, align_rp[fl]);
           if (d < 1 || d > 40)
             fail($sformatf("flow %0d.%0d plays time 0x%07h %0d cycles after its aligning header, expected %0d to %0d",
                            p, fl % FLOWS, t, int'(cyc - (PLAY_EXP + 1) - align_cyc[fl]),
-                           8 * tdiff(t, align_rp[fl]) + 1, 8 * tdiff(t, align_rp[fl]) + 40));
+                           FLOWS * tdiff(t, align_rp[fl]) + 1, FLOWS * tdiff(t, align_rp[fl]) + 40));
           if (d < lock_d_min)
             lock_d_min = d;
           if (d > lock_d_max)
@@ -901,24 +903,24 @@ module jbs_tb;
     for (int k = 1; k < 4; k++)
       if (out_tuser[k] != tag)
         fail($sformatf("out%0d_tuser 0x%02h differs from out0_tuser 0x%02h", k, out_tuser[k], tag));
-    if (tag[3])
+    if (tag[3:0] >= FLOWS)
       fail($sformatf("tag 0x%02h holds a slot beyond the last flow", tag));
-    lin7 = {tag[7:4], tag[2:0]};
+    lin7 = int'(tag[7:4]) * FLOWS + int'(tag[3:0]);
 
     // tag sequence
-    if (tag_v && !tag_free && lin7 != (tag_prev + 1) % 128) begin
+    if (tag_v && !tag_free && lin7 != (tag_prev + 1) % TAG_SPAN) begin
       if (jump_pend && lin7 == jump_to)
         jump_pend = 1'b0;
       else
-        fail($sformatf("tag 0x%02h follows tag 0x%02h", tag, {tag_prev[6:3], 1'b0, tag_prev[2:0]}));
+        fail($sformatf("tag 0x%02h follows tag %0d/%0d", tag, tag_prev / FLOWS, tag_prev % FLOWS));
     end
     tag_v    = 1'b1;
     tag_prev = lin7;
 
     // latency against the read reference time
     if (anc_v) begin
-      now  = (anc_lin + (cyc - anc_cyc)) % 128;
-      play = int'((now - lin7 + 256) % 128) - lref - 1;
+      now  = (anc_lin + (cyc - anc_cyc)) % TAG_SPAN;
+      play = int'((now - lin7 + 2 * TAG_SPAN) % TAG_SPAN) - lref - 1;
       if (play < play_min)
         play_min = play;
       if (play > play_max)
@@ -929,7 +931,7 @@ module jbs_tb;
     end
 
     // visits of slot s in the four partitions
-    s = tag[2:0];
+    s = int'(tag[3:0]);
     for (int p = 0; p < 4; p++)
       flow_visit(p * FLOWS + s, observer(p, s));
 
@@ -1034,7 +1036,7 @@ module jbs_tb;
       end
       if (a == A_REF_TIME) begin
         jump_pend = 1'b1;
-        jump_to   = {d[7:4], (d[3:0] >= FLOWS) ? 3'd0 : d[2:0]};
+        jump_to   = int'(d[7:4]) * FLOWS + ((d[3:0] >= FLOWS) ? 0 : int'(d[3:0]));
         anc_v     = 1'b0;
       end
     end else begin
@@ -1248,7 +1250,7 @@ module jbs_tb;
   endtask
 
   function automatic longint ref_now(input longint c);
-    return (anc_lin + (c - anc_cyc)) % (longint'(1) << (TIME_BITS + 3));
+    return (anc_lin + (c - anc_cyc)) % ((longint'(1) << TIME_BITS) * FLOWS);
   endfunction
 
   // ==========================================================================
@@ -1748,13 +1750,13 @@ module jbs_tb;
     while (jump_pend) begin
       @(posedge clk);
       if (cyc - t0 > 40)
-        fail($sformatf("no tag jump to 0x%02h after the REF_TIME write", {jump_to[6:3], 1'b0, jump_to[2:0]}));
+        fail($sformatf("no tag jump to %0d after the REF_TIME write", jump_to));
     end
-    note($sformatf("check REF_TIME load 0x%07h/%0d: tags jump to 0x%02h and continue", rotation, slot,
-                   {jump_to[6:3], 1'b0, jump_to[2:0]}));
+    note($sformatf("check REF_TIME load 0x%07h/%0d: tags jump to %0d and continue", rotation, slot,
+                   jump_to));
     anchor(1'b0);
     expect_lin = longint'(rotation) * FLOWS + ((slot >= FLOWS) ? 0 : slot);
-    if (((anc_lin - expect_lin) & ((longint'(1) << 31) - 1)) > 200)
+    if ((anc_lin - expect_lin + ((longint'(1) << TIME_BITS) * FLOWS)) % ((longint'(1) << TIME_BITS) * FLOWS) > 200)
       fail($sformatf("REF_TIME reads rotation 0x%07h slot %0d, not shortly after the loaded value",
                      anc_lin / FLOWS, anc_lin % FLOWS));
   endtask
