@@ -176,5 +176,11 @@ outcome on the design as specified in the interface specification.
 4. Status
 =========
 
-Every fix above is in the interface specification and the reference model.
-Whether each listed test passes is recorded in the runs table.
+Every fix above is in the interface specification, the reference model and
+the RTL, except the scan-chain half of R5: the top's flops are not yet
+scan-replaced, so keeping the synchronizer out of the chains and the
+shift-capture-shift simulation are still to be built. All twelve bench runs
+named above passed under the sign-off command at ``FLOWS`` = 8 (bench check,
+15 of 15 items, on both levels). The floorplan check of DR3 and DR6 passed on
+the placed top (``make top-check``). The runs at ``FLOWS`` = 6 and 10 of DR2
+and DR5 are not passing yet, and are listed in ``signoff/pending``.

@@ -137,8 +137,9 @@ top-check-bad: $(TOP_NETLIST) $(TOP_PART_LEF)
 SIGNOFF_CI := build/signoff/ci
 
 ci:
-	signoff run signoff/jbs_part.toml --only lock,design,bench --out $(SIGNOFF_CI)/jbs_part.function
-	signoff run signoff/jbs_top.toml --only lock,design,bench --out $(SIGNOFF_CI)/jbs_top.function
+	python3 -m unittest model/test_model.py
+	signoff run signoff/jbs_part.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/jbs_part.function
+	signoff run signoff/jbs_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/jbs_top.function
 	$(MAKE) part-place
 	$(MAKE) part-check
 	signoff run signoff/jbs_part.toml --early $(TOP_PART_ODB) --out $(SIGNOFF_CI)/jbs_part.early
