@@ -3,6 +3,8 @@
 # ============================================================================
 
 import math
+import os
+import re
 from collections import deque, namedtuple
 from dataclasses import dataclass
 
@@ -26,6 +28,19 @@ ACC_LIMIT     = (1 << 25) - 1
 STEP          = 1 << 24
 FADE_STEPS    = 8
 WEIGHTS       = (630, 5522, 14563, 26375, 39161, 50973, 60014, 64906)
+
+
+def package_flows():
+    """FLOWS as the RTL package sets it"""
+    path = os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "rtl", "jbs_pkg.sv")
+    with open(path) as package:
+        match = re.search(r"localparam int FLOWS\s*=\s*(\d+);", package.read())
+    if not match:
+        raise RuntimeError("FLOWS not found in rtl/jbs_pkg.sv")
+    return int(match.group(1))
+
+
+DEFAULT_FLOWS = package_flows()
 
 Beat = namedtuple("Beat", "low high keep last")
 
@@ -63,7 +78,8 @@ def sat16(value):
     return clamp(value, -(1 << 15), (1 << 15) - 1)
 
 
-def timestamp(seconds, fraction, flows=8):
+def timestamp(seconds, fraction, flows=None):
+    flows = DEFAULT_FLOWS if flows is None else flows
     return (seconds * samples_per_second(flows) + fraction) & TIME_MASK
 
 
@@ -145,7 +161,8 @@ class FlowState:
 
 
 class Partition:
-    def __init__(self, flows=8):
+    def __init__(self, flows=None):
+        flows = DEFAULT_FLOWS if flows is None else flows
         self.flows = flows
         self.ring_size = ring_size(flows)
         self.descs = self.ring_size // 4
@@ -543,7 +560,8 @@ class Crossbar:
 # Switch
 # ============================================================================
 class Switch:
-    def __init__(self, flows=8):
+    def __init__(self, flows=None):
+        flows = DEFAULT_FLOWS if flows is None else flows
         self.flows = flows
         self.partitions = [Partition(flows) for _ in range(PORTS)]
         self.config = Config(self)

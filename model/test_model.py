@@ -27,12 +27,13 @@ def audible(samples):
 
 class Timestamp(unittest.TestCase):
     def test_second_boundary(self):
-        self.assertEqual(timestamp(1, 0), 14_375_000)
-        self.assertEqual(timestamp(0, 14_374_999) + 1, timestamp(1, 0))
-        self.assertEqual(timestamp(2**32 - 1, 0), ((2**32 - 1) * 14_375_000) % 2**28)
+        self.assertEqual(timestamp(1, 0, flows=8), 14_375_000)
+        self.assertEqual(timestamp(0, 14_374_999, flows=8) + 1, timestamp(1, 0, flows=8))
+        self.assertEqual(timestamp(2**32 - 1, 0, flows=8), ((2**32 - 1) * 14_375_000) % 2**28)
+        self.assertEqual(timestamp(1, 0, flows=6), 19_166_666)
 
         # the packet after the boundary lands at ring position 88
-        switch = Switch()
+        switch = Switch(flows=8)
         switch.send(0, config_packet(1, [(WRITE, 0x014C, STREAM), (WRITE, 0x0024, 0x08)]), 0)
         switch.run(10)
         switch.send(1, data_packet(STREAM, 0, 14_374_995, tone(0x100, 5)))
@@ -148,7 +149,7 @@ class Registers(unittest.TestCase):
         switch.config.stat_ready = True
         switch.run(40)
         messages = switch.config.messages()
-        self.assertEqual(messages.count((0x2000_0004, 8)), 8)
+        self.assertEqual(messages.count((0x2000_0004, switch.flows)), 8)
         self.assertIn((0x1000_0005,), messages)
 
 

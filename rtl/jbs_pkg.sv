@@ -5,7 +5,7 @@
 package jbs_pkg;
 
   // ---------------------------------------------------------------- sizing
-  localparam int FLOWS      = 8;
+  localparam int FLOWS      = 6;
   localparam int FLOW_BITS  = (FLOWS <= 8) ? 3 : 4;
   localparam int RING       = (FLOWS <= 8) ? 128 : 64;
   localparam int RING_BITS  = (FLOWS <= 8) ? 7 : 6;

@@ -11,6 +11,18 @@ module jbs_tb;
   localparam int FL_CFG   = -2;
   localparam int PLAY_EXP = PLAY_LATENCY;
 
+  // Arrays of queues take a power-of-two size. For another size Verilator
+  // guards the index and pushes onto a temporary copy, and the element is lost.
+  localparam int NFL_Q = 1 << $clog2(NFL);
+
+  // every flow of a partition, and the two highest flows for odd roles
+  localparam logic [15:0] EVERY = 16'((1 << FLOWS) - 1);
+  localparam int          LAST  = FLOWS - 1;
+  localparam int          SPARE = FLOWS - 2;
+
+  // one bit a flow, p * FLOWS + f
+  typedef logic [NFL-1:0] fset_t;
+
   // ==========================================================================
   // Clock, reset and cycle count
   // ==========================================================================
@@ -126,6 +138,24 @@ module jbs_tb;
 
   function automatic void note(input string text);
     $display("[%0d] %s", cyc, text);
+  endfunction
+
+  // a flow set from one byte a partition, bit 8p + f for flow p.f
+  function automatic fset_t per_part(input logic [31:0] m);
+    fset_t set;
+    set = '0;
+    for (int p = 0; p < 4; p++)
+      for (int f = 0; f < 8 && f < FLOWS; f++)
+        if (m[8 * p + f])
+          set[p * FLOWS + f] = 1'b1;
+    return set;
+  endfunction
+
+  function automatic fset_t fl_bit(input int p, input int f);
+    fset_t set;
+    set = '0;
+    set[p * FLOWS + f] = 1'b1;
+    return set;
   endfunction
 
   function automatic logic [31:0] rnd();
@@ -412,7 +442,7 @@ module jbs_tb;
   logic [31:0] last_obs [NFL];
   bit          last_obs_v[NFL];
   bit          cap_on   [NFL];
-  logic [31:0] cap_q    [NFL][$];
+  logic [31:0] cap_q    [NFL_Q][$];
   int          lock_d_min;
   int          lock_d_max;
   int          under_slack[NFL];
@@ -420,8 +450,8 @@ module jbs_tb;
   longint      probe_vis[NFL];
   longint      probe_g  [NFL];
   int          probe_end[NFL];
-  int          probe_cv [NFL][$];
-  int          probe_ck [NFL][$];
+  int          probe_cv [NFL_Q][$];
+  int          probe_ck [NFL_Q][$];
 
   function automatic void flows_reset();
     for (int fl = 0; fl < NFL; fl++) begin
@@ -1301,13 +1331,13 @@ module jbs_tb;
                    ref_loop[2], ref_loop[3]));
   endtask
 
-  function automatic void streams(input int p, input logic [7:0] mask);
+  function automatic void streams(input int p, input logic [15:0] mask);
     for (int f = 0; f < FLOWS; f++) begin
       /*verilator unroll_disable*/
       if (mask[f])
         cmd_write(a_stream_id(p, f), sid_m[p * FLOWS + f]);
     end
-    cmd_write(a_stream_en(p), {24'h0, mask});
+    cmd_write(a_stream_en(p), {16'h0, mask});
   endfunction
 
   // output k sums slot s of partition k only
@@ -1347,7 +1377,7 @@ module jbs_tb;
     due = c0;
     for (int j = first; j < count; j++) begin
       /*verilator unroll_disable*/
-      due = (j == 0) ? c0 : c0 + 8 * (longint'(j) * n + n / 2);
+      due = (j == 0) ? c0 : c0 + FLOWS * (longint'(j) * n + n / 2);
       send_at(data_packet(p, f, abs0 + longint'(j) * n, n, fl_seed[fl], PO_ACCEPT, due));
     end
     abs_next[fl] = abs0 + longint'(count) * n;
@@ -1371,7 +1401,7 @@ module jbs_tb;
     end
   endtask
 
-  task automatic wait_state(input logic [31:0] flows, input int state, input int limit, input string what);
+  task automatic wait_state(input fset_t flows, input int state, input int limit, input string what);
     longint t0;
     bit     done;
     t0 = cyc;
@@ -1437,7 +1467,7 @@ module jbs_tb;
   endfunction
 
   // while every flow plays without a gap: underruns and fill
-  task automatic check_steady(input string label, input logic [31:0] flows);
+  task automatic check_steady(input string label, input fset_t flows);
     for (int fl = 0; fl < NFL; fl++) begin
       /*verilator unroll_disable*/
       if (flows[fl] && st[fl] == FS_LOCKED) begin
@@ -1450,7 +1480,7 @@ module jbs_tb;
     ck_run(label);
   endtask
 
-  task automatic check_counters(input string label, input logic [31:0] flows);
+  task automatic check_counters(input string label, input fset_t flows);
     ck_top(label);
     for (int fl = 0; fl < NFL; fl++) begin
       /*verilator unroll_disable*/
@@ -1536,7 +1566,7 @@ module jbs_tb;
 
   // Sustained ingress rate: the samples of the packets due in the window over
   // the window's length. A packet that is taken later than one period of its
-  // flow (8n cycles) after it fell due shows a port that falls behind, and
+  // flow (FLOWS n cycles) after it fell due shows a port that falls behind, and
   // its excess delay lengthens the window.
   function automatic real ingress_rate(input int p, input longint w0, input longint w1, output real offered);
     longint sum;
@@ -1549,8 +1579,8 @@ module jbs_tb;
         if (pk_out[id] != PO_ACCEPT || pk_ecyc[id] < 0)
           fail($sformatf("port %0d packet %0d due in the window was not taken", p, id));
         sum += pk_len[id];
-        if (pk_ecyc[id] - pk_due[id] - 8 * pk_len[id] > lag)
-          lag = pk_ecyc[id] - pk_due[id] - 8 * pk_len[id];
+        if (pk_ecyc[id] - pk_due[id] - FLOWS * pk_len[id] > lag)
+          lag = pk_ecyc[id] - pk_due[id] - FLOWS * pk_len[id];
       end
     end
     offered = msps(sum, w1 - w0);
@@ -1585,7 +1615,7 @@ module jbs_tb;
   // ==========================================================================
 
   // Every flow of every port at one sample per rotation. Output k sums the
-  // slots of partition k, so each output carries eight flows. The egress rate
+  // slots of partition k, so each output carries FLOWS flows. The egress rate
   // counts the samples that an output presents with tvalid and a value other
   // than silence, per second, over the steady window.
   task automatic t_workload();
@@ -1602,7 +1632,7 @@ module jbs_tb;
     boot();
     for (int p = 0; p < 4; p++) begin
       /*verilator unroll_disable*/
-      streams(p, 8'hFF);
+      streams(p, EVERY);
     end
     routes_own();
     cfg_apply();
@@ -1611,14 +1641,14 @@ module jbs_tb;
     for (int p = 0; p < 4; p++) begin
       /*verilator unroll_disable*/
       for (int f = 0; f < FLOWS; f++) begin
-        n  = (f % 2 == 0) ? 32 : ((f % 4 == 1) ? 16 : 64);
+        n  = (f % 2 == 0) ? RING / 4 : ((f % 4 == 1) ? RING / 8 : RING / 2);
         fl = p * FLOWS + f;
         void'(plan_nominal(p, f, 64'd40_000_000 + longint'(fl) * 1_234_567 + rnd_range(0, 999), n,
                            c0 + 32 * f + 8 * p, 7168 / (8 * n)));
       end
     end
     wait_state('1, FS_LOCKED, 1500, "playing");
-    note("all 32 flows play");
+    note($sformatf("all %0d flows play", NFL));
 
     w0 = c0 + 1024;
     w1 = w0 + 4096;
@@ -1681,7 +1711,7 @@ module jbs_tb;
     boot();
     for (int p = 0; p < 4; p++) begin
       /*verilator unroll_disable*/
-      streams(p, 8'hFF);
+      streams(p, EVERY);
       for (int f = 0; f < FLOWS; f++) begin
         /*verilator unroll_disable*/
         cmd_write(a_flow(p, f, R_TARGET_FILL), 8);
@@ -1700,7 +1730,7 @@ module jbs_tb;
       /*verilator unroll_disable*/
       for (int p = 0; p < 4; p++)
         for (int f = 0; f < FLOWS; f++) begin
-          n  = 24 + (j + f) % 2;
+          n  = 3 * RING / 16 + (j + f) % 2;
           id = data_packet(p, f, abs_t[p * FLOWS + f], n, fl_seed[p * FLOWS + f], PO_ACCEPT, c0);
           send_at(id);
           abs_t[p * FLOWS + f] += n;
@@ -1772,7 +1802,7 @@ module jbs_tb;
 
     // a slot field of FLOWS or above loads slot 0
     ref_load(28'hFFF_FFFF - 4, 4'd11);
-    wait_cycles(8 * 10);
+    wait_cycles(FLOWS * 10);
     reg_read(A_REF_TIME, d, c);
     if (longint'(d[31:4]) * FLOWS + d[3:0] != ref_now(c))
       fail($sformatf("REF_TIME reads 0x%08h after the wrap, expected rotation 0x%07h slot %0d", d,
@@ -1784,7 +1814,7 @@ module jbs_tb;
     // the next wrap falls in the middle of the traffic
     ref_load(28'hFFF_FFFF - 220, 4'd5);
     for (int p = 0; p < 4; p++)
-      streams(p, 8'hFF);
+      streams(p, EVERY);
     routes_own();
     cfg_apply();
     c0 = cyc + 16;
@@ -1792,10 +1822,10 @@ module jbs_tb;
       for (int f = 0; f < FLOWS; f++)
         void'(plan_nominal(p, f, 64'd70_000_000 + longint'(p * FLOWS + f) * 999_331, 32, c0 + 32 * f + 8 * p, 14));
     wait_state('1, FS_LOCKED, 1500, "playing");
-    while (ref_now(cyc) > 8 * 16)
+    while (ref_now(cyc) > FLOWS * 16)
       @(posedge clk);
     note("reference time wrapped while every flow plays");
-    wait_cycles(8 * 20);
+    wait_cycles(FLOWS * 20);
     reg_read(A_REF_TIME, d, c);
     if (longint'(d[31:4]) * FLOWS + d[3:0] != ref_now(c))
       fail($sformatf("REF_TIME reads 0x%08h after the second wrap, expected rotation 0x%07h slot %0d", d,
@@ -1825,15 +1855,15 @@ module jbs_tb;
     int     len[5];
     watchdog = 12000;
     boot();
-    pf[0] = 0 * FLOWS + 0;  base[0] = 64'd5 * SPS - 100;                      len[0] = 32;
-    pf[1] = 1 * FLOWS + 1;  base[1] = 64'd1000 * SPS - 37;                    len[1] = 29;
-    pf[2] = 2 * FLOWS + 2;  base[2] = 64'd3 * (64'd1 << TIME_BITS) - 70;      len[2] = 32;
-    pf[3] = 3 * FLOWS + 7;  base[3] = 64'd77 * SPS - 64;                      len[3] = 32;
-    pf[4] = 0 * FLOWS + 5;  base[4] = 64'hFFFF_FF00 * SPS + SPS - 50;         len[4] = 27;
+    pf[0] = 0 * FLOWS + 0;     base[0] = 64'd5 * SPS - 100;                      len[0] = 32;
+    pf[1] = 1 * FLOWS + 1;     base[1] = 64'd1000 * SPS - 37;                    len[1] = 29;
+    pf[2] = 2 * FLOWS + 2;     base[2] = 64'd3 * (64'd1 << TIME_BITS) - 70;      len[2] = 32;
+    pf[3] = 3 * FLOWS + LAST;  base[3] = 64'd77 * SPS - 64;                      len[3] = 32;
+    pf[4] = 0 * FLOWS + 5;     base[4] = 64'hFFFF_FF00 * SPS + SPS - 50;         len[4] = 27;
     streams(0, 8'b0010_0001);
     streams(1, 8'b0000_0010);
     streams(2, 8'b0000_0100);
-    streams(3, 8'b1100_0000);
+    streams(3, 16'((1 << LAST) | (1 << SPARE)));
     routes_own();
     for (int p = 0; p < 4; p++) begin
       /*verilator unroll_disable*/
@@ -1843,16 +1873,16 @@ module jbs_tb;
     c0 = cyc + 16;
 
     // one packet of RING samples, which only a flow that is not aligned can take
-    send_at(data_packet(3, 6, 64'd90_000_000, RING, fl_seed[30], PO_ACCEPT, c0 + 300));
+    send_at(data_packet(3, SPARE, 64'd90_000_000, RING, fl_seed[3 * FLOWS + SPARE], PO_ACCEPT, c0 + 300));
     for (int i = 0; i < 5; i++) begin
       /*verilator unroll_disable*/
       fl_kind[pf[i]] = (i % 2 == 0) ? SK_TRI : SK_HASH;
       void'(plan_nominal(pf[i] / FLOWS, pf[i] % FLOWS, base[i], len[i], c0 + 40 * i, 11));
     end
     wait_all_sent();
-    wait_state(32'hC004_0221, FS_SILENT, 2500, "drained");
+    wait_state(per_part(32'h0004_0221) | fl_bit(3, SPARE) | fl_bit(3, LAST), FS_SILENT, 2500, "drained");
     wait_cycles(16);
-    if (locks[30] != 1 || x_acc[30] != 1)
+    if (locks[3 * FLOWS + SPARE] != 1 || x_acc[3 * FLOWS + SPARE] != 1)
       fail("the packet of RING samples did not play");
     for (int i = 0; i < 5; i++) begin
       /*verilator unroll_disable*/
@@ -1860,7 +1890,7 @@ module jbs_tb;
         fail($sformatf("flow %0d.%0d started %0d times", pf[i] / FLOWS, pf[i] % FLOWS, locks[pf[i]]));
     end
     note("check second boundaries: five streams across W2 steps and the 28-bit wrap play without a gap");
-    check_counters("second counters", 32'hC004_0221);
+    check_counters("second counters", per_part(32'h0004_0221) | fl_bit(3, SPARE) | fl_bit(3, LAST));
     check_samples(8000);
   endtask
 
@@ -1933,12 +1963,12 @@ module jbs_tb;
                    pk_hcyc[id] - pk_ecyc[cfg], in0_low_max));
 
     wait_all_sent();
-    wait_state(32'h0210_0004, FS_SILENT, 2500, "drained");
+    wait_state(per_part(32'h0210_0004), FS_SILENT, 2500, "drained");
     wait_cycles(16);
-    check_counters("cfgnext counters", 32'h0210_0004);
+    check_counters("cfgnext counters", per_part(32'h0210_0004));
     for (int fl = 0; fl < NFL; fl++) begin
       /*verilator unroll_disable*/
-      if ((fl == 2 || fl == 20 || fl == 25) && (locks[fl] != 1 || x_acc[fl] != 12))
+      if ((fl == 0 * FLOWS + 2 || fl == 2 * FLOWS + 4 || fl == 3 * FLOWS + 1) && (locks[fl] != 1 || x_acc[fl] != 12))
         fail($sformatf("flow %0d.%0d did not play its packets", fl / FLOWS, fl % FLOWS));
     end
     check_samples(3000);
@@ -1967,7 +1997,7 @@ module jbs_tb;
       /*verilator unroll_disable*/
       void'(plan_nominal(0, f, 64'd20_000_000 + f * 100_000, 32, c0 + 32 * f, 16));
     end
-    wait_state(32'h0000_000F, FS_LOCKED, 1500, "playing");
+    wait_state(per_part(32'h0000_000F), FS_LOCKED, 1500, "playing");
 
     // twelve reads while stat_tready is low: eight wait, four are lost
     stat_mode = 1;
@@ -1984,7 +2014,7 @@ module jbs_tb;
     ra[7] = a_route(2, 2);
     for (int i = 0; i < 4; i++) begin
       /*verilator unroll_disable*/
-      ra[8 + i] = a_flow(0, 7, R_GAIN);
+      ra[8 + i] = a_flow(0, LAST, R_GAIN);
     end
     for (int i = 0; i < 12; i++) begin
       /*verilator unroll_disable*/
@@ -1996,7 +2026,7 @@ module jbs_tb;
     // writes still land and are acknowledged cumulatively
     for (int i = 0; i < 3; i++) begin
       /*verilator unroll_disable*/
-      cmd_write(a_flow(0, 5 + i, R_TARGET_FILL), 40 + i);
+      cmd_write(a_flow(0, FLOWS - 3 + i, R_TARGET_FILL), 40 + i);
       if (i == 2)
         cmd_read(A_READ_DROPS);
       void'(cfg_flush());
@@ -2032,7 +2062,7 @@ module jbs_tb;
     ck_eq(A_READ_DROPS, 'hFFFF, 5, "READ_DROPS");
     for (int i = 0; i < 3; i++) begin
       /*verilator unroll_disable*/
-      ck_eq(a_flow(0, 5 + i, R_TARGET_FILL), 'hFF, 40 + i, "TARGET_FILL written while stalled");
+      ck_eq(a_flow(0, FLOWS - 3 + i, R_TARGET_FILL), 'hFF, 40 + i, "TARGET_FILL written while stalled");
     end
     ck_run("statstall reads");
     if (rd_missing != 5)
@@ -2053,9 +2083,9 @@ module jbs_tb;
     stat_mode = 0;
 
     wait_all_sent();
-    wait_state(32'h0000_000F, FS_SILENT, 2500, "drained");
+    wait_state(per_part(32'h0000_000F), FS_SILENT, 2500, "drained");
     wait_cycles(16);
-    check_counters("statstall counters", 32'h0000_00FF);
+    check_counters("statstall counters", fset_t'(EVERY));
     check_samples(4000);
   endtask
 
@@ -2070,7 +2100,7 @@ module jbs_tb;
 
   // Due cycles that keep every packet of a list ahead of playout and within
   // the ring. rp is bounded from the first packet's due cycle c0: it is at
-  // most align + ceil((c - c0) / 8) and at least 3 below that.
+  // most align + ceil((c - c0) / FLOWS) and at least 3 below that.
   function automatic void pace_plan(input int align, input longint c0, input string what);
     longint c;
     longint busy;
@@ -2083,12 +2113,12 @@ module jbs_tb;
       if (j == 0) begin
         c = c0;
       end else begin
-        want = c0 + 8 * longint'(tdiff(tm(pc_s[j] + pc_n[j] - 125), align));
+        want = c0 + FLOWS * longint'(tdiff(tm(pc_s[j] + pc_n[j] - (RING - 3)), align));
         c = (want > busy) ? want : busy;
         if (c < pc_due[j - 1])
           c = pc_due[j - 1];
       end
-      hi = tm(align + int'((c - c0 + 7) / 8));
+      hi = tm(align + int'((c - c0 + FLOWS - 1) / FLOWS));
       if (j > 0 && tdiff(pc_s[j], hi) < 2)
         fail($sformatf("%s: packet %0d cannot be paced ahead of playout", what, j));
       pc_due.push_back(c);
@@ -2121,15 +2151,18 @@ module jbs_tb;
     // flow 0: a duplicate while the first copy waits, one after it played
     fl = 2 * FLOWS + 0;
     void'(plan_nominal(2, 0, base[0], 16, c0, 24));
-    send_at(data_packet(2, 0, base[0] + 3 * 16, 16, fl_seed[fl], PO_TAKEN, c0 + 8 * (3 * 16 + 8) + 48));
-    send_at(data_packet(2, 0, base[0] + 1 * 16, 16, fl_seed[fl], PO_LATE, c0 + 8 * (12 * 16 + 8) + 24));
+    send_at(data_packet(2, 0, base[0] + 3 * 16, 16, fl_seed[fl], PO_TAKEN, c0 + FLOWS * (3 * 16 + 8) + 48));
+    send_at(data_packet(2, 0, base[0] + 1 * 16, 16, fl_seed[fl], PO_LATE, c0 + FLOWS * (12 * 16 + 8) + 24));
 
-    // flow 1: the second packet aligns the flow, pairs arrive swapped
+    // flow 1: the second packet aligns the flow, pairs arrive swapped. Playout
+    // then runs 16 samples ahead of the first packet's time, and the packets
+    // are due that much earlier, so that the swapped pair stays ahead of rp
+    // also with the short target of a 64-sample ring.
     fl = 2 * FLOWS + 1;
     for (int j = 0; j < 24; j++) begin
       /*verilator unroll_disable*/
       k = (j == 0) ? 1 : (j == 1) ? 0 : (j == 4) ? 5 : (j == 5) ? 4 : j;
-      due = (j < 2) ? c0 + 4 + 16 * j : c0 + 4 + 8 * (j * 16 + 8);
+      due = (j < 2) ? c0 + 4 + 16 * j : c0 + 4 + FLOWS * (j * 16 - 8);
       send_at(data_packet(2, 1, base[1] + k * 16, 16, fl_seed[fl], PO_ACCEPT, due));
     end
 
@@ -2157,11 +2190,11 @@ module jbs_tb;
       /*verilator unroll_disable*/
       if (j != 6)
         send_at(data_packet(2, 3, base[3] + j * 16, 16, fl_seed[2 * FLOWS + 3], PO_ACCEPT,
-                            (j == 0) ? c0 + 12 : c0 + 12 + 8 * (j * 16 + 8)));
+                            (j == 0) ? c0 + 12 : c0 + 12 + FLOWS * (j * 16 + 8)));
     end
     void'(plan_nominal(2, 4, base[4], 16, c0 + 20, 24));
 
-    wait_state(32'h001F_0000, FS_LOCKED, 1500, "playing");
+    wait_state(per_part(32'h001F_0000), FS_LOCKED, 1500, "playing");
 
     // late at its end: the header arrives 8 samples ahead, the last beat after rp passed
     fl = 2 * FLOWS + 3;
@@ -2169,7 +2202,7 @@ module jbs_tb;
     while (tdiff(s0, rp_now(fl)) > 8)
       @(posedge clk);
     id = data_packet(2, 3, base[3] + 96, 8, 77, PO_LATE, 0);
-    pk_stall[id] = 8 * 14;
+    pk_stall[id] = FLOWS * 14;
     send_now(id);
     wait_sent(2);
 
@@ -2177,14 +2210,14 @@ module jbs_tb;
     send_now(data_packet(2, 3, base[3] + 96 + tdiff(rp_now(fl), s0) - 20, 8, 78, PO_LATE, 0));
 
     // overflow: it would end beyond the ring
-    send_now(data_packet(2, 4, base[4] + tdiff(rp_now(2 * FLOWS + 4), tm(base[4])) + 120, 16, 79, PO_OVER, 0));
+    send_now(data_packet(2, 4, base[4] + tdiff(rp_now(2 * FLOWS + 4), tm(base[4])) + RING - 8, 16, 79, PO_OVER, 0));
     wait_sent(2);
     wait_all_sent();
-    wait_state(32'h001F_0000, FS_SILENT, 3000, "drained");
+    wait_state(per_part(32'h001F_0000), FS_SILENT, 3000, "drained");
     wait_cycles(16);
     note($sformatf("check dup: drops counted, late data won in overlaps, %0d uncovered samples of flow 2.3",
                    x_under[2 * FLOWS + 3]));
-    check_counters("dup counters", 32'h001F_0000);
+    check_counters("dup counters", per_part(32'h001F_0000));
     check_samples(5000);
   endtask
 
@@ -2213,33 +2246,35 @@ module jbs_tb;
       /*verilator unroll_disable*/
       void'(plan_nominal(3, f, 64'd51_000_000 + f * 10_000, 32, c0 + 32 * f, 26));
     end
-    wait_state(32'h0F00_0000, FS_LOCKED, 1500, "playing");
-    while (cyc < c0 + 8 * (5 * 32 + 16) + 40)
+    wait_state(per_part(32'h0F00_0000), FS_LOCKED, 1500, "playing");
+    while (cyc < c0 + FLOWS * (5 * 32 + 16) + 40)
       @(posedge clk);
 
     // much later timestamps while the flow is still aligned overflow
     send_now(data_packet(3, 0, 64'd50_000_000 + 1_000_000, 32, fl_seed[fl], PO_OVER, 0));
-    wait_state(32'h0100_0000, FS_SILENT, 1500, "drained");
+    wait_state(per_part(32'h0100_0000), FS_SILENT, 1500, "drained");
     note($sformatf("check restart: flow 3.0 ran dry after %0d samples", x_acc[fl] * 32));
-    wait_cycles(8 * 120);
+    wait_cycles(FLOWS * 120);
 
     // restart far ahead: the flow realigns
     c1 = cyc + 8;
     void'(plan_nominal(3, 0, 64'd50_000_000 + 1_000_000, 32, c1, 14));
-    wait_state(32'h0100_0000, FS_LOCKED, 1000, "playing again");
+    wait_state(per_part(32'h0100_0000), FS_LOCKED, 1000, "playing again");
     if (lock_t[fl] != tm(64'd51_000_000))
       fail($sformatf("flow 3.0 restarts at time 0x%07h, expected 0x%07h", lock_t[fl], tm(64'd51_000_000)));
     note("check restart: flow 3.0 realigned to the new timestamps");
 
-    // a far target: drops at the rate limit
+    // A far target makes drops at the rate limit. With the 64-sample ring the
+    // fill swings around 32, and 5 lies above the least target for packets of
+    // 32 samples at 9 flows, (32 + 5) / 18 + 2.
     cmd_write(a_part(3, R_LOOP), 32'h10F);
-    cmd_write(a_flow(3, 0, R_TARGET_FILL), 24);
+    cmd_write(a_flow(3, 0, R_TARGET_FILL), (RING > 64) ? 24 : 5);
     cfg_apply();
-    wait_cycles(8 * 240);
+    wait_cycles(FLOWS * 240);
     cmd_write(a_part(3, R_LOOP), 32'h00C);
     cfg_apply();
     wait_all_sent();
-    wait_state(32'h0F00_0000, FS_SILENT, 3000, "drained");
+    wait_state(per_part(32'h0F00_0000), FS_SILENT, 3000, "drained");
     wait_cycles(16);
     if (n_drop[fl] < 8)
       fail($sformatf("flow 3.0 made only %0d drops toward the far target", n_drop[fl]));
@@ -2249,7 +2284,7 @@ module jbs_tb;
                    n_drop[fl], n_ins[fl], min_gap[fl], step_splice[fl], step_plain[fl]));
     if (x_over[fl] != 1)
       fail("overflow drops after the restart");
-    check_counters("restart counters", 32'h0F00_0000);
+    check_counters("restart counters", per_part(32'h0F00_0000));
     check_samples(5000);
   endtask
 
@@ -2433,7 +2468,7 @@ module jbs_tb;
       for (int k = 0; k < pr_fl.size(); k++) begin
         /*verilator unroll_disable*/
         h = 0;
-        while (probe_g[pr_fl[k]] + 8 * (h - pr_T[k]) < pk_ecyc[pr_id[k]] + lat)
+        while (probe_g[pr_fl[k]] + FLOWS * (h - pr_T[k]) < pk_ecyc[pr_id[k]] + lat)
           h++;
         why = loop_model(pr_fl[k], pr_T[k], pr_n[k], kp, ki, h);
         if (why == "")
@@ -2450,6 +2485,13 @@ module jbs_tb;
     end
     if (hi < lo)
       fail($sformatf("rate loop differs from the model: %s", first));
+    fits = 0;
+    for (int k = 0; k < pr_fl.size(); k++) begin
+      /*verilator unroll_disable*/
+      fits += probe_cv[pr_fl[k]].size();
+    end
+    if (fits == 0)
+      fail("no rate loop probe made a correction, so the model comparison is empty");
     for (int k = 0; k < pr_fl.size(); k++) begin
       /*verilator unroll_disable*/
       note($sformatf("check rate loop of flow %0d.%0d: %0d corrections at the model's visits, dry %0d visits after the start",
@@ -2476,6 +2518,7 @@ module jbs_tb;
     int     len[13];
     int     drops;
     int     inserts;
+    int     kp;
     watchdog = 30000;
     check_weights();
     check_splice_table();
@@ -2515,10 +2558,14 @@ module jbs_tb;
     streams(3, 8'b0010_0000);
     routes_own();
     cmd_write(a_route(3, 3), 32'h2);
-    cmd_write(a_part(0, R_LOOP), 32'h1CD);
+
+    // The 64-sample ring halves both the probes' errors and their length, so
+    // KP is raised by 2 to keep corrections in every probe.
+    kp = (RING > 64) ? 13 : 15;
+    cmd_write(a_part(0, R_LOOP), 32'h1C0 | 32'(kp));
     pr_fl = '{0, 1, 2};
-    pr_T  = '{24, 100, 120};
-    pr_n  = '{RING, 50, 100};
+    pr_T  = '{3 * RING / 16, 50 * RING / 64, 15 * RING / 16};
+    pr_n  = '{RING, 25 * RING / 64, 50 * RING / 64};
     for (int k = 0; k < 3; k++) begin
       /*verilator unroll_disable*/
       cmd_write(a_flow(0, k, R_TARGET_FILL), pr_T[k]);
@@ -2570,6 +2617,14 @@ module jbs_tb;
     fl = 3 * FLOWS + 5;
     off = '{0, 9, 22, 27, 55, 71, 75, 91, 80, 108, 225, 258, 267};
     len = '{9, 13, 5, 31, 11, 7, 5, 17, 11, 117, 33, 9, 21};
+
+    // Packet 9 must fit between the overflow bound and the end test, and it
+    // loads over (N + 5) / (2 FLOWS) visits. A smaller ring or fewer flows
+    // shorten it, and the later packets move up by the same even amount, so
+    // that starts keep their parity and no gap opens.
+    len[9] = RING - 11 - ((FLOWS < 8) ? 2 * (8 - FLOWS) : 0);
+    for (int j = 10; j < 13; j++)
+      off[j] = off[j] - (117 - len[9]);
     abs_t = 64'd60_000_001 + 4 * rnd_range(0, 1000);
     pc_s.delete();
     pc_n.delete();
@@ -2590,27 +2645,27 @@ module jbs_tb;
     for (int f = 0; f < 2; f++) begin
       /*verilator unroll_disable*/
       fl_kind[2 * FLOWS + f] = SK_TRI;
-      void'(plan_nominal(2, f, 64'd61_000_000 + f * 77_777, 32, c0 + 16 + 32 * f, 22));
+      void'(plan_nominal(2, f, 64'd61_000_000 + f * 77_777, RING / 4, c0 + 16 + 32 * f, 704 / (RING / 4)));
     end
-    wait_state(32'h0003_0000, FS_LOCKED, 1500, "playing");
+    wait_state(per_part(32'h0003_0000), FS_LOCKED, 1500, "playing");
     cmd_write(a_part(2, R_LOOP), 32'h10F);
-    cmd_write(a_flow(2, 0, R_TARGET_FILL), 16);
-    cmd_write(a_flow(2, 1, R_TARGET_FILL), 16);
+    cmd_write(a_flow(2, 0, R_TARGET_FILL), RING / 8);
+    cmd_write(a_flow(2, 1, R_TARGET_FILL), RING / 8);
     cfg_apply();
-    wait_cycles(8 * 170);
-    drops = n_drop[16] + n_drop[17];
-    cmd_write(a_flow(2, 0, R_TARGET_FILL), 112);
-    cmd_write(a_flow(2, 1, R_TARGET_FILL), 112);
+    wait_cycles(FLOWS * 170);
+    drops = n_drop[2 * FLOWS] + n_drop[2 * FLOWS + 1];
+    cmd_write(a_flow(2, 0, R_TARGET_FILL), 7 * RING / 8);
+    cmd_write(a_flow(2, 1, R_TARGET_FILL), 7 * RING / 8);
     cfg_apply();
-    wait_cycles(8 * 170);
+    wait_cycles(FLOWS * 170);
     cmd_write(a_part(2, R_LOOP), 32'h00F);
     cfg_apply();
-    inserts = n_ins[16] + n_ins[17];
+    inserts = n_ins[2 * FLOWS] + n_ins[2 * FLOWS + 1];
 
     wait_all_sent();
-    wait_state(32'h2003_0807, FS_SILENT, 3000, "drained");
+    wait_state(per_part(32'h2003_0807), FS_SILENT, 3000, "drained");
     wait_cycles(16);
-    check_probes(13, 12);
+    check_probes(kp, 12);
 
     // played samples of DR1 against the model's
     fl = 1 * FLOWS + 3;
@@ -2630,13 +2685,14 @@ module jbs_tb;
 
     if (drops < 4 || inserts < 4)
       fail($sformatf("splice phases made %0d drops and %0d inserts", drops, inserts));
-    if (par_drop[16][0] + par_drop[17][0] == 0 || par_drop[16][1] + par_drop[17][1] == 0
-        || par_ins[16][0] + par_ins[17][0] == 0 || par_ins[16][1] + par_ins[17][1] == 0)
+    fl = 2 * FLOWS;
+    if (par_drop[fl][0] + par_drop[fl + 1][0] == 0 || par_drop[fl][1] + par_drop[fl + 1][1] == 0
+        || par_ins[fl][0] + par_ins[fl + 1][0] == 0 || par_ins[fl][1] + par_ins[fl + 1][1] == 0)
       fail("corrections did not happen at both parities");
     note($sformatf("check splices: drops at even/odd %0d/%0d, inserts at even/odd %0d/%0d, every sample plain or crossfaded",
-                   par_drop[16][0] + par_drop[17][0], par_drop[16][1] + par_drop[17][1],
-                   par_ins[16][0] + par_ins[17][0], par_ins[16][1] + par_ins[17][1]));
-    check_counters("odd counters", 32'h2003_0807);
+                   par_drop[fl][0] + par_drop[fl + 1][0], par_drop[fl][1] + par_drop[fl + 1][1],
+                   par_ins[fl][0] + par_ins[fl + 1][0], par_ins[fl][1] + par_ins[fl + 1][1]));
+    check_counters("odd counters", per_part(32'h2003_0807));
     check_samples(6000);
   endtask
 
@@ -2688,7 +2744,7 @@ module jbs_tb;
     boot();
     for (int p = 0; p < 4; p++) begin
       /*verilator unroll_disable*/
-      streams(p, 8'hFF);
+      streams(p, EVERY);
     end
     routes_own();
     cfg_apply();
@@ -2756,15 +2812,18 @@ module jbs_tb;
     // traffic resumes on the same streams
     for (int p = 0; p < 4; p++) begin
       /*verilator unroll_disable*/
-      streams(p, 8'hFF);
+      streams(p, EVERY);
     end
     routes_own();
     cfg_apply();
+
+    // The packets fill about 2048 cycles of playout at every FLOWS, which the
+    // count of checked samples at the end needs.
     c0 = cyc + 16;
     for (int fl = 0; fl < NFL; fl++) begin
       /*verilator unroll_disable*/
       void'(plan_nominal(fl / FLOWS, fl % FLOWS, 64'd80_000_000 + longint'(fl) * 333_333 + 4 * 32, 32,
-                         c0 + 32 * (fl % FLOWS) + 8 * (fl / FLOWS), 6));
+                         c0 + 32 * (fl % FLOWS) + 8 * (fl / FLOWS), (2048 / FLOWS - RING / 2 + 31) / 32));
     end
     wait_state('1, FS_LOCKED, 1500, "playing after reset");
     wait_all_sent();
@@ -2785,7 +2844,7 @@ module jbs_tb;
       p = rnd_range(0, 3);
       f = rnd_range(0, FLOWS - 1);
       n = rnd_range(MIN_SAMPLES, RING);
-      abs_t = 64'd100_000_000 + longint'(p * FLOWS + f) * 10_000 + cyc / 8 + rnd_range(-40, 120);
+      abs_t = 64'd100_000_000 + longint'(p * FLOWS + f) * 10_000 + cyc / FLOWS + rnd_range(-40, 120);
       if (asap_q[p].size() < 3) begin
         kind = rnd_range(0, 9);
         id = data_packet(p, f, abs_t, n, rnd(), PO_NONE, 0);
@@ -2878,14 +2937,14 @@ module jbs_tb;
     for (int p = 0; p < 4; p++) begin
       /*verilator unroll_disable*/
       for (int f = 0; f < 4; f++)
-        void'(plan_nominal(p, f, 64'd100_000_000 + longint'(p * FLOWS + f) * 10_000 + cyc / 8 + 200, 32,
+        void'(plan_nominal(p, f, 64'd100_000_000 + longint'(p * FLOWS + f) * 10_000 + cyc / FLOWS + 200, 32,
                            c0 + 32 * f + 8 * p, 6));
     end
-    wait_state(32'h0F0F_0F0F, FS_LOCKED, 1500, "playing after reset");
+    wait_state(per_part(32'h0F0F_0F0F), FS_LOCKED, 1500, "playing after reset");
     wait_all_sent();
-    wait_state(32'h0F0F_0F0F, FS_SILENT, 2500, "drained");
+    wait_state(per_part(32'h0F0F_0F0F), FS_SILENT, 2500, "drained");
     wait_cycles(16);
-    check_counters("counters after the shortest reset", 32'h0F0F_0F0F);
+    check_counters("counters after the shortest reset", per_part(32'h0F0F_0F0F));
     check_samples(8000);
   endtask
 
@@ -2956,7 +3015,7 @@ module jbs_tb;
     put_word(id, rnd());
     for (int i = HEADER_WORDS; i < size; i += 2) begin
       /*verilator unroll_disable*/
-      put_word(id, {2'b01, 14'h0, a_flow(0, 7, R_GAIN)});
+      put_word(id, {2'b01, 14'h0, a_flow(0, LAST, R_GAIN)});
       if (i + 1 < size)
         put_word(id, 32'h1234);
     end
@@ -2983,11 +3042,11 @@ module jbs_tb;
     end
     sid_m[1 * FLOWS + 2] = CFG_STREAM_ID;
     sid_m[2 * FLOWS + 5] = sid_m[2 * FLOWS + 3];
-    sid_m[3 * FLOWS + 6] = 32'h0C0F_3006;
+    sid_m[3 * FLOWS + SPARE] = 32'h0C0F_3006;
     streams(0, 8'h0F);
     streams(1, 8'h0F);
     streams(2, 8'h2F);
-    streams(3, 8'h4F);
+    streams(3, 16'h000F | 16'(1 << SPARE));
     cmd_write(a_stream_en(3), 32'h0F);
     routes_own();
     cfg_apply();
@@ -3007,7 +3066,8 @@ module jbs_tb;
     base2 = 64'd121_000_000;
     for (int j = 0; j < 18; j++) begin
       /*verilator unroll_disable*/
-      send_at(data_packet(1, 1, base1 + 32 * j, 24, fl_seed[9], PO_ACCEPT, (j == 0) ? c0 : c0 + 8 * (32 * j + 12)));
+      send_at(data_packet(1, 1, base1 + 32 * j, 24, fl_seed[1 * FLOWS + 1], PO_ACCEPT,
+                          (j == 0) ? c0 : c0 + FLOWS * (32 * j + 12)));
     end
     for (int p = 0; p < 4; p++) begin
       /*verilator unroll_disable*/
@@ -3018,11 +3078,11 @@ module jbs_tb;
 
     for (int r = 0; r < 18; r++) begin
       /*verilator unroll_disable*/
-      while (cyc < c0 + 256 * r + 40)
+      while (cyc < c0 + FLOWS * 32 * r + 40)
         @(posedge clk);
 
       if (r == 3)
-        wait_state(32'h0F0F_0F0F, FS_LOCKED, 1500, "playing");
+        wait_state(per_part(32'h0F0F_0F0F), FS_LOCKED, 1500, "playing");
 
       // malformed packets take the gap of flow 1.1 that lies 16 to 48 samples ahead
       kind = r - 3;
@@ -3037,10 +3097,10 @@ module jbs_tb;
         send_now(bad_packet(1, fl, base1 + g, kind));
       end
       if (r == 10)
-        send_now(data_packet(3, 6, base1, 16, 98, PO_UNKNOWN, 0));
+        send_now(data_packet(3, SPARE, base1, 16, 98, PO_UNKNOWN, 0));
 
       // a good packet follows at once
-      id = data_packet(1, 2, base2 + 32 * r, 32, fl_seed[10], PO_ACCEPT, 0);
+      id = data_packet(1, 2, base2 + 32 * r, 32, fl_seed[1 * FLOWS + 2], PO_ACCEPT, 0);
       send_now(id);
 
       // configuration packets: even size, too long, wrong type, ignored operations, no command
@@ -3058,9 +3118,9 @@ module jbs_tb;
           send_now(id);
         end
         14: begin
-          cmd_buf.push_back({2'b00, 14'h0, a_flow(0, 7, R_GAIN)});
+          cmd_buf.push_back({2'b00, 14'h0, a_flow(0, LAST, R_GAIN)});
           cmd_buf.push_back(32'h4321);
-          cmd_buf.push_back({2'b11, 14'h0, a_flow(0, 7, R_GAIN)});
+          cmd_buf.push_back({2'b11, 14'h0, a_flow(0, LAST, R_GAIN)});
           cmd_buf.push_back(32'h4321);
           cmd_buf.push_back({2'b11, 14'h0, A_ID});
           cmd_buf.push_back(32'h0);
@@ -3071,11 +3131,11 @@ module jbs_tb;
         // ends early, then lacks its tlast: the first command still lands
         16, 17: begin
           id = cfg_packet((r == 16) ? 11 : 9, PO_CFG_BAD);
-          words[pk_first[id] + 5] = {2'b01, 14'h0, a_flow(0, (r == 16) ? 6 : 4, R_GAIN)};
+          words[pk_first[id] + 5] = {2'b01, 14'h0, (r == 16) ? a_flow(0, SPARE, R_GAIN) : a_flow(1, LAST, R_GAIN)};
           words[pk_first[id] + 6] = (r == 16) ? 32'h0ABC : 32'h0DEF;
-          words[pk_first[id] + 7] = {2'b00, 14'h0, a_flow(0, 7, R_GAIN)};
+          words[pk_first[id] + 7] = {2'b00, 14'h0, a_flow(0, LAST, R_GAIN)};
           if (r == 16) begin
-            words[pk_first[id] + 9] = {2'b00, 14'h0, a_flow(0, 7, R_GAIN)};
+            words[pk_first[id] + 9] = {2'b00, 14'h0, a_flow(0, LAST, R_GAIN)};
             pk_nw[id] = 9;
           end else begin
             put_word(id, rnd());
@@ -3100,11 +3160,12 @@ module jbs_tb;
     ck_eq(a_part(1, 'h01C), 'hFFFF_FFFF, 0, "unlisted partition offset 0x01C");
     ck_eq(a_part(2, 'h500), 'hFFFF_FFFF, 0, "unlisted partition offset 0x500");
     ck_eq(16'h0003, 'hFFFF_FFFF, ID_VALUE, "ID at address 0x0003");
-    ck_eq(16'(a_flow(0, 7, R_GAIN) + 2), 'hFFFF, 'h1000, "GAIN[0][7] untouched by dropped or ignored commands");
-    ck_eq(a_flow(0, 6, R_GAIN), 'hFFFF, 'h0ABC, "GAIN[0][6] written before an early tlast");
-    ck_eq(a_flow(0, 4, R_GAIN), 'hFFFF, 'h0DEF, "GAIN[0][4] written before a missing tlast");
+    ck_eq(16'(a_flow(0, LAST, R_GAIN) + 2), 'hFFFF, 'h1000,
+          $sformatf("GAIN[0][%0d] untouched by dropped or ignored commands", LAST));
+    ck_eq(a_flow(0, SPARE, R_GAIN), 'hFFFF, 'h0ABC, $sformatf("GAIN[0][%0d] written before an early tlast", SPARE));
+    ck_eq(a_flow(1, LAST, R_GAIN), 'hFFFF, 'h0DEF, $sformatf("GAIN[1][%0d] written before a missing tlast", LAST));
     ck_eq(a_stream_id(1, 2), 'hFFFF_FFFF, CFG_STREAM_ID, "STREAM_ID[1][2]");
-    ck_eq(a_stream_id(3, 6), 'hFFFF_FFFF, 32'h0C0F_3006, "STREAM_ID[3][6]");
+    ck_eq(a_stream_id(3, SPARE), 'hFFFF_FFFF, 32'h0C0F_3006, $sformatf("STREAM_ID[3][%0d]", SPARE));
     ck_eq(a_stream_en(2), 'hFF, 'h2F, "STREAM_EN[2]");
     ck_eq(a_stream_en(3), 'hFF, 'h0F, "STREAM_EN[3]");
     for (int p = 0; p < 4; p++) begin
@@ -3135,9 +3196,9 @@ module jbs_tb;
     note("gains and sums over partitions applied");
 
     wait_all_sent();
-    wait_state(32'h0F0F_0F0F, FS_SILENT, 3000, "drained");
+    wait_state(per_part(32'h0F0F_0F0F), FS_SILENT, 3000, "drained");
     wait_cycles(16);
-    check_counters("format counters", 32'h4F2F_0F0F);
+    check_counters("format counters", per_part(32'h0F2F_0F0F) | fl_bit(3, SPARE));
     check_samples(15000);
   endtask
 
