@@ -180,7 +180,7 @@ Every fix above is in the interface specification, the reference model and
 the RTL, except the scan-chain half of R5: the top's flops are not yet
 scan-replaced, so keeping the synchronizer out of the chains and the
 shift-capture-shift simulation are still to be built. All twelve bench runs
-named above passed under the sign-off command at ``FLOWS`` = 8 (bench check,
-15 of 15 items, on both levels). The floorplan check of DR3 and DR6 passed on
-the placed top (``make top-check``). The runs at ``FLOWS`` = 6 and 10 of DR2
-and DR5 are not passing yet, and are listed in ``signoff/pending``.
+named above passed under the sign-off command (bench check, 15 of 15 items,
+on both levels). All twelve runs also passed at ``FLOWS`` = 6, 8 and 10 with
+``scripts/flows_check.sh`` (DR2, DR5). The floorplan check of DR3 and DR6
+passed on the placed top (``make top-check``).

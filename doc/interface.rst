@@ -36,8 +36,8 @@ Name              FLOWS = 6 to 8      FLOWS = 9 or 10     Use
 ``READ_QUEUE``    8                   8                   read responses held
 ================  ==================  ==================  ===========================
 
-The delivered configuration sets ``FLOWS`` = 8 (``rtl/jbs_pkg.sv``), which gives
-``SPS`` = 14,375,000.
+The delivered configuration sets ``FLOWS`` = 6 (``rtl/jbs_pkg.sv``), which gives
+``SPS`` = 19,166,666 and channels of 19.17 Msps.
 
 2. Top-level ports
 ==================
@@ -110,7 +110,8 @@ The front end forms one continuous sample time from the two timestamp fields::
     t = (W2 * SPS + W4) mod 2^28
 
 so the fraction's return to 0 at a second boundary continues the count without
-a step. At ``FLOWS`` = 8 a second is 14,375,000 samples. Every later comparison
+a step. At ``FLOWS`` = 6 a second is 19,166,666 samples, and at 8 it is
+14,375,000. Every later comparison
 of sample times is a 28-bit two's complement difference.
 
 3.3 Packet checks in the front end

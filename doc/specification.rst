@@ -12,9 +12,9 @@ Longforden-JBS datasheet
 Longforden-JBS is the packet jitter-buffer switch of a satellite
 ground-gateway modem. Four ingress ports take VITA-49-style signal-data
 packets on 64-bit AXI4-Stream, two 16-bit complex samples a beat. Each port
-feeds one instance of a hardened partition, ``jbs_part``, which holds eight
+feeds one instance of a hardened partition, ``jbs_part``, which holds six
 flows. A partition writes each packet's samples into its flow's ring by
-timestamp, plays every flow out at one sample per rotation of eight slots,
+timestamp, plays every flow out at one sample per rotation of six slots,
 steers each flow's read rate with a time-shared PI loop, splices the resulting
 drops and inserts with a sine-window crossfade and applies a per-flow gain.
 The top level, ``jbs_top``, parses the headers, checks stream IDs, decodes
@@ -38,8 +38,8 @@ Core clock                         115 MHz (8.70 ns), ``core_clk`` on ``clk``
 Scan shift clock                   25 MHz (40.0 ns)
 Ingress                            4 ports, 230 Msps burst, 115 Msps sustained
 Output                             4 ports, 115 Msps each
-Flows                              8 per partition, 32 in all
-Channel rate                       14.375 Msps (115 / FLOWS)
+Flows                              6 per partition, 24 in all
+Channel rate                       19.17 Msps (115 / FLOWS)
 Ring                               128 samples per flow
 Descriptors                        32 per flow
 Playout latency                    10 edges, bound 12
@@ -121,7 +121,8 @@ descriptor slots are bit fields of the sample time: 128 samples and 32
 descriptors per flow up to 8 flows, and 64 and 16 at 9 and 10 flows. One ring
 SRAM pair then always holds 1,024 samples. ``FLOWS`` is chosen from the first
 synthesis to come nearest 16,000 cells a partition, and the choice is recorded
-in ``runs/``.
+in ``runs/``. The first synthesis gave counts nearest the plan at 6 flows,
+which the design uses (``runs/flows_choice.rst``).
 
 3. Memories
 ===========
