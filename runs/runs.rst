@@ -21,11 +21,19 @@ part-place-1   jbs_part    place     +0.100     0.000      +0.638    0 (trial)  
 part-place-2   jbs_part    place     +0.417     0.000      +0.414    --          --     591,264       ``part_place.rst``
 top-place-1    jbs_top     place     -10.42     -1,522     --        --          --     --            ``top_place.rst``
 top-place-2    jbs_top     place     +0.21      0.000      --        --          --     353,015       ``top_place.rst``
+part-place-3   jbs_part    place     -0.015     -0.015     +0.645    --          --     515,418       ``part_place.rst``
+part-place-4   jbs_part    place     +0.219     0.000      --        --          --     516,402       ``part_place.rst``
+top-place-3    jbs_top     place     +0.20      0.000      --        --          --     313,981       ``top_place.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
 
 part-place-1 ran the RTL of commit f2bfff2 at ``FLOWS`` = 8, part-place-2 the
 RTL of commit 4ef370b (clock gates open during reset). top-place-1 and
 top-place-2 ran on the partition views of part-place-2; top-place-2 is the RTL
-and flow of commit a5469a2. The top's own flops are not scan-replaced yet, so
+and flow of commit a5469a2. part-place-3 and part-place-4 are ``FLOWS`` = 6
+(commit 78fc244), part-place-4 with the outline derived from that netlist.
+top-place-3 ran on the views of part-place-4 with the flow of the commit that
+adds this row. The top's area in that row is the synthesized area. Top slack
+is for functional paths; the flow's SDC leaves ``scan_en`` free, and its paths
+to the partitions miss by up to 1.98 ns there (section 3 of ``top_place.rst``). The top's own flops are not scan-replaced yet, so
 its slack leaves out the scan multiplexers; the repair margin of 0.2 ns is
 held for them.

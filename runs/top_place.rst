@@ -11,23 +11,26 @@ Run record: top-level placement
 
 ``make part-abstract top-synth top-floorplan top-place`` placed the top with
 the partition's LEF and timing views written from part-place-2. top-place-1
-used the flow and RTL of commit cab1db7, top-place-2 those of commit a5469a2.
+used the flow and RTL of commit cab1db7, top-place-2 those of commit a5469a2,
+both at ``FLOWS`` = 8. top-place-3 is ``FLOWS`` = 6 on the views of
+part-place-4.
 
 2. Results
 ==========
 
 The following table compares the two runs.
 
-===========================================  ==============  ==============
-Figure                                       top-place-1     top-place-2
-===========================================  ==============  ==============
-Setup WNS, func mode (ns)                    -10.42          +0.21
-Setup TNS, func mode (ns)                    -1,522          0.000
-Setup WNS, flow SDC with scan_en free (ns)   --              -0.45
-Logic cells without buffers                  --              19,844
-Top cells in the band (area, um2)            --              353,015
-Band utilization                             --              29.4%
-===========================================  ==============  ==============
+===========================================  ==============  ==============  ==============
+Figure                                       top-place-1     top-place-2     top-place-3
+===========================================  ==============  ==============  ==============
+Setup WNS, functional paths (ns)             -10.42          +0.21           +0.20
+Setup TNS, functional paths (ns)             -1,522          0.000           0.000
+Setup WNS, flow SDC with scan_en free (ns)   --              -0.45           -1.98
+Logic cells without buffers                  --              19,844          --
+Synthesized cells (area, um2)                --              --              19,776 (313,981)
+Band utilization                             --              29.4%           27.2%
+Die (um)                                     --              3,420 x 2,584   3,420 x 2,297
+===========================================  ==============  ==============  ==============
 
 3. Diagnosis
 ============
@@ -51,12 +54,15 @@ slack is +0.21 ns. The four paths that still fail in the flow's SDC run from
 the ``scan_en`` pin to the partitions' ``scan_en`` pins (3.55 mm to
 ``u_part2``, 1.62 ns through ``buf_16`` repeaters, against 0.94 ns left by the
 port budget and the partition's own fanout). They exist only in shift mode,
-which has a 40 ns period.
+which has a 40 ns period. In top-place-3 the same four paths read -1.51 to
+-1.98 ns; the partition views of part-place-4 give ``scan_en`` a longer setup
+inside the partition. They are still to be timed in the shift mode of the
+flow rather than left free in its functional SDC.
 
 4. Not checked
 ==============
 
 The top's own flops are not scan-replaced, no clock tree was built, and hold
-was not analysed. The die is 3,420 x 2,584 um (1.32:1), because the
-partition came out 1,036 um tall instead of 845; the outline is fixed at RTL
-freeze.
+was not analysed. In top-place-3 the die is 3,420 x 2,297 um (1.49:1),
+because the partition is 919 um tall instead of the plan's 845; the outline is
+fixed at RTL freeze.

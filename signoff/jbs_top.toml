@@ -34,7 +34,8 @@ fast    = "build/jbs_part/jbs_part_fast_1p32V_m40C.lib"
 # Power
 # ============================================================================
 
-# The chip's ring meets every TopMetal2 strap at the west and east edges
+# The chip's ring meets every TopMetal2 strap at the west and east edges,
+# listed here for the die of 3,420 x 2,297 um
 [power.sources]
 VDD = [
   ["TopMetal2",    1.00,   77.58], ["TopMetal2", 3419.00,   77.58],
@@ -58,10 +59,7 @@ VDD = [
   ["TopMetal2",    1.00, 1877.58], ["TopMetal2", 3419.00, 1877.58],
   ["TopMetal2",    1.00, 1977.58], ["TopMetal2", 3419.00, 1977.58],
   ["TopMetal2",    1.00, 2077.58], ["TopMetal2", 3419.00, 2077.58],
-  ["TopMetal2",    1.00, 2177.58], ["TopMetal2", 3419.00, 2177.58],
-  ["TopMetal2",    1.00, 2277.58], ["TopMetal2", 3419.00, 2277.58],
-  ["TopMetal2",    1.00, 2377.58], ["TopMetal2", 3419.00, 2377.58],
-  ["TopMetal2",    1.00, 2477.58], ["TopMetal2", 3419.00, 2477.58]
+  ["TopMetal2",    1.00, 2177.58], ["TopMetal2", 3419.00, 2177.58]
 ]
 VSS = [
   ["TopMetal2",    1.00,   61.58], ["TopMetal2", 3419.00,   61.58],
@@ -85,10 +83,7 @@ VSS = [
   ["TopMetal2",    1.00, 1861.58], ["TopMetal2", 3419.00, 1861.58],
   ["TopMetal2",    1.00, 1961.58], ["TopMetal2", 3419.00, 1961.58],
   ["TopMetal2",    1.00, 2061.58], ["TopMetal2", 3419.00, 2061.58],
-  ["TopMetal2",    1.00, 2161.58], ["TopMetal2", 3419.00, 2161.58],
-  ["TopMetal2",    1.00, 2261.58], ["TopMetal2", 3419.00, 2261.58],
-  ["TopMetal2",    1.00, 2361.58], ["TopMetal2", 3419.00, 2361.58],
-  ["TopMetal2",    1.00, 2461.58], ["TopMetal2", 3419.00, 2461.58]
+  ["TopMetal2",    1.00, 2161.58], ["TopMetal2", 3419.00, 2161.58]
 ]
 
 # ============================================================================

@@ -15,19 +15,19 @@ read_sdc $::env(PART_SDC)
 # Outline
 # ============================================================================
 #
-# Fixed at RTL freeze from the synthesized netlist:
+# Derived from the synthesized netlist at FLOWS = 6, to be fixed at RTL freeze:
 #
-#   netlist cells, SRAMs excluded (synth_stat)      478,275 um2
+#   netlist cells, SRAMs excluded (synth_stat)      376,643 um2
 #   SRAMs, 2 x 685.49 x 219.77 + 702.83 x 136.97    397,567 um2
-#   both at 52% starting utilization              1,684,312 um2 of core
+#   both at 52% starting utilization              1,488,865 um2 of core
 #
 # The width is kept at 1,650.24 um, the descriptor SRAM's 702.83 um with
 # about 470 um beside it for each port group, so the band routes of the top
-# keep their length. The core is then 1,640.64 um wide and needs 1,026.6 um,
-# which rounds up to 272 rows (1,028.16 um), 51.9% utilization.
+# keep their length. The core is then 1,640.64 um wide and needs 907.5 um,
+# which rounds up to 241 rows (910.98 um), 51.8% utilization.
 
 set die_width   1650.24
-set die_height  1035.72
+set die_height  918.54
 set margin_x    4.80
 set margin_y    3.78
 

@@ -66,5 +66,6 @@ report_tns
 report_wns
 
 write_db $build/3_place.odb
+save_image -resolution 2 $build/3_place.png
 
 source $::env(PROJECT_DIR)/flow/top/check_place.tcl

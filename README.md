@@ -13,47 +13,53 @@ partitions into four output ports through a masked, saturating crossbar.
 ![Placed top level](runs/jbs_top_place.png)
 
 The design is not signed off. It has been taken through placement at both
-levels; clock trees, routing and GDS are not built yet.
+levels; clock trees, routing and GDS are not built yet. The partition alone
+is shown in `runs/jbs_part_place.png`.
 
 ## Targets and results
 
-Figures come from commit a5469a2 (RTL and flow) and the bench of the latest
-commit; each row names its run. Bench runs are `signoff run signoff/jbs_top.toml
---only lock,design,bench`, layout runs are listed in `runs/runs.rst`.
+Figures come from commit 78fc244 (RTL at `FLOWS` = 6) with the flow of the
+commit that records them; each row names its run. Bench figures are from
+`signoff run signoff/jbs_top.toml --only lock,design,bench` (run so-top-bench6,
+SIGNOFF PARTIAL, bench 15 of 15 items), layout runs are listed in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.70 ns, slow corner, OCV 5% | setup WNS +0.417 ns at placement, ideal clock | part-place-2 |
-| Core clock, top | 8.70 ns, slow corner, OCV 5% | setup WNS +0.21 ns at placement (func), ideal clock | top-place-2 |
-| Hold | slow and fast corners | +0.414 ns partition, fast corner, ideal clock; top not analysed | part-place-2 |
-| Ingress, sustained | at least 115 Msps a port | 115.0 Msps | bench, `+test=workload` |
-| Ingress, burst | at least 230 Msps | 230.0 Msps | bench, `+test=burst` |
-| Output ports | at least 115 Msps | 115.0 Msps | bench, `+test=workload` |
-| Playout latency | at most 12 cycles | 10 | bench, `+test=workload` |
-| Reference-time latency | at most 4, equal | 2, spread 0 | bench, `+test=workload` |
-| Outline | about 1.6:1, 52% start | die 3,420 x 2,584 um (1.32:1), partition 1,650 x 1,036 um | top-place-2 |
-| Channels | at most 40 um | 40 um | `make top-check` |
-| Keep-out | 220 x 220 um, no cells or signals below TopMetal2 | held | `make top-check` |
+| Core clock, partition | 8.70 ns, slow corner, OCV 5% | setup WNS +0.219 ns at placement, ideal clock | part-place-4 |
+| Core clock, top | 8.70 ns, slow corner, OCV 5% | setup WNS +0.20 ns on functional paths at placement, ideal clock | top-place-3 |
+| Hold | slow and fast corners | +0.645 ns partition, fast corner, ideal clock; top not analysed | part-place-3 |
+| Ingress, sustained | at least 115 Msps a port | 115.4 Msps | so-top-bench6, `+test=workload` |
+| Ingress, burst | at least 230 Msps | 230 Msps | so-top-bench6, `+test=burst` |
+| Output ports | at least 115 Msps | 115 Msps | so-top-bench6, `+test=workload` |
+| Playout latency | at most 12 cycles | 10 | so-top-bench6, `+test=workload` |
+| Reference-time latency | at most 4, equal | 2, spread 0 | so-top-bench6, `+test=workload` |
+| Outline | about 1.6:1, 52% start | die 3,420 x 2,297 um (1.49:1), partition 1,650 x 919 um at 51.8% | top-place-3, part-place-4 |
+| Channels | at most 40 um | 40 um | `make top-check` on top-place-3 |
+| Keep-out | 220 x 220 um, no cells or signals below TopMetal2 | held | `make top-check` on top-place-3 |
 | Static IR drop | at most 1.5% per level | not measured | -- |
-| Size, partition | plan 16,000 cells, limit 32,000 | 25,670 logic cells | part-place-2 |
-| Size, top | plan 14,000 cells, limit 28,000 | 19,844 logic cells | top-place-2 |
+| Size, partition | plan 16,000 cells, limit 32,000 | 22,679 logic cells | part-place-4 |
+| Size, top | plan 14,000 cells, limit 28,000 | 19,776 synthesized cells | top-place-3 |
+| Mutants | 26 of 30, 14 of 20 in control | top 21 of 30 and control passed, partition 20 of 30 and control passed (at `FLOWS` = 8) | so-top-mut, so-part-mut |
 
 ## What is closed and what is open
 
 Closed: the specification and interface (`doc/`), the design review
 (`doc/design_review.rst`), the reference model (`model/`), the protocol model
-check (`doc/protocol_check.rst`), the full RTL at `FLOWS` = 8, the self-checking
-testbench with its 12 runs, constraints by mode, and the flow through
-placement at both levels.
+check (`doc/protocol_check.rst`), the full RTL at `FLOWS` = 6, chosen from the
+first synthesis (`runs/flows_choice.rst`), the self-checking testbench with its
+12 runs, passing at `FLOWS` = 6, 8 and 10, constraints by mode, and the flow
+through placement at both levels.
 
 Open:
 
-* `FLOWS`: 6 flows come nearest the planned cell counts
-  (`runs/flows_choice.rst`), but the build still uses 8.
-* Both levels are over the planned cell counts, and the outline is taller
-  than planned, so the die is 1.32:1 instead of 1.6:1.
-* The top's own flops are not scan-replaced; `scan_en` to the far
-  partitions misses by 0.45 ns in the flow's SDC, a shift-mode path.
+* Both levels are over the planned cell counts, and the partition is taller
+  than planned, so the die is 1.49:1 instead of 1.6:1.
+* The top's own flops are not scan-replaced yet, so the top's slack leaves out
+  the scan multiplexers. In the flow's SDC, where `scan_en` is free, its paths
+  to the partitions miss by up to 1.98 ns; they exist only in shift mode.
+* The testbench catches 21 and 20 of 30 mutants at the two levels, below the
+  bar of 26.
 * Clock trees, routing, antenna repair, GDS, abstract views from a routed
   partition, IR drop, DRC and LVS, and a whole sign-off run at either level.
 * Items still failing are listed in `signoff/pending`.
