@@ -99,7 +99,50 @@ proc utilization {x0 y0 x1 y1} {
 }
 
 # Scan chains: from each scan_in bit through scan flops (SCD to Q) and
-# through blocks (scan_in[k] to scan_out[k]) to a scan_out port
+# through blocks (scan_in[k] to scan_out[k]) to a scan_out port. Repair
+# buffers may sit on any link, and a flop's Q may also feed buffered logic,
+# so each link is searched breadth first through buffers only.
+set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+
+# Returns {port NAME}, {net NET FLOPS}, or {} when the chain ends nowhere
+proc next_link {net} {
+  set queue [list $net]
+  set seen  [dict create]
+  while {[llength $queue]} {
+    set net   [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    if {[dict exists $seen [$net getName]]} {
+      continue
+    }
+    dict set seen [$net getName] 1
+    foreach term [$net getBTerms] {
+      if {[string match "scan_out*" [$term getName]]} {
+        return [list port [$term getName]]
+      }
+    }
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      set pin  [[$term getMTerm] getName]
+      if {$pin eq "SCD"} {
+        return [list net [[$inst findITerm Q] getNet] 1]
+      }
+      if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
+        return [list net [[$inst findITerm "scan_out\[$bit\]"] getNet] 0]
+      }
+    }
+    foreach term [$net getITerms] {
+      set inst [$term getInst]
+      if {[[$inst getMaster] getName] in $::buffer_masters && [[$term getMTerm] getName] eq "A"} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL"} {
+          lappend queue $out
+        }
+      }
+    }
+  }
+  return {}
+}
+
 proc chains {} {
   set complete 0
   foreach bterm [$::block getBTerms] {
@@ -111,32 +154,18 @@ proc chains {} {
     set flops 0
     while {$net ne "NULL" && $steps < 100000} {
       incr steps
-      set next "NULL"
-      foreach term [$net getITerms] {
-        set inst [$term getInst]
-        set pin  [[$term getMTerm] getName]
-        if {$pin eq "SCD"} {
-          set next [[$inst findITerm Q] getNet]
-          incr flops
-          break
-        }
-        if {[[$inst getMaster] isBlock] && [regexp {^scan_in\[(\d+)\]$} $pin -> bit]} {
-          set next [[$inst findITerm "scan_out\[$bit\]"] getNet]
-          break
-        }
-        if {[[$inst getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
-            && $pin eq "A"} {
-          set next [[$inst findITerm X] getNet]
-          break
-        }
-      }
-      set ends [lmap term [$net getBTerms] {$term getName}]
-      if {[lsearch -glob $ends "scan_out*"] >= 0} {
+      set link [next_link $net]
+      if {[lindex $link 0] eq "port"} {
         incr complete
-        puts "     chain [$bterm getName] to [lsearch -glob -inline $ends scan_out*], $flops scan flops in this level"
+        puts "     chain [$bterm getName] to [lindex $link 1], $flops scan flops in this level"
         break
       }
-      set net $next
+      if {[lindex $link 0] ne "net"} {
+        puts "     chain [$bterm getName] ends after $flops scan flops at net [$net getName]"
+        break
+      }
+      incr flops [lindex $link 2]
+      set net [lindex $link 1]
     }
   }
   return $complete
