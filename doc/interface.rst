@@ -512,6 +512,7 @@ While the internal reset is active:
 * the ring and descriptor SRAMs keep their contents, but every valid flag and
   aligned flag is clear, so nothing of them is played.
 
-``in<p>_tready`` rises within 4 cycles after ``rst_n`` rises. A beat presented
-in the first cycle after ``rst_n`` rises is held by the sender until it is
-accepted, as AXI4-Stream requires.
+``in<p>_tready`` is registered after the synchronizer. It rises at the third
+rising edge of ``clk`` after ``rst_n`` rises, one edge after the internal reset
+ends, and never earlier. A beat presented in the first cycle after ``rst_n``
+rises is held by the sender until it is accepted, as AXI4-Stream requires.

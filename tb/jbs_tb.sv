@@ -1011,6 +1011,11 @@ module jbs_tb;
       if (rst_age <= 2) begin
         check_quiet("the internal reset");
       end else begin
+        // tready is registered behind the synchronizer, so it rises at the third edge
+        if (rst_age == 3)
+          for (int p = 0; p < 4; p++)
+            if (in_tready[p] !== 1'b0)
+              fail($sformatf("in%0d_tready high before the third edge after rst_n rose", p));
         if (rst_age == 4)
           for (int p = 0; p < 4; p++)
             if (!in_tready[p])
@@ -1987,15 +1992,47 @@ module jbs_tb;
     int     seq_stall;
     longint beats0;
     logic [15:0] ra[12];
+    int     kp;
+    int     fl;
+    int     pr_target[3];
+    int     pr_length[3];
     watchdog = 14000;
     boot();
     streams(0, 8'h0F);
     routes_own();
+
+    // rate loop probes in partitions 1 to 3, as in the odd test
+    kp = (RING > 64) ? 13 : 15;
+    pr_target = '{3 * RING / 16, 50 * RING / 64, 15 * RING / 16};
+    pr_length = '{RING, 25 * RING / 64, 50 * RING / 64};
+    for (int p = 1; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      cmd_write(a_part(p, R_LOOP), 32'h1C0 | 32'(kp));
+      streams(p, 8'h07);
+      for (int k = 0; k < 3; k++) begin
+        /*verilator unroll_disable*/
+        cmd_write(a_flow(p, k, R_TARGET_FILL), pr_target[k]);
+      end
+    end
     cfg_apply();
     c0 = cyc + 16;
     for (int f = 0; f < 4; f++) begin
       /*verilator unroll_disable*/
       void'(plan_nominal(0, f, 64'd20_000_000 + f * 100_000, 32, c0 + 32 * f, 16));
+    end
+    for (int p = 1; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      for (int k = 0; k < 3; k++) begin
+        /*verilator unroll_disable*/
+        fl = p * FLOWS + k;
+        probe_on[fl] = 1'b1;
+        pr_fl.push_back(fl);
+        pr_T.push_back(pr_target[k]);
+        pr_n.push_back(pr_length[k]);
+        pr_id.push_back(data_packet(p, k, 64'd63_000_000 + p * 700_000 + k * 500_000, pr_length[k], fl_seed[fl],
+                                    PO_ACCEPT, c0 + 80 * k + 8 * p));
+        send_at(pr_id[pr_id.size() - 1]);
+      end
     end
     wait_state(per_part(32'h0000_000F), FS_LOCKED, 1500, "playing");
 
@@ -2083,9 +2120,10 @@ module jbs_tb;
     stat_mode = 0;
 
     wait_all_sent();
-    wait_state(per_part(32'h0000_000F), FS_SILENT, 2500, "drained");
+    wait_state(per_part(32'h0707_070F), FS_SILENT, 2500, "drained");
     wait_cycles(16);
-    check_counters("statstall counters", fset_t'(EVERY));
+    check_probes(kp, 12);
+    check_counters("statstall counters", fset_t'(EVERY) | per_part(32'hFFFF_FF00));
     check_samples(4000);
   endtask
 
@@ -2126,6 +2164,50 @@ module jbs_tb;
     end
   endfunction
 
+  // Forty copies of a waiting packet's start and forty late packets, so that
+  // the 8-bit counters pass 32 and flows 0 to 3 differ from flows 4 to 7.
+  task automatic many_drops();
+    int fl_copy;
+    int fl_late;
+    int s;
+    int cand;
+    int id_last;
+    fl_copy = 1;
+    fl_late = 2;
+    for (int round = 0; round < 5; round++) begin
+      /*verilator unroll_disable*/
+      s = -1;
+      while (s < 0) begin
+        for (int id = 0; id < pk_first.size(); id++) begin
+          /*verilator unroll_disable*/
+          if (s < 0 && pk_flow[id] == fl_copy && pk_out[id] == PO_ACCEPT && pk_ecyc[id] >= 0 && pk_ecyc[id] < cyc - 24) begin
+            cand = pk_start[id];
+            if (tdiff(cand, rp_now(fl_copy)) >= 16 && tdiff(cand, rp_now(fl_copy)) < RING / 2)
+              s = cand;
+          end
+        end
+        if (s < 0)
+          @(posedge clk);
+      end
+      for (int i = 0; i < 8; i++) begin
+        /*verilator unroll_disable*/
+        id_last = data_packet(0, fl_copy, longint'(s), MIN_SAMPLES, 200 + i, PO_TAKEN, 0);
+        send_now(id_last);
+      end
+      while (pk_ecyc[id_last] < 0)
+        @(posedge clk);
+      for (int i = 0; i < 8; i++) begin
+        /*verilator unroll_disable*/
+        id_last = data_packet(0, fl_late, longint'(tm(rp_now(fl_late) - 24 - i)), MIN_SAMPLES, 300 + i, PO_LATE, 0);
+        send_now(id_last);
+      end
+      while (pk_ecyc[id_last] < 0)
+        @(posedge clk);
+    end
+    if (x_taken[fl_copy] != 40 || x_late[fl_late] != 40)
+      fail("repeated drops not all sent");
+  endtask
+
   task automatic t_dup();
     longint c0;
     longint base[6];
@@ -2138,7 +2220,9 @@ module jbs_tb;
     longint due;
     watchdog = 14000;
     boot();
+    cmd_write(a_part(0, R_LOOP), 32'h008);
     cmd_write(a_part(2, R_LOOP), 32'h008);
+    streams(0, 8'h06);
     streams(2, 8'h1F);
     routes_own();
     cfg_apply();
@@ -2194,7 +2278,12 @@ module jbs_tb;
     end
     void'(plan_nominal(2, 4, base[4], 16, c0 + 20, 24));
 
-    wait_state(per_part(32'h001F_0000), FS_LOCKED, 1500, "playing");
+    // partition 0: flow 1 for repeated copies, flow 2 for late packets
+    void'(plan_nominal(0, 1, base[0] + 7_000, 16, c0 + 24, 24));
+    void'(plan_nominal(0, 2, base[0] + 9_000, 16, c0 + 28, 24));
+
+    wait_state(per_part(32'h001F_0006), FS_LOCKED, 1500, "playing");
+    many_drops();
 
     // late at its end: the header arrives 8 samples ahead, the last beat after rp passed
     fl = 2 * FLOWS + 3;
@@ -2213,11 +2302,11 @@ module jbs_tb;
     send_now(data_packet(2, 4, base[4] + tdiff(rp_now(2 * FLOWS + 4), tm(base[4])) + RING - 8, 16, 79, PO_OVER, 0));
     wait_sent(2);
     wait_all_sent();
-    wait_state(per_part(32'h001F_0000), FS_SILENT, 3000, "drained");
+    wait_state(per_part(32'h001F_0006), FS_SILENT, 3000, "drained");
     wait_cycles(16);
     note($sformatf("check dup: drops counted, late data won in overlaps, %0d uncovered samples of flow 2.3",
                    x_under[2 * FLOWS + 3]));
-    check_counters("dup counters", per_part(32'h001F_0000));
+    check_counters("dup counters", per_part(32'h001F_0006));
     check_samples(5000);
   endtask
 
@@ -2552,7 +2641,7 @@ module jbs_tb;
     cmd_write(a_part(1, R_LOOP), 32'h008);
     cmd_write(a_part(2, R_LOOP), 32'h008);
     cmd_write(a_part(3, R_LOOP), 32'h008);
-    streams(0, 8'b0000_0111);
+    streams(0, 8'b0011_1111);
     streams(1, 8'b0000_1000);
     streams(2, 8'b0000_0011);
     streams(3, 8'b0010_0000);
@@ -2563,10 +2652,11 @@ module jbs_tb;
     // KP is raised by 2 to keep corrections in every probe.
     kp = (RING > 64) ? 13 : 15;
     cmd_write(a_part(0, R_LOOP), 32'h1C0 | 32'(kp));
-    pr_fl = '{0, 1, 2};
-    pr_T  = '{3 * RING / 16, 50 * RING / 64, 15 * RING / 16};
-    pr_n  = '{RING, 25 * RING / 64, 50 * RING / 64};
-    for (int k = 0; k < 3; k++) begin
+    // inserts on every flow of the partition but one, which drops
+    pr_fl = '{0, 1, 2, 3, 4, 5};
+    pr_T  = '{15 * RING / 16, 50 * RING / 64, 15 * RING / 16, 3 * RING / 16, 50 * RING / 64, 15 * RING / 16};
+    pr_n  = '{50 * RING / 64, 25 * RING / 64, 50 * RING / 64, RING, 25 * RING / 64, 50 * RING / 64};
+    for (int k = 0; k < 6; k++) begin
       /*verilator unroll_disable*/
       cmd_write(a_flow(0, k, R_TARGET_FILL), pr_T[k]);
     end
@@ -2574,7 +2664,7 @@ module jbs_tb;
     c0 = cyc + 16;
 
     // rate loop probes: one packet each, the fill far above or below the target
-    for (int k = 0; k < 3; k++) begin
+    for (int k = 0; k < 6; k++) begin
       /*verilator unroll_disable*/
       probe_on[k] = 1'b1;
       pr_id.push_back(data_packet(0, k, 64'd62_000_000 + k * 500_000, pr_n[k], fl_seed[k], PO_ACCEPT, c0 + 80 * k));
@@ -2663,7 +2753,7 @@ module jbs_tb;
     inserts = n_ins[2 * FLOWS] + n_ins[2 * FLOWS + 1];
 
     wait_all_sent();
-    wait_state(per_part(32'h2003_0807), FS_SILENT, 3000, "drained");
+    wait_state(per_part(32'h2003_083F), FS_SILENT, 3000, "drained");
     wait_cycles(16);
     check_probes(kp, 12);
 
@@ -2692,7 +2782,7 @@ module jbs_tb;
     note($sformatf("check splices: drops at even/odd %0d/%0d, inserts at even/odd %0d/%0d, every sample plain or crossfaded",
                    par_drop[fl][0] + par_drop[fl + 1][0], par_drop[fl][1] + par_drop[fl + 1][1],
                    par_ins[fl][0] + par_ins[fl + 1][0], par_ins[fl][1] + par_ins[fl + 1][1]));
-    check_counters("odd counters", per_part(32'h2003_0807));
+    check_counters("odd counters", per_part(32'h2003_083F));
     check_samples(6000);
   endtask
 
@@ -2809,16 +2899,25 @@ module jbs_tb;
         fail($sformatf("port %0d packet waiting over the reset was not taken", p));
     end
 
-    // traffic resumes on the same streams
+    // traffic resumes on the same streams, with gains whose low bits reach the rounding
     for (int p = 0; p < 4; p++) begin
       /*verilator unroll_disable*/
       streams(p, EVERY);
+      for (int f = 0; f < FLOWS; f++) begin
+        /*verilator unroll_disable*/
+        cmd_write(a_flow(p, f, R_GAIN), 32'(rnd_range('h0C00, 'h13FF) | 1));
+      end
     end
     routes_own();
     cfg_apply();
 
     // The packets fill about 2048 cycles of playout at every FLOWS, which the
-    // count of checked samples at the end needs.
+    // count of checked samples at the end needs. Gaps in the beats move packet
+    // ends against the visits, so that a flag set meets a clear of the same flow.
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      gap_pct[p] = 15;
+    end
     c0 = cyc + 16;
     for (int fl = 0; fl < NFL; fl++) begin
       /*verilator unroll_disable*/
@@ -3098,6 +3197,16 @@ module jbs_tb;
       end
       if (r == 10)
         send_now(data_packet(3, SPARE, base1, 16, 98, PO_UNKNOWN, 0));
+
+      // a wrong type on the other ports, with a stream ID that no table holds
+      if (r == 5)
+        for (int p = 0; p < 4; p += (p == 0) ? 2 : 1) begin
+          /*verilator unroll_disable*/
+          id = data_packet(p, 0, base1, 8, 90, PO_FORMAT, 0);
+          words[pk_first[id]][31:28] = 4'(2 + p);
+          words[pk_first[id] + 1] = 32'h0BAD_0F00 | 32'(p);
+          send_now(id);
+        end
 
       // a good packet follows at once
       id = data_packet(1, 2, base2 + 32 * r, 32, fl_seed[1 * FLOWS + 2], PO_ACCEPT, 0);

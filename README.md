@@ -40,7 +40,7 @@ SIGNOFF PARTIAL, bench 15 of 15 items), layout runs are listed in
 | Static IR drop | at most 1.5% per level | not measured | -- |
 | Size, partition | plan 16,000 cells, limit 32,000 | 22,679 logic cells | part-place-4 |
 | Size, top | plan 14,000 cells, limit 28,000 | 19,776 synthesized cells | top-place-3 |
-| Mutants | 26 of 30, 14 of 20 in control | top 21 of 30 and control passed, partition 20 of 30 and control passed (at `FLOWS` = 8) | so-top-mut, so-part-mut |
+| Mutants | 26 of 30, 14 of 20 in control | top 25 of 30 and 19 of 20, partition 22 of 30 and 14 of 20 | `signoff run ... --only mutants` on the bench of the landing commit |
 
 ## What is closed and what is open
 
@@ -58,8 +58,9 @@ Open:
 * The top's own flops are not scan-replaced yet, so the top's slack leaves out
   the scan multiplexers. In the flow's SDC, where `scan_en` is free, its paths
   to the partitions miss by up to 1.98 ns; they exist only in shift mode.
-* The testbench catches 21 and 20 of 30 mutants at the two levels, below the
-  bar of 26.
+* The testbench catches 25 and 22 of 30 mutants at the top and the
+  partition, below the bar of 26; the survivors are listed in
+  `signoff/pending`.
 * Clock trees, routing, antenna repair, GDS, abstract views from a routed
   partition, IR drop, DRC and LVS, and a whole sign-off run at either level.
 * Items still failing are listed in `signoff/pending`.
@@ -75,7 +76,7 @@ IHP SG13G2 kit in `$PDK_ROOT`.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
+| `bash .ci/run` | the test command: installs what it needs and runs `make ci` (18 minutes from an empty build folder) |
 | `make ci` | sign-off checks lock, design, bench and mutants at both levels, the partition through placement with its checks, `signoff run --early` at both levels, the top through placement and the floorplan checks, and the model self-test |
 | `make part-place` | partition: synthesis, floorplan, scan replacement, power grid, placement |
 | `make part-abstract top-place` | partition views, then the top through placement |
