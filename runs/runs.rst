@@ -37,3 +37,7 @@ is for functional paths; the flow's SDC leaves ``scan_en`` free, and its paths
 to the partitions miss by up to 1.98 ns there (section 3 of ``top_place.rst``). The top's own flops are not scan-replaced yet, so
 its slack leaves out the scan multiplexers; the repair margin of 0.2 ns is
 held for them.
+
+The test command (``bash .ci/run``) was run once from a fresh clone with an
+empty build folder at commit 2cfb447: it passed, in 18 minutes, with the
+mutant shortfall reported as open.
