@@ -15,6 +15,7 @@ all: part-place
 
 -include flow/top.mk
 -include flow/model.mk
+-include flow/coverage.mk
 
 # ============================================================================
 # Partition jbs_part
@@ -94,6 +95,49 @@ $(PART_BUILD)/pdn.odb: $(PART_BUILD)/stamps/pdn
 
 $(PART_BUILD)/place.odb: $(PART_BUILD)/stamps/place
 	$(PART_OPENROAD) $(abspath $(PART_SCRIPTS))/place.tcl 2>&1 | tee $(CURDIR)/$(PART_BUILD)/logs/place.log
+
+# ============================================================================
+# Clock tree, routing and GDS (ORFS stages on the placed database)
+# ============================================================================
+
+PART_LAYOUT   := flow/jbs_part/layout.mk
+PART_ORFS_RUN  = $(PART_ENV) $(MAKE) -C $(ORFS) --no-print-directory \
+  DESIGN_CONFIG=$(abspath $(PART_LAYOUT)) WORK_HOME=$(PART_ORFS) NUM_CORES=$(NUM_CORES)
+
+$(eval $(call content_stamp,cts,$(PART_BUILD)/place.odb $(PART_SDC) $(PART_CONFIG) $(PART_LAYOUT) $(PART_SCRIPTS)/post_cts.tcl))
+$(eval $(call content_stamp,grt,$(PART_BUILD)/cts.odb $(PART_LAYOUT) $(PART_SCRIPTS)/fastroute.tcl))
+$(eval $(call content_stamp,route,$(PART_BUILD)/grt.odb $(PART_LAYOUT)))
+$(eval $(call content_stamp,final,$(PART_BUILD)/route.odb $(PART_LAYOUT)))
+
+.PHONY: part-cts part-grt part-route part-final
+part-cts:   $(PART_BUILD)/cts.odb
+part-grt:   $(PART_BUILD)/grt.odb
+part-route: $(PART_BUILD)/route.odb
+part-final: $(PART_BUILD)/final.odb
+
+$(PART_BUILD)/cts.odb: $(PART_BUILD)/stamps/cts
+	mkdir -p $(PART_RESULTS)
+	cp $(PART_BUILD)/place.odb $(PART_RESULTS)/3_place.odb
+	cp $(PART_SDC) $(PART_RESULTS)/3_place.sdc
+	$(PART_ORFS_RUN) do-4_1_cts do-4_cts 2>&1 | tee $(PART_BUILD)/logs/cts.log
+	cp $(PART_RESULTS)/4_cts.odb $@
+
+$(PART_BUILD)/grt.odb: $(PART_BUILD)/stamps/grt
+	$(PART_ORFS_RUN) do-5_1_grt 2>&1 | tee $(PART_BUILD)/logs/grt.log
+	cp $(PART_RESULTS)/5_1_grt.odb $@
+
+$(PART_BUILD)/route.odb: $(PART_BUILD)/stamps/route
+	$(PART_ORFS_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc 2>&1 | tee $(PART_BUILD)/logs/route.log
+	cp $(PART_RESULTS)/5_route.odb $@
+
+$(PART_BUILD)/final.odb: $(PART_BUILD)/stamps/final
+	$(PART_ORFS_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds 2>&1 | tee $(PART_BUILD)/logs/final.log
+	cp $(PART_RESULTS)/6_final.gds $(PART_BUILD)/final.gds
+	cp $(PART_RESULTS)/6_final.v $(PART_BUILD)/final.v
+	cp $(PART_RESULTS)/6_final.spef $(PART_BUILD)/final.spef
+	cp $(PART_RESULTS)/6_final.odb $@
+
+$(PART_BUILD)/final.gds $(PART_BUILD)/final.v $(PART_BUILD)/final.spef: $(PART_BUILD)/final.odb
 
 part-clean:
 	rm -rf $(PART_BUILD)

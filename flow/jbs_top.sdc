@@ -42,6 +42,12 @@ if {$mode eq "func"} {
 } elseif {$mode eq "shift"} {
   # Shift mode holds scan_en high, so only the chains and gate test enables are timed
   set_case_analysis 1 [get_ports scan_en]
+} else {
+  # The flow leaves scan_en free at the functional period, so that shift
+  # paths get hold repair. Setup from scan_en is cut here because no
+  # sign-off mode has such a path at this period: func holds scan_en low,
+  # and shift times it against its own 40 ns period.
+  set_false_path -setup -from [get_ports scan_en]
 }
 
 # ============================================================================

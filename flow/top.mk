@@ -9,10 +9,13 @@ TOP_SCRIPTS := flow/top
 TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/jbs_top/base
 TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 
-# Partition views: LEF abstract and timing views of the placed partition,
-# until the routed partition's own replace them
-TOP_PART_DIR  := build/jbs_part
-TOP_PART_ODB  := $(TOP_PART_DIR)/place.odb
+# Partition views: LEF abstract and timing views of the routed partition,
+# with its extracted parasitics (TOP_PART_STAGE = place takes the placed one,
+# with estimates, as CI does)
+TOP_PART_DIR   := build/jbs_part
+TOP_PART_STAGE := final
+TOP_PART_ODB   := $(TOP_PART_DIR)/$(TOP_PART_STAGE).odb
+TOP_PART_SPEF  := $(if $(filter final,$(TOP_PART_STAGE)),$(TOP_PART_DIR)/final.spef)
 TOP_PART_LEF  := $(TOP_PART_DIR)/jbs_part.lef
 TOP_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TOP_PART_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_PART_DIR)/jbs_part_$(corner).lib)
@@ -69,7 +72,10 @@ $(TOP_NETLIST): $(filter-out $(abspath $(TOP_BUILD)/jbs_part_blackbox.sv),$(TOP_
 $(TOP_BUILD)/2_1_floorplan.odb: $(TOP_NETLIST) $(TOP_PART_LEF) $(TOP_CONFIG) $(TOP_SCRIPTS)/floorplan.tcl
 	$(TOP_OPENROAD) $(TOP_SCRIPTS)/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/logs/2_1_floorplan.log
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_SCRIPTS)/pdn.tcl
+$(TOP_BUILD)/2_1_scan.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_SCRIPTS)/scan_replace.tcl
+	$(TOP_OPENROAD) $(TOP_SCRIPTS)/scan_replace.tcl 2>&1 | tee $(TOP_BUILD)/logs/2_1_scan.log
+
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_1_scan.odb $(TOP_SCRIPTS)/pdn.tcl
 	$(TOP_OPENROAD) $(TOP_SCRIPTS)/pdn.tcl 2>&1 | tee $(TOP_BUILD)/logs/2_2_pdn.log
 
 # ============================================================================
@@ -78,11 +84,48 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_SCRIPTS)/pdn.
 # ============================================================================
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_PART_LIBS) $(TOP_SDC) \
-                          $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/check_place.tcl
+                          $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/check_place.tcl
 	$(TOP_OPENROAD) $(TOP_SCRIPTS)/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_place.log
 
 # ============================================================================
-# Partition views from its placed database
+# Clock tree, routing and GDS (ORFS stages on the placed database)
+# ============================================================================
+
+TOP_LAYOUT   := flow/jbs_top/layout.mk
+TOP_ORFS_RUN  = $(TOP_CLEAN_ENV) $(MAKE) -C $(ORFS) --no-print-directory \
+  DESIGN_CONFIG=$(abspath $(TOP_LAYOUT)) WORK_HOME=$(abspath $(TOP_BUILD)) NUM_CORES=$(NUM_CORES) \
+  TOP_PART_DIR=$(abspath $(TOP_PART_DIR))
+
+.PHONY: top-cts top-grt top-route top-final
+top-cts:   $(TOP_BUILD)/4_cts.odb
+top-grt:   $(TOP_BUILD)/5_1_grt.odb
+top-route: $(TOP_BUILD)/5_route.odb
+top-final: $(TOP_BUILD)/6_final.odb
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_PART_LIBS) $(TOP_SDC) $(TOP_LAYOUT) $(TOP_SCRIPTS)/post_cts.tcl
+	cp $(TOP_BUILD)/3_place.odb $(TOP_RESULTS)/3_place.odb
+	cp $(TOP_SDC) $(TOP_RESULTS)/3_place.sdc
+	$(TOP_ORFS_RUN) do-4_1_cts do-4_cts 2>&1 | tee $(TOP_BUILD)/logs/4_cts.log
+	cp $(TOP_RESULTS)/4_cts.odb $@
+
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SCRIPTS)/fastroute.tcl $(TOP_SCRIPTS)/pre_grt.tcl
+	$(TOP_ORFS_RUN) do-5_1_grt 2>&1 | tee $(TOP_BUILD)/logs/5_1_grt.log
+	cp $(TOP_RESULTS)/5_1_grt.odb $@
+
+$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb
+	$(TOP_ORFS_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc 2>&1 | tee $(TOP_BUILD)/logs/5_route.log
+	cp $(TOP_RESULTS)/5_route.odb $@
+
+$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/5_route.odb $(TOP_PART_DIR)/final.gds
+	$(TOP_ORFS_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
+	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
+	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/6_final.v
+	cp $(TOP_RESULTS)/6_final.odb $@
+
+$(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
+
+# ============================================================================
+# Partition views
 # ============================================================================
 
 $(TOP_PART_LEF): $(TOP_PART_ODB) $(TOP_SCRIPTS)/part_abstract.tcl
@@ -90,10 +133,10 @@ $(TOP_PART_LEF): $(TOP_PART_ODB) $(TOP_SCRIPTS)/part_abstract.tcl
 	$(TOP_CLEAN_ENV) ABSTRACT_CORNER= ABSTRACT_DIR=$(abspath $(@D)) ABSTRACT_ODB=$(abspath $<) \
 	  openroad -no_init -exit $(TOP_SCRIPTS)/part_abstract.tcl 2>&1 | tee $(TOP_PART_DIR)/logs/abstract_lef.log
 
-$(TOP_PART_DIR)/jbs_part_%.lib: $(TOP_PART_ODB) flow/jbs_part.sdc $(TOP_SCRIPTS)/part_abstract.tcl
+$(TOP_PART_DIR)/jbs_part_%.lib: $(TOP_PART_ODB) $(TOP_PART_SPEF) flow/jbs_part.sdc $(TOP_SCRIPTS)/part_abstract.tcl
 	mkdir -p $(TOP_PART_DIR)/logs
 	$(TOP_CLEAN_ENV) ABSTRACT_CORNER=$* ABSTRACT_DIR=$(abspath $(@D)) ABSTRACT_ODB=$(abspath $<) \
-	  ABSTRACT_SDC=$(abspath flow/jbs_part.sdc) \
+	  ABSTRACT_SDC=$(abspath flow/jbs_part.sdc) ABSTRACT_SPEF=$(if $(TOP_PART_SPEF),$(abspath $(TOP_PART_SPEF))) \
 	  openroad -no_init -exit $(TOP_SCRIPTS)/part_abstract.tcl 2>&1 | tee $(TOP_PART_DIR)/logs/abstract_$*.log
 
 # ============================================================================
@@ -142,7 +185,7 @@ ci:
 	signoff run signoff/jbs_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/jbs_top.function
 	$(MAKE) part-place
 	$(MAKE) part-check
-	signoff run signoff/jbs_part.toml --early $(TOP_PART_ODB) --out $(SIGNOFF_CI)/jbs_part.early
-	$(MAKE) part-abstract top-place
+	signoff run signoff/jbs_part.toml --early $(PART_BUILD)/place.odb --out $(SIGNOFF_CI)/jbs_part.early
+	$(MAKE) TOP_PART_STAGE=place part-abstract top-place
 	signoff run signoff/jbs_top.toml --early $(TOP_BUILD)/3_place.odb --out $(SIGNOFF_CI)/jbs_top.early
-	$(MAKE) top-check top-check-bad
+	$(MAKE) TOP_PART_STAGE=place top-check top-check-bad

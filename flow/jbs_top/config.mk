@@ -30,8 +30,9 @@ export SDC_FILE ?= $(PROJECT_DIR)/flow/jbs_top.sdc
 
 export SYNTH_HDL_FRONTEND = slang
 
-# Units stay modules, so that placement can give each its region. Every
-# module is kept, since the size threshold has no cost for the black box.
+# Units stay modules in the netlist, so that the floorplan can find each
+# unit's cells by their hierarchical name. Every module is kept, since the
+# size threshold has no cost for the black box. The layout links it flat.
 export SYNTH_HIERARCHICAL      = 1
 export SYNTH_MINIMUM_KEEP_SIZE =
 
@@ -67,9 +68,9 @@ export TOP_KEEPOUT_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
 # Unit regions: the front ends at the band's west end, the reference time
 # and configuration in the passage, the crossbar at the east end
-export TOP_WEST_MODULES    = jbs_ingress
-export TOP_PASSAGE_MODULES = jbs_reftime jbs_config
-export TOP_EAST_MODULES    = jbs_crossbar
+export TOP_WEST_UNITS    = g_ingress
+export TOP_PASSAGE_UNITS = u_reftime/ u_config/
+export TOP_EAST_UNITS    = u_crossbar/
 export TOP_REGION_DENSITY  = 0.35
 
 # Pins on the west and east edges, level with the band

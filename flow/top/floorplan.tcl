@@ -10,7 +10,8 @@ read_lef $platform/lef/sg13g2_stdcell.lef
 read_lef $::env(TOP_PART_LEF)
 read_liberty $platform/lib/sg13g2_stdcell_slow_1p08V_125C.lib
 read_verilog $::env(TOP_NETLIST)
-link_design -hier jbs_top
+# Linked flat, so that scan stitching can join cells across the units
+link_design jbs_top
 
 set block [ord::get_db_block]
 set dbu   [$block getDbUnitsPerMicron]
@@ -146,58 +147,54 @@ puts "band rows: $row_count, y [expr {$row_floor / double($dbu)}] to [expr {($ro
 # share the space: the front ends from the band's west end, the crossbar
 # from its east end, each as long as its cells need at the region density,
 # and the reference time and configuration in the passage, centred below
-# the keep-out and as wide as they need between the other two. Without
-# module instances the placer is left free.
-set children [[$block getTopModule] getChildren]
-
-proc members {modules} {
+# the keep-out and as wide as they need between the other two. The design
+# is linked flat, so a unit's cells are found by their names' prefix.
+proc members {prefixes} {
   set found {}
-  foreach child $::children {
-    foreach module $modules {
-      if {[string match "$module*" [[$child getMaster] getName]]} {
-        lappend found $child
+  foreach inst [$::block getInsts] {
+    if {[[$inst getMaster] isBlock]} {
+      continue
+    }
+    foreach prefix $prefixes {
+      if {[string match "$prefix*" [$inst getName]]} {
+        lappend found $inst
+        break
       }
     }
   }
   return $found
 }
 
-proc cell_area {units} {
+proc cell_area {cells} {
   set area 0.0
-  foreach unit $units {
-    foreach inst [[$unit getMaster] getLeafInsts] {
-      set master [$inst getMaster]
-      set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
-    }
+  foreach inst $cells {
+    set master [$inst getMaster]
+    set area [expr {$area + double([$master getWidth]) * [$master getHeight]}]
   }
   return $area
 }
 
-proc add_region {name units x0 y0 x1 y1} {
-  if {![llength $units]} {
-    puts "region $name: no units, placement left free"
+proc add_region {name cells x0 y0 x1 y1} {
+  if {![llength $cells]} {
+    puts "region $name: no cells, placement left free"
     return
   }
   set area [odb::dbRegion_create $::block $name]
   $area setRegionType INCLUSIVE
   odb::dbBox_create $area $x0 $y0 $x1 $y1
   set group [odb::dbGroup_create $area $name]
-  set count 0
-  foreach unit $units {
-    foreach inst [[$unit getMaster] getLeafInsts] {
-      $group addInst $inst
-      incr count
-    }
+  foreach inst $cells {
+    $group addInst $inst
   }
-  puts [format "region %-8s %d units, %d cells, x %.1f-%.1f, y %.1f-%.1f" $name [llength $units] $count \
+  puts [format "region %-8s %d cells, x %.1f-%.1f, y %.1f-%.1f" $name [llength $cells] \
     [expr {$x0 / double($::dbu)}] [expr {$x1 / double($::dbu)}] [expr {$y0 / double($::dbu)}] [expr {$y1 / double($::dbu)}]]
 }
 
 set density     $::env(TOP_REGION_DENSITY)
 set band_rows   [expr {double($row_count * $row_height)}]
-set west_units  [members $::env(TOP_WEST_MODULES)]
-set east_units  [members $::env(TOP_EAST_MODULES)]
-set middle      [members $::env(TOP_PASSAGE_MODULES)]
+set west_units  [members $::env(TOP_WEST_UNITS)]
+set east_units  [members $::env(TOP_EAST_UNITS)]
+set middle      [members $::env(TOP_PASSAGE_UNITS)]
 set west_end    [expr {$row_west + round([cell_area $west_units] / $density / $band_rows)}]
 set east_end    [expr {$row_east - round([cell_area $east_units] / $density / $band_rows)}]
 set passage     [expr {double($keepout_bottom - $row_floor)}]

@@ -28,13 +28,39 @@ foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_liberty $sram_dir/lib/${sram}_$memory.lib
 }
 read_db $::env(ABSTRACT_ODB)
-read_sdc $::env(ABSTRACT_SDC)
+
+# The view's SDC has no driving cell, since write_timing_model counts the
+# input driver into every arc
+set file [open $::env(ABSTRACT_SDC)]
+set text [read $file]
+close $file
+set lines [lsearch -all -inline -not -regexp [split $text \n] {^\s*set_driving_cell\s}]
+if {[llength $lines] != [llength [split $text \n]] - 1} {
+  error "expected one set_driving_cell line in $::env(ABSTRACT_SDC)"
+}
+set view_sdc $out/jbs_part_view_$corner.sdc
+set file [open $view_sdc w]
+puts $file [join $lines \n]
+close $file
+
+set routed [expr {[info exists ::env(ABSTRACT_SPEF)] && $::env(ABSTRACT_SPEF) ne ""}]
+set ::clock_tree_built $routed
+read_sdc $view_sdc
 
 source $platform/setRC.tcl
-estimate_parasitics -placement
+if {$routed} {
+  read_spef $::env(ABSTRACT_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 set view $out/jbs_part_$corner.lib
 write_timing_model -library_name jbs_part_$corner $view
+puts "wrote $view from [expr {$routed ? {extracted parasitics} : {placement estimates}}]"
+
+if {$routed} {
+  exit
+}
 
 # ----------------------------------------------------------------------------
 # clock tree arcs

@@ -5,7 +5,7 @@
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build    $::env(TOP_BUILD)
 
-read_db $build/2_1_floorplan.odb
+read_db $build/2_1_scan.odb
 
 set block [ord::get_db_block]
 

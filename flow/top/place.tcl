@@ -30,6 +30,12 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
 global_placement -density $::env(TOP_PLACE_DENSITY) -pad_left 1 -pad_right 1
 
+# ============================================================================
+# Scan chains
+# ============================================================================
+
+source $::env(PROJECT_DIR)/flow/top/scan_stitch.tcl
+
 # The unit regions only guide global placement. Repair buffers join no
 # group, and the legalizer would keep them out of the regions, so the
 # regions go before repair.

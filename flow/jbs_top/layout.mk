@@ -1,0 +1,58 @@
+# ============================================================================
+# layout.mk : ORFS settings of jbs_top from clock tree to GDS
+# ============================================================================
+
+# Floorplan, scan, power grid and placement are the project's own stages
+# (flow/top). ORFS takes the placed database from there on, with the
+# partition's abstract and timing views from build/jbs_part.
+include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
+
+TOP_PART_DIR ?= $(PROJECT_DIR)/build/jbs_part
+
+export JBS_TOP_SDC  = $(PROJECT_DIR)/flow/jbs_top.sdc
+export JBS_TOP_HOOK = $(PROJECT_DIR)/flow/top
+
+export ADDITIONAL_LEFS      = $(TOP_PART_DIR)/jbs_part.lef
+export ADDITIONAL_GDS       = $(TOP_PART_DIR)/final.gds
+export ADDITIONAL_SLOW_LIBS = $(TOP_PART_DIR)/jbs_part_slow_1p08V_125C.lib
+export ADDITIONAL_FAST_LIBS = $(TOP_PART_DIR)/jbs_part_fast_1p32V_m40C.lib
+export ADDITIONAL_TYP_LIBS  = $(TOP_PART_DIR)/jbs_part_typ_1p20V_25C.lib
+export CORNERS              = slow fast typ
+
+export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
+export SKIP_REPORT_METRICS = 1
+
+# ============================================================================
+# Clock tree
+# ============================================================================
+
+# The partitions' clock pins are balanced against the insertion delay that
+# their timing views give
+export CTS_CLUSTER_SIZE     = 8
+export CTS_CLUSTER_DIAMETER = 60
+export CTS_BUF_DISTANCE     = 100
+
+export SKIP_CTS_REPAIR_TIMING = 1
+export POST_CTS_TCL           = $(JBS_TOP_HOOK)/post_cts.tcl
+
+export SETUP_SLACK_MARGIN = 0.05
+export HOLD_SLACK_MARGIN  = 0.08
+export TNS_END_PERCENT    = 100
+
+# ============================================================================
+# Global routing
+# ============================================================================
+
+export FASTROUTE_TCL        = $(JBS_TOP_HOOK)/fastroute.tcl
+export PRE_GLOBAL_ROUTE_TCL = $(JBS_TOP_HOOK)/pre_grt.tcl
+
+export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
+
+# ============================================================================
+# Detailed routing and finishing
+# ============================================================================
+
+export MAX_REPAIR_ANTENNAS_ITER_DRT = 5
+
+# Decap cells inserted after routing break Metal1 spacing here
+export FILL_CELLS = sg13g2_fill_2 sg13g2_fill_1

@@ -1,0 +1,18 @@
+# ============================================================================
+# post_cts.tcl : port budgets on the built tree, then timing repair
+# ============================================================================
+
+# The SDC counts port delays from the registers' mean clock arrival, which
+# needs the tree. ORFS unsets SDC_FILE by this stage.
+set ::clock_tree_built 1
+source $::env(JBS_TOP_SDC)
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
+
+estimate_parasitics -placement
+report_worst_slack -max
+report_worst_slack -min
+report_tns

@@ -1,0 +1,57 @@
+# ============================================================================
+# scan_stitch.tcl : top segments of the four chip scan chains
+# ============================================================================
+
+# Each chip chain runs scan_in[k], the top's segment, then u_part0 to
+# u_part3 as the RTL links them. The top's flops are cut into four
+# horizontal strips of the band with equal counts. A segment runs east
+# along the lower half of its strip and back west along the upper half, so
+# that it starts near scan_in on the west edge and ends near u_part0.
+
+set block  [ord::get_db_block]
+set chains 4
+
+set flops {}
+foreach inst [$block getInsts] {
+  if {[string match sg13g2_sdfrbp* [[$inst getMaster] getName]]} {
+    set box [$inst getBBox]
+    lappend flops [list $inst [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+  }
+}
+set flops [lsort -integer -index 2 $flops]
+set total [llength $flops]
+
+set first_part [$block findInst u_part0]
+if {$first_part eq "NULL"} {
+  error "scan_stitch: no u_part0"
+}
+
+for {set chain 0} {$chain < $chains} {incr chain} {
+  set strip [lrange $flops [expr {$chain * $total / $chains}] [expr {($chain + 1) * $total / $chains - 1}]]
+  set half  [expr {[llength $strip] / 2}]
+  set order [concat \
+    [lsort -integer -index 1 [lrange $strip 0 [expr {$half - 1}]]] \
+    [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
+
+  # scan_in[k] now feeds the first flop, and u_part0 takes the last Q
+  set port   [$block findBTerm "scan_in\[$chain\]"]
+  set net    [$port getNet]
+  set target [$first_part findITerm "scan_in\[$chain\]"]
+  if {$net eq "NULL" || [$target getNet] ne $net} {
+    error "scan_stitch: scan_in\[$chain\] does not reach u_part0"
+  }
+  $target disconnect
+
+  foreach flop $order {
+    set inst [lindex $flop 0]
+    [$inst findITerm SCD] connect $net
+    set q   [$inst findITerm Q]
+    set net [$q getNet]
+    if {$net eq "NULL"} {
+      set net [odb::dbNet_create $block "scan_[$inst getName]"]
+      $q connect $net
+    }
+  }
+  $target connect $net
+  puts "scan_stitch: chain $chain has [llength $order] top flops"
+}
