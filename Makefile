@@ -15,6 +15,9 @@ all: part-place
 
 -include flow/top.mk
 -include flow/model.mk
+-include flow/signoff.mk
+-include flow/gatelevel.mk
+-include flow/flat.mk
 -include flow/coverage.mk
 
 # ============================================================================

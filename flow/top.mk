@@ -181,8 +181,8 @@ SIGNOFF_CI := build/signoff/ci
 
 ci:
 	python3 -m unittest model/test_model.py
-	signoff run signoff/jbs_part.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/jbs_part.function
-	signoff run signoff/jbs_top.toml --only lock,design,bench,mutants --out $(SIGNOFF_CI)/jbs_top.function
+	signoff run signoff/jbs_part.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/jbs_part.function
+	signoff run signoff/jbs_top.toml --only lock,design,bench,coverage,mutants --out $(SIGNOFF_CI)/jbs_top.function
 	$(MAKE) part-place
 	$(MAKE) part-check
 	signoff run signoff/jbs_part.toml --early $(PART_BUILD)/place.odb --out $(SIGNOFF_CI)/jbs_part.early

@@ -23,7 +23,7 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 [[macro]]
 name = "jbs_part"
 lef  = "build/jbs_part/jbs_part.lef"
-gds  = "build/jbs_part/jbs_part.gds"
+gds  = "build/jbs_part/final.gds"
 
 [macro.lib]
 slow    = "build/jbs_part/jbs_part_slow_1p08V_125C.lib"
