@@ -110,13 +110,15 @@ PART_ORFS_RUN  = $(PART_ENV) $(MAKE) -C $(ORFS) --no-print-directory \
 $(eval $(call content_stamp,cts,$(PART_BUILD)/place.odb $(PART_SDC) $(PART_CONFIG) $(PART_LAYOUT) $(PART_SCRIPTS)/post_cts.tcl))
 $(eval $(call content_stamp,grt,$(PART_BUILD)/cts.odb $(PART_LAYOUT) $(PART_SCRIPTS)/fastroute.tcl))
 $(eval $(call content_stamp,route,$(PART_BUILD)/grt.odb $(PART_LAYOUT)))
-$(eval $(call content_stamp,final,$(PART_BUILD)/route.odb $(PART_LAYOUT)))
+$(eval $(call content_stamp,routed,$(PART_BUILD)/route.odb $(PART_LAYOUT)))
+$(eval $(call content_stamp,eco,$(PART_BUILD)/routed.odb $(PART_SDC) $(PART_SCRIPTS)/setup.tcl $(PART_SCRIPTS)/eco.tcl))
 
-.PHONY: part-cts part-grt part-route part-final
-part-cts:   $(PART_BUILD)/cts.odb
-part-grt:   $(PART_BUILD)/grt.odb
-part-route: $(PART_BUILD)/route.odb
-part-final: $(PART_BUILD)/final.odb
+.PHONY: part-cts part-grt part-route part-routed part-final
+part-cts:    $(PART_BUILD)/cts.odb
+part-grt:    $(PART_BUILD)/grt.odb
+part-route:  $(PART_BUILD)/route.odb
+part-routed: $(PART_BUILD)/routed.odb
+part-final:  $(PART_BUILD)/final.odb
 
 $(PART_BUILD)/cts.odb: $(PART_BUILD)/stamps/cts
 	mkdir -p $(PART_RESULTS)
@@ -133,8 +135,26 @@ $(PART_BUILD)/route.odb: $(PART_BUILD)/stamps/route
 	$(PART_ORFS_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc 2>&1 | tee $(PART_BUILD)/logs/route.log
 	cp $(PART_RESULTS)/5_route.odb $@
 
-$(PART_BUILD)/final.odb: $(PART_BUILD)/stamps/final
-	$(PART_ORFS_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds 2>&1 | tee $(PART_BUILD)/logs/final.log
+$(PART_BUILD)/routed.odb: $(PART_BUILD)/stamps/routed
+	$(PART_ORFS_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds 2>&1 | tee $(PART_BUILD)/logs/routed.log
+	cp $(PART_RESULTS)/6_final.gds $(PART_BUILD)/routed.gds
+	cp $(PART_RESULTS)/6_final.odb $@
+
+# ----------------------------------------------------------------------------
+# ECO on the routed database
+# ----------------------------------------------------------------------------
+
+# The ECO reads the parasitics that sign-off extracts from the routed
+# database, then the flow's report and GDS steps run again on its result.
+PART_ECO := $(PART_BUILD)/eco
+
+$(PART_BUILD)/final.odb: $(PART_BUILD)/stamps/eco
+	rm -rf $(PART_ECO) && mkdir -p $(PART_ECO)
+	signoff run signoff/jbs_part.toml -D stage=routed --only parasitics --out $(PART_ECO)/signoff
+	export ECO_SPEF_DIR=$(abspath $(PART_ECO))/signoff/parasitics && \
+	  $(PART_OPENROAD) $(abspath $(PART_SCRIPTS))/eco.tcl 2>&1 | tee $(CURDIR)/$(PART_BUILD)/logs/eco.log
+	cp $(PART_BUILD)/eco.odb $(PART_RESULTS)/6_1_fill.odb
+	$(PART_ORFS_RUN) do-6_report do-gds 2>&1 | tee $(PART_BUILD)/logs/final.log
 	cp $(PART_RESULTS)/6_final.gds $(PART_BUILD)/final.gds
 	cp $(PART_RESULTS)/6_final.v $(PART_BUILD)/final.v
 	cp $(PART_RESULTS)/6_final.spef $(PART_BUILD)/final.spef

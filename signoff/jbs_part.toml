@@ -9,10 +9,15 @@ design  = "designs/jbs_part.json"
 # Views
 # ============================================================================
 
+# The ECO reads the parasitics of the routed database from a run with
+# stage = "routed"; sign-off judges the final one
+[vars]
+stage = "final"
+
 [files]
 synth = "build/jbs_part/synth.v"
-odb   = "build/jbs_part/final.odb"
-gds   = "build/jbs_part/final.gds"
+odb   = "build/jbs_part/$stage.odb"
+gds   = "build/jbs_part/$stage.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
@@ -46,6 +51,27 @@ input_ns  = [0.10, 2.20]
 output_ns = [0.0, 2.00]
 driver    = "sg13g2_buf_4"
 load_ff   = 20
+
+# ============================================================================
+# Unread inputs
+# ============================================================================
+
+# The partition plays out from the reference time's slot and low rotation
+# bits, addresses registers by word, and has no register wider than 16 bits
+[[allow]]
+what   = "unread_input"
+names  = ["cfg_addr[0]", "cfg_addr[1]",
+          "cfg_wdata[16]", "cfg_wdata[17]", "cfg_wdata[18]", "cfg_wdata[19]",
+          "cfg_wdata[20]", "cfg_wdata[21]", "cfg_wdata[22]", "cfg_wdata[23]",
+          "cfg_wdata[24]", "cfg_wdata[25]", "cfg_wdata[26]", "cfg_wdata[27]",
+          "cfg_wdata[28]", "cfg_wdata[29]", "cfg_wdata[30]", "cfg_wdata[31]",
+          "ref_time[8]",  "ref_time[9]",  "ref_time[10]", "ref_time[11]",
+          "ref_time[12]", "ref_time[13]", "ref_time[14]", "ref_time[15]",
+          "ref_time[16]", "ref_time[17]", "ref_time[18]", "ref_time[19]",
+          "ref_time[20]", "ref_time[21]", "ref_time[22]", "ref_time[23]",
+          "ref_time[24]", "ref_time[25]", "ref_time[26]", "ref_time[27]",
+          "ref_time[28]", "ref_time[29]", "ref_time[30]", "ref_time[31]"]
+reason = "the partition uses the reference time's low byte {rotation[3:0], slot[3:0]}, addresses registers by 32-bit word and holds no register field above bit 15"
 
 # ============================================================================
 # Scan
