@@ -400,25 +400,26 @@ module jbs_config
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       stat_tvalid <= 1'b0;
+      stat_tlast  <= 1'b0;
       data_out    <= 1'b0;
     end else if (advance) begin
       stat_tvalid <= send_data || send_ack || send_header;
       data_out    <= send_data;
+      if (send_data || send_ack)
+        stat_tlast <= 1'b1;
+      else if (send_header)
+        stat_tlast <= 1'b0;
     end
   end
 
   // The reference time is taken as the counter enters the cycle of the beat
   always_ff @(posedge clk) begin
-    if (send_data) begin
+    if (send_data)
       stat_tdata <= head_ref_time ? ref_next : queue_data[read_pointer];
-      stat_tlast <= 1'b1;
-    end else if (send_ack) begin
+    else if (send_ack)
       stat_tdata <= {MSG_ACK, 12'h000, ack_sequence};
-      stat_tlast <= 1'b1;
-    end else if (send_header) begin
+    else if (send_header)
       stat_tdata <= {MSG_RDATA, 12'h000, head_address};
-      stat_tlast <= 1'b0;
-    end
   end
 
 endmodule

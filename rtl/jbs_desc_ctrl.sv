@@ -7,7 +7,6 @@ module jbs_desc_ctrl
 (
   input  logic                                clk,
   input  logic                                rst_n,
-  input  logic                                scan_en,
 
   // flag set by the writer
   input  logic                                set_valid,
@@ -92,24 +91,18 @@ module jbs_desc_ctrl
     end
 
     // ---------------------------------------------------------------- head
+    // A plain enable: the head's write enable settles too late in the cycle
+    // for a clock gate, whose enable must arrive ahead of its early clock.
     logic align_we;
     logic end_we;
-    logic gated_clk;
     logic [TIME_BITS-1:0] head_store;
 
     assign align_we = align_valid & (align_flow == FLOW_BITS'(f));
     assign end_we   = head_valid & (head_flow == FLOW_BITS'(f));
 
-    jbs_clock_gate u_gate (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .enable    (align_we | end_we),
-      .scan_en   (scan_en),
-      .gated_clk (gated_clk)
-    );
-
-    always_ff @(posedge gated_clk)
-      head_store <= align_we ? align_head : head_value;
+    always_ff @(posedge clk)
+      if (align_we || end_we)
+        head_store <= align_we ? align_head : head_value;
 
     assign head[f] = head_store;
   end

@@ -191,7 +191,6 @@ module jbs_part
   jbs_desc_ctrl u_desc_ctrl (
     .clk           (clk),
     .rst_n         (rst_n),
-    .scan_en       (scan_en),
     .set_valid     (set_valid),
     .set_flow      (set_flow),
     .set_slot      (set_slot),

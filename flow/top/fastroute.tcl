@@ -1,9 +1,0 @@
-# ============================================================================
-# fastroute.tcl : global routing layers and capacity of jbs_top
-# ============================================================================
-
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
-
-set_global_routing_layer_adjustment Metal2 0.65
-set_global_routing_layer_adjustment Metal3 0.5
-set_global_routing_layer_adjustment Metal4-TopMetal1 0.15
