@@ -267,9 +267,11 @@ about 660 tracks on Metal3 and Metal5.
 
 The band holds the top's standard cells along its whole length, so no bus
 crosses a partition and no partition needs a feedthrough. The ingress front
-ends sit at the band's west end, the reference-time counter and the
-configuration unit in the passage, and the crossbar and output registers at
-the band's east end. Ingress, clock, reset and scan-in pins lie on the west
+ends sit at the band's west end, the reference-time counter in the passage,
+and the crossbar and output registers at the band's east end. The
+configuration unit is placed by its connections, since it holds the front
+ends' 768 stream-ID bits, which as a bundle through the passage overflowed
+global routing (run top-grt-1). Ingress, clock, reset and scan-in pins lie on the west
 edge level with the band, and output, status and scan-out pins on the east
 edge, on Metal3 and Metal5.
 

@@ -108,7 +108,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_PART_LIBS) $(TOP_SDC) $(T
 	$(TOP_ORFS_RUN) do-4_1_cts do-4_cts 2>&1 | tee $(TOP_BUILD)/logs/4_cts.log
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SCRIPTS)/fastroute.tcl $(TOP_SCRIPTS)/pre_grt.tcl
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SCRIPTS)/pre_grt.tcl
 	$(TOP_ORFS_RUN) do-5_1_grt 2>&1 | tee $(TOP_BUILD)/logs/5_1_grt.log
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 

@@ -36,7 +36,6 @@ export TNS_END_PERCENT    = 100
 
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
-export FASTROUTE_TCL     = $(JBS_PART_HOOK)/fastroute.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 

@@ -43,7 +43,6 @@ export TNS_END_PERCENT    = 100
 # Global routing
 # ============================================================================
 
-export FASTROUTE_TCL        = $(JBS_TOP_HOOK)/fastroute.tcl
 export PRE_GLOBAL_ROUTE_TCL = $(JBS_TOP_HOOK)/pre_grt.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5

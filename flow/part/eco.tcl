@@ -55,7 +55,6 @@ foreach inst [$block getInsts] {
 
 remove_fillers
 set_routing_layers -signal Metal2-TopMetal1
-source $::env(PART_SCRIPTS)/fastroute.tcl
 global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10

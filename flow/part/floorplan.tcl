@@ -15,19 +15,19 @@ read_sdc $::env(PART_SDC)
 # Outline
 # ============================================================================
 #
-# Derived from the synthesized netlist at FLOWS = 6, to be fixed at RTL freeze:
+# Fixed at RTL freeze from the synthesized netlist at FLOWS = 6:
 #
-#   netlist cells, SRAMs excluded (synth_stat)      376,643 um2
+#   netlist cells, SRAMs excluded (synth_stat)      381,966 um2
 #   SRAMs, 2 x 685.49 x 219.77 + 702.83 x 136.97    397,567 um2
-#   both at 52% starting utilization              1,488,865 um2 of core
+#   both at 52% starting utilization              1,499,102 um2 of core
 #
-# The width is kept at 1,650.24 um, the descriptor SRAM's 702.83 um with
-# about 470 um beside it for each port group, so the band routes of the top
-# keep their length. The core is then 1,640.64 um wide and needs 907.5 um,
-# which rounds up to 241 rows (910.98 um), 51.8% utilization.
+# The die of the top is two partitions wide plus 120 um of margins and
+# channel, and two partitions high plus 460 um of margins and band. A core
+# of 1,709.76 x 876.96 um (3,562 sites, 232 rows) gives a partition of
+# 1,719.36 x 884.52 um and a die of 3,558.72 x 2,229.04 um, 1.60:1.
 
-set die_width   1650.24
-set die_height  918.54
+set die_width   1719.36
+set die_height  884.52
 set margin_x    4.80
 set margin_y    3.78
 

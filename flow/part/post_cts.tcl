@@ -6,6 +6,7 @@
 # needs the tree. ORFS unsets SDC_FILE by this stage.
 set ::clock_tree_built 1
 source $::env(JBS_PART_SDC)
+source $::env(JBS_PART_HOOK)/sram_clocks.tcl
 
 estimate_parasitics -placement
 repair_timing_helper

@@ -44,6 +44,19 @@ proc serpentine {flops band climb} {
   return $order
 }
 
+proc live_reset {inst} {
+  set net [[$inst findITerm RESET_B] getNet]
+  if {$net eq "NULL"} {
+    return 0
+  }
+  foreach term [$net getITerms] {
+    if {[$term isOutputSignal] && [string match sg13g2_tie* [[[$term getInst] getMaster] getName]]} {
+      return 0
+    }
+  }
+  return 1
+}
+
 for {set chain 0} {$chain < $chains} {incr chain} {
   set first [expr {$chain * $total / $chains}]
   set last  [expr {($chain + 1) * $total / $chains - 1}]
@@ -52,6 +65,18 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [concat \
     [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] \
     [serpentine [lrange $strip $half end] $band 0]]
+
+  # The chain ends on a flop with a live reset, so that scan_out is known
+  # once the reset is released; flops without one have RESET_B tied high
+  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
+    if {[live_reset [lindex $order $index 0]]} {
+      break
+    }
+  }
+  if {$index < 0} {
+    error "scan_stitch: chain $chain has no flop with a reset"
+  }
+  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
   # scan_in to the first flop, then Q to SCD
   set port [$block findBTerm "scan_in\[$chain\]"]

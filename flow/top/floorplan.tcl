@@ -144,11 +144,11 @@ puts "band rows: $row_count, y [expr {$row_floor / double($dbu)}] to [expr {($ro
 # ============================================================================
 
 # Inclusive regions keep each unit near its ports while other cells may
-# share the space: the front ends from the band's west end, the crossbar
-# from its east end, each as long as its cells need at the region density,
-# and the reference time and configuration in the passage, centred below
-# the keep-out and as wide as they need between the other two. The design
-# is linked flat, so a unit's cells are found by their names' prefix.
+# share the space. The passage units sit below the keep-out, centred, at
+# least twice its width. The west and east units run from the band's ends,
+# as long as their cells need at the region density, up to the passage.
+# The design is linked flat, so a unit's cells are found by their names'
+# prefix.
 proc members {prefixes} {
   set found {}
   foreach inst [$::block getInsts] {
@@ -195,12 +195,15 @@ set band_rows   [expr {double($row_count * $row_height)}]
 set west_units  [members $::env(TOP_WEST_UNITS)]
 set east_units  [members $::env(TOP_EAST_UNITS)]
 set middle      [members $::env(TOP_PASSAGE_UNITS)]
-set west_end    [expr {$row_west + round([cell_area $west_units] / $density / $band_rows)}]
-set east_end    [expr {$row_east - round([cell_area $east_units] / $density / $band_rows)}]
 set passage     [expr {double($keepout_bottom - $row_floor)}]
-set half        [expr {max($keepout_width / 2, round([cell_area $middle] / $density / $passage / 2))}]
-set passage_x0  [expr {max($west_end, $die_width / 2 - $half)}]
-set passage_x1  [expr {min($east_end, $die_width / 2 + $half)}]
+set half        [expr {max($keepout_width, round([cell_area $middle] / $density / $passage / 2))}]
+set passage_x0  [expr {$die_width / 2 - $half}]
+set passage_x1  [expr {$die_width / 2 + $half}]
+
+# The end regions stop at the passage's, denser than the region density if
+# their units need more room
+set west_end    [expr {min($passage_x0, $row_west + round([cell_area $west_units] / $density / $band_rows))}]
+set east_end    [expr {max($passage_x1, $row_east - round([cell_area $east_units] / $density / $band_rows))}]
 
 add_region west    $west_units $row_west   $row_floor $west_end   $band_roof
 add_region passage $middle     $passage_x0 $row_floor $passage_x1 $keepout_bottom

@@ -6,13 +6,13 @@
 # judge the nets that cross its edge. A diode goes beside every partition
 # input and beside every gate that a partition output drives, before the
 # router's own antenna repair.
-set block  [ord::get_db_block]
-set diode  [[ord::get_db] findMaster sg13g2_antennanp]
-set rows   [$block getRows]
-set row_y  [lsort -integer -unique [lmap row $rows {[$row getOrigin] y}]]
-set low_y  [lindex $row_y 0]
-set high_y [lindex $row_y end]
-set count  0
+# ORFS sources this inside a procedure, so the shared names are global
+set ::block  [ord::get_db_block]
+set ::diode  [[ord::get_db] findMaster sg13g2_antennanp]
+set row_y    [lsort -integer -unique [lmap row [$::block getRows] {lindex [$row getOrigin] 1}]]
+set ::low_y  [lindex $row_y 0]
+set ::high_y [lindex $row_y end]
+set ::count  0
 
 proc add_diode {net x y} {
   set y [expr {min(max($y, $::low_y), $::high_y)}]
@@ -23,7 +23,7 @@ proc add_diode {net x y} {
   incr ::count
 }
 
-foreach part [$block getInsts] {
+foreach part [$::block getInsts] {
   if {![[$part getMaster] isBlock]} {
     continue
   }
@@ -39,14 +39,15 @@ foreach part [$block getInsts] {
     }
     foreach sink [$net getITerms] {
       set gate [$sink getInst]
-      if {[$sink isInputSignal] && ![[$gate getMaster] isBlock]} {
+      set master [$gate getMaster]
+      if {[$sink isInputSignal] && ![$master isBlock] && $master ne $::diode} {
         set box [$gate getBBox]
         add_diode $net [$box xMax] [$box yMin]
       }
     }
   }
 }
-puts "pre_grt: $count partition-edge diodes"
+puts "pre_grt: $::count partition-edge diodes"
 
 global_connect
 detailed_placement
