@@ -1,0 +1,67 @@
+# ============================================================================
+# sram_clock_check.tcl : SRAM clocks against their read-data flops
+# ============================================================================
+
+# The specification asks that no SRAM clock arrive later than the clocks of
+# the flops that take its read data. Run in openroad on a routed partition
+# with SPEF, one corner a session: CHECK_ODB, CHECK_SPEF, CHECK_SDC,
+# CHECK_CORNER (a Liberty corner name). Fails on a late SRAM clock, on an
+# SRAM without read-data flops, or when no SRAM is found. Both sides are
+# taken late, with the same derate.
+set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
+set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
+set corner   $::env(CHECK_CORNER)
+set memory   [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
+
+read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
+foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
+  read_liberty $sram_dir/lib/${sram}_$memory.lib
+}
+read_db $::env(CHECK_ODB)
+set ::clock_tree_built 1
+read_sdc $::env(CHECK_SDC)
+read_spef $::env(CHECK_SPEF)
+
+set block  [ord::get_db_block]
+set failed 0
+set srams  0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} {
+    continue
+  }
+  incr srams
+  set name [$inst getName]
+  set sram_clock [get_property [get_pins $name/B_CLK] arrival_max_rise]
+  set latest -1.0e9
+  set earliest 1.0e9
+  set flops 0
+  foreach pin [get_pins $name/B_DOUT*] {
+    foreach load [get_pins -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      set cell [get_cells -of_objects $load]
+      if {![string match sg13g2_*df* [get_property $cell ref_name]]} {
+        continue
+      }
+      set time [get_property [get_pins [get_full_name $cell]/CLK] arrival_max_rise]
+      set earliest [expr {min($earliest, $time)}]
+      incr flops
+    }
+  }
+  if {!$flops} {
+    puts "FAIL $name: no flop takes its read data directly"
+    incr failed
+    continue
+  }
+  set verdict [expr {$sram_clock <= $earliest ? "PASS" : "FAIL"}]
+  if {$verdict eq "FAIL"} {
+    incr failed
+  }
+  puts [format "%s %-40s B_CLK %.3f ns, earliest of %d read-data flop clocks %.3f ns" \
+    $verdict $name $sram_clock $flops $earliest]
+}
+if {!$srams} {
+  error "no SRAM found"
+}
+if {$failed} {
+  error "$failed SRAMs are clocked later than their read-data flops at $corner"
+}
+puts "SRAM clock check PASS at $corner: $srams SRAMs"
