@@ -222,6 +222,17 @@ module jbs_top
   logic [3:0][7:0]               play_tag;
   logic [4:0][3:0]               scan_chain;
 
+  // The partitions read only the reference time's low byte, word addresses
+  // and 16-bit write data. The other bits are tied, so that no wire that
+  // nothing reads crosses the band.
+  logic [12:0] part_cfg_addr;
+  logic [31:0] part_cfg_wdata;
+  logic [31:0] part_ref_time;
+
+  assign part_cfg_addr  = {cfg_addr[12:2], 2'b00};
+  assign part_cfg_wdata = {16'h0000, cfg_wdata[15:0]};
+  assign part_ref_time  = {24'h000000, ref_time[7:0]};
+
   // The partitions form one daisy chain from scan_in to scan_out
   assign scan_chain[0] = scan_in;
   assign scan_out      = scan_chain[4];
@@ -240,11 +251,11 @@ module jbs_top
     .ing_keep   (ing_keep[0]),
     .cfg_valid  (cfg_valid[0]),
     .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_addr   (part_cfg_addr),
+    .cfg_wdata  (part_cfg_wdata),
     .cfg_rvalid (cfg_rvalid[0]),
     .cfg_rdata  (cfg_rdata[0]),
-    .ref_time   (ref_time),
+    .ref_time   (part_ref_time),
     .play_valid (play_valid[0]),
     .play_data  (play_data[0]),
     .play_tag   (play_tag[0]),
@@ -268,11 +279,11 @@ module jbs_top
     .ing_keep   (ing_keep[1]),
     .cfg_valid  (cfg_valid[1]),
     .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_addr   (part_cfg_addr),
+    .cfg_wdata  (part_cfg_wdata),
     .cfg_rvalid (cfg_rvalid[1]),
     .cfg_rdata  (cfg_rdata[1]),
-    .ref_time   (ref_time),
+    .ref_time   (part_ref_time),
     .play_valid (play_valid[1]),
     .play_data  (play_data[1]),
     .play_tag   (play_tag[1]),
@@ -296,11 +307,11 @@ module jbs_top
     .ing_keep   (ing_keep[2]),
     .cfg_valid  (cfg_valid[2]),
     .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_addr   (part_cfg_addr),
+    .cfg_wdata  (part_cfg_wdata),
     .cfg_rvalid (cfg_rvalid[2]),
     .cfg_rdata  (cfg_rdata[2]),
-    .ref_time   (ref_time),
+    .ref_time   (part_ref_time),
     .play_valid (play_valid[2]),
     .play_data  (play_data[2]),
     .play_tag   (play_tag[2]),
@@ -324,11 +335,11 @@ module jbs_top
     .ing_keep   (ing_keep[3]),
     .cfg_valid  (cfg_valid[3]),
     .cfg_write  (cfg_write),
-    .cfg_addr   (cfg_addr),
-    .cfg_wdata  (cfg_wdata),
+    .cfg_addr   (part_cfg_addr),
+    .cfg_wdata  (part_cfg_wdata),
     .cfg_rvalid (cfg_rvalid[3]),
     .cfg_rdata  (cfg_rdata[3]),
-    .ref_time   (ref_time),
+    .ref_time   (part_ref_time),
     .play_valid (play_valid[3]),
     .play_data  (play_data[3]),
     .play_tag   (play_tag[3]),

@@ -61,6 +61,7 @@ repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 detailed_placement
 check_placement -verbose
+report_state repaired
 
 # ============================================================================
 # Nets to reroute
@@ -104,7 +105,7 @@ puts "eco: [dict size $dirty] nets touched, $rerouted wires removed for reroutin
 
 global_route -end_incremental
 
-set route_args {-bottom_routing_layer Metal2 -top_routing_layer TopMetal1 -verbose 1 -output_drc reports/eco_drc.rpt}
+set route_args {-verbose 1 -output_drc reports/eco_drc.rpt}
 file mkdir reports
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
