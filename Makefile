@@ -150,7 +150,7 @@ PART_ECO := $(PART_BUILD)/eco
 
 $(PART_BUILD)/final.odb: $(PART_BUILD)/stamps/eco
 	rm -rf $(PART_ECO) && mkdir -p $(PART_ECO)
-	signoff run signoff/jbs_part.toml -D stage=routed --only parasitics --out $(PART_ECO)/signoff
+	signoff run signoff/jbs_part.toml -D build=$(PART_BUILD) -D stage=routed --only parasitics --out $(PART_ECO)/signoff
 	export ECO_SPEF_DIR=$(abspath $(PART_ECO))/signoff/parasitics && \
 	  $(PART_OPENROAD) $(abspath $(PART_SCRIPTS))/eco.tcl 2>&1 | tee $(CURDIR)/$(PART_BUILD)/logs/eco.log
 	cp $(PART_BUILD)/eco.odb $(PART_RESULTS)/6_1_fill.odb

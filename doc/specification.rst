@@ -269,9 +269,16 @@ The band holds the top's standard cells along its whole length, so no bus
 crosses a partition and no partition needs a feedthrough. The ingress front
 ends sit at the band's west end, the reference-time counter in the passage,
 and the crossbar and output registers at the band's east end. The
-configuration unit is placed by its connections, since it holds the front
-ends' 768 stream-ID bits, which as a bundle through the passage overflowed
-global routing (run top-grt-1). Ingress, clock, reset and scan-in pins lie on the west
+configuration unit shares the front ends' region, since it holds their 768
+stream-ID bits, which as a bundle through the passage overflowed global
+routing (run top-grt-1).
+
+About 560 nets cross the middle of the band, nearly all through the
+passage. To keep them within its tracks, the top ties the partition inputs
+that the partition does not read (``ref_time[31:8]``, ``cfg_addr[1:0]`` and
+``cfg_wdata[31:16]``) and merges the read data of the west pair and of the
+east pair of partitions, which is zero outside a partition's response
+cycle, before it crosses. Ingress, clock, reset and scan-in pins lie on the west
 edge level with the band, and output, status and scan-out pins on the east
 edge, on Metal3 and Metal5.
 

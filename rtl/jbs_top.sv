@@ -163,6 +163,15 @@ module jbs_top
   logic [31:0]                   cfg_wdata;
   logic [3:0]                    cfg_rvalid;
   logic [3:0][31:0]              cfg_rdata;
+  logic [3:0][31:0]              read_pairs;
+
+  // A partition drives zero read data except in its response cycle, so the
+  // west pair and the east pair are each merged, and only one bus crosses
+  // the middle of the band
+  assign read_pairs[0] = cfg_rdata[0] | cfg_rdata[1];
+  assign read_pairs[1] = cfg_rdata[0] | cfg_rdata[1];
+  assign read_pairs[2] = cfg_rdata[2] | cfg_rdata[3];
+  assign read_pairs[3] = cfg_rdata[2] | cfg_rdata[3];
 
   jbs_config u_config (
     .clk            (clk),
@@ -188,7 +197,7 @@ module jbs_top
     .part_addr      (cfg_addr),
     .part_wdata     (cfg_wdata),
     .part_rvalid    (cfg_rvalid),
-    .part_rdata     (cfg_rdata),
+    .part_rdata     (read_pairs),
     .stat_tdata     (stat_tdata),
     .stat_tlast     (stat_tlast),
     .stat_tvalid    (stat_tvalid),

@@ -13,11 +13,12 @@ design  = "designs/jbs_part.json"
 # stage = "routed"; sign-off judges the final one
 [vars]
 stage = "final"
+build = "build/jbs_part"
 
 [files]
-synth = "build/jbs_part/synth.v"
-odb   = "build/jbs_part/$stage.odb"
-gds   = "build/jbs_part/$stage.gds"
+synth = "$build/synth.v"
+odb   = "$build/$stage.odb"
+gds   = "$build/$stage.gds"
 
 [[macro]]
 name = "RM_IHPSG13_2P_512x32_c2_bm_bist"

@@ -47,6 +47,10 @@ export PRE_GLOBAL_ROUTE_TCL = $(JBS_TOP_HOOK)/pre_grt.tcl
 
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
+# The passage below the keep-out carries every bus that crosses the middle,
+# near its track count; a few gcells may stay over for the detailed router
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -verbose -allow_congestion
+
 # ============================================================================
 # Detailed routing and finishing
 # ============================================================================
