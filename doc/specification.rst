@@ -267,8 +267,9 @@ about 660 tracks on Metal3 and Metal5.
 
 The band holds the top's standard cells along its whole length, so no bus
 crosses a partition and no partition needs a feedthrough. The ingress front
-ends sit at the band's west end, the reference-time counter in the passage,
-and the crossbar and output registers at the band's east end. The
+ends sit at the band's west end and the crossbar and output registers at
+its east end. The passage holds no cells, only the buses that cross the
+middle, and the reference-time counter is placed by its connections. The
 configuration unit shares the front ends' region, since it holds their 768
 stream-ID bits, which as a bundle through the passage overflowed global
 routing (run top-grt-1).

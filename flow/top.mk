@@ -10,12 +10,12 @@ TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/jbs_top/base
 TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 
 # Partition views: LEF abstract and timing views of the routed partition,
-# with its extracted parasitics (TOP_PART_STAGE = place takes the placed one,
-# with estimates, as CI does)
+# with its extracted parasitics (TOP_PART_STAGE = routed takes the one before
+# the ECO, place the placed one with estimates, as CI does)
 TOP_PART_DIR   := build/jbs_part
 TOP_PART_STAGE := final
 TOP_PART_ODB   := $(TOP_PART_DIR)/$(TOP_PART_STAGE).odb
-TOP_PART_SPEF  := $(if $(filter final,$(TOP_PART_STAGE)),$(TOP_PART_DIR)/final.spef)
+TOP_PART_SPEF  := $(if $(filter-out place,$(TOP_PART_STAGE)),$(TOP_PART_DIR)/$(TOP_PART_STAGE).spef)
 TOP_PART_LEF  := $(TOP_PART_DIR)/jbs_part.lef
 TOP_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TOP_PART_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_PART_DIR)/jbs_part_$(corner).lib)

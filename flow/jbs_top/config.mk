@@ -53,7 +53,7 @@ export TOP_PART_MASTER ?= jbs_part
 export TOP_MARGIN        = 40
 export TOP_CHANNEL       = 40
 export TOP_BAND_HEIGHT   = 380
-export TOP_ROW_CLEARANCE = 2
+export TOP_ROW_CLEARANCE = 4
 
 # Orientation of the north and south partition rows
 export TOP_NORTH_ORIENT = R0

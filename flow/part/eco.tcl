@@ -59,6 +59,7 @@ global_route -start_incremental
 
 repair_design -slew_margin 10 -cap_margin 10
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
+repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose
 report_state repaired

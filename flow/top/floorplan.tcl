@@ -101,10 +101,12 @@ foreach name $::env(TOP_KEEPOUT_LAYERS) {
 # ============================================================================
 
 # Rows stand only in the band, and stop short of the keep-out, so that no
-# cell or rail lands under a partition, in a channel or in the monitor. The
-# few rows above the keep-out are split too, since no strap can reach them
-# across it. The outer rails keep clear of the partitions' obstructions, or
-# their vias to TopMetal1 do not fit.
+# cell or rail lands under a partition, in a channel or in the monitor. Every
+# row is split at the keep-out's width: the passage below it then carries
+# only the buses that cross the middle, with no cell wiring and no rail vias
+# in their tracks (with cells there, global routing overflowed, top-grt-3).
+# The outer rails keep clear of the partitions' obstructions, or their vias
+# to TopMetal1 do not fit.
 foreach row [$block getRows] {
   odb::dbRow_destroy $row
 }
@@ -129,13 +131,9 @@ proc add_row {name x0 x1 y orient} {
 for {set index 0} {$index < $row_count} {incr index} {
   set y      [expr {$row_floor + $index * $row_height}]
   set orient [expr {$index % 2 ? "MX" : "R0"}]
-  if {$y + $row_height <= $keepout_bottom} {
-    add_row ROW_$index $row_west $row_east $y $orient
-  } else {
-    set gap_east [expr {(($keepout_right + $site_width - 1) / $site_width) * $site_width}]
-    add_row ROW_${index}_WEST $row_west $keepout_left $y $orient
-    add_row ROW_${index}_EAST $gap_east $row_east $y $orient
-  }
+  set gap_east [expr {(($keepout_right + $site_width - 1) / $site_width) * $site_width}]
+  add_row ROW_${index}_WEST $row_west $keepout_left $y $orient
+  add_row ROW_${index}_EAST $gap_east $row_east $y $orient
 }
 puts "band rows: $row_count, y [expr {$row_floor / double($dbu)}] to [expr {($row_floor + $row_count * $row_height) / double($dbu)}]"
 

@@ -1,0 +1,73 @@
+.. ============================================================================
+.. part_route.rst : partition through routing, ECO and sign-off
+.. ============================================================================
+
+=========================================
+Run record: partition routing and ECO
+=========================================
+
+1. First routed pass (part-route-1)
+===================================
+
+The placed partition of part-place-4 (RTL of commit 78fc244, outline
+1,650.24 x 918.54 um) went through ORFS clock tree synthesis, global
+routing, detailed routing, fill and GDS (``make part-final`` at commit
+7978850, 8 to 12 threads). The full sign-off run followed on that database
+(``signoff run signoff/jbs_part.toml``).
+
+The following table gives the stages' figures.
+
+===============================  =====================================
+Stage                            Result
+===============================  =====================================
+Clock tree, after repair         setup +0.08 ns, hold +0.08 ns (margins 0.05 and 0.08 held)
+Global route                     0 overflow, 2,208,981 um, Metal3 49.7% used
+Global route, after repair       setup WNS -0.083 ns at a clock-gate enable
+Detailed route                   9 iterations, 10,063 violations to 0, 33 minutes
+Antennas                         7 diodes at global route, 0 violations after
+Sign-off setup, slow corner      -0.275 ns, 7 of 7,808 endpoints
+Sign-off hold, fast corner       +0.003 ns
+Sign-off IR drop                 0.090% VDD, 0.093% VSS (limit 1.5%)
+Sign-off power, typical          49.87 mW on ``+test=workload``
+Sign-off DRC, LVS                pass, pass (DRC took 57 minutes)
+===============================  =====================================
+
+The run failed on four checks, each with its cause and what followed:
+
+* ``slack``: the seven failing endpoints were the ``GATE`` pins of the
+  descriptor-head clock gates in ``u_desc_ctrl``. The enable comes from a
+  28-bit time compare behind a 6-to-1 head mux, 7.2 ns of logic, and the
+  gate is clocked 0.88 ns before the flops that launch it::
+
+    u_writer.desc_wr_addr[5]$_DFF_P_/CLK  1.995   (register tree)
+    u_desc_ctrl.g_flow[1].u_gate.u_gate/GATE  9.642 arrival
+    u_desc_ctrl.g_flow[1].u_gate.u_gate/CLK   9.812 (macro tree, 1.11 ns)
+    slack                                  -0.275 (VIOLATED)
+
+  The heads now take a plain enable (commit aee3c16), which moves the
+  capture to the register tree's later edge.
+* ``electrical``: ``u_desc.u_sram/B_DOUT[7]`` drove 69.99 fF against the
+  SRAM's 64 fF limit. The ECO's ``repair_design`` buffers it.
+* ``structure``: 42 partition inputs are unread by design; they are listed
+  under ``[[allow]]`` with their reason, and the top now ties them.
+* ``record``: no ``runs/signoff.csv`` existed yet.
+
+The own SRAM clock check (``scripts/sram_clock_check.tcl``) failed on this
+database, which also showed that it fails on a bad input: every SRAM was
+clocked after its read-data flops, by 0.08 to 0.15 ns at the slow corner,
+because the tree builder puts the SRAMs on its macro tree::
+
+    FAIL u_desc.u_sram       B_CLK 2.137 ns, earliest of 10 read-data flop clocks 1.992 ns
+    FAIL u_ring_even.u_sram  B_CLK 2.071 ns, earliest of 32 read-data flop clocks 1.973 ns
+    FAIL u_ring_odd.u_sram   B_CLK 2.070 ns, earliest of 32 read-data flop clocks 1.986 ns
+
+From the second pass on, the SRAM clock pins move up two buffers of the tree
+after it is built (``flow/part/sram_clocks.tcl``).
+
+2. ECO on the first pass
+========================
+
+``flow/part/eco.tcl`` ran on the routed database with sign-off's extracted
+parasitics: ``repair_design`` and ``repair_timing`` touched 371 nets, whose
+361 wires were removed and rerouted incrementally to 0 violations. Setup
+went from -0.275 ns to +0.060 ns in the repair's own timing.
