@@ -240,21 +240,26 @@ of each partition (interface 5.1).
 6.1 Die and partitions
 ----------------------
 
-A partition needs about 1.39 mm2 at a starting utilization of 52%: 16,000
-cells at about 20 um2 each (one cell in six a flip-flop of 49 um2) and
-397,567 um2 of SRAM, divided by 0.52. The partitions are about 1,650 x 845 um
-and the die one rectangle of about 3,420 x 2,150 um (1.59:1). Both outlines
-are fixed at RTL freeze from the synthesized netlist.
+The outlines are fixed at RTL freeze from the synthesized netlist of the
+frozen RTL at ``FLOWS`` = 6. The partition's cells take 381,966 um2 and its
+SRAMs 397,567 um2, so at a starting utilization of 52% its core needs
+1,499,102 um2. A core of 1,709.76 x 876.96 um (3,562 sites by 232 rows)
+makes the partition 1,719.36 x 884.52 um, and the die, two partitions wide
+with 120 um of margins and channel and two high with 460 um of margins and
+band, one rectangle of 3,558.72 x 2,229.04 um (1.60:1, 7,932,529 um2). The
+sign-off configurations hold both die areas.
+
+The following table gives the regions of the die.
 
 =======================================  ===========================================  =================
 Region                                   Place (die coordinates, um)                  Contents
 =======================================  ===========================================  =================
-North-west, north-east partitions        x 40-1,690 and 1,730-3,380, y 1,265-2,110    ``u_part0``, ``u_part2``, R0
-South-west, south-east partitions        same x, y 40-885                             ``u_part1``, ``u_part3``, MX
-Band                                     full width, y 885-1,265                      top logic, every top-level bus
-Monitor keep-out                         x 1,600-1,820, y 1,035-1,255                 nothing below TopMetal2
-Passage                                  band below the keep-out, y 885-1,025         buses past the middle
-Channels                                 x 1,690-1,730 above and below the band       plain, 40 um
+North-west, north-east partitions        x 40-1,759 and 1,799-3,519, y 1,305-2,189    ``u_part0``, ``u_part2``, R0
+South-west, south-east partitions        same x, y 40-925                             ``u_part1``, ``u_part3``, MX
+Band                                     full width, y 925-1,305                      top logic, every top-level bus
+Monitor keep-out                         x 1,669-1,889, y 1,075-1,295                 nothing below TopMetal2
+Passage                                  band below the keep-out, y 925-1,075         buses past the middle, no cells
+Channels                                 x 1,759-1,799 above and below the band       plain, 40 um
 =======================================  ===========================================  =================
 
 The keep-out for the chip's process and temperature monitor has a placement
@@ -267,10 +272,10 @@ about 660 tracks on Metal3 and Metal5.
 
 The band holds the top's standard cells along its whole length, so no bus
 crosses a partition and no partition needs a feedthrough. The ingress front
-ends sit at the band's west end and the crossbar and output registers at
-its east end. The passage holds no cells, only the buses that cross the
-middle, and the reference-time counter is placed by its connections. The
-configuration unit shares the front ends' region, since it holds their 768
+ends, the configuration unit and the reference-time counter sit at the
+band's west end and the crossbar and output registers at its east end. The
+passage holds no cells, only the buses that cross the middle. The
+configuration unit stays beside the front ends, since it holds their 768
 stream-ID bits, which as a bundle through the passage overflowed global
 routing (run top-grt-1).
 
@@ -279,9 +284,11 @@ passage. To keep them within its tracks, the top ties the partition inputs
 that the partition does not read (``ref_time[31:8]``, ``cfg_addr[1:0]`` and
 ``cfg_wdata[31:16]``) and merges the read data of the west pair and of the
 east pair of partitions, which is zero outside a partition's response
-cycle, before it crosses. Ingress, clock, reset and scan-in pins lie on the west
-edge level with the band, and output, status and scan-out pins on the east
-edge, on Metal3 and Metal5.
+cycle, before it crosses.
+
+Ingress, clock, reset and scan-in pins lie on the west edge level with the
+band, and output, status and scan-out pins on the east edge, on Metal3 and
+Metal5.
 
 6.3 Partition
 -------------
@@ -289,7 +296,7 @@ edge, on Metal3 and Metal5.
 Inside a partition data flows from west to east. The ports lie on the
 band-facing edge, ``ing_*`` at its west end and ``play_*``, ``ref_time``,
 ``cfg_*`` and ``clk`` at its east end. The two ring SRAMs sit side by side
-along the outer edge (1,371 um of 1,650) with their pins facing the logic.
+along the outer edge (1,371 um of 1,719) with their pins facing the logic.
 The descriptor SRAM is centred on the band-facing edge, flipped to face the
 logic, between the two port groups, which have about 470 um each. The ingress
 to the near pair and the playout from the far pair are therefore short, while

@@ -66,13 +66,13 @@ export TOP_KEEPOUT_HEIGHT = 220
 export TOP_KEEPOUT_RISE   = 150
 export TOP_KEEPOUT_LAYERS = Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1
 
-# Unit regions: the front ends and the configuration unit from the band's
-# west end, the crossbar from its east end. The configuration unit feeds
-# the front ends 768 stream-ID bits: left free or in the passage it sat
-# mid-band, and the bundle overflowed global routing there. The reference
-# time has no region: a passage region for it alone failed global
-# placement (GPL-0301), so the placer puts it by its connections.
-export TOP_WEST_UNITS    = g_ingress u_config/
+# Unit regions: the front ends, the configuration unit and the reference
+# time from the band's west end, the crossbar from its east end. The
+# configuration unit feeds the front ends 768 stream-ID bits: left free or
+# in the passage it sat mid-band, and the bundle overflowed global routing
+# there. The passage holds no rows, and the reference time left free spread
+# over the band with 27 ns paths, so it joins the west region.
+export TOP_WEST_UNITS    = g_ingress u_config/ u_reftime/
 export TOP_PASSAGE_UNITS =
 export TOP_EAST_UNITS    = u_crossbar/
 export TOP_REGION_DENSITY  = 0.35
