@@ -18,7 +18,6 @@ all: part-place
 -include flow/signoff.mk
 -include flow/gatelevel.mk
 -include flow/flat.mk
--include flow/coverage.mk
 
 # ============================================================================
 # Partition jbs_part

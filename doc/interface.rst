@@ -342,7 +342,10 @@ and while ``LOOP`` bit 8 is 0. A flow that is not aligned leaves its
 accumulator and integrator unchanged. A correction is decided when ``LOOP``
 bit 8 is 1, no crossfade will still run at the next visit, and the updated
 ``acc >= 2^24`` (drop, acc -= 2^24) or ``acc <= -2^24`` (insert,
-acc += 2^24). With the rate limit of 2^20 the corrections are at least 16
+acc += 2^24). The accumulator keeps summing while ``LOOP`` bit 8 is 0. With
+the rate limit of 2^20 the corrections are at least 16 visits apart, except
+while an accumulator that saturated with bit 8 at 0 drains after bit 8 is
+set: its corrections then follow at the first visit without a crossfade, 8
 visits apart. ``e << KP`` and ``e << KI`` are arithmetic shifts of the signed
 error.
 

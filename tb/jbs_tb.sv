@@ -20,6 +20,12 @@ module jbs_tb;
   localparam int          LAST  = FLOWS - 1;
   localparam int          SPARE = FLOWS - 2;
 
+  // long streams of minimum packets: ACCEPTED passes 2048, and the short
+  // streams cover every descriptor slot twice
+  localparam int LONG_PACKETS  = 2050;
+  localparam int SHORT_PACKETS = 2 * DESCS + 8;
+  localparam int SHORT_SPAN    = SHORT_PACKETS + 24;
+
   // one bit a flow, p * FLOWS + f
   typedef logic [NFL-1:0] fset_t;
 
@@ -428,6 +434,7 @@ module jbs_tb;
   int          xf_i     [NFL];
   longint      visits   [NFL];
   longint      last_corr[NFL];
+  int          corr_gap [4];
   int          align_rp [NFL];
   longint      align_cyc[NFL];
   int          lock_t   [NFL];
@@ -882,7 +889,7 @@ module jbs_tb;
               fail($sformatf("flow %0d.%0d at time 0x%07h plays 0x%08h: neither the sample 0x%08h nor a splice (drop 0x%08h, insert 0x%08h)",
                              p, fl % FLOWS, rp[fl], obs, plain, yd, yi));
             end
-            if (visits[fl] - last_corr[fl] < 16)
+            if (visits[fl] - last_corr[fl] < corr_gap[p])
               fail($sformatf("flow %0d.%0d corrections %0d visits apart", p, fl % FLOWS, visits[fl] - last_corr[fl]));
             if (last_corr[fl] >= 0 && int'(visits[fl] - last_corr[fl]) < min_gap[fl])
               min_gap[fl] = int'(visits[fl] - last_corr[fl]);
@@ -1508,6 +1515,7 @@ module jbs_tb;
     for (int p = 0; p < 4; p++) begin
       /*verilator unroll_disable*/
       cur[p]        = -1;
+      corr_gap[p]   = 16;
       gap_pct[p]    = 0;
       beats_acc[p]  = 0;
       in_tvalid[p]  = 1'b0;
@@ -1850,6 +1858,102 @@ module jbs_tb;
   endtask
 
   // ==========================================================================
+  // Long streams of minimum packets
+  // ==========================================================================
+
+  // Flows 0 and 1 of each partition, fresh, take LONG_PACKETS packets of
+  // MIN_SAMPLES back to back, and each correction that their loop makes is
+  // held against the model. They arrive 1/128 faster than playout, so the
+  // loop drops about every 128 visits. In partition 0 they start 36 samples
+  // ahead of a target of 8, arrive 1/512 faster and meet a KP of 10, so that
+  // the loop there runs on a large error with a small gain. Meanwhile the other
+  // flows take turns, two at a time, at two laps of the ring and a little
+  // more. Gaps in the beats move packet ends against the visits, so that
+  // flag sets meet clears of the same flow.
+  localparam int LEAD = 9;
+
+  function automatic longint min_due(input longint c0, input int fl, input int q);
+    longint period;
+    period = longint'(FLOWS * MIN_SAMPLES);
+    if (fl < 2)
+      return c0 + period * 511 * ((q > LEAD) ? q - LEAD : 0) / 512;
+    if (fl % FLOWS < 2)
+      return c0 + period * 127 * q / 128;
+    return c0 + period * 127 * (q + ((fl % FLOWS - 2) / 2) * SHORT_SPAN) / 128;
+  endfunction
+
+  task automatic min_streams();
+    longint c0;
+    longint base;
+    int     id;
+    int     f;
+    int     total;
+    int     sent[NFL];
+    bit     busy;
+    fset_t  used;
+    used = '0;
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      cmd_write(a_part(p, R_LOOP), (p == 0) ? 32'h10A : (p % 2 == 0) ? 32'h10F : 32'h13F);
+      streams(p, EVERY);
+    end
+    cmd_write(a_flow(0, 0, R_TARGET_FILL), 8);
+    cmd_write(a_flow(0, 1, R_TARGET_FILL), 8);
+    cfg_apply();
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      used[fl] = 1'b1;
+      sent[fl] = 0;
+    end
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      gap_pct[p] = 10;
+    end
+
+    c0   = cyc + 16;
+    busy = 1'b1;
+    while (busy) begin
+      busy = 1'b0;
+      for (int fl = 0; fl < NFL; fl++) begin
+        /*verilator unroll_disable*/
+        f     = fl % FLOWS;
+        total = (f < 2) ? LONG_PACKETS : SHORT_PACKETS;
+        base  = (f < 2) ? 64'd130_000_000 + longint'(fl) * 1_000_001 : 64'd140_000_000 + longint'(fl) * 100_003;
+        while (sent[fl] < total && min_due(c0, fl, sent[fl]) <= cyc + 64) begin
+          id = data_packet(fl / FLOWS, f, base + MIN_SAMPLES * sent[fl], MIN_SAMPLES, fl_seed[fl], PO_ACCEPT,
+                           min_due(c0, fl, sent[fl]));
+          send_at(id);
+          if (f < 2 && sent[fl] == 0) begin
+            probe_on[fl] = 1'b1;
+            pr_fl.push_back(fl);
+            pr_T.push_back(tfill_m[fl]);
+            pr_kp.push_back(int'(loop_m[fl / FLOWS][3:0]));
+            pr_ki.push_back(int'(loop_m[fl / FLOWS][7:4]));
+            pr_id.push_back(id);
+            pr_on.push_back(-1);
+          end
+          sent[fl]++;
+        end
+        if (sent[fl] < total)
+          busy = 1'b1;
+      end
+      if (busy)
+        wait_cycles(8);
+    end
+    wait_all_sent();
+    wait_state(used, FS_SILENT, 3000, "drained");
+    wait_cycles(16);
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      gap_pct[p] = 0;
+    end
+    check_probes();
+    note($sformatf("check minimum packets: flows 0 and 1 of each partition took %0d each, the others %0d",
+                   LONG_PACKETS, SHORT_PACKETS));
+    check_counters("minimum packet counters", used);
+  endtask
+
+  // ==========================================================================
   // Test: second boundary
   // ==========================================================================
 
@@ -1858,15 +1962,15 @@ module jbs_tb;
     longint base[5];
     int     pf[5];
     int     len[5];
-    watchdog = 12000;
+    watchdog = 16000 + LONG_PACKETS * FLOWS * MIN_SAMPLES;
     boot();
-    pf[0] = 0 * FLOWS + 0;     base[0] = 64'd5 * SPS - 100;                      len[0] = 32;
-    pf[1] = 1 * FLOWS + 1;     base[1] = 64'd1000 * SPS - 37;                    len[1] = 29;
+    pf[0] = 0 * FLOWS + 2;     base[0] = 64'd5 * SPS - 100;                      len[0] = 32;
+    pf[1] = 1 * FLOWS + 2;     base[1] = 64'd1000 * SPS - 37;                    len[1] = 29;
     pf[2] = 2 * FLOWS + 2;     base[2] = 64'd3 * (64'd1 << TIME_BITS) - 70;      len[2] = 32;
     pf[3] = 3 * FLOWS + LAST;  base[3] = 64'd77 * SPS - 64;                      len[3] = 32;
     pf[4] = 0 * FLOWS + 5;     base[4] = 64'hFFFF_FF00 * SPS + SPS - 50;         len[4] = 27;
-    streams(0, 8'b0010_0001);
-    streams(1, 8'b0000_0010);
+    streams(0, 8'b0010_0100);
+    streams(1, 8'b0000_0100);
     streams(2, 8'b0000_0100);
     streams(3, 16'((1 << LAST) | (1 << SPARE)));
     routes_own();
@@ -1885,7 +1989,7 @@ module jbs_tb;
       void'(plan_nominal(pf[i] / FLOWS, pf[i] % FLOWS, base[i], len[i], c0 + 40 * i, 11));
     end
     wait_all_sent();
-    wait_state(per_part(32'h0004_0221) | fl_bit(3, SPARE) | fl_bit(3, LAST), FS_SILENT, 2500, "drained");
+    wait_state(per_part(32'h0004_0424) | fl_bit(3, SPARE) | fl_bit(3, LAST), FS_SILENT, 2500, "drained");
     wait_cycles(16);
     if (locks[3 * FLOWS + SPARE] != 1 || x_acc[3 * FLOWS + SPARE] != 1)
       fail("the packet of RING samples did not play");
@@ -1895,8 +1999,10 @@ module jbs_tb;
         fail($sformatf("flow %0d.%0d started %0d times", pf[i] / FLOWS, pf[i] % FLOWS, locks[pf[i]]));
     end
     note("check second boundaries: five streams across W2 steps and the 28-bit wrap play without a gap");
-    check_counters("second counters", per_part(32'h0004_0221) | fl_bit(3, SPARE) | fl_bit(3, LAST));
+    check_counters("second counters", per_part(32'h0004_0424) | fl_bit(3, SPARE) | fl_bit(3, LAST));
     check_samples(8000);
+    min_streams();
+    check_samples(150000);
   endtask
 
   // ==========================================================================
@@ -1996,18 +2102,23 @@ module jbs_tb;
     int     fl;
     int     pr_target[3];
     int     pr_length[3];
+    int     on_id;
     watchdog = 14000;
     boot();
     streams(0, 8'h0F);
     routes_own();
 
-    // rate loop probes in partitions 1 to 3, as in the odd test
+    // Rate loop probes in partitions 1 to 3, as in the odd test. The loop of
+    // partition 1 is off until the probes have run for a while, so that its
+    // integrator must hold while the accumulator runs on, and the first
+    // corrections may then come 8 visits apart.
     kp = (RING > 64) ? 13 : 15;
+    corr_gap[1] = 8;
     pr_target = '{3 * RING / 16, 50 * RING / 64, 15 * RING / 16};
     pr_length = '{RING, 25 * RING / 64, 50 * RING / 64};
     for (int p = 1; p < 4; p++) begin
       /*verilator unroll_disable*/
-      cmd_write(a_part(p, R_LOOP), 32'h1C0 | 32'(kp));
+      cmd_write(a_part(p, R_LOOP), ((p == 1) ? 32'h0C0 : 32'h1C0) | 32'(kp));
       streams(p, 8'h07);
       for (int k = 0; k < 3; k++) begin
         /*verilator unroll_disable*/
@@ -2028,13 +2139,23 @@ module jbs_tb;
         probe_on[fl] = 1'b1;
         pr_fl.push_back(fl);
         pr_T.push_back(pr_target[k]);
-        pr_n.push_back(pr_length[k]);
+        pr_kp.push_back(kp);
+        pr_ki.push_back(12);
+        pr_on.push_back(-1);
         pr_id.push_back(data_packet(p, k, 64'd63_000_000 + p * 700_000 + k * 500_000, pr_length[k], fl_seed[fl],
                                     PO_ACCEPT, c0 + 80 * k + 8 * p));
         send_at(pr_id[pr_id.size() - 1]);
       end
     end
     wait_state(per_part(32'h0000_000F), FS_LOCKED, 1500, "playing");
+    cmd_write(a_part(1, R_LOOP), 32'h1C0 | 32'(kp));
+    on_id = cfg_flush();
+    for (int k = 0; k < pr_fl.size(); k++) begin
+      /*verilator unroll_disable*/
+      if (pr_fl[k] / FLOWS == 1)
+        pr_on[k] = on_id;
+    end
+    cfg_wait();
 
     // twelve reads while stat_tready is low: eight wait, four are lost
     stat_mode = 1;
@@ -2122,7 +2243,7 @@ module jbs_tb;
     wait_all_sent();
     wait_state(per_part(32'h0707_070F), FS_SILENT, 2500, "drained");
     wait_cycles(16);
-    check_probes(kp, 12);
+    check_probes();
     check_counters("statstall counters", fset_t'(EVERY) | per_part(32'hFFFF_FF00));
     check_samples(4000);
   endtask
@@ -2321,13 +2442,16 @@ module jbs_tb;
     watchdog = 16000;
     boot();
     cmd_write(a_part(3, R_LOOP), 32'h10C);
+    cmd_write(a_part(0, R_LOOP), 32'h00F);
     streams(3, 8'h0F);
+    streams(0, 8'h01);
     routes_own();
     cfg_apply();
     for (int f = 0; f < 4; f++) begin
       /*verilator unroll_disable*/
       fl_kind[3 * FLOWS + f] = SK_TRI;
     end
+    fl_kind[0] = SK_TRI;
     c0 = cyc + 16;
     fl = 3 * FLOWS;
     void'(plan_nominal(3, 0, 64'd50_000_000, 32, c0, 6));
@@ -2335,7 +2459,13 @@ module jbs_tb;
       /*verilator unroll_disable*/
       void'(plan_nominal(3, f, 64'd51_000_000 + f * 10_000, 32, c0 + 32 * f, 26));
     end
-    wait_state(per_part(32'h0F00_0000), FS_LOCKED, 1500, "playing");
+
+    // Flow 0.0 runs with the loop off, and its accumulator saturates once
+    // the target drops. When the loop is switched on, the first corrections
+    // follow each other as soon as each crossfade allows, 8 visits apart.
+    corr_gap[0] = 8;
+    void'(plan_nominal(0, 0, 64'd52_000_000, 32, c0 + 200, 26));
+    wait_state(per_part(32'h0F00_0000) | fl_bit(0, 0), FS_LOCKED, 1500, "playing");
     while (cyc < c0 + FLOWS * (5 * 32 + 16) + 40)
       @(posedge clk);
 
@@ -2343,7 +2473,12 @@ module jbs_tb;
     send_now(data_packet(3, 0, 64'd50_000_000 + 1_000_000, 32, fl_seed[fl], PO_OVER, 0));
     wait_state(per_part(32'h0100_0000), FS_SILENT, 1500, "drained");
     note($sformatf("check restart: flow 3.0 ran dry after %0d samples", x_acc[fl] * 32));
-    wait_cycles(FLOWS * 120);
+    cmd_write(a_flow(0, 0, R_TARGET_FILL), (RING > 64) ? 24 : 5);
+    cfg_apply();
+    wait_cycles(FLOWS * 100);
+    cmd_write(a_part(0, R_LOOP), 32'h10F);
+    cfg_apply();
+    wait_cycles(FLOWS * 40);
 
     // restart far ahead: the flow realigns
     c1 = cyc + 8;
@@ -2361,10 +2496,16 @@ module jbs_tb;
     cfg_apply();
     wait_cycles(FLOWS * 240);
     cmd_write(a_part(3, R_LOOP), 32'h00C);
+    cmd_write(a_part(0, R_LOOP), 32'h00F);
     cfg_apply();
     wait_all_sent();
-    wait_state(per_part(32'h0F00_0000), FS_SILENT, 3000, "drained");
+    wait_state(per_part(32'h0F00_0000) | fl_bit(0, 0), FS_SILENT, 3000, "drained");
     wait_cycles(16);
+    if (n_drop[0] < 8 || min_gap[0] != 8)
+      fail($sformatf("flow 0.0 made %0d drops, at least %0d visits apart, after its accumulator saturated", n_drop[0],
+                     min_gap[0]));
+    note($sformatf("check restart: flow 0.0 made %0d drops after the loop came on, the first %0d visits apart",
+                   n_drop[0], min_gap[0]));
     if (n_drop[fl] < 8)
       fail($sformatf("flow 3.0 made only %0d drops toward the far target", n_drop[fl]));
     if (step_splice[fl] >= 2 * step_plain[fl])
@@ -2373,7 +2514,7 @@ module jbs_tb;
                    n_drop[fl], n_ins[fl], min_gap[fl], step_splice[fl], step_plain[fl]));
     if (x_over[fl] != 1)
       fail("overflow drops after the restart");
-    check_counters("restart counters", per_part(32'h0F00_0000));
+    check_counters("restart counters", per_part(32'h0F00_0000) | fl_bit(0, 0));
     check_samples(5000);
   endtask
 
@@ -2449,19 +2590,69 @@ module jbs_tb;
   // Rate loop model
   // ==========================================================================
 
-  // One packet of n samples aligns a fresh flow with target T. Head stays at
-  // the start until the visit h that first sees the packet's end, then it is
-  // constant, so the loop's course is fixed once h is known. Visits count
-  // from the lock (the visit that plays the start). The model gives the
-  // visits and kinds of the corrections and the visit that finds the flow
+  // A probe is a fresh flow whose packets all arrive after its settings are
+  // written. The first packet aligns it with target T, and head then moves
+  // only at the visits that first see the end of a packet, so the loop's
+  // course is fixed once those visits are known. Visits count from the
+  // alignment, and the lock (the visit that plays the first sample) is visit
+  // T. A probe may start with the loop off, until the configuration packet
+  // pr_on[k] switches it on (-1 if the loop is on throughout). The model gives
+  // the visits and kinds of the corrections and the visit that finds the flow
   // empty; a mismatch is returned as text.
-  function automatic string loop_model(input int fl, input int T, input int n, input int kp, input int ki,
-                                       input int h);
+  int     pr_fl[$];
+  int     pr_T [$];
+  int     pr_kp[$];
+  int     pr_ki[$];
+  int     pr_id[$];
+  int     pr_on[$];
+
+  // packet ends of every probe, pe_first[k] onwards
+  int     pe_first[$];
+  int     pe_num  [$];
+  longint pe_cyc  [$];
+  int     pe_end  [$];
+
+  function automatic void probe_packets();
+    int fl;
+    int s0;
+    pe_first.delete();
+    pe_num.delete();
+    pe_cyc.delete();
+    pe_end.delete();
+    for (int k = 0; k < pr_fl.size(); k++) begin
+      /*verilator unroll_disable*/
+      fl = pr_fl[k];
+      s0 = pk_start[pr_id[k]];
+      pe_first.push_back(pe_cyc.size());
+      for (int id = pr_id[k]; id < pk_first.size(); id++) begin
+        /*verilator unroll_disable*/
+        if (pk_flow[id] == fl && pk_out[id] == PO_ACCEPT) begin
+          pe_cyc.push_back(pk_ecyc[id]);
+          pe_end.push_back(tdiff(tm(pk_start[id] + pk_len[id]), s0));
+        end
+      end
+      pe_num.push_back(pe_cyc.size() - pe_first[k]);
+    end
+  endfunction
+
+  // first visit whose loop sees a packet end of cycle c, for an end delay lat
+  function automatic int end_visit(input int k, input longint c, input int lat);
+    longint d;
+    longint q;
+    d = c + lat - probe_g[pr_fl[k]];
+    q = (d > 0) ? (d + FLOWS - 1) / FLOWS : -((-d) / FLOWS);
+    q = q + pr_T[k];
+    return (q < 0) ? 0 : int'(q);
+  endfunction
+
+  function automatic string loop_model(input int k, input int lat, input int on_lat);
     longint acc;
     longint integ;
     longint u;
     longint rate;
     longint e;
+    int     fl;
+    int     T;
     int     f;
     int     rp_rel;
     int     hd;
@@ -2469,7 +2660,12 @@ module jbs_tb;
     int     xf_start;
     int     dec;
     int     ci;
+    int     next;
+    int     last;
+    int     on_visit;
     bit     frozen;
+    fl       = pr_fl[k];
+    T        = pr_T[k];
     acc      = 0;
     integ    = 0;
     rp_rel   = -T;
@@ -2477,11 +2673,20 @@ module jbs_tb;
     pend     = 0;
     xf_start = -100;
     ci       = 0;
-    for (int v = 0; v < 4000; v++) begin
+    next     = pe_first[k];
+    last     = pe_first[k] + pe_num[k];
+    on_visit = (pr_on[k] < 0) ? 0 : end_visit(k, pk_ecyc[pr_on[k]], on_lat);
+    for (int v = 0; v < 8 * RING + 2 * LONG_PACKETS * MIN_SAMPLES; v++) begin
       /*verilator unroll_disable*/
-      if (v == h)
-        hd = n;
+      while (next < last && end_visit(k, pe_cyc[next], lat) <= v) begin
+        if (pe_end[next] > hd)
+          hd = pe_end[next];
+        next++;
+      end
       if (hd - rp_rel <= 0) begin
+        if (next < last)
+          return $sformatf("model runs dry at visit %0d, before packet %0d of %0d ends", v - T, next - pe_first[k],
+                           pe_num[k]);
         if (ci != probe_cv[fl].size())
           return $sformatf("model ends with %0d corrections, %0d seen", ci, probe_cv[fl].size());
         if (v - T != probe_end[fl])
@@ -2494,23 +2699,23 @@ module jbs_tb;
       if (f > RING)
         f = RING;
       e     = f - T;
-      u     = (e <<< kp) + (integ >>> 8);
+      u     = (e <<< pr_kp[k]) + (integ >>> 8);
       rate  = (u > (1 << 20)) ? (1 << 20) : (u < -(1 << 20)) ? -(1 << 20) : u;
       acc   = acc + rate;
       if (acc > (1 << 25) - 1)
         acc = (1 << 25) - 1;
       if (acc < -((1 << 25) - 1))
         acc = -((1 << 25) - 1);
-      frozen = (u >= (1 << 20)) || (u <= -(1 << 20)) || f == 0 || f == RING;
+      frozen = (u >= (1 << 20)) || (u <= -(1 << 20)) || f == 0 || f == RING || v < on_visit;
       if (!frozen) begin
-        integ = integ + (e <<< ki);
+        integ = integ + (e <<< pr_ki[k]);
         if (integ > 64'sh7FFF_FFFF)
           integ = 64'sh7FFF_FFFF;
         if (integ < -64'sh8000_0000)
           integ = -64'sh8000_0000;
       end
       dec = 0;
-      if (pend == 0 && v + 1 > xf_start + 7) begin
+      if (pend == 0 && v + 1 > xf_start + 7 && v >= on_visit) begin
         if (acc >= (1 << 24)) begin
           dec = 1;
           acc = acc - (1 << 24);
@@ -2534,42 +2739,53 @@ module jbs_tb;
   endfunction
 
   // The packet's end reaches the flow state a small delay L after its last
-  // beat, the same for every flow. Each L is tried, and the one that fits
-  // every probe must exist.
-  int pr_fl[$];
-  int pr_T [$];
-  int pr_n [$];
-  int pr_id[$];
-
-  task automatic check_probes(input int kp, input int ki);
+  // beat, and a LOOP write a delay M after the last beat of its packet, the
+  // same for every flow. Each pair is tried, and one that fits every probe
+  // must exist.
+  task automatic check_probes();
     string why;
     string first;
-    int    h;
     int    fits;
     int    lo;
     int    hi;
+    int    on_lo;
+    int    on_hi;
+    int    on_last;
+    probe_packets();
     lo = 1000;
     hi = -1000;
+    on_lo = 1000;
+    on_hi = -1000;
+    on_last = -8;
+    for (int k = 0; k < pr_fl.size(); k++) begin
+      /*verilator unroll_disable*/
+      if (pr_on[k] >= 0)
+        on_last = 24;
+    end
     first = "";
     for (int lat = -8; lat <= 40; lat++) begin
       /*verilator unroll_disable*/
-      fits = 0;
-      for (int k = 0; k < pr_fl.size(); k++) begin
+      for (int on_lat = -8; on_lat <= on_last; on_lat++) begin
         /*verilator unroll_disable*/
-        h = 0;
-        while (probe_g[pr_fl[k]] + FLOWS * (h - pr_T[k]) < pk_ecyc[pr_id[k]] + lat)
-          h++;
-        why = loop_model(pr_fl[k], pr_T[k], pr_n[k], kp, ki, h);
-        if (why == "")
-          fits++;
-        else if (first == "")
-          first = $sformatf("flow %0d.%0d, %s", pr_fl[k] / FLOWS, pr_fl[k] % FLOWS, why);
-      end
-      if (fits == pr_fl.size()) begin
-        if (lat < lo)
-          lo = lat;
-        if (lat > hi)
-          hi = lat;
+        fits = 0;
+        for (int k = 0; k < pr_fl.size(); k++) begin
+          /*verilator unroll_disable*/
+          why = loop_model(k, lat, on_lat);
+          if (why == "")
+            fits++;
+          else if (first == "")
+            first = $sformatf("flow %0d.%0d, %s", pr_fl[k] / FLOWS, pr_fl[k] % FLOWS, why);
+        end
+        if (fits == pr_fl.size()) begin
+          if (lat < lo)
+            lo = lat;
+          if (lat > hi)
+            hi = lat;
+          if (on_lat < on_lo)
+            on_lo = on_lat;
+          if (on_lat > on_hi)
+            on_hi = on_lat;
+        end
       end
     end
     if (hi < lo)
@@ -2583,10 +2799,14 @@ module jbs_tb;
       fail("no rate loop probe made a correction, so the model comparison is empty");
     for (int k = 0; k < pr_fl.size(); k++) begin
       /*verilator unroll_disable*/
-      note($sformatf("check rate loop of flow %0d.%0d: %0d corrections at the model's visits, dry %0d visits after the start",
-                     pr_fl[k] / FLOWS, pr_fl[k] % FLOWS, probe_cv[pr_fl[k]].size(), probe_end[pr_fl[k]]));
+      note($sformatf("check rate loop of flow %0d.%0d: %0d packets, %0d corrections at the model's visits, dry %0d visits after the start",
+                     pr_fl[k] / FLOWS, pr_fl[k] % FLOWS, pe_num[k], probe_cv[pr_fl[k]].size(), probe_end[pr_fl[k]]));
     end
-    note($sformatf("rate loop probes agree with the model for a packet-end delay of %0d to %0d cycles", lo, hi));
+    if (on_last > -8)
+      note($sformatf("rate loop probes agree with the model for a packet-end delay of %0d to %0d cycles and a LOOP delay of %0d to %0d",
+                     lo, hi, on_lo, on_hi));
+    else
+      note($sformatf("rate loop probes agree with the model for a packet-end delay of %0d to %0d cycles", lo, hi));
   endtask
 
   task automatic t_odd();
@@ -2608,6 +2828,7 @@ module jbs_tb;
     int     drops;
     int     inserts;
     int     kp;
+    int     pr_len[6];
     watchdog = 30000;
     check_weights();
     check_splice_table();
@@ -2655,10 +2876,13 @@ module jbs_tb;
     // inserts on every flow of the partition but one, which drops
     pr_fl = '{0, 1, 2, 3, 4, 5};
     pr_T  = '{15 * RING / 16, 50 * RING / 64, 15 * RING / 16, 3 * RING / 16, 50 * RING / 64, 15 * RING / 16};
-    pr_n  = '{50 * RING / 64, 25 * RING / 64, 50 * RING / 64, RING, 25 * RING / 64, 50 * RING / 64};
+    pr_len = '{50 * RING / 64, 25 * RING / 64, 50 * RING / 64, RING, 25 * RING / 64, 50 * RING / 64};
     for (int k = 0; k < 6; k++) begin
       /*verilator unroll_disable*/
       cmd_write(a_flow(0, k, R_TARGET_FILL), pr_T[k]);
+      pr_kp.push_back(kp);
+      pr_ki.push_back(12);
+      pr_on.push_back(-1);
     end
     cfg_apply();
     c0 = cyc + 16;
@@ -2667,7 +2891,7 @@ module jbs_tb;
     for (int k = 0; k < 6; k++) begin
       /*verilator unroll_disable*/
       probe_on[k] = 1'b1;
-      pr_id.push_back(data_packet(0, k, 64'd62_000_000 + k * 500_000, pr_n[k], fl_seed[k], PO_ACCEPT, c0 + 80 * k));
+      pr_id.push_back(data_packet(0, k, 64'd62_000_000 + k * 500_000, pr_len[k], fl_seed[k], PO_ACCEPT, c0 + 80 * k));
       send_at(pr_id[k]);
     end
 
@@ -2755,7 +2979,7 @@ module jbs_tb;
     wait_all_sent();
     wait_state(per_part(32'h2003_083F), FS_SILENT, 3000, "drained");
     wait_cycles(16);
-    check_probes(kp, 12);
+    check_probes();
 
     // played samples of DR1 against the model's
     fl = 1 * FLOWS + 3;
