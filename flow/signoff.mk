@@ -2,7 +2,7 @@
 # signoff.mk : both levels to GDS, sign-off runs and own checks
 # ============================================================================
 
-.PHONY: signoff signoff-part signoff-top own-checks flows-check
+.PHONY: signoff signoff-part signoff-top own-checks flows-check sram-clock-check
 
 # Lint and the bench's runs at every FLOWS the specification allows
 flows-check:
@@ -16,7 +16,16 @@ signoff-part: $(PART_BUILD)/final.odb $(PART_BUILD)/final.gds
 signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 	signoff run signoff/jbs_top.toml
 
-own-checks: flows-check scan-flush gl-reset gl-latency flat-timing tm2-check
+own-checks: flows-check scan-flush gl-reset gl-latency flat-timing tm2-check sram-clock-check
+
+# SRAM clocks ahead of their read-data flops, on the partition's sign-off
+# parasitics at the slow and fast corners
+sram-clock-check:
+	for corner in slow_1p08V_125C fast_1p32V_m40C; do \
+	  QT_QPA_PLATFORM=offscreen FLOW_HOME=$(ORFS) CHECK_CORNER=$$corner CHECK_ODB=$(PART_BUILD)/final.odb \
+	    CHECK_SPEF=build/signoff/jbs_part/parasitics/$$corner.spef CHECK_SDC=flow/jbs_part.sdc \
+	    openroad -no_init -exit scripts/sram_clock_check.tcl 2>&1 | grep -v '^\[WARNING STA' || exit 1; \
+	done
 
 # From a clean checkout: the partition to GDS, its views, the top to GDS,
 # then every check, the later ones also when an earlier one fails
