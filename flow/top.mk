@@ -146,7 +146,7 @@ $(TOP_PART_DIR)/jbs_part_%.lib: $(TOP_PART_ODB) $(TOP_PART_SPEF) flow/jbs_part.s
 SRAM_LIB_DIR := $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram/lib
 
 # The partition's own place stage does not time its constraints, so CI does
-part-check: $(PART_BUILD)/place.odb
+part-check: $(TOP_PART_DIR)/place.odb
 	$(TOP_CLEAN_ENV) CHECK_ODB=$(abspath $<) CHECK_SDC=$(abspath flow/jbs_part.sdc) \
 	  CHECK_LIBS="$(ORFS)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_slow_1p08V_125C.lib \
 	    $(SRAM_LIB_DIR)/RM_IHPSG13_2P_512x32_c2_bm_bist_slow_1p08V_125C.lib \
