@@ -71,3 +71,40 @@ after it is built (``flow/part/sram_clocks.tcl``).
 parasitics: ``repair_design`` and ``repair_timing`` touched 371 nets, whose
 361 wires were removed and rerouted incrementally to 0 violations. Setup
 went from -0.275 ns to +0.060 ns in the repair's own timing.
+
+That database was not signed off again: the second pass below replaced it.
+
+3. Second pass at RTL freeze (part-route-2)
+===========================================
+
+The second pass ran the frozen RTL (commit aee3c16 for the partition) in
+the frozen outline of 1,719.36 x 884.52 um, with the SRAM clock move after
+the tree and the chain ends on reset flops, from synthesis to the ECO
+(``make PART_BUILD=build/p2 part-final``, commits 14dd5a8 to bdbb386).
+
+===============================  =====================================
+Stage                            Result
+===============================  =====================================
+Placement, ideal clock           setup -0.250 ns, 61.3% utilization
+Clock tree, after repair         setup +0.09 ns, hold +0.08 ns
+Global route, after repair       0 overflow, 2,272,449 um, setup +0.055 ns, hold +0.081 ns
+Detailed route                   14 iterations with antenna rounds, 0 violations, 61 minutes
+ECO on sign-off parasitics       setup -0.042 to +0.051 ns, hold -0.006 to +0.031 ns, 36 nets rerouted
+Sign-off setup, slow corner      +0.045 ns
+Sign-off hold, fast corner       +0.032 ns
+SRAM clock order                 every SRAM clocked 0.06 to 0.41 ns before its read-data flops
+===============================  =====================================
+
+The ECO's first try crashed after detailed routing, because its script was
+edited while it ran; the second, from the same routed database, is the one
+above. The SRAM clock check follows only the read-data flops that an SRAM
+output drives directly (29 of 32 on ``u_ring_odd``, where repair buffers
+stand on three bits).
+
+The whole sign-off run on it (``signoff run signoff/jbs_part.toml -D
+build=build/p2 --record``) ended SIGNOFF OPEN: 28 checks passed, and only
+``mutants`` is open, on its pending row (25 of 30 caught, bar 26). DRC (0
+markers, 70 minutes), LVS, antennas, the grid, IR drop (0.110%, 1.3 mV),
+power (51.3 mW, typical corner, ``+test=workload``), clocks, electrical
+limits, port budgets and every slack item passed. The run wrote the first
+``runs/signoff.csv``.

@@ -7,11 +7,12 @@ Runs table
 ==========
 
 Each row is one run of the flow. Slack figures are at ``slow_1p08V_125C``
-with 5% derates and 0.26 ns of setup uncertainty, in mode ``func``, with an
-ideal clock, since no run has built a clock tree yet. Hold is at
-``fast_1p32V_m40C`` with an ideal clock. Overflow is from global routing,
-where it was run. No run has been routed, so no DRC count exists yet. Area is
-the placed standard-cell area without the SRAMs. Figures that rest on the
+with 5% derates and 0.26 ns of setup uncertainty, in mode ``func``. Placed
+rows have an ideal clock; routed rows are sign-off's figures on extracted
+parasitics, or the flow's own where no sign-off run exists, as the row says.
+Hold is at ``fast_1p32V_m40C``. Overflow is from global routing. DRC is the
+detailed router's count at the end, and sign-off's deck where it ran. Area
+is the standard-cell area without the SRAMs. Figures that rest on the
 partition's abstract views are estimates.
 
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
@@ -24,6 +25,12 @@ top-place-2    jbs_top     place     +0.21      0.000      --        --         
 part-place-3   jbs_part    place     -0.015     -0.015     +0.645    --          --     515,418       ``part_place.rst``
 part-place-4   jbs_part    place     +0.219     0.000      --        --          --     516,402       ``part_place.rst``
 top-place-3    jbs_top     place     +0.20      0.000      --        --          --     313,981       ``top_place.rst``
+part-route-1   jbs_part    GDS       -0.275     -1.252     +0.003    0           0/0    569,630       ``part_route.rst``
+top-grt-1      jbs_top     grt       --         --         --        2,929 (st)  --     --            ``top_route.rst``
+top-grt-3      jbs_top     grt       --         --         --        41          --     --            ``top_route.rst``
+top-grt-4      jbs_top     grt       --         --         --        1           --     --            ``top_route.rst``
+part-route-2   jbs_part    ECO, GDS  +0.045     0.000      +0.032    0           0/0    572,572       ``part_route.rst``
+top-route-1    jbs_top     --        --         --         --        0           --     --            ``top_route.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
 
 part-place-1 ran the RTL of commit f2bfff2 at ``FLOWS`` = 8, part-place-2 the

@@ -1,0 +1,21 @@
+name,figure,value
+jbs_part,bench_burst_msps,230
+jbs_part,bench_egress_msps,115
+jbs_part,bench_ingress_msps,115.4
+jbs_part,bench_playout_latency_cycles,10
+jbs_part,bench_ref_latency_cycles,2
+jbs_part,bench_ref_latency_spread_cycles,0
+jbs_part,bench_steady_end_ns,46336
+jbs_part,bench_steady_start_ns,10701
+jbs_part,cell_area_um2,572572
+jbs_part,core_area_um2,1.49939e+06
+jbs_part,die_area_um2,1.52081e+06
+jbs_part,excepted_endpoints,0
+jbs_part,exceptions,1
+jbs_part,hold_slack_ns,0.032001
+jbs_part,period_ns,8.7
+jbs_part,power_mw,51.3114
+jbs_part,setup_slack_ns,0.04505
+jbs_part,synth_cells,25029
+jbs_part,timed_endpoints,18672
+jbs_part,wire_length_um,1.67347e+06
