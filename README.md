@@ -12,78 +12,96 @@ partitions into four output ports through a masked, saturating crossbar.
 
 ![Placed top level](runs/jbs_top_place.png)
 
-The design is not signed off. It has been taken through placement at both
-levels; clock trees, routing and GDS are not built yet. The partition alone
-is shown in `runs/jbs_part_place.png`.
+The design is not signed off. The partition, at the frozen RTL and outline,
+has passed every sign-off check but the mutant bar (SIGNOFF OPEN, run
+part-route-2); its routed layout is in `runs/jbs_part_final.png`. The top
+level is placed on the frozen outline and was being routed when these
+figures were recorded; its sign-off run has not been made.
 
 ## Targets and results
 
-Figures come from commit 78fc244 (RTL at `FLOWS` = 6) with the flow of the
-commit that records them; each row names its run. Bench figures are from
-`signoff run signoff/jbs_top.toml --only lock,design,bench` (run so-top-bench6,
-SIGNOFF PARTIAL, bench 15 of 15 items), layout runs are listed in
-`runs/runs.rst`.
+Figures come from the RTL frozen at commit f820730 (`FLOWS` = 6) with the
+flow of the commit that records them; each row names its run, listed in
+`runs/runs.rst`. Partition figures are sign-off's, from `signoff run
+signoff/jbs_part.toml -D build=build/p2 --record` (part-route-2, SIGNOFF
+OPEN, 28 checks passed). Bench and mutant figures are from `signoff run
+... --only lock,design,bench,mutants` on the bench of commit 15bbd1c.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.70 ns, slow corner, OCV 5% | setup WNS +0.219 ns at placement, ideal clock | part-place-4 |
-| Core clock, top | 8.70 ns, slow corner, OCV 5% | setup WNS +0.20 ns on functional paths at placement, ideal clock | top-place-3 |
-| Hold | slow and fast corners | +0.645 ns partition, fast corner, ideal clock; top not analysed | part-place-3 |
-| Ingress, sustained | at least 115 Msps a port | 115.4 Msps | so-top-bench6, `+test=workload` |
-| Ingress, burst | at least 230 Msps | 230 Msps | so-top-bench6, `+test=burst` |
-| Output ports | at least 115 Msps | 115 Msps | so-top-bench6, `+test=workload` |
-| Playout latency | at most 12 cycles | 10 | so-top-bench6, `+test=workload` |
-| Reference-time latency | at most 4, equal | 2, spread 0 | so-top-bench6, `+test=workload` |
-| Outline | about 1.6:1, 52% start | die 3,420 x 2,297 um (1.49:1), partition 1,650 x 919 um at 51.8% | top-place-3, part-place-4 |
-| Channels | at most 40 um | 40 um | `make top-check` on top-place-3 |
-| Keep-out | 220 x 220 um, no cells or signals below TopMetal2 | held | `make top-check` on top-place-3 |
-| Static IR drop | at most 1.5% per level | not measured | -- |
-| Size, partition | plan 16,000 cells, limit 32,000 | 22,679 logic cells | part-place-4 |
-| Size, top | plan 14,000 cells, limit 28,000 | 19,776 synthesized cells | top-place-3 |
-| Mutants | 26 of 30, 14 of 20 in control | top 25 of 30 and 19 of 20, partition 22 of 30 and 14 of 20 | `signoff run ... --only mutants` on the bench of the landing commit |
+| Core clock, partition | 8.70 ns, slow corner, OCV 5% | setup WNS +0.045 ns, routed, extracted | part-route-2 |
+| Hold, partition | fast corner | +0.032 ns, routed, extracted | part-route-2 |
+| Core clock, top | 8.70 ns, slow corner, OCV 5% | +0.17 ns after the clock tree, +0.07 ns at global route, on the partition's timing views (estimate) | top-route-1 |
+| Ingress, sustained | at least 115 Msps a port | 115.4 Msps | bench, `+test=workload` |
+| Ingress, burst | at least 230 Msps | 230 Msps | bench, `+test=burst` |
+| Output ports | at least 115 Msps | 115 Msps | bench, `+test=workload` |
+| Playout latency | at most 12 cycles | 10 on RTL and on the gate-level top with its clock tree | bench, `make gl-latency` |
+| Reference-time latency | at most 4, equal | 2, spread 0 | bench, `make gl-latency` |
+| Outline | about 1.6:1, 52% start | die 3,558.72 x 2,229.04 um (1.60:1, 7,932,529 um2), partition 1,719.36 x 884.52 um from 52% | part-route-2, top-route-1 |
+| Channels | at most 40 um | 40 um | `make top-check` |
+| Keep-out | 220 x 220 um, no cells or signals below TopMetal2 | held at placement | `make top-check` |
+| Static IR drop | at most 1.5% per level | partition 0.110%; top not run | part-route-2 |
+| Power | -- | partition 51.3 mW, typical corner, workload | part-route-2 |
+| DRC, LVS | clean, no waiver | partition 0 markers, LVS clean; top not run | part-route-2 |
+| Size, partition | plan 16,000 cells, limit 32,000 | 23,168 logic cells (25,029 synthesized) | part-route-2 |
+| Size, top | plan 14,000 cells, limit 28,000 | about 19,800 synthesized cells | top-route-1 |
+| Coverage | 90% of lines and branches | 99.2% and 98.6% | `--only coverage` |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; partition 25 of 30 and 14 of 20 | `--only mutants` |
 
 ## What is closed and what is open
 
-Closed: the specification and interface (`doc/`), the design review
-(`doc/design_review.rst`), the reference model (`model/`), the protocol model
-check (`doc/protocol_check.rst`), the full RTL at `FLOWS` = 6, chosen from the
-first synthesis (`runs/flows_choice.rst`), the self-checking testbench with its
-12 runs, passing at `FLOWS` = 6, 8 and 10, constraints by mode, and the flow
-through placement at both levels.
+Closed: the specification and interface (`doc/`), the design review, the
+reference model, the protocol model check, the RTL, frozen at commit f820730
+with the outlines above (`doc/specification.rst`, section 6.1), the
+testbench with its 12 runs at `FLOWS` = 6, 8 and 10, coverage, constraints
+by mode, scan replacement and chains at both levels, and the partition from
+synthesis to GDS with its ECO stage and its sign-off run.
 
 Open:
 
-* Both levels are over the planned cell counts, and the partition is taller
-  than planned, so the die is 1.49:1 instead of 1.6:1.
-* The top's own flops are not scan-replaced yet, so the top's slack leaves out
-  the scan multiplexers. In the flow's SDC, where `scan_en` is free, its paths
-  to the partitions miss by up to 1.98 ns; they exist only in shift mode.
-* The testbench catches 25 and 22 of 30 mutants at the top and the
-  partition, below the bar of 26; the survivors are listed in
-  `signoff/pending`.
-* Clock trees, routing, antenna repair, GDS, abstract views from a routed
-  partition, IR drop, DRC and LVS, and a whole sign-off run at either level.
-* Items still failing are listed in `signoff/pending`.
+* The top level's detailed routing, GDS and whole sign-off run, flat timing
+  (`make flat-timing`), the TopMetal2 spacing check on its GDS
+  (`make tm2-check`) and the routed slack in `doc/bus_plan.rst`.
+* The partition catches 25 of 30 mutants, one short of the bar; the
+  survivors are listed in `signoff/pending`.
+* `make gl-reset` fails: in functional mode a chain's last flop takes
+  functional data, which is unknown for some cycles after reset, so
+  `scan_out` is unknown there. Gating `scan_out` with `scan_en` at the chain
+  end would cure it.
+* The SRAM clock check (`make sram-clock-check`) follows only read-data
+  flops that an SRAM output drives directly.
+* The `shift`-mode setup of `scan_en` is cut in the flow's own timing only;
+  sign-off times it in `shift`.
 
 ## Tools
 
 The project needs the machine's `signoff` command (the project's sign-off),
-OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`), Yosys with `read_slang`,
-Verilator 5, Python 3.11, rumur (Debian package, for `make model`) and the
-IHP SG13G2 kit in `$PDK_ROOT`.
+OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`) and OpenSTA, Yosys with
+`read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module
+(`$PYTHON_EXE`), Python 3.11, rumur (Debian package, for `make model`) and
+the IHP SG13G2 kit in `$PDK_ROOT`. No check of the `signoff` command is
+repeated by the project's own scripts.
 
 ## Use
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: installs what it needs and runs `make ci` (18 minutes from an empty build folder) |
-| `make ci` | sign-off checks lock, design, bench and mutants at both levels, the partition through placement with its checks, `signoff run --early` at both levels, the top through placement and the floorplan checks, and the model self-test |
-| `make part-place` | partition: synthesis, floorplan, scan replacement, power grid, placement |
-| `make part-abstract top-place` | partition views, then the top through placement |
+| `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
+| `make ci` | the model self-test; sign-off checks lock, design, bench, coverage and mutants at both levels; the partition through placement with its checks; `signoff run --early` at both levels; the top through placement and the floorplan checks, also on a deliberately wrong floorplan |
+| `make signoff` | both levels from a clean checkout to GDS, each level's whole sign-off run, and the own checks below |
+| `make part-place`, `part-cts`, `part-grt`, `part-route`, `part-routed`, `part-final` | partition stages: synthesis to placement (own scripts), then ORFS clock tree, routing and GDS, then the ECO on sign-off's parasitics |
+| `make part-abstract top-place top-final` | partition views (one session a corner), then the top through placement and on to GDS |
 | `make top-check` | floorplan and scan targets of the placed top |
+| `make flat-timing` | flat timing of top and partitions with both levels' SPEF, every mode and corner |
+| `make gl-latency`, `gl-reset`, `scan-flush` | gate-level latencies, four-state reset simulation, scan flush through every chain |
+| `make tm2-check`, `sram-clock-check` | TopMetal2 wide-line spacing on the top's GDS, SRAM clocks ahead of their read-data flops |
+| `make flows-check` | lint and the 12 runs at `FLOWS` = 6, 8 and 10 |
 | `make model` | protocol model check with rumur (outside CI) |
-| `python3 -m unittest model/test_model.py` | reference-model self-test |
-| `scripts/flows_check.sh` | lint and short simulation at `FLOWS` = 6, 8 and 10 |
+
+Each own check has a target that feeds it a deliberately bad input and
+passes only if the check fails (`flat-timing-bad`, `gl-reset-bad`,
+`scan-flush-bad`, `tm2-check-bad`, `top-check-bad`); the SRAM clock check
+failed on the first routed partition (`runs/part_route.rst`).
 
 `build/` is the output folder; make it a link to a scratch disk before the
 first run.
