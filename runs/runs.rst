@@ -30,7 +30,7 @@ top-grt-1      jbs_top     grt       --         --         --        2,929 (st) 
 top-grt-3      jbs_top     grt       --         --         --        41          --     --            ``top_route.rst``
 top-grt-4      jbs_top     grt       --         --         --        1           --     --            ``top_route.rst``
 part-route-2   jbs_part    ECO, GDS  +0.045     0.000      +0.032    0           0/0    572,572       ``part_route.rst``
-top-route-1    jbs_top     --        --         --         --        0           --     --            ``top_route.rst``
+top-route-1    jbs_top     drt       +0.070     0.000      +0.002    0           25,768 --            ``top_route.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
 
 part-place-1 ran the RTL of commit f2bfff2 at ``FLOWS`` = 8, part-place-2 the
@@ -44,6 +44,13 @@ is for functional paths; the flow's SDC leaves ``scan_en`` free, and its paths
 to the partitions miss by up to 1.98 ns there (section 3 of ``top_place.rst``). The top's own flops are not scan-replaced yet, so
 its slack leaves out the scan multiplexers; the repair margin of 0.2 ns is
 held for them.
+
+part-route-1 and the top trials ran the RTL of commit 78fc244 to f820730 in
+the first outline; part-route-2 and top-route-1 run the RTL frozen at
+f820730 in the frozen outline. top-route-1's slack is the flow's own at
+global routing, on the partition's timing views (an estimate); its DRC
+count is the detailed router's after its third iteration, when these
+records were written.
 
 The test command (``bash .ci/run``) was run once from a fresh clone with an
 empty build folder at commit 2cfb447: it passed, in 18 minutes, with the

@@ -41,3 +41,41 @@ no rail vias, only the crossing buses. The reference-time counter, which
 had a passage region in the first placement, is placed by its connections
 (a region for it alone below the keep-out failed global placement with
 GPL-0301 and GPL-0305).
+
+2. On the frozen outline (top-route-1)
+======================================
+
+The top was rebuilt from synthesis on the frozen RTL, with the views of
+part-route-2 (``make TOP_PART_DIR=build/p2 TOP_PART_STAGE=final
+part-abstract top-final``). Two further faults came up on the way, each
+fixed before the run that the table gives:
+
+* With 2 um between the band's rows and the partitions, the first rail's
+  vias to TopMetal1 no longer fitted on the new outline (PDN-0179, "Unable
+  to repair all channels"); the clearance is now 4 um.
+* Left free, the reference-time counter spread over the band, and its loop
+  measurement missed by 14.9 ns after the tree (``u_reftime/rotation[0]``
+  to ``ref_loop[6]``, 27.8 ns of arrival); it now shares the west region.
+
+===============================  =====================================
+Stage                            Result
+===============================  =====================================
+Placement                        3,370 scan flops in 4 top segments of 842 to 843
+Clock tree, after repair         setup +0.17 ns, hold +0.08 ns (margins held)
+Global route                     0 overflow, 3,429,096 um, Metal3 35.7% used, 1,092 partition-edge diodes
+Global route, after repair       setup +0.070 ns, hold +0.002 ns
+Detailed route                   51,262 violations after the first iteration, 28,165 after the second, 25,768 after the third
+===============================  =====================================
+
+The detailed router's violations are Metal2 shorts (12,923) and Metal2
+spacing (9,478) for the most part::
+
+    Viol/Layer      Metal1   Via1 Metal2 Metal3 Metal4 Metal5
+    Metal Spacing       63      0   9478    592     25     25
+    Short                0      0  12923   2206    244    207
+
+It was converging slowly when these records were written. Global routing
+here had no layer adjustment: the platform's and the project's
+``FASTROUTE_TCL`` are read only in ORFS's own floorplan stage, which this
+flow does not run. The next run should set a Metal2 adjustment in the
+top's pre-route hook, keeping Metal3 and Metal5 free for the passage.
