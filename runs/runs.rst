@@ -52,6 +52,8 @@ global routing, on the partition's timing views (an estimate); its DRC
 count is the detailed router's after its third iteration, when these
 records were written.
 
-The test command (``bash .ci/run``) was run once from a fresh clone with an
-empty build folder at commit 2cfb447: it passed, in 18 minutes, with the
-mutant shortfall reported as open.
+The test command (``bash .ci/run``) was run from a fresh clone with an
+empty build folder at commit 2cfb447 (18 minutes) and again at commit
+b39d262 on the frozen RTL and outline, with 4 threads for the layout
+stages: it passed in 20 minutes, with the partition's mutant shortfall
+reported as open.
