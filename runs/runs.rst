@@ -30,7 +30,7 @@ top-grt-1      jbs_top     grt       --         --         --        2,929 (st) 
 top-grt-3      jbs_top     grt       --         --         --        41          --     --            ``top_route.rst``
 top-grt-4      jbs_top     grt       --         --         --        1           --     --            ``top_route.rst``
 part-route-2   jbs_part    ECO, GDS  +0.045     0.000      +0.032    0           0/0    572,572       ``part_route.rst``
-top-route-1    jbs_top     drt       +0.070     0.000      +0.002    0           25,768 --            ``top_route.rst``
+top-route-1    jbs_top     drt       +0.070     0.000      +0.002    0           832    --            ``top_route.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
 
 part-place-1 ran the RTL of commit f2bfff2 at ``FLOWS`` = 8, part-place-2 the
@@ -49,7 +49,7 @@ part-route-1 and the top trials ran the RTL of commit 78fc244 to f820730 in
 the first outline; part-route-2 and top-route-1 run the RTL frozen at
 f820730 in the frozen outline. top-route-1's slack is the flow's own at
 global routing, on the partition's timing views (an estimate); its DRC
-count is the detailed router's after its third iteration, when these
+count is the detailed router's after its sixth iteration, when these
 records were written.
 
 The test command (``bash .ci/run``) was run from a fresh clone with an

@@ -64,7 +64,7 @@ Placement                        3,370 scan flops in 4 top segments of 842 to 84
 Clock tree, after repair         setup +0.17 ns, hold +0.08 ns (margins held)
 Global route                     0 overflow, 3,429,096 um, Metal3 35.7% used, 1,092 partition-edge diodes
 Global route, after repair       setup +0.070 ns, hold +0.002 ns
-Detailed route                   51,262 violations after the first iteration, 28,165 after the second, 25,768 after the third
+Detailed route                   violations after iterations 1 to 6: 51,262, 28,165, 25,768, 5,283, 1,406, 1,029, 832
 ===============================  =====================================
 
 The detailed router's violations are Metal2 shorts (12,923) and Metal2
@@ -74,8 +74,22 @@ spacing (9,478) for the most part::
     Metal Spacing       63      0   9478    592     25     25
     Short                0      0  12923   2206    244    207
 
-It was converging slowly when these records were written. Global routing
+After six iterations (about 90 minutes on 12 threads) 832 were left, 541
+of them on Metal2, and the run was still going when these records were
+written. The report after the fifth iteration puts 704 of its 1,029
+markers in the west region (x 250 to 750 um, y 1,000 to 1,200 um), where the
+front ends, the configuration unit and the reference time now share one
+region, capped at the passage and so denser than its nominal 0.35, and 274 beside the keep-out (x 1,500 to 2,000 um),
+among the clock tree's root delay buffers and the crossing buses::
+
+    violation type: Short
+      srcs: net:ing_data\[184\] net:delaynet_87_core_clk
+      bbox = (1656.8000, 1065.0200) - (1657.0000, 1065.2200) on Layer Metal2
+
+Global routing
 here had no layer adjustment: the platform's and the project's
 ``FASTROUTE_TCL`` are read only in ORFS's own floorplan stage, which this
 flow does not run. The next run should set a Metal2 adjustment in the
-top's pre-route hook, keeping Metal3 and Metal5 free for the passage.
+top's pre-route hook, keeping Metal3 and Metal5 free for the passage, and
+give the west units more rows than the region density of 0.35 now allows
+before the passage.

@@ -31,7 +31,7 @@ OPEN, 28 checks passed). Bench and mutant figures are from `signoff run
 |---|---|---|---|
 | Core clock, partition | 8.70 ns, slow corner, OCV 5% | setup WNS +0.045 ns, routed, extracted | part-route-2 |
 | Hold, partition | fast corner | +0.032 ns, routed, extracted | part-route-2 |
-| Core clock, top | 8.70 ns, slow corner, OCV 5% | +0.17 ns after the clock tree, +0.07 ns at global route, on the partition's timing views (estimate) | top-route-1 |
+| Core clock, top | 8.70 ns, slow corner, OCV 5% | +0.17 ns after the clock tree, +0.070 ns at global route (hold +0.002 ns), on the partition's timing views (estimate); detailed routing at 832 violations after 6 iterations | top-route-1 |
 | Ingress, sustained | at least 115 Msps a port | 115.4 Msps | bench, `+test=workload` |
 | Ingress, burst | at least 230 Msps | 230 Msps | bench, `+test=burst` |
 | Output ports | at least 115 Msps | 115 Msps | bench, `+test=workload` |
