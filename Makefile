@@ -45,11 +45,13 @@ PART_OPENROAD = cd $(PART_BUILD) && QT_QPA_PLATFORM=offscreen \
   openroad -threads $(NUM_CORES) -no_init -exit
 
 # Content stamps: a stamp is rewritten only when the hash of its inputs
-# changes, so a rebuilt but identical file does not rerun later stages.
+# changes, so a rebuilt but identical file does not rerun later stages. It
+# holds the hashes alone, in the order of the inputs, so that a checkout in
+# another folder finds the same stamps.
 define content_stamp
 $(PART_BUILD)/stamps/$(1): $(2) FORCE
 	@mkdir -p $$(@D)
-	@sha256sum $(2) > $$@.new
+	@sha256sum $(2) | cut -c1-64 > $$@.new
 	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
 endef
 

@@ -42,6 +42,17 @@ TOP_RTL := $(shell printf 'include $(TOP_CONFIG)\nall:;@echo $$(VERILOG_FILES)\n
 
 .PHONY: top-synth top-floorplan top-place top-check top-check-bad part-abstract part-check ci
 
+# Content stamps, as for the partition: a stage runs again when the content
+# of its inputs changes, not their dates, so a fresh checkout over an
+# existing build folder redoes only what changed
+define top_stamp
+$(1): $(2) FORCE
+	@mkdir -p $$(@D)
+	@sha256sum $(2) | cut -c1-64 > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+endef
+TOP_STAMPS := $(TOP_BUILD)/stamps
+
 top-synth:     $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place:     $(TOP_BUILD)/3_place.odb
@@ -58,8 +69,9 @@ $(TOP_BUILD)/jbs_part_blackbox.sv: rtl/jbs_part.sv
 	  sed -n '/^module jbs_part/,/^);/p' $<; echo; echo endmodule; } > $@
 	grep -q '^);' $@
 
-$(TOP_NETLIST): $(filter-out $(abspath $(TOP_BUILD)/jbs_part_blackbox.sv),$(TOP_RTL)) \
-                $(TOP_BUILD)/jbs_part_blackbox.sv $(TOP_CONFIG) $(TOP_SDC)
+$(eval $(call top_stamp,$(TOP_STAMPS)/synth,$(filter-out $(abspath $(TOP_BUILD)/jbs_part_blackbox.sv),$(TOP_RTL)) \
+  $(TOP_BUILD)/jbs_part_blackbox.sv $(TOP_CONFIG) $(TOP_SDC)))
+$(TOP_NETLIST): $(TOP_STAMPS)/synth
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_CLEAN_ENV) $(MAKE) -C $(ORFS) --no-print-directory DESIGN_CONFIG=$(abspath $(TOP_CONFIG)) \
 	  WORK_HOME=$(abspath $(TOP_BUILD)) NUM_CORES=$(NUM_CORES) clean_synth $(abspath $@) \
@@ -69,13 +81,17 @@ $(TOP_NETLIST): $(filter-out $(abspath $(TOP_BUILD)/jbs_part_blackbox.sv),$(TOP_
 # Floorplan and power grid
 # ============================================================================
 
-$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_NETLIST) $(TOP_PART_LEF) $(TOP_CONFIG) $(TOP_SCRIPTS)/floorplan.tcl
+$(eval $(call top_stamp,$(TOP_STAMPS)/floorplan_1,$(TOP_NETLIST) $(TOP_PART_LEF) $(TOP_CONFIG) $(TOP_SCRIPTS)/floorplan.tcl))
+$(eval $(call top_stamp,$(TOP_STAMPS)/scan,$(TOP_BUILD)/2_1_floorplan.odb $(TOP_SCRIPTS)/scan_replace.tcl))
+$(eval $(call top_stamp,$(TOP_STAMPS)/pdn,$(TOP_BUILD)/2_1_scan.odb $(TOP_SCRIPTS)/pdn.tcl))
+
+$(TOP_BUILD)/2_1_floorplan.odb: $(TOP_STAMPS)/floorplan_1
 	$(TOP_OPENROAD) $(TOP_SCRIPTS)/floorplan.tcl 2>&1 | tee $(TOP_BUILD)/logs/2_1_floorplan.log
 
-$(TOP_BUILD)/2_1_scan.odb: $(TOP_BUILD)/2_1_floorplan.odb $(TOP_SCRIPTS)/scan_replace.tcl
+$(TOP_BUILD)/2_1_scan.odb: $(TOP_STAMPS)/scan
 	$(TOP_OPENROAD) $(TOP_SCRIPTS)/scan_replace.tcl 2>&1 | tee $(TOP_BUILD)/logs/2_1_scan.log
 
-$(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_1_scan.odb $(TOP_SCRIPTS)/pdn.tcl
+$(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/pdn
 	$(TOP_OPENROAD) $(TOP_SCRIPTS)/pdn.tcl 2>&1 | tee $(TOP_BUILD)/logs/2_2_pdn.log
 
 # ============================================================================
@@ -83,8 +99,9 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/2_1_scan.odb $(TOP_SCRIPTS)/pdn.tcl
 # nothing, an illegal instance or a loose supply)
 # ============================================================================
 
-$(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/2_floorplan.odb $(TOP_PART_LIBS) $(TOP_SDC) \
-                          $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/check_place.tcl
+$(eval $(call top_stamp,$(TOP_STAMPS)/place,$(TOP_BUILD)/2_floorplan.odb $(TOP_PART_LIBS) $(TOP_SDC) \
+  $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/check_place.tcl))
+$(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/place
 	$(TOP_OPENROAD) $(TOP_SCRIPTS)/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_place.log
 
 # ============================================================================
@@ -102,21 +119,27 @@ top-grt:   $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
 
-$(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/3_place.odb $(TOP_PART_LIBS) $(TOP_SDC) $(TOP_LAYOUT) $(TOP_SCRIPTS)/post_cts.tcl
+$(eval $(call top_stamp,$(TOP_STAMPS)/cts,$(TOP_BUILD)/3_place.odb $(TOP_PART_LIBS) $(TOP_SDC) $(TOP_CONFIG) $(TOP_LAYOUT) \
+  $(TOP_SCRIPTS)/post_cts.tcl))
+$(eval $(call top_stamp,$(TOP_STAMPS)/grt,$(TOP_BUILD)/4_cts.odb $(TOP_LAYOUT) $(TOP_SCRIPTS)/pre_grt.tcl))
+$(eval $(call top_stamp,$(TOP_STAMPS)/route,$(TOP_BUILD)/5_1_grt.odb $(TOP_LAYOUT)))
+$(eval $(call top_stamp,$(TOP_STAMPS)/routed,$(TOP_BUILD)/5_route.odb $(TOP_LAYOUT) $(TOP_PART_DIR)/final.gds))
+
+$(TOP_BUILD)/4_cts.odb: $(TOP_STAMPS)/cts
 	cp $(TOP_BUILD)/3_place.odb $(TOP_RESULTS)/3_place.odb
 	cp $(TOP_SDC) $(TOP_RESULTS)/3_place.sdc
 	$(TOP_ORFS_RUN) do-4_1_cts do-4_cts 2>&1 | tee $(TOP_BUILD)/logs/4_cts.log
 	cp $(TOP_RESULTS)/4_cts.odb $@
 
-$(TOP_BUILD)/5_1_grt.odb: $(TOP_BUILD)/4_cts.odb $(TOP_SCRIPTS)/pre_grt.tcl
+$(TOP_BUILD)/5_1_grt.odb: $(TOP_STAMPS)/grt
 	$(TOP_ORFS_RUN) do-5_1_grt 2>&1 | tee $(TOP_BUILD)/logs/5_1_grt.log
 	cp $(TOP_RESULTS)/5_1_grt.odb $@
 
-$(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/5_1_grt.odb
+$(TOP_BUILD)/5_route.odb: $(TOP_STAMPS)/route
 	$(TOP_ORFS_RUN) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc 2>&1 | tee $(TOP_BUILD)/logs/5_route.log
 	cp $(TOP_RESULTS)/5_route.odb $@
 
-$(TOP_BUILD)/routed.odb: $(TOP_BUILD)/5_route.odb $(TOP_PART_DIR)/final.gds
+$(TOP_BUILD)/routed.odb: $(TOP_STAMPS)/routed
 	$(TOP_ORFS_RUN) do-6_1_fill do-6_1_fill.sdc do-6_final.sdc do-6_report do-gds 2>&1 | tee $(TOP_BUILD)/logs/routed.log
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/routed.gds
 	cp $(TOP_RESULTS)/6_final.odb $@
@@ -132,29 +155,49 @@ TOP_ECO := $(TOP_BUILD)/eco
 
 top_eco = \
 	rm -rf $(TOP_ECO)/$(2) && mkdir -p $(TOP_ECO)/$(2) && \
-	signoff run signoff/jbs_top.toml -D part=$(TOP_PART_DIR) -D stage=$(1) --only parasitics --out $(TOP_ECO)/$(2) && \
+	signoff run signoff/jbs_top.toml -D part=$(TOP_PART_DIR) -D stage=$(1) \
+	  --only $(if $(filter signoff,$(5)),timing,parasitics) --out $(TOP_ECO)/$(2) && \
 	$(TOP_ENV) ECO_SPEF_DIR=$(abspath $(TOP_ECO))/$(2)/parasitics TOP_PART_DIR=$(abspath $(TOP_PART_DIR)) \
 	  ECO_IN=$(abspath $(TOP_BUILD))/$(1).odb ECO_OUT=$(abspath $(TOP_BUILD))/$(2).odb ECO_MARGIN=$(3) ECO_SPLIT=$(or $(5),off) \
-	  ECO_RESET_BUDGET=$(or $(6),off) \
+	  ECO_SPLIT_DIR=$(abspath $(TOP_ECO))/$(2) ECO_RESET_BUDGET=$(or $(6),off) \
 	  openroad -threads $(NUM_CORES) -no_init -exit $(TOP_SCRIPTS)/$(or $(4),eco).tcl 2>&1 | tee $(TOP_BUILD)/logs/$(2).log
 
-$(TOP_BUILD)/eco1.odb: $(TOP_BUILD)/routed.odb $(TOP_SDC) $(TOP_SCRIPTS)/eco.tcl
+TOP_ECO_INPUTS = $(TOP_BUILD)/$(1).odb $(TOP_SDC) $(TOP_PART_LIBS) $(TOP_SCRIPTS)/$(2).tcl
+$(eval $(call top_stamp,$(TOP_STAMPS)/eco1,$(call TOP_ECO_INPUTS,routed,eco)))
+$(eval $(call top_stamp,$(TOP_STAMPS)/eco2,$(call TOP_ECO_INPUTS,eco1,eco)))
+$(eval $(call top_stamp,$(TOP_STAMPS)/eco3,$(call TOP_ECO_INPUTS,eco2,eco_local)))
+$(eval $(call top_stamp,$(TOP_STAMPS)/eco4,$(call TOP_ECO_INPUTS,eco3,eco_local)))
+$(eval $(call top_stamp,$(TOP_STAMPS)/eco5,$(call TOP_ECO_INPUTS,eco3,eco_local)))
+$(eval $(call top_stamp,$(TOP_STAMPS)/eco6,$(call TOP_ECO_INPUTS,eco5,eco_local)))
+$(eval $(call top_stamp,$(TOP_STAMPS)/eco7,$(call TOP_ECO_INPUTS,eco6,eco_local)))
+$(eval $(call top_stamp,$(TOP_STAMPS)/final,$(TOP_BUILD)/eco7.odb $(TOP_LAYOUT) $(TOP_PART_DIR)/final.gds))
+
+$(TOP_BUILD)/eco1.odb: $(TOP_STAMPS)/eco1
 	$(call top_eco,routed,eco1,10)
 
-$(TOP_BUILD)/eco2.odb: $(TOP_BUILD)/eco1.odb
+$(TOP_BUILD)/eco2.odb: $(TOP_STAMPS)/eco2
 	$(call top_eco,eco1,eco2,25)
 
 # The third round routes only the nets that it touches
-$(TOP_BUILD)/eco3.odb: $(TOP_BUILD)/eco2.odb $(TOP_SCRIPTS)/eco_local.tcl
+$(TOP_BUILD)/eco3.odb: $(TOP_STAMPS)/eco3
 	$(call top_eco,eco2,eco3,5,eco_local)
 
-# The last round holds the synchronized reset to a budget at the partition
+# The fifth round holds the synchronized reset to a budget at the partition
 # pins, which flat timing then meets
-$(TOP_BUILD)/eco5.odb: $(TOP_BUILD)/eco3.odb $(TOP_SCRIPTS)/eco_local.tcl
+$(TOP_BUILD)/eco5.odb: $(TOP_STAMPS)/eco5
 	$(call top_eco,eco3,eco5,5,eco_local,,5.8)
 
-$(TOP_BUILD)/6_final.odb: $(TOP_BUILD)/eco5.odb
-	cp $(TOP_BUILD)/eco5.odb $(TOP_RESULTS)/6_1_fill.odb
+# The last two rounds split the nets that sign-off's timing run finds over
+# the capacitance limit, and keep the reset budget. The sixth split 13 nets,
+# after which one more net, rerouted beside them, was 1.4 fF over.
+$(TOP_BUILD)/eco6.odb: $(TOP_STAMPS)/eco6
+	$(call top_eco,eco5,eco6,5,eco_local,signoff,5.8)
+
+$(TOP_BUILD)/eco7.odb: $(TOP_STAMPS)/eco7
+	$(call top_eco,eco6,eco7,5,eco_local,signoff,5.8)
+
+$(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final
+	cp $(TOP_BUILD)/eco7.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS_RUN) do-6_report do-gds 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/6_final.v
@@ -168,21 +211,25 @@ $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 .PHONY: top-eco-split
 top-eco-split: $(TOP_BUILD)/eco4.odb
 
-$(TOP_BUILD)/eco4.odb: $(TOP_BUILD)/eco3.odb $(TOP_SCRIPTS)/eco_local.tcl
+$(TOP_BUILD)/eco4.odb: $(TOP_STAMPS)/eco4
 	$(call top_eco,eco3,eco4,5,eco_local,5)
 
 # ============================================================================
 # Partition views
 # ============================================================================
 
-$(TOP_PART_LEF): $(TOP_PART_ODB) $(TOP_SCRIPTS)/part_abstract.tcl
+$(eval $(call top_stamp,$(TOP_PART_DIR)/stamps/view_lef,$(TOP_PART_ODB) $(TOP_SCRIPTS)/part_abstract.tcl))
+$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stamp,$(TOP_PART_DIR)/stamps/view_$(corner), \
+  $(TOP_PART_ODB) $(TOP_PART_SPEF) flow/jbs_part.sdc $(TOP_SCRIPTS)/part_abstract.tcl)))
+
+$(TOP_PART_LEF): $(TOP_PART_DIR)/stamps/view_lef
 	mkdir -p $(TOP_PART_DIR)/logs
-	$(TOP_CLEAN_ENV) ABSTRACT_CORNER= ABSTRACT_DIR=$(abspath $(@D)) ABSTRACT_ODB=$(abspath $<) \
+	$(TOP_CLEAN_ENV) ABSTRACT_CORNER= ABSTRACT_DIR=$(abspath $(@D)) ABSTRACT_ODB=$(abspath $(TOP_PART_ODB)) \
 	  openroad -no_init -exit $(TOP_SCRIPTS)/part_abstract.tcl 2>&1 | tee $(TOP_PART_DIR)/logs/abstract_lef.log
 
-$(TOP_PART_DIR)/jbs_part_%.lib: $(TOP_PART_ODB) $(TOP_PART_SPEF) flow/jbs_part.sdc $(TOP_SCRIPTS)/part_abstract.tcl
+$(TOP_PART_DIR)/jbs_part_%.lib: $(TOP_PART_DIR)/stamps/view_%
 	mkdir -p $(TOP_PART_DIR)/logs
-	$(TOP_CLEAN_ENV) ABSTRACT_CORNER=$* ABSTRACT_DIR=$(abspath $(@D)) ABSTRACT_ODB=$(abspath $<) \
+	$(TOP_CLEAN_ENV) ABSTRACT_CORNER=$* ABSTRACT_DIR=$(abspath $(@D)) ABSTRACT_ODB=$(abspath $(TOP_PART_ODB)) \
 	  ABSTRACT_SDC=$(abspath flow/jbs_part.sdc) ABSTRACT_SPEF=$(if $(TOP_PART_SPEF),$(abspath $(TOP_PART_SPEF))) \
 	  openroad -no_init -exit $(TOP_SCRIPTS)/part_abstract.tcl 2>&1 | tee $(TOP_PART_DIR)/logs/abstract_$*.log
 

@@ -96,16 +96,62 @@ foreach net [$block getNets] {
 
 global_route -start_incremental
 
-# Long nets near the capacitance limit
+# Long nets over the capacitance limit
 #
-# repair_design does not split a net whose parasitics come from the SPEF, so
-# a net within ECO_SPLIT percent of the limit gets a buffer halfway between
-# its driver and the centre of its loads, of the driver's size where that is
-# a buffer. The clock tree's nets are left to the tree. The round that splits
-# comes last: with 284 nets split at once, the incremental global route had
-# not ended after 20 minutes.
+# ECO_SPLIT = signoff takes the driver pins from the capacitance reports of
+# sign-off's timing run on ECO_IN (ECO_SPLIT_DIR), every mode and corner.
+# Each such net gets a buffer halfway between its driver and the centre of
+# its far loads, those more than half the longest distance away; the near
+# loads stay on the driver. The ECO's own timing, with its limit, flagged
+# 112 nets where sign-off flagged 13 on the same layout, so the list is
+# sign-off's.
+#
+# ECO_SPLIT = a percentage is the earlier trial (top-eco-split): every net
+# within that margin of the limit in the ECO's own timing, split between its
+# driver and the centre of all its loads. It broke the limits
+# (runs/top_route.rst, section 7).
+#
+# The clock tree's nets are left to the tree.
+proc signoff_capacitance_pins {dir} {
+  set reports [lsort [glob -nocomplain $dir/timing/*/*/max_capacitance.rpt]]
+  if {[llength $reports] == 0} {
+    error "eco: no max_capacitance.rpt under $dir/timing"
+  }
+  set pins {}
+  foreach report $reports {
+    set file [open $report]
+    set lines [split [read $file] \n]
+    close $file
+    set headers 0
+    foreach line $lines {
+      if {[regexp {^(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+\s+\(VIOLATED\)$} $line -> pin]} {
+        if {[lsearch -exact $pins $pin] < 0} {
+          lappend pins $pin
+        }
+      } elseif {[regexp {^\S+\s+[0-9.]+\s+[0-9.]+\s+[0-9.]+\s+\(MET\)$} $line]} {
+        continue
+      } elseif {$line eq "max capacitance"} {
+        incr headers
+      } elseif {![regexp {^\s*$|^Pin\s+Limit\s+Cap\s+Slack$|^-+$} $line]} {
+        error "eco: unparsed line in $report: $line"
+      }
+    }
+    if {$headers == 0 && [llength $lines] > 1} {
+      error "eco: $report has no max capacitance section"
+    }
+    puts "eco: read $report"
+  }
+  return $pins
+}
+
 set capacitance_report ""
-if {$::env(ECO_SPLIT) ne "off"} {
+set split_pins {}
+set far_only 0
+if {$::env(ECO_SPLIT) eq "signoff"} {
+  set split_pins [signoff_capacitance_pins $::env(ECO_SPLIT_DIR)]
+  set far_only 1
+  puts "eco: sign-off lists [llength $split_pins] driver pins over the capacitance limit"
+} elseif {$::env(ECO_SPLIT) ne "off"} {
   set_max_capacitance [expr {0.300 * (1.0 - $::env(ECO_SPLIT) / 100.0)}] [current_design]
   with_output_to_variable capacitance_report {
     report_check_types -max_capacitance -violators -max_count 100000 -no_line_splits
@@ -113,7 +159,6 @@ if {$::env(ECO_SPLIT) ne "off"} {
   set_max_capacitance 0.300 [current_design]
 }
 
-set split_pins {}
 foreach line [split $capacitance_report \n] {
   if {[regexp {^(\S+)\s+\S+\s+\S+\s+-\S+\s+\(VIOLATED\)} $line -> pin] && [lsearch -exact $split_pins $pin] < 0} {
     lappend split_pins $pin
@@ -133,32 +178,52 @@ foreach pin_name $split_pins {
     error "eco: $pin_name is not a cell output"
   }
   set net [$driver getNet]
+  lassign [$driver getAvgXY] found driver_x driver_y
   set loads {}
-  set sum_x 0.0
-  set sum_y 0.0
+  set reach 0.0
   foreach iterm [$net getITerms] {
     if {$iterm ne $driver} {
       lassign [$iterm getAvgXY] found x y
-      lappend loads $iterm
-      set sum_x [expr {$sum_x + $x}]
-      set sum_y [expr {$sum_y + $y}]
+      lappend loads [list $iterm $x $y]
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
     }
   }
   if {[llength [$net getBTerms]] > 0 || [llength $loads] == 0} {
     puts "eco: $pin_name drives a port, not split"
     continue
   }
-  lassign [$driver getAvgXY] found driver_x driver_y
-  set x [expr {round(($driver_x + $sum_x / [llength $loads]) / 2)}]
-  set y [expr {round(($driver_y + $sum_y / [llength $loads]) / 2)}]
+  set moved_loads {}
+  set sum_x 0.0
+  set sum_y 0.0
+  foreach load $loads {
+    lassign $load iterm x y
+    if {!$far_only || abs($x - $driver_x) + abs($y - $driver_y) > $reach / 2} {
+      lappend moved_loads $iterm
+      set sum_x [expr {$sum_x + $x}]
+      set sum_y [expr {$sum_y + $y}]
+    }
+  }
+  set x [expr {round(($driver_x + $sum_x / [llength $moved_loads]) / 2)}]
+  set y [expr {round(($driver_y + $sum_y / [llength $moved_loads]) / 2)}]
+  if {$far_only} {
+    foreach inst [$block getInsts] {
+      set box [$inst getBBox]
+      if {[[$inst getMaster] isBlock] && $x >= [$box xMin] && $x <= [$box xMax]
+          && $y >= [$box yMin] && $y <= [$box yMax]} {
+        error "eco: the split point of $pin_name lies in [$inst getName]"
+      }
+    }
+  }
 
   set master [[$driver getInst] getMaster]
-  if {![string match sg13g2_buf_* [$master getName]]} {
+  if {$far_only} {
+    set master [[ord::get_db] findMaster sg13g2_buf_4]
+  } elseif {![string match sg13g2_buf_* [$master getName]]} {
     set master [[ord::get_db] findMaster sg13g2_buf_8]
   }
   set buffer [odb::dbInst_create $block $master "${tag}_split_$split"]
   set output [odb::dbNet_create $block "${tag}_split_net_$split"]
-  foreach iterm $loads {
+  foreach iterm $moved_loads {
     $iterm disconnect
     $iterm connect $output
   }
@@ -166,10 +231,13 @@ foreach pin_name $split_pins {
   [$buffer findITerm X] connect $output
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
-  puts "eco: split [$net getName] ($pin_name, [llength $loads] loads) at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
+  puts "eco: split [$net getName] ($pin_name, [llength $moved_loads] of [llength $loads] loads, reach [expr {$reach / 1000.0}] um) at [expr {$x / 1000.0}] [expr {$y / 1000.0}]"
   incr split
 }
 puts "eco: $split nets split"
+if {$far_only && $split != [llength $split_pins]} {
+  error "eco: [expr {[llength $split_pins] - $split}] of sign-off's pins were not split"
+}
 
 # Margins stay small, so that few nets change; the unchanged nets keep their
 # extracted parasitics
