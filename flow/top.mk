@@ -149,8 +149,8 @@ $(TOP_BUILD)/routed.odb: $(TOP_STAMPS)/routed
 # ----------------------------------------------------------------------------
 
 # As for the partition, each ECO round reads the parasitics that sign-off
-# extracts from its input database; four rounds run, then the flow's report
-# and GDS steps run again.
+# extracts from its input database; seven rounds run (eco1 to eco3, eco5
+# to eco8), then the flow's report and GDS steps run again.
 TOP_ECO := $(TOP_BUILD)/eco
 
 top_eco = \
@@ -159,7 +159,7 @@ top_eco = \
 	  --only $(if $(filter signoff,$(5)),timing,parasitics) --out $(TOP_ECO)/$(2) && \
 	$(TOP_ENV) ECO_SPEF_DIR=$(abspath $(TOP_ECO))/$(2)/parasitics TOP_PART_DIR=$(abspath $(TOP_PART_DIR)) \
 	  ECO_IN=$(abspath $(TOP_BUILD))/$(1).odb ECO_OUT=$(abspath $(TOP_BUILD))/$(2).odb ECO_MARGIN=$(3) ECO_SPLIT=$(or $(5),off) \
-	  ECO_SPLIT_DIR=$(abspath $(TOP_ECO))/$(2) ECO_RESET_BUDGET=$(or $(6),off) \
+	  ECO_SPLIT_DIR=$(abspath $(TOP_ECO))/$(2) ECO_RESET_BUDGET=$(or $(6),off) ECO_RESET_DRIVE=$(or $(7),off) \
 	  openroad -threads $(NUM_CORES) -no_init -exit $(TOP_SCRIPTS)/$(or $(4),eco).tcl 2>&1 | tee $(TOP_BUILD)/logs/$(2).log
 
 TOP_ECO_INPUTS = $(TOP_BUILD)/$(1).odb $(TOP_SDC) $(TOP_PART_LIBS) $(TOP_SCRIPTS)/$(2).tcl
@@ -170,7 +170,8 @@ $(eval $(call top_stamp,$(TOP_STAMPS)/eco4,$(call TOP_ECO_INPUTS,eco3,eco_local)
 $(eval $(call top_stamp,$(TOP_STAMPS)/eco5,$(call TOP_ECO_INPUTS,eco3,eco_local)))
 $(eval $(call top_stamp,$(TOP_STAMPS)/eco6,$(call TOP_ECO_INPUTS,eco5,eco_local)))
 $(eval $(call top_stamp,$(TOP_STAMPS)/eco7,$(call TOP_ECO_INPUTS,eco6,eco_local)))
-$(eval $(call top_stamp,$(TOP_STAMPS)/final,$(TOP_BUILD)/eco7.odb $(TOP_LAYOUT) $(TOP_PART_DIR)/final.gds))
+$(eval $(call top_stamp,$(TOP_STAMPS)/eco8,$(call TOP_ECO_INPUTS,eco7,eco_local)))
+$(eval $(call top_stamp,$(TOP_STAMPS)/final,$(TOP_BUILD)/eco8.odb $(TOP_LAYOUT) $(TOP_PART_DIR)/final.gds))
 
 $(TOP_BUILD)/eco1.odb: $(TOP_STAMPS)/eco1
 	$(call top_eco,routed,eco1,10)
@@ -196,8 +197,13 @@ $(TOP_BUILD)/eco6.odb: $(TOP_STAMPS)/eco6
 $(TOP_BUILD)/eco7.odb: $(TOP_STAMPS)/eco7
 	$(call top_eco,eco6,eco7,5,eco_local,signoff,5.8)
 
+# The splits left the reset into u_part2's clock gates 0.053 ns late in flat
+# timing; the last round buffers the synchronizer's output beside it
+$(TOP_BUILD)/eco8.odb: $(TOP_STAMPS)/eco8
+	$(call top_eco,eco7,eco8,5,eco_local,signoff,5.8,on)
+
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final
-	cp $(TOP_BUILD)/eco7.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_BUILD)/eco8.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS_RUN) do-6_report do-gds 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/6_final.v

@@ -239,6 +239,49 @@ if {$far_only && $split != [llength $split_pins]} {
   error "eco: [expr {[llength $split_pins] - $split}] of sign-off's pins were not split"
 }
 
+# Reset synchronizer's drive
+#
+# The synchronizer's last flop stands at the die's west edge and drives the
+# reset's first segment to the band's centre, 1.3 mm, itself: at the slow
+# corner its output slew is 1.1 ns, and flat timing read the reset into
+# u_part2's clock gates 0.053 ns late after the split rounds. repair_timing
+# does not rebuffer that driver (RSZ-0075), so ECO_RESET_DRIVE = on puts a
+# sg13g2_buf_8 beside the flop for its far loads (those more than half the
+# longest distance away); the near loads stay on the flop.
+if {$::env(ECO_RESET_DRIVE) eq "on"} {
+  set driver [sta::sta_to_db_pin [get_pins {u_reset_sync/stages[1]$_DFF_PN0_/Q}]]
+  set net [$driver getNet]
+  lassign [$driver getAvgXY] found driver_x driver_y
+  set loads {}
+  set reach 0.0
+  foreach iterm [$net getITerms] {
+    if {$iterm ne $driver} {
+      lassign [$iterm getAvgXY] found x y
+      lappend loads [list $iterm $x $y]
+      set reach [expr {max($reach, abs($x - $driver_x) + abs($y - $driver_y))}]
+    }
+  }
+  if {[llength [$net getBTerms]] > 0 || [llength $loads] < 1} {
+    error "eco: the reset synchronizer's net [$net getName] has ports or no loads"
+  }
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] "${tag}_reset_drive"]
+  set output [odb::dbNet_create $block "${tag}_reset_drive_net"]
+  set far 0
+  foreach load $loads {
+    lassign $load iterm x y
+    if {abs($x - $driver_x) + abs($y - $driver_y) > $reach / 2} {
+      $iterm disconnect
+      $iterm connect $output
+      incr far
+    }
+  }
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm X] connect $output
+  $buffer setLocation [expr {round($driver_x)}] [expr {round($driver_y)}]
+  $buffer setPlacementStatus PLACED
+  puts "eco: reset drive on [$net getName], $far of [llength $loads] loads, reach [expr {$reach / 1000.0}] um"
+}
+
 # Margins stay small, so that few nets change; the unchanged nets keep their
 # extracted parasitics
 repair_design -slew_margin $::env(ECO_MARGIN) -cap_margin $::env(ECO_MARGIN)
