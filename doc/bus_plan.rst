@@ -56,7 +56,7 @@ Metal5 (about 600).
 ===============
 
 The figures below are from the routed top after its last ECO round
-(top-route-4, ``build/jbs_top/6_final.odb``), on the parasitics that
+(top-route-5, ``build/jbs_top/6_final.odb``), on the parasitics that
 sign-off extracted from it and the partition's timing views of
 part-route-2. ``scripts/bus_report.tcl`` gives them, one corner a session:
 the worst path through each bus of each partition, its repeaters (buffers
@@ -69,29 +69,29 @@ the fast corner, in mode ``func``.
 ==========  ========  ===========  ==========  =========  ==================  =========
 Bus         Copy      Setup (ns)   Repeaters   Length     Layers              Hold (ns)
 ==========  ========  ===========  ==========  =========  ==================  =========
-Ingress     u_part0   3.497        6           257 um     M2 M3 M4 M5 TM1     0.204
-Ingress     u_part1   6.147        1           273 um     M2 M3 M4 M5         0.152
-Ingress     u_part2   3.514        2           1,202 um   M2 M3 M4 M5         0.474
-Ingress     u_part3   4.031        3           1,297 um   M2 M3 M4 M5         0.472
-Config      u_part0   5.295        1           508 um     M2 M3 M4 M5         0.453
-Config      u_part1   5.301        1           562 um     M2 M3 M4 M5         0.362
-Config      u_part2   2.610        2           2,383 um   M2 M3 M4 M5         0.800
-Config      u_part3   2.599        2           2,535 um   M2 M3 M4 M5         0.763
-Read data   u_part0   4.608        1           197 um     M2 M3 M4 M5         0.486
-Read data   u_part1   4.382        5           214 um     M2 M3 M4 M5         0.489
-Read data   u_part2   3.374        5           1,963 um   M2 M3 M4 M5         0.625
-Read data   u_part3   3.435        2           2,112 um   M2 M3 M4 M5         0.594
-Ref. time   u_part0   6.077        0           356 um     M2 M3 M4 M5         0.289
-Ref. time   u_part1   6.133        0           113 um     M2 M3 M4 M5         0.261
-Ref. time   u_part2   3.760        2           2,130 um   M2 M3 M4 M5         0.994
+Ingress     u_part0   3.477        6           257 um     M2 M3 M4 M5 TM1     0.211
+Ingress     u_part1   6.144        1           273 um     M2 M3 M4 M5         0.156
+Ingress     u_part2   3.561        3           1,202 um   M2 M3 M4 M5         0.458
+Ingress     u_part3   4.022        3           1,297 um   M2 M3 M4 M5         0.475
+Config      u_part0   5.305        1           508 um     M2 M3 M4 M5         0.454
+Config      u_part1   5.321        1           562 um     M2 M3 M4 M5         0.363
+Config      u_part2   2.449        2           2,383 um   M2 M3 M4 M5         0.799
+Config      u_part3   2.438        2           2,535 um   M2 M3 M4 M5         0.761
+Read data   u_part0   4.608        1           197 um     M2 M3 M4 M5         0.482
+Read data   u_part1   4.386        5           214 um     M2 M3 M4 M5         0.496
+Read data   u_part2   3.367        3           2,101 um   M2 M3 M4 M5         0.624
+Read data   u_part3   3.533        3           2,141 um   M2 M3 M4 M5         0.595
+Ref. time   u_part0   6.066        0           356 um     M2 M3 M4 M5         0.294
+Ref. time   u_part1   6.131        0           122 um     M2 M3 M4 M5         0.262
+Ref. time   u_part2   3.759        2           2,130 um   M2 M3 M4 M5         0.994
 Ref. time   u_part3   3.771        2           1,881 um   M2 M3 M4 M5         0.986
-Playout     u_part0   2.606        7           2,226 um   M2 M3 M4 M5 TM1     0.329
-Playout     u_part1   4.553        2           1,823 um   M2 M3 M4 M5         0.351
+Playout     u_part0   2.619        7           2,226 um   M2 M3 M4 M5 TM1     0.328
+Playout     u_part1   4.556        2           1,823 um   M2 M3 M4 M5         0.350
 Playout     u_part2   6.063        0           446 um     M2 M3 M4            0.254
 Playout     u_part3   6.162        0           218 um     M2 M3 M4            0.207
-Scan        u_part0   0.217        1           1,732 um   M2 M3 M4 M5         0.392
-Scan        u_part1   4.361        0           2,147 um   M2 M3 M4 M5         0.392
-Scan        u_part2   4.361        0           2,147 um   M2 M3 M4 M5         0.401
+Scan        u_part0   0.218        1           1,732 um   M2 M3 M4 M5         0.387
+Scan        u_part1   4.364        0           2,147 um   M2 M3 M4 M5         0.387
+Scan        u_part2   4.364        0           2,147 um   M2 M3 M4 M5         0.401
 Scan        u_part3   6.067        0           388 um     M2 M3 M4            0.401
 ==========  ========  ===========  ==========  =========  ==================  =========
 
@@ -99,7 +99,7 @@ The length is that of the worst path's ends, not of one bus, so a short
 entry can be a path to a near register. Every bus closes in one cycle: the
 least setup slack is 0.22 ns on the scan inputs of ``u_part0``, where the
 ``scan_in`` ports reach the partition through the functional-mode mux, and
-2.60 ns on a functional bus; the least hold slack is 0.15 ns. The long
+2.44 ns on a functional bus; the least hold slack is 0.16 ns. The long
 buses use Metal2 to Metal5, and a playout net and an ingress net of
 ``u_part0`` touch TopMetal1 at a partition edge. The two spare latency edges stay unused: the gate-level
 bench measures 10 cycles of playout latency (budget 12) and 2 of

@@ -348,10 +348,11 @@ to 4,591 flops) and the TopMetal2 spacing check (0 violations) pass. Flat
 timing misses setup by 0.153 ns on the reset into the partitions' clock
 gates, which the reset round's budget closes (section 7).
 
-9. Sign-off of the final layout
-===============================
+9. Sign-off of the reset round
+==============================
 
-The reset round's result (``eco5``) is the final layout. Its whole
+The reset round's result (``eco5``) was the final layout until the
+rounds of section 10. Its whole
 sign-off run (``signoff run signoff/jbs_top.toml -D part=build/p2 --record
 --out build/so_top_full5``, from a clean checkout of commit 4c5f6f5) ended
 SIGNOFF OPEN with 29 checks passed, DRC (0 markers) and LVS among them,
@@ -361,3 +362,71 @@ figures are the top's rows of ``runs/signoff.csv``. Flat timing meets
 setup (+0.018 ns) and hold (+0.010 ns) in every mode and corner, and the
 gate-level latency, four-state reset, scan flush and TopMetal2 checks pass
 on its netlist and GDS.
+
+10. Capacitance rounds and the reset drive (top-route-5)
+========================================================
+
+Three more local rounds on the reset round's result close the capacitance
+limit and keep flat timing met. Each reads sign-off's timing run on its
+input (``--only timing``): ``ECO_SPLIT = signoff`` takes the driver pins
+from that run's ``max_capacitance.rpt`` of every mode and corner, and the
+script stops on an unparsed line or a missing report (it was run once on a
+report with a stray word appended to a violating line, and once on a
+folder without reports, and stopped both times). Each listed net gets a
+``sg13g2_buf_4`` halfway between its driver and the centre of its far
+loads, those more than half the longest distance away; the near loads stay
+on the driver. Every round keeps the reset budget of section 7 (5.8 ns).
+
+==========  =========================================  =================================
+Round       Change                                     Result (``--only timing``)
+==========  =========================================  =================================
+``eco6``    13 nets split, 30 nets routed, 36 min      1 pin over, 301.4 fF
+``eco7``    1 net split, 4 nets routed, 23 min         no pin over; worst 298.8 fF
+``eco8``    reset drive, 2 nets routed, 22 min         no pin over
+==========  =========================================  =================================
+
+The 13 nets were point-to-point band nets of 720 to 1,130 um, all inside
+the band, so each split point lies in the band's rows. The round after
+them found one further net of the same kind (``u_config/wire8234``) 1.4 fF
+over; it had not been listed before, and it runs beside the split nets.
+All 14 are routed in the band, unlike the nets of the earlier trial
+(section 7), which had split every net within 5% of the limit by the ECO's
+own figures.
+
+After ``eco7``, flat timing missed setup by 0.053 ns (``make flat-timing
+FLAT_TOP_RUN=build/jbs_top/eco/eco7_check``), on the synchronized reset
+into ``u_part2``'s clock gates again: the repeater ``wire1429`` took 0.795
+ns where it took 0.706 ns in ``eco5``. The path shows the cause. The
+synchronizer's last flop stands at the die's west edge (x = 118 um) and
+drives the first 1.3 mm of the reset net to that repeater (x = 1,461 um)
+itself, 0.35 pF with a slew of 1.1 ns at the slow corner, and the
+repeater's delay follows that slew. ``repair_timing`` does not rebuffer
+that driver (RSZ-0075 in the ``eco6`` log). The last round
+(``ECO_RESET_DRIVE = on``) puts a ``sg13g2_buf_8`` beside the flop for its
+far load and leaves the near one on the flop. The flop's delay fell from
+0.953 to 0.385 ns and the repeater's from 0.795 to 0.483 ns; the new buffer
+takes 0.257 ns. The times in the table above include sign-off's timing run
+on each round's input.
+
+==========================  =====================  =====================  =====================
+Item                        Reset round (eco5)     Split rounds (eco7)    Reset drive (eco8)
+==========================  =====================  =====================  =====================
+Setup, every corner         +0.133 ns              +0.177 ns              +0.177 ns
+Hold, every corner          +0.056 ns              +0.057 ns              +0.057 ns
+Capacitance, slow corner    13 pins, 344 fF        none over              none over
+Flat timing, setup (slow)   +0.018 ns              -0.053 ns              +0.030 ns
+Flat timing, hold (fast)    +0.010 ns              +0.010 ns              +0.010 ns
+==========================  =====================  =====================  =====================
+
+The first two columns of slack are sign-off's timing runs on each round
+(``signoff run signoff/jbs_top.toml -D part=build/p2 -D stage=ecoN --only
+timing --out build/jbs_top/eco/ecoN_check``, for ``eco5`` its whole run).
+In ``eco8`` the reset path into ``u_part2`` has 0.379 ns of flat setup
+slack; the worst flat setup path is inside ``u_part2`` (the writer's flow
+alignment into a scheduler clock gate, +0.030 ns), and the worst flat hold
+path is inside ``u_part2`` as before (+0.010 ns). The rounds ran with
+``NUM_CORES=4``.
+
+A whole sign-off run of ``eco7`` (commit bc2cf24) passed every check up to
+LVS and was stopped in its DRC deck when ``eco8`` replaced it.
+
