@@ -35,6 +35,7 @@ top-route-2    jbs_top     ECO, GDS  -0.064     -0.085     -0.065    0          
 top-route-2b   jbs_top     ECO 2     -0.151     -0.430     -0.020    0           0/--   --            ``top_route.rst``
 top-route-3    jbs_top     ECO 3     +0.156     0.000      +0.045    --          0/0    477,439       ``top_route.rst``
 top-route-4    jbs_top     ECO 4     +0.133     0.000      +0.056    --          0/0    477,492       ``top_route.rst``
+top-route-5    jbs_top     ECO 8     +0.177     0.000      +0.057    --          0/0    477,773       ``top_route.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
 
 part-place-1 ran the RTL of commit f2bfff2 at ``FLOWS`` = 8, part-place-2 the
@@ -90,12 +91,19 @@ build/so_top_full4``, from a clean checkout of commit dfcf6f4). The whole
 run of the second round's layout (``build/so_top_full3``) was stopped in
 its DRC deck once the third round became the final layout. top-route-4 is
 the round after it (``eco5``, commit 4c5f6f5, ``NUM_CORES=4``), with a reset
-budget at the partition pins; it is the final layout from the commit that
-records its run on. Its figures are sign-off's whole run (``--record --out
+budget at the partition pins; it was the final layout until top-route-5. Its figures are sign-off's whole run (``--record --out
 build/so_top_full5``, from a clean checkout of commit 4c5f6f5).
+top-route-5 is three rounds later (``eco6`` to ``eco8``, commits bc2cf24
+and dffce29, ``NUM_CORES=4``), which split the nets over the capacitance
+limit and buffer the reset synchronizer's output. It is the final layout.
+Its figures are sign-off's whole run (``signoff run signoff/jbs_top.toml -D
+part=build/p2 --record --out build/so_top_full7``, from a clean checkout
+of commit dffce29), which ended SIGNOFF PASS.
 
 At commit 31aa432 the test command passed from a fresh clone in 19
 minutes, with the partition's mutants at 27 of 30 in the "all" draw
 (mutant 5 proved equivalent) and 15 of 20 in control, and the top's at 27
 of 30 and 19 of 20. At commit 196915f, with the third ECO round as the
-final layout, it passed again from a fresh clone in 19 minutes.
+final layout, it passed again from a fresh clone in 19 minutes, and at
+commit 3bf7820, with top-route-5, in 20 minutes with the same mutant
+counts.

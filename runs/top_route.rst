@@ -430,3 +430,43 @@ path is inside ``u_part2`` as before (+0.010 ns). The rounds ran with
 A whole sign-off run of ``eco7`` (commit bc2cf24) passed every check up to
 LVS and was stopped in its DRC deck when ``eco8`` replaced it.
 
+11. Sign-off of the final layout
+================================
+
+The last round's result (``eco8``) is the final layout. Its whole sign-off
+run (``signoff run signoff/jbs_top.toml -D part=build/p2 --record --out
+build/so_top_full7``, from a clean checkout of commit dffce29, 2 h 33 min)
+ended as follows::
+
+    PASS  electrical   19 of 19 items passed
+    PASS  slack        42 of 42 items passed
+    PASS  ir           2 of 2 items passed
+    PASS  lvs          10 of 10 items passed
+    PASS  drc          3 of 3 items passed, 9180 s
+    SIGNOFF PASS jbs_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+Setup slack is +0.177 ns and hold slack +0.057 ns over every mode and
+corner. The worst pin is at 298.8 fF against the capacitance limit of 300
+fF, and at 2.222 ns against the slew limit of 2.507 ns. IR drop is 0.49%
+on VDD and on VSS, power 244.6 mW with the partitions, and the DRC deck
+found 0 markers, with the partitions as black boxes that passed their own
+run. Its figures are the top's rows of ``runs/signoff.csv``.
+
+On the final netlist and GDS, the gate-level latency (10 and 2 cycles,
+spread 0), the four-state reset, the scan flush of the four chains (4,586
+to 4,591 flops, 18,350 in all) and the TopMetal2 spacing check (0
+violations) pass, and flat timing meets setup (+0.030 ns) and hold (+0.010
+ns) in every mode and corner (section 10).
+
+``make signoff`` was started from a fresh clone of commit dffce29 with an
+empty build folder and ``NUM_CORES=4``. Its partition stages reproduced the
+partition's databases bit for bit: the floorplan, scan, power-grid,
+placement, clock-tree and routed databases, the ECO's result, and the LEF
+and Liberty views are identical to those of part-route-2. The synthesized
+netlist differs only in the source paths of its attributes, and the
+global-route database in bytes only (the same 242,699 vias and 2,272,449
+um of wire). The top's floorplan, scan, power-grid, placement, clock-tree
+and global-route databases then came out identical to those of the final
+layout's own build. The run was in the top's detailed routing when this
+record was written, and it does not end within a working session.
+

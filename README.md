@@ -12,15 +12,15 @@ partitions into four output ports through a masked, saturating crossbar.
 
 ![Routed top level](runs/jbs_top_final.png)
 
-The design is not signed off. The partition, at the frozen RTL and outline,
-passed its whole sign-off run (SIGNOFF PASS, part-route-2 with the bench of
-commit 89a6f29); its routed layout is in `runs/jbs_part_final.png`. The top
-level is routed with its four partitions and four ECO rounds on sign-off's
-parasitics (top-route-4). Its whole sign-off run ends SIGNOFF OPEN: 29
-checks pass, DRC and LVS among them, setup and hold are met at every
-corner, also in flat timing, and the one miss is the one that
-`signoff/pending` lists: the capacitance limit on 13 pins (344 fF against
-300 fF).
+Both levels pass their whole sign-off runs. The partition, at the frozen
+RTL and outline, ended SIGNOFF PASS (part-route-2 with the bench of commit
+89a6f29); its routed layout is in `runs/jbs_part_final.png`. The top level
+is routed with its four partitions and seven ECO rounds on sign-off's
+parasitics and reports (top-route-5), and its whole run ended SIGNOFF PASS
+with 30 checks passed, DRC and LVS among them. Setup and hold are met at
+every mode and corner, also in flat timing across both levels.
+`make signoff` has not yet run from a clean checkout in one piece (see
+Open).
 
 ## Targets and results
 
@@ -30,30 +30,31 @@ flow of the commit that records them; each row names its run, listed in
 signoff/jbs_part.toml -D build=build/p2 --record` (part-route-2). Top
 figures are sign-off's, from `signoff run signoff/jbs_top.toml -D
 part=build/p2 --record` on the top after its last ECO round
-(top-route-4), with the partition as its timing views; flat timing is
+(top-route-5), with the partition as its timing views; flat timing is
 `make flat-timing` on both levels' extracted parasitics.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 8.70 ns, slow corner, OCV 5% | setup WNS +0.045 ns, routed, extracted | part-route-2 |
 | Hold, partition | fast corner | +0.032 ns, routed, extracted | part-route-2 |
-| Core clock, top | 8.70 ns, slow corner, OCV 5% | setup WNS +0.133 ns; flat +0.018 ns | top-route-4 |
-| Hold, top | every corner | +0.056 ns; flat +0.010 ns at fast | top-route-4 |
+| Core clock, top | 8.70 ns, slow corner, OCV 5% | setup WNS +0.177 ns; flat +0.030 ns | top-route-5 |
+| Hold, top | every corner | +0.057 ns; flat +0.010 ns at fast | top-route-5 |
 | Ingress, sustained | at least 115 Msps a port | 115.4 Msps | bench, `+test=workload` |
 | Ingress, burst | at least 230 Msps | 230 Msps | bench, `+test=burst` |
 | Output ports | at least 115 Msps | 115 Msps | bench, `+test=workload` |
 | Playout latency | at most 12 cycles | 10 on RTL and on the routed gate-level top | bench, `make gl-latency` |
 | Reference-time latency | at most 4, equal | 2, spread 0 | bench, `make gl-latency` |
-| Outline | about 1.6:1, 52% start | die 3,558.24 x 2,229.04 um (1.60:1, 7,931,459 um2), partition 1,719.36 x 884.52 um from 52% | part-route-2, top-route-4 |
+| Outline | about 1.6:1, 52% start | die 3,558.24 x 2,229.04 um (1.60:1, 7,931,459 um2), partition 1,719.36 x 884.52 um from 52% | part-route-2, top-route-5 |
 | Channels | at most 40 um | 39.84 um | `make top-check` |
 | Keep-out | 220 x 220 um, no cells or signals below TopMetal2 | held at placement | `make top-check` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 violations on the top's GDS | `make tm2-check` |
-| Static IR drop | at most 1.5% per level | partition 0.110%; top 0.49% on VDD and on VSS | part-route-2, top-route-4 |
-| DRC, LVS | clean, no waiver | partition 0 markers, LVS clean; top 0 markers, LVS clean | part-route-2, top-route-4 |
+| Static IR drop | at most 1.5% per level | partition 0.110%; top 0.49% on VDD and on VSS | part-route-2, top-route-5 |
+| DRC, LVS | clean, no waiver | partition 0 markers, LVS clean; top 0 markers, LVS clean | part-route-2, top-route-5 |
+| Capacitance, slew, fanout | each pin's limit | met at both levels and every corner; top's worst capacitance 298.8 fF of 300 fF | part-route-2, top-route-5 |
 | Size, partition | plan 16,000 cells, limit 32,000 | 23,168 logic cells (25,029 synthesized) | part-route-2 |
-| Size, top | plan 14,000 cells, limit 28,000 | about 19,800 synthesized cells | top-route-4 |
+| Size, top | plan 14,000 cells, limit 28,000 | 20,009 synthesized cells | top-route-5 |
 | Coverage | 90% of lines and branches | top 99.2% and 98.6%, partition 98.8% and 98.1% | `--only coverage`, CI at 31aa432 |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; partition 27 of 30 and 15 of 20 | `--only mutants`, CI at 31aa432 |
+| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; partition 27 of 30 and 15 of 20 | `--only mutants`, CI at 31aa432 and 3bf7820 |
 
 ## What is closed and what is open
 
@@ -63,23 +64,19 @@ with the outlines above (`doc/specification.rst`, section 6.1), the
 testbench with its 12 runs at `FLOWS` = 6, 8 and 10, coverage, constraints
 by mode, scan at both levels, the partition from synthesis to GDS with its
 ECO stage and its passing sign-off run, the top from synthesis to GDS with
-its ECO stage, the routed bus slack (`doc/bus_plan.rst`), gate-level
-latency, four-state reset and scan flush on the routed top.
+its ECO stage and its passing sign-off run, flat timing across both levels,
+the routed bus slack (`doc/bus_plan.rst`), gate-level latency, four-state
+reset, scan flush and the TopMetal2 spacing check on the routed top.
 
 Open:
 
-* The top's capacitance miss in `signoff/pending`: 13 repeaters and
-  front-end cells drive long band nets of 300 to 344 fF at the slow corner.
-  `repair_design` does not split nets whose parasitics come from the SPEF,
-  and a round that split every net within 5% of the limit by script broke
-  the limits instead (`make top-eco-split`, `runs/top_route.rst`, section
-  7): the incremental global route took the new nets around the
-  partitions, since the band had no free tracks near them.
-* Flat timing meets setup by only 0.018 ns on the synchronized reset into
-  the partitions' clock-gate test enables (`scan_en | ~rst_n`). The
-  partition's timing view gives `rst_n` one setup figure for any input
-  slew, so the top's own timing holds that path to a budget in the last ECO
-  round, and sign-off sees it through the view alone.
+* Flat timing meets setup by 0.030 ns and hold by 0.010 ns, both on paths
+  inside `u_part2`, where the partition alone has 0.045 ns and 0.032 ns.
+  The synchronized reset into the partitions' clock-gate test enables
+  (`scan_en | ~rst_n`) has 0.379 ns; the partition's timing view gives
+  `rst_n` one setup figure for any input slew, so the top's ECO rounds hold
+  that path to a budget of their own, and sign-off sees it through the view
+  alone (`runs/top_route.rst`, sections 7 and 10).
 * Three of the partition's mutants survive, judged unobservable at the
   chip's ports: two registers without reset that reload before any use, and
   a coverage edge that only packets under four samples could reach, which
@@ -92,11 +89,15 @@ Open:
   not gate (the chip's outputs are gated; `make gl-reset` passes on the
   routed top).
 * `make signoff` has not been run from a clean checkout in one piece. It
-  takes longer than a working session (the top's three ECO rounds about 2
+  takes longer than a working session (the top's seven ECO rounds about 3.5
   hours, its DRC deck about 3 hours), so each stage was run on its own in
-  the build folder. The third and fourth ECO rounds ran with `NUM_CORES=6`
-  and `NUM_CORES=4`, which a rebuild should repeat, since the router's result
-  can depend on it.
+  the build folder. Every stage of both levels now runs again only when the
+  content of its inputs changes (content stamps in `build/*/stamps`), so a
+  fresh checkout over a kept build folder redoes only what changed; that
+  was tried by touching sources and by changing one script, not by a whole
+  rebuild. The third ECO round ran with `NUM_CORES=6` and the later ones
+  with `NUM_CORES=4`, which a rebuild should repeat, since the router's
+  result can depend on it.
 * The SRAM clock check (`make sram-clock-check`) follows only read-data
   flops that an SRAM output drives directly.
 * The `shift`-mode setup of `scan_en` is cut in the flow's own timing only;
@@ -115,11 +116,11 @@ repeated by the project's own scripts.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: installs what it needs and runs `make ci` (17 to 19 minutes from an empty build folder; passed at 31aa432 and 196915f, failed at ad7c59c on the partition's mutant count, see Open) |
+| `bash .ci/run` | the test command: installs what it needs and runs `make ci` (17 to 20 minutes from an empty build folder; passed at 31aa432, 196915f, e4f2d32 and 3bf7820, failed at ad7c59c on the partition's mutant count, see Open) |
 | `make ci` | the model self-test; sign-off checks lock, design, bench, coverage and mutants at both levels; the partition through placement with its checks; `signoff run --early` at both levels; the top through placement and the floorplan checks, also on a deliberately wrong floorplan |
 | `make signoff` | both levels from a clean checkout to GDS, each level's whole sign-off run, and the own checks below |
 | `make part-place`, `part-cts`, `part-grt`, `part-route`, `part-routed`, `part-final` | partition stages: synthesis to placement (own scripts), then ORFS clock tree, routing and GDS, then the ECO on sign-off's parasitics |
-| `make part-abstract top-place top-final` | partition views (one session a corner), then the top through placement and on to GDS, with four ECO rounds on sign-off's parasitics |
+| `make part-abstract top-place top-final` | partition views (one session a corner), then the top through placement and on to GDS, with seven ECO rounds on sign-off's parasitics and timing reports |
 | `make top-eco-split` | a trial ECO round that splits long nets, which broke the limits (`runs/top_route.rst`, section 7) |
 | `make top-check` | floorplan and scan targets of the placed top |
 | `make flat-timing` | flat timing of top and partitions with both levels' SPEF, every mode and corner |
