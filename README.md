@@ -94,10 +94,13 @@ Open:
   the build folder. Every stage of both levels now runs again only when the
   content of its inputs changes (content stamps in `build/*/stamps`), so a
   fresh checkout over a kept build folder redoes only what changed; that
-  was tried by touching sources and by changing one script, not by a whole
-  rebuild. The third ECO round ran with `NUM_CORES=6` and the later ones
-  with `NUM_CORES=4`, which a rebuild should repeat, since the router's
-  result can depend on it.
+  was tried by touching sources and by changing one script. A run of
+  `make signoff` from a fresh clone with an empty build folder rebuilt the
+  partition and its views bit for bit, and the top's databases through
+  global routing too, and had reached the top's detailed routing when this
+  was written (`runs/top_route.rst`, section 11). The third ECO round ran with `NUM_CORES=6` and the later
+  ones with `NUM_CORES=4`, which a rebuild should repeat, since the
+  router's result can depend on it.
 * The SRAM clock check (`make sram-clock-check`) follows only read-data
   flops that an SRAM output drives directly.
 * The `shift`-mode setup of `scan_en` is cut in the flow's own timing only;
