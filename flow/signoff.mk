@@ -27,12 +27,16 @@ sram-clock-check:
 	    openroad -no_init -exit scripts/sram_clock_check.tcl 2>&1 | grep -v '^\[WARNING STA' || exit 1; \
 	done
 
-# From a clean checkout: the partition to GDS, its views, the top to GDS,
-# then every check, the later ones also when an earlier one fails
+# From a clean checkout, in three steps, each of two jobs at most:
+#   1. the partition to GDS, then its LEF and three timing views
+#   2. the top to GDS, beside the partition's sign-off run
+#   3. the top's sign-off run, beside the own checks
+# Steps 2 and 3 go on with the other job when one fails. The flow's ORFS
+# stages run in a clean environment, so they do not inherit -j.
 signoff:
-	$(MAKE) part-final
-	$(MAKE) part-abstract top-final
-	$(MAKE) -k signoff-part signoff-top own-checks
+	$(MAKE) -j2 part-abstract
+	$(MAKE) -j2 -k top-final signoff-part
+	$(MAKE) -j2 -k signoff-top own-checks
 
 # ----------------------------------------------------------------------------
 # Layout pictures for runs/
