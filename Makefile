@@ -15,7 +15,6 @@ all: part-place
 
 -include flow/top.mk
 -include flow/model.mk
--include flow/signoff.mk
 -include flow/gatelevel.mk
 -include flow/flat.mk
 
@@ -165,3 +164,7 @@ $(PART_BUILD)/final.gds $(PART_BUILD)/final.v $(PART_BUILD)/final.spef: $(PART_B
 
 part-clean:
 	rm -rf $(PART_BUILD)
+
+# Sign-off targets name the partition's files as prerequisites, so they are
+# read after the partition's variables
+-include flow/signoff.mk
