@@ -2,7 +2,7 @@
 # signoff.mk : both levels to GDS, sign-off runs and own checks
 # ============================================================================
 
-.PHONY: signoff signoff-part signoff-top own-checks flows-check sram-clock-check
+.PHONY: signoff signoff-part signoff-top own-checks flows-check refload-check sram-clock-check
 
 # Lint and the bench's runs at every FLOWS the specification allows
 flows-check:
@@ -16,7 +16,12 @@ signoff-part: $(PART_BUILD)/final.odb $(PART_BUILD)/final.gds
 signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 	signoff run signoff/jbs_top.toml
 
-own-checks: flows-check scan-flush gl-reset gl-latency flat-timing tm2-check sram-clock-check
+# REF_TIME loads during traffic, two bench runs outside sign-off's list.
+# Both fail on the frozen RTL and stand in signoff/pending.
+refload-check:
+	OUT=$(abspath build/refload) FLOWS_LIST=6 TESTS="test=refload_skip test=refload_lost" scripts/flows_check.sh
+
+own-checks: flows-check refload-check scan-flush gl-reset gl-latency flat-timing tm2-check sram-clock-check
 
 # SRAM clocks ahead of their read-data flops, on the partition's sign-off
 # parasitics at the slow and fast corners

@@ -464,6 +464,8 @@ module jbs_tb;
   int          xf_i     [NFL];
   longint      visits   [NFL];
   longint      last_corr[NFL];
+  longint      corr_cyc [NFL];
+  longint      drop_due [NFL];
   int          corr_gap [4];
   int          align_rp [NFL];
   longint      align_cyc[NFL];
@@ -499,6 +501,7 @@ module jbs_tb;
       xf_i[fl]       = 0;
       visits[fl]     = 0;
       last_corr[fl]  = -1000;
+      drop_due[fl]   = -1;
       last_obs_v[fl] = 1'b0;
     end
   endfunction
@@ -902,7 +905,24 @@ module jbs_tb;
             probe_end[fl] = int'(visits[fl] - probe_vis[fl]);
           xf_kind[fl] = 0;
           vmap[fl].delete();
-        end else if (xf_kind[fl] != 0) begin
+        end else if (xf_kind[fl] != 0 || visits[fl] == drop_due[fl]) begin
+          // A drop that a test plans is started by the model itself, as the
+          // pins may not show its first steps after a REF_TIME load.
+          if (xf_kind[fl] == 0) begin
+            rp[fl] = tm(rp[fl] + 1);
+            xf_kind[fl] = 1;
+            xf_i[fl] = 0;
+            n_drop[fl]++;
+            par_drop[fl][rp[fl] & 1]++;
+            if (probe_on[fl]) begin
+              probe_cv[fl].push_back(int'(visits[fl] - probe_vis[fl]));
+              probe_ck[fl].push_back(1);
+            end
+            if (last_corr[fl] >= 0 && int'(visits[fl] - last_corr[fl]) < min_gap[fl])
+              min_gap[fl] = int'(visits[fl] - last_corr[fl]);
+            last_corr[fl] = visits[fl];
+            corr_cyc[fl]  = cyc;
+          end
           b = val(fl, rp[fl]);
           a = (xf_kind[fl] == 1) ? val(fl, rp[fl] - 1) : val(fl, rp[fl] + 1);
           if (!cov(fl, rp[fl]))
@@ -945,6 +965,7 @@ module jbs_tb;
             if (last_corr[fl] >= 0 && int'(visits[fl] - last_corr[fl]) < min_gap[fl])
               min_gap[fl] = int'(visits[fl] - last_corr[fl]);
             last_corr[fl] = visits[fl];
+            corr_cyc[fl]  = cyc;
             xf_i[fl] = 1;
             contrib_c[p] = obs;
             splice = 1'b1;
@@ -992,6 +1013,24 @@ module jbs_tb;
       scan_shift = 1'b1;
     tag_v    = 1'b1;
     tag_prev = lin7;
+  endfunction
+
+  // flows summed into output k at slot s
+  function automatic string summed(input int k, input int s);
+    string names;
+    int    n;
+    names = "";
+    n = 0;
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      if (route_m[k][s][p]) begin
+        names = {names, $sformatf(" %0d.%0d", p, s)};
+        n++;
+      end
+    end
+    if (n == 0)
+      return " of no flow";
+    return {(n == 1) ? " of flow" : " of flows", names};
   endfunction
 
   function automatic void observe();
@@ -1065,7 +1104,8 @@ module jbs_tb;
       if (ok && hold_cnt == 0 && cfg_hold_seq < 0) begin
         checked++;
         if (out_tdata[k] != expv)
-          fail($sformatf("out%0d tag 0x%02h sample 0x%08h, expected 0x%08h", k, tag, out_tdata[k], expv));
+          fail($sformatf("out%0d tag 0x%02h sample 0x%08h%s, expected 0x%08h", k, tag, out_tdata[k], summed(k, s),
+                         expv));
       end else begin
         unchecked++;
       end
@@ -1898,7 +1938,7 @@ module jbs_tb;
 
   // The reference time is loaded before traffic starts, as a load that
   // breaks the slot sequence may disturb playout for 8 cycles. The last
-  // phase loads it once more while flows play.
+  // two phases load it again while flows play.
   task automatic t_refwrap();
     longint c0;
     logic [31:0] d;
@@ -1948,6 +1988,8 @@ module jbs_tb;
     check_counters("refwrap counters", '1);
     check_samples(15000);
     loop_across_load();
+    loop_across_jumps();
+    align_across_jumps();
     latency_figures();
   endtask
 
@@ -2088,6 +2130,370 @@ module jbs_tb;
     wait_state(used, FS_SILENT, 2000, "drained");
     wait_cycles(16);
     check_counters("load counters", used);
+  endtask
+
+  // ==========================================================================
+  // Corrections across a skipped and a repeated slot
+  // ==========================================================================
+
+  localparam int JUMP_TARGET = 8;
+  localparam int JUMP_FILL   = 90;
+  localparam int JUMP_EVERY  = 16;
+
+  // cycle at which the next drop of flow fl shows on the pins
+  task automatic wait_drop(input int fl, output longint c);
+    longint t0;
+    int     n;
+    t0 = cyc;
+    n  = n_drop[fl];
+    while (n_drop[fl] == n) begin
+      @(posedge clk);
+      if (cyc - t0 > 4 * FLOWS * JUMP_EVERY)
+        fail($sformatf("flow %0d.%0d made no drop in %0d cycles", fl / FLOWS, fl % FLOWS, cyc - t0));
+    end
+    c = corr_cyc[fl];
+  endtask
+
+  // Flow 2.0 plays about 80 samples above a loop target of JUMP_TARGET with
+  // KP at 15, so that its rate stays at the limit and it drops exactly every
+  // JUMP_EVERY visits. The plan below counts from the cycle x in which a drop
+  // shows on the pins: the visit that started it took up its flow at x - 15,
+  // and the visit that decides the next drop comes 15 visits later. One load
+  // skips slot 4 half-way between two drops, while flow 0.2 plays with its
+  // loop off, and a later one repeats slot 2 right after a deciding visit, so
+  // that the visits of flow 0 come 5 and then 7 cycles apart. Both slots leave
+  // flows 0 to 2 their own visits and tags. The drop must still start at the
+  // flow's next visit, and flow 0.2 must make no correction.
+  task automatic loop_across_jumps();
+    localparam int FL_LOOP = 2 * FLOWS;
+    localparam int FL_OFF  = 2;
+    longint due;
+    longint land;
+    longint lin;
+    longint x;
+    fset_t  used;
+    int     first;
+    int     gap;
+    watchdog = cyc + 8000;
+    boot();
+    flow_stats_reset();
+    used = per_part(32'h0001_0004);
+    streams(0, 16'h0004);
+    streams(2, 16'h0001);
+    cmd_write(a_flow(0, FL_OFF, R_TARGET_FILL), 12);
+    cmd_write(a_flow(2, 0, R_TARGET_FILL), JUMP_FILL);
+    cmd_write(a_part(0, R_LOOP), 32'h000);
+    cmd_write(a_part(2, R_LOOP), 32'h10F);
+    routes_own();
+    cfg_apply();
+
+    // landing time
+    due = cyc + 16;
+    timed_load(ref_now(due) + TAG_SPAN / 2, 32'h10F, 32'h10F, due);
+    land = jump_cyc - due;
+
+    // drops at the rate limit
+    probe_on[FL_LOOP] = 1'b1;
+    void'(plan_nominal(2, 0, 64'd50_000_000, 16, cyc + 16, 22));
+    wait_state(fl_bit(2, 0), FS_LOCKED, 1500, "playing");
+    cmd_write(a_flow(2, 0, R_TARGET_FILL), JUMP_TARGET);
+    cfg_apply();
+    wait_drop(FL_LOOP, x);
+    first = probe_cv[FL_LOOP].size();
+    wait_drop(FL_LOOP, x);
+
+    // skip slot 4 while flow 0.2 plays
+    send_now(data_packet(0, FL_OFF, 64'd30_000_000, 64, fl_seed[FL_OFF], PO_ACCEPT, 0));
+    wait_state(fl_bit(0, FL_OFF), FS_LOCKED, 400, "playing");
+    wait_drop(FL_LOOP, x);
+    due = x + 46 - land;
+    while (due < cyc + 2)
+      due += FLOWS;
+    if (due > x + 70 - land)
+      fail($sformatf("landing time %0d cycles leaves no room to skip a slot between two drops", land));
+    lin = ref_now(due + land - (PLAY_EXP + lref + 1)) + 1;
+    if ((lin - 1) % FLOWS != 4)
+      fail($sformatf("the planned load skips slot %0d, not slot 4", (lin - 1) % FLOWS));
+    timed_load(lin % ((longint'(1) << TIME_BITS) * FLOWS), 32'h10F, 32'h10F, due);
+    if (jump_step != 1)
+      fail($sformatf("the REF_TIME load skipped %0d slots, planned 1", jump_step));
+    wait_state(fl_bit(0, FL_OFF), FS_SILENT, 600, "drained");
+
+    // repeat slot 2 right after the visit that decides a drop
+    wait_drop(FL_LOOP, x);
+    due = x + 87 - land;
+    while (due < cyc + 2)
+      due += FLOWS * JUMP_EVERY;
+    lin = ref_now(due + land - (PLAY_EXP + lref + 1)) - 1;
+    if (lin % FLOWS != 2)
+      fail($sformatf("the planned load repeats slot %0d, not slot 2", lin % FLOWS));
+    timed_load(lin % ((longint'(1) << TIME_BITS) * FLOWS), 32'h10F, 32'h10F, due);
+    if (jump_step != TAG_SPAN - 1)
+      fail($sformatf("the REF_TIME load moved the tags by %0d slots, planned a repeat", jump_step + 1));
+    wait_drop(FL_LOOP, x);
+    wait_drop(FL_LOOP, x);
+
+    if (n_ins[FL_LOOP] != 0 || n_drop[FL_OFF] + n_ins[FL_OFF] != 0)
+      fail($sformatf("flow 2.0 made %0d inserts and flow 0.2 %0d corrections, expected none", n_ins[FL_LOOP],
+                     n_drop[FL_OFF] + n_ins[FL_OFF]));
+    for (int i = first + 1; i < probe_cv[FL_LOOP].size(); i++) begin
+      /*verilator unroll_disable*/
+      gap = probe_cv[FL_LOOP][i] - probe_cv[FL_LOOP][i - 1];
+      if (gap != JUMP_EVERY)
+        fail($sformatf("flow 2.0 drops %0d visits apart across the loads, expected %0d", gap, JUMP_EVERY));
+    end
+    note($sformatf("check loop across a skipped and a repeated slot: %0d drops %0d visits apart, none on flow 0.2",
+                   probe_cv[FL_LOOP].size() - first, JUMP_EVERY));
+
+    wait_all_sent();
+    wait_state(used, FS_SILENT, 2000, "drained");
+    wait_cycles(16);
+    check_counters("jump counters", used);
+  endtask
+
+  // Flow 2.0 waits unaligned with KP at 15 and LOOP bit 8 at 0 for more than
+  // 32 visits, so that an accumulator that summed at them would now be
+  // saturated. One packet then sets bit 8 and loads REF_TIME twice, five
+  // cycles apart, each time skipping slot 4, so that three visits of the flow
+  // come 5 cycles apart. Ignored commands set the spacing, as commands run
+  // one a cycle. An aligning header is timed so that the first of the three
+  // visits is still unaligned and the second one is the flow's first, and
+  // the flow must then wait its target without a correction. The header's
+  // lead ALIGN_LAG sits in the middle of the five cycles that meet this.
+  localparam int ALIGN_TARGET = 40;
+  localparam int ALIGN_LAG    = 7;
+
+  task automatic align_across_jumps();
+    localparam int FL_LOOP = 2 * FLOWS;
+    longint due;
+    longint land;
+    longint first;
+    longint lin;
+    longint start_lin;
+    longint start_cyc;
+    int     id;
+    watchdog = cyc + 4000;
+    boot();
+    flow_stats_reset();
+    streams(2, 16'h0001);
+    cmd_write(a_flow(2, 0, R_TARGET_FILL), ALIGN_TARGET);
+    cmd_write(a_part(2, R_LOOP), 32'h00F);
+    routes_own();
+    cfg_apply();
+
+    // landing time, and more than 32 unaligned visits
+    due = cyc + 16;
+    timed_load(ref_now(due) + TAG_SPAN / 2, 32'h00F, 32'h00F, due);
+    land = jump_cyc - due;
+    wait_cycles(FLOWS * 40);
+
+    // the first load falls in the cycle that takes up the flow's visit
+    due = cyc + 16;
+    first = due + land - (PLAY_EXP + lref + 1) + 6;
+    while (ref_now(first) % FLOWS != 4) begin
+      due++;
+      first++;
+    end
+    lin = ref_now(first) + 1;
+    start_lin = ref_now(cyc);
+    start_cyc = cyc;
+    cmd_write(a_part(2, R_LOOP), 32'h10F);
+    for (int i = 1; i < 6 + FLOWS; i++) begin
+      /*verilator unroll_disable*/
+      if (i == 6 || i == 6 + FLOWS - 1) begin
+        cmd_write(A_REF_TIME, {28'(lin / FLOWS), 4'(lin % FLOWS)});
+        lin = (lin + FLOWS) % ((longint'(1) << TIME_BITS) * FLOWS);
+      end else begin
+        cmd_buf.push_back({2'b00, 30'(rnd())});
+        cmd_buf.push_back(rnd());
+      end
+    end
+    tag_free = 1'b1;
+    void'(cfg_flush(1'b0, due));
+    id = data_packet(2, 0, 64'd20_000_000, 16, fl_seed[FL_LOOP], PO_ACCEPT, first + 1 - ALIGN_LAG);
+    send_at(id);
+    cfg_wait();
+    cmd_write(a_part(2, R_LOOP), 32'h008);
+    cfg_apply();
+    wait_cycles(16);
+    jump_pend = 1'b0;
+    tag_v     = 1'b0;
+    tag_free  = 1'b0;
+    anchor(1'b0);
+    if ((anc_lin - start_lin - (anc_cyc - start_cyc)) % TAG_SPAN != 2)
+      fail($sformatf("the two REF_TIME loads moved the counter by %0d slots, planned 2",
+                     (anc_lin - start_lin - (anc_cyc - start_cyc)) % TAG_SPAN));
+    note($sformatf("check alignment across two loads: header taken %0d cycles ahead of the first load",
+                   first - pk_hcyc[id]));
+
+    wait_all_sent();
+    wait_state(fl_bit(2, 0), FS_LOCKED, 600, "playing");
+    wait_state(fl_bit(2, 0), FS_SILENT, 600, "drained");
+    wait_cycles(16);
+    check_counters("alignment counters", fl_bit(2, 0));
+  endtask
+
+  // ==========================================================================
+  // Test: slot skipped while flows play
+  // ==========================================================================
+
+  localparam int SKIP_SLOT = 3;
+
+  // one REF_TIME write in a packet that leaves at cycle due
+  task automatic ref_jump(input longint lin, input longint due);
+    longint t0;
+    cmd_write(A_REF_TIME, {28'(lin / FLOWS), 4'(lin % FLOWS)});
+    void'(cfg_flush(1'b0, due));
+    t0 = cyc;
+    while (jump_pend) begin
+      @(posedge clk);
+      if (cyc - t0 > 100)
+        fail($sformatf("no tag jump to %0d after the timed REF_TIME write", jump_to));
+    end
+    cfg_wait();
+    anchor(1'b0);
+  endtask
+
+  // Every flow plays with its loop off, and one load skips slot SKIP_SLOT
+  // in the middle of the streams. Only the cycles that the load may disturb
+  // go unchecked, and every later sample must follow the visit model.
+  task automatic t_refload_skip();
+    longint c0;
+    longint due;
+    longint land;
+    longint lin;
+    watchdog = cyc + 12000;
+    boot();
+    flow_stats_reset();
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      streams(p, EVERY);
+      cmd_write(a_part(p, R_LOOP), 32'h000);
+    end
+    routes_own();
+    cfg_apply();
+
+    // landing time
+    due = cyc + 16;
+    ref_jump(ref_now(due) + TAG_SPAN / 2, due);
+    land = jump_cyc - due;
+
+    c0 = cyc + 16;
+    for (int p = 0; p < 4; p++)
+      for (int f = 0; f < FLOWS; f++)
+        void'(plan_nominal(p, f, 64'd40_000_000 + longint'(p * FLOWS + f) * 999_331, 32, c0 + 32 * f + 8 * p, 10));
+    wait_state('1, FS_LOCKED, 1500, "playing");
+    wait_cycles(FLOWS * 24);
+
+    // skip one slot
+    due = cyc + 16;
+    lin = ref_now(due + land - (PLAY_EXP + lref + 1));
+    while (lin % FLOWS != SKIP_SLOT) begin
+      due++;
+      lin++;
+    end
+    ref_jump((lin + 1) % ((longint'(1) << TIME_BITS) * FLOWS), due);
+    if (jump_step != 1)
+      fail($sformatf("the REF_TIME load skipped %0d slots, planned 1", jump_step));
+    note($sformatf("REF_TIME load skipped slot %0d at cycle %0d while every flow plays", SKIP_SLOT, jump_cyc));
+
+    wait_all_sent();
+    wait_state('1, FS_SILENT, 2000, "drained");
+    wait_cycles(16);
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      if (locks[fl] != 1)
+        fail($sformatf("flow %0d.%0d started %0d times, expected once", fl / FLOWS, fl % FLOWS, locks[fl]));
+    end
+    check_counters("skip counters", '1);
+    check_samples(5000);
+  endtask
+
+  // ==========================================================================
+  // Test: correction across a shortened visit interval
+  // ==========================================================================
+
+  // Flow 2.0 drops every JUMP_EVERY visits at the rate limit, as in the
+  // phase with a skipped and a repeated slot. Two loads then skip slot 4
+  // next to a visit that decides a drop, so that one visit interval of the
+  // flow is 5 cycles. The first load cuts the interval that follows the
+  // deciding visit and the second the interval that ends at it. Either way
+  // the drop must start at the flow's visit after the deciding one. That
+  // visit falls in the cycles the load may disturb, so the model starts the
+  // drop itself and the pins are compared from a later step on. The deciding
+  // visit shows on the pins 90 cycles after a drop, so a jump of the tags
+  // 94 cycles after it cuts the interval after that visit and one 88 cycles
+  // after it the interval before.
+  localparam int LOST_AHEAD[2] = '{94, 88};
+
+  task automatic t_refload_lost();
+    localparam int FL_LOOP = 2 * FLOWS;
+    longint due;
+    longint land;
+    longint lin;
+    longint x;
+    longint planned;
+    int     first;
+    int     gap;
+    string  side;
+    watchdog = cyc + 8000;
+    boot();
+    flow_stats_reset();
+    streams(2, 16'h0001);
+    cmd_write(a_flow(2, 0, R_TARGET_FILL), JUMP_FILL);
+    cmd_write(a_part(2, R_LOOP), 32'h10F);
+    routes_own();
+    cfg_apply();
+
+    // landing time
+    due = cyc + 16;
+    timed_load(ref_now(due) + TAG_SPAN / 2, 32'h10F, 32'h10F, due);
+    land = jump_cyc - due;
+
+    // drops at the rate limit
+    probe_on[FL_LOOP] = 1'b1;
+    void'(plan_nominal(2, 0, 64'd50_000_000, 16, cyc + 16, 22));
+    wait_state(fl_bit(2, 0), FS_LOCKED, 1500, "playing");
+    cmd_write(a_flow(2, 0, R_TARGET_FILL), JUMP_TARGET);
+    cfg_apply();
+    wait_drop(FL_LOOP, x);
+    first = probe_cv[FL_LOOP].size();
+
+    // skip slot 4 after and before the deciding visit
+    for (int n = 0; n < 2; n++) begin
+      /*verilator unroll_disable*/
+      wait_drop(FL_LOOP, x);
+      planned = last_corr[FL_LOOP] + JUMP_EVERY;
+      due = x + LOST_AHEAD[n] - land;
+      lin = ref_now(due + land - (PLAY_EXP + lref + 1)) + 1;
+      if ((lin - 1) % FLOWS != 4)
+        fail($sformatf("the planned load skips slot %0d, not slot 4", (lin - 1) % FLOWS));
+      drop_due[FL_LOOP] = planned;
+      side = (n == 0) ? "after" : "before";
+      note($sformatf("REF_TIME load due at cycle %0d skips slot 4 %s the deciding visit, drop of flow 2.0 planned at its visit %0d",
+                     due, side, planned));
+      timed_load(lin % ((longint'(1) << TIME_BITS) * FLOWS), 32'h10F, 32'h10F, due);
+      if (jump_step != 1)
+        fail($sformatf("the REF_TIME load skipped %0d slots, planned 1", jump_step));
+      wait_drop(FL_LOOP, x);
+    end
+    wait_drop(FL_LOOP, x);
+
+    if (n_ins[FL_LOOP] != 0)
+      fail($sformatf("flow 2.0 made %0d inserts, expected none", n_ins[FL_LOOP]));
+    for (int i = first + 1; i < probe_cv[FL_LOOP].size(); i++) begin
+      /*verilator unroll_disable*/
+      gap = probe_cv[FL_LOOP][i] - probe_cv[FL_LOOP][i - 1];
+      if (gap != JUMP_EVERY)
+        fail($sformatf("flow 2.0 drops %0d visits apart across the loads, expected %0d", gap, JUMP_EVERY));
+    end
+    note($sformatf("check corrections across shortened visit intervals: %0d drops %0d visits apart",
+                   probe_cv[FL_LOOP].size() - first, JUMP_EVERY));
+
+    wait_all_sent();
+    wait_state(fl_bit(2, 0), FS_SILENT, 2000, "drained");
+    wait_cycles(16);
+    check_counters("lost counters", fl_bit(2, 0));
   endtask
 
   // ==========================================================================
@@ -4019,7 +4425,8 @@ module jbs_tb;
     void'($value$plusargs("period_ns=%f", period_ns));
     bench_init();
     note($sformatf("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns));
-    if (!(test_name inside {"workload", "burst", "odd", "refwrap", "cfgnext", "restart", "statstall", "dup", "second", "reset_mid", "reset_min", "format"}))
+    if (!(test_name inside {"workload", "burst", "odd", "refwrap", "cfgnext", "restart", "statstall", "dup", "second", "reset_mid", "reset_min", "format",
+                         "refload_skip", "refload_lost"}))
       fail($sformatf("unknown test %s", test_name));
     bench_ready = 1'b1;
   end
@@ -4117,6 +4524,22 @@ module jbs_tb;
     wait (bench_ready);
     if (test_name == "format") begin
       t_format();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "refload_skip") begin
+      t_refload_skip();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "refload_lost") begin
+      t_refload_lost();
       pass();
     end
   end
