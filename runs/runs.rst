@@ -107,3 +107,8 @@ of 30 and 19 of 20. At commit 196915f, with the third ECO round as the
 final layout, it passed again from a fresh clone in 19 minutes, and at
 commit 3bf7820, with top-route-5, in 20 minutes with the same mutant
 counts.
+
+At commit c1c0dda, whose bench adds two phases to ``refwrap`` and two runs
+outside sign-off's list, the test command passed from a fresh clone in 17
+minutes (1,031 s), with ``NUM_CORES=4`` and the partition's mutants at 27
+of 30 and 15 of 20 in control, and the top's at 29 of 30 and 20 of 20.

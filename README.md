@@ -53,8 +53,8 @@ part=build/p2 --record` on the top after its last ECO round
 | Capacitance, slew, fanout | each pin's limit | met at both levels and every corner; top's worst capacitance 298.8 fF of 300 fF | part-route-2, top-route-5 |
 | Size, partition | plan 16,000 cells, limit 32,000 | 23,168 logic cells (25,029 synthesized) | part-route-2 |
 | Size, top | plan 14,000 cells, limit 28,000 | 20,009 synthesized cells | top-route-5 |
-| Coverage | 90% of lines and branches | top 99.2% and 98.6%, partition 98.8% and 98.1% | `--only coverage`, CI at 31aa432 |
-| Mutants | 26 of 30, 14 of 20 in control | top 27 of 30 and 19 of 20; partition 27 of 30 and 15 of 20 | `--only mutants`, CI at 31aa432 and 3bf7820 |
+| Coverage | 90% of lines and branches | top 99.2% and 98.6%, partition 98.8% and 98.1% | `--only coverage`, CI at c1c0dda |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 27 of 30 and 15 of 20 | `--only mutants`, CI at c1c0dda |
 
 ## What is closed and what is open
 
@@ -77,14 +77,36 @@ Open:
   `rst_n` one setup figure for any input slew, so the top's ECO rounds hold
   that path to a budget of their own, and sign-off sees it through the view
   alone (`runs/top_route.rst`, sections 7 and 10).
-* Three of the partition's mutants survive, judged unobservable at the
-  chip's ports: two registers without reset that reload before any use, and
-  a coverage edge that only packets under four samples could reach, which
-  the front end drops. The equivalence proof of a fourth (the gain
-  product's bit 3) sometimes reaches signoff's CPU limit of 20 s; it then
-  counts as a survivor, which leaves 26 of 30, still within the bar of 85%.
-  Before the bench caught the accumulator mutant (commit 2cca346) that case
-  left 25 and failed CI at commits b504b99 and ad7c59c.
+* A load of `REF_TIME` while flows play breaks the specification's bound
+  of 8 disturbed cycles (section 5.1 of the interface specification) in
+  two ways, which the bench runs `refload_skip` and `refload_lost` show
+  (`make refload-check`, outside sign-off's list of runs). A load that
+  skips slot s leaves flow s-1 of every partition one sample off for the
+  rest of its stream, and a load that shortens the visit interval that
+  ends at a deciding visit loses that visit's correction. The specification
+  means the reference time to be loaded once, before traffic starts, and
+  every listed run does so. The fix is an RTL change under the ECO rules of
+  the statement of work, not yet made; the row stands in `signoff/pending`.
+* Mutants that survive, each judged from the mutated netlist and the RTL
+  as not observable at the chip's ports:
+
+  | Level, draw | Mutant | Why no test sees it |
+  |---|---|---|
+  | partition, all | 3, `play_ref` never reset | it copies a register that reset clears, and its readers are held in reset over that edge |
+  | partition, all | 16, `d_flag` never reset | the same, with `e_candidate` as its reader |
+  | partition, all | 26, `e_de > 0` read as `> 1` | needs a four-sample packet whose end is first seen at its fourth sample, which the end test never gives |
+  | partition, control | 90, `xrun_q` clear stuck | acts only on an unaligned flow, whose ring address and fade flag are gated off, and every alignment clears it |
+  | partition, control | 93, `~e_error` inverted in `h_taken` | needs a header one cycle after the last end test, and the three header beats keep them 3 cycles apart |
+  | partition, control | 104, `a_valid` stuck at 1 | differs only for a slot of 6 or above, or in the first cycle after reset, for an unaligned flow |
+  | partition, control | 105, `cfg_rvalid` inverted | read data are zero outside a response, and the top merges each pair of partitions before the valid gate |
+  | partition, control | 108, `d_valid` stuck at 1 | the valid chain is high once the pipeline has filled, and all go bits are 0 before that |
+  | top, all | 24, `u_part0` `c_valid` stuck at 1 | the same as 108 |
+
+  The equivalence proof of partition mutant 5 (the gain product's bit 3)
+  sometimes reaches signoff's CPU limit of 20 s; it then counts as a
+  survivor, which leaves 26 of 30, still within the bar of 85%. Before the
+  bench caught the accumulator mutant (commit 2cca346) that case left 25
+  and failed CI at commits b504b99 and ad7c59c.
 * `make gl-reset GL_DUT=part` fails on `scan_out`, which a partition does
   not gate (the chip's outputs are gated; `make gl-reset` passes on the
   routed top).
@@ -119,9 +141,9 @@ repeated by the project's own scripts.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: installs what it needs and runs `make ci` (17 to 20 minutes from an empty build folder; passed at 31aa432, 196915f, e4f2d32 and 3bf7820, failed at ad7c59c on the partition's mutant count, see Open) |
+| `bash .ci/run` | the test command: installs what it needs and runs `make ci` (17 to 20 minutes from an empty build folder; passed at 31aa432, 196915f, e4f2d32, 3bf7820 and c1c0dda, failed at ad7c59c on the partition's mutant count, see Open) |
 | `make ci` | the model self-test; sign-off checks lock, design, bench, coverage and mutants at both levels; the partition through placement with its checks; `signoff run --early` at both levels; the top through placement and the floorplan checks, also on a deliberately wrong floorplan |
-| `make signoff` | both levels from a clean checkout to GDS, each level's whole sign-off run, and the own checks below |
+| `make signoff` | from a clean checkout, in three steps of two jobs: the partition to GDS and its views; the top to GDS beside the partition's whole sign-off run; the top's whole sign-off run beside the own checks below |
 | `make part-place`, `part-cts`, `part-grt`, `part-route`, `part-routed`, `part-final` | partition stages: synthesis to placement (own scripts), then ORFS clock tree, routing and GDS, then the ECO on sign-off's parasitics |
 | `make part-abstract top-place top-final` | partition views (one session a corner), then the top through placement and on to GDS, with seven ECO rounds on sign-off's parasitics and timing reports |
 | `make top-eco-split` | a trial ECO round that splits long nets, which broke the limits (`runs/top_route.rst`, section 7) |
@@ -130,6 +152,7 @@ repeated by the project's own scripts.
 | `make gl-latency`, `gl-reset`, `scan-flush` | gate-level latencies, four-state reset simulation, scan flush through every chain |
 | `make tm2-check`, `sram-clock-check` | TopMetal2 wide-line spacing on the top's GDS, SRAM clocks ahead of their read-data flops |
 | `make flows-check` | lint and the 12 runs at `FLOWS` = 6, 8 and 10 |
+| `make refload-check` | the bench runs `refload_skip` and `refload_lost` (`REF_TIME` loads during traffic), which fail on the frozen RTL (see Open) |
 | `make model` | protocol model check with rumur (outside CI) |
 
 Each own check has a target that feeds it a deliberately bad input and
