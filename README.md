@@ -84,9 +84,21 @@ Open:
   skips slot s leaves flow s-1 of every partition one sample off for the
   rest of its stream, and a load that shortens the visit interval that
   ends at a deciding visit loses that visit's correction. The specification
-  means the reference time to be loaded once, before traffic starts, and
-  every listed run does so. The fix is an RTL change under the ECO rules of
-  the statement of work, not yet made; the row stands in `signoff/pending`.
+  means the reference time to be loaded once, before traffic starts. The
+  listed run `refwrap` also loads it while flows play, but only at points
+  where the frozen RTL keeps the bound. Both come from the scheduler, which takes up a
+  flow's visit some cycles ahead of its grant, from the slot that it
+  predicts. After a load that skips slot s, the prediction leaves out flow
+  s-1 and gives flow s an extra visit, where the specification skips flow s
+  alone, and the read pointer, which follows visits and not the reference
+  time, keeps the error. A decision reaches the pending-correction bits 6
+  cycles after its take-up, so a visit 5 cycles later misses it, and the
+  next decision overwrites it while the rate accumulator has been stepped.
+  A candidate change to the scheduler (`eco/refload.patch`, about 10 flops
+  a partition) makes both runs and the twelve listed runs pass at
+  `FLOWS` = 6 in RTL simulation; a repeated slot still loses one visit. It
+  is not laid out, and `make` does not apply it. The row stands in
+  `signoff/pending`.
 * Mutants that survive, each judged from the mutated netlist and the RTL
   as not observable at the chip's ports:
 
