@@ -153,10 +153,13 @@ $(TOP_BUILD)/routed.odb: $(TOP_STAMPS)/routed
 # to eco8), then the flow's report and GDS steps run again.
 TOP_ECO := $(TOP_BUILD)/eco
 
+# A round's input misses the limits that the round mends, so sign-off's
+# verdict on it can be FAIL (exit 1). Only its reports are read, and the
+# round stops on a configuration error (exit 2) or a missing report.
 top_eco = \
 	rm -rf $(TOP_ECO)/$(2) && mkdir -p $(TOP_ECO)/$(2) && \
-	signoff run signoff/jbs_top.toml -D part=$(TOP_PART_DIR) -D stage=$(1) \
-	  --only $(if $(filter signoff,$(5)),timing,parasitics) --out $(TOP_ECO)/$(2) && \
+	{ signoff run signoff/jbs_top.toml -D part=$(TOP_PART_DIR) -D stage=$(1) \
+	  --only $(if $(filter signoff,$(5)),timing,parasitics) --out $(TOP_ECO)/$(2) || [ $$? -eq 1 ]; } && \
 	$(TOP_ENV) ECO_SPEF_DIR=$(abspath $(TOP_ECO))/$(2)/parasitics TOP_PART_DIR=$(abspath $(TOP_PART_DIR)) \
 	  ECO_IN=$(abspath $(TOP_BUILD))/$(1).odb ECO_OUT=$(abspath $(TOP_BUILD))/$(2).odb ECO_MARGIN=$(3) ECO_SPLIT=$(or $(5),off) \
 	  ECO_SPLIT_DIR=$(abspath $(TOP_ECO))/$(2) ECO_RESET_BUDGET=$(or $(6),off) ECO_RESET_DRIVE=$(or $(7),off) \
