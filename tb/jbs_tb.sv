@@ -1988,7 +1988,9 @@ module jbs_tb;
     check_counters("refwrap counters", '1);
     check_samples(15000);
     loop_across_load();
-    loop_across_jumps();
+    // drops at the rate limit need a fill 32 above the target all phase long, more than a 64-sample ring holds
+    if (RING >= 128)
+      loop_across_jumps();
     align_across_jumps();
     latency_figures();
   endtask
@@ -2015,7 +2017,7 @@ module jbs_tb;
       end
     end
     void'(cfg_flush(1'b0, due));
-    t0 = cyc;
+    t0 = (due > cyc) ? due : cyc;
     while (jump_pend) begin
       @(posedge clk);
       if (cyc - t0 > 100)
@@ -2160,10 +2162,11 @@ module jbs_tb;
   // shows on the pins: the visit that started it took up its flow at x - 15,
   // and the visit that decides the next drop comes 15 visits later. One load
   // skips slot 4 half-way between two drops, while flow 0.2 plays with its
-  // loop off, and a later one repeats slot 2 right after a deciding visit, so
-  // that the visits of flow 0 come 5 and then 7 cycles apart. Both slots leave
-  // flows 0 to 2 their own visits and tags. The drop must still start at the
-  // flow's next visit, and flow 0.2 must make no correction.
+  // loop off, and a later one repeats slot FLOWS - 4 right after a deciding
+  // visit, so that the visits of flow 0 come one cycle early and then one
+  // cycle late. Both slots leave flows 0 to 2 their own visits and tags. The
+  // drop must still start at the flow's next visit, and flow 0.2 must make no
+  // correction.
   task automatic loop_across_jumps();
     localparam int FL_LOOP = 2 * FLOWS;
     localparam int FL_OFF  = 2;
@@ -2206,10 +2209,10 @@ module jbs_tb;
     send_now(data_packet(0, FL_OFF, 64'd30_000_000, 64, fl_seed[FL_OFF], PO_ACCEPT, 0));
     wait_state(fl_bit(0, FL_OFF), FS_LOCKED, 400, "playing");
     wait_drop(FL_LOOP, x);
-    due = x + 46 - land;
+    due = x + 7 * FLOWS + 4 - land;
     while (due < cyc + 2)
       due += FLOWS;
-    if (due > x + 70 - land)
+    if (due > x + 11 * FLOWS + 4 - land)
       fail($sformatf("landing time %0d cycles leaves no room to skip a slot between two drops", land));
     lin = ref_now(due + land - (PLAY_EXP + lref + 1)) + 1;
     if ((lin - 1) % FLOWS != 4)
@@ -2219,14 +2222,14 @@ module jbs_tb;
       fail($sformatf("the REF_TIME load skipped %0d slots, planned 1", jump_step));
     wait_state(fl_bit(0, FL_OFF), FS_SILENT, 600, "drained");
 
-    // repeat slot 2 right after the visit that decides a drop
+    // repeat slot FLOWS - 4 right after the visit that decides a drop
     wait_drop(FL_LOOP, x);
-    due = x + 87 - land;
+    due = x + 15 * FLOWS - 3 - land;
     while (due < cyc + 2)
       due += FLOWS * JUMP_EVERY;
     lin = ref_now(due + land - (PLAY_EXP + lref + 1)) - 1;
-    if (lin % FLOWS != 2)
-      fail($sformatf("the planned load repeats slot %0d, not slot 2", lin % FLOWS));
+    if (lin % FLOWS != FLOWS - 4)
+      fail($sformatf("the planned load repeats slot %0d, not slot %0d", lin % FLOWS, FLOWS - 4));
     timed_load(lin % ((longint'(1) << TIME_BITS) * FLOWS), 32'h10F, 32'h10F, due);
     if (jump_step != TAG_SPAN - 1)
       fail($sformatf("the REF_TIME load moved the tags by %0d slots, planned a repeat", jump_step + 1));
@@ -3716,8 +3719,13 @@ module jbs_tb;
     fset_t       every;
 
     // one long packet on every flow of partition 0 but the idle one
-    played = per_part(32'(EVERY & ~(16'd1 << SCAN_IDLE)));
-    every  = per_part(32'(EVERY));
+    played = '0;
+    every  = '0;
+    for (int f = 0; f < FLOWS; f++) begin
+      /*verilator unroll_disable*/
+      every[f]  = 1'b1;
+      played[f] = (f != SCAN_IDLE);
+    end
     for (int f = 0; f < FLOWS; f++) begin
       /*verilator unroll_disable*/
       if (f != SCAN_IDLE)
@@ -3817,8 +3825,12 @@ module jbs_tb;
   // pointer take the values of the visits passing by. With every flow playing
   // one packet from one start time, that end falls well short of the packet's
   // end, so each flow soon plays silence and counts an underrun at every visit
-  // until its samples run out.
-  localparam int COVER_LOST = 16;
+  // until its samples run out. A flow whose visit is still in the scheduler's
+  // pipeline when the window closes writes a fresh end if that visit extends
+  // its coverage. The check spares no flow, since a spare would also hide an
+  // end gate without scan_en, so it fails where such a visit falls (FLOWS = 8).
+  localparam int COVER_LOST   = 16;
+  localparam int COVER_SPARED = 0;
 
   task automatic scan_cover_check();
     longint      c0;
@@ -3829,9 +3841,16 @@ module jbs_tb;
     logic [15:0] under_first[FLOWS];
     logic [15:0] under_dry[FLOWS];
     fset_t       every;
+    string       growth;
+    string       kept;
+    int          spared;
 
     // one long packet on every flow of partition 0, one start time for all
-    every = per_part(32'(EVERY));
+    every = '0;
+    for (int f = 0; f < FLOWS; f++) begin
+      /*verilator unroll_disable*/
+      every[f] = 1'b1;
+    end
     for (int f = 0; f < FLOWS; f++) begin
       /*verilator unroll_disable*/
       cmd_write(a_flow(0, f, R_TARGET_FILL), 16);
@@ -3887,17 +3906,23 @@ module jbs_tb;
         cmd_read(a_flow(0, f, R_UNDERRUN));
       end
       void'(cfg_flush());
+      growth = "";
+      kept   = "";
+      spared = 0;
       for (int f = 0; f < FLOWS; f++) begin
         /*verilator unroll_disable*/
         rsp_pop(a, d, c);
         under_dry[f] = d[15:0];
-        if (under_dry[f] - under_first[f] < 16'(COVER_LOST))
-          fail($sformatf("UNDERRUN[0][%0d] goes from %0d to %0d after the coverage window, so the flow kept its coverage",
-                         f, under_first[f], under_dry[f]));
+        if (under_dry[f] - under_first[f] < 16'(COVER_LOST)) begin
+          spared++;
+          kept = {kept, $sformatf(" UNDERRUN[0][%0d] %0d to %0d", f, under_first[f], under_dry[f])};
+        end
+        growth = {growth, $sformatf(" %0d", under_dry[f] - under_first[f])};
       end
-      note($sformatf("check scan: after the coverage window UNDERRUN[0][*] grows by %0d %0d %0d %0d %0d %0d",
-                     under_dry[0] - under_first[0], under_dry[1] - under_first[1], under_dry[2] - under_first[2],
-                     under_dry[3] - under_first[3], under_dry[4] - under_first[4], under_dry[5] - under_first[5]));
+      if (spared > COVER_SPARED)
+        fail($sformatf("%0d flows kept their coverage after the coverage window, at most %0d may:%s", spared,
+                       COVER_SPARED, kept));
+      note($sformatf("check scan: after the coverage window UNDERRUN[0][*] grows by%s", growth));
     end
 
     // a reset clears the counters

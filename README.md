@@ -61,7 +61,7 @@ part=build/p2 --record` on the top after its last ECO round
 Closed: the specification and interface (`doc/`), the design review, the
 reference model, the protocol model check, the RTL, frozen at commit f820730
 with the outlines above (`doc/specification.rst`, section 6.1), the
-testbench with its 12 runs at `FLOWS` = 6, 8 and 10, coverage, constraints
+testbench with its 12 runs at `FLOWS` = 6 (see Open for 8 and 10), coverage, constraints
 by mode, scan at both levels, the partition from synthesis to GDS with its
 ECO stage and its passing sign-off run, the top from synthesis to GDS with
 its ECO stage and its passing sign-off run, flat timing across both levels,
@@ -99,6 +99,16 @@ Open:
   `FLOWS` = 6 in RTL simulation; a repeated slot still loses one visit. It
   is not laid out, and `make` does not apply it. The row stands in
   `signoff/pending`.
+* `make flows-check` fails on `reset_mid` at `FLOWS` = 8. After the bench's
+  coverage window (`scan_en` high for 3 cycles in functional mode, which
+  the specification leaves open), flow 7 keeps its coverage
+  (`UNDERRUN[0][7]` stays at 83), because its visit is still in the
+  scheduler's pipeline when the window closes. The check spares no flow,
+  since a spare would also let a missing `scan_en` on an end gate pass
+  (partition control mutant 100). It failed at 8 and 10 since commit
+  89a6f29; at 10 the bench mapped flows 8 and 9 to partition 1, which is
+  mended. At 10 the `refwrap` phase with corrections across skipped slots
+  does not run, since its fill does not fit in a 64-sample ring.
 * Mutants that survive, each judged from the mutated netlist and the RTL
   as not observable at the chip's ports:
 
@@ -163,7 +173,7 @@ repeated by the project's own scripts.
 | `make flat-timing` | flat timing of top and partitions with both levels' SPEF, every mode and corner |
 | `make gl-latency`, `gl-reset`, `scan-flush` | gate-level latencies, four-state reset simulation, scan flush through every chain |
 | `make tm2-check`, `sram-clock-check` | TopMetal2 wide-line spacing on the top's GDS, SRAM clocks ahead of their read-data flops |
-| `make flows-check` | lint and the 12 runs at `FLOWS` = 6, 8 and 10 |
+| `make flows-check` | lint and the 12 runs at `FLOWS` = 6, 8 and 10 (`reset_mid` fails at 8, see Open) |
 | `make refload-check` | the bench runs `refload_skip` and `refload_lost` (`REF_TIME` loads during traffic), which fail on the frozen RTL (see Open) |
 | `make model` | protocol model check with rumur (outside CI) |
 
