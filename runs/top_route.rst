@@ -467,6 +467,63 @@ netlist differs only in the source paths of its attributes, and the
 global-route database in bytes only (the same 242,699 vias and 2,272,449
 um of wire). The top's floorplan, scan, power-grid, placement, clock-tree
 and global-route databases then came out identical to those of the final
-layout's own build. The run was in the top's detailed routing when this
-record was written, and it does not end within a working session.
+layout's own build. The run was stopped in the top's detailed routing
+at the end of that working session (section 12 has the next one).
 
+12. Rebuild from a clean checkout with 12 threads
+=================================================
+
+``make signoff`` now runs in three steps of two jobs each: the partition
+to GDS and its views, then the top to GDS beside the partition's whole
+sign-off run, then the top's whole sign-off run beside the own checks. It
+was started from a fresh clone of commit 814e2fd with an empty build folder
+and ``NUM_CORES=12``. The main build had run its stages with 4 to 12
+threads (the partition's with 7 and 10, the top's ECO rounds with 12, 8, 6
+and 4). Every database that the rebuild has written so far is the same,
+or differs in a few bytes from one whose next stage is the same, so the
+thread count does not change the result here.
+
+The table below compares the rebuild with the signed-off databases
+(part-route-2 and top-route-5). "Identical" is a byte compare. GDS files
+were compared with KLayout's ``strmcmp``, since their headers hold the
+date, and the SPEF with its date line left out.
+
+==============================  ==========  =====================================
+Stage                           Wall time   Against the signed-off database
+==============================  ==========  =====================================
+partition to placement          5 min       identical but 6 bytes of placement
+partition clock tree, grt       5 min       identical clock tree; grt 239 bytes
+partition detailed route        36 min      identical
+partition ECO, GDS, views       14 min      identical (GDS, SPEF, LEF, Liberty)
+top to global route             10 min      identical
+top detailed route              51 min      identical
+top ECO rounds 1, 2, 3, 5       130 min     identical
+==============================  ==========  =====================================
+
+Three faults of the flow's own make files came out of this run, none of
+which an earlier run had reached:
+
+* The second step stopped at the partition's sign-off target, whose
+  prerequisites had been read before the partition's variables were set
+  (``/final.odb``). The earlier, serial ``make signoff`` had the same
+  fault. Commit 4d16d09 reads ``flow/signoff.mk`` last.
+* The sixth ECO round stopped after sign-off's timing run on its input
+  ended SIGNOFF FAIL, on the capacitance misses that the round exists to
+  mend. When the round first ran, those misses stood in
+  ``signoff/pending``, so the verdict was OPEN and the exit code 0.
+  Commit 6cb89e6 lets a round go on after exit code 1, and stops it on a
+  configuration error or a missing report.
+* The partition's whole run was made by ``make signoff-part`` in the same
+  build folder at commit c1c0dda, beside the top's ECO rounds, in 56 min.
+  The rounds from the sixth on were resumed by ``make top-final`` at
+  commit 6cb89e6, from the stamps that the first run left.
+
+The partition's whole run on the rebuilt partition ended as follows::
+
+    PASS  mutants      2 of 2 items passed, 639 s
+    PASS  lvs          11 of 11 items passed, 851 s
+    PASS  drc          3 of 3 items passed, 3355 s
+    SIGNOFF PASS jbs_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Its figures equal part-route-2's: setup +0.045 ns, hold +0.032 ns, IR drop
+0.110%, 0 DRC markers, mutants 27 of 30 and 15 of 20 in control.

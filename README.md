@@ -19,8 +19,9 @@ is routed with its four partitions and seven ECO rounds on sign-off's
 parasitics and reports (top-route-5), and its whole run ended SIGNOFF PASS
 with 30 checks passed, DRC and LVS among them. Setup and hold are met at
 every mode and corner, also in flat timing across both levels.
-`make signoff` has not yet run from a clean checkout in one piece (see
-Open).
+A rebuild by `make signoff` from a fresh clone has given the same
+databases at both levels so far, through the top's fifth ECO round, but
+has not run in one piece (see Open).
 
 ## Targets and results
 
@@ -132,19 +133,17 @@ Open:
 * `make gl-reset GL_DUT=part` fails on `scan_out`, which a partition does
   not gate (the chip's outputs are gated; `make gl-reset` passes on the
   routed top).
-* `make signoff` has not been run from a clean checkout in one piece. It
-  takes longer than a working session (the top's seven ECO rounds about 3.5
-  hours, its DRC deck about 3 hours), so each stage was run on its own in
-  the build folder. Every stage of both levels now runs again only when the
-  content of its inputs changes (content stamps in `build/*/stamps`), so a
-  fresh checkout over a kept build folder redoes only what changed; that
-  was tried by touching sources and by changing one script. A run of
-  `make signoff` from a fresh clone with an empty build folder rebuilt the
-  partition and its views bit for bit, and the top's databases through
-  global routing too, and had reached the top's detailed routing when this
-  was written (`runs/top_route.rst`, section 11). The third ECO round ran with `NUM_CORES=6` and the later
-  ones with `NUM_CORES=4`, which a rebuild should repeat, since the
-  router's result can depend on it.
+* `make signoff` has not run from a clean checkout in one piece. With
+  `NUM_CORES=12` its critical path is about 7.5 hours: the partition and
+  its views 1 hour, the top's flow and seven ECO rounds about 4 hours, and
+  the top's DRC deck about 2.5 hours, which is longer than a working
+  session. A run from a fresh clone with an empty build folder found three
+  faults in the make files, now mended, and was resumed from its content
+  stamps after each (`runs/top_route.rst`, section 12). Every database that
+  it has written is the same as the signed-off one, though the main build ran
+  with 4 to 12 threads, and its partition ended SIGNOFF PASS in the same
+  folder. The top's whole run on the rebuilt layout had not ended when this
+  was written.
 * The SRAM clock check (`make sram-clock-check`) follows only read-data
   flops that an SRAM output drives directly.
 * The `shift`-mode setup of `scan_en` is cut in the flow's own timing only;
