@@ -112,3 +112,5 @@ At commit c1c0dda, whose bench adds two phases to ``refwrap`` and two runs
 outside sign-off's list, the test command passed from a fresh clone in 17
 minutes (1,031 s), with ``NUM_CORES=4`` and the partition's mutants at 27
 of 30 and 15 of 20 in control, and the top's at 29 of 30 and 20 of 20.
+At commit c849d75, whose bench runs at ``FLOWS`` = 8 and 10 again, it
+passed in 16 minutes (981 s) with the same figures.

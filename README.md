@@ -20,7 +20,7 @@ parasitics and reports (top-route-5), and its whole run ended SIGNOFF PASS
 with 30 checks passed, DRC and LVS among them. Setup and hold are met at
 every mode and corner, also in flat timing across both levels.
 A rebuild by `make signoff` from a fresh clone has given the same
-databases at both levels so far, through the top's fifth ECO round, but
+databases at both levels so far, through the top's sixth ECO round, but
 has not run in one piece (see Open).
 
 ## Targets and results
@@ -54,8 +54,8 @@ part=build/p2 --record` on the top after its last ECO round
 | Capacitance, slew, fanout | each pin's limit | met at both levels and every corner; top's worst capacitance 298.8 fF of 300 fF | part-route-2, top-route-5 |
 | Size, partition | plan 16,000 cells, limit 32,000 | 23,168 logic cells (25,029 synthesized) | part-route-2 |
 | Size, top | plan 14,000 cells, limit 28,000 | 20,009 synthesized cells | top-route-5 |
-| Coverage | 90% of lines and branches | top 99.2% and 98.6%, partition 98.8% and 98.1% | `--only coverage`, CI at c1c0dda |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 27 of 30 and 15 of 20 | `--only mutants`, CI at c1c0dda |
+| Coverage | 90% of lines and branches | top 99.2% and 98.6%, partition 98.8% and 98.1% | `--only coverage`, CI at c849d75 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 27 of 30 and 15 of 20 | `--only mutants`, CI at c849d75 |
 
 ## What is closed and what is open
 
@@ -162,7 +162,7 @@ repeated by the project's own scripts.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: installs what it needs and runs `make ci` (17 to 20 minutes from an empty build folder; passed at 31aa432, 196915f, e4f2d32, 3bf7820 and c1c0dda, failed at ad7c59c on the partition's mutant count, see Open) |
+| `bash .ci/run` | the test command: installs what it needs and runs `make ci` (17 to 20 minutes from an empty build folder; passed at 31aa432, 196915f, e4f2d32, 3bf7820, c1c0dda and c849d75, failed at ad7c59c on the partition's mutant count, see Open) |
 | `make ci` | the model self-test; sign-off checks lock, design, bench, coverage and mutants at both levels; the partition through placement with its checks; `signoff run --early` at both levels; the top through placement and the floorplan checks, also on a deliberately wrong floorplan |
 | `make signoff` | from a clean checkout, in three steps of two jobs: the partition to GDS and its views; the top to GDS beside the partition's whole sign-off run; the top's whole sign-off run beside the own checks below |
 | `make part-place`, `part-cts`, `part-grt`, `part-route`, `part-routed`, `part-final` | partition stages: synthesis to placement (own scripts), then ORFS clock tree, routing and GDS, then the ECO on sign-off's parasitics |
