@@ -501,7 +501,7 @@ top ECO rounds 1, 2, 3, 5       130 min     identical
 top ECO round 6 (resumed)       17 min      identical
 ==============================  ==========  =====================================
 
-Three faults of the flow's own make files came out of this run, none of
+Two faults of the flow's own make files came out of this run, neither of
 which an earlier run had reached:
 
 * The second step stopped at the partition's sign-off target, whose
@@ -514,10 +514,12 @@ which an earlier run had reached:
   ``signoff/pending``, so the verdict was OPEN and the exit code 0.
   Commit 6cb89e6 lets a round go on after exit code 1, and stops it on a
   configuration error or a missing report.
-* The partition's whole run was made by ``make signoff-part`` in the same
-  build folder at commit c1c0dda, beside the top's ECO rounds, in 56 min.
-  The rounds from the sixth on were resumed by ``make top-final`` at
-  commit 6cb89e6, from the stamps that the first run left.
+
+After each, the run went on in the same build folder from the stamps that
+it had left. The partition's whole run was made by ``make signoff-part``
+at commit c1c0dda, beside the top's ECO rounds, in 56 min. The rounds from
+the sixth on were made by ``make top-final`` at commit 6cb89e6, and the
+third step by ``make -j2 -k signoff-top own-checks``.
 
 The partition's whole run on the rebuilt partition ended as follows::
 
