@@ -498,7 +498,7 @@ partition ECO, GDS, views       14 min      identical (GDS, SPEF, LEF, Liberty)
 top to global route             10 min      identical
 top detailed route              51 min      identical
 top ECO rounds 1, 2, 3, 5       130 min     identical
-top ECO round 6 (resumed)       17 min      identical
+top ECO rounds 6, 7 (resumed)   30 min      identical
 ==============================  ==========  =====================================
 
 Two faults of the flow's own make files came out of this run, neither of

@@ -20,7 +20,7 @@ parasitics and reports (top-route-5), and its whole run ended SIGNOFF PASS
 with 30 checks passed, DRC and LVS among them. Setup and hold are met at
 every mode and corner, also in flat timing across both levels.
 A rebuild by `make signoff` from a fresh clone has given the same
-databases at both levels so far, through the top's sixth ECO round, but
+databases at both levels so far, through the top's seventh ECO round, but
 has not run in one piece (see Open).
 
 ## Targets and results
