@@ -498,7 +498,8 @@ partition ECO, GDS, views       14 min      identical (GDS, SPEF, LEF, Liberty)
 top to global route             10 min      identical
 top detailed route              51 min      identical
 top ECO rounds 1, 2, 3, 5       130 min     identical
-top ECO rounds 6, 7 (resumed)   30 min      identical
+top ECO rounds 6 to 8           42 min      identical
+top report and GDS (6_final)    2 min       identical database, GDS, netlist
 ==============================  ==========  =====================================
 
 Two faults of the flow's own make files came out of this run, neither of

@@ -19,9 +19,9 @@ is routed with its four partitions and seven ECO rounds on sign-off's
 parasitics and reports (top-route-5), and its whole run ended SIGNOFF PASS
 with 30 checks passed, DRC and LVS among them. Setup and hold are met at
 every mode and corner, also in flat timing across both levels.
-A rebuild by `make signoff` from a fresh clone has given the same
-databases at both levels so far, through the top's seventh ECO round, but
-has not run in one piece (see Open).
+A rebuild by `make signoff` from a fresh clone gave the same databases at
+both levels, down to the top's final database, GDS and netlist, but has
+not run in one piece (see Open).
 
 ## Targets and results
 
@@ -140,7 +140,7 @@ Open:
   session. A run from a fresh clone with an empty build folder found two
   faults in the make files, now mended, and was resumed from its content
   stamps after each (`runs/top_route.rst`, section 12). Every database that
-  it has written is the same as the signed-off one, though the main build ran
+  it wrote is the same as the signed-off one, though the main build ran
   with 4 to 12 threads, and its partition ended SIGNOFF PASS in the same
   folder. The top's whole run on the rebuilt layout had not ended when this
   was written.
