@@ -21,7 +21,11 @@ signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 refload-check:
 	OUT=$(abspath build/refload) FLOWS_LIST=6 TESTS="test=refload_skip test=refload_lost" scripts/flows_check.sh
 
-own-checks: flows-check refload-check scan-flush gl-reset gl-latency flat-timing tm2-check sram-clock-check
+# Flat timing reads the parasitics of the top's sign-off run, so make
+# signoff runs it after that run and the other own checks beside it
+OWN_CHECKS := flows-check refload-check scan-flush gl-reset gl-latency tm2-check sram-clock-check
+
+own-checks: $(OWN_CHECKS) flat-timing
 
 # SRAM clocks ahead of their read-data flops, on the partition's sign-off
 # parasitics at the slow and fast corners
@@ -35,13 +39,13 @@ sram-clock-check:
 # From a clean checkout, in three steps, each of two jobs at most:
 #   1. the partition to GDS, then its LEF and three timing views
 #   2. the top to GDS, beside the partition's sign-off run
-#   3. the top's sign-off run, beside the own checks
+#   3. the top's sign-off run, beside the own checks, then flat timing
 # Steps 2 and 3 go on with the other job when one fails. The flow's ORFS
 # stages run in a clean environment, so they do not inherit -j.
 signoff:
 	$(MAKE) -j2 part-abstract
 	$(MAKE) -j2 -k top-final signoff-part
-	$(MAKE) -j2 -k signoff-top own-checks
+	$(MAKE) -j2 -k signoff-top $(OWN_CHECKS); status=$$?; $(MAKE) flat-timing && exit $$status
 
 # ----------------------------------------------------------------------------
 # Layout pictures for runs/

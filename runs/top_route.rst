@@ -502,7 +502,7 @@ top ECO rounds 6 to 8           42 min      identical
 top report and GDS (6_final)    2 min       identical database, GDS, netlist
 ==============================  ==========  =====================================
 
-Two faults of the flow's own make files came out of this run, neither of
+Three faults of the flow's own make files came out of this run, none of
 which an earlier run had reached:
 
 * The second step stopped at the partition's sign-off target, whose
@@ -515,6 +515,10 @@ which an earlier run had reached:
   ``signoff/pending``, so the verdict was OPEN and the exit code 0.
   Commit 6cb89e6 lets a round go on after exit code 1, and stops it on a
   configuration error or a missing report.
+* In the third step, flat timing ran beside the top's sign-off run and
+  stopped on its missing netlist and parasitics, which that run writes in
+  its first minutes. It was run again once they were written, and the
+  next commit runs it after the top's run.
 
 After each, the run went on in the same build folder from the stamps that
 it had left. The partition's whole run was made by ``make signoff-part``

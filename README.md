@@ -137,7 +137,7 @@ Open:
   `NUM_CORES=12` its critical path is about 7.5 hours: the partition and
   its views 1 hour, the top's flow and seven ECO rounds about 4 hours, and
   the top's DRC deck about 2.5 hours, which is longer than a working
-  session. A run from a fresh clone with an empty build folder found two
+  session. A run from a fresh clone with an empty build folder found three
   faults in the make files, now mended, and was resumed from its content
   stamps after each (`runs/top_route.rst`, section 12). Every database that
   it wrote is the same as the signed-off one, though the main build ran
