@@ -535,3 +535,31 @@ The partition's whole run on the rebuilt partition ended as follows::
 
 Its figures equal part-route-2's: setup +0.045 ns, hold +0.032 ns, IR drop
 0.110%, 0 DRC markers, mutants 27 of 30 and 15 of 20 in control.
+
+The third step ran at commit 2393038, whose design, flow and bench equal
+those of the commit that records this. The top's whole run on the rebuilt
+layout passed every check up to LVS (27 checks, with frozen and rebuilt
+not applicable) in its first 18 minutes::
+
+    PASS  slack        42 of 42 items passed, 105 s
+    PASS  mutants      2 of 2 items passed, 693 s
+    PASS  ir           2 of 2 items passed, 699 s
+    PASS  lvs          10 of 10 items passed, 1074 s
+
+Its DRC deck, which took 2 h 33 min in top-route-5's run on the same GDS
+and found 0 markers there, was still running at the end of the working
+session, so this run has no verdict. The own checks on the rebuilt layout
+gave the following.
+
+==========================  ===================================================
+Check                       Result
+==========================  ===================================================
+``gl-latency``              pass: 10 and 2 cycles, spread 0, as on the RTL
+``gl-reset``                pass: 14 control outputs known after reset
+``scan-flush``              pass: chains of 4,586 to 4,591 flops, 512 bits each
+``tm2-check``               pass: 0 violations
+``sram-clock-check``        pass at the slow and fast corners
+``flat-timing``             pass: setup +0.030 ns, hold +0.010 ns (run again)
+``flows-check``             fails: ``reset_mid`` at ``FLOWS`` = 8 (listed)
+``refload-check``           fails: both runs (listed)
+==========================  ===================================================

@@ -142,8 +142,10 @@ Open:
   stamps after each (`runs/top_route.rst`, section 12). Every database that
   it wrote is the same as the signed-off one, though the main build ran
   with 4 to 12 threads, and its partition ended SIGNOFF PASS in the same
-  folder. The top's whole run on the rebuilt layout had not ended when this
-  was written.
+  folder. The top's whole run on the rebuilt layout passed every check up
+  to LVS; its DRC deck had not ended when this was written, so it has no
+  verdict. The own checks on that layout pass, but for the two listed
+  misses above (`flows-check` at `FLOWS` = 8 and `refload-check`).
 * The SRAM clock check (`make sram-clock-check`) follows only read-data
   flops that an SRAM output drives directly.
 * The `shift`-mode setup of `scan_en` is cut in the flow's own timing only;
