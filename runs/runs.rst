@@ -113,4 +113,5 @@ outside sign-off's list, the test command passed from a fresh clone in 17
 minutes (1,031 s), with ``NUM_CORES=4`` and the partition's mutants at 27
 of 30 and 15 of 20 in control, and the top's at 29 of 30 and 20 of 20.
 At commit c849d75, whose bench runs at ``FLOWS`` = 8 and 10 again, it
-passed in 16 minutes (981 s) with the same figures.
+passed in 16 minutes (981 s) with the same figures, and at commit 2ce1ea0,
+which adds the make fixes of the rebuild, in 962 s with the same figures.
