@@ -772,6 +772,9 @@ module jbs_tb;
   // the cycle that first shows its tag and in the 8 cycles after.
   localparam int LOAD_BLIND = 9;
 
+  // A load that keeps the slot sequence may disturb nothing. Runs that set
+  // load_strict compare every cycle after such a load.
+  bit          load_strict;
   bit          jump_pend;
   int          jump_to;
   longint      jump_cyc;
@@ -1060,7 +1063,7 @@ module jbs_tb;
         jump_pend  = 1'b0;
         jump_cyc   = cyc;
         jump_step  = (lin7 - tag_prev - 1 + TAG_SPAN) % TAG_SPAN;
-        blind_left = LOAD_BLIND;
+        blind_left = (load_strict && jump_step % FLOWS == 0) ? 0 : LOAD_BLIND;
       end else begin
         fail($sformatf("tag 0x%02h follows tag %0d/%0d", tag, tag_prev / FLOWS, tag_prev % FLOWS));
       end
@@ -1676,6 +1679,7 @@ module jbs_tb;
     tag_v       = 1'b0;
     tag_free    = 1'b0;
     jump_pend   = 1'b0;
+    load_strict = 1'b0;
     blind_left  = 0;
     anc_v       = 1'b0;
     lref        = REF_LATENCY;
@@ -2497,6 +2501,243 @@ module jbs_tb;
     wait_state(fl_bit(2, 0), FS_SILENT, 2000, "drained");
     wait_cycles(16);
     check_counters("lost counters", fl_bit(2, 0));
+  endtask
+
+  // ==========================================================================
+  // Tests: slots repeated or skipped in numbers while flows play
+  // ==========================================================================
+
+  localparam int SHIFT_PACKETS = 16;
+
+  // A data packet on port 0 would hold back the configuration packet of a
+  // timed load, so the load leaves only where no data packet is due in the
+  // 22 cycles before it.
+  function automatic bit port0_free(input longint due);
+    if (cur[0] >= 0 && due < cyc + 22)
+      return 1'b0;
+    for (int i = 0; i < sched_q[0].size(); i++) begin
+      /*verilator unroll_disable*/
+      if (pk_due[sched_q[0][i]] <= due && pk_due[sched_q[0][i]] > due - 22)
+        return 1'b0;
+    end
+    return 1'b1;
+  endfunction
+
+  // one load whose first tag reaches the pins in cycle at, delta slots away
+  // from the tag that the counter would have shown there
+  task automatic shift_tags(input longint land, input longint at, input int delta);
+    longint span;
+    longint lin;
+    int     step;
+    int     seen;
+    span = (longint'(1) << TIME_BITS) * FLOWS;
+    lin  = (ref_now(at - (PLAY_EXP + lref + 1)) + delta + span) % span;
+    step = (delta % TAG_SPAN + TAG_SPAN) % TAG_SPAN;
+    if (at - land < cyc + 2)
+      fail($sformatf("REF_TIME load for cycle %0d planned too late", at));
+    while (cyc < at - land - 20)
+      @(posedge clk);
+    ref_jump(lin, at - land);
+    seen = (jump_step > TAG_SPAN / 2) ? jump_step - TAG_SPAN : jump_step;
+    if (jump_cyc != at || jump_step != step)
+      fail($sformatf("the REF_TIME load moved the tags by %0d slots at cycle %0d, planned %0d slots at cycle %0d",
+                     seen, jump_cyc, (step > TAG_SPAN / 2) ? step - TAG_SPAN : step, at));
+  endtask
+
+  // one load at the next cycle whose tag would show slot slot_at
+  task automatic load_shift(input longint land, input int slot_at, input int delta, input string what);
+    longint at;
+    at = cyc + 24 + land;
+    while (ref_now(at - (PLAY_EXP + lref + 1)) % FLOWS != slot_at || !port0_free(at - land)) begin
+      at++;
+      if (at > cyc + 24 + land + 64 * FLOWS)
+        fail($sformatf("no gap on port 0 for a REF_TIME load that %s", what));
+    end
+    shift_tags(land, at, delta);
+    note($sformatf("REF_TIME load %s at cycle %0d while every flow plays", what, jump_cyc));
+  endtask
+
+  // every flow plays with its loop off, and the landing time of a load
+  task automatic shift_start(output longint land);
+    longint c0;
+    longint due;
+    watchdog = cyc + 6000 + FLOWS * 32 * SHIFT_PACKETS;
+    boot();
+    flow_stats_reset();
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      streams(p, EVERY);
+      cmd_write(a_part(p, R_LOOP), 32'h000);
+    end
+    routes_own();
+    cfg_apply();
+
+    // landing time
+    due = cyc + 16;
+    ref_jump(ref_now(due) + TAG_SPAN / 2, due);
+    land = jump_cyc - due;
+
+    c0 = cyc + 16;
+    for (int p = 0; p < 4; p++)
+      for (int f = 0; f < FLOWS; f++)
+        void'(plan_nominal(p, f, 64'd60_000_000 + longint'(p * FLOWS + f) * 999_331, 32, c0 + 32 * f + 8 * p,
+                           SHIFT_PACKETS));
+    wait_state('1, FS_LOCKED, 1500, "playing");
+    wait_cycles(FLOWS * 16);
+  endtask
+
+  task automatic shift_end(input string label);
+    wait_all_sent();
+    wait_state('1, FS_SILENT, 2000, "drained");
+    wait_cycles(16);
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      if (locks[fl] != 1)
+        fail($sformatf("flow %0d.%0d started %0d times, expected once", fl / FLOWS, fl % FLOWS, locks[fl]));
+    end
+    check_counters(label, '1);
+    check_samples(8000);
+  endtask
+
+  // Three loads move the reference back while every flow plays: by one slot
+  // in the middle of a rotation, by three slots across a rotation boundary,
+  // and by one slot across a boundary. Each repeated slot gives its flows one
+  // more visit, and only the cycles that a load may disturb go unchecked.
+  task automatic t_refload_repeat();
+    longint land;
+    shift_start(land);
+    load_shift(land, 3, -1, "repeats slot 2");
+    wait_cycles(FLOWS * 24);
+    load_shift(land, 1, -3, $sformatf("repeats slots %0d, %0d and 0 across a rotation boundary", FLOWS - 2, LAST));
+    wait_cycles(FLOWS * 24);
+    load_shift(land, 0, -1, $sformatf("repeats slot %0d across a rotation boundary", LAST));
+    shift_end("repeat counters");
+  endtask
+
+  // Four loads move the reference forward or by whole rotations: two slots
+  // skipped, FLOWS - 1 slots skipped (which repeats the last slot with the
+  // rotation one ahead), three rotations ahead with the slot sequence whole,
+  // and two rotations and two slots back. The load that keeps the slot
+  // sequence may disturb no cycle at all.
+  task automatic t_refload_multi();
+    longint land;
+    shift_start(land);
+    load_strict = 1'b1;
+    load_shift(land, 3, 2, "skips slots 3 and 4");
+    wait_cycles(FLOWS * 24);
+    load_shift(land, 0, LAST, $sformatf("skips %0d slots, so slot %0d comes again in the next rotation", LAST, LAST));
+    wait_cycles(FLOWS * 24);
+    load_shift(land, 4, 3 * FLOWS, "moves three rotations ahead and keeps the slot sequence");
+    wait_cycles(FLOWS * 24);
+    load_shift(land, 2, -2 * FLOWS - 2, "moves two rotations back and repeats slots 0 and 1");
+    shift_end("multi counters");
+  endtask
+
+  // ==========================================================================
+  // Test: correction across a repeated slot
+  // ==========================================================================
+
+  // Flow 2.0 drops every JUMP_EVERY visits at the rate limit, as in
+  // refload_lost. Packets of MIN_SAMPLES keep its fill close to the top of
+  // even a 64-sample ring, as the rate stays at its limit only while the
+  // fill is 32 or more above the target. Three loads then repeat one slot,
+  // each in the drop period after a drop at pin cycle x, in which the
+  // deciding visit shows at x + 15 * FLOWS. The first repeats slot FLOWS / 2
+  // before it, so that the visit interval that ends at the deciding visit is
+  // FLOWS + 1 cycles. The second repeats slot 0 at the visit before it, so
+  // that the deciding visit follows one cycle later, and the third repeats
+  // slot 0 at the deciding visit, so that the drop is due one cycle after
+  // it. Every drop must start JUMP_EVERY visits after the last one, visits
+  // counted as the tags show them. The model starts each planned drop
+  // itself, and the pins are compared from the first step outside the
+  // disturbed cycles.
+  localparam int HELD_FILL    = RING - 6;
+  localparam int HELD_PACKETS = (RING + 200) / MIN_SAMPLES;
+  localparam int HELD_LEAST   = JUMP_TARGET + 35 + MIN_SAMPLES;
+  localparam int HELD_AT[3]   = '{(JUMP_EVERY - 2) * FLOWS + FLOWS / 2 + 1, (JUMP_EVERY - 2) * FLOWS + 1,
+                                  (JUMP_EVERY - 1) * FLOWS + 1};
+
+  task automatic t_refload_held();
+    localparam int FL_LOOP = 2 * FLOWS;
+    longint due;
+    longint land;
+    longint x;
+    longint t0;
+    longint planned;
+    int     first;
+    int     gap;
+    int     n0;
+    string  what;
+    watchdog = cyc + 6000 + FLOWS * (2 * RING + 240);
+    boot();
+    flow_stats_reset();
+    streams(2, 16'h0001);
+    cmd_write(a_flow(2, 0, R_TARGET_FILL), HELD_FILL);
+    cmd_write(a_part(2, R_LOOP), 32'h10F);
+    routes_own();
+    cfg_apply();
+
+    // landing time
+    due = cyc + 16;
+    ref_jump(ref_now(due) + TAG_SPAN / 2, due);
+    land = jump_cyc - due;
+
+    // drops at the rate limit
+    probe_on[FL_LOOP] = 1'b1;
+    void'(plan_nominal(2, 0, 64'd50_000_000, MIN_SAMPLES, cyc + 16, HELD_PACKETS));
+    wait_state(fl_bit(2, 0), FS_LOCKED, FLOWS * (RING + 40), "playing");
+    cmd_write(a_flow(2, 0, R_TARGET_FILL), JUMP_TARGET);
+    cfg_apply();
+    wait_drop(FL_LOOP, x);
+    first = probe_cv[FL_LOOP].size();
+
+    // repeat a slot before, at the visit before, and at the deciding visit
+    for (int n = 0; n < 3; n++) begin
+      /*verilator unroll_disable*/
+      if (tdiff(head[FL_LOOP], rp[FL_LOOP]) < HELD_LEAST)
+        fail($sformatf("flow 2.0 fill %0d is below %0d, so its rate may leave the limit and the bench cannot plan its drop",
+                       tdiff(head[FL_LOOP], rp[FL_LOOP]), HELD_LEAST));
+      planned = last_corr[FL_LOOP] + JUMP_EVERY;
+      drop_due[FL_LOOP] = planned;
+      what = (n == 0) ? $sformatf("repeats slot %0d before the deciding visit", FLOWS / 2) :
+             (n == 1) ? "repeats slot 0 at the visit before the deciding one" : "repeats slot 0 at the deciding visit";
+      note($sformatf("REF_TIME load %0d cycles after a drop %s, drop of flow 2.0 planned at its visit %0d",
+                     HELD_AT[n], what, planned));
+      n0 = n_drop[FL_LOOP];
+      shift_tags(land, x + HELD_AT[n], -1);
+      t0 = cyc;
+      while (n_drop[FL_LOOP] == n0) begin
+        @(posedge clk);
+        if (cyc - t0 > 4 * FLOWS * JUMP_EVERY)
+          fail($sformatf("flow 2.0 made no drop in %0d cycles after the load", cyc - t0));
+      end
+      if (n_drop[FL_LOOP] != n0 + 1)
+        fail("flow 2.0 made two drops before the bench could plan the next load");
+      x = corr_cyc[FL_LOOP];
+      if (last_corr[FL_LOOP] != planned)
+        fail($sformatf("flow 2.0 dropped at its visit %0d, planned %0d", last_corr[FL_LOOP], planned));
+
+      // the drop's second step lies outside the disturbed cycles
+      while (visits[FL_LOOP] < planned + 2)
+        @(posedge clk);
+    end
+    wait_drop(FL_LOOP, x);
+
+    if (n_ins[FL_LOOP] != 0)
+      fail($sformatf("flow 2.0 made %0d inserts, expected none", n_ins[FL_LOOP]));
+    for (int i = first; i < probe_cv[FL_LOOP].size(); i++) begin
+      /*verilator unroll_disable*/
+      gap = probe_cv[FL_LOOP][i] - probe_cv[FL_LOOP][i - 1];
+      if (gap != JUMP_EVERY)
+        fail($sformatf("flow 2.0 drops %0d visits apart across the loads, expected %0d", gap, JUMP_EVERY));
+    end
+    note($sformatf("check corrections across repeated slots: %0d drops %0d visits apart",
+                   probe_cv[FL_LOOP].size() - first + 1, JUMP_EVERY));
+
+    wait_all_sent();
+    wait_state(fl_bit(2, 0), FS_SILENT, 2000, "drained");
+    wait_cycles(16);
+    check_counters("held counters", fl_bit(2, 0));
   endtask
 
   // ==========================================================================
@@ -4451,7 +4692,7 @@ module jbs_tb;
     bench_init();
     note($sformatf("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns));
     if (!(test_name inside {"workload", "burst", "odd", "refwrap", "cfgnext", "restart", "statstall", "dup", "second", "reset_mid", "reset_min", "format",
-                         "refload_skip", "refload_lost"}))
+                         "refload_skip", "refload_lost", "refload_repeat", "refload_multi", "refload_held"}))
       fail($sformatf("unknown test %s", test_name));
     bench_ready = 1'b1;
   end
@@ -4565,6 +4806,30 @@ module jbs_tb;
     wait (bench_ready);
     if (test_name == "refload_lost") begin
       t_refload_lost();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "refload_repeat") begin
+      t_refload_repeat();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "refload_multi") begin
+      t_refload_multi();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "refload_held") begin
+      t_refload_held();
       pass();
     end
   end
