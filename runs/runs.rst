@@ -115,3 +115,9 @@ of 30 and 15 of 20 in control, and the top's at 29 of 30 and 20 of 20.
 At commit c849d75, whose bench runs at ``FLOWS`` = 8 and 10 again, it
 passed in 16 minutes (981 s) with the same figures, and at commit 2ce1ea0,
 which adds the make fixes of the rebuild, in 962 s with the same figures.
+
+At commit cd7c491, whose bench adds the runs ``refload_repeat``,
+``refload_multi`` and ``refload_held`` outside sign-off's list, the test
+command passed from a fresh clone in 841 s with ``NUM_CORES=4``, with the
+same mutant counts and coverage (top 99.2% of lines and 98.6% of
+branches, partition 98.8% and 98.1%).
