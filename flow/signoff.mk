@@ -25,7 +25,7 @@ refload-check:
 
 # Flat timing reads the parasitics of the top's sign-off run, so make
 # signoff runs it after that run and the other own checks beside it
-OWN_CHECKS := flows-check refload-check scan-flush gl-reset gl-latency tm2-check sram-clock-check
+OWN_CHECKS := flows-check refload-check scan-flush gl-reset gl-latency tm2-check antenna-check sram-clock-check
 
 own-checks: $(OWN_CHECKS) flat-timing
 

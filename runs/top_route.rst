@@ -563,3 +563,24 @@ Check                       Result
 ``flows-check``             fails: ``reset_mid`` at ``FLOWS`` = 8 (listed)
 ``refload-check``           fails: both runs (listed)
 ==========================  ===================================================
+
+13. ``make signoff`` in the rebuilt folder
+==========================================
+
+``make signoff`` ran once more, as a whole, at commit 96d9511 in the
+folder that the rebuild of section 12 had filled, with ``NUM_CORES=8``.
+Its content stamps found every database up to date, so steps 1 and 2 built
+nothing, and it ran the sign-off command at both levels, the own checks
+and flat timing. Both whole runs ended SIGNOFF PASS::
+
+    PASS  drc          3 of 3 items passed, 3560 s
+    SIGNOFF PASS jbs_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    PASS  drc          3 of 3 items passed, 9439 s
+    SIGNOFF PASS jbs_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+The top's run now finds the partition's report in the same folder, so its
+levels check applies. Its figures equal top-route-5's (setup +0.177 ns,
+hold +0.057 ns). The own checks gave the results of section 12, and
+``make signoff`` ended with the failing status of ``flows-check`` and
+``refload-check``, whose misses are listed. The top's whole run took
+2 h 37 min, most of it in the DRC deck.
