@@ -150,7 +150,8 @@ $(TOP_BUILD)/routed.odb: $(TOP_STAMPS)/routed
 
 # As for the partition, each ECO round reads the parasitics that sign-off
 # extracts from its input database; seven rounds run (eco1 to eco3, eco5
-# to eco8), then the flow's report and GDS steps run again.
+# to eco8), then an antenna round (eco9), then the flow's report and GDS
+# steps run again.
 TOP_ECO := $(TOP_BUILD)/eco
 
 # A round's input misses the limits that the round mends, so sign-off's
@@ -174,7 +175,8 @@ $(eval $(call top_stamp,$(TOP_STAMPS)/eco5,$(call TOP_ECO_INPUTS,eco3,eco_local)
 $(eval $(call top_stamp,$(TOP_STAMPS)/eco6,$(call TOP_ECO_INPUTS,eco5,eco_local)))
 $(eval $(call top_stamp,$(TOP_STAMPS)/eco7,$(call TOP_ECO_INPUTS,eco6,eco_local)))
 $(eval $(call top_stamp,$(TOP_STAMPS)/eco8,$(call TOP_ECO_INPUTS,eco7,eco_local)))
-$(eval $(call top_stamp,$(TOP_STAMPS)/final,$(TOP_BUILD)/eco8.odb $(TOP_LAYOUT) $(TOP_PART_DIR)/final.gds))
+$(eval $(call top_stamp,$(TOP_STAMPS)/eco9,$(TOP_BUILD)/eco8.odb $(TOP_PART_DIR)/final.odb $(TOP_SCRIPTS)/eco_antenna.tcl))
+$(eval $(call top_stamp,$(TOP_STAMPS)/final,$(TOP_BUILD)/eco9.odb $(TOP_LAYOUT) $(TOP_PART_DIR)/final.gds))
 
 $(TOP_BUILD)/eco1.odb: $(TOP_STAMPS)/eco1
 	$(call top_eco,routed,eco1,10)
@@ -205,8 +207,14 @@ $(TOP_BUILD)/eco7.odb: $(TOP_STAMPS)/eco7
 $(TOP_BUILD)/eco8.odb: $(TOP_STAMPS)/eco8
 	$(call top_eco,eco7,eco8,5,eco_local,signoff,5.8,on)
 
+# The partition's abstract has no antenna areas, so the last round gives
+# its inputs their gate areas and repairs the antennas of the nets into it
+$(TOP_BUILD)/eco9.odb: $(TOP_STAMPS)/eco9
+	$(TOP_ENV) TOP_PART_DIR=$(abspath $(TOP_PART_DIR)) ECO_IN=$(abspath $(TOP_BUILD))/eco8.odb ECO_OUT=$(abspath $@) \
+	  openroad -threads $(NUM_CORES) -no_init -exit $(TOP_SCRIPTS)/eco_antenna.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco9.log
+
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final
-	cp $(TOP_BUILD)/eco8.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_BUILD)/eco9.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS_RUN) do-6_report do-gds 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/6_final.v

@@ -36,6 +36,7 @@ top-route-2b   jbs_top     ECO 2     -0.151     -0.430     -0.020    0          
 top-route-3    jbs_top     ECO 3     +0.156     0.000      +0.045    --          0/0    477,439       ``top_route.rst``
 top-route-4    jbs_top     ECO 4     +0.133     0.000      +0.056    --          0/0    477,492       ``top_route.rst``
 top-route-5    jbs_top     ECO 8     +0.177     0.000      +0.057    --          0/0    477,773       ``top_route.rst``
+top-route-6    jbs_top     ECO 9     +0.177     0.000      +0.057    --          0/0    477,811       ``top_route.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
 
 part-place-1 ran the RTL of commit f2bfff2 at ``FLOWS`` = 8, part-place-2 the
@@ -95,10 +96,17 @@ budget at the partition pins; it was the final layout until top-route-5. Its fig
 build/so_top_full5``, from a clean checkout of commit 4c5f6f5).
 top-route-5 is three rounds later (``eco6`` to ``eco8``, commits bc2cf24
 and dffce29, ``NUM_CORES=4``), which split the nets over the capacitance
-limit and buffer the reset synchronizer's output. It is the final layout.
-Its figures are sign-off's whole run (``signoff run signoff/jbs_top.toml -D
-part=build/p2 --record --out build/so_top_full7``, from a clean checkout
-of commit dffce29), which ended SIGNOFF PASS.
+limit and buffer the reset synchronizer's output. It was the final layout
+until top-route-6. Its figures are sign-off's whole run (``signoff run
+signoff/jbs_top.toml -D part=build/p2 --record --out build/so_top_full7``,
+from a clean checkout of commit dffce29), which ended SIGNOFF PASS.
+top-route-6 adds the antenna round (``eco9``, ``NUM_CORES=6``) for the nets
+into the partitions (``top_route.rst``, section 14). It is the final
+layout. Its figures are sign-off's whole run (``signoff run
+signoff/jbs_top.toml`` in a copy of the rebuilt folder of section 12 with
+the round's database, which ``make top-final`` gave identically), which
+ended SIGNOFF PASS. That run was made without ``--record``, so
+``signoff.csv`` still holds top-route-5's rows.
 
 At commit 31aa432 the test command passed from a fresh clone in 19
 minutes, with the partition's mutants at 27 of 30 in the "all" draw
@@ -121,3 +129,6 @@ At commit cd7c491, whose bench adds the runs ``refload_repeat``,
 command passed from a fresh clone in 841 s with ``NUM_CORES=4``, with the
 same mutant counts and coverage (top 99.2% of lines and 98.6% of
 branches, partition 98.8% and 98.1%).
+
+On the tree that adds the antenna round, before its commit, the test
+command passed from a fresh clone in 1,038 s with ``NUM_CORES=4``.

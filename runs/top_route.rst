@@ -582,5 +582,77 @@ The top's run now finds the partition's report in the same folder, so its
 levels check applies. Its figures equal top-route-5's (setup +0.177 ns,
 hold +0.057 ns). The own checks gave the results of section 12, and
 ``make signoff`` ended with the failing status of ``flows-check`` and
-``refload-check``, whose misses are listed. The top's whole run took
-2 h 37 min, most of it in the DRC deck.
+``refload-check``, whose misses are listed. Flat timing gave setup
++0.030 ns and hold +0.010 ns. The top's whole run took 2 h 37 min, most of
+it in the DRC deck, and ``make signoff`` 3 h 44 min.
+
+14. Antennas across the partitions' edges (top-route-6)
+=======================================================
+
+The partition's abstract has no antenna areas, so sign-off's antenna check
+and the router's antenna repair at the top both took each partition input
+for a net without gates. The kit's antenna deck sees the whole GDS but
+clears a net of the gate rules once any layer joins a diode or a driver to
+it. A copy of that deck that counts a diode only from the layer that joins
+it (``make antenna-check``, about 30 minutes) found six nets over the
+ratio of 200 on top-route-5::
+
+    marker Ant.b_Metal3             10  worst ratio   1074.3  failing 6
+    marker Ant.b_TopMetal2          12  worst ratio   1077.0  failing 6
+    31 rules, 58 markers on 12 gate shapes, 30 failing
+
+The following table gives the nets.
+
+=========================  ===========  ==========================================
+Gate                       Ratio        Net
+=========================  ===========  ==========================================
+u_part1 ``hold13950``      1,077.0      ``ref_time[3]``, 645 um of Metal3 at the top
+u_part1 ``hold13928``      1,017.3      ``ref_time[1]``, 612 um of Metal3 at the top
+u_part1 ``hold14089``      520.5        ``scan_chain[7]`` into ``scan_in[3]``
+inside u_part1             200.9        one net with the next, not traced
+inside u_part1             200.5        one net with the one above, not traced
+u_config ``_5887_``        200.3        top-level net
+=========================  ===========  ==========================================
+
+On the first three, the top-level Metal3 run along the passage joins the
+driver and the partition-edge diode only through Metal4 or Metal5, so the
+gate inside u_part1 sees that Metal3 alone while it is etched. The other
+three partitions have the same GDS and show none of them. The last three
+lie within 0.5% of the limit. The two inside u_part1 have the same Metal3
+ratio, so they share a net, but the partition's database places a filler
+and two flops with internal inputs at their points, and they were not
+traced further. The check lets a metal ratio of up to 220
+stand, as the sign-off command's notes on this copy of the deck allow, and
+fails any other marker. It fails, as it must, on the top's GDS with its
+diodes removed (``make antenna-check-bad``: on top-route-6, 1,193 diodes
+removed, 2,106 markers of which 1,975 fail).
+
+The antenna round ``eco9`` (``flow/top/eco_antenna.tcl``) gives every
+input of the partition master the gate area that its net reaches inside
+the partition, from the partition's database and the cells' LEF (154
+inputs, 42 unread), and runs the router's antenna check and repair on the
+routed top. It found four nets (the three above and ``ing_data[179]``
+into u_part2), inserted 7 diodes and routed them with 0 violations in 14
+minutes, after which the check found none. The round and the GDS step run
+from ``make top-final`` gave a database, netlist and GDS identical to
+those of the first run of the round.
+
+On top-route-6, the copy of the deck passes::
+
+    marker Ant.b_Metal3              4  worst ratio    200.9  failing 0
+    marker Ant.b_TopMetal2           6  worst ratio    200.9  failing 0
+    31 rules, 28 markers on 6 gate shapes, 0 failing
+    ANTENNA PASS
+
+The own checks on top-route-6 pass as on top-route-5: gate-level
+latencies 10 and 2 cycles with a spread of 0, four-state reset, scan
+flush of the four chains (4,586 to 4,591 flops), TopMetal2 spacing with 0
+violations and the SRAM clocks. Flat timing is unchanged: setup +0.030 ns
+and hold +0.010 ns.
+
+The top's whole run on top-route-6 ended SIGNOFF PASS with 31 checks
+passed and faults, frozen, rebuilt not applicable. Its figures are those of
+top-route-5 (setup +0.177 ns, hold +0.057 ns, IR drop 0.49% on VDD and on
+VSS) but for the worst capacitance, 298.9 fF of 300 fF against 298.8 fF,
+and a cell area 38 um2 larger. Its DRC deck took 161 minutes and found 0
+markers.

@@ -15,13 +15,15 @@ partitions into four output ports through a masked, saturating crossbar.
 Both levels pass their whole sign-off runs. The partition, at the frozen
 RTL and outline, ended SIGNOFF PASS (part-route-2 with the bench of commit
 89a6f29); its routed layout is in `runs/jbs_part_final.png`. The top level
-is routed with its four partitions and seven ECO rounds on sign-off's
-parasitics and reports (top-route-5), and its whole run ended SIGNOFF PASS
-with 30 checks passed, DRC and LVS among them. Setup and hold are met at
-every mode and corner, also in flat timing across both levels.
-A rebuild by `make signoff` from a fresh clone gave the same databases at
-both levels, down to the top's final database, GDS and netlist, but has
-not run in one piece (see Open).
+is routed with its four partitions, seven ECO rounds on sign-off's
+parasitics and reports, and an antenna round for the nets into the
+partitions (top-route-6). Its whole run ended SIGNOFF PASS with 31 checks
+passed, DRC and LVS among them, and the own antenna check, which stands in
+where sign-off cannot see into a partition, passes on it. Setup and hold
+are met at every mode and corner, also in flat timing across both levels.
+`make signoff` ran as a whole in a folder rebuilt from a fresh clone and
+ended SIGNOFF PASS at both levels, before the antenna round was added, but
+it has not run from an empty build folder in one piece (see Open).
 
 ## Targets and results
 
@@ -29,31 +31,32 @@ Figures come from the RTL frozen at commit f820730 (`FLOWS` = 6) with the
 flow of the commit that records them; each row names its run, listed in
 `runs/runs.rst`. Partition figures are sign-off's, from `signoff run
 signoff/jbs_part.toml -D build=build/p2 --record` (part-route-2). Top
-figures are sign-off's, from `signoff run signoff/jbs_top.toml -D
-part=build/p2 --record` on the top after its last ECO round
-(top-route-5), with the partition as its timing views; flat timing is
-`make flat-timing` on both levels' extracted parasitics.
+figures are sign-off's, from `signoff run signoff/jbs_top.toml` on the
+top after its antenna round (top-route-6), with the partition as its
+timing views; flat timing is `make flat-timing` on both levels' extracted
+parasitics. `runs/signoff.csv` still holds top-route-5's record, since
+top-route-6's run was made without `--record`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 8.70 ns, slow corner, OCV 5% | setup WNS +0.045 ns, routed, extracted | part-route-2 |
 | Hold, partition | fast corner | +0.032 ns, routed, extracted | part-route-2 |
-| Core clock, top | 8.70 ns, slow corner, OCV 5% | setup WNS +0.177 ns; flat +0.030 ns | top-route-5 |
-| Hold, top | every corner | +0.057 ns; flat +0.010 ns at fast | top-route-5 |
+| Core clock, top | 8.70 ns, slow corner, OCV 5% | setup WNS +0.177 ns; flat +0.030 ns | top-route-6 |
+| Hold, top | every corner | +0.057 ns; flat +0.010 ns at fast | top-route-6 |
 | Ingress, sustained | at least 115 Msps a port | 115.4 Msps | bench, `+test=workload` |
 | Ingress, burst | at least 230 Msps | 230 Msps | bench, `+test=burst` |
 | Output ports | at least 115 Msps | 115 Msps | bench, `+test=workload` |
 | Playout latency | at most 12 cycles | 10 on RTL and on the routed gate-level top | bench, `make gl-latency` |
 | Reference-time latency | at most 4, equal | 2, spread 0 | bench, `make gl-latency` |
-| Outline | about 1.6:1, 52% start | die 3,558.24 x 2,229.04 um (1.60:1, 7,931,459 um2), partition 1,719.36 x 884.52 um from 52% | part-route-2, top-route-5 |
+| Outline | about 1.6:1, 52% start | die 3,558.24 x 2,229.04 um (1.60:1, 7,931,459 um2), partition 1,719.36 x 884.52 um from 52% | part-route-2, top-route-6 |
 | Channels | at most 40 um | 39.84 um | `make top-check` |
 | Keep-out | 220 x 220 um, no cells or signals below TopMetal2 | held at placement | `make top-check` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 violations on the top's GDS | `make tm2-check` |
-| Static IR drop | at most 1.5% per level | partition 0.110%; top 0.49% on VDD and on VSS | part-route-2, top-route-5 |
-| DRC, LVS | clean, no waiver | partition 0 markers, LVS clean; top 0 markers, LVS clean | part-route-2, top-route-5 |
-| Capacitance, slew, fanout | each pin's limit | met at both levels and every corner; top's worst capacitance 298.8 fF of 300 fF | part-route-2, top-route-5 |
+| Static IR drop | at most 1.5% per level | partition 0.110%; top 0.49% on VDD and 0.49% on VSS | part-route-2, top-route-6 |
+| DRC, LVS | clean, no waiver | partition 0 markers, LVS clean; top 0 markers, LVS clean, and the own antenna check across the partitions' edges passes | part-route-2, top-route-6, `make antenna-check` |
+| Capacitance, slew, fanout | each pin's limit | met at both levels and every corner; top's worst capacitance 298.9 fF of 300 fF | part-route-2, top-route-6 |
 | Size, partition | plan 16,000 cells, limit 32,000 | 23,168 logic cells (25,029 synthesized) | part-route-2 |
-| Size, top | plan 14,000 cells, limit 28,000 | 20,009 synthesized cells | top-route-5 |
+| Size, top | plan 14,000 cells, limit 28,000 | 20,009 synthesized cells | top-route-6 |
 | Coverage | 90% of lines and branches | top 99.2% and 98.6%, partition 98.8% and 98.1% | `--only coverage`, CI at c849d75 |
 | Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 27 of 30 and 15 of 20 | `--only mutants`, CI at c849d75 |
 
@@ -157,19 +160,34 @@ Open:
 * `make gl-reset GL_DUT=part` fails on `scan_out`, which a partition does
   not gate (the chip's outputs are gated; `make gl-reset` passes on the
   routed top).
-* `make signoff` has not run from a clean checkout in one piece. With
+* Sign-off's antenna check reads each partition through its abstract,
+  which carries no antenna areas, so it cannot judge a net that runs from
+  the top into a partition, and it passed top-route-5 with three such nets
+  over the ratio of 200 (`ref_time[3]` at 1,077, `ref_time[1]` at 1,017 and
+  `scan_in[3]` at 520, all into u_part1). The row `antenna-edge` in
+  `signoff/pending` starts with "tool:". The own check `make
+  antenna-check` stands in: the kit's antenna deck, with each diode counted
+  only from the layer that joins it, on the top's GDS with its partitions.
+  The antenna round `eco9` mends the three nets (top-route-6,
+  `runs/top_route.rst`, section 14). Three gates remain at ratios of 200.3
+  to 200.9, which the check lets stand under an allowance of 220 that the
+  sign-off command's notes give for this copy of the deck. Two of them lie
+  inside u_part1 on one net that was not traced, and the other three
+  partitions, with the same GDS, show neither.
+* `make signoff` has not run from an empty build folder in one piece. With
   `NUM_CORES=12` its critical path is about 7.5 hours: the partition and
-  its views 1 hour, the top's flow and seven ECO rounds about 4 hours, and
+  its views 1 hour, the top's flow and its ECO rounds about 4 hours, and
   the top's DRC deck about 2.5 hours, which is longer than a working
   session. A run from a fresh clone with an empty build folder found three
   faults in the make files, now mended, and was resumed from its content
   stamps after each (`runs/top_route.rst`, section 12). Every database that
   it wrote is the same as the signed-off one, though the main build ran
-  with 4 to 12 threads, and its partition ended SIGNOFF PASS in the same
-  folder. The top's whole run on the rebuilt layout passed every check up
-  to LVS; its DRC deck had not ended when this was written, so it has no
-  verdict. The own checks on that layout pass, but for the two listed
-  misses above (`flows-check` at `FLOWS` = 8 and `refload-check`).
+  with 4 to 12 threads. At commit 96d9511 `make signoff` then ran as a
+  whole in that folder: it built nothing, both whole runs ended SIGNOFF
+  PASS, and the own checks passed but for the two listed misses above
+  (section 13). The antenna round came later; run from `make top-final`
+  on the same folder, it gave a database and GDS identical to those that
+  were signed off as top-route-6.
 * The SRAM clock check (`make sram-clock-check`) follows only read-data
   flops that an SRAM output drives directly.
 * The `shift`-mode setup of `scan_en` is cut in the flow's own timing only;
@@ -181,30 +199,32 @@ The project needs the machine's `signoff` command (the project's sign-off),
 OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`) and OpenSTA, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module
 (`$PYTHON_EXE`), Python 3.11, rumur (Debian package, for `make model`) and
-the IHP SG13G2 kit in `$PDK_ROOT`. No check of the `signoff` command is
-repeated by the project's own scripts.
+the IHP SG13G2 kit in `$PDK_ROOT`. The project's own scripts repeat no
+check of the `signoff` command, apart from the antenna rule on nets into
+the partitions, which that command cannot judge (see Open).
 
 ## Use
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: installs what it needs and runs `make ci` (17 to 20 minutes from an empty build folder; passed at 31aa432, 196915f, e4f2d32, 3bf7820, c1c0dda, c849d75, 2ce1ea0 and cd7c491, failed at ad7c59c on the partition's mutant count, see Open) |
+| `bash .ci/run` | the test command: installs what it needs and runs `make ci` (14 to 20 minutes from an empty build folder; passed at 31aa432, 196915f, e4f2d32, 3bf7820, c1c0dda, c849d75, 2ce1ea0 and cd7c491, failed at ad7c59c on the partition's mutant count, see Open) |
 | `make ci` | the model self-test; sign-off checks lock, design, bench, coverage and mutants at both levels; the partition through placement with its checks; `signoff run --early` at both levels; the top through placement and the floorplan checks, also on a deliberately wrong floorplan |
 | `make signoff` | from a clean checkout, in three steps of two jobs: the partition to GDS and its views; the top to GDS beside the partition's whole sign-off run; the top's whole sign-off run beside the own checks below |
 | `make part-place`, `part-cts`, `part-grt`, `part-route`, `part-routed`, `part-final` | partition stages: synthesis to placement (own scripts), then ORFS clock tree, routing and GDS, then the ECO on sign-off's parasitics |
-| `make part-abstract top-place top-final` | partition views (one session a corner), then the top through placement and on to GDS, with seven ECO rounds on sign-off's parasitics and timing reports |
+| `make part-abstract top-place top-final` | partition views (one session a corner), then the top through placement and on to GDS, with seven ECO rounds on sign-off's parasitics and timing reports and an antenna round |
 | `make top-eco-split` | a trial ECO round that splits long nets, which broke the limits (`runs/top_route.rst`, section 7) |
 | `make top-check` | floorplan and scan targets of the placed top |
 | `make flat-timing` | flat timing of top and partitions with both levels' SPEF, every mode and corner |
 | `make gl-latency`, `gl-reset`, `scan-flush` | gate-level latencies, four-state reset simulation, scan flush through every chain |
 | `make tm2-check`, `sram-clock-check` | TopMetal2 wide-line spacing on the top's GDS, SRAM clocks ahead of their read-data flops |
+| `make antenna-check` | the kit's antenna deck, with diodes counted per layer, on the top's GDS with its partitions (about 30 minutes) |
 | `make flows-check` | lint and the 12 runs at `FLOWS` = 6, 8 and 10 (`reset_mid` fails at 8, see Open) |
 | `make refload-check` | the five bench runs `refload_skip`, `refload_lost`, `refload_repeat`, `refload_multi` and `refload_held` (`REF_TIME` loads during traffic), which fail on the frozen RTL (see Open) |
 | `make model` | protocol model check with rumur (outside CI) |
 
 Each own check has a target that feeds it a deliberately bad input and
 passes only if the check fails (`flat-timing-bad`, `gl-reset-bad`,
-`scan-flush-bad`, `tm2-check-bad`, `top-check-bad`); the SRAM clock check
+`scan-flush-bad`, `tm2-check-bad`, `antenna-check-bad`, `top-check-bad`); the SRAM clock check
 failed on the first routed partition (`runs/part_route.rst`).
 
 `build/` is the output folder; make it a link to a scratch disk before the
