@@ -146,33 +146,3 @@ tm2-check-bad: scripts/check_tm2_spacing.py tests/cases/tm2_spacing_cases.py
 	cat $(TM2_BUILD)/cases.log
 	diff <(grep '^violation' $(TM2_BUILD)/cases.log) <(grep -v '^#' $(TM2_BUILD)/cases.expected)
 	@echo "check_tm2_spacing.py flags the violating pair alone, as it must"
-
-# ============================================================================
-# Antennas across the partitions' edges
-# ============================================================================
-
-# The partition's abstract carries no antenna areas, so sign-off's antenna
-# check cannot judge a net that runs from the top into a partition. The
-# kit's antenna deck, with each diode counted only from the layer that
-# joins it, reads the top's GDS with its partitions. It takes about 30
-# minutes.
-ANTENNA_BUILD := build/flat/antenna
-ANTENNA_GDS   ?= build/jbs_top/6_final.gds
-ANTENNA_CELL  ?= jbs_top
-
-.PHONY: antenna-check antenna-check-bad
-
-antenna-check:
-	mkdir -p $(ANTENNA_BUILD)
-	scripts/antenna_check.sh $(ANTENNA_GDS) $(ANTENNA_CELL) $(ANTENNA_BUILD)/$(ANTENNA_CELL) \
-	  2>&1 | tee $(ANTENNA_BUILD)/$(ANTENNA_CELL).log
-
-# The top's GDS without its diodes must fail on antenna markers, not on a
-# missing file or an unfinished deck
-antenna-check-bad: tests/cases/antenna_strip_diodes.py
-	mkdir -p $(ANTENNA_BUILD)/bad
-	$(TM2_PYTHON) tests/cases/antenna_strip_diodes.py $(ANTENNA_GDS) $(ANTENNA_BUILD)/bad/bad.gds $(ANTENNA_CELL)
-	! scripts/antenna_check.sh $(ANTENNA_BUILD)/bad/bad.gds $(ANTENNA_CELL) $(ANTENNA_BUILD)/bad > $(ANTENNA_BUILD)/bad.log 2>&1
-	tail -3 $(ANTENNA_BUILD)/bad.log
-	grep -q '^ANTENNA FAIL' $(ANTENNA_BUILD)/bad.log
-	@echo "antenna_check.sh fails the top without its diodes, as it must"

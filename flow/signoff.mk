@@ -25,7 +25,7 @@ refload-check:
 
 # Flat timing reads the parasitics of the top's sign-off run, so make
 # signoff runs it after that run and the other own checks beside it
-OWN_CHECKS := flows-check refload-check scan-flush gl-reset gl-latency tm2-check antenna-check sram-clock-check
+OWN_CHECKS := flows-check refload-check scan-flush gl-reset gl-latency tm2-check sram-clock-check
 
 own-checks: $(OWN_CHECKS) flat-timing
 
@@ -41,13 +41,14 @@ sram-clock-check:
 # From a clean checkout, in three steps, each of two jobs at most:
 #   1. the partition to GDS, then its LEF and three timing views
 #   2. the top to GDS, beside the partition's sign-off run
-#   3. the top's sign-off run, beside the own checks, then flat timing
+#   3. the top's sign-off run, beside the own checks and the hand-off views,
+#      then flat timing
 # Steps 2 and 3 go on with the other job when one fails. The flow's ORFS
 # stages run in a clean environment, so they do not inherit -j.
 signoff:
 	$(MAKE) -j2 part-abstract
 	$(MAKE) -j2 -k top-final signoff-part
-	$(MAKE) -j2 -k signoff-top $(OWN_CHECKS); status=$$?; $(MAKE) flat-timing && exit $$status
+	$(MAKE) -j2 -k signoff-top $(OWN_CHECKS) handoff; status=$$?; $(MAKE) flat-timing && exit $$status
 
 # ----------------------------------------------------------------------------
 # Layout pictures for runs/

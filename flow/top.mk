@@ -251,6 +251,52 @@ $(TOP_PART_DIR)/jbs_part_%.lib: $(TOP_PART_DIR)/stamps/view_%
 	  openroad -no_init -exit $(TOP_SCRIPTS)/part_abstract.tcl 2>&1 | tee $(TOP_PART_DIR)/logs/abstract_$*.log
 
 # ============================================================================
+# Hand-off views
+# ============================================================================
+
+# The assembled GDS, both levels' netlists, SPEF and constraints, and the
+# top's LEF abstract and timing views at each corner (functional mode)
+HANDOFF       := build/handoff
+HANDOFF_LIBS  := $(foreach corner,$(TOP_CORNERS),$(HANDOFF)/jbs_top_$(corner).lib)
+HANDOFF_FILES := $(HANDOFF)/jbs_top.gds $(HANDOFF)/jbs_top.v $(HANDOFF)/jbs_top.spef $(HANDOFF)/jbs_top.sdc \
+  $(HANDOFF)/jbs_part.v $(HANDOFF)/jbs_part.spef $(HANDOFF)/jbs_part.sdc
+
+.PHONY: handoff
+handoff: $(HANDOFF)/jbs_top.lef $(HANDOFF_LIBS) $(HANDOFF_FILES)
+
+$(TOP_RESULTS)/6_final.spef: $(TOP_BUILD)/6_final.odb
+
+$(eval $(call top_stamp,$(HANDOFF)/stamps/lef,$(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/handoff.tcl \
+  $(TOP_SCRIPTS)/handoff_antenna.py))
+$(foreach corner,$(TOP_CORNERS),$(eval $(call top_stamp,$(HANDOFF)/stamps/view_$(corner), \
+  $(TOP_BUILD)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_PART_DIR)/jbs_part_$(corner).lib $(TOP_SDC) \
+  $(TOP_SCRIPTS)/handoff.tcl)))
+
+$(HANDOFF)/jbs_top.lef: $(HANDOFF)/stamps/lef
+	$(TOP_CLEAN_ENV) HANDOFF_CORNER= HANDOFF_DIR=$(abspath $(@D)) HANDOFF_ODB=$(abspath $(TOP_BUILD))/6_final.odb \
+	  openroad -no_init -exit $(TOP_SCRIPTS)/handoff.tcl 2>&1 | tee $(HANDOFF)/stamps/lef.log
+	$(TOP_CLEAN_ENV) HANDOFF_ODB=$(abspath $(TOP_BUILD))/6_final.odb HANDOFF_LEF=$(abspath $@) \
+	  openroad -python -no_init -exit $(TOP_SCRIPTS)/handoff_antenna.py 2>&1 | tee -a $(HANDOFF)/stamps/lef.log
+
+$(HANDOFF)/jbs_top_%.lib: $(HANDOFF)/stamps/view_%
+	$(TOP_CLEAN_ENV) HANDOFF_CORNER=$* HANDOFF_DIR=$(abspath $(@D)) HANDOFF_ODB=$(abspath $(TOP_BUILD))/6_final.odb \
+	  HANDOFF_PART_DIR=$(abspath $(TOP_PART_DIR)) HANDOFF_SDC=$(abspath $(TOP_SDC)) \
+	  HANDOFF_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef \
+	  openroad -no_init -exit $(TOP_SCRIPTS)/handoff.tcl 2>&1 | tee $(HANDOFF)/stamps/view_$*.log
+	grep -q '^wrote ' $(HANDOFF)/stamps/view_$*.log
+
+$(HANDOFF)/jbs_top.gds: $(TOP_BUILD)/6_final.gds
+$(HANDOFF)/jbs_top.v:   $(TOP_BUILD)/6_final.v
+$(HANDOFF)/jbs_top.spef: $(TOP_RESULTS)/6_final.spef
+$(HANDOFF)/jbs_top.sdc: $(TOP_SDC)
+$(HANDOFF)/jbs_part.v:   $(TOP_PART_DIR)/final.v
+$(HANDOFF)/jbs_part.spef: $(TOP_PART_DIR)/final.spef
+$(HANDOFF)/jbs_part.sdc: flow/jbs_part.sdc
+$(HANDOFF_FILES):
+	mkdir -p $(@D)
+	cp $< $@
+
+# ============================================================================
 # Checks of the placed designs
 # ============================================================================
 

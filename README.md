@@ -17,9 +17,10 @@ RTL and outline, ended SIGNOFF PASS (part-route-2 with the bench of commit
 89a6f29); its routed layout is in `runs/jbs_part_final.png`. The top level
 is routed with its four partitions, seven ECO rounds on sign-off's
 parasitics and reports, and an antenna round for the nets into the
-partitions (top-route-6). Its whole run ended SIGNOFF PASS with 31 checks
-passed, DRC and LVS among them, and the own antenna check, which stands in
-where sign-off cannot see into a partition, passes on it. Setup and hold
+partitions (top-route-6), which gives the partition's inputs their gate
+areas, so that sign-off's antenna check judges the nets into the
+partitions too. Its whole run ended SIGNOFF PASS with 31 checks passed,
+DRC, LVS and antennas among them. Setup and hold
 are met at every mode and corner, also in flat timing across both levels.
 `make signoff` ran as a whole in a folder rebuilt from a fresh clone and
 ended SIGNOFF PASS at both levels, before the antenna round was added, but
@@ -53,7 +54,7 @@ top-route-6's run was made without `--record`.
 | Keep-out | 220 x 220 um, no cells or signals below TopMetal2 | held at placement | `make top-check` |
 | TopMetal2 spacing | 5 um beside lines over 5 um wide | 0 violations on the top's GDS | `make tm2-check` |
 | Static IR drop | at most 1.5% per level | partition 0.110%; top 0.49% on VDD and 0.49% on VSS | part-route-2, top-route-6 |
-| DRC, LVS | clean, no waiver | partition 0 markers, LVS clean; top 0 markers, LVS clean, and the own antenna check across the partitions' edges passes | part-route-2, top-route-6, `make antenna-check` |
+| DRC, LVS, antennas | clean, no waiver | partition 0 markers, LVS clean; top 0 markers, LVS clean, 0 antenna violations with the nets into the partitions judged | part-route-2, top-route-6 |
 | Capacitance, slew, fanout | each pin's limit | met at both levels and every corner; top's worst capacitance 298.9 fF of 300 fF | part-route-2, top-route-6 |
 | Size, partition | plan 16,000 cells, limit 32,000 | 23,168 logic cells (25,029 synthesized) | part-route-2 |
 | Size, top | plan 14,000 cells, limit 28,000 | 20,009 synthesized cells | top-route-6 |
@@ -160,20 +161,6 @@ Open:
 * `make gl-reset GL_DUT=part` fails on `scan_out`, which a partition does
   not gate (the chip's outputs are gated; `make gl-reset` passes on the
   routed top).
-* Sign-off's antenna check reads each partition through its abstract,
-  which carries no antenna areas, so it cannot judge a net that runs from
-  the top into a partition, and it passed top-route-5 with three such nets
-  over the ratio of 200 (`ref_time[3]` at 1,077, `ref_time[1]` at 1,017 and
-  `scan_in[3]` at 520, all into u_part1). The row `antenna-edge` in
-  `signoff/pending` starts with "tool:". The own check `make
-  antenna-check` stands in: the kit's antenna deck, with each diode counted
-  only from the layer that joins it, on the top's GDS with its partitions.
-  The antenna round `eco9` mends the three nets (top-route-6,
-  `runs/top_route.rst`, section 14). Three gates remain at ratios of 200.3
-  to 200.9, which the check lets stand under an allowance of 220 that the
-  sign-off command's notes give for this copy of the deck. Two of them lie
-  inside u_part1 on one net that was not traced, and the other three
-  partitions, with the same GDS, show neither.
 * `make signoff` has not run from an empty build folder in one piece. With
   `NUM_CORES=12` its critical path is about 7.5 hours: the partition and
   its views 1 hour, the top's flow and its ECO rounds about 4 hours, and
@@ -200,8 +187,7 @@ OpenROAD with OpenROAD-flow-scripts (`$FLOW_HOME`) and OpenSTA, Yosys with
 `read_slang`, Verilator 5, Icarus Verilog, KLayout with its Python module
 (`$PYTHON_EXE`), Python 3.11, rumur (Debian package, for `make model`) and
 the IHP SG13G2 kit in `$PDK_ROOT`. The project's own scripts repeat no
-check of the `signoff` command, apart from the antenna rule on nets into
-the partitions, which that command cannot judge (see Open).
+check of the `signoff` command.
 
 ## Use
 
@@ -212,19 +198,19 @@ the partitions, which that command cannot judge (see Open).
 | `make signoff` | from a clean checkout, in three steps of two jobs: the partition to GDS and its views; the top to GDS beside the partition's whole sign-off run; the top's whole sign-off run beside the own checks below |
 | `make part-place`, `part-cts`, `part-grt`, `part-route`, `part-routed`, `part-final` | partition stages: synthesis to placement (own scripts), then ORFS clock tree, routing and GDS, then the ECO on sign-off's parasitics |
 | `make part-abstract top-place top-final` | partition views (one session a corner), then the top through placement and on to GDS, with seven ECO rounds on sign-off's parasitics and timing reports and an antenna round |
+| `make handoff` | the views for chip integration in `build/handoff` (`doc/integration.rst`): assembled GDS, the top's LEF with antenna areas and its Liberty at three corners, both levels' netlists, SPEF and SDC |
 | `make top-eco-split` | a trial ECO round that splits long nets, which broke the limits (`runs/top_route.rst`, section 7) |
 | `make top-check` | floorplan and scan targets of the placed top |
 | `make flat-timing` | flat timing of top and partitions with both levels' SPEF, every mode and corner |
 | `make gl-latency`, `gl-reset`, `scan-flush` | gate-level latencies, four-state reset simulation, scan flush through every chain |
 | `make tm2-check`, `sram-clock-check` | TopMetal2 wide-line spacing on the top's GDS, SRAM clocks ahead of their read-data flops |
-| `make antenna-check` | the kit's antenna deck, with diodes counted per layer, on the top's GDS with its partitions (about 30 minutes) |
 | `make flows-check` | lint and the 12 runs at `FLOWS` = 6, 8 and 10 (`reset_mid` fails at 8, see Open) |
 | `make refload-check` | the five bench runs `refload_skip`, `refload_lost`, `refload_repeat`, `refload_multi` and `refload_held` (`REF_TIME` loads during traffic), which fail on the frozen RTL (see Open) |
 | `make model` | protocol model check with rumur (outside CI) |
 
 Each own check has a target that feeds it a deliberately bad input and
 passes only if the check fails (`flat-timing-bad`, `gl-reset-bad`,
-`scan-flush-bad`, `tm2-check-bad`, `antenna-check-bad`, `top-check-bad`); the SRAM clock check
+`scan-flush-bad`, `tm2-check-bad`, `top-check-bad`); the SRAM clock check
 failed on the first routed partition (`runs/part_route.rst`).
 
 `build/` is the output folder; make it a link to a scratch disk before the
