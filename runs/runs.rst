@@ -132,3 +132,8 @@ branches, partition 98.8% and 98.1%).
 
 On the tree that adds the antenna round, before its commit, the test
 command passed from a fresh clone in 1,038 s with ``NUM_CORES=4``.
+
+At commit 5246964, which adds the hand-off views and retires the own
+antenna check, the test command passed from a fresh clone in 1,319 s with
+``NUM_CORES=4``, beside a layout rebuild and a sign-off run, with the same
+mutant counts and coverage.

@@ -656,3 +656,46 @@ top-route-5 (setup +0.177 ns, hold +0.057 ns, IR drop 0.49% on VDD and on
 VSS) but for the worst capacitance, 298.9 fF of 300 fF against 298.8 fF,
 and a cell area 38 um2 larger. Its DRC deck took 161 minutes and found 0
 markers.
+
+15. Antennas judged by sign-off, and the hand-off views
+=======================================================
+
+Sign-off 1.6d was run again on the antenna check alone, on top-route-5
+(``--only antenna --out build/signoff/ant_retry_tr5``). It passes, with a
+note that it leaves the nets into the partitions out::
+
+    PASS  antenna      1 of 1 items passed, 51 s
+            note: not checked, for want of ANTENNAGATEAREA in the LEF: the inputs of jbs_part
+
+On top-route-6 the same check gives no such note, because the antenna
+round writes the partition inputs' gate areas into the partition master
+of the top's database. It judged every net, those into the partitions
+among them, and found none over the limit (``ANT-0002 Found 0 net
+violations``). Sign-off therefore serves the design here, so the pending
+row ``antenna-edge`` and its stand-in, the own ``make antenna-check`` on
+the kit's deck, were removed. That check's last result, on top-route-6,
+is in section 14.
+
+``make handoff`` writes the views for chip integration into
+``build/handoff``. The top's LEF abstract comes from
+``write_abstract_lef``, and ``flow/top/handoff_antenna.py`` then gives each
+signal pin the gate and diffusion areas that its net reaches inside the
+block, since the abstract carries none. Each timing view is written in a
+session of its own, as the partition's are. On top-route-6 the following
+was written in 1.5 minutes.
+
+=================================  ==========================================
+View                               Content
+=================================  ==========================================
+``jbs_top.lef``                    510 signal pins, 276 of 304 inputs with a
+                                   gate area, 206 outputs with a diffusion area
+``jbs_top_slow_1p08V_125C.lib``    ``out0_tdata[0]`` clock to output 4.12 ns,
+                                   ``in0_tdata[0]`` setup -2.76 ns, hold 2.88 ns
+``jbs_top_typ_1p20V_25C.lib``      2.67 ns, -1.84 ns, 1.91 ns
+``jbs_top_fast_1p32V_m40C.lib``    1.89 ns, -1.34 ns, 1.38 ns
+=================================  ==========================================
+
+The 28 inputs without a gate are those that the design leaves unread. The
+LEF was read back by OpenROAD and the three Liberty files by OpenSTA. The
+LEF step fails, as it must, on a LEF whose pins do not match the database
+(11 of 510 pins found). The views have not been used in a chip-level flow.
