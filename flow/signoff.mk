@@ -16,12 +16,12 @@ signoff-part: $(PART_BUILD)/final.odb $(PART_BUILD)/final.gds
 signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 	signoff run signoff/jbs_top.toml
 
-# REF_TIME loads during traffic, five bench runs outside sign-off's list.
-# All fail on the frozen RTL and stand in signoff/pending.
+# REF_TIME loads during traffic, five bench runs outside sign-off's list at
+# every FLOWS. All fail on the frozen RTL and stand in signoff/pending.
 REFLOAD_TESTS := test=refload_skip test=refload_lost test=refload_repeat test=refload_multi test=refload_held
 
 refload-check:
-	OUT=$(abspath build/refload) FLOWS_LIST=6 TESTS="$(REFLOAD_TESTS)" scripts/flows_check.sh
+	OUT=$(abspath build/refload) TESTS="$(REFLOAD_TESTS)" scripts/flows_check.sh
 
 # Flat timing reads the parasitics of the top's sign-off run, so make
 # signoff runs it after that run and the other own checks beside it

@@ -134,6 +134,7 @@ module jbs_tb;
   string       test_name;
   bit          trace;
   int          seed;
+  int          load_delay;
   logic [31:0] rng;
 
   bit failed;
@@ -795,6 +796,12 @@ module jbs_tb;
   bit          known_c [4];
   logic [31:0] contrib_c[4];
 
+  // samples that a partition may grant inside the disturbed cycles
+  logic [31:0] wset    [4][$];
+  string       wset_gap[4];
+  longint      win_checked;
+  longint      win_cycles;
+
   function automatic void check_quiet(input string phase);
     for (int p = 0; p < 4; p++)
       if (in_tready[p] !== 1'b0)
@@ -1002,6 +1009,95 @@ module jbs_tb;
       cap_q[fl].push_back(obs);
   endfunction
 
+  // Inside the cycles that a load may disturb, a grant of partition p plays
+  // silence or a sample of one of its flows. The RTL's visits of a flow may
+  // then stand up to two samples away from the model's, and while a loop
+  // runs or a splice is under way a grant may fall on any splice step.
+  function automatic void window_set(input int p);
+    int fl;
+    int t;
+    bit fades;
+    wset[p].delete();
+    wset[p].push_back(32'h0);
+    wset_gap[p] = "";
+    if (hold_cnt > 0 || cfg_hold_seq >= 0)
+      wset_gap[p] = "a crossbar or gain write is in flight";
+    for (int f = 0; f < FLOWS; f++) begin
+      /*verilator unroll_disable*/
+      fl = p * FLOWS + f;
+      if (st[fl] == FS_WAIT)
+        fail($sformatf("flow %0d.%0d aligns in the cycles that a REF_TIME load may disturb", p, f));
+      if (st[fl] == FS_FREE && wset_gap[p] == "")
+        wset_gap[p] = $sformatf("flow %0d.%0d is no longer modelled", p, f);
+      if (st[fl] == FS_LOCKED) begin
+        fades = xf_kind[fl] != 0 || drop_due[fl] >= visits[fl] || loop_on(p);
+        for (int d = -2; d <= 2; d++) begin
+          /*verilator unroll_disable*/
+          t = tm(rp[fl] + d);
+          if (cov(fl, t)) begin
+            wset[p].push_back(gain_apply(gain_m[fl], val(fl, t)));
+            if (fades && (!cov(fl, t - 1) || !cov(fl, t + 1)) && wset_gap[p] == "")
+              wset_gap[p] = $sformatf("a splice of flow %0d.%0d at time 0x%07h has a neighbour the model lacks", p, f, t);
+            for (int i = 0; i < 8 && fades; i++) begin
+              /*verilator unroll_disable*/
+              if (cov(fl, t - 1))
+                wset[p].push_back(gain_apply(gain_m[fl], crossfade(val(fl, t - 1), val(fl, t), i)));
+              if (cov(fl, t + 1))
+                wset[p].push_back(gain_apply(gain_m[fl], crossfade(val(fl, t + 1), val(fl, t), i)));
+            end
+          end
+        end
+      end
+    end
+  endfunction
+
+  // output k against every sum of the samples that its partitions may grant
+  function automatic void window_check(input int k, input int s, input logic [7:0] tag);
+    longint sum_i[$];
+    longint sum_q[$];
+    int     n;
+    bit     hit;
+    string  gap;
+    sum_i.push_back(0);
+    sum_q.push_back(0);
+    gap = "";
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      if (route_m[k][s][p] && gap == "") begin
+        gap = wset_gap[p];
+        n = sum_i.size();
+        if (n * wset[p].size() > 4096)
+          gap = "the crossbar sums too many partitions to list every sum";
+        for (int j = 0; j < n && gap == ""; j++) begin
+          /*verilator unroll_disable*/
+          for (int c = 0; c < wset[p].size(); c++) begin
+            /*verilator unroll_disable*/
+            sum_i.push_back(sum_i[j] + s_i(wset[p][c]));
+            sum_q.push_back(sum_q[j] + s_q(wset[p][c]));
+          end
+        end
+        for (int j = 0; j < n && gap == ""; j++) begin
+          /*verilator unroll_disable*/
+          void'(sum_i.pop_front());
+          void'(sum_q.pop_front());
+        end
+      end
+    end
+    hit = 1'b0;
+    for (int j = 0; j < sum_i.size() && gap == ""; j++) begin
+      /*verilator unroll_disable*/
+      if (out_tdata[k] == iq(sat16(sum_i[j]), sat16(sum_q[j])))
+        hit = 1'b1;
+    end
+    if (gap != "")
+      fail($sformatf("out%0d tag 0x%02h sample 0x%08h in the cycles a REF_TIME load may disturb cannot be judged: %s",
+                     k, tag, out_tdata[k], gap));
+    else if (!hit)
+      fail($sformatf("out%0d tag 0x%02h sample 0x%08h in the cycles a REF_TIME load may disturb is neither silence nor a sample of a flow of its partitions (slot %0d%s)",
+                     k, tag, out_tdata[k], s, summed(k, s)));
+    win_checked++;
+  endfunction
+
   // No gate lies on the tag path, so in the RTL the tags run on through a
   // scan window. Shifted chains break them, and that marks a netlist.
   function automatic void scan_watch();
@@ -1045,6 +1141,7 @@ module jbs_tb;
     longint      si;
     longint      sq;
     bit          ok;
+    bit          window;
     logic [31:0] expv;
 
     tag = out_tuser[0];
@@ -1064,6 +1161,9 @@ module jbs_tb;
         jump_cyc   = cyc;
         jump_step  = (lin7 - tag_prev - 1 + TAG_SPAN) % TAG_SPAN;
         blind_left = (load_strict && jump_step % FLOWS == 0) ? 0 : LOAD_BLIND;
+        note($sformatf("tags move %0d slots to %0d/%0d, %0d cycles may be disturbed",
+                       (jump_step > TAG_SPAN / 2) ? jump_step - TAG_SPAN : jump_step, lin7 / FLOWS, lin7 % FLOWS,
+                       blind_left));
       end else begin
         fail($sformatf("tag 0x%02h follows tag %0d/%0d", tag, tag_prev / FLOWS, tag_prev % FLOWS));
       end
@@ -1086,6 +1186,12 @@ module jbs_tb;
 
     // visits of slot s in the four partitions
     s = int'(tag[3:0]);
+    window = blind_left > 0;
+    if (window) begin
+      win_cycles++;
+      for (int p = 0; p < 4; p++)
+        window_set(p);
+    end
     for (int p = 0; p < 4; p++)
       flow_visit(p * FLOWS + s, observer(p, s));
     if (blind_left > 0)
@@ -1104,7 +1210,9 @@ module jbs_tb;
           sq += s_q(contrib_c[p]);
         end
       expv = iq(sat16(si), sat16(sq));
-      if (ok && hold_cnt == 0 && cfg_hold_seq < 0) begin
+      if (window) begin
+        window_check(k, s, tag);
+      end else if (ok && hold_cnt == 0 && cfg_hold_seq < 0) begin
         checked++;
         if (out_tdata[k] != expv)
           fail($sformatf("out%0d tag 0x%02h sample 0x%08h%s, expected 0x%08h", k, tag, out_tdata[k], summed(k, s),
@@ -1631,10 +1739,20 @@ module jbs_tb;
     ck_run(label);
   endtask
 
+  // every output judged in every cycle that the run's loads may disturb
+  task automatic check_window(input int loads);
+    if (win_cycles < LOAD_BLIND * loads || win_checked != 4 * win_cycles)
+      fail($sformatf("%0d outputs judged in %0d disturbed cycles, expected 4 in each of at least %0d", win_checked,
+                     win_cycles, LOAD_BLIND * loads));
+    note($sformatf("check disturbed cycles: %0d outputs in %0d cycles are silence or a sample of their partitions",
+                   win_checked, win_cycles));
+  endtask
+
   task automatic check_samples(input longint least);
     if (checked < least)
       fail($sformatf("only %0d output samples checked, at least %0d needed", checked, least));
-    note($sformatf("check outputs: %0d samples equal the model, %0d not compared", checked, unchecked));
+    note($sformatf("check outputs: %0d samples equal the model, %0d in disturbed cycles are silence or a sample of their partitions, %0d not compared",
+                   checked, win_checked, unchecked));
   endtask
 
   function automatic void bench_init();
@@ -1689,6 +1807,8 @@ module jbs_tb;
     eg_cycles   = 0;
     checked     = 0;
     unchecked   = 0;
+    win_checked = 0;
+    win_cycles  = 0;
     read_drops_exp = 0;
     scan_phase  = 1'b0;
     scan_shift  = 1'b0;
@@ -2363,12 +2483,13 @@ module jbs_tb;
 
   // Every flow plays with its loop off, and one load skips slot SKIP_SLOT
   // in the middle of the streams. Only the cycles that the load may disturb
-  // go unchecked, and every later sample must follow the visit model.
+  // go unchecked against the visit model, and every later sample must
+  // follow it. The load waits for a gap on port 0, as a data packet there
+  // would hold it back and move it off its slot.
   task automatic t_refload_skip();
     longint c0;
     longint due;
     longint land;
-    longint lin;
     watchdog = cyc + 12000;
     boot();
     flow_stats_reset();
@@ -2393,16 +2514,7 @@ module jbs_tb;
     wait_cycles(FLOWS * 24);
 
     // skip one slot
-    due = cyc + 16;
-    lin = ref_now(due + land - (PLAY_EXP + lref + 1));
-    while (lin % FLOWS != SKIP_SLOT) begin
-      due++;
-      lin++;
-    end
-    ref_jump((lin + 1) % ((longint'(1) << TIME_BITS) * FLOWS), due);
-    if (jump_step != 1)
-      fail($sformatf("the REF_TIME load skipped %0d slots, planned 1", jump_step));
-    note($sformatf("REF_TIME load skipped slot %0d at cycle %0d while every flow plays", SKIP_SLOT, jump_cyc));
+    load_shift(land, SKIP_SLOT, 1, $sformatf("skips slot %0d", SKIP_SLOT));
 
     wait_all_sent();
     wait_state('1, FS_SILENT, 2000, "drained");
@@ -2413,6 +2525,7 @@ module jbs_tb;
         fail($sformatf("flow %0d.%0d started %0d times, expected once", fl / FLOWS, fl % FLOWS, locks[fl]));
     end
     check_counters("skip counters", '1);
+    check_window(2);
     check_samples(5000);
   endtask
 
@@ -2421,17 +2534,38 @@ module jbs_tb;
   // ==========================================================================
 
   // Flow 2.0 drops every JUMP_EVERY visits at the rate limit, as in the
-  // phase with a skipped and a repeated slot. Two loads then skip slot 4
-  // next to a visit that decides a drop, so that one visit interval of the
-  // flow is 5 cycles. The first load cuts the interval that follows the
-  // deciding visit and the second the interval that ends at it. Either way
-  // the drop must start at the flow's visit after the deciding one. That
-  // visit falls in the cycles the load may disturb, so the model starts the
-  // drop itself and the pins are compared from a later step on. The deciding
-  // visit shows on the pins 90 cycles after a drop, so a jump of the tags
-  // 94 cycles after it cuts the interval after that visit and one 88 cycles
-  // after it the interval before.
-  localparam int LOST_AHEAD[2] = '{94, 88};
+  // phase with a skipped and a repeated slot. Packets of MIN_SAMPLES keep
+  // its fill close to the top of even a 64-sample ring, as the rate stays at
+  // its limit only while the fill is 32 or more above the target.
+  localparam int LIMIT_FILL    = RING - 6;
+  localparam int LIMIT_PACKETS = (RING + 264) / MIN_SAMPLES;
+  localparam int LIMIT_LEAST   = JUMP_TARGET + 35 + MIN_SAMPLES;
+
+  // Two loads then skip FLOWS - 5 slots from slot 4 on, next to a visit
+  // that decides a drop, so that one visit interval of the flow is 5
+  // cycles. The first load cuts the interval that follows the deciding
+  // visit and the second the interval that ends at it. Either way the drop
+  // must start at the flow's visit after the deciding one. That visit falls
+  // in the cycles the load may disturb, so the model starts the drop itself
+  // and the pins are compared from a later step on. The deciding visit shows
+  // on the pins 15 rotations after a drop. Any first skipped slot from 1 to
+  // 5 meets the same case, which leaves load_shift room to move the load.
+  localparam int LOST_SKIP    = FLOWS - 5;
+  localparam int LOST_BASE[2] = '{(JUMP_EVERY - 1) * FLOWS, (JUMP_EVERY - 2) * FLOWS};
+
+  // Slot of the first cycle at least load_delay cycles after slot first
+  // that lies in the range lo to hi of a drop period, and the number of
+  // drop periods passed on the way.
+  function automatic int case_slot(input int first, input int lo, input int hi, output int periods);
+    int slot;
+    slot = first + load_delay;
+    periods = 0;
+    while (slot > hi) begin
+      slot -= FLOWS * JUMP_EVERY;
+      periods++;
+    end
+    return (slot < lo) ? lo : slot;
+  endfunction
 
   task automatic t_refload_lost();
     localparam int FL_LOOP = 2 * FLOWS;
@@ -2442,12 +2576,14 @@ module jbs_tb;
     longint planned;
     int     first;
     int     gap;
+    int     slot;
+    int     periods;
     string  side;
-    watchdog = cyc + 8000;
+    watchdog = cyc + 6000 + FLOWS * (2 * RING + 240 + 4 * JUMP_EVERY);
     boot();
     flow_stats_reset();
     streams(2, 16'h0001);
-    cmd_write(a_flow(2, 0, R_TARGET_FILL), JUMP_FILL);
+    cmd_write(a_flow(2, 0, R_TARGET_FILL), LIMIT_FILL);
     cmd_write(a_part(2, R_LOOP), 32'h10F);
     routes_own();
     cfg_apply();
@@ -2459,29 +2595,36 @@ module jbs_tb;
 
     // drops at the rate limit
     probe_on[FL_LOOP] = 1'b1;
-    void'(plan_nominal(2, 0, 64'd50_000_000, 16, cyc + 16, 22));
-    wait_state(fl_bit(2, 0), FS_LOCKED, 1500, "playing");
+    void'(plan_nominal(2, 0, 64'd50_000_000, MIN_SAMPLES, cyc + 16, LIMIT_PACKETS));
+    wait_state(fl_bit(2, 0), FS_LOCKED, FLOWS * (RING + 40), "playing");
     cmd_write(a_flow(2, 0, R_TARGET_FILL), JUMP_TARGET);
     cfg_apply();
     wait_drop(FL_LOOP, x);
     first = probe_cv[FL_LOOP].size();
 
-    // skip slot 4 after and before the deciding visit
+    // skip slots after and before the deciding visit
     for (int n = 0; n < 2; n++) begin
       /*verilator unroll_disable*/
       wait_drop(FL_LOOP, x);
+      slot = case_slot(4, 1, 5, periods);
+      repeat (periods)
+        wait_drop(FL_LOOP, x);
+      if (tdiff(head[FL_LOOP], rp[FL_LOOP]) < LIMIT_LEAST)
+        fail($sformatf("flow 2.0 fill %0d is below %0d, so its rate may leave the limit and the bench cannot plan its drop",
+                       tdiff(head[FL_LOOP], rp[FL_LOOP]), LIMIT_LEAST));
       planned = last_corr[FL_LOOP] + JUMP_EVERY;
-      due = x + LOST_AHEAD[n] - land;
-      lin = ref_now(due + land - (PLAY_EXP + lref + 1)) + 1;
-      if ((lin - 1) % FLOWS != 4)
-        fail($sformatf("the planned load skips slot %0d, not slot 4", (lin - 1) % FLOWS));
+      due = x + LOST_BASE[n] + slot - land;
+      lin = ref_now(due + land - (PLAY_EXP + lref + 1));
+      if (lin % FLOWS != slot)
+        fail($sformatf("the planned load skips from slot %0d, not slot %0d", lin % FLOWS, slot));
+      lin += LOST_SKIP;
       drop_due[FL_LOOP] = planned;
       side = (n == 0) ? "after" : "before";
-      note($sformatf("REF_TIME load due at cycle %0d skips slot 4 %s the deciding visit, drop of flow 2.0 planned at its visit %0d",
-                     due, side, planned));
+      note($sformatf("REF_TIME load due at cycle %0d skips %0d slots from slot %0d %s the deciding visit, drop of flow 2.0 planned at its visit %0d",
+                     due, LOST_SKIP, slot, side, planned));
       timed_load(lin % ((longint'(1) << TIME_BITS) * FLOWS), 32'h10F, 32'h10F, due);
-      if (jump_step != 1)
-        fail($sformatf("the REF_TIME load skipped %0d slots, planned 1", jump_step));
+      if (jump_step != LOST_SKIP)
+        fail($sformatf("the REF_TIME load skipped %0d slots, planned %0d", jump_step, LOST_SKIP));
       wait_drop(FL_LOOP, x);
     end
     wait_drop(FL_LOOP, x);
@@ -2501,6 +2644,7 @@ module jbs_tb;
     wait_state(fl_bit(2, 0), FS_SILENT, 2000, "drained");
     wait_cycles(16);
     check_counters("lost counters", fl_bit(2, 0));
+    check_window(3);
   endtask
 
   // ==========================================================================
@@ -2544,16 +2688,35 @@ module jbs_tb;
                      seen, jump_cyc, (step > TAG_SPAN / 2) ? step - TAG_SPAN : step, at));
   endtask
 
-  // one load at the next cycle whose tag would show slot slot_at
-  task automatic load_shift(input longint land, input int slot_at, input int delta, input string what);
+  // first pin cycle from cycle from on whose tag would show slot slot_at,
+  // with port 0 free for the load
+  function automatic longint load_point(input longint from, input longint land, input int slot_at);
     longint at;
-    at = cyc + 24 + land;
+    at = from;
     while (ref_now(at - (PLAY_EXP + lref + 1)) % FLOWS != slot_at || !port0_free(at - land)) begin
       at++;
-      if (at > cyc + 24 + land + 64 * FLOWS)
-        fail($sformatf("no gap on port 0 for a REF_TIME load that %s", what));
+      if (at > from + 64 * FLOWS)
+        return -1;
     end
+    return at;
+  endfunction
+
+  // One load at the next cycle whose tag would show slot slot_at. With
+  // load_shift the load moves that many cycles on, and then to the next
+  // cycle that shows the same slot with port 0 free.
+  task automatic load_shift(input longint land, input int slot_at, input int delta, input string what);
+    longint at;
+    at = load_point(cyc + 24 + land, land, slot_at);
+    if (at >= 0 && load_delay > 0)
+      at = load_point(at + load_delay, land, slot_at);
+    if (at < 0)
+      fail($sformatf("no gap on port 0 for a REF_TIME load that %s", what));
     shift_tags(land, at, delta);
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      if (st[fl] != FS_LOCKED)
+        fail($sformatf("flow %0d.%0d no longer plays after the REF_TIME load that %s", fl / FLOWS, fl % FLOWS, what));
+    end
     note($sformatf("REF_TIME load %s at cycle %0d while every flow plays", what, jump_cyc));
   endtask
 
@@ -2586,7 +2749,7 @@ module jbs_tb;
     wait_cycles(FLOWS * 16);
   endtask
 
-  task automatic shift_end(input string label);
+  task automatic shift_end(input string label, input int loads);
     wait_all_sent();
     wait_state('1, FS_SILENT, 2000, "drained");
     wait_cycles(16);
@@ -2596,6 +2759,7 @@ module jbs_tb;
         fail($sformatf("flow %0d.%0d started %0d times, expected once", fl / FLOWS, fl % FLOWS, locks[fl]));
     end
     check_counters(label, '1);
+    check_window(loads);
     check_samples(8000);
   endtask
 
@@ -2611,7 +2775,7 @@ module jbs_tb;
     load_shift(land, 1, -3, $sformatf("repeats slots %0d, %0d and 0 across a rotation boundary", FLOWS - 2, LAST));
     wait_cycles(FLOWS * 24);
     load_shift(land, 0, -1, $sformatf("repeats slot %0d across a rotation boundary", LAST));
-    shift_end("repeat counters");
+    shift_end("repeat counters", 4);
   endtask
 
   // Four loads move the reference forward or by whole rotations: two slots
@@ -2630,7 +2794,7 @@ module jbs_tb;
     load_shift(land, 4, 3 * FLOWS, "moves three rotations ahead and keeps the slot sequence");
     wait_cycles(FLOWS * 24);
     load_shift(land, 2, -2 * FLOWS - 2, "moves two rotations back and repeats slots 0 and 1");
-    shift_end("multi counters");
+    shift_end("multi counters", 4);
   endtask
 
   // ==========================================================================
@@ -2638,24 +2802,23 @@ module jbs_tb;
   // ==========================================================================
 
   // Flow 2.0 drops every JUMP_EVERY visits at the rate limit, as in
-  // refload_lost. Packets of MIN_SAMPLES keep its fill close to the top of
-  // even a 64-sample ring, as the rate stays at its limit only while the
-  // fill is 32 or more above the target. Three loads then repeat one slot,
-  // each in the drop period after a drop at pin cycle x, in which the
-  // deciding visit shows at x + 15 * FLOWS. The first repeats slot FLOWS / 2
-  // before it, so that the visit interval that ends at the deciding visit is
-  // FLOWS + 1 cycles. The second repeats slot 0 at the visit before it, so
-  // that the deciding visit follows one cycle later, and the third repeats
-  // slot 0 at the deciding visit, so that the drop is due one cycle after
-  // it. Every drop must start JUMP_EVERY visits after the last one, visits
-  // counted as the tags show them. The model starts each planned drop
-  // itself, and the pins are compared from the first step outside the
-  // disturbed cycles.
-  localparam int HELD_FILL    = RING - 6;
-  localparam int HELD_PACKETS = (RING + 200) / MIN_SAMPLES;
-  localparam int HELD_LEAST   = JUMP_TARGET + 35 + MIN_SAMPLES;
-  localparam int HELD_AT[3]   = '{(JUMP_EVERY - 2) * FLOWS + FLOWS / 2 + 1, (JUMP_EVERY - 2) * FLOWS + 1,
-                                  (JUMP_EVERY - 1) * FLOWS + 1};
+  // refload_lost. Three loads then repeat one slot, each in the drop period
+  // after a drop at pin cycle x, in which the deciding visit shows at
+  // x + 15 * FLOWS. The first repeats slot FLOWS / 2 before it, so that the
+  // visit interval that ends at the deciding visit is FLOWS + 1 cycles. The
+  // second repeats slot 0 at the visit before it, so that the deciding visit
+  // follows one cycle later, and the third repeats slot 0 at the deciding
+  // visit, so that the drop is due one cycle after it. Every drop must start
+  // JUMP_EVERY visits after the last one, visits counted as the tags show
+  // them. The model starts each planned drop itself, and the pins are
+  // compared from the first step outside the disturbed cycles. The first
+  // load meets its case from slot 2 to slot FLOWS - 1 of the tags, and the
+  // other two only at slot 1, so load_shift moves those to a later drop
+  // period.
+  localparam int HELD_BASE[3]  = '{(JUMP_EVERY - 2) * FLOWS, (JUMP_EVERY - 2) * FLOWS, (JUMP_EVERY - 1) * FLOWS};
+  localparam int HELD_FIRST[3] = '{FLOWS / 2 + 1, 1, 1};
+  localparam int HELD_LO[3]    = '{2, 1, 1};
+  localparam int HELD_HI[3]    = '{FLOWS - 1, 1, 1};
 
   task automatic t_refload_held();
     localparam int FL_LOOP = 2 * FLOWS;
@@ -2667,12 +2830,14 @@ module jbs_tb;
     int     first;
     int     gap;
     int     n0;
+    int     slot;
+    int     periods;
     string  what;
-    watchdog = cyc + 6000 + FLOWS * (2 * RING + 240);
+    watchdog = cyc + 6000 + FLOWS * (2 * RING + 240 + 4 * JUMP_EVERY);
     boot();
     flow_stats_reset();
     streams(2, 16'h0001);
-    cmd_write(a_flow(2, 0, R_TARGET_FILL), HELD_FILL);
+    cmd_write(a_flow(2, 0, R_TARGET_FILL), LIMIT_FILL);
     cmd_write(a_part(2, R_LOOP), 32'h10F);
     routes_own();
     cfg_apply();
@@ -2684,7 +2849,7 @@ module jbs_tb;
 
     // drops at the rate limit
     probe_on[FL_LOOP] = 1'b1;
-    void'(plan_nominal(2, 0, 64'd50_000_000, MIN_SAMPLES, cyc + 16, HELD_PACKETS));
+    void'(plan_nominal(2, 0, 64'd50_000_000, MIN_SAMPLES, cyc + 16, LIMIT_PACKETS));
     wait_state(fl_bit(2, 0), FS_LOCKED, FLOWS * (RING + 40), "playing");
     cmd_write(a_flow(2, 0, R_TARGET_FILL), JUMP_TARGET);
     cfg_apply();
@@ -2694,17 +2859,23 @@ module jbs_tb;
     // repeat a slot before, at the visit before, and at the deciding visit
     for (int n = 0; n < 3; n++) begin
       /*verilator unroll_disable*/
-      if (tdiff(head[FL_LOOP], rp[FL_LOOP]) < HELD_LEAST)
+      slot = case_slot(HELD_FIRST[n], HELD_LO[n], HELD_HI[n], periods);
+      repeat (periods)
+        wait_drop(FL_LOOP, x);
+      if (tdiff(head[FL_LOOP], rp[FL_LOOP]) < LIMIT_LEAST)
         fail($sformatf("flow 2.0 fill %0d is below %0d, so its rate may leave the limit and the bench cannot plan its drop",
-                       tdiff(head[FL_LOOP], rp[FL_LOOP]), HELD_LEAST));
+                       tdiff(head[FL_LOOP], rp[FL_LOOP]), LIMIT_LEAST));
       planned = last_corr[FL_LOOP] + JUMP_EVERY;
       drop_due[FL_LOOP] = planned;
-      what = (n == 0) ? $sformatf("repeats slot %0d before the deciding visit", FLOWS / 2) :
+      what = (n == 0) ? $sformatf("repeats slot %0d before the deciding visit", slot - 1) :
              (n == 1) ? "repeats slot 0 at the visit before the deciding one" : "repeats slot 0 at the deciding visit";
       note($sformatf("REF_TIME load %0d cycles after a drop %s, drop of flow 2.0 planned at its visit %0d",
-                     HELD_AT[n], what, planned));
+                     HELD_BASE[n] + slot, what, planned));
+      if (ref_now(x + HELD_BASE[n] + slot - (PLAY_EXP + lref + 1)) % FLOWS != slot)
+        fail($sformatf("the planned load falls at slot %0d, not slot %0d",
+                       ref_now(x + HELD_BASE[n] + slot - (PLAY_EXP + lref + 1)) % FLOWS, slot));
       n0 = n_drop[FL_LOOP];
-      shift_tags(land, x + HELD_AT[n], -1);
+      shift_tags(land, x + HELD_BASE[n] + slot, -1);
       t0 = cyc;
       while (n_drop[FL_LOOP] == n0) begin
         @(posedge clk);
@@ -2738,6 +2909,7 @@ module jbs_tb;
     wait_state(fl_bit(2, 0), FS_SILENT, 2000, "drained");
     wait_cycles(16);
     check_counters("held counters", fl_bit(2, 0));
+    check_window(4);
   endtask
 
   // ==========================================================================
@@ -4686,11 +4858,17 @@ module jbs_tb;
     test_name = "workload";
     void'($value$plusargs("test=%s", test_name));
     void'($value$plusargs("seed=%d", seed));
+    load_delay = 0;
+    void'($value$plusargs("load_shift=%d", load_delay));
     trace = $test$plusargs("trace");
     period_ns = 8.7;
     void'($value$plusargs("period_ns=%f", period_ns));
     bench_init();
     note($sformatf("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns));
+    if (load_delay != 0)
+      note($sformatf("REF_TIME loads of the refload runs moved at least %0d cycles later", load_delay));
+    if (load_delay < 0)
+      fail($sformatf("load_shift %0d: loads can only move later", load_delay));
     if (!(test_name inside {"workload", "burst", "odd", "refwrap", "cfgnext", "restart", "statstall", "dup", "second", "reset_mid", "reset_min", "format",
                          "refload_skip", "refload_lost", "refload_repeat", "refload_multi", "refload_held"}))
       fail($sformatf("unknown test %s", test_name));

@@ -85,19 +85,31 @@ Open:
 * A load of `REF_TIME` while flows play breaks the specification's bound
   of 8 disturbed cycles (section 5.1 of the interface specification). Five
   bench runs outside sign-off's list (`make refload-check`) load it while
-  flows play, and all five fail on the frozen RTL at `FLOWS` = 6:
+  flows play, at `FLOWS` = 6, 8 and 10. All fifteen fail on the frozen RTL,
+  each on a sample compared with the model after a load. The table gives
+  the first failure at `FLOWS` = 6.
 
   | Run | Loads | First failure on the frozen RTL |
   |---|---|---|
-  | `refload_skip` | one slot skipped | flow 0.2 one sample off from then on (out0, tag 0x22) |
-  | `refload_lost` | one slot skipped beside a deciding visit, twice | the drop of flow 2.0 is lost (out2, tag 0xc0) |
+  | `refload_skip` | one slot skipped | flow 0.2 one sample off from then on (out0, tag 0x32) |
+  | `refload_lost` | `FLOWS` - 5 slots skipped beside a deciding visit, after it and before it | the drop of flow 2.0 is lost (out2, tag 0xc0) |
   | `refload_repeat` | one slot back, three back across a rotation boundary, one back across it | flow 0.2 off after the first load (out0, tag 0xd2) |
   | `refload_multi` | two slots skipped, `FLOWS` - 1 skipped, three rotations ahead, two rotations and two slots back | flow 0.2 off after the first load (out0, tag 0xd2) |
-  | `refload_held` | one slot repeated before the deciding visit, at the visit before it, and at it | the drop of flow 2.0 starts at the wrong visit after the second load (out2, tag 0xa0) |
+  | `refload_held` | one slot repeated before the deciding visit, at the visit before it, and at it | the drop of flow 2.0 starts one visit late after the second load (out2, tag 0xa0) |
+
+  Inside the 9 cycles after each jump of the tags, every output must be
+  silence or a sum of samples that its partitions may grant: a sample of
+  one of their flows within two samples of the model, or any splice step
+  while that flow's loop is on. Outside them every sample must equal the
+  model. `+load_shift=N` moves every load at least N cycles on to the next
+  point of the same case. With `+load_shift=1 +seed=7` all fifteen fail on
+  the frozen RTL in the same way.
 
   The specification means the reference time to be loaded once, before
-  traffic starts. The listed run `refwrap` loads it while flows play only
-  at points where the frozen RTL keeps the bound. The cause is in the
+  traffic starts, and the integration notes restrict it to that
+  (`doc/integration.rst`, section 6). The listed run `refwrap` loads it
+  while flows play only at points where the frozen RTL keeps the bound,
+  and its disturbed cycles pass the same check. The cause is in the
   scheduler, which takes up a flow's visit 5 cycles ahead of its grant,
   from the slot that it predicts. After a load, the visits in flight
   belong to the old slot sequence, and the read pointer, which follows
@@ -110,24 +122,24 @@ Open:
   partition) hands one take-up to the flow that a skipped slot leaves out.
   It is right only for a skip of one slot, and for a repeat of one at
   `FLOWS` = 6. The second (`eco/refload_repair.patch`) cancels and catches
-  up take-ups after any load, and at `FLOWS` = 10 replays one sample where no
-  slot is free within the 8 cycles. It adds 29 flops and 13% to the
+  up take-ups after any load, and at `FLOWS` = 10 replays one sample where
+  no slot is free within the 8 cycles. It adds 29 flops and 13% to the
   scheduler's cells at `FLOWS` = 6 (synthesis of that module alone). With
   it the twelve listed runs pass at `FLOWS` = 6, 8 and 10, but for
-  `reset_mid` at 8 (below), and the load runs pass where the bench's plan
-  holds (see below), but for `refload_held` at 6, where a visit that is caught up after a repeated slot misses one
-  step of the rate loop and the drop comes one visit late. Either change
-  means both levels laid out and signed off again, about 7.5 hours of
-  runs. Whether to close this with a repair of that kind or with a
-  narrower statement in section 5.1 is open, and the row stands in
-  `signoff/pending`. `make` applies neither patch. `refload_skip` also
-  fails at `FLOWS` = 8, and `refload_lost` at 8 and 10, on the bench's own
-  plan (a load held back behind data on port 0, a slot plan that holds
-  only at 6, and a start that outlasts the run's wait at 10), so
-  `refload-check` runs at 6 alone.
-  The load runs use one seed and fixed load points. They do not check the
-  samples inside the disturbed cycles, not even for being silent or
-  another flow's, and no load falls while a flow aligns.
+  `reset_mid` at 8 (below), and 14 of the 15 load runs pass on both sets
+  of load points. `refload_held` at 6 still fails, because the repeated
+  grant counts as a visit and the drop starts one visit late. This
+  hand-off keeps the frozen RTL. Either change means both levels laid out
+  and signed off again, about 7.5 hours of runs, and `make` applies
+  neither patch.
+
+  The load runs were run with two sets of load points and two seeds. The
+  seed changes sample values, not the load plans. The check inside the
+  disturbed cycles does not say which flow a grant belongs to, every run
+  routes each output to its own partition alone, so sums of several
+  partitions in those cycles are not exercised, and no load falls while a
+  flow aligns. On the frozen RTL each run stops at its first or second
+  load, so its later loads run only on the repaired RTL.
 * `make flows-check` fails on `reset_mid` at `FLOWS` = 8. After the bench's
   coverage window (`scan_en` high for 3 cycles in functional mode, which
   the specification leaves open), flow 7 keeps its coverage
@@ -205,7 +217,7 @@ check of the `signoff` command.
 | `make gl-latency`, `gl-reset`, `scan-flush` | gate-level latencies, four-state reset simulation, scan flush through every chain |
 | `make tm2-check`, `sram-clock-check` | TopMetal2 wide-line spacing on the top's GDS, SRAM clocks ahead of their read-data flops |
 | `make flows-check` | lint and the 12 runs at `FLOWS` = 6, 8 and 10 (`reset_mid` fails at 8, see Open) |
-| `make refload-check` | the five bench runs `refload_skip`, `refload_lost`, `refload_repeat`, `refload_multi` and `refload_held` (`REF_TIME` loads during traffic), which fail on the frozen RTL (see Open) |
+| `make refload-check` | the five bench runs `refload_skip`, `refload_lost`, `refload_repeat`, `refload_multi` and `refload_held` (`REF_TIME` loads during traffic) at `FLOWS` = 6, 8 and 10, which fail on the frozen RTL (see Open) |
 | `make model` | protocol model check with rumur (outside CI) |
 
 Each own check has a target that feeds it a deliberately bad input and
