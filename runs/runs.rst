@@ -137,3 +137,5 @@ At commit 5246964, which adds the hand-off views and retires the own
 antenna check, the test command passed from a fresh clone in 1,319 s with
 ``NUM_CORES=4``, beside a layout rebuild and a sign-off run, with the same
 mutant counts and coverage.
+At commit fae0e22, whose load runs check the disturbed cycles (the listed
+run ``refwrap`` among them), it passed in 1,273 s with the same figures.

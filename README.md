@@ -58,8 +58,8 @@ top-route-6's run was made without `--record`.
 | Capacitance, slew, fanout | each pin's limit | met at both levels and every corner; top's worst capacitance 298.9 fF of 300 fF | part-route-2, top-route-6 |
 | Size, partition | plan 16,000 cells, limit 32,000 | 23,168 logic cells (25,029 synthesized) | part-route-2 |
 | Size, top | plan 14,000 cells, limit 28,000 | 20,009 synthesized cells | top-route-6 |
-| Coverage | 90% of lines and branches | top 99.2% and 98.6%, partition 98.8% and 98.1% | `--only coverage`, CI at c849d75 |
-| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 27 of 30 and 15 of 20 | `--only mutants`, CI at c849d75 |
+| Coverage | 90% of lines and branches | top 99.2% and 98.6%, partition 98.8% and 98.1% | `--only coverage`, CI at fae0e22 |
+| Mutants | 26 of 30, 14 of 20 in control | top 29 of 30 and 20 of 20; partition 27 of 30 and 15 of 20 | `--only mutants`, CI at fae0e22 |
 
 ## What is closed and what is open
 
@@ -71,7 +71,9 @@ by mode, scan at both levels, the partition from synthesis to GDS with its
 ECO stage and its passing sign-off run, the top from synthesis to GDS with
 its ECO stage and its passing sign-off run, flat timing across both levels,
 the routed bus slack (`doc/bus_plan.rst`), gate-level latency, four-state
-reset, scan flush and the TopMetal2 spacing check on the routed top.
+reset, scan flush, the TopMetal2 spacing check on the routed top, and the
+hand-off views with their integration notes (`make handoff`,
+`doc/integration.rst`).
 
 Open:
 
@@ -205,7 +207,7 @@ check of the `signoff` command.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: installs what it needs and runs `make ci` (14 to 22 minutes from an empty build folder; passed at 31aa432, 196915f, e4f2d32, 3bf7820, c1c0dda, c849d75, 2ce1ea0, cd7c491 and 5246964, failed at ad7c59c on the partition's mutant count, see Open) |
+| `bash .ci/run` | the test command: installs what it needs and runs `make ci` (14 to 22 minutes from an empty build folder; passed at 31aa432, 196915f, e4f2d32, 3bf7820, c1c0dda, c849d75, 2ce1ea0, cd7c491, 5246964 and fae0e22, failed at ad7c59c on the partition's mutant count, see Open) |
 | `make ci` | the model self-test; sign-off checks lock, design, bench, coverage and mutants at both levels; the partition through placement with its checks; `signoff run --early` at both levels; the top through placement and the floorplan checks, also on a deliberately wrong floorplan |
 | `make signoff` | from a clean checkout, in three steps of two jobs: the partition to GDS and its views; the top to GDS beside the partition's whole sign-off run; the top's whole sign-off run beside the own checks below |
 | `make part-place`, `part-cts`, `part-grt`, `part-route`, `part-routed`, `part-final` | partition stages: synthesis to placement (own scripts), then ORFS clock tree, routing and GDS, then the ECO on sign-off's parasitics |
