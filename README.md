@@ -88,8 +88,9 @@ Open:
   of 8 disturbed cycles (section 5.1 of the interface specification). Five
   bench runs outside sign-off's list (`make refload-check`) load it while
   flows play, at `FLOWS` = 6, 8 and 10. All fifteen fail on the frozen RTL,
-  each on a sample compared with the model after a load. The table gives
-  the first failure at `FLOWS` = 6.
+  each on a sample compared with the model after a load (`make
+  refload-check` at commit fae0e22, 12 minutes on two cores). The table
+  gives the first failure at `FLOWS` = 6.
 
   | Run | Loads | First failure on the frozen RTL |
   |---|---|---|
