@@ -105,8 +105,12 @@ into the partitions (``top_route.rst``, section 14). It is the final
 layout. Its figures are sign-off's whole run (``signoff run
 signoff/jbs_top.toml`` in a copy of the rebuilt folder of section 12 with
 the round's database, which ``make top-final`` gave identically), which
-ended SIGNOFF PASS. That run was made without ``--record``, so
-``signoff.csv`` still holds top-route-5's rows.
+ended SIGNOFF PASS. That run was made without ``--record``. A second whole
+run on the same database, at commit 042b890 with ``--record``, ended
+SIGNOFF PASS with 30 checks passed (record not applicable while it
+writes) in 3 h 4 min, its DRC deck taking 3 h 4 min beside a layout
+rebuild. ``signoff.csv`` holds its rows; they differ from top-route-5's
+by under 0.1 ps of slack and 38 um2 of cell area.
 
 At commit 31aa432 the test command passed from a fresh clone in 19
 minutes, with the partition's mutants at 27 of 30 in the "all" draw

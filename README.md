@@ -32,11 +32,10 @@ Figures come from the RTL frozen at commit f820730 (`FLOWS` = 6) with the
 flow of the commit that records them; each row names its run, listed in
 `runs/runs.rst`. Partition figures are sign-off's, from `signoff run
 signoff/jbs_part.toml -D build=build/p2 --record` (part-route-2). Top
-figures are sign-off's, from `signoff run signoff/jbs_top.toml` on the
-top after its antenna round (top-route-6), with the partition as its
-timing views; flat timing is `make flat-timing` on both levels' extracted
-parasitics. `runs/signoff.csv` still holds top-route-5's record, since
-top-route-6's run was made without `--record`.
+figures are sign-off's, from `signoff run signoff/jbs_top.toml --record`
+on the top after its antenna round (top-route-6), with the partition as
+its timing views; flat timing is `make flat-timing` on both levels'
+extracted parasitics. `runs/signoff.csv` holds both records.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
