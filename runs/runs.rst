@@ -108,7 +108,7 @@ the round's database, which ``make top-final`` gave identically), which
 ended SIGNOFF PASS. That run was made without ``--record``. A second whole
 run on the same database, at commit 042b890 with ``--record``, ended
 SIGNOFF PASS with 30 checks passed (record not applicable while it
-writes) in 3 h 4 min, its DRC deck taking 3 h 4 min beside a layout
+writes) in 3 h 4 min, most of it in the DRC deck, beside a layout
 rebuild. ``signoff.csv`` holds its rows; they differ from top-route-5's
 by under 0.1 ps of slack and 38 um2 of cell area.
 
