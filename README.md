@@ -20,11 +20,16 @@ parasitics and reports, and an antenna round for the nets into the
 partitions (top-route-6), which gives the partition's inputs their gate
 areas, so that sign-off's antenna check judges the nets into the
 partitions too. Its whole run ended SIGNOFF PASS with 31 checks passed,
-DRC, LVS and antennas among them. Setup and hold
-are met at every mode and corner, also in flat timing across both levels.
-`make signoff` ran as a whole in a folder rebuilt from a fresh clone and
-ended SIGNOFF PASS at both levels, before the antenna round was added, but
-it has not run from an empty build folder in one piece (see Open).
+DRC, LVS and antennas among them, and its recorded run again with 30.
+Setup and hold are met at every mode and corner, also in flat timing
+across both levels.
+
+The design is not signed off. Besides both levels' SIGNOFF PASS, that
+needs the own checks of `make signoff` to pass, and two of them fail on
+listed misses: `REF_TIME` loads while flows play break the bound of 8
+disturbed cycles, and `reset_mid` fails at `FLOWS` = 8. `make signoff`
+has also not run from an empty build folder in one piece, since it takes
+longer than a working session (see Open).
 
 ## Targets and results
 
