@@ -699,3 +699,40 @@ The 28 inputs without a gate are those that the design leaves unread. The
 LEF was read back by OpenROAD and the three Liberty files by OpenSTA. The
 LEF step fails, as it must, on a LEF whose pins do not match the database
 (11 of 510 pins found). The views have not been used in a chip-level flow.
+
+16. Rebuild from an empty folder beside the recorded run
+========================================================
+
+A fresh clone of commit 042b890 with an empty build folder ran steps 1
+and 2 of ``make signoff`` (``make -j2 part-abstract``, then ``make -j2 -k
+top-final signoff-part``, ``NUM_CORES=10``). Beside it, the top's whole
+run on the top-route-6 database in the folder of section 14 was made
+again with ``--record``, and ended SIGNOFF PASS::
+
+    PASS  drc          3 of 3 items passed, 11011 s
+    SIGNOFF PASS jbs_top: 30 passed; not applicable: frozen, rebuilt, faults, record
+
+The rebuild started at 15:55. The table below compares what it wrote, up
+to the end of the working session, with the databases signed off as
+part-route-2 and top-route-6. "Identical" is a byte compare.
+
+==============================  ===========  ======================================
+Stage                           Ended        Against the signed-off database
+==============================  ===========  ======================================
+partition to detailed route     16:56        identical (``route.odb``, ``routed.odb``)
+partition ECO, GDS, views       17:12        identical; GDS by ``strmcmp``, SPEF but
+                                             its date line
+top to global route             17:31        identical (floorplan, place, cts, grt)
+top detailed route              18:33        identical (``5_route.odb``, ``routed.odb``)
+top ECO rounds 1, 2, 3, 5       20:36        identical
+ECO_LATER
+==============================  ===========  ======================================
+
+The partition's whole run on the rebuilt partition ended SIGNOFF PASS at
+18:19 with 30 checks, with part-route-2's figures (setup +0.045 ns, hold +0.032 ns).
+The ECO rounds ran about 40% slower than in section 12, because the
+recorded run and two CI runs shared the machine. The last rounds, the
+antenna round and the GDS step were still to come at the end of the
+session. The rebuild's own checks and its top-level whole run were
+therefore not made. Every stage that was rebuilt is identical to the
+layout that the recorded run signed off.

@@ -180,20 +180,26 @@ Open:
 * `make gl-reset GL_DUT=part` fails on `scan_out`, which a partition does
   not gate (the chip's outputs are gated; `make gl-reset` passes on the
   routed top).
-* `make signoff` has not run from an empty build folder in one piece. With
-  `NUM_CORES=12` its critical path is about 7.5 hours: the partition and
-  its views 1 hour, the top's flow and its ECO rounds about 4 hours, and
-  the top's DRC deck about 2.5 hours, which is longer than a working
-  session. A run from a fresh clone with an empty build folder found three
-  faults in the make files, now mended, and was resumed from its content
-  stamps after each (`runs/top_route.rst`, section 12). Every database that
-  it wrote is the same as the signed-off one, though the main build ran
-  with 4 to 12 threads. At commit 96d9511 `make signoff` then ran as a
-  whole in that folder: it built nothing, both whole runs ended SIGNOFF
-  PASS, and the own checks passed but for the two listed misses above
-  (section 13). The antenna round came later; run from `make top-final`
-  on the same folder, it gave a database and GDS identical to those that
-  were signed off as top-route-6.
+* `make signoff` has not run from an empty build folder in one piece. Its
+  critical path is about 7.5 hours with `NUM_CORES=12`, which is longer
+  than a working session. The partition and its views take 1 hour, the
+  top's flow and its ECO rounds about 4 hours, and the top's DRC deck
+  about 2.5 hours. Its steps were instead run in pieces, and every
+  database rebuilt so far matches the signed-off one:
+  * A first rebuild from a fresh clone found three faults in the make
+    files. They are mended, and the rebuild resumed from its content
+    stamps after each (`runs/top_route.rst`, section 12).
+  * At commit 96d9511 `make signoff` ran as a whole in that folder. It
+    built nothing, both whole runs ended SIGNOFF PASS, and the own checks
+    passed but for the listed misses (section 13).
+  * At commit 042b890 another rebuild from an empty folder redid the
+    partition to GDS and its views, its whole run (SIGNOFF PASS), and the
+    top through its fifth ECO round before the session ended, all
+    identical to the signed-off databases. Beside it, the top's whole run
+    on the top-route-6 database was recorded with SIGNOFF PASS
+    (section 16).
+  * The antenna round and the GDS step, run from `make top-final`, gave
+    the top-route-6 database and GDS identically (section 14).
 * The SRAM clock check (`make sram-clock-check`) follows only read-data
   flops that an SRAM output drives directly.
 * The `shift`-mode setup of `scan_en` is cut in the flow's own timing only;
