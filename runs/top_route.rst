@@ -725,7 +725,6 @@ partition ECO, GDS, views       17:12        identical; GDS by ``strmcmp``, SPEF
 top to global route             17:31        identical (floorplan, place, cts, grt)
 top detailed route              18:33        identical (``5_route.odb``, ``routed.odb``)
 top ECO rounds 1, 2, 3, 5       20:36        identical
-ECO_LATER
 ==============================  ===========  ======================================
 
 The partition's whole run on the rebuilt partition ended SIGNOFF PASS at
