@@ -143,3 +143,5 @@ antenna check, the test command passed from a fresh clone in 1,319 s with
 mutant counts and coverage.
 At commit fae0e22, whose load runs check the disturbed cycles (the listed
 run ``refwrap`` among them), it passed in 1,273 s with the same figures.
+At commit 4bd3ee7, which records top-route-6's run, it passed in 954 s
+with the same figures.

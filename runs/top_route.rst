@@ -725,13 +725,14 @@ partition ECO, GDS, views       17:12        identical; GDS by ``strmcmp``, SPEF
 top to global route             17:31        identical (floorplan, place, cts, grt)
 top detailed route              18:33        identical (``5_route.odb``, ``routed.odb``)
 top ECO rounds 1, 2, 3, 5       20:36        identical
+top ECO round 6                 20:55        identical
 ==============================  ===========  ======================================
 
 The partition's whole run on the rebuilt partition ended SIGNOFF PASS at
 18:19 with 30 checks, with part-route-2's figures (setup +0.045 ns, hold +0.032 ns).
 The ECO rounds ran about 40% slower than in section 12, because the
-recorded run and two CI runs shared the machine. The last rounds, the
-antenna round and the GDS step were still to come at the end of the
+recorded run and two CI runs shared the machine. The rounds from the
+seventh on, the antenna round and the GDS step were still to come at the end of the
 session. The rebuild's own checks and its top-level whole run were
 therefore not made. Every stage that was rebuilt is identical to the
 layout that the recorded run signed off.

@@ -194,7 +194,7 @@ Open:
     passed but for the listed misses (section 13).
   * At commit 042b890 another rebuild from an empty folder redid the
     partition to GDS and its views, its whole run (SIGNOFF PASS), and the
-    top through its fifth ECO round before the session ended, all
+    top through its sixth ECO round before the session ended, all
     identical to the signed-off databases. Beside it, the top's whole run
     on the top-route-6 database was recorded with SIGNOFF PASS
     (section 16).
@@ -218,7 +218,7 @@ check of the `signoff` command.
 
 | Command | Does |
 |---|---|
-| `bash .ci/run` | the test command: installs what it needs and runs `make ci` (14 to 22 minutes from an empty build folder; passed at 31aa432, 196915f, e4f2d32, 3bf7820, c1c0dda, c849d75, 2ce1ea0, cd7c491, 5246964 and fae0e22, failed at ad7c59c on the partition's mutant count, see Open) |
+| `bash .ci/run` | the test command: installs what it needs and runs `make ci` (14 to 22 minutes from an empty build folder; passed at 31aa432, 196915f, e4f2d32, 3bf7820, c1c0dda, c849d75, 2ce1ea0, cd7c491, 5246964, fae0e22 and 4bd3ee7, failed at ad7c59c on the partition's mutant count, see Open) |
 | `make ci` | the model self-test; sign-off checks lock, design, bench, coverage and mutants at both levels; the partition through placement with its checks; `signoff run --early` at both levels; the top through placement and the floorplan checks, also on a deliberately wrong floorplan |
 | `make signoff` | from a clean checkout, in three steps of two jobs: the partition to GDS and its views; the top to GDS beside the partition's whole sign-off run; the top's whole sign-off run beside the own checks below |
 | `make part-place`, `part-cts`, `part-grt`, `part-route`, `part-routed`, `part-final` | partition stages: synthesis to placement (own scripts), then ORFS clock tree, routing and GDS, then the ECO on sign-off's parasitics |
