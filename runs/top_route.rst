@@ -730,7 +730,7 @@ top ECO round 6                 20:55        identical
 
 The partition's whole run on the rebuilt partition ended SIGNOFF PASS at
 18:19 with 30 checks, with part-route-2's figures (setup +0.045 ns, hold
-+0.032 ns). The ECO rounds 1 to 5 took 123 minutes, against 130 in
++0.032 ns). ECO rounds 1, 2, 3 and 5 took 123 minutes, against 130 in
 section 12. The rounds from the seventh on, the antenna round and the
 GDS step were still to come when the working session ended, so the
 rebuild's own checks and its top-level whole run were not made. Every
