@@ -682,7 +682,10 @@ is in section 14.
 signal pin the gate and diffusion areas that its net reaches inside the
 block, since the abstract carries none. Each timing view is written in a
 session of its own, as the partition's are. On top-route-6 the following
-was written in 1.5 minutes.
+was written in 1.5 minutes, by ``make handoff`` in a clone whose build
+folder held that layout, with ``-o`` on the layout databases so that make
+took them as they were. ``make signoff`` builds the views in its third
+step, which has not run since.
 
 =================================  ==========================================
 View                               Content
