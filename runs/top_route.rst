@@ -728,13 +728,13 @@ partition ECO, GDS, views       17:12        identical; GDS by ``strmcmp``, SPEF
 top to global route             17:31        identical (floorplan, place, cts, grt)
 top detailed route              18:33        identical (``5_route.odb``, ``routed.odb``)
 top ECO rounds 1, 2, 3, 5       20:36        identical
-top ECO round 6                 20:55        identical
+top ECO rounds 6, 7             21:06        identical
 ==============================  ===========  ======================================
 
 The partition's whole run on the rebuilt partition ended SIGNOFF PASS at
 18:19 with 30 checks, with part-route-2's figures (setup +0.045 ns, hold
 +0.032 ns). ECO rounds 1, 2, 3 and 5 took 123 minutes, against 130 in
-section 12. The rounds from the seventh on, the antenna round and the
+section 12. The eighth round, the antenna round and the
 GDS step were still to come when the working session ended, so the
 rebuild's own checks and its top-level whole run were not made. Every
 stage that was rebuilt is identical to the layout that the recorded run

@@ -194,7 +194,7 @@ Open:
     passed but for the listed misses (section 13).
   * At commit 042b890 another rebuild from an empty folder redid the
     partition to GDS and its views, its whole run (SIGNOFF PASS), and the
-    top through its sixth ECO round, the point it had reached when this
+    top through its seventh ECO round, the point it had reached when this
     was written, all identical to the signed-off databases. Beside it, the top's whole run
     on the top-route-6 database was recorded with SIGNOFF PASS
     (section 16).
