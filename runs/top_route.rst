@@ -728,14 +728,16 @@ partition ECO, GDS, views       17:12        identical; GDS by ``strmcmp``, SPEF
 top to global route             17:31        identical (floorplan, place, cts, grt)
 top detailed route              18:33        identical (``5_route.odb``, ``routed.odb``)
 top ECO rounds 1, 2, 3, 5       20:36        identical
-top ECO rounds 6, 7             21:06        identical
+top ECO rounds 6, 7, 8          21:17        identical
+antenna round, GDS (6_final)    21:27        identical database and netlist; GDS by
+                                             ``strmcmp``
 ==============================  ===========  ======================================
 
 The partition's whole run on the rebuilt partition ended SIGNOFF PASS at
 18:19 with 30 checks, with part-route-2's figures (setup +0.045 ns, hold
 +0.032 ns). ECO rounds 1, 2, 3 and 5 took 123 minutes, against 130 in
-section 12. The eighth round, the antenna round and the
-GDS step were still to come when the working session ended, so the
-rebuild's own checks and its top-level whole run were not made. Every
-stage that was rebuilt is identical to the layout that the recorded run
-signed off.
+section 12. Both steps ended with exit code 0 after 5 h 32 min, and the
+top's final database is the one that the recorded run signed off. Step 3
+(the top's whole run on the rebuilt folder, the own checks, the hand-off
+views and flat timing) was not run in this folder, because it would have
+outlasted the working session.

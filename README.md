@@ -192,14 +192,13 @@ Open:
   * At commit 96d9511 `make signoff` ran as a whole in that folder. It
     built nothing, both whole runs ended SIGNOFF PASS, and the own checks
     passed but for the listed misses (section 13).
-  * At commit 042b890 another rebuild from an empty folder redid the
-    partition to GDS and its views, its whole run (SIGNOFF PASS), and the
-    top through its seventh ECO round, the point it had reached when this
-    was written, all identical to the signed-off databases. Beside it, the top's whole run
-    on the top-route-6 database was recorded with SIGNOFF PASS
-    (section 16).
-  * The antenna round and the GDS step, run from `make top-final`, gave
-    the top-route-6 database and GDS identically (section 14).
+  * At commit 042b890 steps 1 and 2 ran from a fresh clone with an empty
+    folder in 5 h 32 min. They rebuilt the partition to GDS and its views,
+    ran its whole run (SIGNOFF PASS), and rebuilt the top through its
+    ECO rounds, antenna round and GDS, all identical to the signed-off
+    databases. Beside them, the top's whole run on the top-route-6
+    database was recorded with SIGNOFF PASS. Step 3 was not run in that
+    folder (section 16).
 * The SRAM clock check (`make sram-clock-check`) follows only read-data
   flops that an SRAM output drives directly.
 * The `shift`-mode setup of `scan_en` is cut in the flow's own timing only;
