@@ -88,12 +88,3 @@ hold   = { scan_en = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops and chains are inserted after synthesis, and the RTL ties scan_out low"
-
-# ============================================================================
-# Outline
-# ============================================================================
-
-# Fixed at RTL freeze: 1,719.36 x 884.52 um
-[[goal]]
-figure = "die_area_um2"
-max    = 1520809
