@@ -56,7 +56,7 @@ Port                 Dir    Width  Edge  Function
 ``in<p>_tvalid``     in     1      W     beat valid
 ``in<p>_tready``     out    1      W     beat accepted when tvalid and tready are high
 ``out<k>_tdata``     out    32     E     output k = 0..3, I in [15:0], Q in [31:16]
-``out<k>_tuser``     out    8      E     grant tag {rotation[3:0], slot[3:0]}
+``out<k>_tuser``     out    8      E     visit tag {rotation[3:0], slot[3:0]}
 ``out<k>_tvalid``    out    1      E     high in every cycle outside reset
 ``stat_tdata``       out    32     E     status stream
 ``stat_tlast``       out    1      E     last beat of a status message
@@ -213,10 +213,6 @@ counts 0 to ``FLOWS`` - 1 and rotation counts whole rotations in binary, with
 a wrap from 2^28 - 1 to 0. The counter in the top advances one slot every cycle.
 Reset sets it to 0. A write to ``REF_TIME`` loads it (a slot field of
 ``FLOWS`` or above loads slot 0) and counting continues from the loaded value.
-A load that breaks the slot sequence disturbs playout for up to 8 cycles after
-it reaches a partition: the samples granted in those cycles can be silent or
-belong to another flow. The reference time is meant to be loaded once, before
-traffic starts.
 
 The counter's value reaches the reference-time register of every partition
 exactly 2 cycles later, through one station in the band: a value that the
@@ -226,6 +222,52 @@ two registers, and the top holds the loop delay of partition p in cycles
 (counter less returned value, in rotations times ``FLOWS`` plus slots) in
 ``REF_LOOP[p]``, which reads 4. The reference latency of a partition is half
 its loop delay.
+
+The scheduler takes up each visit (section 5.5) 5 cycles ahead of its
+grant. When a partition's reference-time register holds R in cycle c, the
+visit taken up is that of R advanced by 5 slots (the slot field plus 5, less
+``FLOWS`` with a carry into the rotation where the sum reaches ``FLOWS``). Its
+flow is that slot, its tag is the low byte of the advanced value, and its
+grant is the edge that ends cycle c + 5. While the count runs on, the register
+holds the advanced value in cycle c + 5, so every flow f is granted in the
+cycles in which the register holds slot f, and its tag is the register's low
+byte.
+
+A load that breaks the count changes only which visits are taken up from
+the cycle in which it reaches the register. The five visits already taken up
+complete as taken up, under their own tags, so the output tags run on for 5
+cycles and then follow the loaded value. A visit of a flow that is taken up
+less than 6 cycles after an earlier visit of the same flow that was not
+void is void. A void visit plays silence under its tag, and it leaves every
+state of the flow unchanged: ``rp``, the coverage interval, the valid flags,
+the crossfade, the decided correction, the rate loop and the counters. A
+visit that is not void is carried out as section 5.5 gives. Without a load,
+two visits of a flow are ``FLOWS`` cycles apart, so none is void.
+
+A load therefore leaves every flow in the following state. The number of
+visits between two points is counted on the visits taken up, void ones
+excepted.
+
+=================================  =============================================
+Load                               Flow state
+=================================  =============================================
+skips the slots of a set of flows  each skipped flow has one visit fewer: its
+                                   ``rp`` is one less than without the load and
+                                   a decided correction waits for its next
+                                   visit, so the flow plays one sample later
+repeats slots less than 6 back     the repeated visits are void: ``rp`` and the
+                                   decided correction stay as they were, and
+                                   the flow plays silence under the repeated tag
+repeats slots 6 or more back       the repeated visits are ordinary visits:
+                                   ``rp`` advances once more and the rate loop
+                                   runs once more for each
+keeps the slot, moves the rotation no flow state changes; only the tags' rotation
+                                   follows the loaded value
+=================================  =============================================
+
+A load that combines these cases is judged visit by visit by the rule
+above. At most 5 visits after a load are void, since the visits that
+follow a load are taken up in slot order.
 
 5.2 Ring and descriptors
 ------------------------
@@ -291,10 +333,11 @@ samples overlap the later packet's samples are played.
 5.5 Visits and grants
 ---------------------
 
-In every cycle in which a partition's reference-time register holds slot f,
-flow f is granted: its ring read address is presented to both ring SRAMs.
-One grant is one visit of the flow. At a visit the scheduler does the
-following.
+A visit of flow f is taken up 5 cycles ahead of its grant (section 5.1).
+At the grant its ring read address is presented to both ring SRAMs. While
+the reference time counts on, flow f is granted in every cycle in which the
+partition's reference-time register holds slot f. At a visit that is not
+void the scheduler does the following.
 
 1. If the flow is aligned and ``head - rp <= 0``, the flow becomes unaligned,
    and the visit plays silence.
@@ -383,16 +426,17 @@ with ``GAIN[f]`` unsigned in Q4.12 (0x1000 is 1.0).
 Output port k presents, in each cycle, the samples of one slot s of the four
 partitions, summed over the partitions p whose bit is set in ``ROUTE[k][s]``.
 I and Q are summed separately and saturated to 16 bits. ``out<k>_tuser`` holds
-the grant tag, the partition's reference time {rotation[3:0], slot[3:0]} in
-the grant cycle, which is the same in all four partitions.
+the visit's tag {rotation[3:0], slot[3:0]} (section 5.1), which is the same
+in all four partitions.
 
 5.9 Latencies and how they are observed
 ---------------------------------------
 
 Latencies are counted in clock edges between register loads. The grant of a
-sample is the edge at which the ring SRAMs take its read address, which ends
-the cycle in which the partition's reference-time register holds the flow's
-slot.
+sample is the edge at which the ring SRAMs take its read address. While the
+reference time counts on, that edge ends the cycle in which the partition's
+reference-time register holds the sample's tag. The figures below hold for
+a count without a load.
 
 =======================================  =======  ==========
 Latency                                  Edges    Bound
@@ -519,3 +563,50 @@ While the internal reset is active:
 rising edge of ``clk`` after ``rst_n`` rises, one edge after the internal reset
 ends, and never earlier. A beat presented in the first cycle after ``rst_n``
 rises is held by the sender until it is accepted, as AXI4-Stream requires.
+
+8.1 ``scan_en`` high in functional operation
+--------------------------------------------
+
+``scan_en`` is 0 in functional operation. In the netlist, ``scan_en`` high
+shifts every scan chain, and no port value is defined until the chains are
+loaded again. In the RTL, which has no chains, ``scan_en`` high only opens
+every clock gate, and the rules below hold in each cycle in which it is
+high.
+
+Every gated bank is written as though its enable were set, with the value
+that its write port presents in that cycle. The banks of a per-flow
+register share one write port, so every flow of the partition takes the
+value computed for the flow that the operation in flight names. The
+following table gives that value for each gated bank. A visit taken up in
+cycle u (section 5.1) presents its read pointer in cycle u + 1 and its
+coverage end in cycle u + 4. A void visit presents its values as one that
+is not void would.
+
+==============================  ===============================================
+Bank (per flow)                 Value loaded by every flow in cycle t
+==============================  ===============================================
+read pointer ``rp``             the aligned ``rp`` that the writer presents in
+                                cycle t if it aligns a flow then, otherwise
+                                the ``rp`` after step 6 of the visit taken up
+                                in cycle t - 1, whatever its flow
+coverage end                    the end after step 3 of the visit taken up in
+                                cycle t - 4 where it extends the interval,
+                                otherwise that visit's ``rp`` after step 2
+``ACCEPTED``, ``DROPS`` fields  the field of the flow of the writer's event in
+                                cycle t, plus one
+``UNDERRUN``, ``CORRECTIONS``   the field of the flow of the visit's event in
+fields, fill                    cycle t, plus one (the fill: that visit's fill)
+``GAIN``, ``TARGET_FILL``       the write data of the partition's register
+                                access in cycle t
+top registers (``STREAM_EN``,   the write data of the top's register access in
+``STREAM_ID``, ``ROUTE``)       cycle t
+header fields of an ingress     the fields of the beat that the port presents
+port (length, timestamp)        in cycle t
+read-response queue entries     the response that the read pipeline presents
+                                in cycle t
+==============================  ===============================================
+
+The ungated state (valid and aligned flags, the crossfade, the decided
+corrections, the rate loop, the reference counter) follows its functional
+rules. A visit taken up while ``scan_en`` is high is carried out on the
+banks as they stand.
