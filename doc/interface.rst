@@ -244,30 +244,32 @@ the crossfade, the decided correction, the rate loop and the counters. A
 visit that is not void is carried out as section 5.5 gives. Without a load,
 two visits of a flow are ``FLOWS`` cycles apart, so none is void.
 
-A load therefore leaves every flow in the following state. The number of
-visits between two points is counted on the visits taken up, void ones
-excepted.
+A flow's ``rp`` advances at each of its visits that is not void (section
+5.5), and a decided correction starts at its next visit that is not void. A
+load's effect on every flow follows from this. Let the register hold slot s
+in one cycle and the loaded slot s + 1 + d (modulo ``FLOWS``, 0 <= d <
+``FLOWS``) in the next, whatever the rotation. The following table gives
+the flows that lose a visit.
 
-=================================  =============================================
-Load                               Flow state
-=================================  =============================================
-skips the slots of a set of flows  each skipped flow has one visit fewer: its
-                                   ``rp`` is one less than without the load and
-                                   a decided correction waits for its next
-                                   visit, so the flow plays one sample later
-repeats slots less than 6 back     the repeated visits are void: ``rp`` and the
-                                   decided correction stay as they were, and
-                                   the flow plays silence under the repeated tag
-repeats slots 6 or more back       the repeated visits are ordinary visits:
-                                   ``rp`` advances once more and the rate loop
-                                   runs once more for each
-keeps the slot, moves the rotation no flow state changes; only the tags' rotation
-                                   follows the loaded value
-=================================  =============================================
+==========================  ====================================================
+Load                        Flows that lose a visit
+==========================  ====================================================
+d = 0                       none; only the tags' rotation follows the loaded
+                            value
+``FLOWS`` - d >= 6          the d flows whose take-ups are passed over; the next
+                            take-ups are visits
+``FLOWS`` - d < 6           every flow: d are passed over, and the next
+                            ``FLOWS`` - d take-ups follow those flows' last
+                            visits by ``FLOWS`` - d cycles and are void
+==========================  ====================================================
 
-A load that combines these cases is judged visit by visit by the rule
-above. At most 5 visits after a load are void, since the visits that
-follow a load are taken up in slot order.
+A flow that loses a visit plays at its next visit the sample that it would
+have played at the lost one, so it plays one sample later from then on than
+without the load, with its ``rp`` one less and its fill one more. A repeat of
+the last slot (d = ``FLOWS`` - 1) thus makes one void visit, and at
+``FLOWS`` = 6 every load that breaks the count makes ``FLOWS`` - d void
+visits. Loads that follow each other closely are judged take-up by take-up
+by the rule above. At most 5 take-ups after a load are void.
 
 5.2 Ring and descriptors
 ------------------------

@@ -196,11 +196,13 @@ chip chains each run through the top's own segment, then ``u_part0``,
 ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` are declared in the RTL at
 both levels.
 
-Each chip chain ends in an AND gate with ``scan_en`` ahead of its
+Each partition chain ends in an AND gate with ``scan_en`` ahead of its
 ``scan_out`` port. The last flop of a chain takes functional data while
 ``scan_en`` is low, and that data can be unknown for many cycles after reset,
-so the gate holds ``scan_out[3:0]`` at 0 outside shift, as the RTL ties them.
-A partition's own ``scan_out`` is not gated.
+so the gate holds ``scan_out[3:0]`` of every partition at 0 outside shift, as
+the RTL ties them. The chip chains end in the gated ``scan_out`` of
+``u_part3``, and no scan route between the partitions toggles in functional
+mode.
 
 5. Pipeline and latencies
 =========================

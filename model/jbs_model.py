@@ -19,6 +19,7 @@ ID_VALUE      = 0x4A42_5301
 READ_QUEUE    = 8
 REF_LATENCY   = 2
 PLAY_LATENCY  = 10
+TAKE_AHEAD    = 5
 MSG_ACK       = 0x1
 MSG_RDATA     = 0x2
 WRITE         = 0b01
@@ -571,6 +572,8 @@ class Switch:
         self.counter = (0, 0)
         self.loaded = None
         self.band = deque([None] * REF_LATENCY)
+        self.taken = deque([None] * TAKE_AHEAD)
+        self.grants = []
         self.arrivals = {}
         self.outputs = []
         self.played = {}
@@ -591,11 +594,29 @@ class Switch:
         self.arrivals.setdefault(cycle, []).append((port, list(beats)))
 
     def step(self):
-        # visits of the slot held by the partitions' reference register
+        # A visit is taken up TAKE_AHEAD cycles ahead of its grant, for the
+        # reference time advanced by as many slots. One taken up within
+        # TAKE_AHEAD cycles of a visit of its flow that was carried out is void.
         held = self.band[0]
+        taking = None
         if held is not None and held[1] < self.flows:
             rotation, slot = held
-            played = [partition.visit(slot) for partition in self.partitions]
+            slot += TAKE_AHEAD
+            if slot >= self.flows:
+                rotation, slot = rotation + 1, slot - self.flows
+            void = any(entry is not None and not entry[2] and entry[1] == slot for entry in self.taken)
+            taking = (rotation, slot, void)
+        granted = self.taken.popleft()
+        self.taken.append(taking)
+
+        # visits granted in this cycle
+        if granted is not None:
+            rotation, slot, void = granted
+            self.grants.append((self.cycle, rotation, slot, void))
+            if void:
+                played = [(0, 0)] * PORTS
+            else:
+                played = [partition.visit(slot) for partition in self.partitions]
             for p, sample in enumerate(played):
                 self.played.setdefault((p, slot), []).append(sample)
             tag = ((rotation & 0xF) << 4) | slot

@@ -153,5 +153,66 @@ class Registers(unittest.TestCase):
         self.assertIn((0x1000_0005,), messages)
 
 
+class ReferenceLoads(unittest.TestCase):
+    # runs until the counter holds slot `at`, then loads slot at + 1 + d
+    def loaded(self, flows, at, d, rotations=0):
+        switch = Switch(flows=flows)
+        switch.run(3 * flows)
+        while switch.counter[1] != at:
+            switch.run(1)
+        switch.load_ref(((switch.counter[0] + rotations) << 4) | ((at + 1 + d) % flows))
+        switch.run(4 * flows)
+        return switch
+
+    def voids(self, switch):
+        return [slot for _, _, slot, void in switch.grants if void]
+
+    def taken(self, switch):
+        return [slot for _, _, slot, _ in switch.grants]
+
+    def test_rotation_only(self):
+        switch = self.loaded(6, 2, 0, rotations=5)
+        self.assertEqual(self.voids(switch), [])
+        tags = [((rotation & 0xF) << 4) | slot for _, rotation, slot, _ in switch.grants]
+        jumps = [(a, b) for a, b in zip(tags, tags[1:]) if (b & 0xF) != ((a & 0xF) + 1) % 6]
+        self.assertEqual(jumps, [])
+
+    def test_skip_at_six_voids_the_rest(self):
+        # slot 0 then 2: flow 0 is passed over and flows 1 to 5 follow their visits by 5 cycles
+        switch = self.loaded(6, 0, 1)
+        slots = self.taken(switch)
+        at = next(i for i in range(1, len(slots)) if slots[i] != (slots[i - 1] + 1) % 6)
+        self.assertEqual(slots[at - 1:at + 6], [5, 1, 2, 3, 4, 5, 0])
+        self.assertEqual(self.voids(switch), [1, 2, 3, 4, 5])
+
+    def test_skip_at_ten_passes_over(self):
+        # slot 9 then 3: flows 5 to 7 are passed over and the next take-ups follow by 7 cycles
+        switch = self.loaded(10, 9, 3)
+        slots = self.taken(switch)
+        at = next(i for i in range(1, len(slots)) if slots[i] != (slots[i - 1] + 1) % 10)
+        self.assertEqual(slots[at - 1:at + 1], [4, 8])
+        self.assertEqual(self.voids(switch), [])
+
+    def test_repeat_is_void(self):
+        switch = self.loaded(8, 3, 7)
+        self.assertEqual(self.voids(switch), [0])
+        tags = [((rotation & 0xF) << 4) | slot for _, rotation, slot, _ in switch.grants]
+        self.assertEqual(sum(1 for a, b in zip(tags, tags[1:]) if a == b), 1)
+
+    def test_five_void_at_ten(self):
+        # slot 9 then 5: flows 0 to 4 are taken up again 5 cycles after their visits
+        switch = self.loaded(10, 9, 5)
+        self.assertEqual(self.voids(switch), [0, 1, 2, 3, 4])
+
+    def test_tags_run_on(self):
+        # the five take-ups in flight leave under their own tags
+        switch = self.loaded(8, 4, 2, rotations=3)
+        tags = [((rotation & 0xF) << 4) | slot for _, rotation, slot, _ in switch.grants]
+        jumps = [i for i in range(1, len(tags)) if (tags[i] & 0xF) != ((tags[i - 1] & 0xF) + 1) % 8]
+        self.assertEqual(len(jumps), 1)
+        self.assertEqual(tags[jumps[0] - 1] & 0xF, (4 + 5) % 8)
+        self.assertEqual(tags[jumps[0]] & 0xF, (4 + 1 + 2 + 5) % 8)
+
+
 if __name__ == "__main__":
     unittest.main()

@@ -135,6 +135,7 @@ module jbs_part
   logic                 splice_fade;
   logic [2:0]           splice_step;
   logic [FLOW_BITS-1:0] splice_flow;
+  logic [7:0]           tag_splice;
   logic [31:0]          sample_old;
   logic [31:0]          sample_new;
 
@@ -218,6 +219,7 @@ module jbs_part
     .rst_n          (rst_n),
     .scan_en        (scan_en),
     .ref_slot       (ref_q[3:0]),
+    .ref_rotation   (ref_q[7:4]),
     .aligned        (aligned),
     .head           (head),
     .desc_valid     (desc_valid),
@@ -255,6 +257,7 @@ module jbs_part
     .splice_fade    (splice_fade),
     .splice_step    (splice_step),
     .splice_flow    (splice_flow),
+    .splice_tag     (tag_splice),
     .event_valid    (vis_event_valid),
     .event_flow     (vis_event_flow),
     .event_underrun (vis_event_underrun),
@@ -337,15 +340,6 @@ module jbs_part
     .sample_old   (sample_old),
     .sample_new   (sample_new)
   );
-
-  // ---------------------------------------------------------------- grant tag
-  logic [7:0] tag_grant;
-  logic [7:0] tag_splice;
-
-  always_ff @(posedge clk) begin
-    tag_grant  <= ref_q[7:0];
-    tag_splice <= tag_grant;
-  end
 
   // ---------------------------------------------------------------- splice
   logic        spliced_valid;

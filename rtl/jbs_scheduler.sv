@@ -9,8 +9,9 @@ module jbs_scheduler
   input  logic                                rst_n,
   input  logic                                scan_en,
 
-  // reference slot
+  // reference time, low byte
   input  logic [3:0]                          ref_slot,
+  input  logic [3:0]                          ref_rotation,
 
   // flow state kept elsewhere
   input  logic [FLOWS-1:0]                    aligned,
@@ -64,6 +65,7 @@ module jbs_scheduler
   output logic                                splice_fade,
   output logic [2:0]                          splice_step,
   output logic [FLOW_BITS-1:0]                splice_flow,
+  output logic [7:0]                          splice_tag,
 
   // visit events for the counters
   output logic                                event_valid,
@@ -91,15 +93,21 @@ module jbs_scheduler
   logic [FLOWS-1:0][TIME_BITS-1:0]  cover_end_q;
 
   // ---------------------------------------------------------------- flow ahead of the slot
+  // The visit taken up is that of the reference time advanced by DEPTH
+  // slots, and it keeps that time as its tag. After a REF_TIME load the
+  // visits already taken up still leave under their own tags.
   logic [4:0]           slot_ahead;
   logic [4:0]           slot_wrapped;
+  logic                 carry_ahead;
   logic [4:0]           flow_ahead;
   logic                 a_valid;
   logic [FLOW_BITS-1:0] a_flow;
+  logic [7:0]           a_tag;
 
   assign slot_ahead   = {1'b0, ref_slot} + 5'(DEPTH);
   assign slot_wrapped = slot_ahead - 5'(FLOWS);
-  assign flow_ahead   = (slot_ahead >= 5'(FLOWS)) ? slot_wrapped : slot_ahead;
+  assign carry_ahead  = (slot_ahead >= 5'(FLOWS));
+  assign flow_ahead   = carry_ahead ? slot_wrapped : slot_ahead;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -110,6 +118,39 @@ module jbs_scheduler
       a_flow  <= flow_ahead[FLOW_BITS-1:0];
     end
   end
+
+  always_ff @(posedge clk)
+    a_tag <= {ref_rotation + 4'(carry_ahead), flow_ahead[3:0]};
+
+  // ---------------------------------------------------------------- void visits
+  // A flow taken up again within DEPTH cycles of a visit that was carried
+  // out, which only a REF_TIME load can cause, would meet its own state
+  // before that visit has written it back. Such a visit is void: it plays
+  // silence under its tag and writes no state.
+  logic                 b_valid;
+  logic                 c_valid;
+  logic                 d_valid;
+  logic                 e_valid;
+  logic                 f_valid;
+  logic                 b_void;
+  logic                 c_void;
+  logic                 d_void;
+  logic                 e_void;
+  logic                 f_void;
+  logic [FLOW_BITS-1:0] b_flow;
+  logic [FLOW_BITS-1:0] c_flow;
+  logic [FLOW_BITS-1:0] d_flow;
+  logic [FLOW_BITS-1:0] e_flow;
+  logic [FLOW_BITS-1:0] f_flow;
+  logic                 a_void;
+  logic                 a_live;
+
+  assign a_void = (b_valid & ~b_void & (b_flow == a_flow))
+                | (c_valid & ~c_void & (c_flow == a_flow))
+                | (d_valid & ~d_void & (d_flow == a_flow))
+                | (e_valid & ~e_void & (e_flow == a_flow))
+                | (f_valid & ~f_void & (f_flow == a_flow));
+  assign a_live = a_valid & ~a_void;
 
   // ---------------------------------------------------------------- stage A: correction
   logic                 a_fresh;
@@ -134,8 +175,6 @@ module jbs_scheduler
   assign a_rp_play      = a_rp + {{(TIME_BITS-1){a_start_insert}}, a_start};
   assign a_diff         = head[a_flow] - a_rp;
 
-  logic                 b_valid;
-  logic [FLOW_BITS-1:0] b_flow;
   logic                 b_aligned;
   logic                 b_fresh;
   logic                 b_start_drop;
@@ -148,10 +187,12 @@ module jbs_scheduler
   logic [DESC_BITS-1:0] b_slot_old;
   logic [TIME_BITS-1:0] b_rp_play;
   logic [TIME_BITS-1:0] b_diff;
+  logic [7:0]           b_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       b_valid        <= 1'b0;
+      b_void         <= 1'b0;
       b_aligned      <= 1'b0;
       b_fresh        <= 1'b0;
       b_start_drop   <= 1'b0;
@@ -161,18 +202,20 @@ module jbs_scheduler
       desc_rd_en     <= 1'b0;
     end else begin
       b_valid        <= a_valid;
-      b_aligned      <= a_valid & a_aligned;
+      b_void         <= a_void;
+      b_aligned      <= a_live & a_aligned;
       b_fresh        <= a_fresh;
       b_start_drop   <= a_start_drop;
       b_start_insert <= a_start_insert;
       b_fade         <= a_start | a_run;
       b_next_run     <= a_start | (a_run & (a_step != 3'd7));
-      desc_rd_en     <= a_valid & a_aligned;
+      desc_rd_en     <= a_live & a_aligned;
     end
   end
 
   always_ff @(posedge clk) begin
     b_flow       <= a_flow;
+    b_tag        <= a_tag;
     b_step       <= a_start ? 3'd0 : a_step;
     b_drop       <= a_start ? a_start_drop : xdrop_q[a_flow];
     b_next_step  <= a_start ? 3'd1 : a_step + 3'd1;
@@ -215,7 +258,7 @@ module jbs_scheduler
       vis_restart    <= 1'b0;
       vis_xfade_busy <= 1'b0;
     end else begin
-      vis_valid      <= b_valid;
+      vis_valid      <= b_valid & ~b_void;
       vis_aligned    <= b_valid & b_go;
       vis_restart    <= b_valid & b_go & b_fresh;
       vis_xfade_busy <= b_valid & b_go & b_next_run;
@@ -272,14 +315,14 @@ module jbs_scheduler
           xrun_q[f]  <= b_next_run;
           xstep_q[f] <= b_next_step;
           xdrop_q[f] <= b_drop;
-        end else if (b_valid && b_flow == FLOW_BITS'(f)) begin
+        end else if (b_valid && !b_void && b_flow == FLOW_BITS'(f)) begin
           xrun_q[f]  <= 1'b0;
         end
 
         if (dec_valid && dec_flow == FLOW_BITS'(f)) begin
           pend_drop_q[f]   <= dec_drop;
           pend_insert_q[f] <= dec_insert;
-        end else if (a_valid && a_flow == FLOW_BITS'(f)) begin
+        end else if (a_live && a_flow == FLOW_BITS'(f)) begin
           pend_drop_q[f]   <= 1'b0;
           pend_insert_q[f] <= 1'b0;
         end
@@ -288,7 +331,6 @@ module jbs_scheduler
   end
 
   // ---------------------------------------------------------------- stage C: flag, clear, cover distance
-  logic                 c_valid;
   logic                 c_go;
   logic                 c_fresh;
   logic                 c_leave;
@@ -297,15 +339,16 @@ module jbs_scheduler
   logic                 c_start_drop;
   logic                 c_start_insert;
   logic [2:0]           c_step;
-  logic [FLOW_BITS-1:0] c_flow;
   logic [DESC_BITS-1:0] c_slot_old;
   logic [RING_BITS-1:0] c_first;
   logic [7:0]           c_fill;
   logic [TIME_BITS-1:0] c_rp_play;
+  logic [7:0]           c_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       c_valid        <= 1'b0;
+      c_void         <= 1'b0;
       c_go           <= 1'b0;
       c_fresh        <= 1'b0;
       c_leave        <= 1'b0;
@@ -314,6 +357,7 @@ module jbs_scheduler
       c_start_insert <= 1'b0;
     end else begin
       c_valid        <= b_valid;
+      c_void         <= b_void;
       c_go           <= b_valid & b_go;
       c_fresh        <= b_fresh;
       c_leave        <= b_leave;
@@ -325,6 +369,7 @@ module jbs_scheduler
 
   always_ff @(posedge clk) begin
     c_flow     <= b_flow;
+    c_tag      <= b_tag;
     c_drop     <= b_drop;
     c_step     <= b_step;
     c_slot_old <= b_slot_old;
@@ -371,7 +416,6 @@ module jbs_scheduler
   end
 
   // ---------------------------------------------------------------- stage D: descriptor distance
-  logic                 d_valid;
   logic                 d_go;
   logic                 d_fresh;
   logic                 d_flag;
@@ -379,16 +423,17 @@ module jbs_scheduler
   logic                 d_start_drop;
   logic                 d_start_insert;
   logic [2:0]           d_step;
-  logic [FLOW_BITS-1:0] d_flow;
   logic [7:0]           d_fill;
   logic                 d_start_behind;
   logic [TIME_BITS-1:0] d_rp_play;
   logic [TIME_BITS-1:0] d_dce;
   logic [31:0]          d_desc;
+  logic [7:0]           d_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       d_valid        <= 1'b0;
+      d_void         <= 1'b0;
       d_go           <= 1'b0;
       d_fresh        <= 1'b0;
       d_flag         <= 1'b0;
@@ -397,6 +442,7 @@ module jbs_scheduler
       d_start_insert <= 1'b0;
     end else begin
       d_valid        <= c_valid;
+      d_void         <= c_void;
       d_go           <= c_go;
       d_fresh        <= c_fresh;
       d_flag         <= c_flag;
@@ -411,6 +457,7 @@ module jbs_scheduler
     d_desc    <= desc_rd_data;
     d_step    <= c_step;
     d_flow    <= c_flow;
+    d_tag     <= c_tag;
     d_fill    <= c_fill;
     d_rp_play      <= c_rp_play;
     d_start_behind <= c_start_behind;
@@ -426,7 +473,6 @@ module jbs_scheduler
   assign d_candidate = d_flag & (d_ds <= 16'sd1);
 
   // ---------------------------------------------------------------- stage E: extension, coverage
-  logic                 e_valid;
   logic                 e_go;
   logic                 e_fresh;
   logic                 e_candidate;
@@ -434,17 +480,18 @@ module jbs_scheduler
   logic                 e_start_drop;
   logic                 e_start_insert;
   logic [2:0]           e_step;
-  logic [FLOW_BITS-1:0] e_flow;
   logic [7:0]           e_fill;
   logic                 e_start_behind;
   logic [TIME_BITS-1:0] e_rp_play;
   logic [TIME_BITS-1:0] e_dce;
   logic signed [15:0]   e_ds;
   logic signed [16:0]   e_de;
+  logic [7:0]           e_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       e_valid        <= 1'b0;
+      e_void         <= 1'b0;
       e_go           <= 1'b0;
       e_fresh        <= 1'b0;
       e_candidate    <= 1'b0;
@@ -453,6 +500,7 @@ module jbs_scheduler
       e_start_insert <= 1'b0;
     end else begin
       e_valid        <= d_valid;
+      e_void         <= d_void;
       e_go           <= d_go;
       e_fresh        <= d_fresh;
       e_candidate    <= d_candidate;
@@ -465,6 +513,7 @@ module jbs_scheduler
   always_ff @(posedge clk) begin
     e_step    <= d_step;
     e_flow    <= d_flow;
+    e_tag     <= d_tag;
     e_fill    <= d_fill;
     e_rp_play      <= d_rp_play;
     e_start_behind <= d_start_behind;
@@ -528,15 +577,15 @@ module jbs_scheduler
   end
 
   // ---------------------------------------------------------------- stage F: result, events
-  logic                 f_valid;
   logic                 f_silent;
   logic                 f_fade;
   logic [2:0]           f_step;
-  logic [FLOW_BITS-1:0] f_flow;
+  logic [7:0]           f_tag;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       f_valid        <= 1'b0;
+      f_void         <= 1'b0;
       f_silent       <= 1'b1;
       f_fade         <= 1'b0;
       event_valid    <= 1'b0;
@@ -545,9 +594,10 @@ module jbs_scheduler
       event_insert   <= 1'b0;
     end else begin
       f_valid        <= e_valid;
+      f_void         <= e_void;
       f_silent       <= ~(e_go & e_covered);
       f_fade         <= e_fade;
-      event_valid    <= e_valid;
+      event_valid    <= e_valid & ~e_void;
       event_underrun <= e_go & ~e_covered;
       event_drop     <= e_start_drop;
       event_insert   <= e_start_insert;
@@ -557,6 +607,7 @@ module jbs_scheduler
   always_ff @(posedge clk) begin
     f_step     <= e_step;
     f_flow     <= e_flow;
+    f_tag      <= e_tag;
     event_flow <= e_flow;
     event_fill <= e_fill;
   end
@@ -577,6 +628,7 @@ module jbs_scheduler
   always_ff @(posedge clk) begin
     splice_step <= f_step;
     splice_flow <= f_flow;
+    splice_tag  <= f_tag;
   end
 
 endmodule

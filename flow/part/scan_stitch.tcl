@@ -44,17 +44,15 @@ proc serpentine {flops band climb} {
   return $order
 }
 
-proc live_reset {inst} {
-  set net [[$inst findITerm RESET_B] getNet]
-  if {$net eq "NULL"} {
-    return 0
-  }
-  foreach term [$net getITerms] {
-    if {[$term isOutputSignal] && [string match sg13g2_tie* [[[$term getInst] getMaster] getName]]} {
-      return 0
-    }
-  }
-  return 1
+# Each chain ends in an AND with scan_en ahead of scan_out, as the chip's
+# chains do. The last flop takes functional data while scan_en is low, and
+# that data can stay unknown for many cycles after reset, so the gate holds
+# scan_out low outside shift, as the RTL ties it. It also keeps functional
+# toggling off the long scan routes between the partitions.
+set enable [[$block findBTerm scan_en] getNet]
+set and2   [[ord::get_db] findMaster sg13g2_and2_1]
+if {$enable eq "NULL" || $and2 eq "NULL"} {
+  error "scan_stitch: no scan_en net or no sg13g2_and2_1"
 }
 
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -65,18 +63,6 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set order [concat \
     [serpentine [lrange $strip 0 [expr {$half - 1}]] $band 1] \
     [serpentine [lrange $strip $half end] $band 0]]
-
-  # The chain ends on a flop with a live reset, so that scan_out is known
-  # once the reset is released; flops without one have RESET_B tied high
-  for {set index [expr {[llength $order] - 1}]} {$index >= 0} {incr index -1} {
-    if {[live_reset [lindex $order $index 0]]} {
-      break
-    }
-  }
-  if {$index < 0} {
-    error "scan_stitch: chain $chain has no flop with a reset"
-  }
-  set order [concat [lreplace $order $index $index] [list [lindex $order $index]]]
 
   # scan_in to the first flop, then Q to SCD
   set port [$block findBTerm "scan_in\[$chain\]"]
@@ -96,7 +82,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     }
   }
 
-  # Last flop to scan_out; the RTL's tie cell on the port goes
+  # Last flop through the gate to scan_out; the RTL's tie cell on the port goes
   set port [$block findBTerm "scan_out\[$chain\]"]
   set tied [$port getNet]
   if {$tied ne "NULL"} {
@@ -110,6 +96,14 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       }
     }
   }
-  $port connect $net
-  puts "scan_stitch: chain $chain has [llength $order] flops"
+  set gate [odb::dbInst_create $block $and2 "scan_out_gate_$chain"]
+  [$gate findITerm A] connect $net
+  [$gate findITerm B] connect $enable
+  set out [odb::dbNet_create $block "scan_out_gated_$chain"]
+  [$gate findITerm X] connect $out
+  $port connect $out
+  set box [[lindex $order end 0] getBBox]
+  $gate setLocation [$box xMin] [$box yMin]
+  $gate setPlacementStatus PLACED
+  puts "scan_stitch: chain $chain has [llength $order] flops, scan_out gated with scan_en"
 }

@@ -6,7 +6,8 @@
 # u_part3 as the RTL links them. The top's flops are cut into four
 # horizontal strips of the band with equal counts. A segment runs east
 # along the lower half of its strip and back west along the upper half, so
-# that it starts near scan_in on the west edge and ends near u_part0.
+# that it starts near scan_in on the west edge and ends near u_part0. The
+# chains end in u_part3's scan_out, which the partition gates with scan_en.
 
 set block  [ord::get_db_block]
 set chains 4
@@ -54,42 +55,4 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   }
   $target connect $net
   puts "scan_stitch: chain $chain has [llength $order] top flops"
-}
-
-# ============================================================================
-# Chain ends
-# ============================================================================
-
-# Each chain's last flop, in u_part3, takes functional data while scan_en
-# is low, and that data can stay unknown for many cycles after reset. An
-# AND with scan_en holds the chip's scan_out low outside shift, as the RTL
-# ties it, so no output of the block is unknown after reset.
-set last_part [$block findInst u_part3]
-set enable    [[$block findBTerm scan_en] getNet]
-set and2      [[ord::get_db] findMaster sg13g2_and2_1]
-if {$last_part eq "NULL" || $enable eq "NULL"} {
-  error "scan_stitch: no u_part3 or no scan_en net"
-}
-
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set port [$block findBTerm "scan_out\[$chain\]"]
-  set net  [$port getNet]
-  set end  [$last_part findITerm "scan_out\[$chain\]"]
-  if {$net eq "NULL" || [$end getNet] ne $net} {
-    error "scan_stitch: u_part3 does not drive scan_out\[$chain\]"
-  }
-  $end disconnect
-  set inner [odb::dbNet_create $block "scan_end_$chain"]
-  $end connect $inner
-
-  set gate [odb::dbInst_create $block $and2 "scan_out_gate_$chain"]
-  [$gate findITerm A] connect $inner
-  [$gate findITerm B] connect $enable
-  [$gate findITerm X] connect $net
-
-  # beside the port, past the east margin; legalization follows
-  set box [$port getBBox]
-  $gate setLocation [expr {[$box xMin] - 60 * [$block getDbUnitsPerMicron]}] [$box yMin]
-  $gate setPlacementStatus PLACED
-  puts "scan_stitch: scan_out\[$chain\] gated with scan_en"
 }
