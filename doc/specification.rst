@@ -353,3 +353,30 @@ Every outside port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. In
 inputs and 50% for outputs. The partition's own port budgets are derived from
 the longest route between a top station and a partition register, and are
 given in the partition's sign-off configuration.
+
+8. RTL freeze
+=============
+
+The RTL was frozen at commit f820730 with the outlines of section 6.1, and
+the outlines still hold. The following table gives the changes made after the
+freeze, each with the failing run that called for it.
+
+=====================================  ====================  ==========================================
+Change                                 Unit                  Failing run
+=====================================  ====================  ==========================================
+Visits and their tags follow the       scheduler, partition  ``refload_skip``, ``refload_lost``,
+take-up from the reference register,   output tag            ``refload_repeat``, ``refload_multi`` and
+and a flow taken up again within 5                           ``refload_held`` at ``FLOWS`` = 6, 8 and
+cycles of its last visit is void                             10: a sample after a ``REF_TIME`` load
+(interface specification, 5.1)                               differed from the model in all fifteen
+Each partition chain ends in an AND    partition scan        ``make gl-reset GL_DUT=part``: a
+gate with ``scan_en`` (section 4.3)    stitching             partition's ``scan_out`` was unknown after
+                                                             reset in functional mode
+=====================================  ====================  ==========================================
+
+Before the first change the scheduler predicted the slot 5 cycles ahead of
+the grant and tagged each sample with the reference time of its grant cycle.
+After a load the visits in flight belonged to the old slot sequence while
+their tags and the read pointers followed the new one, and a flow visited
+again within the scheduler's pipeline read its state before the last visit
+had written it back.
