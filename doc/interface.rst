@@ -220,8 +220,10 @@ counter holds in cycle c is in the partition's register in cycle c + 2. Each
 partition returns its register's low byte to the top over a path with the same
 two registers, and the top holds the loop delay of partition p in cycles
 (counter less returned value, in rotations times ``FLOWS`` plus slots) in
-``REF_LOOP[p]``, which reads 4. The reference latency of a partition is half
-its loop delay.
+``REF_LOOP[p]``, which reads 4 except in the 4 cycles after the internal reset
+ends or after a load reaches the counter, where it follows the difference of
+the two values. A read samples it in the cycle given for ``REF_TIME`` in section
+4. The reference latency of a partition is half its loop delay.
 
 The scheduler takes up each visit (section 5.5) 5 cycles ahead of its
 grant. When a partition's reference-time register holds R in cycle c, the
@@ -241,8 +243,12 @@ less than 6 cycles after an earlier visit of the same flow that was not
 void is void. A void visit plays silence under its tag, and it leaves every
 state of the flow unchanged: ``rp``, the coverage interval, the valid flags,
 the crossfade, the decided correction, the rate loop and the counters. A
-visit that is not void is carried out as section 5.5 gives. Without a load,
-two visits of a flow are ``FLOWS`` cycles apart, so none is void.
+visit that is not void is carried out as section 5.5 gives. While the count
+runs on, two visits of a flow are ``FLOWS`` cycles apart, so none is void.
+Reset holds the counter and the partition's register at 0, so the first
+take-ups after reset repeat flow 5 (slot 0 advanced by 5 slots), and all but
+the first of them are void by the same rule. A void visit presents a read
+address to the ring SRAMs, and its data is not played.
 
 A flow's ``rp`` advances at each of its visits that is not void (section
 5.5), and a decided correction starts at its next visit that is not void. A
@@ -264,8 +270,8 @@ d = 0                       none; only the tags' rotation follows the loaded
 ==========================  ====================================================
 
 A flow that loses a visit plays at its next visit the sample that it would
-have played at the lost one, so it plays one sample later from then on than
-without the load, with its ``rp`` one less and its fill one more. A repeat of
+have played at the lost one, so from then on each of its samples leaves one
+visit later than without the load. A repeat of
 the last slot (d = ``FLOWS`` - 1) thus makes one void visit, and at
 ``FLOWS`` = 6 every load that breaks the count makes ``FLOWS`` - d void
 visits. Loads that follow each other closely are judged take-up by take-up
@@ -343,8 +349,8 @@ void the scheduler does the following.
 
 1. If the flow is aligned and ``head - rp <= 0``, the flow becomes unaligned,
    and the visit plays silence.
-2. A correction that the rate loop decided at the flow's previous visit
-   (section 5.6) starts now. It moves ``rp`` by +1 (drop) or -1 (insert)
+2. A correction that the rate loop decided at the flow's previous visit that
+   was not void (section 5.6) starts now. It moves ``rp`` by +1 (drop) or -1 (insert)
    before the read, and starts a crossfade (section 5.7).
 3. The descriptor of slot ``(rp mod RING) >> 2`` is read. If its flag is set
    and its start time s satisfies ``s - rp <= 1`` and its end e = s + n lies
@@ -361,6 +367,29 @@ void the scheduler does the following.
    slot's valid flag is cleared. That clear has priority over
    a set of the same flag in the same cycle.
 
+The steps of a visit taken up in cycle u take effect in the following
+cycles. A state that the table gives as read in one cycle is read as it
+stands at the start of that cycle, so a write in an earlier cycle is seen.
+
+=====  ===========================================================================
+Cycle  Steps
+=====  ===========================================================================
+u      the aligned flag, ``head``, ``rp``, the crossfade and the decided correction
+       are read (steps 1 and 2), and the decided correction is cleared
+u + 1  ``rp`` is written (step 6) and an unaligned flow's flag is cleared (step 1);
+       the descriptor word is read
+u + 2  the valid flag of the slot of ``rp`` is read (step 3) and the flag of the
+       slot left behind is cleared (step 6); the rate loop reads the flow's fill
+u + 4  the coverage interval is written (step 3)
+u + 5  the grant (step 5); the rate loop's decision is written, so take-ups from
+       u + 6 on see it; the counters' events are presented
+=====  ===========================================================================
+
+A later visit of the same flow must therefore be taken up at u + 6 or later
+to see every write of this one, which is why a visit taken up earlier is void
+(section 5.1). The writer's end test (section 5.4) compares with ``rp`` as the
+register holds it in that cycle.
+
 The played sample is 0 when the flow is not aligned or the sample is not
 covered. Coverage is judged on the new stream's sample at ``rp`` only. During a
 crossfade the old stream's neighbouring sample is read from the ring as it
@@ -370,8 +399,9 @@ stands. A correction counts in ``CORRECTIONS[f]`` when it starts. ``UNDERRUN[f]`
 -------------
 
 One loop serves every flow of a partition in turn. It runs at every visit of
-an aligned flow, after step 1, with ``head`` and ``rp`` as they stand before
-step 2, and a correction that it decides starts at the flow's next visit. With
+an aligned flow that is not void, after step 1, with ``head`` and ``rp`` as they
+stand before step 2, and a correction that it decides starts at the flow's next
+visit that is not void. With
 fill
 ``F = clamp(head - rp, 0, RING)`` (0 when not aligned) and target
 ``T = TARGET_FILL[f]``::
@@ -397,7 +427,7 @@ error.
 5.7 Splice
 ----------
 
-A correction starts a crossfade of 8 visits, i = 0 to 7. At step i the output
+A correction starts a crossfade of 8 visits that are not void, i = 0 to 7. At step i the output
 is ``y = a + round(c[i] * (b - a) / 2^16)`` for I and Q alike, where b is the
 new stream's sample at ``rp`` and a the old stream's, at ``rp`` - 1 after a
 drop and ``rp`` + 1 after an insert. The weight of the new sample is
@@ -427,6 +457,8 @@ with ``GAIN[f]`` unsigned in Q4.12 (0x1000 is 1.0).
 
 Output port k presents, in each cycle, the samples of one slot s of the four
 partitions, summed over the partitions p whose bit is set in ``ROUTE[k][s]``.
+The slot s is the slot field of the samples' tag, which is the same in all
+four partitions, also while the tags run on after a load.
 I and Q are summed separately and saturated to 16 bits. ``out<k>_tuser`` holds
 the visit's tag {rotation[3:0], slot[3:0]} (section 5.1), which is the same
 in all four partitions.
@@ -534,7 +566,8 @@ ring word written and read in the same cycle                   the read returns 
 descriptor word written and read in the same cycle             the read is ignored, since the slot's flag is still clear
 packet for a slot whose flag is set                            dropped, slot taken counted
 valid flag cleared by the scheduler and set by the writer      the clear wins, the packet's end test then counts it late
-alignment and a visit of the same flow in one cycle            the alignment applies at the next visit
+alignment of a flow and a visit of it in flight                visits taken up after the alignment's cycle see it, and
+                                                               visits taken up in or before it run as unaligned
 configuration write meeting traffic on the same flow           samples in the affected stage in that cycle use either value
 stream table write meeting a header check in one cycle         the header check uses the old entry
 ``REF_TIME`` write                                             every partition sees the loaded value 2 cycles later
@@ -561,6 +594,10 @@ While the internal reset is active:
 * the ring and descriptor SRAMs keep their contents, but every valid flag and
   aligned flag is clear, so nothing of them is played.
 
+After the internal reset ends, the output ports carry silence until the
+first visit taken up after reset reaches the pins, 16 cycles later.
+``out<k>_tuser`` is not defined in those cycles.
+
 ``in<p>_tready`` is registered after the synchronizer. It rises at the third
 rising edge of ``clk`` after ``rst_n`` rises, one edge after the internal reset
 ends, and never earlier. A beat presented in the first cycle after ``rst_n``
@@ -576,39 +613,31 @@ every clock gate, and the rules below hold in each cycle in which it is
 high.
 
 Every gated bank is written as though its enable were set, with the value
-that its write port presents in that cycle. The banks of a per-flow
-register share one write port, so every flow of the partition takes the
-value computed for the flow that the operation in flight names. The
-following table gives that value for each gated bank. A visit taken up in
-cycle u (section 5.1) presents its read pointer in cycle u + 1 and its
-coverage end in cycle u + 4. A void visit presents its values as one that
-is not void would.
+at its data input in that cycle. For the scheduler's two banks of per-flow
+state the value is defined, cycle by cycle, as the following table gives. A
+visit taken up in cycle u presents its values from the banks as they stood in
+cycle u, whether it is void or not.
 
-==============================  ===============================================
-Bank (per flow)                 Value loaded by every flow in cycle t
-==============================  ===============================================
-read pointer ``rp``             the aligned ``rp`` that the writer presents in
-                                cycle t if it aligns a flow then, otherwise
-                                the ``rp`` after step 6 of the visit taken up
-                                in cycle t - 1, whatever its flow
-coverage end                    the end after step 3 of the visit taken up in
-                                cycle t - 4 where it extends the interval,
-                                otherwise that visit's ``rp`` after step 2
-``ACCEPTED``, ``DROPS`` fields  the field of the flow of the writer's event in
-                                cycle t, plus one
-``UNDERRUN``, ``CORRECTIONS``   the field of the flow of the visit's event in
-fields, fill                    cycle t, plus one (the fill: that visit's fill)
-``GAIN``, ``TARGET_FILL``       the write data of the partition's register
-                                access in cycle t
-top registers (``STREAM_EN``,   the write data of the top's register access in
-``STREAM_ID``, ``ROUTE``)       cycle t
-header fields of an ingress     the fields of the beat that the port presents
-port (length, timestamp)        in cycle t
-read-response queue entries     the response that the read pipeline presents
-                                in cycle t
-==============================  ===============================================
+==========================  ===================================================
+Bank of flow f              Value loaded in cycle t
+==========================  ===================================================
+read pointer ``rp``         the aligned ``rp`` if the writer aligns flow f in
+                            cycle t, otherwise the ``rp`` after step 6 of the
+                            visit taken up in cycle t - 1, whatever its flow
+coverage end                the end after step 3 of the visit taken up in cycle
+                            t - 4 where that visit extends the interval,
+                            otherwise that visit's ``rp`` after step 2,
+                            whatever its flow
+==========================  ===================================================
 
-The ungated state (valid and aligned flags, the crossfade, the decided
-corrections, the rate loop, the reference counter) follows its functional
-rules. A visit taken up while ``scan_en`` is high is carried out on the
-banks as they stand.
+Every other gated bank (the per-flow counters and ``FILL``, ``GAIN``,
+``TARGET_FILL``, the top's registers, the read-response queue and the
+ingress header fields) takes a value that this specification does not define,
+and keeps it until it is written again or reset. Registers without a clock
+gate (valid and aligned flags, ``head``, the crossfade, the decided
+corrections, the rate loop, the reference counter and ``REF_LOOP``) follow
+their functional rules. A visit taken up while ``scan_en`` is high is carried
+out on the banks as they stand.
+
+On the netlist ``scan_en`` high shifts the chains instead, so a test of these
+rules runs on the RTL alone.
