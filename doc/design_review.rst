@@ -173,7 +173,95 @@ outcome on the design as specified in the interface specification.
        coverage interval to that descriptor's end (interface 5.5).
      - ``test=dup``; model self-test of overlapping packets
 
-4. Status
+4. Review of the reference-time change
+======================================
+
+The change of the scheduler after the RTL freeze (specification, section 8)
+alters the architecture, so the requirements and the changed specification
+were given to one more reviewer who had no part in the design, before the
+layout was accepted. The reviewer worked loads at ``FLOWS`` = 6, 8 and 10,
+loads close together, reset, and ``scan_en`` high in functional operation
+through the rules. The following table lists the findings and their fixes,
+all in the interface specification.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 30 8 30 26
+
+   * - Item
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - RT1
+     - The ``scan_en`` rule gave every flow's read pointer the writer's
+       aligned value whenever any flow was aligned, so an alignment seemed
+       to overwrite the advance of a visit of another flow.
+     - high (text)
+     - Each flow's bank takes the aligned value only when that flow is
+       aligned (section 8.1). The RTL has one enable per flow.
+     - ``test=reset_mid`` (coverage after the ``scan_en`` window)
+   * - RT2
+     - The ``scan_en`` rule could not predict the configuration registers
+       and counters, since it named write data of accesses that need not
+       exist.
+     - medium
+     - Only the scheduler's two banks are defined cycle by cycle; every
+       other gated bank is undefined until written again or reset
+       (section 8.1).
+     - ``test=reset_mid``
+   * - RT3
+     - A visit spans six cycles, and the order of an alignment, a packet end
+       or a flag clear against the steps of a visit in flight was not given.
+     - medium
+     - A table gives the cycle of each step from the take-up, and the
+       ordering table gives alignment against a visit in flight (sections
+       5.5 and 7).
+     - ``test=refload_multi`` (load while a flow aligns)
+   * - RT4
+     - Leaving reset holds the register at slot 0 for three cycles, so the
+       first take-ups repeat, against the rule that none is void without a
+       load, and the outputs before the first visit were not defined.
+     - medium
+     - The repeated take-ups after reset are void by the same rule, and the
+       outputs carry silence for 16 cycles with ``out<k>_tuser`` undefined
+       (sections 5.1 and 8).
+     - ``test=reset_min``, ``test=reset_mid``; model self-test
+   * - RT5
+     - ``REF_LOOP`` reads the counter less the returned value, so it does not
+       read 4 in the 4 cycles after a load or after reset.
+     - medium
+     - The exception is stated with the cycle that a read samples (section
+       5.1).
+     - ``test=refwrap`` reads ``REF_LOOP`` outside those cycles
+   * - RT6
+     - While tags run on after a load, the crossbar's slot could be read from
+       the tag or from the reference time, with different routing.
+     - medium
+     - The slot is the tag's (section 5.8).
+     - a load run with outputs summed from several partitions
+   * - RT7
+     - The rate loop, the correction start and the crossfade still counted
+       every visit, void ones included.
+     - low
+     - Each counts visits that are not void (sections 5.5 to 5.7).
+     - ``test=refload_held``
+   * - RT8
+     - The outcome of a lost visit was given as a read pointer one less and a
+       fill one more, which is wrong at equal times.
+     - low
+     - The outcome is given per visit: the sample of the lost visit is
+       played at the next one (section 5.1).
+     - ``test=refload_skip``, ``test=refload_repeat``; model self-test
+
+The reviewer also noted, without a failing case, that at ``FLOWS`` = 6 every
+load that breaks the count plays silence in ``FLOWS`` - d flows, that the
+tag's four rotation bits place a sample only within 16 rotations, and that
+the 10-edge playout latency is measured from the ports only in steady state.
+The specification keeps silence for a void visit, since repeating a sample
+would need the last sample of every flow to be held.
+
+5. Status
 =========
 
 Every fix above is in the interface specification, the reference model and
