@@ -120,14 +120,16 @@ are tied inactive inside the block and are not brought out.
 6. Restrictions
 ===============
 
-The following points limit how the block may be used. The first stands as
-an open item in ``signoff/pending``.
+The following points limit how the block may be used.
 
-* ``REF_TIME`` must be loaded before traffic starts. A load while flows
-  play can leave a flow whose visit the load skipped or repeated one sample
-  off from then on, and can lose or move a rate-loop correction, which
-  breaks the bound of 8 disturbed cycles in section 5.1 of the interface
-  specification.
+* ``REF_TIME`` may be loaded while flows play. A load that breaks the slot
+  count passes over some flows' visits and, where fewer than 6 cycles
+  separate a flow's take-ups, plays silence for up to 5 visits, so that
+  the affected flows play one visit later from then on (interface
+  specification, section 5.1). At ``FLOWS`` = 6 every such load delays
+  every flow by one sample without a crossfade, so the chip's timing loop
+  should load the reference time before traffic starts, or correct it in
+  whole rotations, which keeps the slot count.
 * ``jbs_top.lef`` gives each signal pin the gate area and diffusion area
   that its net reaches inside the block (276 of the 304 inputs reach a
   gate), but not the metal area of the block's own wiring on that net. A
