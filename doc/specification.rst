@@ -2,9 +2,9 @@
 .. specification.rst : architecture, floorplan and clocking
 .. ============================================================================
 
-===========================
-Longforden-JBS datasheet
-===========================
+============================
+Longforden-JBS specification
+============================
 
 1. Description
 ==============
@@ -13,23 +13,24 @@ Longforden-JBS is the packet jitter-buffer switch of a satellite
 ground-gateway modem. Four ingress ports take VITA-49-style signal-data
 packets on 64-bit AXI4-Stream, two 16-bit complex samples a beat. Each port
 feeds one instance of a hardened partition, ``jbs_part``, which holds six
-flows. A partition writes each packet's samples into its flow's ring by
-timestamp, plays every flow out at one sample per rotation of six slots,
-steers each flow's read rate with a time-shared PI loop, splices the resulting
-drops and inserts with a sine-window crossfade and applies a per-flow gain.
-The top level, ``jbs_top``, parses the headers, checks stream IDs, decodes
-configuration packets, broadcasts the reference time and sums slot k of the
-four partitions into four output ports through a masked, saturating crossbar.
+flows. A partition writes the samples of each packet into the ring of its
+flow by timestamp and plays every flow out at one sample per rotation of six
+slots. A time-shared PI loop steers the read rate of each flow, the drops and
+inserts that result are spliced with a sine-window crossfade, and a gain is
+applied per flow. The top level, ``jbs_top``, parses the headers, checks the
+stream IDs, decodes configuration packets and broadcasts the reference time.
+It sums slot k of the four partitions into four output ports through a
+masked, saturating crossbar.
 
-The block is built in IHP SG13G2 for a 115 MHz core clock. The ports,
+The block is built in IHP SG13G2 for a core clock of 115 MHz. The ports,
 packets, registers and ordering rules are given in the interface
-specification (``doc/interface.rst``).
+specification.
 
 1.1 Main figures
 ----------------
 
-The following table gives the main figures of the design. Measured values
-and the runs that made them are kept in ``runs/``.
+The following table gives the main figures of the design. The measured
+values are given in the runs table, with the runs that produced them.
 
 =================================  ==========================================
 Item                               Value
@@ -54,28 +55,29 @@ Size (plan)                        16,000 cells per partition, 14,000 top
 2.1 Data flow
 -------------
 
-A packet enters on port p and passes the ingress front end p in the top. The
-front end registers the pins, parses the five-word header, forms the 28-bit
-sample time from the integer and fractional timestamps, looks the stream ID
-up in the port's table and realigns the samples, which start in the upper
-half of the third beat, to two samples a beat. The parsed packet then crosses
-the band to partition p.
+A packet enters on port p and passes ingress front end p in the top. The
+front end registers the pins and parses the five-word header. It forms the
+28-bit sample time from the integer and fractional timestamps and looks the
+stream ID up in the table of the port. The samples start in the upper half of
+the third beat, and the front end realigns them to two samples a beat. The
+parsed packet then crosses the band to partition p.
 
-In the partition the writer tests the packet against the flow's read pointer
-(late, overflow, slot taken), writes its descriptor and places its samples by
-time into the flow's ring. The scheduler visits one flow a cycle, in the order
-that the reference time's slot gives, reads the descriptor of the slot at the
-read pointer, extends the flow's coverage interval and grants the ring read.
-Read data then passes the splice, the gain and the partition's ``play_``
-register. In the top the crossbar registers the four partitions' samples,
-sums them by the route masks of the current slot and registers the sums at
-the output pins.
+In the partition the writer tests the packet against the read pointer of the
+flow for a late packet, an overflow and a slot already taken. It then writes
+the descriptor and places the samples by time into the ring of the flow. The
+scheduler visits one flow a cycle, in the order that the slot of the
+reference time gives. At each visit it reads the descriptor of the slot at
+the read pointer, extends the coverage interval of the flow and grants the
+ring read. The read data then passes the splice, the gain and the ``play_``
+register of the partition. In the top the crossbar registers the samples of
+the four partitions, sums them by the route masks of the current slot and
+registers the sums at the output pins.
 
 2.2 Top-level units
 -------------------
 
-The top contains the following units. Cell counts are the plan's estimates;
-the synthesized counts are recorded in ``runs/``.
+The top contains the units in the following table. The synthesized cell
+counts are recorded in the runs table.
 
 =========================  ==================  ====================================================
 Unit                       Module              Function
@@ -95,7 +97,7 @@ Reset synchronizer         ``jbs_reset_sync``  two-flop synchronizer of ``rst_n`
 2.3 Partition units
 -------------------
 
-Each partition contains the following units.
+Each partition contains the units in the following table.
 
 =======================  ====================  ======================================================
 Unit                     Module                Function
@@ -114,41 +116,44 @@ Registers and status     ``jbs_part_regs``     register decode, per-flow counter
 2.4 Sizing
 ----------
 
-``FLOWS`` sets the number of flows per partition, and with it the number of
-slots in a rotation and each channel's rate of 115 / ``FLOWS`` Msps. The
+``FLOWS`` sets the number of flows per partition. It also sets the number of
+slots in a rotation and the rate of each channel, 115 / ``FLOWS`` Msps. The
 ring and descriptor depths are powers of two, so that ring addresses and
-descriptor slots are bit fields of the sample time: 128 samples and 32
-descriptors per flow up to 8 flows, and 64 and 16 at 9 and 10 flows. One ring
-SRAM pair then always holds 1,024 samples. ``FLOWS`` is chosen from the first
-synthesis to come nearest 16,000 cells a partition, and the choice is recorded
-in ``runs/``. The first synthesis gave counts nearest the plan at 6 flows,
-which the design uses (``runs/flows_choice.rst``).
+descriptor slots are bit fields of the sample time. A flow has 128 samples
+and 32 descriptors up to 8 flows, and 64 samples and 16 descriptors at 9 and
+10 flows. One pair of ring SRAMs then always holds 1,024 samples.
+
+``FLOWS`` is the value whose first synthesis came nearest 16,000 cells a
+partition. That value was 6, which the design uses, and the counts are given
+in the run record of the first synthesis and ``FLOWS``.
 
 3. Memories
 ===========
 
-Each partition contains three two-port SRAMs. Port A of each is written by the
-ingress writer and port B is read by playout.
+Each partition contains three two-port SRAMs. Port A of each is written by
+the ingress writer, and port B is read by playout. The instances are given
+in the following table.
 
-=======================  ==================================  ================  =======
+=======================  ==================================  ================  ====================
 Instance                 Macro                               Size (um)         Use
-=======================  ==================================  ================  =======
+=======================  ==================================  ================  ====================
 ``u_ring_even``          RM_IHPSG13_2P_512x32_c2_bm_bist     685.49 x 219.77   even ring positions
 ``u_ring_odd``           RM_IHPSG13_2P_512x32_c2_bm_bist     685.49 x 219.77   odd ring positions
 ``u_desc``               RM_IHPSG13_2P_256x32_c2_bm_bist     702.83 x 136.97   descriptors
-=======================  ==================================  ================  =======
+=======================  ==================================  ================  ====================
 
-The SRAMs sit behind the wrappers ``jbs_sram_ring`` and ``jbs_sram_desc``.
-The BIST inputs are tied inactive and ``A_DLY`` and ``B_DLY`` are tied to 1,
-as the macro's datasheet requires. The macro has no conflict handling, so the
-logic resolves a write and a read of one word in one cycle (interface 7).
+The SRAMs are instantiated in the wrappers ``jbs_sram_ring`` and
+``jbs_sram_desc``. The BIST inputs are tied inactive, and ``A_DLY`` and
+``B_DLY`` are tied to 1 as the datasheet of the macro requires. The macro has
+no conflict handling, so the logic resolves a write and a read of one word in
+one cycle (interface specification, section 7).
 
-At the slow corner the 512x32 read data arrives 6.6 ns after the clock and the
-256x32 data after 5.3 ns. The read data therefore goes straight into a flop
-beside the macro pins, with no logic in front of it. After the 5% derate,
-0.26 ns of uncertainty and a scan flop's setup, about 1.2 ns remain for the
-wire, so the SRAM clock must not arrive later than the clock of its read data
-flops.
+At the slow corner the read data of the 512x32 macro arrives 6.6 ns after
+the clock, and that of the 256x32 macro after 5.3 ns. The read data
+therefore goes straight into a flop beside the macro pins, with no logic in
+front of it. After the 5% derate, 0.26 ns of uncertainty and the setup of a
+scan flop, about 1.2 ns remain for the wire. The SRAM clock must therefore
+not arrive later than the clock of its read data flops.
 
 4. Clocking and reset
 =====================
@@ -156,53 +161,55 @@ flops.
 4.1 Clocks and modes
 --------------------
 
-``core_clk`` on the ``clk`` port is the only functional clock. It clocks every
-register and every SRAM in the top and in the partitions. Scan shift uses the
-same port at 40.0 ns.
+``core_clk`` on the ``clk`` port is the only functional clock. It clocks
+every register and every SRAM in the top and in the partitions. Scan shift
+uses the same port. The two modes are given in the following table.
 
-=========  ==========  =========  ==================================
-Mode       ``scan_en``  Period     Use
-=========  ==========  =========  ==================================
-``func``   0           8.70 ns    functional operation
-``shift``  1           40.0 ns    scan shift
-=========  ==========  =========  ==================================
+=========  ============  =========  ==================================
+Mode       ``scan_en``   Period     Use
+=========  ============  =========  ==================================
+``func``   0             8.70 ns    functional operation
+``shift``  1             40.0 ns    scan shift
+=========  ============  =========  ==================================
 
 Register banks with an enable are clocked through ``jbs_clock_gate``, a
-wrapper of ``sg13g2_slgcp_1`` whose test enable is ``scan_en``, so that every
-gated register shifts in scan mode.
+wrapper of ``sg13g2_slgcp_1`` whose test enable is ``scan_en``, so that
+every gated register shifts in scan mode.
 
 Timing is signed off at ``slow_1p08V_125C`` for setup and hold and at
-``fast_1p32V_m40C`` for hold, with 5% on-chip variation early and late on
-cells and nets, 0.26 ns of setup uncertainty and 0.05 ns of hold uncertainty.
+``fast_1p32V_m40C`` for hold. On-chip variation is 5% early and late on
+cells and nets. The setup uncertainty is 0.26 ns and the hold uncertainty
+0.05 ns.
 
 4.2 Reset
 ---------
 
 ``rst_n`` is asserted asynchronously and released through a two-flop
-synchronizer in the top. The synchronized reset goes to every register of the
-top and to each partition's ``rst_n`` pin, where it is timed by recovery and
-removal checks. The synchronizer flops are not part of any scan chain and the
-reset has no scan bypass, so shifting a pattern never changes the reset, and
-capture starts from the shifted state. The minimum reset length and the state
-of each port in reset are given in the interface specification, section 8.
+synchronizer in the top. The synchronized reset goes to every register of
+the top and to the ``rst_n`` pin of each partition, where it is timed by
+recovery and removal checks. The synchronizer flops are not part of any scan
+chain, and the reset has no scan bypass. Shifting a pattern therefore never
+changes the reset, and capture starts from the shifted state. The minimum
+reset length and the state of each port in reset are given in the interface
+specification, section 8.
 
 4.3 Scan
 --------
 
 Scan is inserted after synthesis. Every flop except the two synchronizer
-flops is replaced by a scan flop. Each partition has four chains, and the four
-chip chains each run through the top's own segment, then ``u_part0``,
-``u_part1``, ``u_part2`` and ``u_part3``, stitched by location. The ports
-``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` are declared in the RTL at
-both levels.
+flops is replaced by a scan flop. Each partition has four chains. Each of the
+four chip chains runs through the top's own segment and then through
+``u_part0``, ``u_part1``, ``u_part2`` and ``u_part3``, stitched by location.
+The ports ``scan_en``, ``scan_in[3:0]`` and ``scan_out[3:0]`` are declared in
+the RTL at both levels.
 
 Each partition chain ends in an AND gate with ``scan_en`` ahead of its
 ``scan_out`` port. The last flop of a chain takes functional data while
-``scan_en`` is low, and that data can be unknown for many cycles after reset,
-so the gate holds ``scan_out[3:0]`` of every partition at 0 outside shift, as
-the RTL ties them. The chip chains end in the gated ``scan_out`` of
-``u_part3``, and no scan route between the partitions toggles in functional
-mode.
+``scan_en`` is low, and that data can be unknown for many cycles after
+reset. The gate therefore holds ``scan_out[3:0]`` of every partition at 0
+outside shift, as the RTL ties them. The chip chains end in the gated
+``scan_out`` of ``u_part3``, and no scan route between the partitions
+toggles in functional mode.
 
 5. Pipeline and latencies
 =========================
@@ -210,9 +217,11 @@ mode.
 5.1 Playout latency
 -------------------
 
-The playout latency is counted in clock edges from the grant, the edge at which
-the ring SRAMs take a sample's read address, to the edge at which the output
-register takes it. The budget is 12 edges, of which the design uses 10.
+The playout latency is counted in clock edges from the grant to the edge at
+which the output register takes the sample. The grant is the edge at which
+the ring SRAMs take the read address of the sample. The budget is 12 edges,
+of which the design uses 10. The following table divides the budget into
+its segments.
 
 =====================================================  =======  =======
 Segment                                                Budget   Design
@@ -229,18 +238,19 @@ Total                                                  12       10
 
 The two spare edges are held for bus stations on the playout routes from
 ``u_part0`` and ``u_part1``, which run about 1.8 mm along the band. They are
-used only if those routes do not close in one cycle, and then for all four
-partitions alike, so that slot k of every partition still reaches the
-crossbar in the same cycle.
+used only if those routes do not close in one cycle. They are then used for
+all four partitions alike, so that slot k of every partition still reaches
+the crossbar in the same cycle.
 
 5.2 Reference-time latency
 --------------------------
 
 The reference time leaves its counter register, passes one station register
-in the passage and is registered at each partition's input: 2 edges to every
-partition, against a bound of 4 with no spread. Each partition returns the low
-byte of its register over two registers, and the top measures the loop delay
-of each partition (interface 5.1).
+in the passage and is registered at the input of each partition. It reaches
+every partition after 2 edges, against a bound of 4 with no spread. Each
+partition returns the low byte of its register over two registers, and the
+top measures the loop delay of each partition (interface specification,
+section 5.1).
 
 6. Floorplan
 ============
@@ -248,135 +258,149 @@ of each partition (interface 5.1).
 6.1 Die and partitions
 ----------------------
 
-The outlines are fixed at RTL freeze from the synthesized netlist of the
-frozen RTL at ``FLOWS`` = 6. The partition's cells take 381,966 um2 and its
-SRAMs 397,567 um2, so at a starting utilization of 52% its core needs
-1,499,102 um2. A core of 1,709.76 x 876.96 um (3,562 sites by 232 rows)
-makes the partition 1,719.36 x 884.52 um. The die is two partitions wide
-with two margins and a channel of 39.84 um, and two partitions high with
-460 um of margins and band, one rectangle of 3,558.24 x 2,229.04 um (1.60:1,
-7,931,459 um2). The margins, the channel and the partitions' places are
-rounded to the top's track grid of 0.48 um in x and 0.42 um in y, so that the
-partitions' pins lie on the top's tracks. The sign-off configurations hold
+The outlines were fixed at RTL freeze from the synthesized netlist of the
+frozen RTL at ``FLOWS`` = 6. The cells of a partition take 381,966 um2 and
+its SRAMs 397,567 um2, so its core needs 1,499,102 um2 at a starting
+utilization of 52%. A core of 1,709.76 x 876.96 um (3,562 sites by 232 rows)
+makes the partition 1,719.36 x 884.52 um.
+
+The die is two partitions wide, with two margins and a channel of 39.84 um.
+It is two partitions high, with 460 um of margins and band. The die is one
+rectangle of 3,558.24 x 2,229.04 um (1.60:1, 7,931,459 um2). The margins,
+the channel and the places of the partitions are rounded to the track grid
+of the top, 0.48 um in x and 0.42 um in y, so that the pins of the
+partitions lie on the tracks of the top. The sign-off configurations hold
 both die areas.
 
 The following table gives the regions of the die.
 
-=======================================  ===========================================  =================
+=======================================  ===========================================  ================================
 Region                                   Place (die coordinates, um)                  Contents
-=======================================  ===========================================  =================
+=======================================  ===========================================  ================================
 North-west, north-east partitions        x 40-1,759 and 1,799-3,519, y 1,305-2,189    ``u_part0``, ``u_part2``, R0
 South-west, south-east partitions        same x, y 40-925                             ``u_part1``, ``u_part3``, MX
 Band                                     full width, y 924-1,305                      top logic, every top-level bus
 Monitor keep-out                         x 1,669-1,889, y 1,074-1,294                 nothing below TopMetal2
 Passage                                  band below the keep-out, y 924-1,074         buses past the middle, no cells
 Channels                                 x 1,759-1,799 above and below the band       plain, 39.84 um
-=======================================  ===========================================  =================
+=======================================  ===========================================  ================================
 
-The keep-out for the chip's process and temperature monitor has a placement
-blockage and routing blockages on Metal1 to TopMetal1. Every bus that passes
-the middle of the die runs through the 140 um passage below it, which offers
-about 660 tracks on Metal3 and Metal5.
+The keep-out is reserved for the process and temperature monitor of the
+chip. It has a placement blockage and routing blockages on Metal1 to
+TopMetal1. Every bus that passes the middle of the die runs through the
+140 um passage below it, which offers about 660 tracks on Metal3 and Metal5.
 
 6.2 Top level
 -------------
 
-The band holds the top's standard cells along its whole length, so no bus
-crosses a partition and no partition needs a feedthrough. The ingress front
-ends, the configuration unit and the reference-time counter sit at the
-band's west end and the crossbar and output registers at its east end. The
-passage holds no cells, only the buses that cross the middle. The
-configuration unit stays beside the front ends, since it holds their 768
-stream-ID bits, which as a bundle through the passage overflowed global
-routing (run top-grt-1).
+The band holds the standard cells of the top along its whole length, so no
+bus crosses a partition and no partition needs a feedthrough. The ingress
+front ends, the configuration unit and the reference-time counter are placed
+at the west end of the band, and the crossbar and output registers at its
+east end. The passage holds no cells, only the buses that cross the middle.
+The configuration unit stays beside the front ends because it holds their
+768 stream-ID bits. As a bundle through the passage, these bits overflowed
+global routing (run top-grt-1).
 
-About 560 nets cross the middle of the band, nearly all through the
-passage. To keep them within its tracks, the top ties the partition inputs
-that the partition does not read (``ref_time[31:8]``, ``cfg_addr[1:0]`` and
-``cfg_wdata[31:16]``) and merges the read data of the west pair and of the
-east pair of partitions, which is zero outside a partition's response
-cycle, before it crosses.
+About 560 nets cross the middle of the band, nearly all through the passage.
+To keep them within its tracks, the top ties the partition inputs that the
+partition does not read (``ref_time[31:8]``, ``cfg_addr[1:0]`` and
+``cfg_wdata[31:16]``). It also merges the read data of the west pair and of
+the east pair of partitions before it crosses. That read data is zero
+outside the response cycle of a partition.
 
-Ingress, clock, reset and scan-in pins lie on the west edge level with the
-band, and output, status and scan-out pins on the east edge, on Metal3 and
-Metal5.
+The ingress, clock, reset and scan-in pins lie on the west edge, level with
+the band. The output, status and scan-out pins lie on the east edge. All
+pins are on Metal3 and Metal5.
 
 6.3 Partition
 -------------
 
 Inside a partition data flows from west to east. The ports lie on the
 band-facing edge, ``ing_*`` at its west end and ``play_*``, ``ref_time``,
-``cfg_*`` and ``clk`` at its east end. The two ring SRAMs sit side by side
-along the outer edge (1,371 um of 1,719) with their pins facing the logic.
-The descriptor SRAM is centred on the band-facing edge, flipped to face the
-logic, between the two port groups, which have about 470 um each. The ingress
-to the near pair and the playout from the far pair are therefore short, while
-the ingress to ``u_part2`` and ``u_part3`` and the playout from ``u_part0`` and
-``u_part1`` run about 1.8 mm along the band.
+``cfg_*`` and ``clk`` at its east end. The two ring SRAMs are placed side by
+side along the outer edge (1,371 um of 1,719) with their pins facing the
+logic. The descriptor SRAM is centred on the band-facing edge between the two
+port groups, flipped to face the logic. The port groups have about 470 um
+each. The ingress to the near pair and the playout from the far pair are
+therefore short. The ingress to ``u_part2`` and ``u_part3`` and the playout
+from ``u_part0`` and ``u_part1`` run about 1.8 mm along the band.
 
 6.4 Layers and power
 --------------------
 
-Partitions route on Metal1 to TopMetal1. Their grid has Metal5 straps over the
-SRAMs, whose supply pins run upright on Metal4, and TopMetal1 straps as the
-partition's supply pins. The top routes signals on Metal1 to TopMetal1 in the
-band and uses TopMetal2 only for power. Its TopMetal2 straps join the
-partitions' TopMetal1 straps and are fed at the die's west and east edges,
-where the chip's ring meets them. Wide TopMetal2 lines keep 5 um apart where
-they run side by side for more than 50 um. The 3% static IR-drop limit is
-shared as 1.5% in the partition and 1.5% in the top, since the two drops add.
+The partitions route on Metal1 to TopMetal1. Their grid has Metal5 straps
+over the SRAMs, whose supply pins run upright on Metal4, and TopMetal1 straps
+as the supply pins of the partition. The top routes signals on Metal1 to
+TopMetal1 in the band and uses TopMetal2 only for power. Its TopMetal2
+straps join the TopMetal1 straps of the partitions and are fed at the west
+and east edges of the die, where the ring of the chip meets them. Wide
+TopMetal2 lines keep 5 um apart where they run side by side for more than
+50 um. The static IR-drop limit of 3% is shared as 1.5% in the partition and
+1.5% in the top, since the two drops add.
 
 6.5 Clock distribution
 ----------------------
 
-The clock enters on the west edge and runs as a trunk along the band. The top's
-tree is balanced to the four partition clock pins against the insertion delay
-that the partition's timing view states, and to the top's own flops. SRAM
-clocks must not arrive later than the clocks of their read data flops.
+The clock enters on the west edge and runs as a trunk along the band. The
+top's clock tree is balanced to the four partition clock pins, against the
+insertion delay that the timing view of the partition states, and to the
+flops of the top. The SRAM clocks follow the rule of section 3 on their read
+data flops.
 
 7. Port timing
 ==============
 
-The following budgets apply at the top-level ports. Port delays count from the
-mean clock arrival at the port registers.
+The following table gives the budgets at the top-level ports. Port delays
+count from the mean clock arrival at the port registers.
 
 ===================================  =========  ==========  ================================
 Ports                                Input      Output      Source
 ===================================  =========  ==========  ================================
 ``in<p>_*``, ``rst_n``, ``scan_*``   3.5 ns     3.5 ns      adjacent packet fabric
-``out<k>_*``                         --         4.35 ns     upconverter interface
+``out<k>_*``                         none       4.35 ns     upconverter interface
 ``stat_*``                           3.5 ns     3.9 ns      status receiver
 ===================================  =========  ==========  ================================
 
 Every outside port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. In
 ``shift`` mode the ports keep the same shares of the 40 ns period, 40% for
-inputs and 50% for outputs. The partition's own port budgets are derived from
-the longest route between a top station and a partition register, and are
-given in the partition's sign-off configuration.
+inputs and 50% for outputs. The port budgets of the partition are derived
+from the longest route between a top station and a partition register. They
+are given in the sign-off configuration of the partition.
 
 8. RTL freeze
 =============
 
 The RTL was frozen at commit f820730 with the outlines of section 6.1, and
-the outlines still hold. The following table gives the changes made after the
-freeze, each with the failing run that called for it.
+the outlines still hold. The following table gives the changes made after
+the freeze, each with the failing run that called for it.
 
-=====================================  ====================  ==========================================
-Change                                 Unit                  Failing run
-=====================================  ====================  ==========================================
-Visits and their tags follow the       scheduler, partition  ``refload_skip``, ``refload_lost``,
-take-up from the reference register,   output tag            ``refload_repeat``, ``refload_multi`` and
-and a flow taken up again within 5                           ``refload_held`` at ``FLOWS`` = 6, 8 and
-cycles of its last visit is void                             10: a sample after a ``REF_TIME`` load
-(interface specification, 5.1)                               differed from the model in all fifteen
-Each partition chain ends in an AND    partition scan        ``make gl-reset GL_DUT=part``: a
-gate with ``scan_en`` (section 4.3)    stitching             partition's ``scan_out`` was unknown after
-                                                             reset in functional mode
-=====================================  ====================  ==========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 34 20 18 28
+
+   * - Change
+     - Rule
+     - Unit
+     - Failing run
+   * - Visits and their tags follow the take-up from the reference register,
+       and a flow taken up again within 5 cycles of its last visit is void.
+     - interface specification, section 5.1
+     - scheduler, partition output tag
+     - ``refload_skip``, ``refload_lost``, ``refload_repeat``,
+       ``refload_multi`` and ``refload_held`` at ``FLOWS`` = 6, 8 and 10
+   * - Each partition chain ends in an AND gate with ``scan_en``.
+     - section 4.3
+     - partition scan stitching
+     - ``make gl-reset GL_DUT=part``
+
+In all fifteen runs of the first change, a sample after a ``REF_TIME`` load
+differed from the model. In the run of the second change, the ``scan_out``
+of a partition was unknown after reset in functional mode.
 
 Before the first change the scheduler predicted the slot 5 cycles ahead of
 the grant and tagged each sample with the reference time of its grant cycle.
-After a load the visits in flight belonged to the old slot sequence while
-their tags and the read pointers followed the new one, and a flow visited
-again within the scheduler's pipeline read its state before the last visit
-had written it back.
+After a load the visits in flight belonged to the old slot sequence, while
+their tags and the read pointers followed the new one. A flow that was
+visited again within the pipeline of the scheduler read its state before the
+last visit had written it back.
