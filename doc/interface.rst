@@ -6,16 +6,14 @@
 Longforden-JBS interface specification
 ======================================
 
-1. Overview
-===========
+1. Description
+==============
 
 Longforden-JBS takes VITA-49-style signal-data packets on four ingress ports,
-holds each flow's samples in a reorder ring, plays every flow out at one sample
-per rotation and sums the flows into four output ports. Configuration arrives
-as packets on port 0 and is acknowledged on the status stream. This document
-gives every port, packet field, register and ordering rule that a testbench or
-an integrator needs. The architecture and floorplan are given in the
-specification (``doc/specification.rst``).
+holds the samples of each flow in a reorder ring, plays every flow out at one
+sample per rotation and sums the flows into four output ports. Configuration
+arrives as packets on port 0 and is acknowledged on the status stream. The
+architecture and floorplan are given in the specification.
 
 Every port is synchronous to ``clk`` (``core_clk``, 8.70 ns). Numbers are
 decimal unless written as ``0x``. Samples are 16-bit two's complement I and Q.
@@ -23,27 +21,29 @@ decimal unless written as ``0x``. Samples are 16-bit two's complement I and Q.
 1.1 Parameters
 --------------
 
-The design has one sizing parameter, ``FLOWS``. The depths follow from it.
+The design has one sizing parameter, ``FLOWS``, and the depths follow from
+it. The parameters are given in the following table.
 
-================  ==================  ==================  ===========================
-Name              FLOWS = 6 to 8      FLOWS = 9 or 10     Use
-================  ==================  ==================  ===========================
-``FLOWS``         6, 7 or 8           9 or 10             flows per partition, slots
-``RING``          128                 64                  ring samples per flow
-``DESCS``         32                  16                  descriptor slots per flow
-``FLOW_BITS``     3                   4                   flow index width
-``SPS``           115,000,000 / FLOWS, rounded down        samples per second of a channel
-``READ_QUEUE``    8                   8                   read responses held
-================  ==================  ==================  ===========================
+================  ===================  ===================  =====================================
+Name              FLOWS = 6 to 8       FLOWS = 9 or 10      Use
+================  ===================  ===================  =====================================
+``FLOWS``         6, 7 or 8            9 or 10              flows per partition, slots
+``RING``          128                  64                   ring samples per flow
+``DESCS``         32                   16                   descriptor slots per flow
+``FLOW_BITS``     3                    4                    flow index width
+``SPS``           115,000,000 / FLOWS  115,000,000 / FLOWS  samples per second of a channel,
+                                                            rounded down
+``READ_QUEUE``    8                    8                    read responses held
+================  ===================  ===================  =====================================
 
-The delivered configuration sets ``FLOWS`` = 6 (``rtl/jbs_pkg.sv``), which gives
-``SPS`` = 19,166,666 and channels of 19.17 Msps.
+The delivered configuration sets ``FLOWS`` = 6 in the package ``jbs_pkg``,
+which gives ``SPS`` = 19,166,666 and channels of 19.17 Msps.
 
 2. Top-level ports
 ==================
 
-The top level ``jbs_top`` has the following ports. Edges refer to the die
-outline.
+The top level ``jbs_top`` has the ports of the following table. Edges refer
+to the die outline.
 
 ===================  =====  =====  ====  ==================================================
 Port                 Dir    Width  Edge  Function
@@ -68,8 +68,8 @@ Port                 Dir    Width  Edge  Function
 ===================  =====  =====  ====  ==================================================
 
 The output ports carry no ready signal. Each output port presents one sample
-in every cycle, so a channel of slot ``s`` runs at 115/``FLOWS`` Msps and the
-port at 115 Msps.
+in every cycle, so a channel of slot ``s`` runs at 115/``FLOWS`` Msps and
+the port at 115 Msps.
 
 3. Packets
 ==========
@@ -78,14 +78,15 @@ port at 115 Msps.
 -----------------------
 
 A packet is a sequence of 32-bit words. Beat n carries word 2n in
-``tdata[31:0]`` and word 2n+1 in ``tdata[63:32]``. A packet with an odd number
-of words ends with ``tkeep`` = 0x0F, every other beat has 0xFF. ``tlast`` is
-high on the beat that holds the last word.
+``tdata[31:0]`` and word 2n+1 in ``tdata[63:32]``. A packet with an odd
+number of words ends with ``tkeep`` = 0x0F, and every other beat has 0xFF.
+``tlast`` is high on the beat that holds the last word.
 
 3.2 Signal-data packet
 ----------------------
 
-Every packet has a five-word header followed by N samples, one sample a word.
+Every packet has a five-word header followed by N samples, one sample a
+word. The words are given in the following table.
 
 =======  ===========  ==========================================================
 Word     Bits         Field
@@ -105,22 +106,27 @@ N is 4 to ``RING`` samples, so the packet size is 9 to ``RING`` + 5 words.
 The minimum length of 4 samples keeps two packets that do not overlap in
 different descriptor slots.
 
-The front end forms one continuous sample time from the two timestamp fields::
+The front end forms one continuous sample time from the two timestamp
+fields as follows::
 
     t = (W2 * SPS + W4) mod 2^28
 
-so the fraction's return to 0 at a second boundary continues the count without
-a step. At ``FLOWS`` = 6 a second is 19,166,666 samples, and at 8 it is
-14,375,000. Every later comparison
-of sample times is a 28-bit two's complement difference.
+The return of the fraction to 0 at a second boundary therefore continues the
+count without a step. A second is ``SPS`` samples, which is 14,375,000 at
+``FLOWS`` = 8. Every later comparison of sample times is a 28-bit two's
+complement difference.
 
 3.3 Packet checks in the front end
 ----------------------------------
 
+The stream table of port p has ``FLOWS`` entries. Entry f holds a stream ID
+(``STREAM_ID[p][f]``) and an enable bit (``STREAM_EN[p]`` bit f). A packet
+whose stream ID equals that of an enabled entry goes to flow f of partition
+p. Where several enabled entries match, the lowest f is taken.
+
 The front end of port p accepts every beat that the port presents while
-``in<p>_tready`` is high, and drops a packet in the following cases. Each drop
-increments one counter of the port (section 6.1). A dropped packet writes
-nothing into the partition.
+``in<p>_tready`` is high. It drops a packet in the cases of the following
+table, and each drop increments one counter of the port (section 6.1).
 
 ================================================  =====================
 Case                                              Counter
@@ -132,15 +138,11 @@ no ``tlast`` on the beat that the size implies    ``DROP_FORMAT[p]``
 stream ID matches no enabled table entry          ``DROP_UNKNOWN[p]``
 ================================================  =====================
 
-When ``tlast`` is missing, the front end discards beats up to and including the
-next beat with ``tlast``. When ``tlast`` comes early, the packet ends there.
-A packet that was already passed to the partition when the fault is found is
-ended with the error flag, so that the partition sets no descriptor for it.
-
-The stream table of port p has ``FLOWS`` entries. Entry f holds a stream ID
-(``STREAM_ID[p][f]``) and an enable bit (``STREAM_EN[p]`` bit f). A packet
-whose stream ID equals an enabled entry's goes to flow f of partition p. Where
-several enabled entries match, the lowest f is taken.
+A dropped packet writes nothing into the partition. When ``tlast`` is
+missing, the front end discards beats up to and including the next beat with
+``tlast``. When ``tlast`` comes early, the packet ends there. A packet that
+was already passed to the partition when the fault is found is ended with the
+error flag, so that the partition sets no descriptor for it.
 
 3.4 Configuration packet
 ------------------------
@@ -148,7 +150,8 @@ several enabled entries match, the lowest f is taken.
 On port 0 a packet with stream ID 0xFFFF_FFFF is a configuration packet. On
 ports 1 to 3 that ID is an ordinary stream ID. A configuration packet has the
 header of section 3.2 with W2[15:0] as its sequence number (W3 and W4 are
-ignored), followed by commands of two words each.
+ignored), followed by commands of two words each. The command words are
+given in the following table.
 
 =========  ===========  ===================================================
 Word       Bits         Field
@@ -159,24 +162,24 @@ command    [15:0]       register address (section 6)
 data       [31:0]       write data, ignored by a read
 =========  ===========  ===================================================
 
-The size is 5 + 2K words for K commands, K = 0 to 64. A configuration packet
-with an even size or with a size above 133 is dropped and counted in
-``DROP_FORMAT[0]``. The size limits of section 3.3 apply to signal-data
-packets only. When a configuration packet ends early or lacks its ``tlast``,
-the commands of the beats before the faulty beat are executed, and the packet
-is counted in ``DROP_FORMAT[0]`` and not acknowledged. Commands execute in packet order, at most one a cycle.
+The size is 5 + 2K words for K commands, K = 0 to 64. Commands execute in
+packet order, at most one a cycle. After the last beat of a configuration
+packet, ``in0_tready`` stays low until every write of that packet has landed
+in its register, and at most 12 cycles. A packet that starts on any port
+after ``in0_tready`` rises again sees every write.
 
-After the last beat of a configuration packet, ``in0_tready`` stays low until
-every write of that packet has landed in its register, and at most 12 cycles.
-A packet that starts on any port after ``in0_tready`` rises again sees every
-write.
+A configuration packet with an even size or with a size above 133 is dropped
+and counted in ``DROP_FORMAT[0]``. The size limits of section 3.3 apply to
+signal-data packets only. When a configuration packet ends early or lacks
+its ``tlast``, the commands of the beats before the faulty beat are executed.
+The packet is then counted in ``DROP_FORMAT[0]`` and is not acknowledged.
 
 4. Status stream
 ================
 
-The status stream carries two kinds of message. Messages are never
-interleaved, and a message holds ``stat_tvalid`` until each of its beats is
-accepted.
+The status stream carries the two kinds of message in the following table.
+Messages are never interleaved, and a message holds ``stat_tvalid`` until
+each of its beats is accepted.
 
 =================  ======  ================================================  =====
 Message            Beat    ``stat_tdata``                                    tlast
@@ -187,20 +190,22 @@ Read response      2       register value                                    1
 =================  ======  ================================================  =====
 
 Writes are acknowledged cumulatively. When every write of a configuration
-packet has landed, its sequence number becomes the pending acknowledgement and
-replaces any older pending one. An acknowledgement of sequence n therefore
-acknowledges every packet up to n. A configuration packet with no write is
-acknowledged too.
+packet has landed, its sequence number becomes the pending acknowledgement
+and replaces any older pending one. An acknowledgement of sequence n
+therefore acknowledges every packet up to n. A configuration packet with no
+write is acknowledged too.
 
 Read responses leave in the order of the reads. Up to ``READ_QUEUE`` = 8
 responses wait for ``stat_tready``. A read that finds 8 responses waiting is
-dropped and ``READ_DROPS`` increments. The order of an acknowledgement and a
-read response is free. The status stream never stalls ``in0``: with
-``stat_tready`` held low, port 0 keeps accepting traffic and configuration
-packets, writes still land, and only reads beyond the queue are lost.
+dropped, and ``READ_DROPS`` increments. The order of an acknowledgement and a
+read response is free.
 
-A read of ``REF_TIME`` returns the reference time of the first cycle in which
-its data beat is presented on ``stat_tdata``.
+The status stream never stalls ``in0``. With ``stat_tready`` held low, port 0
+keeps accepting traffic and configuration packets, and writes still land.
+Only the reads beyond the queue are lost.
+
+A read of ``REF_TIME`` returns the reference time of the first cycle in
+which its data beat is presented on ``stat_tdata``.
 
 5. Playout and output
 =====================
@@ -209,86 +214,89 @@ its data beat is presented on ``stat_tdata``.
 ------------------
 
 The reference time ``ref_time[31:0]`` is {rotation[27:0], slot[3:0]}. Slot
-counts 0 to ``FLOWS`` - 1 and rotation counts whole rotations in binary, with
-a wrap from 2^28 - 1 to 0. The counter in the top advances one slot every cycle.
-Reset sets it to 0. A write to ``REF_TIME`` loads it (a slot field of
-``FLOWS`` or above loads slot 0) and counting continues from the loaded value.
+counts 0 to ``FLOWS`` - 1, and rotation counts whole rotations in binary with
+a wrap from 2^28 - 1 to 0. The counter in the top advances one slot every
+cycle. Reset sets it to 0. A write to ``REF_TIME`` loads it (a slot field of
+``FLOWS`` or above loads slot 0), and counting continues from the loaded
+value.
 
-The counter's value reaches the reference-time register of every partition
-exactly 2 cycles later, through one station in the band: a value that the
-counter holds in cycle c is in the partition's register in cycle c + 2. Each
-partition returns its register's low byte to the top over a path with the same
-two registers, and the top holds the loop delay of partition p in cycles
-(counter less returned value, in rotations times ``FLOWS`` plus slots) in
-``REF_LOOP[p]``, which reads 4 except in the 4 cycles after the internal reset
-ends or after a load reaches the counter, where it follows the difference of
-the two values. A read samples it in the cycle given for ``REF_TIME`` in section
-4. The reference latency of a partition is half its loop delay.
+The value of the counter reaches the reference-time register of every
+partition exactly 2 cycles later, through one station in the band. A value
+that the counter holds in cycle c is in the register of the partition in
+cycle c + 2. Each partition returns the low byte of its register to the top
+over a path with the same two registers. The top holds the loop delay of
+partition p in ``REF_LOOP[p]``, in cycles (counter less returned value, in
+rotations times ``FLOWS`` plus slots). ``REF_LOOP[p]`` reads 4, except in the
+4 cycles after the internal reset ends or after a load reaches the counter,
+where it follows the difference of the two values. A read samples it in the
+cycle given for ``REF_TIME`` in section 4. The reference latency of a
+partition is half its loop delay.
 
-The scheduler takes up each visit (section 5.5) 5 cycles ahead of its
-grant. When a partition's reference-time register holds R in cycle c, the
-visit taken up is that of R advanced by 5 slots (the slot field plus 5, less
-``FLOWS`` with a carry into the rotation where the sum reaches ``FLOWS``). Its
-flow is that slot, its tag is the low byte of the advanced value, and its
-grant is the edge that ends cycle c + 5. While the count runs on, the register
-holds the advanced value in cycle c + 5, so every flow f is granted in the
-cycles in which the register holds slot f, and its tag is the register's low
-byte.
+The scheduler takes up each visit (section 5.5) 5 cycles ahead of its grant.
+When the reference-time register of a partition holds R in cycle c, the visit
+taken up is that of R advanced by 5 slots. The advance adds 5 to the slot
+field and, where the sum reaches ``FLOWS``, subtracts ``FLOWS`` with a carry
+into the rotation. The flow of the visit is that slot, its tag is the low
+byte of the advanced value, and its grant is the edge that ends cycle c + 5.
+While the count runs on, the register holds the advanced value in cycle
+c + 5. Every flow f is therefore granted in the cycles in which the register
+holds slot f, and its tag is the low byte of the register.
 
-A load that breaks the count changes only which visits are taken up from
-the cycle in which it reaches the register. The five visits already taken up
+A load that breaks the count changes only which visits are taken up from the
+cycle in which it reaches the register. The five visits already taken up
 complete as taken up, under their own tags, so the output tags run on for 5
 cycles and then follow the loaded value. A visit of a flow that is taken up
-less than 6 cycles after an earlier visit of the same flow that was not
-void is void. A void visit plays silence under its tag, and it leaves every
-state of the flow unchanged: ``rp``, the coverage interval, the valid flags,
-the crossfade, the decided correction, the rate loop and the counters. A
-visit that is not void is carried out as section 5.5 gives. While the count
-runs on, two visits of a flow are ``FLOWS`` cycles apart, so none is void.
-Reset holds the counter and the partition's register at 0, so the first
-take-ups after reset repeat flow 5 (slot 0 advanced by 5 slots), and all but
-the first of them are void by the same rule. A void visit presents a read
-address to the ring SRAMs, and its data is not played.
+less than 6 cycles after an earlier visit of the same flow that was not void
+is void. A void visit plays silence under its tag, and it leaves every state
+of the flow unchanged, namely ``rp``, the coverage interval, the valid flags,
+the crossfade, the decided correction, the rate loop and the counters. A void
+visit presents a read address to the ring SRAMs, and its data is not played.
+A visit that is not void is carried out as section 5.5 gives. While the
+count runs on, two visits of a flow are ``FLOWS`` cycles apart, so none is
+void. Reset holds the counter and the register of the partition at 0. The
+first take-ups after reset therefore repeat flow 5 (slot 0 advanced by 5
+slots), and all but the first of them are void by the same rule.
 
-A flow's ``rp`` advances at each of its visits that is not void (section
-5.5), and a decided correction starts at its next visit that is not void. A
-load's effect on every flow follows from this. Let the register hold slot s
-in one cycle and the loaded slot s + 1 + d (modulo ``FLOWS``, 0 <= d <
-``FLOWS``) in the next, whatever the rotation. The following table gives
-the flows that lose a visit.
+The ``rp`` of a flow advances at each of its visits that is not void
+(section 5.5), and a decided correction starts at its next visit that is not
+void. The effect of a load on every flow follows from this. Let the register
+hold slot s in one cycle and the loaded slot s + 1 + d (modulo ``FLOWS``,
+0 <= d < ``FLOWS``) in the next, whatever the rotation. The following table
+gives the flows that lose a visit.
 
 ==========================  ====================================================
 Load                        Flows that lose a visit
 ==========================  ====================================================
-d = 0                       none; only the tags' rotation follows the loaded
-                            value
-``FLOWS`` - d >= 6          the d flows whose take-ups are passed over; the next
-                            take-ups are visits
-``FLOWS`` - d < 6           every flow: d are passed over, and the next
-                            ``FLOWS`` - d take-ups follow those flows' last
-                            visits by ``FLOWS`` - d cycles and are void
+d = 0                       none, and only the rotation of the tags follows the
+                            loaded value
+``FLOWS`` - d >= 6          the d flows whose take-ups are passed over, and the
+                            next take-ups are not void
+``FLOWS`` - d < 6           every flow, of which d are passed over, while the
+                            next ``FLOWS`` - d take-ups follow the last visits
+                            of those flows by ``FLOWS`` - d cycles and are void
 ==========================  ====================================================
 
 A flow that loses a visit plays at its next visit the sample that it would
-have played at the lost one, so from then on each of its samples leaves one
-visit later than without the load. A repeat of
-the last slot (d = ``FLOWS`` - 1) thus makes one void visit, and at
-``FLOWS`` = 6 every load that breaks the count makes ``FLOWS`` - d void
-visits. Loads that follow each other closely are judged take-up by take-up
-by the rule above. At most 5 take-ups after a load are void.
+have played at the lost one. From then on each of its samples leaves one
+visit later than without the load. A repeat of the last slot
+(d = ``FLOWS`` - 1) thus makes one void visit, and at ``FLOWS`` = 6 every
+load that breaks the count makes ``FLOWS`` - d void visits. Loads that follow
+each other closely are judged take-up by take-up by the rule above. At most
+5 take-ups after a load are void.
 
 5.2 Ring and descriptors
 ------------------------
 
-Flow f's ring holds ``RING`` samples. Sample time t is kept at ring position
-``t mod RING``. Even positions lie in the even ring SRAM and odd positions in
-the odd one, at word address ``f * RING/2 + (position >> 1)``. Each ring SRAM
-has its own address on both ports, so one ingress beat and one playout read
-always cover two neighbouring positions, whatever the parity of the first.
+The ring of flow f holds ``RING`` samples. Sample time t is kept at ring
+position ``t mod RING``. Even positions lie in the even ring SRAM and odd
+positions in the odd one, at word address ``f * RING/2 + (position >> 1)``.
+Each ring SRAM has its own address on both ports, so one ingress beat and one
+playout read always cover two neighbouring positions, whatever the parity of
+the first.
 
-Each flow has ``DESCS`` descriptor slots. Slot ``(t mod RING) >> 2`` holds the
-descriptor of a packet that starts at sample time t. A descriptor word at
-address ``f * DESCS + slot`` in the descriptor SRAM holds
+Each flow has ``DESCS`` descriptor slots. Slot ``(t mod RING) >> 2`` holds
+the descriptor of a packet that starts at sample time t. The descriptor word
+at address ``f * DESCS + slot`` in the descriptor SRAM holds
 {8'h00, start time[15:0], length[7:0]}. Each slot has a valid flag in a
 flip-flop. The full start time is recovered as
 ``rp + (start[15:0] - rp[15:0])`` with a 16-bit signed difference.
@@ -297,18 +305,17 @@ flip-flop. The full start time is recovered as
 ------------------
 
 Each flow has a read pointer ``rp`` (28 bits, the sample time of the next
-sample of the new stream), a head ``head`` (28 bits, one past the last sample
-of any accepted packet), an aligned flag, a coverage interval
-``[cover_start, cover_end)``, a crossfade step, a rate accumulator and an
-integrator. Reset clears every valid flag and the aligned flags.
+sample of the new stream) and a head ``head`` (28 bits, one past the last
+sample of any accepted packet). It also has an aligned flag, a coverage
+interval ``[cover_start, cover_end)``, a crossfade step, a rate accumulator
+and an integrator. Reset clears every valid flag and the aligned flags.
 
 5.4 Accepting a packet
 ----------------------
 
-For a packet of flow f with start time s and length n, the writer applies these
-tests at the header, in order. Each failing test drops the packet and
-increments one field of ``DROPS[f]``. A dropped packet writes neither ring nor
-descriptor.
+For a packet of flow f with start time s and length n, the writer applies
+the tests of the following table at the header, in order. Each failing test
+drops the packet and increments one field of ``DROPS[f]``.
 
 ============================================================  ===============
 Test (28-bit signed differences)                              Field
@@ -318,92 +325,95 @@ the flow is aligned and s + n - rp > ``RING`` - 1             overflow
 the valid flag of slot ``(s mod RING) >> 2`` is set           slot taken
 ============================================================  ===============
 
-The late and overflow tests apply only to an aligned flow. If the flow is not
-aligned and the packet passes the slot test, the packet aligns it: ``rp``
-becomes s - ``TARGET_FILL[f]``, ``head`` becomes s, the coverage interval
-becomes empty (``[s, s)``), the accumulator, the crossfade step and any
-decided correction are cleared, and the flow is aligned from then on. The new
-``rp`` takes effect at the flow's next visit.
+A dropped packet writes neither ring nor descriptor. If the flow is not
+aligned and the packet passes the slot test, the packet aligns the flow.
+``rp`` becomes s - ``TARGET_FILL[f]``, ``head`` becomes s and the coverage
+interval becomes empty (``[s, s)``). The accumulator, the crossfade step and
+any decided correction are cleared, and the flow is aligned from then on. The
+new ``rp`` takes effect at the next visit of the flow.
 
-An accepted packet writes its descriptor word at the header and its samples as
-they arrive. At the packet's end the writer repeats the late test against the
-current ``rp``, and the test also fails when the flow is no longer aligned.
-If it passes and the packet ends without the error flag, the
-slot's valid flag is set, ``head`` becomes the later of ``head`` and s + n,
-and ``ACCEPTED[f]`` increments. Otherwise the flag stays clear and late (or
-error) increments. A packet that is both late and in error at its end counts
-once, as an error. The flag is set at least one cycle after the descriptor
-word is written.
+An accepted packet writes its descriptor word at the header and its samples
+as they arrive. At the end of the packet the writer repeats the late test
+against the current ``rp``, and the test also fails when the flow is no
+longer aligned. If the test passes and the packet ends without the error
+flag, the valid flag of the slot is set, ``head`` becomes the later of
+``head`` and s + n, and ``ACCEPTED[f]`` increments. Otherwise the flag stays
+clear, and late (or error) increments. A packet that is both late and in
+error at its end counts once, as an error. The flag is set at least one cycle
+after the descriptor word is written.
 
-Packets that overlap without sharing a slot are both accepted, and where their
-samples overlap the later packet's samples are played.
+Packets that overlap without sharing a slot are both accepted. Where their
+samples overlap, the samples of the later packet are played.
 
 5.5 Visits and grants
 ---------------------
 
-A visit of flow f is taken up 5 cycles ahead of its grant (section 5.1).
-At the grant its ring read address is presented to both ring SRAMs. While
-the reference time counts on, flow f is granted in every cycle in which the
-partition's reference-time register holds slot f. At a visit that is not
-void the scheduler does the following.
+A visit is taken up and granted as section 5.1 gives. At the grant its ring
+read address is presented to both ring SRAMs. At a visit that is not void
+the scheduler takes the following steps.
 
 1. If the flow is aligned and ``head - rp <= 0``, the flow becomes unaligned,
    and the visit plays silence.
-2. A correction that the rate loop decided at the flow's previous visit that
-   was not void (section 5.6) starts now. It moves ``rp`` by +1 (drop) or -1 (insert)
-   before the read, and starts a crossfade (section 5.7).
-3. The descriptor of slot ``(rp mod RING) >> 2`` is read. If its flag is set
-   and its start time s satisfies ``s - rp <= 1`` and its end e = s + n lies
-   after ``cover_end``, the interval is extended: to ``[cover_start, e)`` when
-   s is at most ``cover_end``, else to ``[s, e)``.
+2. A correction that the rate loop decided at the previous visit of the flow
+   that was not void (section 5.6) starts now. It moves ``rp`` by +1 (drop)
+   or -1 (insert) before the read, and starts a crossfade (section 5.7).
+3. The descriptor of slot ``(rp mod RING) >> 2`` is read. The interval is
+   extended if the flag of the slot is set, the start time s of the
+   descriptor satisfies ``s - rp <= 1`` and its end e = s + n lies after
+   ``cover_end``. The
+   interval then becomes ``[cover_start, e)`` when s is at most
+   ``cover_end``, and ``[s, e)`` otherwise.
 4. The sample is covered when ``cover_start <= rp < cover_end``. Both
    comparisons are 28-bit signed differences. Once ``rp`` has reached
    ``cover_start``, the start is no longer compared, so that coverage that
    lasts longer than 2^27 samples does not wrap.
-5. The pair of positions (``rp``, ``rp`` + 1) is read, or (``rp`` - 1, ``rp``)
-   while a crossfade after a drop runs.
-6. ``rp`` advances by 1. When the slot of the new ``rp`` is the slot after the
-   slot of ``rp`` at the start of the visit (before step 2), that earlier
-   slot's valid flag is cleared. That clear has priority over
-   a set of the same flag in the same cycle.
+5. The pair of positions (``rp``, ``rp`` + 1) is read, or (``rp`` - 1,
+   ``rp``) while a crossfade after a drop runs.
+6. ``rp`` advances by 1. When the slot of the new ``rp`` is the slot after
+   the slot of ``rp`` at the start of the visit (before step 2), the valid
+   flag of that earlier slot is cleared. That clear has priority over a set
+   of the same flag in the same cycle.
 
-The steps of a visit taken up in cycle u take effect in the following
-cycles. A state that the table gives as read in one cycle is read as it
-stands at the start of that cycle, so a write in an earlier cycle is seen.
+The steps of a visit taken up in cycle u take effect in the cycles of the
+following table. A state that the table gives as read in one cycle is read
+as it stands at the start of that cycle, so a write in an earlier cycle is
+seen.
 
 =====  ===========================================================================
 Cycle  Steps
 =====  ===========================================================================
 u      the aligned flag, ``head``, ``rp``, the crossfade and the decided correction
        are read (steps 1 and 2), and the decided correction is cleared
-u + 1  ``rp`` is written (step 6) and an unaligned flow's flag is cleared (step 1);
-       the descriptor word is read
-u + 2  the valid flag of the slot of ``rp`` is read (step 3) and the flag of the
-       slot left behind is cleared (step 6); the rate loop reads the flow's fill
+u + 1  ``rp`` is written (step 6), an unaligned flow's flag is cleared (step 1)
+       and the descriptor word is read
+u + 2  the valid flag of the slot of ``rp`` is read (step 3), the flag of the
+       slot left behind is cleared (step 6) and the rate loop reads the fill of
+       the flow
 u + 4  the coverage interval is written (step 3)
-u + 5  the grant (step 5); the rate loop's decision is written, so take-ups from
-       u + 6 on see it; the counters' events are presented
+u + 5  the grant is made (step 5), the decision of the rate loop is written so
+       that take-ups from u + 6 on see it, and the events of the counters are
+       presented
 =====  ===========================================================================
 
 A later visit of the same flow must therefore be taken up at u + 6 or later
-to see every write of this one, which is why a visit taken up earlier is void
-(section 5.1). The writer's end test (section 5.4) compares with ``rp`` as the
-register holds it in that cycle.
+to see every write of this one, which is why a visit taken up earlier is
+void (section 5.1). The end test of the writer (section 5.4) compares with
+``rp`` as the register holds it in that cycle.
 
 The played sample is 0 when the flow is not aligned or the sample is not
-covered. Coverage is judged on the new stream's sample at ``rp`` only. During a
-crossfade the old stream's neighbouring sample is read from the ring as it
-stands. A correction counts in ``CORRECTIONS[f]`` when it starts. ``UNDERRUN[f]`` counts uncovered samples of an aligned flow.
+covered. Coverage is judged on the sample of the new stream at ``rp`` only.
+During a crossfade the neighbouring sample of the old stream is read from the
+ring as it stands. A correction counts in ``CORRECTIONS[f]`` when it starts.
+``UNDERRUN[f]`` counts uncovered samples of an aligned flow.
 
 5.6 Rate loop
 -------------
 
 One loop serves every flow of a partition in turn. It runs at every visit of
-an aligned flow that is not void, after step 1, with ``head`` and ``rp`` as they
-stand before step 2, and a correction that it decides starts at the flow's next
-visit that is not void. With
-fill
-``F = clamp(head - rp, 0, RING)`` (0 when not aligned) and target
+an aligned flow that is not void, after step 1, with ``head`` and ``rp`` as
+they stand before step 2. A correction that it decides starts at the next
+visit of the flow that is not void. The loop computes the following, with
+fill ``F = clamp(head - rp, 0, RING)`` (0 when not aligned) and target
 ``T = TARGET_FILL[f]``::
 
     e     = F - T                                   (signed, samples)
@@ -412,33 +422,37 @@ fill
     acc   = acc + rate                               (saturates at +-(2^25 - 1))
     integ = integ + (e << KI)   unless frozen         (32-bit, saturating)
 
-The integrator is frozen while ``|u| >= 2^20``, while F is 0 or ``RING``,
-and while ``LOOP`` bit 8 is 0. A flow that is not aligned leaves its
-accumulator and integrator unchanged. A correction is decided when ``LOOP``
-bit 8 is 1, no crossfade will still run at the next visit, and the updated
-``acc >= 2^24`` (drop, acc -= 2^24) or ``acc <= -2^24`` (insert,
-acc += 2^24). The accumulator keeps summing while ``LOOP`` bit 8 is 0. With
-the rate limit of 2^20 the corrections are at least 16 visits apart, except
-while an accumulator that saturated with bit 8 at 0 drains after bit 8 is
-set: its corrections then follow at the first visit without a crossfade, 8
-visits apart. ``e << KP`` and ``e << KI`` are arithmetic shifts of the signed
-error.
+``e << KP`` and ``e << KI`` are arithmetic shifts of the signed error. The
+integrator is frozen while ``|u| >= 2^20``, while F is 0 or ``RING``, and
+while ``LOOP`` bit 8 is 0. A flow that is not aligned leaves its accumulator
+and integrator unchanged.
+
+A correction is decided when ``LOOP`` bit 8 is 1, no crossfade will still run
+at the next visit, and the updated ``acc >= 2^24`` (drop, acc -= 2^24) or
+``acc <= -2^24`` (insert, acc += 2^24). The accumulator keeps summing while
+``LOOP`` bit 8 is 0. With the rate limit of 2^20 the corrections are at least
+16 visits apart. The exception is an accumulator that saturated with bit 8
+at 0 and drains after bit 8 is set. Its corrections then follow at the first
+visit without a crossfade, 8 visits apart.
 
 5.7 Splice
 ----------
 
-A correction starts a crossfade of 8 visits that are not void, i = 0 to 7. At step i the output
-is ``y = a + round(c[i] * (b - a) / 2^16)`` for I and Q alike, where b is the
-new stream's sample at ``rp`` and a the old stream's, at ``rp`` - 1 after a
-drop and ``rp`` + 1 after an insert. The weight of the new sample is
-``c[i] = round(2^16 * w(i)^2)`` with ``w(i) = sin(pi (i + 0.5) / 16)``, the
-window of "Time-Compression Overlap-Add (TC-OLA) for Wireless Communications",
-section 3, equation (3.1), with M = 16. The old sample has weight
-``1 - w(i)^2``. Because the two weights add to one, a correction leaves a
-constant signal unchanged. When the old stream's sample is not covered, a is
-taken equal to b, so that no sample of an earlier ring lap is mixed in. The
-overflow test keeps one ring position free behind ``rp`` for this sample. Rounding is half up (add 2^15, shift right
-arithmetically), and the result saturates to 16 bits.
+A correction starts a crossfade of 8 visits that are not void, i = 0 to 7.
+At step i the output is ``y = a + round(c[i] * (b - a) / 2^16)`` for I and Q
+alike. Here b is the sample of the new stream at ``rp``, and a is the sample
+of the old stream, at ``rp`` - 1 after a drop and at ``rp`` + 1 after an
+insert. The weight of the new sample is ``c[i] = round(2^16 * w(i)^2)`` with
+``w(i) = sin(pi (i + 0.5) / 16)``. This is the window of "Time-Compression
+Overlap-Add (TC-OLA) for Wireless Communications", section 3, equation (3.1),
+with M = 16. The old sample has the weight ``1 - w(i)^2``. Because the two
+weights add to one, a correction leaves a constant signal unchanged.
+
+When the sample of the old stream is not covered, a is taken equal to b, so
+that no sample of an earlier ring lap is mixed in. The overflow test keeps
+one ring position free behind ``rp`` for this sample. Rounding is half up
+(add 2^15, shift right arithmetically), and the result saturates to 16 bits.
+The weights are given in the following table.
 
 ====  ======  ====  ======
 i     c[i]    i     c[i]
@@ -457,20 +471,19 @@ with ``GAIN[f]`` unsigned in Q4.12 (0x1000 is 1.0).
 
 Output port k presents, in each cycle, the samples of one slot s of the four
 partitions, summed over the partitions p whose bit is set in ``ROUTE[k][s]``.
-The slot s is the slot field of the samples' tag, which is the same in all
-four partitions, also while the tags run on after a load.
-I and Q are summed separately and saturated to 16 bits. ``out<k>_tuser`` holds
-the visit's tag {rotation[3:0], slot[3:0]} (section 5.1), which is the same
-in all four partitions.
+I and Q are summed separately and saturated to 16 bits. ``out<k>_tuser``
+holds the tag of the visit, {rotation[3:0], slot[3:0]} (section 5.1). The
+tag is the same in all four partitions, also while the tags run on after a
+load, and the slot s is its slot field.
 
 5.9 Latencies and how they are observed
 ---------------------------------------
 
 Latencies are counted in clock edges between register loads. The grant of a
 sample is the edge at which the ring SRAMs take its read address. While the
-reference time counts on, that edge ends the cycle in which the partition's
-reference-time register holds the sample's tag. The figures below hold for
-a count without a load.
+reference time counts on, that edge ends the cycle in which the
+reference-time register of the partition holds the tag of the sample. The
+following table gives the latencies for a count without a load.
 
 =======================================  =======  ==========
 Latency                                  Edges    Bound
@@ -479,32 +492,31 @@ reference counter to partition register  2        4, equal
 grant to output register                 10       12
 =======================================  =======  ==========
 
-The ten playout edges are the read data register (1), the splice (3), the gain
-(3), the partition's ``play_`` register (1), the crossbar input register (1)
-and the output register, which holds the masked sum (1). No bus station is
-needed on the playout path, so two edges of the budget stay unused.
+The segments of the playout latency are given in the specification, section
+5.1. No bus station is needed on the playout path, so two edges of the
+budget stay unused.
 
 Both latencies are observed at the ports. A read of ``REF_TIME`` gives the
-counter's value in a known cycle, and from it the counter's value in every
-other cycle. A read of ``REF_LOOP[p]`` gives twice the reference latency of
-partition p. A sample whose tag g is on the output pins from cycle c on was
-granted at the edge that ends cycle c\ :sub:`g` + L\ :sub:`ref`, where the
-counter held g in cycle c\ :sub:`g`. The playout latency is then
+value of the counter in a known cycle, and from it the value of the counter
+in every other cycle. A read of ``REF_LOOP[p]`` gives twice the reference
+latency of partition p. A sample whose tag g is on the output pins from
+cycle c on was granted at the edge that ends cycle c\ :sub:`g` + L\ :sub:`ref`,
+where the counter held g in cycle c\ :sub:`g`. The playout latency is then
 c - c\ :sub:`g` - L\ :sub:`ref` - 1, which is 10, so a sample leaves 13
 cycles after the counter held its tag.
 
 6. Registers
 ============
 
-Addresses are byte addresses of 32-bit registers. Bits [1:0] are ignored.
-Address bit 15 selects the top (0) or a partition (1), and bits [14:13] the
-partition. Unlisted addresses read 0 and ignore writes. Counters are 16 or 8
-bits wide, wrap, and are cleared only by reset.
+Addresses are byte addresses of 32-bit registers, and bits [1:0] are
+ignored. Address bit 15 selects the top (0) or a partition (1), and bits
+[14:13] select the partition. Unlisted addresses read 0 and ignore writes.
+Counters are 16 or 8 bits wide, wrap, and are cleared only by reset.
 
 6.1 Top registers
 -----------------
 
-The top holds the following registers.
+The top holds the registers of the following table.
 
 =========================  ====  ==============  =================================================
 Address                    Type  Reset           Function
@@ -513,7 +525,7 @@ Address                    Type  Reset           Function
 0x0004                     RO    ``FLOWS``       flows per partition
 0x0008                     RW    0               ``REF_TIME``, section 5.1
 0x000C                     RO    0               ``READ_DROPS``, reads lost to a full queue, 16 bits
-0x0010 + 4p                RO    --              ``REF_LOOP[p]``, 8 bits
+0x0010 + 4p                RO    none            ``REF_LOOP[p]``, 8 bits
 0x0020 + 4p                RW    0               ``STREAM_EN[p]``, bit f enables entry f
 0x0100 + 0x40p + 4f        RW    0               ``STREAM_ID[p][f]``
 0x0200 + 0x40k + 4s        RW    k = s ? 1 : 0   ``ROUTE[k][s]``, bit p adds partition p
@@ -528,30 +540,30 @@ k below 4 and routes nothing else.
 6.2 Partition registers
 -----------------------
 
-Each partition holds the following registers, at address 0x8000 + 0x2000p +
-offset.
+Each partition holds the registers of the following table, at address
+0x8000 + 0x2000p + offset.
 
-==================  ====  ==========  =======================================================
-Offset              Type  Reset       Function
-==================  ====  ==========  =======================================================
-0x000 + 0x20f       RW    0x1000      ``GAIN[f]``, [15:0], unsigned Q4.12
-0x004 + 0x20f       RW    RING / 2    ``TARGET_FILL[f]``, [7:0], see below
-0x008 + 0x20f       RO    0           ``ACCEPTED[f]``, packets accepted, 16 bits
-0x00C + 0x20f       RO    0           ``DROPS[f]``: late [7:0], slot taken [15:8], overflow [23:16], error [31:24]
-0x010 + 0x20f       RO    0           ``UNDERRUN[f]``, uncovered samples while aligned, 16 bits
-0x014 + 0x20f       RO    0           ``CORRECTIONS[f]``: drops [7:0], inserts [15:8]
-0x018 + 0x20f       RO    0           ``FILL[f]``: fill [7:0], valid descriptors [15:8], aligned [16]
-0x400               RW    0x0000_0108 ``LOOP``: KP [3:0], KI [7:4], loop enable [8]
-==================  ====  ==========  =======================================================
+==================  ====  ===========  =======================================================
+Offset              Type  Reset        Function
+==================  ====  ===========  =======================================================
+0x000 + 0x20f       RW    0x1000       ``GAIN[f]``, [15:0], unsigned Q4.12
+0x004 + 0x20f       RW    RING / 2     ``TARGET_FILL[f]``, [7:0], see below
+0x008 + 0x20f       RO    0            ``ACCEPTED[f]``, packets accepted, 16 bits
+0x00C + 0x20f       RO    0            ``DROPS[f]``: late [7:0], slot taken [15:8], overflow [23:16], error [31:24]
+0x010 + 0x20f       RO    0            ``UNDERRUN[f]``, uncovered samples while aligned, 16 bits
+0x014 + 0x20f       RO    0            ``CORRECTIONS[f]``: drops [7:0], inserts [15:8]
+0x018 + 0x20f       RO    0            ``FILL[f]``: fill [7:0], valid descriptors [15:8], aligned [16]
+0x400               RW    0x0000_0108  ``LOOP``: KP [3:0], KI [7:4], loop enable [8]
+==================  ====  ===========  =======================================================
 
 The count of valid descriptors in ``FILL[f]`` is the number of set valid
 flags of the flow, so it cannot drift from the flags.
 
-``TARGET_FILL[f]`` must lie below ``RING`` - 1 and above the number of visits
-during which the flow's longest packet loads, plus 2: (N + 5) / (2 ``FLOWS``)
-+ 2 for N samples, which is 14 for 128-sample packets at ``FLOWS`` = 6. With a
-smaller value every packet that aligns the flow ends late, and a stopped flow
-never plays again.
+``TARGET_FILL[f]`` must lie below ``RING`` - 1. It must also lie above the
+number of visits during which the longest packet of the flow loads, plus 2.
+For N samples that is (N + 5) / (2 ``FLOWS``) + 2, which is 14 for 128-sample
+packets at ``FLOWS`` = 6. With a smaller value every packet that aligns the
+flow ends late, and a stopped flow never plays again.
 
 7. Ordering where requests meet
 ===============================
@@ -563,12 +575,15 @@ address or resource.
 Case                                                           Outcome
 =============================================================  ===========================================================
 ring word written and read in the same cycle                   the read returns the new data
-descriptor word written and read in the same cycle             the read is ignored, since the slot's flag is still clear
+descriptor word written and read in the same cycle             the read is ignored, since the flag of the slot is still
+                                                               clear
 packet for a slot whose flag is set                            dropped, slot taken counted
-valid flag cleared by the scheduler and set by the writer      the clear wins, the packet's end test then counts it late
-alignment of a flow and a visit of it in flight                visits taken up after the alignment's cycle see it, and
-                                                               visits taken up in or before it run as unaligned
-configuration write meeting traffic on the same flow           samples in the affected stage in that cycle use either value
+valid flag cleared by the scheduler and set by the writer      the clear wins, and the end test of the packet then counts
+                                                               it late
+alignment of a flow and a visit of it in flight                visits taken up after the cycle of the alignment see it,
+                                                               and visits taken up in or before it run as unaligned
+configuration write meeting traffic on the same flow           samples in the affected stage in that cycle use either
+                                                               value
 stream table write meeting a header check in one cycle         the header check uses the old entry
 ``REF_TIME`` write                                             every partition sees the loaded value 2 cycles later
 read with ``READ_QUEUE`` responses waiting                     dropped, ``READ_DROPS`` counted
@@ -581,27 +596,29 @@ acknowledgement and read response both ready                   order free, messa
 ``rst_n`` low clears every control register of the top and the partitions at
 once. Its rise passes a two-flop synchronizer in the top, and the internal
 reset ends at the second rising edge of ``clk`` after it. The minimum
-assertion is 4 cycles of ``clk``, with the clock running, which covers the
+assertion is 4 cycles of ``clk`` with the clock running, which covers the
 synchronizer and lets every pipeline register that has no reset be flushed by
-qualified valid bits. The synchronizer flops are kept out of the scan chains,
-so that they hold 1 while ``rst_n`` is high and leaving scan shift resets
-nothing.
+qualified valid bits. The synchronizer flops are kept out of the
+scan chains, so that they hold 1 while ``rst_n`` is high and leaving scan
+shift resets nothing.
 
-While the internal reset is active:
+While the internal reset is active, the ports and memories behave as
+follows:
 
 * ``in<p>_tready``, ``out<k>_tvalid`` and ``stat_tvalid`` are 0, so no port
-  accepts or presents a transfer;
-* the ring and descriptor SRAMs keep their contents, but every valid flag and
+  accepts or presents a transfer.
+* The ring and descriptor SRAMs keep their contents, but every valid flag and
   aligned flag is clear, so nothing of them is played.
+
+``in<p>_tready`` is registered after the synchronizer. It rises at the third
+rising edge of ``clk`` after ``rst_n`` rises, one edge after the internal
+reset ends, and never earlier. A beat presented in the first cycle after
+``rst_n`` rises is held by the sender until it is accepted, as AXI4-Stream
+requires.
 
 After the internal reset ends, the output ports carry silence until the
 first visit taken up after reset reaches the pins, 16 cycles later.
 ``out<k>_tuser`` is not defined in those cycles.
-
-``in<p>_tready`` is registered after the synchronizer. It rises at the third
-rising edge of ``clk`` after ``rst_n`` rises, one edge after the internal reset
-ends, and never earlier. A beat presented in the first cycle after ``rst_n``
-rises is held by the sender until it is accepted, as AXI4-Stream requires.
 
 8.1 ``scan_en`` high in functional operation
 --------------------------------------------
@@ -610,13 +627,13 @@ rises is held by the sender until it is accepted, as AXI4-Stream requires.
 shifts every scan chain, and no port value is defined until the chains are
 loaded again. In the RTL, which has no chains, ``scan_en`` high only opens
 every clock gate, and the rules below hold in each cycle in which it is
-high.
+high. A test of these rules therefore runs on the RTL alone.
 
-Every gated bank is written as though its enable were set, with the value
-at its data input in that cycle. For the scheduler's two banks of per-flow
-state the value is defined, cycle by cycle, as the following table gives. A
-visit taken up in cycle u presents its values from the banks as they stood in
-cycle u, whether it is void or not.
+Every gated bank is written as though its enable were set, with the value at
+its data input in that cycle. For the two banks of per-flow state in the
+scheduler, the value is defined cycle by cycle in the following table. A
+visit taken up in cycle u presents its values from the banks as they stood
+in cycle u, whether it is void or not.
 
 ==========================  ===================================================
 Bank of flow f              Value loaded in cycle t
@@ -626,18 +643,15 @@ read pointer ``rp``         the aligned ``rp`` if the writer aligns flow f in
                             visit taken up in cycle t - 1, whatever its flow
 coverage end                the end after step 3 of the visit taken up in cycle
                             t - 4 where that visit extends the interval,
-                            otherwise that visit's ``rp`` after step 2,
+                            otherwise the ``rp`` of that visit after step 2,
                             whatever its flow
 ==========================  ===================================================
 
-Every other gated bank (the per-flow counters and ``FILL``, ``GAIN``,
-``TARGET_FILL``, the top's registers, the read-response queue and the
-ingress header fields) takes a value that this specification does not define,
-and keeps it until it is written again or reset. Registers without a clock
-gate (valid and aligned flags, ``head``, the crossfade, the decided
-corrections, the rate loop, the reference counter and ``REF_LOOP``) follow
-their functional rules. A visit taken up while ``scan_en`` is high is carried
-out on the banks as they stand.
-
-On the netlist ``scan_en`` high shifts the chains instead, so a test of these
-rules runs on the RTL alone.
+Every other gated bank takes a value that this specification does not
+define, and keeps it until it is written again or reset. These banks are the
+per-flow counters and ``FILL``, ``GAIN``, ``TARGET_FILL``, the registers of
+the top, the read-response queue and the ingress header fields. Registers
+without a clock gate follow their functional rules. These are the valid and
+aligned flags, ``head``, the crossfade, the decided corrections, the rate
+loop, the reference counter and ``REF_LOOP``. A visit taken up while
+``scan_en`` is high is carried out on the banks as they stand.
