@@ -1,42 +1,48 @@
-==============================================================================
+.. ============================================================================
+.. integration.rst : hand-off views and chip integration rules
+.. ============================================================================
+
+================================
 Longforden-JBS integration notes
-==============================================================================
+================================
 
 ``jbs_top`` is delivered as a hard block of 3,558.24 x 2,229.04 um that
 contains its four ``jbs_part`` instances and twelve SRAMs. It routes signals
-on Metal1 to TopMetal1 and power on TopMetal2, and takes one clock, one reset
-and the scan ports. These notes give what the chip needs to place, supply,
-time and test it. Ports, packets and registers are in the interface
-specification, and the floorplan and clocking in the design specification.
+on Metal1 to TopMetal1 and power on TopMetal2, and it takes one clock, one
+reset and the scan ports. The ports, packets and registers are given in the
+interface specification, and the floorplan and clocking in the
+specification.
 
 1. Views
 ========
 
-``make handoff`` writes the views below into ``build/handoff`` from the
+``make handoff`` writes the hand-off views into ``build/handoff`` from the
 final top-level database (``6_final``) and the routed partition. It builds
-the layout first if it is not up to date.
+the layout first if it is not up to date. The views are given in the
+following table.
 
-==================================  ===========================================================
-File                                Contents
-==================================  ===========================================================
-``jbs_top.gds``                     assembled layout, partitions and SRAMs included
-``jbs_top.lef``                     abstract: pins with antenna areas, supply straps,
-                                    obstructions on every layer
-``jbs_top_<corner>.lib``            timing view at ``slow_1p08V_125C``, ``typ_1p20V_25C``,
-                                    ``fast_1p32V_m40C``, functional mode
-``jbs_top.v``, ``jbs_part.v``       gate-level netlists; ``jbs_top.v`` instantiates ``jbs_part``
-``jbs_top.spef``, ``jbs_part.spef`` parasitics of each level from OpenRCX
-``jbs_top.sdc``, ``jbs_part.sdc``   constraints of each level, both modes
-==================================  ===========================================================
+=====================================  ===========================================================
+File                                   Contents
+=====================================  ===========================================================
+``jbs_top.gds``                        assembled layout, partitions and SRAMs included
+``jbs_top.lef``                        abstract with pins and their antenna areas, supply
+                                       straps and obstructions on every layer
+``jbs_top_<corner>.lib``               timing view at ``slow_1p08V_125C``, ``typ_1p20V_25C``
+                                       and ``fast_1p32V_m40C``, functional mode
+``jbs_top.v``, ``jbs_part.v``          gate-level netlists, in which ``jbs_top.v`` instantiates
+                                       ``jbs_part``
+``jbs_top.spef``, ``jbs_part.spef``    parasitics of each level from OpenRCX
+``jbs_top.sdc``, ``jbs_part.sdc``      constraints of each level, both modes
+=====================================  ===========================================================
 
-Each timing view is written in a session of its own from the top's netlist,
-its SPEF and the partition's view of the same corner, with the SDC's driving
-cell removed. The fast view uses the SRAMs' -55 C models, since the kit has
-no -40 C view of them. The SDC reads ``sdc.tcl`` of the sign-off
-installation for ``at_mean_arrival``, which sets each port delay from the
-mean clock arrival at the block's registers. Outside that installation the
-procedure must be provided, or the port delays set from the clock insertion
-in section 4.
+Each timing view is written in a session of its own from the netlist of the
+top, its SPEF and the partition view of the same corner, with the driving
+cell of the SDC removed. The fast view uses the -55 C models of the SRAMs,
+since the kit has no -40 C view of them. The SDC reads ``sdc.tcl`` of the
+sign-off installation for ``at_mean_arrival``, which sets each port delay
+from the mean clock arrival at the registers of the block. Outside that
+installation the procedure must be provided, or the port delays must be set
+from the clock insertion of section 4.
 
 The views describe the frozen design at ``FLOWS`` = 6, as signed off in run
 top-route-6.
@@ -45,7 +51,8 @@ top-route-6.
 ============
 
 The block is one rectangle, wide east-west. Its pins lie on two edges, on
-Metal3 and Metal5, level with the top's logic band.
+Metal3 and Metal5, level with the logic band of the top. The following table
+gives the pins of each edge.
 
 =============  ==============================================================
 Edge           Pins
@@ -56,19 +63,20 @@ East           ``out0`` to ``out3``, ``stat``, ``scan_out[3:0]``
 =============  ==============================================================
 
 The region x 1,669 to 1,889 um, y 1,074 to 1,294 um (die coordinates) is
-kept free of cells and of signal routing below TopMetal2 for the chip's
-process and temperature monitor. TopMetal2 power straps cross it. The monitor
-is placed there by the chip, and its own routing must leave the block's
-TopMetal2 straps in place.
+kept free of cells and of signal routing below TopMetal2 for the process and
+temperature monitor of the chip. TopMetal2 power straps cross it. The monitor
+is placed there by the chip, and its own routing must leave the TopMetal2
+straps of the block in place.
 
 3. Power
 ========
 
-The block's supply pins are 22 VDD and 22 VSS straps on TopMetal2, each 10 um
-wide on a pitch of 100 um, running the die's full width. Every strap must be
-joined to the chip's ring at both the west and the east edge, because the
-static IR drop was computed with every strap end as a source. The figures in
-the following table are sign-off's.
+The supply pins of the block are 22 VDD and 22 VSS straps on TopMetal2, each
+10 um wide on a pitch of 100 um, running the full width of the die. Every
+strap must be joined to the ring of the chip at both the west and the east
+edge, because the static IR drop was computed with every strap end as a
+source. The following table gives the static IR drop that sign-off measured
+at each level against its share.
 
 ==========================  ===========  ========================  ============
 Level                       Share        Measured                  Run
@@ -78,7 +86,8 @@ Level                       Share        Measured                  Run
 ==========================  ===========  ========================  ============
 
 The requirement of 3% a rail covers the two levels of the block. Any drop in
-the chip's ring up to the strap ends comes on top and is not budgeted here.
+the ring of the chip up to the strap ends comes on top and is not budgeted
+here.
 
 Parallel TopMetal2 lines over 5 um wide keep 5 um apart where they run side
 by side for over 50 um. Chip routing on TopMetal2 next to the straps must
@@ -87,10 +96,9 @@ keep that spacing too.
 4. Clock, reset and modes
 =========================
 
-``clk`` carries ``core_clk``, 8.70 ns in functional mode (``scan_en`` low)
-and 40.0 ns in scan shift (``scan_en`` high). The clock insertion from the
-``clk`` pin to the registers, as the timing views state it, is given in the
-following table.
+``clk`` carries ``core_clk`` in the functional and scan shift modes of the
+specification, section 4.1. The following table gives the clock insertion
+from the ``clk`` pin to the registers, as the timing views state it.
 
 =====================  ==================  ==================
 Corner                 Latest (ns)         Earliest (ns)
@@ -99,23 +107,21 @@ Corner                 Latest (ns)         Earliest (ns)
 ``fast_1p32V_m40C``    2.07                0.80
 =====================  ==================  ==================
 
-``rst_n`` is asynchronous and must be held low for at least 4 cycles with
-``clk`` running. Its release is synchronized inside the block, and
-``in<p>_tready`` rises at the third clock edge after ``rst_n`` rises
-(interface specification, section 8).
-
-The port budgets are the specification's: 3.5 ns input delay on ingress and
-on ``stat_tready``, 4.35 ns output delay on the output ports and 3.9 ns on
-the status stream, each from the mean clock arrival at the registers.
+``rst_n`` is asynchronous, and its release is synchronized inside the block.
+The minimum assertion and the rise of ``in<p>_tready`` after reset are given
+in the interface specification, section 8. The port budgets are given in the
+specification, section 7. Each counts from the mean clock arrival at the
+registers.
 
 5. Test
 =======
 
 The block has four scan chains of 4,586 to 4,591 flops, from ``scan_in[k]``
-to ``scan_out[k]``, each through the top's own segment and the four
-partitions in turn. ``scan_out[3:0]`` is held at 0 while ``scan_en`` is low.
-The two reset synchronizer flops are not in a chain. The SRAMs' BIST ports
-are tied inactive inside the block and are not brought out.
+to ``scan_out[k]``. Each runs through the top's own segment and then through
+the four partitions in turn. ``scan_out[3:0]`` is held at 0 while
+``scan_en`` is low. The two reset synchronizer flops are not in a chain. The
+BIST ports of the SRAMs are tied inactive inside the block and are not
+brought out.
 
 6. Restrictions
 ===============
@@ -123,16 +129,16 @@ are tied inactive inside the block and are not brought out.
 The following points limit how the block may be used.
 
 * ``REF_TIME`` may be loaded while flows play. A load that breaks the slot
-  count passes over some flows' visits and, where fewer than 6 cycles
-  separate a flow's take-ups, plays silence for up to 5 visits, so that
-  the affected flows play one visit later from then on (interface
-  specification, section 5.1). At ``FLOWS`` = 6 every such load delays
-  every flow by one sample without a crossfade, so the chip's timing loop
-  should load the reference time before traffic starts, or correct it in
+  count passes over the visits of some flows. Where fewer than 6 cycles
+  separate the take-ups of a flow, the load also plays silence for up to 5
+  visits, so that the affected flows play one visit later from then on
+  (interface specification, section 5.1). At ``FLOWS`` = 6 every such load
+  delays every flow by one sample without a crossfade. The timing loop of the chip should
+  therefore load the reference time before traffic starts, or correct it in
   whole rotations, which keeps the slot count.
 * ``jbs_top.lef`` gives each signal pin the gate area and diffusion area
   that its net reaches inside the block (276 of the 304 inputs reach a
-  gate), but not the metal area of the block's own wiring on that net. A
-  chip-level antenna check on the abstract therefore judges the chip's
-  wires against the right gates and leaves the block's side to the block's
-  own sign-off, which passed.
+  gate), but not the metal area of the wiring of the block on that net. A
+  chip-level antenna check on the abstract therefore judges the wires of the
+  chip against the right gates, and it leaves the side of the block to the
+  sign-off of the block, which passed.
