@@ -2,23 +2,23 @@
 .. bus_plan.rst : long buses of the top level
 .. ============================================================================
 
-========
-Bus plan
-========
+=======================
+Longforden-JBS bus plan
+=======================
 
 1. Buses
 ========
 
 Every bus of the top level runs in the band between the partition rows.
-Each one has a register at each end, so every route is one cycle of
+Each bus has a register at each end, so every route is one cycle of
 8.70 ns. The reference time passes one station register in ``u_reftime``
-on its way to the partitions; no other bus needs a station in this pass.
-The partition's port budgets (2.20 ns before an input register, 2.00 ns
-after an output register) were derived for a route of about 1.8 mm with
-one station at the far end.
+on its way to the partitions. No other bus needs a station in this pass.
+The port budgets of the partition (2.20 ns before an input register and
+2.00 ns after an output register) were derived for a route of about 1.8 mm
+with one station at the far end.
 
-The following table lists the long buses, per partition where its four
-copies differ.
+The following table lists the long buses, per partition where the four
+copies of a bus differ.
 
 ==================  ==========================  ==========================  =====  ==========================
 Bus                 From                        To                          Bits   Longest route
@@ -32,39 +32,41 @@ Scan                partition ``scan_out``      next partition ``scan_in``  4   
 ==================  ==========================  ==========================  =====  ==========================
 
 Of the reference time only the low byte {rotation[3:0], slot[3:0]} reaches
-the partitions, and of the configuration bus the word address and 16 bits of
-write data. The read data of the west pair and of the east pair are merged
-beside each pair, since a partition drives zero outside its response cycle.
+the partitions, and of the configuration bus only the word address and
+16 bits of write data. The read data of the west pair and of the east pair
+are merged beside each pair, since a partition drives zero outside its
+response cycle.
 
 2. Layers and repeaters
 =======================
 
 The buses are routed by the router on Metal2 to Metal5, with Metal3 and
-Metal5 carrying the band's length. TopMetal1 is left to the band's supply
-straps and TopMetal2 to the top's supply. Repeaters are the flow's
-``repair_design`` and ``repair_timing`` buffers; no repeater is placed by
-hand in this pass.
+Metal5 carrying the length of the band. TopMetal1 is left to the supply
+straps of the band and TopMetal2 to the supply of the top. The repeaters are
+the buffers of the ``repair_design`` and ``repair_timing`` steps of the
+flow. No repeater is placed by hand in this pass.
 
 Every bus that crosses the middle of the die runs through the passage below
-the monitor keep-out, about 150 um of the band's height. It holds no rows,
-so that its tracks carry only these buses. About 560 nets cross there
-(run top-grt-3), against 714 horizontal tracks on Metal3 and Metal5 at the
-0.42 um pitch, of which global routing offers 80% on Metal3 and 90% on
-Metal5 (about 600).
+the monitor keep-out, which takes about 150 um of the height of the band.
+The passage holds no rows, so that its tracks carry only these buses. About
+560 nets cross there (run top-grt-3). The passage has 714 horizontal tracks
+on Metal3 and Metal5 at the 0.42 um pitch, and global routing offers 80% of
+them on Metal3 and 90% on Metal5 (about 600).
 
 3. Routed slack
 ===============
 
-The figures below are from the routed top after its last ECO round
-(top-route-5, ``build/jbs_top/6_final.odb``), on the parasitics that
-sign-off extracted from it and the partition's timing views of
-part-route-2. ``scripts/bus_report.tcl`` gives them, one corner a session:
-the worst path through each bus of each partition, its repeaters (buffers
-and inverters on the path), the distance between its ends and the layers of
-its nets (Metal1, used by every pin, is left out).
+The figures of this section are from the routed top after its last ECO
+round (top-route-5, ``build/jbs_top/6_final.odb``). They use the parasitics
+that sign-off extracted from it and the timing views of the partition from
+part-route-2. ``scripts/bus_report.tcl`` reports them in openroad, one corner
+a session. For each bus of each partition it gives the worst path, the
+repeaters on it (buffers and inverters), the distance between its ends and
+the layers of its nets. Metal1, which every pin uses, is left out of the
+layers.
 
-The following table gives setup slack at the slow corner and hold slack at
-the fast corner, in mode ``func``.
+The following table gives the setup slack at the slow corner and the hold
+slack at the fast corner, in mode ``func``.
 
 ==========  ========  ===========  ==========  =========  ==================  =========
 Bus         Copy      Setup (ns)   Repeaters   Length     Layers              Hold (ns)
@@ -95,13 +97,16 @@ Scan        u_part2   4.364        0           2,147 um   M2 M3 M4 M5         0.
 Scan        u_part3   6.067        0           388 um     M2 M3 M4            0.401
 ==========  ========  ===========  ==========  =========  ==================  =========
 
-The length is that of the worst path's ends, not of one bus, so a short
-entry can be a path to a near register. Every bus closes in one cycle: the
-least setup slack is 0.22 ns on the scan inputs of ``u_part0``, where the
-``scan_in`` ports reach the partition through the functional-mode mux, and
-2.44 ns on a functional bus; the least hold slack is 0.16 ns. The long
-buses use Metal2 to Metal5, and a playout net and an ingress net of
-``u_part0`` touch TopMetal1 at a partition edge. The two spare latency edges stay unused: the gate-level
-bench measures 10 cycles of playout latency (budget 12) and 2 of
-reference-time latency with no spread (``make gl-latency`` on the routed
-netlist), as on the RTL.
+The length is the distance between the ends of the worst path, not the
+length of one bus, so a short entry can be a path to a near register.
+
+Every bus closes in one cycle. The least setup slack is 0.22 ns, on the scan
+inputs of ``u_part0``, where the ``scan_in`` ports reach the partition
+through the functional-mode mux. On a functional bus the least setup slack
+is 2.44 ns. The least hold slack is 0.16 ns. The long buses use Metal2 to
+Metal5, and a playout net and an ingress net of ``u_part0`` touch TopMetal1
+at a partition edge.
+
+The two spare latency edges stay unused. On the routed netlist the
+gate-level bench (``make gl-latency``) measures 10 cycles of playout latency
+and 2 cycles of reference-time latency with no spread, as on the RTL.
