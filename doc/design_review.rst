@@ -2,25 +2,25 @@
 .. design_review.rst : review findings, fixes and covering tests
 .. ============================================================================
 
-=========================
-Design review of the plan
-=========================
+=============================
+Longforden-JBS design review
+=============================
 
 1. Scope
 ========
 
 The architecture plan was reviewed against the requirements by working
-concrete cases through it: area and pin counts against the floorplan, timing
-budgets across boundaries and corners, clock and power plans, and the design's
-own hazards. Findings DR1 to DR11 came from the first review, R1 to R6 from a
-second reading of the plan. Each finding below gives the failing case, its
-severity, the fix and the test or run that covers it. Bench runs are named by
-their plusargs (``test=odd`` is the run with ``+test=odd``).
+concrete cases through it. The cases covered area and pin counts against the
+floorplan, timing budgets across boundaries and corners, the clock and power
+plans, and the design's own hazards. The first review gave findings DR1 to
+DR11, and a second reading of the plan gave R1 to R6. Bench runs are named
+by their plusargs, so ``test=odd`` is the run with ``+test=odd``.
 
 2. First review
 ===============
 
-The following table lists the findings of the first review.
+The following table lists the findings of the first review, each with the
+failing case, its severity, the fix and the test or run that covers it.
 
 .. list-table::
    :header-rows: 1
@@ -38,38 +38,44 @@ The following table lists the findings of the first review.
      - high
      - Each ring SRAM has its own address on both ports, lanes swap on bit 0
        of the first position, and a beat with one valid sample writes one
-       SRAM (interface 5.2).
-     - ``test=odd``, sample by sample against the reference model, splices at
-       both parities
+       SRAM (interface specification, section 5.2).
+     - ``test=odd``, sample by sample against the reference model, with
+       splices at both parities
    * - DR2
      - A 32-bit reference time taken modulo FLOWS skips slots at its wrap
        when FLOWS is not a power of two.
      - high
      - ``ref_time`` is {rotation[27:0], slot[3:0]} with the slot counting
-       modulo FLOWS (interface 5.1).
-     - ``test=refwrap``; lint and a short simulation at FLOWS = 6, 8 and 10
+       modulo FLOWS (interface specification, section 5.1).
+     - ``test=refwrap``, and lint and a short simulation at FLOWS = 6, 8
+       and 10
    * - DR3
      - Partitions at x 40-1,520 and 1,800-3,280 left a 280 um channel above
        the keep-out.
      - high
-     - Keep-out moved into the band, partitions of a row 40 um apart.
+     - The keep-out was moved into the band, and the partitions of a row are
+       40 um apart.
      - floorplan check in CI on the placed top
    * - DR4
      - The partition units added up to 17,700 cells against a 16,000-cell
        outline.
      - medium
-     - Estimates rebalanced, outline derived from area per cell.
-     - first synthesis cell count in the runs table, FLOWS chosen from it
+     - The estimates were rebalanced, and the outline is derived from the
+       area per cell.
+     - first synthesis cell count in the runs table, with FLOWS chosen from
+       it
    * - DR5
      - FLOWS other than 8 gave ring and queue depths that are not whole
        numbers.
      - medium
-     - Power-of-two depths, 128 and 32 up to 8 flows, 64 and 16 at 9 and 10.
+     - The depths are powers of two, 128 and 32 up to 8 flows and 64 and 16
+       at 9 and 10 flows.
      - lint and a short simulation at FLOWS = 6, 8 and 10
    * - DR6
      - The descriptor SRAM does not fit beside the two ring SRAMs.
      - medium
-     - Centred on the band-facing edge, flipped to face the logic.
+     - The descriptor SRAM is centred on the band-facing edge and flipped to
+       face the logic.
      - floorplan check in CI (orientation and pin side)
    * - DR7
      - Counting payload samples, a back-to-back burst of 64-sample packets
@@ -79,37 +85,41 @@ The following table lists the findings of the first review.
        included.
      - ``test=burst``
    * - DR8
-     - A configuration write lands after the next packet's stream-ID check.
+     - A configuration write lands after the stream-ID check of the next
+       packet.
      - medium
      - ``in0_tready`` stays low after a configuration packet until its writes
-       have landed (interface 3.4).
+       have landed (interface specification, section 3.4).
      - ``test=cfgnext``, on port 0 and port 2
    * - DR9
      - The PI integrator winds up while a flow is stopped and then drops
        packets after the restart.
      - medium
-     - At most one correction in 16 visits, none during a crossfade,
-       integrator frozen at the rate limit and with the ring empty or full.
+     - At most one correction is made in 16 visits and none during a
+       crossfade. The integrator is frozen at the rate limit and with the
+       ring empty or full.
      - ``test=restart``
    * - DR10
      - Status backpressure stalls port 0 or loses acknowledgements.
      - medium
-     - ``in0`` never stalls for status, cumulative acknowledgements, a read
-       queue of 8, further reads dropped and counted (interface 4).
+     - ``in0`` never stalls for status. Acknowledgements are cumulative, the
+       read queue holds 8 responses, and further reads are dropped and
+       counted (interface specification, section 4).
      - ``test=statstall``
    * - DR11
      - Descriptor slots derived from the timestamp collide undetected, and a
-       duplicated packet makes the flow's count drift.
+       duplicated packet makes the count of the flow drift.
      - medium
-     - One valid flag per slot, tested and set by the writer and cleared by
-       the scheduler; the count is taken from the flags.
+     - Each slot has one valid flag, tested and set by the writer and cleared
+       by the scheduler, and the count is taken from the flags.
      - ``test=dup``
 
 3. Second review
 ================
 
-The following table lists the findings of the second review, with the
-outcome on the design as specified in the interface specification.
+The following table lists the findings of the second review in the same
+form, with the outcome on the design as the interface specification gives
+it.
 
 .. list-table::
    :header-rows: 1
@@ -121,68 +131,71 @@ outcome on the design as specified in the interface specification.
      - Fix
      - Covered by
    * - R1
-     - No rule re-aligns a flow's read pointer. A flow that stops for 1 s is
-       millions of samples from its pointer, every new packet is judged late
-       or overflowing, and the flow never restarts.
+     - No rule re-aligns the read pointer of a flow. A flow that stops for
+       1 s is millions of samples from its pointer, every new packet is
+       judged late or overflowing, and the flow never restarts.
      - high
      - A flow becomes unaligned when its read pointer reaches its head. The
        first packet accepted by an unaligned flow, and the first after reset,
-       loads the pointer with its start time less the target fill. Late and
-       overflow tests use only that pointer (interface 5.4, 5.5).
-     - ``test=restart``; model self-test of a stop and restart
+       loads the pointer with its start time less the target fill. The late
+       and overflow tests use only that pointer (interface specification,
+       sections 5.4 and 5.5).
+     - ``test=restart``, and a model self-test of a stop and restart
    * - R2
      - The fraction of the timestamp restarts every second. Taken as a binary
        count, the first sample of a new second lands at ring position 0
        instead of 88 and is judged 14 million samples late.
      - high
      - The front end forms ``(seconds * SPS + fraction) mod 2^28``, with
-       SPS = 14,375,000 at FLOWS = 8 (interface 3.2).
-     - ``test=second``; model self-test across a second boundary
+       SPS = 14,375,000 at FLOWS = 8 (interface specification, section 3.2).
+     - ``test=second``, and a model self-test across a second boundary
    * - R3
      - A packet that becomes late while its payload is written sets its
-       valid flag after the scheduler has passed the slot, and the stale flag
+       valid flag after the scheduler has passed the slot. The stale flag
        then blocks a later packet as a duplicate.
      - medium
-     - The late test is repeated in the cycle that would set the flag, and
-       the scheduler clears every slot that its pointer leaves, with priority
-       over a set (interface 5.4, 5.5, 7).
+     - The late test is repeated in the cycle that would set the flag. The
+       scheduler clears every slot that its pointer leaves, with priority
+       over a set (interface specification, sections 5.4, 5.5 and 7).
      - ``test=dup``
    * - R4
      - Applying w(i) itself to neighbouring, nearly equal samples gives a
        3 dB bump (14,074 for a constant 10,000 at i = 4).
      - medium
      - The new sample is weighted by w(i)^2 and the old one by 1 - w(i)^2,
-       stored as a table of squares (interface 5.7).
-     - model self-test of a constant input; ``test=odd`` against the table
+       stored as a table of squares (interface specification, section 5.7).
+     - a model self-test of a constant input, and ``test=odd`` against the
+       table
    * - R5
      - Leaving scan shift resets the chip before capture when a shifted
        pattern leaves 0 in the reset synchronizer.
      - medium
      - The synchronizer flops are kept out of the scan chains and the scan
        bypass of the reset is removed, so both flops hold 1 while ``rst_n``
-       is high (interface 8).
-     - scan-chain listing of the placed design; a shift-capture-shift
-       simulation is planned with the scan flow
+       is high (interface specification, section 8).
+     - scan-chain listing of the placed design, with a shift-capture-shift
+       simulation planned with the scan flow
    * - R6
      - Packets that overlap but start in different slots are both accepted,
-       and the scheduler stops at the first packet's end, so the second
-       packet's tail is not played.
+       and the scheduler stops at the end of the first packet, so the tail
+       of the second packet is not played.
      - medium
-     - Partial overlaps are accepted and the later packet's samples win. The
-       scheduler reads the descriptor of every slot it passes and extends its
-       coverage interval to that descriptor's end (interface 5.5).
-     - ``test=dup``; model self-test of overlapping packets
+     - Partial overlaps are accepted, and the samples of the later packet
+       win. The scheduler reads the descriptor of every slot it passes and
+       extends its coverage interval to the end of that descriptor
+       (interface specification, section 5.5).
+     - ``test=dup``, and a model self-test of overlapping packets
 
 4. Review of the reference-time change
 ======================================
 
 The change of the scheduler after the RTL freeze (specification, section 8)
-alters the architecture, so the requirements and the changed specification
-were given to one more reviewer who had no part in the design, before the
-layout was accepted. The reviewer worked loads at ``FLOWS`` = 6, 8 and 10,
-loads close together, reset, and ``scan_en`` high in functional operation
-through the rules. The following table lists the findings and their fixes,
-all in the interface specification.
+alters the architecture. The requirements and the changed specification were
+therefore reviewed once more, apart from the design work, before the layout
+was accepted. The review worked loads at ``FLOWS`` = 6, 8 and 10, loads close
+together, reset, and ``scan_en`` high in functional operation through the
+rules. The following table lists the findings and their fixes, all in the
+interface specification.
 
 .. list-table::
    :header-rows: 1
@@ -194,11 +207,11 @@ all in the interface specification.
      - Fix
      - Covered by
    * - RT1
-     - The ``scan_en`` rule gave every flow's read pointer the writer's
-       aligned value whenever any flow was aligned, so an alignment seemed
-       to overwrite the advance of a visit of another flow.
+     - The ``scan_en`` rule gave the read pointer of every flow the aligned
+       value of the writer whenever any flow was aligned, so an alignment
+       seemed to overwrite the advance of a visit of another flow.
      - high (text)
-     - Each flow's bank takes the aligned value only when that flow is
+     - The bank of each flow takes the aligned value only when that flow is
        aligned (section 8.1). The RTL has one enable per flow.
      - ``test=reset_mid`` (coverage after the ``scan_en`` window)
    * - RT2
@@ -206,8 +219,8 @@ all in the interface specification.
        and counters, since it named write data of accesses that need not
        exist.
      - medium
-     - Only the scheduler's two banks are defined cycle by cycle; every
-       other gated bank is undefined until written again or reset
+     - Only the two banks of the scheduler are defined cycle by cycle, and
+       every other gated bank is undefined until written again or reset
        (section 8.1).
      - ``test=reset_mid``
    * - RT3
@@ -221,12 +234,12 @@ all in the interface specification.
    * - RT4
      - Leaving reset holds the register at slot 0 for three cycles, so the
        first take-ups repeat, against the rule that none is void without a
-       load, and the outputs before the first visit were not defined.
+       load. The outputs before the first visit were not defined.
      - medium
      - The repeated take-ups after reset are void by the same rule, and the
        outputs carry silence for 16 cycles with ``out<k>_tuser`` undefined
        (sections 5.1 and 8).
-     - ``test=reset_min``, ``test=reset_mid``; model self-test
+     - ``test=reset_min``, ``test=reset_mid`` and a model self-test
    * - RT5
      - ``REF_LOOP`` reads the counter less the returned value, so it does not
        read 4 in the 4 cycles after a load or after reset.
@@ -235,10 +248,10 @@ all in the interface specification.
        5.1).
      - ``test=refwrap`` reads ``REF_LOOP`` outside those cycles
    * - RT6
-     - While tags run on after a load, the crossbar's slot could be read from
-       the tag or from the reference time, with different routing.
+     - While tags run on after a load, the slot of the crossbar could be read
+       from the tag or from the reference time, with different routing.
      - medium
-     - The slot is the tag's (section 5.8).
+     - The slot is that of the tag (section 5.8).
      - a load run with outputs summed from several partitions
    * - RT7
      - The rate loop, the correction start and the crossfade still counted
@@ -250,25 +263,25 @@ all in the interface specification.
      - The outcome of a lost visit was given as a read pointer one less and a
        fill one more, which is wrong at equal times.
      - low
-     - The outcome is given per visit: the sample of the lost visit is
+     - The outcome is given per visit, and the sample of the lost visit is
        played at the next one (section 5.1).
-     - ``test=refload_skip``, ``test=refload_repeat``; model self-test
+     - ``test=refload_skip``, ``test=refload_repeat`` and a model self-test
 
-The reviewer also noted, without a failing case, that at ``FLOWS`` = 6 every
-load that breaks the count plays silence in ``FLOWS`` - d flows, that the
-tag's four rotation bits place a sample only within 16 rotations, and that
-the 10-edge playout latency is measured from the ports only in steady state.
-The specification keeps silence for a void visit, since repeating a sample
-would need the last sample of every flow to be held.
+The review also noted three points without a failing case. At ``FLOWS`` = 6
+every load that breaks the count plays silence in ``FLOWS`` - d flows. The
+four rotation bits of the tag place a sample only within 16 rotations. The
+10-edge playout latency is measured from the ports only in steady state. The
+specification keeps silence for a void visit, since repeating a sample would
+need the last sample of every flow to be held.
 
 5. Status
 =========
 
 Every fix above is in the interface specification, the reference model and
-the RTL, except the scan-chain half of R5: the top's flops are not yet
+the RTL, except the scan-chain half of R5. The top's flops are not yet
 scan-replaced, so keeping the synchronizer out of the chains and the
 shift-capture-shift simulation are still to be built. All twelve bench runs
 named above passed under the sign-off command (bench check, 15 of 15 items,
 on both levels). All twelve runs also passed at ``FLOWS`` = 6, 8 and 10 with
-``scripts/flows_check.sh`` (DR2, DR5). The floorplan check of DR3 and DR6
-passed on the placed top (``make top-check``).
+``make flows-check`` (DR2, DR5). The floorplan check of DR3 and DR6 passed on
+the placed top (``make top-check``).
