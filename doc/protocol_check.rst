@@ -10,11 +10,10 @@ Longforden-JBS protocol model check
 ========
 
 The descriptor protocol of one flow is checked with the explicit-state model
-checker rumur. The model (``model/murphi/jbs_desc.m``) holds the ring, the
-descriptor slots with their valid flags, ``rp``, ``head``, the aligned flag,
-the coverage interval and the pending correction and crossfade of the
-interface specification, sections 5.2 to 5.5 and 7. Two agents share this
-state. The writer handles a packet as a header message (the three acceptance
+checker rumur. The model holds the ring, the descriptor slots with their
+valid flags, ``rp``, ``head``, the aligned flag, the coverage interval and
+the pending correction and crossfade of the interface specification,
+sections 5.2 to 5.5 and 7. Two agents share this state. The writer handles a packet as a header message (the three acceptance
 tests, alignment of a flow that is not aligned, the descriptor write), payload
 messages and an end message (the repeated late test, the error flag, the flag
 set and the ``head`` update). The scheduler handles a visit as one message
@@ -66,7 +65,8 @@ whole), the drop counters, the other flows and every timing between the
 writer and the scheduler. A visit between the two beats of one payload message
 is not explored. The cycle-by-cycle model of the visit pipeline (descriptor
 read issued, data one cycle later, flag sampled at issue) was not written, so
-the same-cycle rows of the ordering table are left to the testbench
+the same-cycle rows of the ordering table (interface specification, section
+7) are left to the testbench
 (section 5, cases P8 and P9).
 
 1.3 Checks
@@ -120,17 +120,17 @@ end test left out (flag set always)    1,716       < 1 s    flow that is not ali
 The time was measured on a shared machine, so a quiet one needs less. The
 broken run replaced the end test by the error flag alone, so that a packet
 that had turned late still set its flag. The checker found it with one
-packet: the packet aligned the flow, visits with two drops brought ``rp`` to
-``head`` while it loaded, the flow lost its alignment, and the packet's end
-then set its flag. State counts of failing runs vary by a few percent between
+packet. The packet aligned the flow, visits with two drops brought ``rp`` to
+``head`` while it loaded, the flow lost its alignment, and the end of the
+packet then set its flag. State counts of failing runs vary by a few percent between
 runs because the two threads share the search.
 
 3. Changes to the specification
 ===============================
 
 The model applies changes 3.1 to 3.6 to the interface specification. A
-switch at the top of the model turns each of them off, which gives the text as
-written. The following table lists the check that then fails and the states
+switch at the top of the model file, ``model/murphi/jbs_desc.m``, turns each
+of them off, which gives the text as written. The following table lists the check that then fails and the states
 explored until the failure. Change 3.7 concerns timing, which the model does
 not hold.
 
@@ -262,26 +262,56 @@ The following table turns every counterexample into a testbench case at
 of one flow, and visits are counted from the visit that first takes the new
 ``rp``.
 
-====  ======  ==================================================================================
-Case  Change  Packets, timing and expected result
-====  ======  ==================================================================================
-P1    3.1     ``TARGET_FILL`` 64, A t=1000 n=32, no packet until the flow loses alignment, then
-              B t=1042 n=32: silence until 1041, then B, and A is not played again
-P2    3.2     contiguous 128-sample packets from t=0 for 2\ :sup:`27` + 256 samples: no
-              ``UNDERRUN`` at any time (only a reduced-width build or a formal run can reach it)
-P3    3.3     A t=1000 n=32 after a gap, loop forced to drop (``LOOP`` KP 15, fill above target)
-              so the drop starts at the visit that plays 1000: output equals A's samples
-P4    3.4     during a drop crossfade at ``rp`` = R, B t=R+120 n=8: B is dropped as overflow and
-              the crossfade's old sample is A's sample R-1
-P5    3.5     A t=1000 n=4, B t=1004 n=4, a drop starting at the visit with ``rp`` = 1003, then
-              C t=1128 n=4 after ``rp`` passes 1008: C is accepted and played
-P6    3.6     ``TARGET_FILL`` 4, 128-sample packets paced at the sample rate from t=1000, then
-              ``TARGET_FILL`` 16: every packet counts late at first, ``DROPS`` slot taken stays 0,
-              and the flow plays after the change
-P7    4       A t=1000 n=8 accepted, B t=1004 n=8 arriving when ``rp`` = 1004: samples 1004 to
-              1007 come from whichever packet wrote them last, B counts late, ``ACCEPTED`` counts A
-P8    7       B's end test in the cycle in which the visit clears B's slot: flag stays clear,
-              B counts late
-P9    7       descriptor write of B in the cycle of the visit's descriptor read of B's slot: the
-              read is ignored and B is covered from the next visit of that slot
-====  ======  ==================================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 6 8 46 40
+
+   * - Case
+     - Change
+     - Packets and timing
+     - Expected result
+   * - P1
+     - 3.1
+     - ``TARGET_FILL`` 64, A t=1000 n=32, no packet until the flow loses
+       alignment, then B t=1042 n=32
+     - silence until 1041, then B, and A is not played again
+   * - P2
+     - 3.2
+     - contiguous 128-sample packets from t=0 for 2\ :sup:`27` + 256 samples
+     - no ``UNDERRUN`` at any time (only a reduced-width build or a formal
+       run can reach it)
+   * - P3
+     - 3.3
+     - A t=1000 n=32 after a gap, loop forced to drop (``LOOP`` KP 15, fill
+       above target) so that the drop starts at the visit that plays 1000
+     - the output equals the samples of A
+   * - P4
+     - 3.4
+     - during a drop crossfade at ``rp`` = R, B t=R+120 n=8
+     - B is dropped as overflow, and the old sample of the crossfade is
+       sample R-1 of A
+   * - P5
+     - 3.5
+     - A t=1000 n=4, B t=1004 n=4, a drop starting at the visit with
+       ``rp`` = 1003, then C t=1128 n=4 after ``rp`` passes 1008
+     - C is accepted and played
+   * - P6
+     - 3.6
+     - ``TARGET_FILL`` 4, 128-sample packets paced at the sample rate from
+       t=1000, then ``TARGET_FILL`` 16
+     - every packet counts late at first, ``DROPS`` slot taken stays 0, and
+       the flow plays after the change
+   * - P7
+     - 4
+     - A t=1000 n=8 accepted, B t=1004 n=8 arriving when ``rp`` = 1004
+     - samples 1004 to 1007 come from whichever packet wrote them last, B
+       counts late, and ``ACCEPTED`` counts A
+   * - P8
+     - 7
+     - end test of B in the cycle in which the visit clears the slot of B
+     - the flag stays clear, and B counts late
+   * - P9
+     - 7
+     - descriptor write of B in the cycle of the descriptor read of the slot
+       of B by the visit
+     - the read is ignored, and B is covered from the next visit of that slot
