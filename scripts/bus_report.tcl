@@ -2,19 +2,21 @@
 # bus_report.tcl : routed slack, repeaters and layers of the long buses
 # ============================================================================
 
-# Run in openroad on the top's database, one corner a session: BUS_ODB,
-# BUS_SDC, BUS_CORNER (slow or fast), BUS_PART_LIB, and BUS_SPEF for a routed
-# database; without BUS_SPEF the wires are placement estimates. Prints one
-# line per bus and partition, and fails if a bus has no path.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set corner   [dict get {slow slow_1p08V_125C fast fast_1p32V_m40C} $::env(BUS_CORNER)]
 
+# libraries and database
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 read_liberty $::env(BUS_PART_LIB)
 read_db $::env(BUS_ODB)
+
+# The database has its clock tree, so the port delays count from the mean
+# arrival at the registers, as at sign-off.
 set ::clock_tree_built 1
 set ::env(SIGNOFF_MODE) func
 read_sdc $::env(BUS_SDC)
+
+# wire parasitics
 source $platform/setRC.tcl
 if {[info exists ::env(BUS_SPEF)] && $::env(BUS_SPEF) ne ""} {
   read_spef $::env(BUS_SPEF)
@@ -25,7 +27,7 @@ if {[info exists ::env(BUS_SPEF)] && $::env(BUS_SPEF) ne ""} {
 set side [expr {$::env(BUS_CORNER) eq "slow" ? "max" : "min"}]
 set block [ord::get_db_block]
 
-# Repeaters, length and layers along one path
+# path repeaters, length, layers
 proc describe {path} {
   set repeaters 0
   set layers {}
@@ -40,6 +42,8 @@ proc describe {path} {
       continue
     }
     set cell [get_property $cells ref_name]
+
+    # repeaters and routed layers
     if {[regexp {^sg13g2_(buf|inv)_} $cell]} {
       incr repeaters
     }
@@ -54,10 +58,13 @@ proc describe {path} {
       }
     }
   }
+
+  # distance between the ends
   set ends {}
   foreach point [list [lindex $points 0] [lindex $points end]] {
     set pin [get_property $point pin]
     set term [sta::sta_to_db_pin $pin]
+    # ports have no instance pin
     if {$term eq "NULL"} {
       set term [$::block findBTerm [get_full_name $pin]]
     }
@@ -68,6 +75,7 @@ proc describe {path} {
   return [list $repeaters [ord::dbu_to_microns $dist] [lsort [dict keys $layers]]]
 }
 
+# partition pins of each bus
 set buses {
   ingress   through {u_part*/ing_*}
   config    through {u_part*/cfg_valid u_part*/cfg_write u_part*/cfg_addr* u_part*/cfg_wdata*}
@@ -77,6 +85,7 @@ set buses {
   scan      through {u_part*/scan_in* u_part*/scan_out*}
 }
 
+# worst path per bus
 puts [format "%-9s %-8s %8s %9s %9s  %s" bus part slack repeaters length_um layers]
 set missing 0
 foreach {bus how pins} $buses {
