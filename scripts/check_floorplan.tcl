@@ -2,10 +2,6 @@
 # check_floorplan.tcl : floorplan and scan targets of jbs_top and jbs_part
 # ============================================================================
 
-# Usage: CHECK_ODB=DATABASE openroad -no_init -exit scripts/check_floorplan.tcl
-# The top's flow settings come from the environment, as flow/top.mk exports
-# them. Every result prints as PASS or FAIL, and any FAIL exits non-zero.
-
 read_db $::env(CHECK_ODB)
 
 set block  [ord::get_db_block]
@@ -14,6 +10,7 @@ set dbu    [$block getDbUnitsPerMicron]
 set die    [$block getDieArea]
 set failed 0
 
+# units, verdicts and settings
 proc um {value} {
   return [expr {$value / double($::dbu)}]
 }
@@ -29,6 +26,8 @@ proc overlaps {box x0 y0 x1 y1} {
   expr {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1}
 }
 
+# The flow settings of the top come from the environment that flow/top.mk
+# exports, and a missing one fails.
 proc setting {name} {
   if {![info exists ::env($name)]} {
     verdict settings/$name 0 "not in the environment"
@@ -37,8 +36,7 @@ proc setting {name} {
   return $::env($name)
 }
 
-# Side of an instance that all its signal pins lie on (bottom, top, left,
-# right), or a list of sides when they are spread
+# side holding the signal pins
 proc pin_side {inst} {
   set box   [$inst getBBox]
   set sides {}
@@ -60,7 +58,7 @@ proc pin_side {inst} {
   return $sides
 }
 
-# Whether a side of box faces the point (x, y)
+# side facing a point
 proc faces {side box x y} {
   set width  [expr {double([$box xMax] - [$box xMin])}]
   set height [expr {double([$box yMax] - [$box yMin])}]
@@ -76,7 +74,7 @@ proc faces {side box x y} {
   }
 }
 
-# Standard-cell area over the row area inside a rectangle
+# row utilization inside a rectangle
 proc utilization {x0 y0 x1 y1} {
   set rows 0
   foreach row [$::block getRows] {
@@ -98,14 +96,14 @@ proc utilization {x0 y0 x1 y1} {
   return [expr {$rows > 0 ? $cells / $rows : 0.0}]
 }
 
-# Scan chains: from each scan_in bit through scan flops (SCD to Q) and
-# through blocks (scan_in[k] to scan_out[k]) to a scan_out port. Repair
-# buffers may sit on any link, and a flop's Q may also feed buffered logic,
-# so each link is searched breadth first through buffers only.
+# A chain runs from a scan_in bit through scan flops (SCD to Q) and blocks
+# (scan_in[k] to scan_out[k]) to a scan_out port. Repair buffers can sit on
+# any link, and the Q of a flop can also feed buffered logic, so each link is
+# searched breadth first through buffers only.
 set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
 
-# A chain's end may be gated by an AND whose other input is scan_en,
-# itself buffered
+# The end of a chain can be gated by an AND whose other input is scan_en,
+# which may be buffered.
 proc from_scan_en {net} {
   for {set steps 0} {$net ne "NULL" && $steps < 100} {incr steps} {
     foreach term [$net getBTerms] {
@@ -127,7 +125,7 @@ proc from_scan_en {net} {
   return 0
 }
 
-# Returns {port NAME}, {net NET FLOPS}, or {} when the chain ends nowhere
+# next link of a chain
 proc next_link {net} {
   set queue [list $net]
   set seen  [dict create]
@@ -174,6 +172,7 @@ proc next_link {net} {
   return {}
 }
 
+# chains reaching scan_out ports
 proc chains {} {
   set complete 0
   foreach bterm [$::block getBTerms] {
@@ -235,7 +234,7 @@ proc check_top {} {
   set lowest [setting MIN_ROUTING_LAYER]
   verdict settings/MIN_ROUTING_LAYER [expr {$lowest in {Metal1 Metal2}}] "$lowest (Metal1 or Metal2)"
 
-  # partitions
+  # partition places and pins
   set parts {}
   foreach inst [$::block getInsts] {
     if {[[$inst getMaster] getName] eq "jbs_part"} {
@@ -282,8 +281,8 @@ proc check_top {} {
   set band       [expr {$band_roof - $band_floor}]
   verdict band [expr {abs($band - 380 * $::dbu) <= $::dbu}] "y [um $band_floor] to [um $band_roof], [um $band] um (plan 380)"
 
-  # keep-out: a 220 um square, centred on the die's x, over a passage of at
-  # least 140 um, and where the plan puts it, 150 um above the band's floor
+  # The plan puts the keep-out, a 220 um square centred on the die's x,
+  # 150 um above the floor of the band, over a passage of at least 140 um.
   set x0 [expr {round($cx) - 110 * $::dbu}]
   set x1 [expr {round($cx) + 110 * $::dbu}]
   set y0 [expr {$band_floor + 150 * $::dbu}]
@@ -312,6 +311,8 @@ proc check_top {} {
     set y0 [expr {min($y0, [$found yMin])}]
     set y1 [expr {max($y1, [$found yMax])}]
   }
+
+  # routing blockages over the keep-out
   foreach name {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1} {
     set covered 0
     foreach obstruction [$::block getObstructions] {
@@ -324,6 +325,7 @@ proc check_top {} {
     verdict keepout/routing/$name $covered "obstruction over the keep-out"
   }
 
+  # cells inside the keep-out
   set inside {}
   foreach inst [$::block getInsts] {
     if {[$inst isPlaced] && [overlaps [$inst getBBox] $x0 $y0 $x1 $y1]} {
@@ -332,6 +334,7 @@ proc check_top {} {
   }
   verdict keepout/cells [expr {![llength $inside]}] "[llength $inside] instances inside [lrange $inside 0 4]"
 
+  # keep-out wires below TopMetal2
   set below [expr {[[$::tech findLayer TopMetal2] getRoutingLevel]}]
   set wires {}
   foreach net [$::block getNets] {
@@ -365,7 +368,7 @@ proc check_top {} {
   set wires [lsort -unique $wires]
   verdict keepout/wires [expr {![llength $wires]}] "[llength $wires] nets below TopMetal2 inside [lrange $wires 0 4]"
 
-  # pins: west and east edges, level with the band, on Metal3 or Metal5
+  # pin edges, levels and layers
   set misplaced {}
   set count 0
   foreach bterm [$::block getBTerms] {
@@ -420,7 +423,7 @@ proc check_top {} {
   set fill [utilization [$die xMin] $band_floor [$die xMax] $band_roof]
   verdict utilization [expr {$fill > 0 && $fill <= 0.60}] "[format %.1f [expr {100 * $fill}]]% of the band's rows (at most 60%)"
 
-  # scan
+  # scan ports and chains
   set inputs  [llength [lsearch -all [lmap bterm [$::block getBTerms] {$bterm getName}] "scan_in*"]]
   set outputs [llength [lsearch -all [lmap bterm [$::block getBTerms] {$bterm getName}] "scan_out*"]]
   set complete [chains]
@@ -439,8 +442,7 @@ proc check_part {} {
   set cx [expr {([$core xMin] + [$core xMax]) / 2.0}]
   set cy [expr {([$core yMin] + [$core yMax]) / 2.0}]
 
-  # SRAMs: the rings along the outer (north) edge, the descriptors centred on
-  # the band-facing (south) edge and flipped, every one with its pins to the logic
+  # SRAM places and orientations
   set found 0
   foreach inst [$::block getInsts] {
     set master [[$inst getMaster] getName]
@@ -468,7 +470,7 @@ proc check_part {} {
   }
   verdict srams [expr {$found == 3}] "$found SRAMs (plan 3)"
 
-  # pins on the band-facing edge, ingress to the west of the rest
+  # pin edge and ingress order
   set misplaced {}
   set ingress_east 0
   set other_west [$die xMax]
@@ -491,7 +493,7 @@ proc check_part {} {
   verdict pins/edge [expr {![llength $misplaced]}] "[llength $misplaced] pins off the south edge [lrange $misplaced 0 3]"
   verdict pins/order [expr {$ingress_east < $other_west}] "ingress up to x [um $ingress_east], the rest from [um $other_west]"
 
-  # routing layers: TopMetal1 at most, for signals and supplies
+  # layers up to TopMetal1
   set top [[$::tech findLayer TopMetal1] getRoutingLevel]
   set high {}
   foreach net [$::block getNets] {
@@ -522,6 +524,7 @@ proc check_part {} {
   set high [lsort -unique $high]
   verdict layers [expr {![llength $high]}] "[llength $high] nets above TopMetal1 [lrange $high 0 4]"
 
+  # utilization and scan
   set fill [utilization [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
   verdict utilization [expr {$fill > 0 && $fill <= 0.65}] "[format %.1f [expr {100 * $fill}]]% of the rows (at most 65%)"
 
