@@ -6,11 +6,13 @@ import argparse
 import os
 import sys
 
+# limits in um
 WIDE_UM = 5.0
 SPACE_UM = 5.0
 RUN_UM = 50.0
 
 
+# TopMetal2 layer from the map
 def topmetal2_layer(map_path):
     with open(map_path) as file:
         for line in file:
@@ -37,32 +39,35 @@ def check(gds_path, cell_name, map_path):
     if index is None:
         raise LookupError(f"no TopMetal2 layer {layer}/{datatype} in {gds_path}")
 
+    # merged TopMetal2 shapes
     metal = db.Region(cell.begin_shapes_rec(index))
     metal.merge()
     if metal.is_empty():
         raise LookupError(f"no TopMetal2 shapes under {cell_name}")
 
-    # Lines wider than the limit: an opening by half of it removes every
-    # part that is exactly 5 um wide or narrower
+    # An opening by half the limit removes every part that is 5 um wide or
+    # narrower, which leaves the lines wider than the limit.
     def dbu(um):
         return int(round(um / layout.dbu))
 
     half = dbu(WIDE_UM / 2)
     wide = metal.sized(-half).sized(half) & metal
 
-    # A run longer than the limit, so one database unit more. Shielding is
-    # off, because a wide line shields its neighbour behind its own copy in
-    # the wide layer, which hides every pair of wide lines. Measured square
-    # to the edges, a marker covers the parallel run alone.
+    # Shielding is off, because a wide line shields its neighbour behind its
+    # own copy in the wide layer, which hides every pair of wide lines. The
+    # projection metric keeps a marker to the parallel run alone, and one
+    # database unit more makes the run longer than the limit.
     pairs = metal.separation_check(wide, dbu(SPACE_UM), metrics=db.Metrics.Projection, shielded=False,
                                    min_projection=dbu(RUN_UM) + 1)
 
-    # Each pair is found from both sides when both lines are wide
+    # Each pair is found from both sides when both lines are wide.
     markers = pairs.polygons()
     markers.merge()
 
     print(f"TopMetal2 {layer}/{datatype} under {cell_name} in {gds_path}")
     print(f"  {metal.count()} shapes, {wide.count()} wider than {WIDE_UM} um")
+
+    # violations, space and run
     violations = []
     for marker in markers.each():
         box = marker.bbox()
