@@ -2,11 +2,9 @@
 # flat_timing.tcl : flat timing of jbs_top with its partitions
 # ============================================================================
 
-# Usage: sta -no_init -no_splash -exit scripts/flat_timing.tcl, with the
-# FLAT_ settings of flow/flat.mk in the environment. Any error exits non-zero.
-
 set root [file dirname [file dirname [file normalize [info script]]]]
 
+# settings and files
 proc setting {name {default ""}} {
   if {[info exists ::env($name)] && $::env($name) ne ""} {
     return $::env($name)
@@ -37,7 +35,7 @@ proc read_text {path} {
   return $text
 }
 
-# The tool's messages from a script, warnings included
+# tool messages of a script
 proc captured {script} {
   sta::redirect_string_begin
   set failed [catch {uplevel 1 $script} message]
@@ -49,7 +47,7 @@ proc captured {script} {
   return $text
 }
 
-# Worst slack among the paths of a report_checks file, or "none"
+# worst slack of a report
 proc report_slack {path} {
   set text [read_text $path]
   set slacks [regexp -all -line -inline {^\s*(-?[0-9.]+)\s+slack \((?:MET|VIOLATED)\)} $text]
@@ -81,7 +79,7 @@ set columns {
   unannotated   Unannotated
 }
 
-# Header, rule and rows, in columns as wide as their longest entry
+# aligned table of the sessions
 proc table {rows rule} {
   set keys   [dict keys $::columns]
   set titles [dict values $::columns]
@@ -123,7 +121,7 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
     set basis "placed netlists without parasitics, with ideal clocks"
   }
 
-  # Plain table and the worst paths
+  # plain table and worst paths
   set lines [list "Flat timing of jbs_top on $basis." \
     "Slack is in ns. In and Out are the worst paths into and out of the partitions." ""]
   lappend lines {*}[table $rows -] ""
@@ -135,7 +133,7 @@ if {[info exists ::env(FLAT_SUMMARY)]} {
   }
   write_text $out/summary.txt "[join $lines \n]\n"
 
-  # Table for a run record
+  # table for a run record
   set body [table $rows =]
   set rule [lindex $body 1]
   set lines [list "Flat timing of ``jbs_top`` on $basis. Slack is in ns, and In and Out" \
@@ -191,6 +189,8 @@ foreach library $libraries {
   read_liberty $library
 }
 
+# link warnings fail the run
+
 set messages [captured {
   read_verilog $part_netlist
   read_verilog $top_netlist
@@ -205,6 +205,7 @@ if {[llength $warnings]} {
   error "[llength $warnings] warnings while linking, the first: [lindex $warnings 0]"
 }
 
+# partitions, none a black box
 set parts [get_cells -quiet -filter "ref_name == jbs_part" *]
 if {![llength $parts]} {
   error "no instance of jbs_part in jbs_top"
@@ -220,7 +221,7 @@ puts "partitions: [lmap part $parts { get_full_name $part }]"
 # Parasitics
 # ============================================================================
 
-# Loads on the net of a driver named as the timer prints it
+# wire loads of a driver
 proc loads {name} {
   set pin [get_pins -quiet $name]
   if {$pin eq "" && [set port [get_ports -quiet $name]] ne ""} {
@@ -251,7 +252,7 @@ if {$stage eq "routed"} {
     read_spef -path [get_full_name $part] $part_spef
   }
 
-  # A driver without a load has no wire and no SPEF net, so it is left out
+  # A driver without a load has no wire and no SPEF net, so it is left out.
   set annotation [captured {report_parasitic_annotation -report_unannotated}]
   write_text $out/annotation.rpt $annotation
   if {[regexp -all -line {^Found \d+ (?:unannotated|partially unannotated) drivers\.$} $annotation] != 2} {
@@ -287,7 +288,7 @@ if {$stage eq "routed"} {
 # ============================================================================
 
 # Routed netlists have their clock tree, so the port delays count from the
-# mean arrival at the registers, as at sign-off
+# mean arrival at the registers, as at sign-off.
 set ::env(SIGNOFF_MODE)   $timing_mode
 set ::env(SIGNOFF_CORNER) $corner
 if {$stage eq "routed"} {
@@ -298,11 +299,13 @@ set messages [captured {
   source $sdc
 }]
 puts -nonewline $messages
+# unmatched SDC names
 set unmatched [regexp -all -line -inline {^.*(?:not found|no valid objects).*$} $messages]
 if {[llength $unmatched]} {
   error "[llength $unmatched] SDC names match nothing, the first: [lindex $unmatched 0]"
 }
 
+# analysis settings
 if {$stage eq "routed"} {
   set_propagated_clock [all_clocks]
 }
@@ -314,6 +317,7 @@ set sta_gated_clock_checks_enabled 1
 # Slack
 # ============================================================================
 
+# worst paths, WNS and TNS
 foreach {side check} {max setup min hold} {
   report_checks -path_delay $side -sort_by_slack -group_path_count 10 -endpoint_path_count 1 \
     -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/$check.rpt
