@@ -14,6 +14,7 @@ FIGURES = [
     ("ref_latency_spread_cycles", 0),
 ]
 
+# command-line arguments
 parser = argparse.ArgumentParser()
 parser.add_argument("rtl_log")
 parser.add_argument("gate_log")
@@ -23,6 +24,7 @@ args = parser.parse_args()
 failures = []
 
 
+# one run's status and figures
 def read_run(path, label):
     try:
         with open(path) as handle:
@@ -50,6 +52,7 @@ def read_run(path, label):
 rtl = read_run(args.rtl_log, "RTL")
 gate = read_run(args.gate_log, "gate level")
 
+# gate level against RTL, limits
 rows = [f"{'Figure':<28}{'RTL':>6}{'Gate level':>12}{'Limit':>8}"]
 for name, limit in FIGURES:
     rtl_value = rtl.get(name)
@@ -65,6 +68,7 @@ for name, limit in FIGURES:
     if int(gate_value) > limit:
         failures.append(f"{name}: gate level {gate_value} exceeds {limit}")
 
+# table and verdict
 print("\n".join(rows))
 if args.table:
     with open(args.table, "w") as handle:
