@@ -2,17 +2,17 @@
 # sram_clock_check.tcl : SRAM clocks against their read-data flops
 # ============================================================================
 
-# The specification asks that no SRAM clock arrive later than the clocks of
-# the flops that take its read data. Run in openroad on a routed partition
-# with SPEF, one corner a session: CHECK_ODB, CHECK_SPEF, CHECK_SDC,
-# CHECK_CORNER (a Liberty corner name). Fails on a late SRAM clock, on an
-# SRAM without read-data flops, or when no SRAM is found. Both sides are
-# taken late, with the same derate.
+# No SRAM clock may arrive later than the clocks of the flops that take its
+# read data (specification, section 3).
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram_dir $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
 set corner   $::env(CHECK_CORNER)
+
+# The kit has no -40 C view of the SRAMs, so the fast corner takes their
+# -55 C models.
 set memory   [string map {fast_1p32V_m40C fast_1p32V_m55C} $corner]
 
+# libraries, design and parasitics
 read_liberty $platform/lib/sg13g2_stdcell_$corner.lib
 foreach sram {RM_IHPSG13_2P_512x32_c2_bm_bist RM_IHPSG13_2P_256x32_c2_bm_bist} {
   read_liberty $sram_dir/lib/${sram}_$memory.lib
@@ -22,6 +22,7 @@ set ::clock_tree_built 1
 read_sdc $::env(CHECK_SDC)
 read_spef $::env(CHECK_SPEF)
 
+# SRAMs against read-data flops
 set block  [ord::get_db_block]
 set failed 0
 set srams  0
@@ -31,6 +32,8 @@ foreach inst [$block getInsts] {
   }
   incr srams
   set name [$inst getName]
+
+  # Both clocks are taken late, with the same derate.
   set sram_clock [get_property [get_pins $name/B_CLK] arrival_max_rise]
   set latest -1.0e9
   set earliest 1.0e9
@@ -51,6 +54,7 @@ foreach inst [$block getInsts] {
     incr failed
     continue
   }
+  # verdict per SRAM
   set verdict [expr {$sram_clock <= $earliest ? "PASS" : "FAIL"}]
   if {$verdict eq "FAIL"} {
     incr failed
