@@ -44,7 +44,7 @@ for flows in $flows_list; do
     [ "$file" = "$dir/rtl/jbs_pkg.sv" ] || rtl+=("$file")
   done
 
-  # lint
+  # lint of the copy
   if verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME -Wno-UNUSEDSIGNAL \
        -Wno-UNUSEDPARAM -Wno-PINCONNECTEMPTY --top-module jbs_top \
        -DFUNCTIONAL "${kit_models[@]}" "${rtl[@]}" > "$dir/lint.log" 2>&1; then
