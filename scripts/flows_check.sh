@@ -1,6 +1,6 @@
 #!/usr/bin/env bash
 # ============================================================================
-# flows_check.sh : lint and bench runs at FLOWS = 6, 8 and 10
+# flows_check.sh : lint and bench runs at FLOWS 6, 8 and 10
 # ============================================================================
 set -euo pipefail
 
