@@ -112,6 +112,8 @@ $(eval $(call content_stamp,grt,$(PART_BUILD)/cts.odb $(PART_LAYOUT)))
 $(eval $(call content_stamp,route,$(PART_BUILD)/grt.odb $(PART_LAYOUT)))
 $(eval $(call content_stamp,routed,$(PART_BUILD)/route.odb $(PART_LAYOUT)))
 $(eval $(call content_stamp,eco,$(PART_BUILD)/routed.odb $(PART_SDC) $(PART_SCRIPTS)/setup.tcl $(PART_SCRIPTS)/eco.tcl))
+$(eval $(call content_stamp,eco2,$(PART_BUILD)/eco1.odb $(PART_SDC) $(PART_SCRIPTS)/setup.tcl $(PART_SCRIPTS)/eco.tcl))
+$(eval $(call content_stamp,final,$(PART_BUILD)/eco2.odb $(PART_LAYOUT)))
 
 .PHONY: part-cts part-grt part-route part-routed part-final
 part-cts:    $(PART_BUILD)/cts.odb
@@ -144,16 +146,27 @@ $(PART_BUILD)/routed.odb: $(PART_BUILD)/stamps/routed
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# The ECO reads the parasitics that sign-off extracts from the routed
-# database, then the flow's report and GDS steps run again on its result.
+# Each ECO round reads the parasitics that sign-off extracts from its input
+# database. The first round's reroute of the nets it touched cost the
+# descriptor-count paths 0.12 ns (runs/part_route.rst, section 4), so a
+# second round repairs on the first round's own parasitics. The flow's
+# report and GDS steps then run on the second round's result.
 PART_ECO := $(PART_BUILD)/eco
 
-$(PART_BUILD)/final.odb: $(PART_BUILD)/stamps/eco
-	rm -rf $(PART_ECO) && mkdir -p $(PART_ECO)
-	signoff run signoff/jbs_part.toml -D build=$(PART_BUILD) -D stage=routed --only parasitics --out $(PART_ECO)/signoff
-	export ECO_SPEF_DIR=$(abspath $(PART_ECO))/signoff/parasitics && \
-	  $(PART_OPENROAD) $(abspath $(PART_SCRIPTS))/eco.tcl 2>&1 | tee $(CURDIR)/$(PART_BUILD)/logs/eco.log
-	cp $(PART_BUILD)/eco.odb $(PART_RESULTS)/6_1_fill.odb
+part_eco = \
+	rm -rf $(PART_ECO)/$(2) && mkdir -p $(PART_ECO)/$(2) && \
+	signoff run signoff/jbs_part.toml -D build=$(PART_BUILD) -D stage=$(1) --only parasitics --out $(PART_ECO)/$(2) && \
+	export ECO_SPEF_DIR=$(abspath $(PART_ECO))/$(2)/parasitics ECO_IN=$(1).odb ECO_OUT=$(2).odb && \
+	  $(PART_OPENROAD) $(abspath $(PART_SCRIPTS))/eco.tcl 2>&1 | tee $(CURDIR)/$(PART_BUILD)/logs/$(2).log
+
+$(PART_BUILD)/eco1.odb: $(PART_BUILD)/stamps/eco
+	$(call part_eco,routed,eco1)
+
+$(PART_BUILD)/eco2.odb: $(PART_BUILD)/stamps/eco2
+	$(call part_eco,eco1,eco2)
+
+$(PART_BUILD)/final.odb: $(PART_BUILD)/stamps/final
+	cp $(PART_BUILD)/eco2.odb $(PART_RESULTS)/6_1_fill.odb
 	$(PART_ORFS_RUN) do-6_report do-gds 2>&1 | tee $(PART_BUILD)/logs/final.log
 	cp $(PART_RESULTS)/6_final.gds $(PART_BUILD)/final.gds
 	cp $(PART_RESULTS)/6_final.v $(PART_BUILD)/final.v

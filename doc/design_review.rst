@@ -95,7 +95,8 @@ failing case, its severity, the fix and the test or run that covers it.
      - The PI integrator winds up while a flow is stopped and then drops
        packets after the restart.
      - medium
-     - At most one correction is made in 16 visits and none during a
+     - At most one correction is made in 16 visits, or in 8 while an
+       accumulator that saturated with the loop off drains, and none during a
        crossfade. The integrator is frozen at the rate limit and with the
        ring empty or full.
      - ``test=restart``

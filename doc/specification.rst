@@ -246,7 +246,7 @@ the crossbar in the same cycle.
 --------------------------
 
 The reference time leaves its counter register, passes one station register
-in the passage and is registered at the input of each partition. It reaches
+in ``u_reftime`` and is registered at the input of each partition. It reaches
 every partition after 2 edges, against a bound of 4 with no spread. Each
 partition returns the low byte of its register over two registers, and the
 top measures the loop delay of each partition (interface specification,
@@ -288,7 +288,8 @@ Channels                                 x 1,759-1,799 above and below the band 
 The keep-out is reserved for the process and temperature monitor of the
 chip. It has a placement blockage and routing blockages on Metal1 to
 TopMetal1. Every bus that passes the middle of the die runs through the
-140 um passage below it, which offers about 660 tracks on Metal3 and Metal5.
+150 um passage below it, which has 714 horizontal tracks on Metal3 and Metal5,
+about 600 of them offered by global routing.
 
 6.2 Top level
 -------------
@@ -363,8 +364,8 @@ Ports                                Input      Output      Source
 ===================================  =========  ==========  ================================
 
 Every outside port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. In
-``shift`` mode the ports keep the same shares of the 40 ns period, 40% for
-inputs and 50% for outputs. The port budgets of the partition are derived
+``shift`` mode every input has 40% of the 40 ns period and every output
+50%, the largest shares that the ``func`` budgets take. The port budgets of the partition are derived
 from the longest route between a top station and a partition register. They
 are given in the sign-off configuration of the partition.
 
@@ -384,7 +385,8 @@ the freeze, each with the failing run that called for it.
      - Unit
      - Failing run
    * - Visits and their tags follow the take-up from the reference register,
-       and a flow taken up again within 5 cycles of its last visit is void.
+       and a flow taken up again within 5 cycles of its last visit that
+       was not void is void.
      - interface specification, section 5.1
      - scheduler, partition output tag
      - ``refload_skip``, ``refload_lost``, ``refload_repeat``,

@@ -2,13 +2,13 @@
 # eco.tcl : timing and electrical repair on the routed jbs_part
 # ============================================================================
 
-# Runs on the routed database with the parasitics that sign-off extracted
-# from it, whose slow corner carries 12% more capacitance than the flow's
-# own extraction. Only new, resized and moved cells change; the nets they
+# Runs on a routed database (ECO_IN) with the parasitics that sign-off
+# extracted from it, whose slow corner carries 12% more capacitance than the
+# flow's own extraction. Only new, resized and moved cells change; the nets they
 # touch are rerouted and the rest of the routing stays.
 source $::env(PART_SCRIPTS)/setup.tcl
 
-read_db routed.odb
+read_db $::env(ECO_IN)
 set ::clock_tree_built 1
 read_sdc $::env(PART_SDC)
 source $platform/setRC.tcl
@@ -125,4 +125,4 @@ filler_placement {sg13g2_fill_2 sg13g2_fill_1}
 global_connect
 check_placement -verbose
 
-write_db eco.odb
+write_db $::env(ECO_OUT)
