@@ -61,8 +61,10 @@ repair_design -slew_margin 10 -cap_margin 10
 # Setup is repaired by sizing, pin swaps and cloning only. On the routed
 # partition, buffer removal crashed the resizer (signal 11 in stitchTrees)
 # and rebuffering stopped on a net whose routing tree it could not rebuild
-# (RSZ-0074), both on the descriptor-count paths.
-repair_timing -setup -setup_margin 0.05 -repair_tns 100 -skip_buffer_removal -skip_buffering
+# (RSZ-0074), both on the descriptor-count paths. The margin of 0.2 ns
+# covers the slack that the rerouted nets lost against the repair's own
+# estimate in the first two trials, 0.12 and 0.15 ns.
+repair_timing -setup -setup_margin 0.2 -repair_tns 100 -skip_buffer_removal -skip_buffering
 repair_timing -hold -hold_margin 0.03
 detailed_placement
 check_placement -verbose
