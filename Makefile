@@ -17,6 +17,7 @@ all: part-place
 -include flow/model.mk
 -include flow/gatelevel.mk
 -include flow/flat.mk
+-include flow/handoff_check.mk
 
 # ============================================================================
 # Partition jbs_part
