@@ -23,7 +23,7 @@ HANDOFF_PARTS := lef gds $(addprefix lib/,$(HANDOFF_CORNERS)) \
   $(foreach mode,$(HANDOFF_MODES),$(addprefix timing/$(mode)/,$(HANDOFF_CORNERS)))
 HANDOFF_LOGS  := $(foreach part,$(HANDOFF_PARTS),$(HANDOFF_CHECK)/$(part).log)
 
-.PHONY: handoff-check handoff-check-parts
+.PHONY: handoff-check handoff-check-parts handoff-check-bad
 
 # ============================================================================
 # Parts
@@ -64,7 +64,7 @@ $(HANDOFF_CHECK)/timing/%.log: FORCE
 	  $(HANDOFF_RUN) sta -no_init -no_splash -threads 1 -exit scripts/handoff_timing.tcl > $@ 2>&1; $(HANDOFF_STATUS)
 
 # ============================================================================
-# Check
+# Check and its bad cases
 # ============================================================================
 
 handoff-check:
@@ -72,3 +72,40 @@ handoff-check:
 	mkdir -p $(HANDOFF_CHECK)
 	$(MAKE) --no-print-directory -j$(HANDOFF_CHECK_JOBS) handoff-check-parts
 	scripts/handoff_summary.sh $(HANDOFF_CHECK) $(HANDOFF_PARTS) | tee $(HANDOFF_CHECK)/summary.txt
+
+# Parts stopped at once by their time-out, the views as given, then a copy
+# with the planted faults of tests/cases/handoff_bad_views.py. The copy must
+# fail exactly the planted items beside those that fail on the views as
+# given, and each planted item must pass on those, or its case shows nothing.
+HANDOFF_BAD := $(HANDOFF_CHECK)_bad
+
+handoff-check-bad: tests/cases/handoff_bad_views.py
+	rm -rf $(HANDOFF_BAD)
+	mkdir -p $(HANDOFF_BAD)
+	! $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK=$(HANDOFF_BAD)/timeout HANDOFF_CHECK_TIMEOUT=0.01 \
+	  > $(HANDOFF_BAD)/timeout.log 2>&1
+	test $$(grep -c '^FAIL [^ ]*  time-out, ' $(HANDOFF_BAD)/timeout/summary.txt) -eq $(words $(HANDOFF_PARTS))
+	@echo "handoff-check fails every part that runs out of time, as it must"
+	-$(MAKE) --no-print-directory handoff-check HANDOFF_CHECK=$(HANDOFF_BAD)/given > $(HANDOFF_BAD)/given.log 2>&1
+	test -f $(HANDOFF_BAD)/given/failed
+	$(HANDOFF_PYTHON) tests/cases/handoff_bad_views.py --views $(HANDOFF_DIR) --report $(SIGNOFF_REPORT) \
+	  --out $(HANDOFF_BAD)/cases --modes "$(HANDOFF_MODES)" --corners "$(HANDOFF_CORNERS)"
+	! $(MAKE) --no-print-directory handoff-check HANDOFF_CHECK=$(HANDOFF_BAD)/planted \
+	  HANDOFF_DIR=$(HANDOFF_BAD)/cases/views SIGNOFF_REPORT=$(HANDOFF_BAD)/cases/report.json \
+	  > $(HANDOFF_BAD)/planted.log 2>&1
+	awk '!/^#/ && NF == 1' $(HANDOFF_BAD)/cases/expected | sort -u > $(HANDOFF_BAD)/required
+	awk '!/^#/ { print $$1 }' $(HANDOFF_BAD)/cases/expected | sort -u > $(HANDOFF_BAD)/allowed
+	comm -23 $(HANDOFF_BAD)/required $(HANDOFF_BAD)/planted/failed > $(HANDOFF_BAD)/missed
+	comm -13 $(HANDOFF_BAD)/allowed $(HANDOFF_BAD)/planted/failed | comm -23 - $(HANDOFF_BAD)/given/failed \
+	  > $(HANDOFF_BAD)/collateral
+	comm -12 $(HANDOFF_BAD)/required $(HANDOFF_BAD)/given/failed > $(HANDOFF_BAD)/stale
+	grep '^# ' $(HANDOFF_BAD)/cases/expected
+	for item in $$(cat $(HANDOFF_BAD)/required); do \
+	  grep -rh --include='*.log' "^FAIL $$item " $(HANDOFF_BAD)/planted | head -1; \
+	done
+	@sed 's/^/missed: /' $(HANDOFF_BAD)/missed
+	@sed 's/^/failed beside the planted faults: /' $(HANDOFF_BAD)/collateral
+	@sed 's/^/planted item failing on the views as given: /' $(HANDOFF_BAD)/stale
+	test ! -s $(HANDOFF_BAD)/missed -a ! -s $(HANDOFF_BAD)/collateral -a ! -s $(HANDOFF_BAD)/stale
+	@echo "handoff-check fails each planted fault and nothing else, as it must"
+
