@@ -203,6 +203,16 @@ Open:
   flops that an SRAM output drives directly.
 * The `shift`-mode setup of `scan_en` is cut in the flow's own timing only;
   sign-off times it in `shift`.
+* `make handoff-check` fails on the hand-off views of top-route-6 in three
+  ways. The netlists leave out the antenna diodes, as ORFS writes them
+  without physical-only cells, while both SPEF files connect the diodes, so
+  61 loaded drivers lack part of their parasitics. The timing views hold
+  `VDD` and `VSS` as signal inputs, which the netlist does not have. Each
+  level's SPEF is one nominal extraction, so the functional setup slack at
+  `slow_1p08V_125C` comes out at 0.367 ns against sign-off's 0.177 ns,
+  beyond the record tolerance of 0.174 ns. The other eleven slack figures
+  lie within 0.125 ns of sign-off's. With netlists that keep the diodes,
+  written outside make, the first failure goes and the slack is unchanged.
 
 ## Tools
 
@@ -223,6 +233,7 @@ check of the `signoff` command.
 | `make part-place`, `part-cts`, `part-grt`, `part-route`, `part-routed`, `part-final` | partition stages: synthesis to placement (own scripts), then ORFS clock tree, routing and GDS, then the ECO on sign-off's parasitics |
 | `make part-abstract top-place top-final` | partition views (one session a corner), then the top through placement and on to GDS, with seven ECO rounds on sign-off's parasitics and timing reports and an antenna round |
 | `make handoff` | the views for chip integration in `build/handoff` (`doc/integration.rst`): assembled GDS, the top's LEF with antenna areas and its Liberty at three corners, both levels' netlists, SPEF and SDC |
+| `make handoff-check`, `handoff-check-bad` | each hand-off view read back by the tool that uses it and compared with the signed-off layout and sign-off's slack, 11 parts two at a time (about 8 minutes); then the same on views with planted faults, each of which must fail its own items alone (about 14 minutes) |
 | `make top-eco-split` | a trial ECO round that splits long nets, which broke the limits (`runs/top_route.rst`, section 7) |
 | `make top-check` | floorplan and scan targets of the placed top |
 | `make flat-timing` | flat timing of top and partitions with both levels' SPEF, every mode and corner |
