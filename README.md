@@ -233,7 +233,7 @@ check of the `signoff` command.
 | `make part-place`, `part-cts`, `part-grt`, `part-route`, `part-routed`, `part-final` | partition stages: synthesis to placement (own scripts), then ORFS clock tree, routing and GDS, then the ECO on sign-off's parasitics |
 | `make part-abstract top-place top-final` | partition views (one session a corner), then the top through placement and on to GDS, with seven ECO rounds on sign-off's parasitics and timing reports and an antenna round |
 | `make handoff` | the views for chip integration in `build/handoff` (`doc/integration.rst`): assembled GDS, the top's LEF with antenna areas and its Liberty at three corners, both levels' netlists, SPEF and SDC |
-| `make handoff-check`, `handoff-check-bad` | each hand-off view read back by the tool that uses it and compared with the signed-off layout and sign-off's slack, 11 parts two at a time (about 8 minutes); then the same on views with planted faults, each of which must fail its own items alone (about 14 minutes) |
+| `make handoff-check`, `handoff-check-bad` | each hand-off view read back by the tool that uses it and compared with the signed-off layout and sign-off's slack, 11 parts two at a time (6 to 8 minutes); then the same on views with planted faults, each of which must fail its own items alone (12 to 14 minutes) |
 | `make top-eco-split` | a trial ECO round that splits long nets, which broke the limits (`runs/top_route.rst`, section 7) |
 | `make top-check` | floorplan and scan targets of the placed top |
 | `make flat-timing` | flat timing of top and partitions with both levels' SPEF, every mode and corner |
