@@ -119,3 +119,54 @@ control; DRC 56 minutes). Its figures equal those already in
 machine counted 25 of 30, since the proof that the gain product's bit 3 is
 equivalent did not end in time there; the configuration now triples every
 time-out (``patience = 3``).
+
+4. Third pass after the scheduler change (part-route-3)
+=======================================================
+
+The RTL of commit a3d8726, which changes the scheduler after the freeze
+(specification, section 8), was laid out in the frozen outline with the
+flow of that commit, ``NUM_CORES=7``, from an empty build folder. Synthesis
+to detailed routing took about 55 minutes. Placement gave 32,474 cells (23,548
+logic cells without buffers, 3,796 flops) and 527,014 um2 of standard cells.
+Global routing ended with no overflow (23% of the routing resource).
+
+The worst path at placement ran from the writer's descriptor address to the
+descriptor counts (-0.880 ns with estimated wires, against -0.250 ns on the
+frozen RTL, whose worst path was in the scheduler). It is the same logic as
+before the change: the address fans out to the descriptor SRAM and to every
+flag's decoder, and placement put its buffer trees far apart. The tree's
+repair brought it to -0.015 ns and global routing's to +0.052 ns. Detailed
+routing ended with 0 violations.
+
+The ECO on sign-off's parasitics then failed twice, on the same paths::
+
+    Signal 11 received ... rsz::Resizer::stitchTrees ... rsz::UnbufferMove::doMove
+    [ERROR RSZ-0074] Failed to build tree from global routes for pin '_41328_/Y'
+      and net '_13325_' at grid (946800, 255600): found route to 1 pins, expected 2
+
+The setup repair now sizes, swaps pins and clones only. With a margin of
+0.05 ns it reported +0.057 ns, but sign-off read -0.063 ns after the
+touched nets were rerouted, and a second round from that database reported
++0.113 ns and gave -0.041 ns. The rerouted nets thus lost 0.12 and 0.15 ns
+against the repair's own estimate. The ECO now runs in two rounds, the
+second on the first round's sign-off parasitics, with a setup margin of
+0.2 ns. The following table gives the rounds of the run that stands.
+
+====================  ==================  ==================  ============
+Round                 Setup before (ns)   Setup after, own    Nets touched
+                                          estimate (ns)
+====================  ==================  ==================  ============
+first, on ``routed``  -0.099              +0.164              221
+second, on ``eco1``   +0.046              +0.201              23
+====================  ==================  ==================  ============
+
+Sign-off's layout checks on the result (``signoff run
+signoff/jbs_part.toml --only`` every layout and timing group, ``--out
+build/so_part_layout3``) passed slack at every mode and corner: setup
++0.121 ns at the slow corner and hold +0.038 ns at the fast corner, against
++0.045 and +0.032 ns on part-route-2. Its DRC and LVS results and the whole
+run with the bench are recorded in the runs table once they exist. The
+partition's own checks passed on the routed netlist: ``make gl-reset
+GL_DUT=part`` (6 control outputs known after reset, ``scan_out`` now among
+them), ``make scan-flush GL_DUT=part`` (four chains of 949 flops) and
+``make gl-reset-bad GL_DUT=part``, which fails as it must.
