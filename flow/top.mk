@@ -251,23 +251,29 @@ $(TOP_PART_DIR)/jbs_part_%.lib: $(TOP_PART_DIR)/stamps/view_%
 # Hand-off views
 # ============================================================================
 
-# The assembled GDS, both levels' netlists, SPEF and constraints, and the
-# top's LEF abstract and timing views at each corner (functional mode)
+# The assembled GDS, both levels' netlists with the antenna diodes, SPEF of
+# both levels at every corner as sign-off extracts them, the constraints,
+# and the top's LEF abstract and timing views at each corner (functional
+# mode)
 HANDOFF       := build/handoff
+HANDOFF_SPEFS := $(foreach level,jbs_top jbs_part,$(foreach corner,$(TOP_CORNERS),$(HANDOFF)/$(level)_$(corner).spef))
 HANDOFF_LIBS  := $(foreach corner,$(TOP_CORNERS),$(HANDOFF)/jbs_top_$(corner).lib)
-HANDOFF_FILES := $(HANDOFF)/jbs_top.gds $(HANDOFF)/jbs_top.v $(HANDOFF)/jbs_top.spef $(HANDOFF)/jbs_top.sdc \
-  $(HANDOFF)/jbs_part.v $(HANDOFF)/jbs_part.spef $(HANDOFF)/jbs_part.sdc
+HANDOFF_FILES := $(HANDOFF)/jbs_top.gds $(HANDOFF)/jbs_top.sdc $(HANDOFF)/jbs_part.sdc
+HANDOFF_VOLTS := slow_1p08V_125C=1.08 typ_1p20V_25C=1.20 fast_1p32V_m40C=1.32
 
 .PHONY: handoff
-handoff: $(HANDOFF)/jbs_top.lef $(HANDOFF_LIBS) $(HANDOFF_FILES)
-
-$(TOP_RESULTS)/6_final.spef: $(TOP_BUILD)/6_final.odb
+handoff: $(HANDOFF)/jbs_top.lef $(HANDOFF_LIBS) $(HANDOFF_FILES) $(HANDOFF_SPEFS) \
+  $(HANDOFF)/jbs_top.v $(HANDOFF)/jbs_part.v
 
 $(eval $(call top_stamp,$(HANDOFF)/stamps/lef,$(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/handoff.tcl \
   $(TOP_SCRIPTS)/lef_antenna.py))
+$(eval $(call top_stamp,$(HANDOFF)/stamps/netlists,$(TOP_BUILD)/6_final.odb $(TOP_PART_DIR)/final.odb \
+  $(TOP_SCRIPTS)/handoff.tcl))
+$(eval $(call top_stamp,$(HANDOFF)/stamps/parasitics_top,$(TOP_BUILD)/6_final.odb $(TOP_PART_DIR)/final.odb))
+$(eval $(call top_stamp,$(HANDOFF)/stamps/parasitics_part,$(TOP_PART_DIR)/final.odb))
 $(foreach corner,$(TOP_CORNERS),$(eval $(call top_stamp,$(HANDOFF)/stamps/view_$(corner), \
-  $(TOP_BUILD)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_PART_DIR)/jbs_part_$(corner).lib $(TOP_SDC) \
-  $(TOP_SCRIPTS)/handoff.tcl)))
+  $(TOP_BUILD)/6_final.odb $(HANDOFF)/jbs_top_$(corner).spef $(TOP_PART_DIR)/jbs_part_$(corner).lib $(TOP_SDC) \
+  $(TOP_SCRIPTS)/handoff.tcl $(TOP_SCRIPTS)/handoff_liberty.py)))
 
 $(HANDOFF)/jbs_top.lef: $(HANDOFF)/stamps/lef
 	$(TOP_CLEAN_ENV) HANDOFF_CORNER= HANDOFF_DIR=$(abspath $(@D)) HANDOFF_ODB=$(abspath $(TOP_BUILD))/6_final.odb \
@@ -275,19 +281,41 @@ $(HANDOFF)/jbs_top.lef: $(HANDOFF)/stamps/lef
 	$(TOP_CLEAN_ENV) ANTENNA_ODB=$(abspath $(TOP_BUILD))/6_final.odb ANTENNA_LEF=$(abspath $@) \
 	  openroad -python -no_init -exit $(TOP_SCRIPTS)/lef_antenna.py 2>&1 | tee -a $(HANDOFF)/stamps/lef.log
 
+$(HANDOFF)/jbs_top.v $(HANDOFF)/jbs_part.v: $(HANDOFF)/stamps/netlists
+	for level in jbs_top:$(abspath $(TOP_BUILD))/6_final.odb jbs_part:$(abspath $(TOP_PART_DIR))/final.odb; do \
+	  $(TOP_CLEAN_ENV) HANDOFF_CORNER=netlist HANDOFF_DIR=$(abspath $(HANDOFF)) HANDOFF_ODB=$${level#*:} \
+	    HANDOFF_NETLIST=$(abspath $(HANDOFF))/$${level%%:*}.v \
+	    openroad -no_init -exit $(TOP_SCRIPTS)/handoff.tcl 2>&1 | tee $(HANDOFF)/stamps/netlist_$${level%%:*}.log; \
+	  grep -q '^wrote ' $(HANDOFF)/stamps/netlist_$${level%%:*}.log || exit 1; \
+	done
+
+# Sign-off's own extraction at each corner, in folders of their own
+$(HANDOFF)/parasitics_top/done: $(HANDOFF)/stamps/parasitics_top
+	rm -rf $(@D)
+	signoff run signoff/jbs_top.toml -D part=$(TOP_PART_DIR) --only parasitics --out $(@D)
+	touch $@
+
+$(HANDOFF)/parasitics_part/done: $(HANDOFF)/stamps/parasitics_part
+	rm -rf $(@D)
+	signoff run signoff/jbs_part.toml -D build=$(TOP_PART_DIR) --only parasitics --out $(@D)
+	touch $@
+
+$(HANDOFF)/jbs_top_%.spef: $(HANDOFF)/parasitics_top/done
+	cp $(HANDOFF)/parasitics_top/parasitics/$*.spef $@
+
+$(HANDOFF)/jbs_part_%.spef: $(HANDOFF)/parasitics_part/done
+	cp $(HANDOFF)/parasitics_part/parasitics/$*.spef $@
+
 $(HANDOFF)/jbs_top_%.lib: $(HANDOFF)/stamps/view_%
 	$(TOP_CLEAN_ENV) HANDOFF_CORNER=$* HANDOFF_DIR=$(abspath $(@D)) HANDOFF_ODB=$(abspath $(TOP_BUILD))/6_final.odb \
 	  HANDOFF_PART_DIR=$(abspath $(TOP_PART_DIR)) HANDOFF_SDC=$(abspath $(TOP_SDC)) \
-	  HANDOFF_SPEF=$(abspath $(TOP_RESULTS))/6_final.spef \
+	  HANDOFF_SPEF=$(abspath $(HANDOFF))/jbs_top_$*.spef \
 	  openroad -no_init -exit $(TOP_SCRIPTS)/handoff.tcl 2>&1 | tee $(HANDOFF)/stamps/view_$*.log
 	grep -q '^wrote ' $(HANDOFF)/stamps/view_$*.log
+	python3 $(TOP_SCRIPTS)/handoff_liberty.py $@ $(patsubst $*=%,%,$(filter $*=%,$(HANDOFF_VOLTS)))
 
 $(HANDOFF)/jbs_top.gds: $(TOP_BUILD)/6_final.gds
-$(HANDOFF)/jbs_top.v:   $(TOP_BUILD)/6_final.v
-$(HANDOFF)/jbs_top.spef: $(TOP_RESULTS)/6_final.spef
 $(HANDOFF)/jbs_top.sdc: $(TOP_SDC)
-$(HANDOFF)/jbs_part.v:   $(TOP_PART_DIR)/final.v
-$(HANDOFF)/jbs_part.spef: $(TOP_PART_DIR)/final.spef
 $(HANDOFF)/jbs_part.sdc: flow/jbs_part.sdc
 $(HANDOFF_FILES):
 	mkdir -p $(@D)

@@ -98,9 +98,9 @@ proc spef {scope path args} {
   verdict spef/$scope/messages [expr {![llength $others]}] "[llength $others] other messages[first $others]"
 }
 
-spef top $views/jbs_top.spef
+spef top $views/jbs_top_$corner.spef
 foreach cell $parts {
-  spef [get_full_name $cell] $views/jbs_part.spef -path [get_full_name $cell]
+  spef [get_full_name $cell] $views/jbs_part_$corner.spef -path [get_full_name $cell]
 }
 
 # Loads on the net of a driver named as the timer prints it

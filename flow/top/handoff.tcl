@@ -16,6 +16,29 @@ if {$corner eq ""} {
   exit
 }
 
+# Netlists keep the antenna diodes, which the SPEF connects, and leave out
+# only the cells without a signal pin (fill and taps)
+if {$corner eq "netlist"} {
+  read_db $::env(HANDOFF_ODB)
+  set removed {}
+  foreach lib [[ord::get_db] getLibs] {
+    foreach master [$lib getMasters] {
+      set signal 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          set signal 1
+        }
+      }
+      if {!$signal} {
+        lappend removed [$master getName]
+      }
+    }
+  }
+  write_verilog -remove_cells $removed $::env(HANDOFF_NETLIST)
+  puts "wrote $::env(HANDOFF_NETLIST) without [llength $removed] masters that have no signal pin"
+  exit
+}
+
 # The SRAMs have no -40 C view, so their -55 C view serves the fast corner
 set memory [dict get {
   slow_1p08V_125C slow_1p08V_125C

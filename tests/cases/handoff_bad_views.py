@@ -56,7 +56,8 @@ def main():
     shutil.rmtree(arguments.out, ignore_errors=True)
     os.makedirs(views)
     source = os.path.abspath(arguments.views)
-    for name in ("jbs_part.v", "jbs_top.spef", "jbs_part.spef", "jbs_top.sdc", "jbs_part.sdc"):
+    for name in ["jbs_part.v", "jbs_top.sdc", "jbs_part.sdc"] + [f"{level}_{corner}.spef" for level in ("jbs_top", "jbs_part")
+                                                                 for corner in (slow, typical, fast)]:
         os.symlink(os.path.join(source, name), os.path.join(views, name))
     notes = []
 
