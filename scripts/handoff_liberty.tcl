@@ -145,6 +145,10 @@ set pins {}
 set iterator [$cell liberty_port_iterator]
 while {[$iterator has_next]} {
   set port [$iterator next]
+  # supplies are pg_pin, which the netlist does not carry as ports
+  if {[$port is_pwr_gnd]} {
+    continue
+  }
   if {[$port is_bus]} {
     set members [$port member_iterator]
     while {[$members has_next]} {

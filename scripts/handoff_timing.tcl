@@ -191,9 +191,9 @@ foreach {check side} {setup max hold min} {
   }
   report_checks -path_delay $side -format full_clock_expanded -fields {slew cap fanout} -digits 3 > $out/$check.rpt
 
-  # The record tolerance of sign-off for a slack
+  # The record tolerance of sign-off for a slack, 2% of this mode's period
   if {[catch {
-    set tolerance [expr {0.02 * [figure period_ns]}]
+    set tolerance [expr {0.02 * [get_property [get_clocks core_clk] period]}]
     set signed [figure ${check}_slack_${mode}_${corner}_ns]
   } message]} {
     verdict $check 0 "[format %.3f $slack] ns from the views, $message"
