@@ -29,23 +29,42 @@ File                                   Contents
                                        straps and obstructions on every layer
 ``jbs_top_<corner>.lib``               timing view at ``slow_1p08V_125C``, ``typ_1p20V_25C``
                                        and ``fast_1p32V_m40C``, functional mode
-``jbs_top.v``, ``jbs_part.v``          gate-level netlists, in which ``jbs_top.v`` instantiates
-                                       ``jbs_part``
-``jbs_top.spef``, ``jbs_part.spef``    parasitics of each level from OpenRCX
+``jbs_top.v``, ``jbs_part.v``          gate-level netlists with the antenna diodes, in which
+                                       ``jbs_top.v`` instantiates ``jbs_part``
+``<level>_<corner>.spef``              parasitics of each level at each corner, as sign-off
+                                       extracts them
 ``jbs_top.sdc``, ``jbs_part.sdc``      constraints of each level, both modes
 =====================================  ===========================================================
 
 Each timing view is written in a session of its own from the netlist of the
 top, its SPEF and the partition view of the same corner, with the driving
-cell of the SDC removed. The fast view uses the -55 C models of the SRAMs,
+cell of the SDC removed, and gives ``VDD`` and ``VSS`` as supply pins
+(``pg_pin``). The fast view uses the -55 C models of the SRAMs,
 since the kit has no -40 C view of them. The SDC reads ``sdc.tcl`` of the
 sign-off installation for ``at_mean_arrival``, which sets each port delay
 from the mean clock arrival at the registers of the block. Outside that
 installation the procedure must be provided, or the port delays must be set
 from the clock insertion of section 4.
 
-The views describe the frozen design at ``FLOWS`` = 6, as signed off in run
-top-route-6.
+``make handoff-check`` reads each view back with the tool that uses it and
+fails on any mismatch. OpenROAD reads ``jbs_top.lef`` over the kit's
+technology LEF and compares the macro's size with the die, and each pin's
+name, direction and shapes with the database's ports. OpenSTA reads each
+timing view and compares its pins with the ports of ``jbs_top.v`` and its
+arcs with the paths that the netlist has into and out of each port in
+functional mode. KLayout's ``strmcmp`` compares ``jbs_top.gds`` with the
+signed-off layout. OpenSTA also times both netlists flat with their SPEF at
+each corner and ``jbs_top.sdc`` in both modes, and the worst setup and hold
+slack must lie within 2% of the mode's period of the sign-off figures. The
+flat timing includes the paths inside the partitions, which the top's
+sign-off judges through the partition's views, so it reads a lower setup
+slack than sign-off at the slow corner.
+
+Each view leaves something out. The netlists hold no fill or tap cells and
+no supply connections. The timing views cover functional mode only, hold no
+power data and have no arcs on ``scan_en``, ``scan_out`` or the unread
+``tkeep`` bits. The LEF gives no metal area for the block's wiring on its
+pins (section 6).
 
 2. Placement
 ============
