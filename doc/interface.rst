@@ -374,25 +374,24 @@ the scheduler takes the following steps.
    flag of that earlier slot is cleared. That clear has priority over a set
    of the same flag in the same cycle.
 
-The steps of a visit taken up in cycle u take effect in the cycles of the
-following table. A state that the table gives as read in one cycle is read
-as it stands at the start of that cycle, so a write in an earlier cycle is
-seen.
+The steps of a visit taken up in cycle u (the cycle in which the register
+holds R, section 5.1) take effect in the cycles of the following table. A
+state written in cycle t holds its new value from cycle t + 1 on, and a
+state read in a cycle is read as it stands at the start of that cycle.
 
 =====  ===========================================================================
 Cycle  Steps
 =====  ===========================================================================
-u      the aligned flag, ``head``, ``rp``, the crossfade and the decided correction
+u + 1  the aligned flag, ``head``, ``rp``, the crossfade and the decided correction
        are read (steps 1 and 2), and the decided correction is cleared
-u + 1  ``rp`` is written (step 6), an unaligned flow's flag is cleared (step 1)
+u + 2  ``rp`` is written (step 6), an unaligned flow's flag is cleared (step 1)
        and the descriptor word is read
-u + 2  the valid flag of the slot of ``rp`` is read (step 3), the flag of the
+u + 3  the valid flag of the slot of ``rp`` is read (step 3), the flag of the
        slot left behind is cleared (step 6) and the rate loop reads the fill of
        the flow
-u + 4  the coverage interval is written (step 3)
-u + 5  the grant is made (step 5), the decision of the rate loop is written so
-       that take-ups from u + 6 on see it, and the events of the counters are
-       presented
+u + 5  the coverage interval is written (step 3) and the grant is made (step 5)
+u + 6  the decision of the rate loop is written, so that take-ups from u + 6 on
+       see it, and the events of the counters are presented
 =====  ===========================================================================
 
 A later visit of the same flow must therefore be taken up at u + 6 or later
@@ -580,8 +579,8 @@ descriptor word written and read in the same cycle             the read is ignor
 packet for a slot whose flag is set                            dropped, slot taken counted
 valid flag cleared by the scheduler and set by the writer      the clear wins, and the end test of the packet then counts
                                                                it late
-alignment of a flow and a visit of it in flight                visits taken up after the cycle of the alignment see it,
-                                                               and visits taken up in or before it run as unaligned
+alignment of a flow and a visit of it in flight                visits taken up in or after the cycle of the alignment see
+                                                               it, and visits taken up before it run as unaligned
 configuration write meeting traffic on the same flow           samples in the affected stage in that cycle use either
                                                                value
 stream table write meeting a header check in one cycle         the header check uses the old entry
@@ -633,16 +632,17 @@ Every gated bank is written as though its enable were set, with the value at
 its data input in that cycle. For the two banks of per-flow state in the
 scheduler, the value is defined cycle by cycle in the following table. A
 visit taken up in cycle u presents its values from the banks as they stood
-in cycle u, whether it is void or not.
+in cycle u + 1, whether it is void or not. A bank loaded in cycle t holds
+the value from cycle t + 1 on.
 
 ==========================  ===================================================
 Bank of flow f              Value loaded in cycle t
 ==========================  ===================================================
 read pointer ``rp``         the aligned ``rp`` if the writer aligns flow f in
                             cycle t, otherwise the ``rp`` after step 6 of the
-                            visit taken up in cycle t - 1, whatever its flow
+                            visit taken up in cycle t - 2, whatever its flow
 coverage end                the end after step 3 of the visit taken up in cycle
-                            t - 4 where that visit extends the interval,
+                            t - 5 where that visit extends the interval,
                             otherwise the ``rp`` of that visit after step 2,
                             whatever its flow
 ==========================  ===================================================
