@@ -26,6 +26,9 @@ module jbs_tb;
   localparam int SHORT_PACKETS = 2 * DESCS + 8;
   localparam int SHORT_SPAN    = SHORT_PACKETS + 24;
 
+  // the beat of a data packet that a flow's alignment follows
+  localparam int ALIGN_BEAT = 3;
+
   // one bit a flow, p * FLOWS + f
   typedef logic [NFL-1:0] fset_t;
 
@@ -352,6 +355,8 @@ module jbs_tb;
           beats_acc[p]++;
           if (beat[p] == 0)
             header_done(id);
+          if (beat[p] == ALIGN_BEAT && pk_flow[id] >= 0 && align_id[pk_flow[id]] == id)
+            align_hdr[pk_flow[id]] = cyc;
           if (beat[p] == nbeat[p] - 1) begin
             packet_done(id);
             if (pk_flow[id] == FL_CFG) begin
@@ -470,6 +475,9 @@ module jbs_tb;
   int          corr_gap [4];
   int          align_rp [NFL];
   longint      align_cyc[NFL];
+  longint      align_hdr[NFL];
+  longint      align_app[NFL];
+  int          align_id [NFL];
   int          lock_t   [NFL];
   int          locks    [NFL];
   int          n_drop   [NFL];
@@ -504,6 +512,10 @@ module jbs_tb;
       last_corr[fl]  = -1000;
       drop_due[fl]   = -1;
       last_obs_v[fl] = 1'b0;
+      take_last[fl]  = -1000;
+      align_hdr[fl]  = -1;
+      align_id[fl]   = -1;
+      vis_q[fl].delete();
     end
   endfunction
 
@@ -577,6 +589,8 @@ module jbs_tb;
       align_rp[fl]  = tm(pk_start[id] - tfill_m[fl]);
       head[fl]      = tm(pk_start[id]);
       align_cyc[fl] = cyc;
+      align_id[fl]  = id;
+      align_hdr[fl] = -1;
     end
   endfunction
 
@@ -769,18 +783,28 @@ module jbs_tb;
   // tags hold four bits of rotation and the slot
   localparam int TAG_SPAN = 16 * FLOWS;
 
-  // A load that breaks the slot sequence may disturb the samples granted in
-  // the cycle that first shows its tag and in the 8 cycles after.
-  localparam int LOAD_BLIND = 9;
+  // A visit is taken up TAKE_LEAD cycles ahead of its grant, from the value
+  // of the partition's reference-time register. A visit of a flow taken up
+  // less than VOID_GAP cycles after the flow's last visit that was not void
+  // is void.
+  localparam int TAKE_LEAD = 5;
+  localparam int VOID_GAP  = 6;
 
-  // A load that keeps the slot sequence may disturb nothing. Runs that set
-  // load_strict compare every cycle after such a load.
-  bit          load_strict;
+  // cycles after a load in which every output must be compared, at least
+  // the run-on and every flow's first visit from the loaded value
+  localparam int LOAD_SPAN = TAKE_LEAD + 2 * FLOWS;
+
+  longint      load_q[$];
+  longint      jumps[$];
   bit          jump_pend;
   int          jump_to;
   longint      jump_cyc;
   int          jump_step;
-  int          blind_left;
+  int          load_left;
+  int          load_cmp[$];
+  longint      load_cycles;
+  longint      load_checked;
+  longint      void_seen;
   bit          tag_free;
   bit          anc_v;
   longint      anc_cyc;
@@ -796,11 +820,18 @@ module jbs_tb;
   bit          known_c [4];
   logic [31:0] contrib_c[4];
 
-  // samples that a partition may grant inside the disturbed cycles
-  logic [31:0] wset    [4][$];
-  string       wset_gap[4];
-  longint      win_checked;
-  longint      win_cycles;
+  // pin cycles of each flow's visits, negative for a void one
+  longint      take_last[NFL];
+  longint      vis_q    [NFL_Q][$];
+
+  // Alignment latency: every aligning header of a partition must meet one
+  // delay from its last header beat to the take-up of the visit that applies it
+  longint      align_lo [4];
+  longint      align_hi [4];
+  int          aligns   [4];
+
+  // model faults that show a check failing (+model_fault=NAME)
+  string       model_fault;
 
   function automatic void check_quiet(input string phase);
     for (int p = 0; p < 4; p++)
@@ -840,7 +871,47 @@ module jbs_tb;
     return (di > dq) ? di : dq;
   endfunction
 
-  function automatic void flow_visit(input int fl, input int k);
+  // the take-up of the visit on the pins in cycle c
+  function automatic longint take_up(input longint c);
+    return c - (PLAY_EXP + 1 + TAKE_LEAD);
+  endfunction
+
+  // The visit that applied an alignment is the one that played align_rp, n
+  // visits that were not void before the one now. The delay from the last
+  // header beat to its take-up must lie between the flow's visit before it
+  // and that visit, for every alignment of the partition alike. The model
+  // fault "align" counts void visits as well.
+  function automatic void align_delay(input int fl, input int n);
+    int     p;
+    int     i;
+    longint lo;
+    longint hi;
+    p = fl / FLOWS;
+    i = vis_q[fl].size() - 1;
+    while (i >= 0 && n > 0) begin
+      i--;
+      if (i >= 0 && (vis_q[fl][i] > 0 || model_fault == "align"))
+        n--;
+    end
+    if (align_hdr[fl] < 0 || i < 0)
+      return;
+    align_app[fl] = (vis_q[fl][i] < 0) ? -vis_q[fl][i] : vis_q[fl][i];
+    hi = take_up(align_app[fl]) - align_hdr[fl];
+    i--;
+    while (i >= 0 && vis_q[fl][i] < 0 && model_fault != "align")
+      i--;
+    lo = (i >= 0) ? take_up((vis_q[fl][i] < 0) ? -vis_q[fl][i] : vis_q[fl][i]) - align_hdr[fl] + 1 : -(longint'(1) << 40);
+    if (lo > align_lo[p])
+      align_lo[p] = lo;
+    if (hi < align_hi[p])
+      align_hi[p] = hi;
+    aligns[p]++;
+    if (align_lo[p] > align_hi[p])
+      fail($sformatf("flow %0d.%0d applied its alignment %0d to %0d cycles after its header, but the earlier alignments of partition %0d took %0d to %0d",
+                     p, fl % FLOWS, lo, hi, p, align_lo[p], align_hi[p]));
+  endfunction
+
+  function automatic void flow_visit(input int fl, input int k, input bit is_void);
     int          p;
     logic [31:0] obs;
     logic [31:0] plain;
@@ -851,13 +922,17 @@ module jbs_tb;
     int          t;
     int          d;
     bit          splice;
-    bit          blind;
     p = fl / FLOWS;
     obs = (k >= 0) ? out_tdata[k] : 32'h0;
-    blind = blind_left > 0;
     known_c[p]   = 1'b1;
     contrib_c[p] = 32'h0;
     splice = 1'b0;
+
+    // silence under its tag, and no state changes
+    if (is_void) begin
+      known_c[p] = st[fl] != FS_FREE;
+      return;
+    end
     visits[fl]++;
     case (st[fl])
       FS_FREE: known_c[p] = 1'b0;
@@ -869,7 +944,7 @@ module jbs_tb;
             st[fl] = FS_FREE;
             note($sformatf("flow %0d.%0d waits unobserved and is no longer checked", p, fl % FLOWS));
           end
-        end else if (obs != 32'h0 && !blind) begin
+        end else if (obs != 32'h0) begin
           t = -1;
           for (int i = 0; i < 3 * RING; i++)
             if (t < 0 && cov(fl, align_rp[fl] + i))
@@ -891,6 +966,7 @@ module jbs_tb;
             fail($sformatf("flow %0d.%0d plays time 0x%07h %0d cycles after its aligning header, expected %0d to %0d",
                            p, fl % FLOWS, t, int'(cyc - (PLAY_EXP + 1) - align_cyc[fl]),
                            FLOWS * tdiff(t, align_rp[fl]) + 1, FLOWS * tdiff(t, align_rp[fl]) + 40));
+          align_delay(fl, tdiff(t, align_rp[fl]));
           if (d < lock_d_min)
             lock_d_min = d;
           if (d > lock_d_max)
@@ -916,8 +992,7 @@ module jbs_tb;
           xf_kind[fl] = 0;
           vmap[fl].delete();
         end else if (xf_kind[fl] != 0 || visits[fl] == drop_due[fl]) begin
-          // A drop that a test plans is started by the model itself, as the
-          // pins may not show its first steps after a REF_TIME load.
+          // a drop that the test plans starts at the planned visit
           if (xf_kind[fl] == 0) begin
             rp[fl] = tm(rp[fl] + 1);
             xf_kind[fl] = 1;
@@ -949,7 +1024,7 @@ module jbs_tb;
         end else begin
           plain = cov(fl, rp[fl]) ? gain_apply(gain_m[fl], val(fl, rp[fl])) : 32'h0;
           contrib_c[p] = plain;
-          if (k >= 0 && obs != plain && loop_on(p) && !blind) begin
+          if (k >= 0 && obs != plain && loop_on(p)) begin
             yd = cov(fl, rp[fl] + 1) ? gain_apply(gain_m[fl], crossfade(val(fl, rp[fl]), val(fl, rp[fl] + 1), 0)) : 32'h0;
             yi = cov(fl, rp[fl] - 1) ? gain_apply(gain_m[fl], crossfade(val(fl, rp[fl]), val(fl, rp[fl] - 1), 0)) : 32'h0;
             if (probe_on[fl]) begin
@@ -988,12 +1063,7 @@ module jbs_tb;
 
       default: ;
     endcase
-    if (blind)
-      known_c[p] = 1'b0;
-
-    if (k >= 0 && blind) begin
-      last_obs_v[fl] = 1'b0;
-    end else if (k >= 0 && st[fl] == FS_LOCKED) begin
+    if (k >= 0 && st[fl] == FS_LOCKED) begin
       if (last_obs_v[fl] && obs != 32'h0 && last_obs[fl] != 32'h0) begin
         if (splice) begin
           if (step_of(obs, last_obs[fl]) > step_splice[fl])
@@ -1007,95 +1077,6 @@ module jbs_tb;
     end
     if (k >= 0 && cap_on[fl] && obs != 32'h0)
       cap_q[fl].push_back(obs);
-  endfunction
-
-  // Inside the cycles that a load may disturb, a grant of partition p plays
-  // silence or a sample of one of its flows. The RTL's visits of a flow may
-  // then stand up to two samples away from the model's, and while a loop
-  // runs or a splice is under way a grant may fall on any splice step.
-  function automatic void window_set(input int p);
-    int fl;
-    int t;
-    bit fades;
-    wset[p].delete();
-    wset[p].push_back(32'h0);
-    wset_gap[p] = "";
-    if (hold_cnt > 0 || cfg_hold_seq >= 0)
-      wset_gap[p] = "a crossbar or gain write is in flight";
-    for (int f = 0; f < FLOWS; f++) begin
-      /*verilator unroll_disable*/
-      fl = p * FLOWS + f;
-      if (st[fl] == FS_WAIT)
-        fail($sformatf("flow %0d.%0d aligns in the cycles that a REF_TIME load may disturb", p, f));
-      if (st[fl] == FS_FREE && wset_gap[p] == "")
-        wset_gap[p] = $sformatf("flow %0d.%0d is no longer modelled", p, f);
-      if (st[fl] == FS_LOCKED) begin
-        fades = xf_kind[fl] != 0 || drop_due[fl] >= visits[fl] || loop_on(p);
-        for (int d = -2; d <= 2; d++) begin
-          /*verilator unroll_disable*/
-          t = tm(rp[fl] + d);
-          if (cov(fl, t)) begin
-            wset[p].push_back(gain_apply(gain_m[fl], val(fl, t)));
-            if (fades && (!cov(fl, t - 1) || !cov(fl, t + 1)) && wset_gap[p] == "")
-              wset_gap[p] = $sformatf("a splice of flow %0d.%0d at time 0x%07h has a neighbour the model lacks", p, f, t);
-            for (int i = 0; i < 8 && fades; i++) begin
-              /*verilator unroll_disable*/
-              if (cov(fl, t - 1))
-                wset[p].push_back(gain_apply(gain_m[fl], crossfade(val(fl, t - 1), val(fl, t), i)));
-              if (cov(fl, t + 1))
-                wset[p].push_back(gain_apply(gain_m[fl], crossfade(val(fl, t + 1), val(fl, t), i)));
-            end
-          end
-        end
-      end
-    end
-  endfunction
-
-  // output k against every sum of the samples that its partitions may grant
-  function automatic void window_check(input int k, input int s, input logic [7:0] tag);
-    longint sum_i[$];
-    longint sum_q[$];
-    int     n;
-    bit     hit;
-    string  gap;
-    sum_i.push_back(0);
-    sum_q.push_back(0);
-    gap = "";
-    for (int p = 0; p < 4; p++) begin
-      /*verilator unroll_disable*/
-      if (route_m[k][s][p] && gap == "") begin
-        gap = wset_gap[p];
-        n = sum_i.size();
-        if (n * wset[p].size() > 4096)
-          gap = "the crossbar sums too many partitions to list every sum";
-        for (int j = 0; j < n && gap == ""; j++) begin
-          /*verilator unroll_disable*/
-          for (int c = 0; c < wset[p].size(); c++) begin
-            /*verilator unroll_disable*/
-            sum_i.push_back(sum_i[j] + s_i(wset[p][c]));
-            sum_q.push_back(sum_q[j] + s_q(wset[p][c]));
-          end
-        end
-        for (int j = 0; j < n && gap == ""; j++) begin
-          /*verilator unroll_disable*/
-          void'(sum_i.pop_front());
-          void'(sum_q.pop_front());
-        end
-      end
-    end
-    hit = 1'b0;
-    for (int j = 0; j < sum_i.size() && gap == ""; j++) begin
-      /*verilator unroll_disable*/
-      if (out_tdata[k] == iq(sat16(sum_i[j]), sat16(sum_q[j])))
-        hit = 1'b1;
-    end
-    if (gap != "")
-      fail($sformatf("out%0d tag 0x%02h sample 0x%08h in the cycles a REF_TIME load may disturb cannot be judged: %s",
-                     k, tag, out_tdata[k], gap));
-    else if (!hit)
-      fail($sformatf("out%0d tag 0x%02h sample 0x%08h in the cycles a REF_TIME load may disturb is neither silence nor a sample of a flow of its partitions (slot %0d%s)",
-                     k, tag, out_tdata[k], s, summed(k, s)));
-    win_checked++;
   endfunction
 
   // No gate lies on the tag path, so in the RTL the tags run on through a
@@ -1132,16 +1113,65 @@ module jbs_tb;
     return {(n == 1) ? " of flow" : " of flows", names};
   endfunction
 
+  // the tag (linear, 28-bit rotation) that the pins show in cycle at while
+  // the counter runs on, and the value whose load moves it by delta slots
+  function automatic int pin_lag();
+    return PLAY_EXP + lref + 1 + TAKE_LEAD;
+  endfunction
+
+  function automatic longint tag_lin(input longint at);
+    return (ref_now(at - pin_lag()) + TAKE_LEAD) % ((longint'(1) << TIME_BITS) * FLOWS);
+  endfunction
+
+  function automatic longint load_lin(input longint at, input longint delta);
+    longint span;
+    span = (longint'(1) << TIME_BITS) * FLOWS;
+    return ((ref_now(at - pin_lag()) + delta) % span + span) % span;
+  endfunction
+
+  function automatic logic [7:0] tag_byte(input longint lin);
+    return {4'((lin / FLOWS) % 16), 4'(lin % FLOWS)};
+  endfunction
+
+  // The first tag of a load is the loaded value advanced by TAKE_LEAD, so
+  // the counter took the load pin_lag cycles earlier. The run-on cycles
+  // before it were compared with the visits of the old count.
+  function automatic void load_seen(input int lin7);
+    int sum;
+    jump_cyc  = cyc;
+    jump_step = (lin7 - tag_prev - 1 + TAG_SPAN) % TAG_SPAN;
+    jumps.push_back(cyc);
+    anc_lin   = load_q.pop_front();
+    anc_cyc   = cyc - pin_lag();
+    anc_v     = 1'b1;
+    jump_pend = load_q.size() > 0;
+    if (jump_pend)
+      jump_to = int'((load_q[0] + TAKE_LEAD) % TAG_SPAN);
+    sum = 0;
+    foreach (load_cmp[i])
+      sum += load_cmp[i];
+    load_cycles  += load_cmp.size();
+    load_checked += sum;
+    load_left = LOAD_SPAN - load_cmp.size();
+    note($sformatf("tags move %0d slots to %0d/%0d, the counter took the load in cycle %0d",
+                   (jump_step > TAG_SPAN / 2) ? jump_step - TAG_SPAN : jump_step, lin7 / FLOWS, lin7 % FLOWS,
+                   anc_cyc));
+  endfunction
+
   function automatic void observe();
     logic [7:0]  tag;
     int          lin7;
+    int          want;
     int          s;
+    int          fl;
+    int          rs;
+    int          compared;
     longint      now;
     int          play;
     longint      si;
     longint      sq;
     bit          ok;
-    bit          window;
+    bit          is_void;
     logic [31:0] expv;
 
     tag = out_tuser[0];
@@ -1154,25 +1184,28 @@ module jbs_tb;
       fail($sformatf("tag 0x%02h holds a slot beyond the last flow", tag));
     lin7 = int'(tag[7:4]) * FLOWS + int'(tag[3:0]);
 
-    // tag sequence
-    if (tag_v && !tag_free && lin7 != (tag_prev + 1) % TAG_SPAN) begin
-      if (jump_pend && lin7 == jump_to) begin
-        jump_pend  = 1'b0;
-        jump_cyc   = cyc;
-        jump_step  = (lin7 - tag_prev - 1 + TAG_SPAN) % TAG_SPAN;
-        blind_left = (load_strict && jump_step % FLOWS == 0) ? 0 : LOAD_BLIND;
-        note($sformatf("tags move %0d slots to %0d/%0d, %0d cycles may be disturbed",
-                       (jump_step > TAG_SPAN / 2) ? jump_step - TAG_SPAN : jump_step, lin7 / FLOWS, lin7 % FLOWS,
-                       blind_left));
-      end else begin
+    // visit tag from the counter model, or from the sequence until it is anchored
+    if (!tag_free && anc_v) begin
+      want = int'(tag_lin(cyc) % TAG_SPAN);
+      if (lin7 != want && load_q.size() > 0 && lin7 == int'((load_q[0] + TAKE_LEAD) % TAG_SPAN))
+        load_seen(lin7);
+      else if (lin7 != want)
+        fail($sformatf("tag 0x%02h on the pins, expected 0x%02h of the visit taken up in cycle %0d from reference time %0d/%0d%s",
+                       tag, tag_byte(want), take_up(cyc), ref_now(take_up(cyc) - lref) / FLOWS,
+                       ref_now(take_up(cyc) - lref) % FLOWS,
+                       (load_q.size() > 0) ? $sformatf(", or 0x%02h of the first visit of the pending REF_TIME load",
+                                                       tag_byte(load_q[0] + TAKE_LEAD)) : ""));
+    end else if (!tag_free && tag_v && lin7 != (tag_prev + 1) % TAG_SPAN) begin
+      if (load_q.size() > 0 && lin7 == int'((load_q[0] + TAKE_LEAD) % TAG_SPAN))
+        load_seen(lin7);
+      else
         fail($sformatf("tag 0x%02h follows tag %0d/%0d", tag, tag_prev / FLOWS, tag_prev % FLOWS));
-      end
     end
     tag_v    = 1'b1;
     tag_prev = lin7;
 
     // latency against the read reference time
-    if (anc_v) begin
+    if (anc_v && !tag_free) begin
       now  = (anc_lin + (cyc - anc_cyc)) % TAG_SPAN;
       play = int'((now - lin7 + 2 * TAG_SPAN) % TAG_SPAN) - lref - 1;
       if (play < play_min)
@@ -1186,37 +1219,44 @@ module jbs_tb;
 
     // visits of slot s in the four partitions
     s = int'(tag[3:0]);
-    window = blind_left > 0;
-    if (window) begin
-      win_cycles++;
-      for (int p = 0; p < 4; p++)
-        window_set(p);
+    is_void = 1'b0;
+    for (int p = 0; p < 4; p++) begin
+      fl = p * FLOWS + s;
+      if (cyc - take_last[fl] < VOID_GAP) begin
+        is_void = 1'b1;
+        vis_q[fl].push_back(-cyc);
+      end else begin
+        take_last[fl] = cyc;
+        vis_q[fl].push_back(cyc);
+      end
+      if (vis_q[fl].size() > 2 * RING)
+        void'(vis_q[fl].pop_front());
+      flow_visit(fl, observer(p, s), is_void);
     end
-    for (int p = 0; p < 4; p++)
-      flow_visit(p * FLOWS + s, observer(p, s));
-    if (blind_left > 0)
-      blind_left--;
+    if (is_void)
+      void_seen++;
 
     // sums
+    compared = 0;
+    rs = (model_fault == "sum" && load_left > 0) ? (s + 1) % FLOWS : s;
     for (int k = 0; k < 4; k++) begin
       si = 0;
       sq = 0;
       ok = 1'b1;
       for (int p = 0; p < 4; p++)
-        if (route_m[k][s][p]) begin
+        if (route_m[k][rs][p]) begin
           if (!known_c[p])
             ok = 1'b0;
           si += s_i(contrib_c[p]);
           sq += s_q(contrib_c[p]);
         end
       expv = iq(sat16(si), sat16(sq));
-      if (window) begin
-        window_check(k, s, tag);
-      end else if (ok && hold_cnt == 0 && cfg_hold_seq < 0) begin
+      if (ok && hold_cnt == 0 && cfg_hold_seq < 0) begin
         checked++;
+        compared++;
         if (out_tdata[k] != expv)
-          fail($sformatf("out%0d tag 0x%02h sample 0x%08h%s, expected 0x%08h", k, tag, out_tdata[k], summed(k, s),
-                         expv));
+          fail($sformatf("out%0d tag 0x%02h sample 0x%08h%s%s, expected 0x%08h", k, tag, out_tdata[k], summed(k, s),
+                         is_void ? " (void visit)" : "", expv));
       end else begin
         unchecked++;
       end
@@ -1225,6 +1265,16 @@ module jbs_tb;
     end
     if (eg_on)
       eg_cycles++;
+
+    // outputs compared around each load
+    if (load_left > 0) begin
+      load_left--;
+      load_cycles++;
+      load_checked += compared;
+    end
+    load_cmp.push_back(compared);
+    if (load_cmp.size() > TAKE_LEAD)
+      void'(load_cmp.pop_front());
   endfunction
 
   always @(posedge clk) begin : outputs
@@ -1232,7 +1282,10 @@ module jbs_tb;
       if (rst_age != 0) begin
         tag_v = 1'b0;
         anc_v = 1'b0;
-        blind_left = 0;
+        load_q.delete();
+        jump_pend = 1'b0;
+        load_left = 0;
+        load_cmp.delete();
         flows_reset();
         status_reset();
       end
@@ -1308,9 +1361,9 @@ module jbs_tb;
         cmd_hold = 1'b1;
       end
       if (a == A_REF_TIME) begin
+        load_q.push_back(longint'(d[31:4]) * FLOWS + ((d[3:0] >= FLOWS) ? 0 : d[3:0]));
+        jump_to   = int'((load_q[0] + TAKE_LEAD) % TAG_SPAN);
         jump_pend = 1'b1;
-        jump_to   = int'(d[7:4]) * FLOWS + ((d[3:0] >= FLOWS) ? 0 : int'(d[3:0]));
-        anc_v     = 1'b0;
       end
     end else begin
       p   = a[14:13];
@@ -1523,13 +1576,20 @@ module jbs_tb;
     reg_read(A_REF_TIME, d, c);
     if (d[3:0] >= FLOWS)
       fail($sformatf("REF_TIME reads 0x%08h, slot beyond the last flow", d));
+
+    // the counter model follows every load from the cycle its tags showed
+    if (anc_v && load_q.size() == 0 && longint'(d[31:4]) * FLOWS + d[3:0] != ref_now(c))
+      fail($sformatf("REF_TIME reads rotation 0x%07h slot %0d, the counter model holds rotation 0x%07h slot %0d",
+                     d[31:4], d[3:0], ref_now(c) / FLOWS, ref_now(c) % FLOWS));
     anc_lin = ((longint'(d[31:4]) * FLOWS) + d[3:0]);
     anc_cyc = c;
     anc_v   = 1'b1;
   endtask
 
   function automatic longint ref_now(input longint c);
-    return (anc_lin + (c - anc_cyc)) % ((longint'(1) << TIME_BITS) * FLOWS);
+    longint span;
+    span = (longint'(1) << TIME_BITS) * FLOWS;
+    return ((anc_lin + (c - anc_cyc)) % span + span) % span;
   endfunction
 
   // ==========================================================================
@@ -1555,6 +1615,7 @@ module jbs_tb;
       under_slack[fl] = 0;
     end
     jump_pend = 1'b0;
+    load_q.delete();
     read_drops_exp = 0;
     rd_missing = 0;
     repeat (n - 1) @(posedge clk);
@@ -1563,6 +1624,9 @@ module jbs_tb;
   endtask
 
   task automatic boot();
+    load_cycles  = 0;
+    load_checked = 0;
+    void_seen    = 0;
     reset_dut(8);
     wait_cycles(6);
     anchor();
@@ -1739,20 +1803,21 @@ module jbs_tb;
     ck_run(label);
   endtask
 
-  // every output judged in every cycle that the run's loads may disturb
-  task automatic check_window(input int loads);
-    if (win_cycles < LOAD_BLIND * loads || win_checked != 4 * win_cycles)
-      fail($sformatf("%0d outputs judged in %0d disturbed cycles, expected 4 in each of at least %0d", win_checked,
-                     win_cycles, LOAD_BLIND * loads));
-    note($sformatf("check disturbed cycles: %0d outputs in %0d cycles are silence or a sample of their partitions",
-                   win_checked, win_cycles));
+  // every output compared with the model in the LOAD_SPAN cycles of each load
+  task automatic check_loads(input int loads);
+    if (load_cycles < LOAD_SPAN * loads || load_checked != 4 * load_cycles)
+      fail($sformatf("%0d outputs compared in %0d cycles around the loads, expected 4 in each of at least %0d",
+                     load_checked, load_cycles, LOAD_SPAN * loads));
+    if (load_q.size() > 0)
+      fail($sformatf("%0d REF_TIME loads never reached the tags", load_q.size()));
+    note($sformatf("check loads: %0d outputs in %0d cycles around %0d loads equal the model, %0d visits void",
+                   load_checked, load_cycles, loads, void_seen));
   endtask
 
   task automatic check_samples(input longint least);
     if (checked < least)
       fail($sformatf("only %0d output samples checked, at least %0d needed", checked, least));
-    note($sformatf("check outputs: %0d samples equal the model, %0d in disturbed cycles are silence or a sample of their partitions, %0d not compared",
-                   checked, win_checked, unchecked));
+    note($sformatf("check outputs: %0d samples equal the model, %0d not compared", checked, unchecked));
   endtask
 
   function automatic void bench_init();
@@ -1797,8 +1862,10 @@ module jbs_tb;
     tag_v       = 1'b0;
     tag_free    = 1'b0;
     jump_pend   = 1'b0;
-    load_strict = 1'b0;
-    blind_left  = 0;
+    load_left   = 0;
+    load_cycles = 0;
+    load_checked = 0;
+    void_seen   = 0;
     anc_v       = 1'b0;
     lref        = REF_LATENCY;
     play_min    = 1 << 30;
@@ -1807,8 +1874,6 @@ module jbs_tb;
     eg_cycles   = 0;
     checked     = 0;
     unchecked   = 0;
-    win_checked = 0;
-    win_cycles  = 0;
     read_drops_exp = 0;
     scan_phase  = 1'b0;
     scan_shift  = 1'b0;
@@ -1817,7 +1882,10 @@ module jbs_tb;
     scan_left   = 0;
     for (int k = 0; k < 4; k++) begin
       /*verilator unroll_disable*/
-      eg_count[k] = 0;
+      eg_count[k]  = 0;
+      align_lo[k]  = -(longint'(1) << 40);
+      align_hi[k]  = longint'(1) << 40;
+      aligns[k]    = 0;
     end
     shadow_reset();
     flows_reset();
@@ -2060,9 +2128,9 @@ module jbs_tb;
                      anc_lin / FLOWS, anc_lin % FLOWS));
   endtask
 
-  // The reference time is loaded before traffic starts, as a load that
-  // breaks the slot sequence may disturb playout for 8 cycles. The last
-  // two phases load it again while flows play.
+  // The reference time is loaded twice before traffic starts, the second
+  // time so that the counter wraps while every flow plays. The last three
+  // phases load it while flows play or align.
   task automatic t_refwrap();
     longint c0;
     logic [31:0] d;
@@ -2170,11 +2238,12 @@ module jbs_tb;
   // Flow 0 of partitions 1 to 3 plays about 30 samples above a loop target
   // of LOAD_TARGET. With LOOP bit 8 at 0 and KP at 15 the accumulator
   // saturates, and KP then drops to 0, so that it gains less than 50 a visit.
-  // One packet loads REF_TIME one slot ahead of the counter, which makes one
-  // visit interval of every flow odd (5 or 11 cycles), and sets bit 8 a few
-  // visits later. After the first drop the accumulator sits 1 below 2^24, so
-  // any loss across the load larger than 8 visits' gain delays the second
-  // drop. The packet's landing time is measured first, before the flows start.
+  // One packet loads REF_TIME one slot ahead of the counter, which passes
+  // over one take-up (at FLOWS = 6 the next take-up of every other flow is
+  // then void), and sets bit 8 a few visits later. After the first drop the
+  // accumulator sits 1 below 2^24, so any loss across the load larger than
+  // 8 visits' gain delays the second drop. The packet's landing time is
+  // measured first, before the flows start.
   task automatic loop_across_load();
     longint c0;
     longint due;
@@ -2226,8 +2295,8 @@ module jbs_tb;
 
     // one slot skipped, then bit 8
     due = cyc + 16;
-    lin = ref_now(due + land - (PLAY_EXP + lref + 1)) + 1;
-    timed_load(lin % ((longint'(1) << TIME_BITS) * FLOWS), 32'h000, 32'h100, due);
+    lin = load_lin(due + land, 1);
+    timed_load(lin, 32'h000, 32'h100, due);
     if (jump_step != 1)
       fail($sformatf("the timed REF_TIME load skipped %0d slots, planned 1", jump_step));
     fill_watch(used, FLOWS * 40, least);
@@ -2283,13 +2352,14 @@ module jbs_tb;
   // Flow 2.0 plays about 80 samples above a loop target of JUMP_TARGET with
   // KP at 15, so that its rate stays at the limit and it drops exactly every
   // JUMP_EVERY visits. The plan below counts from the cycle x in which a drop
-  // shows on the pins: the visit that started it took up its flow at x - 15,
+  // shows on the pins: the visit that started it was taken up at x - 16,
   // and the visit that decides the next drop comes 15 visits later. One load
   // skips slot 4 half-way between two drops, while flow 0.2 plays with its
   // loop off, and a later one repeats slot FLOWS - 4 right after a deciding
-  // visit, so that the visits of flow 0 come one cycle early and then one
-  // cycle late. Both slots leave flows 0 to 2 their own visits and tags. The
-  // drop must still start at the flow's next visit, and flow 0.2 must make no
+  // visit. The skip brings the next take-up of flow 0 one cycle early, which
+  // makes it void at FLOWS = 6, and the repeat makes a void take-up of slot
+  // FLOWS - 4 and brings flow 0 one cycle late. The drop must still start at
+  // the flow's next visit that is not void, and flow 0.2 must make no
   // correction.
   task automatic loop_across_jumps();
     localparam int FL_LOOP = 2 * FLOWS;
@@ -2338,10 +2408,9 @@ module jbs_tb;
       due += FLOWS;
     if (due > x + 11 * FLOWS + 4 - land)
       fail($sformatf("landing time %0d cycles leaves no room to skip a slot between two drops", land));
-    lin = ref_now(due + land - (PLAY_EXP + lref + 1)) + 1;
-    if ((lin - 1) % FLOWS != 4)
-      fail($sformatf("the planned load skips slot %0d, not slot 4", (lin - 1) % FLOWS));
-    timed_load(lin % ((longint'(1) << TIME_BITS) * FLOWS), 32'h10F, 32'h10F, due);
+    if (tag_lin(due + land) % FLOWS != 4)
+      fail($sformatf("the planned load skips slot %0d, not slot 4", tag_lin(due + land) % FLOWS));
+    timed_load(load_lin(due + land, 1), 32'h10F, 32'h10F, due);
     if (jump_step != 1)
       fail($sformatf("the REF_TIME load skipped %0d slots, planned 1", jump_step));
     wait_state(fl_bit(0, FL_OFF), FS_SILENT, 600, "drained");
@@ -2351,10 +2420,10 @@ module jbs_tb;
     due = x + 15 * FLOWS - 3 - land;
     while (due < cyc + 2)
       due += FLOWS * JUMP_EVERY;
-    lin = ref_now(due + land - (PLAY_EXP + lref + 1)) - 1;
-    if (lin % FLOWS != FLOWS - 4)
-      fail($sformatf("the planned load repeats slot %0d, not slot %0d", lin % FLOWS, FLOWS - 4));
-    timed_load(lin % ((longint'(1) << TIME_BITS) * FLOWS), 32'h10F, 32'h10F, due);
+    if ((tag_lin(due + land) + FLOWS - 1) % FLOWS != FLOWS - 4)
+      fail($sformatf("the planned load repeats slot %0d, not slot %0d", (tag_lin(due + land) + FLOWS - 1) % FLOWS,
+                     FLOWS - 4));
+    timed_load(load_lin(due + land, -1), 32'h10F, 32'h10F, due);
     if (jump_step != TAG_SPAN - 1)
       fail($sformatf("the REF_TIME load moved the tags by %0d slots, planned a repeat", jump_step + 1));
     wait_drop(FL_LOOP, x);
@@ -2380,26 +2449,29 @@ module jbs_tb;
 
   // Flow 2.0 waits unaligned with KP at 15 and LOOP bit 8 at 0 for more than
   // 32 visits, so that an accumulator that summed at them would now be
-  // saturated. One packet then sets bit 8 and loads REF_TIME twice, five
-  // cycles apart, each time skipping slot 4, so that three visits of the flow
-  // come 5 cycles apart. Ignored commands set the spacing, as commands run
-  // one a cycle. An aligning header is timed so that the first of the three
-  // visits is still unaligned and the second one is the flow's first, and
-  // the flow must then wait its target without a correction. The header's
-  // lead ALIGN_LAG sits in the middle of the five cycles that meet this.
+  // saturated. One packet then sets bit 8 and loads REF_TIME twice, each
+  // time skipping FLOWS - 5 slots where the tags would show slot 5, so that
+  // the flow's next take-up follows its last visit by 5 cycles and is void.
+  // Ignored commands set the spacing, as commands run one a cycle. The
+  // aligning header is timed by the partition's alignment delay so that the
+  // alignment lands just before the first void visit, which must leave it to
+  // the next visit. The second void visit falls while the flow waits its
+  // target, which it must do without a correction.
   localparam int ALIGN_TARGET = 40;
-  localparam int ALIGN_LAG    = 7;
+  localparam int ALIGN_FIRST  = 6;
 
   task automatic align_across_jumps();
     localparam int FL_LOOP = 2 * FLOWS;
     longint due;
     longint land;
-    longint first;
+    longint at;
     longint lin;
-    longint start_lin;
-    longint start_cyc;
+    longint hdr;
+    int     seen;
     int     id;
     watchdog = cyc + 4000;
+    if (aligns[2] == 0 || align_hi[2] - align_lo[2] > 3)
+      fail($sformatf("the alignment delay of partition 2 is known only as %0d to %0d cycles", align_lo[2], align_hi[2]));
     boot();
     flow_stats_reset();
     streams(2, 16'h0001);
@@ -2414,47 +2486,53 @@ module jbs_tb;
     land = jump_cyc - due;
     wait_cycles(FLOWS * 40);
 
-    // the first load falls in the cycle that takes up the flow's visit
+    // the first load's tag shows where slot 5 would have
     due = cyc + 16;
-    first = due + land - (PLAY_EXP + lref + 1) + 6;
-    while (ref_now(first) % FLOWS != 4) begin
+    at = due + land + ALIGN_FIRST;
+    while (tag_lin(at) % FLOWS != 5) begin
       due++;
-      first++;
+      at++;
     end
-    lin = ref_now(first) + 1;
-    start_lin = ref_now(cyc);
-    start_cyc = cyc;
+    lin = load_lin(at, FLOWS - 5);
     cmd_write(a_part(2, R_LOOP), 32'h10F);
-    for (int i = 1; i < 6 + FLOWS; i++) begin
+    for (int i = 1; i <= ALIGN_FIRST + FLOWS + 5; i++) begin
       /*verilator unroll_disable*/
-      if (i == 6 || i == 6 + FLOWS - 1) begin
+      if (i == ALIGN_FIRST) begin
         cmd_write(A_REF_TIME, {28'(lin / FLOWS), 4'(lin % FLOWS)});
-        lin = (lin + FLOWS) % ((longint'(1) << TIME_BITS) * FLOWS);
+      end else if (i == ALIGN_FIRST + FLOWS + 5) begin
+        lin = (lin + 2 * FLOWS) % ((longint'(1) << TIME_BITS) * FLOWS);
+        cmd_write(A_REF_TIME, {28'(lin / FLOWS), 4'(lin % FLOWS)});
       end else begin
         cmd_buf.push_back({2'b00, 30'(rnd())});
         cmd_buf.push_back(rnd());
       end
     end
-    tag_free = 1'b1;
+    seen = jumps.size();
     void'(cfg_flush(1'b0, due));
-    id = data_packet(2, 0, 64'd20_000_000, 16, fl_seed[FL_LOOP], PO_ACCEPT, first + 1 - ALIGN_LAG);
+
+    // alignment 2 cycles into the 5 between the flow's last visit and the void one
+    hdr = take_up(at - 5) + 2 - (align_lo[2] + align_hi[2]) / 2;
+    id = data_packet(2, 0, 64'd20_000_000, 16, fl_seed[FL_LOOP], PO_ACCEPT, hdr - (ALIGN_BEAT + 1));
     send_at(id);
     cfg_wait();
     cmd_write(a_part(2, R_LOOP), 32'h008);
     cfg_apply();
     wait_cycles(16);
-    jump_pend = 1'b0;
-    tag_v     = 1'b0;
-    tag_free  = 1'b0;
     anchor(1'b0);
-    if ((anc_lin - start_lin - (anc_cyc - start_cyc)) % TAG_SPAN != 2)
-      fail($sformatf("the two REF_TIME loads moved the counter by %0d slots, planned 2",
-                     (anc_lin - start_lin - (anc_cyc - start_cyc)) % TAG_SPAN));
-    note($sformatf("check alignment across two loads: header taken %0d cycles ahead of the first load",
-                   first - pk_hcyc[id]));
+    if (jumps.size() != seen + 2 || jumps[seen] != at || jumps[seen + 1] != at + FLOWS + 5)
+      fail($sformatf("the two REF_TIME loads showed on the pins at cycles %0d and %0d, planned %0d and %0d",
+                     (jumps.size() > seen) ? jumps[seen] : -1, (jumps.size() > seen + 1) ? jumps[seen + 1] : -1, at,
+                     at + FLOWS + 5));
+    if (align_hdr[FL_LOOP] != hdr)
+      fail($sformatf("the aligning header's last beat was taken at cycle %0d, planned %0d", align_hdr[FL_LOOP], hdr));
+    note($sformatf("check alignment across two loads: last header beat %0d cycles before the void visit's take-up",
+                   take_up(at) - hdr));
 
     wait_all_sent();
     wait_state(fl_bit(2, 0), FS_LOCKED, 600, "playing");
+    if (align_app[FL_LOOP] != at + FLOWS)
+      fail($sformatf("flow 2.0 was aligned by its visit on the pins at cycle %0d, planned %0d", align_app[FL_LOOP],
+                     at + FLOWS));
     wait_state(fl_bit(2, 0), FS_SILENT, 600, "drained");
     wait_cycles(16);
     check_counters("alignment counters", fl_bit(2, 0));
@@ -2482,10 +2560,11 @@ module jbs_tb;
   endtask
 
   // Every flow plays with its loop off, and one load skips slot SKIP_SLOT
-  // in the middle of the streams. Only the cycles that the load may disturb
-  // go unchecked against the visit model, and every later sample must
-  // follow it. The load waits for a gap on port 0, as a data packet there
-  // would hold it back and move it off its slot.
+  // in the middle of the streams. At FLOWS = 6 the next take-up of every
+  // other flow is then void, at 8 and 10 only flow SKIP_SLOT loses its
+  // visit, and every sample is compared with the visit model. The load
+  // waits for a gap on port 0, as a data packet there would hold it back
+  // and move it off its slot.
   task automatic t_refload_skip();
     longint c0;
     longint due;
@@ -2525,7 +2604,7 @@ module jbs_tb;
         fail($sformatf("flow %0d.%0d started %0d times, expected once", fl / FLOWS, fl % FLOWS, locks[fl]));
     end
     check_counters("skip counters", '1);
-    check_window(2);
+    check_loads(2);
     check_samples(5000);
   endtask
 
@@ -2542,14 +2621,14 @@ module jbs_tb;
   localparam int LIMIT_LEAST   = JUMP_TARGET + 35 + MIN_SAMPLES;
 
   // Two loads then skip FLOWS - 5 slots from slot 4 on, next to a visit
-  // that decides a drop, so that one visit interval of the flow is 5
-  // cycles. The first load cuts the interval that follows the deciding
-  // visit and the second the interval that ends at it. Either way the drop
-  // must start at the flow's visit after the deciding one. That visit falls
-  // in the cycles the load may disturb, so the model starts the drop itself
-  // and the pins are compared from a later step on. The deciding visit shows
-  // on the pins 15 rotations after a drop. Any first skipped slot from 1 to
-  // 5 meets the same case, which leaves load_shift room to move the load.
+  // that decides a drop, so that the flow's next take-up follows its last
+  // visit by 5 cycles and is void. The first load voids the take-up after
+  // the deciding visit, the second the take-up that the deciding visit
+  // would have been. Either way the drop must start at the flow's visit
+  // after the deciding one, not counting the void one, and the model starts
+  // it there. The deciding visit shows on the pins 15 rotations after a
+  // drop. Any first skipped slot from 1 to 5 meets the same case, which
+  // leaves load_shift room to move the load.
   localparam int LOST_SKIP    = FLOWS - 5;
   localparam int LOST_BASE[2] = '{(JUMP_EVERY - 1) * FLOWS, (JUMP_EVERY - 2) * FLOWS};
 
@@ -2614,15 +2693,14 @@ module jbs_tb;
                        tdiff(head[FL_LOOP], rp[FL_LOOP]), LIMIT_LEAST));
       planned = last_corr[FL_LOOP] + JUMP_EVERY;
       due = x + LOST_BASE[n] + slot - land;
-      lin = ref_now(due + land - (PLAY_EXP + lref + 1));
-      if (lin % FLOWS != slot)
-        fail($sformatf("the planned load skips from slot %0d, not slot %0d", lin % FLOWS, slot));
-      lin += LOST_SKIP;
+      if (tag_lin(due + land) % FLOWS != slot)
+        fail($sformatf("the planned load skips from slot %0d, not slot %0d", tag_lin(due + land) % FLOWS, slot));
+      lin = load_lin(due + land, LOST_SKIP);
       drop_due[FL_LOOP] = planned;
       side = (n == 0) ? "after" : "before";
       note($sformatf("REF_TIME load due at cycle %0d skips %0d slots from slot %0d %s the deciding visit, drop of flow 2.0 planned at its visit %0d",
                      due, LOST_SKIP, slot, side, planned));
-      timed_load(lin % ((longint'(1) << TIME_BITS) * FLOWS), 32'h10F, 32'h10F, due);
+      timed_load(lin, 32'h10F, 32'h10F, due);
       if (jump_step != LOST_SKIP)
         fail($sformatf("the REF_TIME load skipped %0d slots, planned %0d", jump_step, LOST_SKIP));
       wait_drop(FL_LOOP, x);
@@ -2644,7 +2722,7 @@ module jbs_tb;
     wait_state(fl_bit(2, 0), FS_SILENT, 2000, "drained");
     wait_cycles(16);
     check_counters("lost counters", fl_bit(2, 0));
-    check_window(3);
+    check_loads(3);
   endtask
 
   // ==========================================================================
@@ -2670,12 +2748,10 @@ module jbs_tb;
   // one load whose first tag reaches the pins in cycle at, delta slots away
   // from the tag that the counter would have shown there
   task automatic shift_tags(input longint land, input longint at, input int delta);
-    longint span;
     longint lin;
     int     step;
     int     seen;
-    span = (longint'(1) << TIME_BITS) * FLOWS;
-    lin  = (ref_now(at - (PLAY_EXP + lref + 1)) + delta + span) % span;
+    lin  = load_lin(at, delta);
     step = (delta % TAG_SPAN + TAG_SPAN) % TAG_SPAN;
     if (at - land < cyc + 2)
       fail($sformatf("REF_TIME load for cycle %0d planned too late", at));
@@ -2693,7 +2769,7 @@ module jbs_tb;
   function automatic longint load_point(input longint from, input longint land, input int slot_at);
     longint at;
     at = from;
-    while (ref_now(at - (PLAY_EXP + lref + 1)) % FLOWS != slot_at || !port0_free(at - land)) begin
+    while (tag_lin(at) % FLOWS != slot_at || !port0_free(at - land)) begin
       at++;
       if (at > from + 64 * FLOWS)
         return -1;
@@ -2759,14 +2835,15 @@ module jbs_tb;
         fail($sformatf("flow %0d.%0d started %0d times, expected once", fl / FLOWS, fl % FLOWS, locks[fl]));
     end
     check_counters(label, '1);
-    check_window(loads);
+    check_loads(loads);
     check_samples(8000);
   endtask
 
   // Three loads move the reference back while every flow plays: by one slot
   // in the middle of a rotation, by three slots across a rotation boundary,
-  // and by one slot across a boundary. Each repeated slot gives its flows one
-  // more visit, and only the cycles that a load may disturb go unchecked.
+  // and by one slot across a boundary. The repeated take-ups follow their
+  // flows' last visits by less than 6 cycles, so they are void and play
+  // silence under their tags, and every sample is compared with the model.
   task automatic t_refload_repeat();
     longint land;
     shift_start(land);
@@ -2781,12 +2858,12 @@ module jbs_tb;
   // Four loads move the reference forward or by whole rotations: two slots
   // skipped, FLOWS - 1 slots skipped (which repeats the last slot with the
   // rotation one ahead), three rotations ahead with the slot sequence whole,
-  // and two rotations and two slots back. The load that keeps the slot
-  // sequence may disturb no cycle at all.
+  // and two rotations and two slots back. Where FLOWS less the slots skipped
+  // is below 6 the take-ups that follow are void. The load that keeps the
+  // slot sequence moves only the tags' rotation.
   task automatic t_refload_multi();
     longint land;
     shift_start(land);
-    load_strict = 1'b1;
     load_shift(land, 3, 2, "skips slots 3 and 4");
     wait_cycles(FLOWS * 24);
     load_shift(land, 0, LAST, $sformatf("skips %0d slots, so slot %0d comes again in the next rotation", LAST, LAST));
@@ -2808,13 +2885,12 @@ module jbs_tb;
   // visit interval that ends at the deciding visit is FLOWS + 1 cycles. The
   // second repeats slot 0 at the visit before it, so that the deciding visit
   // follows one cycle later, and the third repeats slot 0 at the deciding
-  // visit, so that the drop is due one cycle after it. Every drop must start
-  // JUMP_EVERY visits after the last one, visits counted as the tags show
-  // them. The model starts each planned drop itself, and the pins are
-  // compared from the first step outside the disturbed cycles. The first
-  // load meets its case from slot 2 to slot FLOWS - 1 of the tags, and the
-  // other two only at slot 1, so load_shift moves those to a later drop
-  // period.
+  // visit, so that the drop is due one cycle after it. The repeated take-ups
+  // are void, so every drop must start JUMP_EVERY visits after the last one,
+  // void visits not counted, and the model starts each planned drop there.
+  // The first load meets its case from slot 2 to slot FLOWS - 1 of the tags,
+  // and the other two only at slot 1, so load_shift moves those to a later
+  // drop period.
   localparam int HELD_BASE[3]  = '{(JUMP_EVERY - 2) * FLOWS, (JUMP_EVERY - 2) * FLOWS, (JUMP_EVERY - 1) * FLOWS};
   localparam int HELD_FIRST[3] = '{FLOWS / 2 + 1, 1, 1};
   localparam int HELD_LO[3]    = '{2, 1, 1};
@@ -2871,9 +2947,9 @@ module jbs_tb;
              (n == 1) ? "repeats slot 0 at the visit before the deciding one" : "repeats slot 0 at the deciding visit";
       note($sformatf("REF_TIME load %0d cycles after a drop %s, drop of flow 2.0 planned at its visit %0d",
                      HELD_BASE[n] + slot, what, planned));
-      if (ref_now(x + HELD_BASE[n] + slot - (PLAY_EXP + lref + 1)) % FLOWS != slot)
-        fail($sformatf("the planned load falls at slot %0d, not slot %0d",
-                       ref_now(x + HELD_BASE[n] + slot - (PLAY_EXP + lref + 1)) % FLOWS, slot));
+      if (tag_lin(x + HELD_BASE[n] + slot) % FLOWS != slot)
+        fail($sformatf("the planned load falls at slot %0d, not slot %0d", tag_lin(x + HELD_BASE[n] + slot) % FLOWS,
+                       slot));
       n0 = n_drop[FL_LOOP];
       shift_tags(land, x + HELD_BASE[n] + slot, -1);
       t0 = cyc;
@@ -2887,10 +2963,6 @@ module jbs_tb;
       x = corr_cyc[FL_LOOP];
       if (last_corr[FL_LOOP] != planned)
         fail($sformatf("flow 2.0 dropped at its visit %0d, planned %0d", last_corr[FL_LOOP], planned));
-
-      // the drop's second step lies outside the disturbed cycles
-      while (visits[FL_LOOP] < planned + 2)
-        @(posedge clk);
     end
     wait_drop(FL_LOOP, x);
 
@@ -2909,7 +2981,7 @@ module jbs_tb;
     wait_state(fl_bit(2, 0), FS_SILENT, 2000, "drained");
     wait_cycles(16);
     check_counters("held counters", fl_bit(2, 0));
-    check_window(4);
+    check_loads(4);
   endtask
 
   // ==========================================================================
@@ -4381,6 +4453,7 @@ module jbs_tb;
       under_slack[fl] = 0;
     end
     jump_pend = 1'b0;
+    load_q.delete();
     read_drops_exp = 0;
     @(posedge clk);
     ck_eq(A_ID, 'hFFFF_FFFF, ID_VALUE, "ID");
@@ -4847,6 +4920,10 @@ module jbs_tb;
       return;
     if (lock_d_min <= lock_d_max)
       note($sformatf("flows started %0d to %0d cycles after the aligning header's target", lock_d_min, lock_d_max));
+    for (int p = 0; p < 4; p++)
+      if (aligns[p] > 0)
+        note($sformatf("partition %0d: %0d alignments, each applied by the visit taken up %0d to %0d cycles after the last header beat",
+                       p, aligns[p], align_lo[p], align_hi[p]));
     $display("BENCH PASS");
     $finish;
   endfunction
@@ -4860,6 +4937,8 @@ module jbs_tb;
     void'($value$plusargs("seed=%d", seed));
     load_delay = 0;
     void'($value$plusargs("load_shift=%d", load_delay));
+    model_fault = "";
+    void'($value$plusargs("model_fault=%s", model_fault));
     trace = $test$plusargs("trace");
     period_ns = 8.7;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -4872,6 +4951,10 @@ module jbs_tb;
     if (!(test_name inside {"workload", "burst", "odd", "refwrap", "cfgnext", "restart", "statstall", "dup", "second", "reset_mid", "reset_min", "format",
                          "refload_skip", "refload_lost", "refload_repeat", "refload_multi", "refload_held"}))
       fail($sformatf("unknown test %s", test_name));
+    if (!(model_fault inside {"", "sum", "align"}))
+      fail($sformatf("unknown model fault %s", model_fault));
+    if (model_fault != "")
+      note($sformatf("model fault %s: the bench's model is wrong on purpose", model_fault));
     bench_ready = 1'b1;
   end
 
