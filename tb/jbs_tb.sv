@@ -2564,7 +2564,8 @@ module jbs_tb;
   // other flow is then void, at 8 and 10 only flow SKIP_SLOT loses its
   // visit, and every sample is compared with the visit model. The load
   // waits for a gap on port 0, as a data packet there would hold it back
-  // and move it off its slot.
+  // and move it off its slot. Two more phases sum partitions across loads
+  // and align flows around one.
   task automatic t_refload_skip();
     longint c0;
     longint due;
@@ -2606,6 +2607,174 @@ module jbs_tb;
     check_counters("skip counters", '1);
     check_loads(2);
     check_samples(5000);
+    sums_across_loads();
+    align_around_load();
+    check_samples(12000);
+  endtask
+
+  // ==========================================================================
+  // Sums of partitions across loads
+  // ==========================================================================
+
+  localparam int SUM_PACKETS = 14;
+
+  // slot masks of several partitions, different in every pair of neighbouring slots
+  function automatic logic [3:0] sum_mask(input int k, input int s);
+    return 4'((k + 3 * s) % 15 + 1);
+  endfunction
+
+  // Every flow plays with its loop off, and each output sums the partitions
+  // that its slot's mask names. One load skips FLOWS - 5 slots, which makes
+  // five void visits in every partition, and one repeats a slot. The sums
+  // of the run-on cycles, of the void visits and of every later visit must
+  // follow the visits' own slots and tags.
+  task automatic sums_across_loads();
+    longint c0;
+    longint due;
+    longint land;
+    watchdog = cyc + 8000 + FLOWS * 32 * SUM_PACKETS;
+    boot();
+    flow_stats_reset();
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      streams(p, EVERY);
+      cmd_write(a_part(p, R_LOOP), 32'h000);
+    end
+    routes_own();
+    cfg_apply();
+
+    // landing time
+    due = cyc + 16;
+    ref_jump(ref_now(due) + TAG_SPAN / 2, due);
+    land = jump_cyc - due;
+
+    c0 = cyc + 16;
+    for (int p = 0; p < 4; p++)
+      for (int f = 0; f < FLOWS; f++)
+        void'(plan_nominal(p, f, 64'd45_000_000 + longint'(p * FLOWS + f) * 999_331, 32, c0 + 32 * f + 8 * p,
+                           SUM_PACKETS));
+    wait_state('1, FS_LOCKED, 1500, "playing");
+
+    // sums by slot
+    for (int k = 0; k < 4; k++) begin
+      /*verilator unroll_disable*/
+      for (int s = 0; s < FLOWS; s++)
+        cmd_write(a_route(k, s), 32'(sum_mask(k, s)));
+    end
+    cfg_apply();
+    wait_cycles(FLOWS * 8);
+
+    load_shift(land, 1, FLOWS - 5, $sformatf("skips %0d slots while the outputs sum partitions", FLOWS - 5));
+    wait_cycles(FLOWS * 12);
+    load_shift(land, 4, -1, "repeats slot 3 while the outputs sum partitions");
+
+    wait_all_sent();
+    wait_state('1, FS_SILENT, 2000, "drained");
+    wait_cycles(16);
+    check_counters("sum counters", '1);
+    check_loads(3);
+  endtask
+
+  // ==========================================================================
+  // Alignment around a load
+  // ==========================================================================
+
+  localparam int AROUND_TARGET  = 16;
+  localparam int AROUND_PACKETS = 8;
+
+  // Partition 0 plays every flow, and flows FLOWS - 3 to FLOWS - 1 of
+  // partitions 1 to 3 are aligned by their first packets around one load
+  // that skips FLOWS - 5 slots from slot 0. The next take-ups of those three
+  // flows then follow their last ones by 5 cycles and are void. The packets
+  // are timed by each partition's alignment delay, so that the alignments
+  // fall at 9 points from AROUND_EARLY cycles before a flow's void take-up
+  // to AROUND_EARLY cycles after it, the ports a cycle apart and the flows
+  // of a port 13 cycles apart. Each must be applied by the flow's first
+  // visit that is not void, at the delay of every other alignment of its
+  // partition.
+  localparam int AROUND_EARLY = 13;
+
+  task automatic align_around_load();
+    longint c0;
+    longint due;
+    longint land;
+    longint at;
+    longint hdr[4][3];
+    int     fl;
+    fset_t  early;
+    fset_t  late;
+    watchdog = cyc + 8000 + FLOWS * 16 * AROUND_PACKETS;
+    for (int p = 1; p < 4; p++)
+      if (aligns[p] == 0 || align_hi[p] - align_lo[p] > 3)
+        fail($sformatf("the alignment delay of partition %0d is known only as %0d to %0d cycles", p, align_lo[p],
+                       align_hi[p]));
+    boot();
+    flow_stats_reset();
+    early = '0;
+    late  = '0;
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      streams(p, EVERY);
+      cmd_write(a_part(p, R_LOOP), 32'h000);
+      for (int j = 0; j < 3; j++) begin
+        /*verilator unroll_disable*/
+        if (p > 0) begin
+          cmd_write(a_flow(p, FLOWS - 3 + j, R_TARGET_FILL), AROUND_TARGET);
+          late[p * FLOWS + FLOWS - 3 + j] = 1'b1;
+        end
+      end
+    end
+    routes_own();
+    cfg_apply();
+
+    // landing time
+    due = cyc + 16;
+    ref_jump(ref_now(due) + TAG_SPAN / 2, due);
+    land = jump_cyc - due;
+
+    // partition 0 plays
+    c0 = cyc + 16;
+    for (int f = 0; f < FLOWS; f++) begin
+      /*verilator unroll_disable*/
+      early[f] = 1'b1;
+      void'(plan_nominal(0, f, 64'd55_000_000 + longint'(f) * 999_331, 32, c0 + 32 * f, 12));
+    end
+    wait_state(early, FS_LOCKED, 1500, "playing");
+
+    // the load, and the first packets of the late flows around it
+    at = load_point(cyc + 160 + land, land, 0);
+    if (at < 0)
+      fail("no gap on port 0 for the REF_TIME load between the alignments");
+    for (int p = 1; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 3; j++) begin
+        /*verilator unroll_disable*/
+        fl = p * FLOWS + FLOWS - 3 + j;
+        hdr[p][j] = take_up(at + 2 + j) - AROUND_EARLY + (p - 1) + 12 * j - (align_lo[p] + align_hi[p]) / 2;
+        void'(plan_nominal(p, FLOWS - 3 + j, 64'd65_000_000 + longint'(fl) * 999_331, 16,
+                           hdr[p][j] - (ALIGN_BEAT + 1), AROUND_PACKETS));
+      end
+    end
+    shift_tags(land, at, FLOWS - 5);
+    wait_state(late, FS_LOCKED, FLOWS * (AROUND_TARGET + 40), "playing after the alignments around the load");
+    for (int p = 1; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      for (int j = 0; j < 3; j++) begin
+        /*verilator unroll_disable*/
+        fl = p * FLOWS + FLOWS - 3 + j;
+        if (align_hdr[fl] != hdr[p][j])
+          fail($sformatf("flow %0d.%0d's aligning header was taken at cycle %0d, planned %0d", p, FLOWS - 3 + j,
+                         align_hdr[fl], hdr[p][j]));
+      end
+    end
+    note($sformatf("check alignments around a load: 9 flows aligned from %0d cycles before their void take-up to %0d after",
+                   AROUND_EARLY, AROUND_EARLY));
+
+    wait_all_sent();
+    wait_state(early | late, FS_SILENT, 2500, "drained");
+    wait_cycles(16);
+    check_counters("alignment counters", early | late);
+    check_loads(2);
   endtask
 
   // ==========================================================================
