@@ -153,11 +153,12 @@ module jbs_tb;
   endfunction
 
   // scan windows in functional use
-  bit    scan_phase;
-  bit    scan_shift;
-  string scan_fault;
-  int    scan_id;
-  int    scan_left;
+  bit     scan_phase;
+  bit     scan_shift;
+  longint scan_rise;
+  string  scan_fault;
+  int     scan_id;
+  int     scan_left;
 
   // Inserted chains shift every flop while scan_en is high, and the ports
   // then show nothing that the RTL defines. A port fault in the scan phase is
@@ -327,8 +328,10 @@ module jbs_tb;
       // scan window after the last beat of the packet scan_id
       if (scan_left > 0) begin
         scan_left--;
-        if (scan_left == 3)
-          scan_en <= 1'b1;
+        if (scan_left == 3) begin
+          scan_en  <= 1'b1;
+          scan_rise = cyc + 1;
+        end
         if (scan_left == 0)
           scan_en <= 1'b0;
       end
@@ -4474,64 +4477,179 @@ module jbs_tb;
     check_samples(checked_first + 1000);
   endtask
 
-  // The coverage interval of a flow is written only at some visits, so its
-  // end is held in a gated bank. In an open window every flow's end and read
-  // pointer take the values of the visits passing by. With every flow playing
-  // one packet from one start time, that end falls well short of the packet's
-  // end, so each flow soon plays silence and counts an underrun at every visit
-  // until its samples run out. A flow whose visit is still in the scheduler's
-  // pipeline when the window closes writes a fresh end if that visit extends
-  // its coverage. The check spares no flow, since a spare would also hide an
-  // end gate without scan_en, so it fails where such a visit falls (FLOWS = 8).
+  // ==========================================================================
+  // Coverage through a scan_en window
+  // ==========================================================================
+
+  // In each cycle of a window every flow's read pointer and coverage end
+  // take the values that the visits in flight present, a visit taken up in
+  // cycle u presenting its rp in cycle u + RP_LOAD and its coverage end in
+  // cycle u + END_LOAD (interface 8.1). The model follows the banks of
+  // partition 0 cycle by cycle, with every flow playing one packet [s, e)
+  // with its loop off, and counts the underruns of the visits taken up
+  // after the window. The specification leaves open when a visit reads the
+  // banks. The model reads rp in the take-up cycle and the coverage end in
+  // cycle u + COVER_READ, where the visit judges its descriptor. A flow
+  // keeps its coverage when a visit that read its rp before the window and
+  // its end inside it still finds the flag of that descriptor slot set, so
+  // that it writes e back after the window closes.
+  localparam int SCAN_CYCLES = 3;
+  localparam int RP_LOAD     = 1;
+  localparam int END_LOAD    = 4;
+  localparam int COVER_READ  = 3;
+
+  int cv_under[FLOWS];
+
+  function automatic string model_under();
+    string text;
+    text = "";
+    for (int f = 0; f < FLOWS; f++)
+      text = {text, $sformatf(" %0d", cv_under[f])};
+    return text;
+  endfunction
+
+  function automatic int dslot(input int t);
+    return (t % RING) >> 2;
+  endfunction
+
+  function automatic void cover_model(input longint w0, input longint u0, input int s, input int e);
+    int  rp_b [FLOWS];
+    int  end_b[FLOWS];
+    bit  flag [FLOWS];
+    bit  live [FLOWS];
+    int  v_fl [$];
+    int  v_rp [$];
+    int  v_end[$];
+    bit  v_ext[$];
+    int  g;
+    int  r;
+    int  i;
+    int  left;
+    bit  ext;
+    bit  scan;
+    for (int f = 0; f < FLOWS; f++) begin
+      /*verilator unroll_disable*/
+      rp_b[f]     = rp[f];
+      end_b[f]    = e;
+      flag[f]     = dslot(rp[f]) == dslot(s);
+      live[f]     = 1'b1;
+      cv_under[f] = 0;
+    end
+    left = FLOWS;
+    for (longint x = u0; left > 0 && x < u0 + FLOWS * 4 * RING; x++) begin
+      /*verilator unroll_disable*/
+      // take-up, rp read
+      v_fl.push_back(int'((ref_now(x - lref) + TAKE_LEAD) % FLOWS));
+      v_rp.push_back(rp_b[v_fl[v_fl.size() - 1]]);
+      v_end.push_back(0);
+      v_ext.push_back(1'b0);
+
+      // steps 1, 3 and 4 with the coverage end read COVER_READ cycles on
+      i = int'(x - u0) - COVER_READ;
+      if (i >= 0) begin
+        g = v_fl[i];
+        r = v_rp[i];
+        ext = 1'b0;
+        if (live[g] && tdiff(e, r) <= 0) begin
+          live[g] = 1'b0;
+          left--;
+        end else if (live[g]) begin
+          ext = flag[g] && dslot(r) == dslot(s) && tdiff(s, r) <= 1 && tdiff(e, end_b[g]) > 0;
+          if (!(tdiff(r, s) >= 0 && tdiff(ext ? e : end_b[g], r) > 0) && x - COVER_READ >= w0 + SCAN_CYCLES)
+            cv_under[g]++;
+        end
+        v_ext[i] = ext;
+        v_end[i] = ext ? e : r;
+      end
+
+      // bank writes at the end of cycle x
+      scan = x >= w0 && x < w0 + SCAN_CYCLES;
+      i = int'(x - u0) - RP_LOAD;
+      if (i >= 0) begin
+        g = v_fl[i];
+        r = v_rp[i];
+        for (int f = 0; f < FLOWS; f++)
+          if (scan || f == g)
+            rp_b[f] = tm(r + 1);
+        if (dslot(tm(r + 1)) != dslot(r) && dslot(r) == dslot(s))
+          flag[g] = 1'b0;
+      end
+      i = int'(x - u0) - END_LOAD;
+      if (i >= 0) begin
+        for (int f = 0; f < FLOWS; f++)
+          if (scan || (f == v_fl[i] && v_ext[i]))
+            end_b[f] = v_end[i];
+      end
+    end
+  endfunction
+
+  // One window while every flow of partition 0 plays one packet from one
+  // start time. The flows that keep their coverage by the model must count
+  // no underrun until they run dry, and every other flow at least
+  // COVER_LOST. +cover_shift=N moves the window N cycles later.
   localparam int COVER_LOST   = 16;
-  localparam int COVER_SPARED = 0;
+  localparam int COVER_LENGTH = RING - 8;
+
+  int cover_delay;
 
   task automatic scan_cover_check();
     longint      c0;
     longint      t0;
+    longint      u0;
+    longint      c_first;
     logic [15:0] a;
     logic [31:0] d;
     longint      c;
+    int          s0;
+    int          margin;
+    int          growth;
     logic [15:0] under_first[FLOWS];
-    logic [15:0] under_dry[FLOWS];
     fset_t       every;
-    string       growth;
+    string       seen;
     string       kept;
-    int          spared;
 
-    // one long packet on every flow of partition 0, one start time for all
+    // one long packet on every flow of partition 0, one start time for all, loop off
     every = '0;
     for (int f = 0; f < FLOWS; f++) begin
       /*verilator unroll_disable*/
       every[f] = 1'b1;
-    end
-    for (int f = 0; f < FLOWS; f++) begin
-      /*verilator unroll_disable*/
       cmd_write(a_flow(0, f, R_TARGET_FILL), 16);
     end
+    cmd_write(a_part(0, R_LOOP), 32'h000);
     cfg_apply();
     c0 = cyc + 8;
+    s0 = tm(64'd170_000_000);
     for (int f = 0; f < FLOWS; f++) begin
       /*verilator unroll_disable*/
-      send_at(data_packet(0, f, 64'd170_000_000, RING - 24, fl_seed[f], PO_ACCEPT, c0));
+      send_at(data_packet(0, f, 64'd170_000_000, COVER_LENGTH, fl_seed[f], PO_ACCEPT, c0));
     end
     wait_all_sent();
     wait_state(every, FS_LOCKED, 1500, "playing before the coverage window");
+    wait_cycles(cover_delay);
+
+    // the model starts after the last visit seen of every flow
+    u0 = 0;
+    for (int f = 0; f < FLOWS; f++) begin
+      /*verilator unroll_disable*/
+      if (take_up(vis_q[f][vis_q[f].size() - 1]) + 1 > u0)
+        u0 = take_up(vis_q[f][vis_q[f].size() - 1]) + 1;
+    end
 
     // one window behind a read of ID
     scan_phase = 1'b1;
     scan_shift = 1'b0;
     scan_fault = "";
-    for (int fl = 0; fl < NFL; fl++) begin
-      /*verilator unroll_disable*/
-      st[fl] = FS_FREE;
-    end
     cmd_read(A_ID);
     scan_id = cfg_flush();
     t0 = cyc;
     while (!scan_shift && (scan_left > 0 || rsp_addr.size() == 0) && cyc - t0 < 200)
       @(posedge clk);
     scan_id = -1;
+    cover_model(scan_rise, u0, s0, tm(s0 + COVER_LENGTH));
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      st[fl] = FS_FREE;
+    end
 
     // underruns from shortly after the window until every flow is dry
     if (scan_shift) begin
@@ -4553,30 +4671,40 @@ module jbs_tb;
         /*verilator unroll_disable*/
         rsp_pop(a, d, c);
         under_first[f] = d[15:0];
+        if (f == FLOWS - 1)
+          c_first = c;
       end
+
+      // Underruns between the window and the first reads are not counted, at
+      // most one a flow every FLOWS cycles.
+      margin = int'(c_first - (scan_rise + SCAN_CYCLES)) / FLOWS + 1;
       wait_cycles(FLOWS * (RING + 16));
       for (int f = 0; f < FLOWS; f++) begin
         /*verilator unroll_disable*/
         cmd_read(a_flow(0, f, R_UNDERRUN));
       end
       void'(cfg_flush());
-      growth = "";
-      kept   = "";
-      spared = 0;
+      seen = "";
+      kept = "";
       for (int f = 0; f < FLOWS; f++) begin
         /*verilator unroll_disable*/
         rsp_pop(a, d, c);
-        under_dry[f] = d[15:0];
-        if (under_dry[f] - under_first[f] < 16'(COVER_LOST)) begin
-          spared++;
-          kept = {kept, $sformatf(" UNDERRUN[0][%0d] %0d to %0d", f, under_first[f], under_dry[f])};
-        end
-        growth = {growth, $sformatf(" %0d", under_dry[f] - under_first[f])};
+        growth = int'(d[15:0] - under_first[f]);
+        seen = {seen, $sformatf(" %0d", growth)};
+        if (cv_under[f] == 0)
+          kept = {kept, $sformatf(" %0d", f)};
+        if (cv_under[f] > 0 && cv_under[f] - margin < COVER_LOST)
+          fail($sformatf("the coverage window leaves flow 0.%0d only %0d underruns by the model, too few to judge",
+                         f, cv_under[f]));
+        if (cv_under[f] == 0 && growth != 0)
+          fail($sformatf("UNDERRUN[0][%0d] grows by %0d after the coverage window, but the flow keeps its coverage by the model",
+                         f, growth));
+        if (cv_under[f] > 0 && growth < COVER_LOST)
+          fail($sformatf("UNDERRUN[0][%0d] grows by %0d after the coverage window, but the flow loses its coverage by the model (%0d underruns)",
+                         f, growth, cv_under[f]));
       end
-      if (spared > COVER_SPARED)
-        fail($sformatf("%0d flows kept their coverage after the coverage window, at most %0d may:%s", spared,
-                       COVER_SPARED, kept));
-      note($sformatf("check scan: after the coverage window UNDERRUN[0][*] grows by%s", growth));
+      note($sformatf("check scan: window from cycle %0d, flows keeping their coverage by the model:%s; UNDERRUN[0][*] grows by%s, the model gives%s",
+                     scan_rise, (kept == "") ? " none" : kept, seen, model_under()));
     end
 
     // a reset clears the counters
@@ -5108,6 +5236,8 @@ module jbs_tb;
     void'($value$plusargs("load_shift=%d", load_delay));
     model_fault = "";
     void'($value$plusargs("model_fault=%s", model_fault));
+    cover_delay = 0;
+    void'($value$plusargs("cover_shift=%d", cover_delay));
     trace = $test$plusargs("trace");
     period_ns = 8.7;
     void'($value$plusargs("period_ns=%f", period_ns));
@@ -5124,6 +5254,8 @@ module jbs_tb;
       fail($sformatf("unknown model fault %s", model_fault));
     if (model_fault != "")
       note($sformatf("model fault %s: the bench's model is wrong on purpose", model_fault));
+    if (cover_delay != 0)
+      note($sformatf("coverage window moved %0d cycles later", cover_delay));
     bench_ready = 1'b1;
   end
 
