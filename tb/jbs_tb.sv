@@ -4488,14 +4488,15 @@ module jbs_tb;
   // partition 0 cycle by cycle, with every flow playing one packet [s, e)
   // with its loop off, and counts the underruns of the visits taken up
   // after the window. The specification leaves open when a visit reads the
-  // banks. The model reads rp in the take-up cycle and the coverage end in
-  // cycle u + COVER_READ, where the visit judges its descriptor. A flow
-  // keeps its coverage when a visit that read its rp before the window and
-  // its end inside it still finds the flag of that descriptor slot set, so
-  // that it writes e back after the window closes.
+  // banks. The model reads rp in cycle u + RP_READ, the take-up cycle, and
+  // the coverage end in cycle u + COVER_READ, where the visit judges its
+  // descriptor. A flow keeps its coverage when a visit that read its rp
+  // before the window and its end inside it still finds the flag of that
+  // descriptor slot set, so that it writes e back after the window closes.
   localparam int SCAN_CYCLES = 3;
   localparam int RP_LOAD     = 1;
   localparam int END_LOAD    = 4;
+  localparam int RP_READ     = 0;
   localparam int COVER_READ  = 3;
 
   int cv_under[FLOWS];
@@ -4521,6 +4522,7 @@ module jbs_tb;
     int  v_rp [$];
     int  v_end[$];
     bit  v_ext[$];
+    bit  v_flag[$];
     int  g;
     int  r;
     int  i;
@@ -4538,11 +4540,18 @@ module jbs_tb;
     left = FLOWS;
     for (longint x = u0; left > 0 && x < u0 + FLOWS * 4 * RING; x++) begin
       /*verilator unroll_disable*/
-      // take-up, rp read
+      // take-up, and the rp and its slot's flag read RP_READ cycles on, ahead
+      // of the visit's own clear of that flag
       v_fl.push_back(int'((ref_now(x - lref) + TAKE_LEAD) % FLOWS));
-      v_rp.push_back(rp_b[v_fl[v_fl.size() - 1]]);
+      v_rp.push_back(0);
       v_end.push_back(0);
       v_ext.push_back(1'b0);
+      v_flag.push_back(1'b0);
+      i = int'(x - u0) - RP_READ;
+      if (i >= 0) begin
+        v_rp[i]   = rp_b[v_fl[i]];
+        v_flag[i] = flag[v_fl[i]];
+      end
 
       // steps 1, 3 and 4 with the coverage end read COVER_READ cycles on
       i = int'(x - u0) - COVER_READ;
@@ -4554,7 +4563,7 @@ module jbs_tb;
           live[g] = 1'b0;
           left--;
         end else if (live[g]) begin
-          ext = flag[g] && dslot(r) == dslot(s) && tdiff(s, r) <= 1 && tdiff(e, end_b[g]) > 0;
+          ext = v_flag[i] && dslot(r) == dslot(s) && tdiff(s, r) <= 1 && tdiff(e, end_b[g]) > 0;
           if (!(tdiff(r, s) >= 0 && tdiff(ext ? e : end_b[g], r) > 0) && x - COVER_READ >= w0 + SCAN_CYCLES)
             cv_under[g]++;
         end
