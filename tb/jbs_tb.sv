@@ -2363,13 +2363,14 @@ module jbs_tb;
   // makes it void at FLOWS = 6, and the repeat makes a void take-up of slot
   // FLOWS - 4 and brings flow 0 one cycle late. The drop must still start at
   // the flow's next visit that is not void, and flow 0.2 must make no
-  // correction.
+  // correction. A third load voids the visit after step 3 of a drop's
+  // crossfade, which must then go on at the next visit.
   task automatic loop_across_jumps();
     localparam int FL_LOOP = 2 * FLOWS;
     localparam int FL_OFF  = 2;
     longint due;
     longint land;
-    longint lin;
+    longint at;
     longint x;
     fset_t  used;
     int     first;
@@ -2394,7 +2395,7 @@ module jbs_tb;
 
     // drops at the rate limit
     probe_on[FL_LOOP] = 1'b1;
-    void'(plan_nominal(2, 0, 64'd50_000_000, 16, cyc + 16, 22));
+    void'(plan_nominal(2, 0, 64'd50_000_000, 16, cyc + 16, 26));
     wait_state(fl_bit(2, 0), FS_LOCKED, 1500, "playing");
     cmd_write(a_flow(2, 0, R_TARGET_FILL), JUMP_TARGET);
     cfg_apply();
@@ -2429,6 +2430,16 @@ module jbs_tb;
     timed_load(load_lin(due + land, -1), 32'h10F, 32'h10F, due);
     if (jump_step != TAG_SPAN - 1)
       fail($sformatf("the REF_TIME load moved the tags by %0d slots, planned a repeat", jump_step + 1));
+    wait_drop(FL_LOOP, x);
+    wait_drop(FL_LOOP, x);
+
+    // void the visit after step 3 of the next drop's crossfade
+    at = x + (JUMP_EVERY + 3) * FLOWS + 5;
+    if (tag_lin(at) % FLOWS != 5)
+      fail($sformatf("the planned load skips from slot %0d, not slot 5", tag_lin(at) % FLOWS));
+    timed_load(load_lin(at, FLOWS - 5), 32'h10F, 32'h10F, at - land);
+    if (jump_cyc != at)
+      fail($sformatf("the REF_TIME load showed on the pins at cycle %0d, planned %0d", jump_cyc, at));
     wait_drop(FL_LOOP, x);
     wait_drop(FL_LOOP, x);
 
