@@ -37,7 +37,17 @@ top-route-3    jbs_top     ECO 3     +0.156     0.000      +0.045    --         
 top-route-4    jbs_top     ECO 4     +0.133     0.000      +0.056    --          0/0    477,492       ``top_route.rst``
 top-route-5    jbs_top     ECO 8     +0.177     0.000      +0.057    --          0/0    477,773       ``top_route.rst``
 top-route-6    jbs_top     ECO 9     +0.177     0.000      +0.057    --          0/0    477,811       ``top_route.rst``
+part-route-3   jbs_part    ECO, GDS  +0.121     0.000      +0.038    0           0/--   582,310       ``part_route.rst``
+top-grt-5      jbs_top     grt       --         --         --        0, stopped  --     --            ``top_route.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
+
+part-route-3 and top-grt-5 run the RTL of commit a3d8726, which changes the
+scheduler after the freeze, in the frozen outline. part-route-3's slack is
+sign-off's layout and timing checks (``--only``, ``build/so_part_layout3``);
+its area counts every standard cell, fill included. top-grt-5 is the top
+with the flow of commit e011532 on part-route-3's views; its global routing
+ended with no overflow, and the incremental routing after the repair's
+buffers then stopped (``top_route.rst``, section 17).
 
 part-place-1 ran the RTL of commit f2bfff2 at ``FLOWS`` = 8, part-place-2 the
 RTL of commit 4ef370b (clock gates open during reset). top-place-1 and

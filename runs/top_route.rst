@@ -741,3 +741,27 @@ top's final database is the one that the recorded run signed off. Step 3
 (the top's whole run on the rebuilt folder, the own checks, the hand-off
 views and flat timing) was not run in this folder, because it would have
 outlasted the working session.
+
+17. The top on the changed partition (top-grt-5)
+================================================
+
+The top was started from an empty folder on part-route-3's views, whose LEF
+now carries the partition pins' antenna areas, with the flow of commit
+e011532 (the antenna round eco9 removed, ``NUM_CORES=8``). Synthesis,
+floorplan, scan, grid and placement took 12 minutes. After the clock tree
+the flow's repair gave setup +0.072 ns and hold +0.080 ns with estimated
+wires. Global routing ended with no overflow on any layer (25% of the
+resource) after 30 congestion iterations, then the repair of slew and
+capacitance inserted 23 buffers in 22 nets, and the incremental routing of
+those nets stopped::
+
+    [INFO RSZ-0038] Inserted 23 buffers in 22 nets.
+    global_route -end_incremental -congestion_report_file ...congestion_post_repair_design.rpt
+    [ERROR GRT-0232] Routing congestion too high. Check the congestion heatmap in the GUI.
+
+The stock stage routes incrementally without ``-allow_congestion``, which the
+first pass has, so the last gcells that the first pass left full stop it.
+The frozen design passed the same step with 1 gcell over. The flow is being
+changed so that slew, capacitance and the reset drive are repaired before
+global routing, which leaves the stage's repair nothing to insert; the top
+was not run further in this session.
