@@ -17,7 +17,7 @@ signoff-top: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 	signoff run signoff/jbs_top.toml
 
 # REF_TIME loads during traffic, five bench runs outside sign-off's list at
-# every FLOWS. All fail on the frozen RTL and stand in signoff/pending.
+# every FLOWS
 REFLOAD_TESTS := test=refload_skip test=refload_lost test=refload_repeat test=refload_multi test=refload_held
 
 refload-check:
