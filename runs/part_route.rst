@@ -164,8 +164,14 @@ Sign-off's layout checks on the result (``signoff run
 signoff/jbs_part.toml --only`` every layout and timing group, ``--out
 build/so_part_layout3``) passed slack at every mode and corner: setup
 +0.121 ns at the slow corner and hold +0.038 ns at the fast corner, against
-+0.045 and +0.032 ns on part-route-2. Its DRC and LVS results and the whole
-run with the bench are recorded in the runs table once they exist. The
++0.045 and +0.032 ns on part-route-2. The same run passed DRC (0 markers,
+63 minutes), LVS, antennas, the grid, IR drop (0.10%) and the electrical
+limits, 22 checks in all; the checks that need the bench (design, bench,
+coverage, mutants, gate-level simulation, power) were left out of it::
+
+    PASS  drc          3 of 3 items passed, 3797 s
+    SIGNOFF PARTIAL jbs_part (not signed off): 22 passed; not run: lock, design,
+      bench, coverage, mutants, gatesim, frozen, power, rebuilt, levels, faults, record The
 partition's own checks passed on the routed netlist: ``make gl-reset
 GL_DUT=part`` (6 control outputs known after reset, ``scan_out`` now among
 them), ``make scan-flush GL_DUT=part`` (four chains of 949 flops) and

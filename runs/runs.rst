@@ -37,7 +37,7 @@ top-route-3    jbs_top     ECO 3     +0.156     0.000      +0.045    --         
 top-route-4    jbs_top     ECO 4     +0.133     0.000      +0.056    --          0/0    477,492       ``top_route.rst``
 top-route-5    jbs_top     ECO 8     +0.177     0.000      +0.057    --          0/0    477,773       ``top_route.rst``
 top-route-6    jbs_top     ECO 9     +0.177     0.000      +0.057    --          0/0    477,811       ``top_route.rst``
-part-route-3   jbs_part    ECO, GDS  +0.121     0.000      +0.038    0           0/--   582,310       ``part_route.rst``
+part-route-3   jbs_part    ECO, GDS  +0.121     0.000      +0.038    0           0/0    582,310       ``part_route.rst``
 top-grt-5      jbs_top     grt       --         --         --        0, stopped  --     --            ``top_route.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
 
