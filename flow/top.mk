@@ -150,8 +150,7 @@ $(TOP_BUILD)/routed.odb: $(TOP_STAMPS)/routed
 
 # As for the partition, each ECO round reads the parasitics that sign-off
 # extracts from its input database; seven rounds run (eco1 to eco3, eco5
-# to eco8), then an antenna round (eco9), then the flow's report and GDS
-# steps run again.
+# to eco8), then the flow's report and GDS steps run again.
 TOP_ECO := $(TOP_BUILD)/eco
 
 # A round's input misses the limits that the round mends, so sign-off's
@@ -175,8 +174,7 @@ $(eval $(call top_stamp,$(TOP_STAMPS)/eco5,$(call TOP_ECO_INPUTS,eco3,eco_local)
 $(eval $(call top_stamp,$(TOP_STAMPS)/eco6,$(call TOP_ECO_INPUTS,eco5,eco_local)))
 $(eval $(call top_stamp,$(TOP_STAMPS)/eco7,$(call TOP_ECO_INPUTS,eco6,eco_local)))
 $(eval $(call top_stamp,$(TOP_STAMPS)/eco8,$(call TOP_ECO_INPUTS,eco7,eco_local)))
-$(eval $(call top_stamp,$(TOP_STAMPS)/eco9,$(TOP_BUILD)/eco8.odb $(TOP_PART_DIR)/final.odb $(TOP_SCRIPTS)/eco_antenna.tcl))
-$(eval $(call top_stamp,$(TOP_STAMPS)/final,$(TOP_BUILD)/eco9.odb $(TOP_LAYOUT) $(TOP_PART_DIR)/final.gds))
+$(eval $(call top_stamp,$(TOP_STAMPS)/final,$(TOP_BUILD)/eco8.odb $(TOP_LAYOUT) $(TOP_PART_DIR)/final.gds))
 
 $(TOP_BUILD)/eco1.odb: $(TOP_STAMPS)/eco1
 	$(call top_eco,routed,eco1,10)
@@ -207,14 +205,8 @@ $(TOP_BUILD)/eco7.odb: $(TOP_STAMPS)/eco7
 $(TOP_BUILD)/eco8.odb: $(TOP_STAMPS)/eco8
 	$(call top_eco,eco7,eco8,5,eco_local,signoff,5.8,on)
 
-# The partition's abstract has no antenna areas, so the last round gives
-# its inputs their gate areas and repairs the antennas of the nets into it
-$(TOP_BUILD)/eco9.odb: $(TOP_STAMPS)/eco9
-	$(TOP_ENV) TOP_PART_DIR=$(abspath $(TOP_PART_DIR)) ECO_IN=$(abspath $(TOP_BUILD))/eco8.odb ECO_OUT=$(abspath $@) \
-	  openroad -threads $(NUM_CORES) -no_init -exit $(TOP_SCRIPTS)/eco_antenna.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco9.log
-
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final
-	cp $(TOP_BUILD)/eco9.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_BUILD)/eco8.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS_RUN) do-6_report do-gds 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/6_final.v
@@ -235,14 +227,19 @@ $(TOP_BUILD)/eco4.odb: $(TOP_STAMPS)/eco4
 # Partition views
 # ============================================================================
 
-$(eval $(call top_stamp,$(TOP_PART_DIR)/stamps/view_lef,$(TOP_PART_ODB) $(TOP_SCRIPTS)/part_abstract.tcl))
+$(eval $(call top_stamp,$(TOP_PART_DIR)/stamps/view_lef,$(TOP_PART_ODB) $(TOP_SCRIPTS)/part_abstract.tcl \
+  $(TOP_SCRIPTS)/lef_antenna.py))
 $(foreach corner,$(TOP_CORNERS),$(eval $(call top_stamp,$(TOP_PART_DIR)/stamps/view_$(corner), \
   $(TOP_PART_ODB) $(TOP_PART_SPEF) flow/jbs_part.sdc $(TOP_SCRIPTS)/part_abstract.tcl)))
 
+# The abstract then gets its pins' antenna areas, so that the top's router
+# judges and repairs the nets into the partitions
 $(TOP_PART_LEF): $(TOP_PART_DIR)/stamps/view_lef
 	mkdir -p $(TOP_PART_DIR)/logs
 	$(TOP_CLEAN_ENV) ABSTRACT_CORNER= ABSTRACT_DIR=$(abspath $(@D)) ABSTRACT_ODB=$(abspath $(TOP_PART_ODB)) \
 	  openroad -no_init -exit $(TOP_SCRIPTS)/part_abstract.tcl 2>&1 | tee $(TOP_PART_DIR)/logs/abstract_lef.log
+	$(TOP_CLEAN_ENV) ANTENNA_ODB=$(abspath $(TOP_PART_ODB)) ANTENNA_LEF=$(abspath $@) \
+	  openroad -python -no_init -exit $(TOP_SCRIPTS)/lef_antenna.py 2>&1 | tee -a $(TOP_PART_DIR)/logs/abstract_lef.log
 
 $(TOP_PART_DIR)/jbs_part_%.lib: $(TOP_PART_DIR)/stamps/view_%
 	mkdir -p $(TOP_PART_DIR)/logs
@@ -267,7 +264,7 @@ handoff: $(HANDOFF)/jbs_top.lef $(HANDOFF_LIBS) $(HANDOFF_FILES)
 $(TOP_RESULTS)/6_final.spef: $(TOP_BUILD)/6_final.odb
 
 $(eval $(call top_stamp,$(HANDOFF)/stamps/lef,$(TOP_BUILD)/6_final.odb $(TOP_SCRIPTS)/handoff.tcl \
-  $(TOP_SCRIPTS)/handoff_antenna.py))
+  $(TOP_SCRIPTS)/lef_antenna.py))
 $(foreach corner,$(TOP_CORNERS),$(eval $(call top_stamp,$(HANDOFF)/stamps/view_$(corner), \
   $(TOP_BUILD)/6_final.odb $(TOP_RESULTS)/6_final.spef $(TOP_PART_DIR)/jbs_part_$(corner).lib $(TOP_SDC) \
   $(TOP_SCRIPTS)/handoff.tcl)))
@@ -275,8 +272,8 @@ $(foreach corner,$(TOP_CORNERS),$(eval $(call top_stamp,$(HANDOFF)/stamps/view_$
 $(HANDOFF)/jbs_top.lef: $(HANDOFF)/stamps/lef
 	$(TOP_CLEAN_ENV) HANDOFF_CORNER= HANDOFF_DIR=$(abspath $(@D)) HANDOFF_ODB=$(abspath $(TOP_BUILD))/6_final.odb \
 	  openroad -no_init -exit $(TOP_SCRIPTS)/handoff.tcl 2>&1 | tee $(HANDOFF)/stamps/lef.log
-	$(TOP_CLEAN_ENV) HANDOFF_ODB=$(abspath $(TOP_BUILD))/6_final.odb HANDOFF_LEF=$(abspath $@) \
-	  openroad -python -no_init -exit $(TOP_SCRIPTS)/handoff_antenna.py 2>&1 | tee -a $(HANDOFF)/stamps/lef.log
+	$(TOP_CLEAN_ENV) ANTENNA_ODB=$(abspath $(TOP_BUILD))/6_final.odb ANTENNA_LEF=$(abspath $@) \
+	  openroad -python -no_init -exit $(TOP_SCRIPTS)/lef_antenna.py 2>&1 | tee -a $(HANDOFF)/stamps/lef.log
 
 $(HANDOFF)/jbs_top_%.lib: $(HANDOFF)/stamps/view_%
 	$(TOP_CLEAN_ENV) HANDOFF_CORNER=$* HANDOFF_DIR=$(abspath $(@D)) HANDOFF_ODB=$(abspath $(TOP_BUILD))/6_final.odb \

@@ -1,12 +1,14 @@
 # ============================================================================
-# handoff_antenna.py : antenna areas on the pins of jbs_top.lef
+# lef_antenna.py : antenna areas on the pins of a LEF abstract
 # ============================================================================
 
-# write_abstract_lef leaves out antenna areas, so a chip-level antenna check
-# on the abstract would take every input for a net without gates. Each
-# signal pin gets the gate area and diffusion area that its net reaches in
-# the block: the standard cells' from the kit's LEF, the partitions' from the
-# gate areas that the antenna round gave the partition master.
+# write_abstract_lef leaves out antenna areas, so the level above would take
+# every input for a net without gates and every output for a net without a
+# driver. Each signal pin gets the gate area and diffusion area that its net
+# reaches in the block (ANTENNA_ODB): the standard cells' from the kit's LEF,
+# a partition's from the areas that its own abstract carries. This serves
+# the partition's abstract, read by the top's router, and the top's hand-off
+# abstract.
 
 import os
 import re
@@ -15,7 +17,7 @@ import sys
 import odb
 
 database = odb.dbDatabase.create()
-odb.read_db(database, os.environ["HANDOFF_ODB"])
+odb.read_db(database, os.environ["ANTENNA_ODB"])
 block = database.getChip().getBlock()
 
 
@@ -45,11 +47,13 @@ for bterm in block.getBTerms():
 inputs = [name for name in areas if block.findBTerm(name).getIoType() == "INPUT"]
 with_gates = [name for name in inputs if areas[name][0] > 0.0]
 if len(with_gates) < len(inputs) // 2:
-    sys.exit(f"handoff_antenna: only {len(with_gates)} of {len(inputs)} inputs reach a gate")
+    sys.exit(f"lef_antenna: only {len(with_gates)} of {len(inputs)} inputs reach a gate")
 
 # Lines after each signal pin's USE
-path = os.environ["HANDOFF_LEF"]
+path = os.environ["ANTENNA_LEF"]
 lines = open(path).read().split("\n")
+if any("ANTENNA" in line for line in lines):
+    sys.exit(f"lef_antenna: {path} already has antenna areas")
 written = []
 pin = None
 annotated = 0
@@ -69,7 +73,9 @@ for line in lines:
         annotated += 1
         pin = None
 
-if annotated != len(areas):
-    sys.exit(f"handoff_antenna: {annotated} of {len(areas)} signal pins found in {path}")
+# Every signal pin of the database must be found, and no other
+lef_pins = sum(1 for line in lines if re.match(r"\s*USE SIGNAL ;", line))
+if annotated != len(areas) or lef_pins != len(areas):
+    sys.exit(f"lef_antenna: {annotated} of {len(areas)} signal pins found in {path}, which has {lef_pins}")
 open(path, "w").write("\n".join(written))
-print(f"handoff_antenna: {annotated} pins, {len(with_gates)} of {len(inputs)} inputs reach a gate")
+print(f"lef_antenna: {annotated} pins, {len(with_gates)} of {len(inputs)} inputs reach a gate")
