@@ -24,8 +24,11 @@ refload-check:
 	OUT=$(abspath build/refload) TESTS="$(REFLOAD_TESTS)" scripts/flows_check.sh
 
 # Flat timing reads the parasitics of the top's sign-off run, so make
-# signoff runs it after that run and the other own checks beside it
-OWN_CHECKS := flows-check refload-check scan-flush gl-reset gl-latency tm2-check sram-clock-check
+# signoff runs it after that run and the other own checks beside it. The
+# floorplan check runs on both routed levels, and once on deliberately
+# wrong copies that it must fail.
+OWN_CHECKS := flows-check refload-check scan-flush gl-reset gl-latency tm2-check sram-clock-check \
+  top-check-routed top-check-routed-bad
 
 own-checks: $(OWN_CHECKS) flat-timing
 

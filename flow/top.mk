@@ -40,7 +40,8 @@ TOP_OPENROAD = mkdir -p $(TOP_BUILD)/logs && $(TOP_ENV) openroad -threads $(NUM_
 TOP_RTL := $(shell printf 'include $(TOP_CONFIG)\nall:;@echo $$(VERILOG_FILES)\n' \
              | $(TOP_CLEAN_ENV) $(MAKE) -s --no-print-directory -f - all)
 
-.PHONY: top-synth top-floorplan top-place top-check top-check-bad part-abstract part-check ci
+.PHONY: top-synth top-floorplan top-place top-check top-check-bad top-check-routed top-check-routed-bad \
+  part-abstract part-check ci
 
 # Content stamps, as for the partition: a stage runs again when the content
 # of its inputs changes, not their dates, so a fresh checkout over an
@@ -326,6 +327,42 @@ top-check-bad: $(TOP_NETLIST) $(TOP_PART_LEF)
 	done
 	grep '^FAIL' $(TOP_BAD)/check.log
 	@echo "check_floorplan fails the deliberately wrong floorplan, as it must"
+
+# ----------------------------------------------------------------------------
+# Routed levels
+# ----------------------------------------------------------------------------
+
+# The same checks on both final databases, with their wires: nothing below
+# TopMetal2 in the keep-out, no signal above each level's top layer, and
+# every net routed
+top-check-routed: $(TOP_BUILD)/6_final.odb $(TOP_PART_DIR)/final.odb
+	$(TOP_ENV) CHECK_ROUTED=1 CHECK_ODB=$(abspath $(TOP_BUILD))/6_final.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+	$(TOP_CLEAN_ENV) CHECK_ROUTED=1 CHECK_ODB=$(abspath $(TOP_PART_DIR))/final.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl
+
+# Scratch copies with a Metal3 wire and a filler in the keep-out, a signal
+# on TopMetal2 and a net without wires must fail on exactly those points
+top-check-routed-bad: $(TOP_BUILD)/6_final.odb $(TOP_PART_DIR)/final.odb
+	mkdir -p $(TOP_BAD)
+	$(TOP_CLEAN_ENV) BAD_IN=$(abspath $(TOP_BUILD))/6_final.odb BAD_OUT=$(abspath $(TOP_BAD))/routed_top.odb \
+	  openroad -no_init -exit scripts/bad_routing.tcl > $(TOP_BAD)/routed_top.log 2>&1
+	$(TOP_CLEAN_ENV) BAD_IN=$(abspath $(TOP_PART_DIR))/final.odb BAD_OUT=$(abspath $(TOP_BAD))/routed_part.odb \
+	  openroad -no_init -exit scripts/bad_routing.tcl > $(TOP_BAD)/routed_part.log 2>&1
+	! $(TOP_ENV) CHECK_ROUTED=1 CHECK_ODB=$(abspath $(TOP_BAD))/routed_top.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(TOP_BAD)/routed_top_check.log 2>&1
+	! $(TOP_CLEAN_ENV) CHECK_ROUTED=1 CHECK_ODB=$(abspath $(TOP_BAD))/routed_part.odb \
+	  openroad -no_init -exit scripts/check_floorplan.tcl > $(TOP_BAD)/routed_part_check.log 2>&1
+	for item in keepout/cells keepout/wires layers/signals routing/wires; do \
+	  grep -q "^FAIL $$item " $(TOP_BAD)/routed_top_check.log || { echo "check_floorplan missed $$item at the top"; exit 1; }; \
+	done
+	for item in layers routing/wires; do \
+	  grep -q "^FAIL $$item " $(TOP_BAD)/routed_part_check.log || { echo "check_floorplan missed $$item in the partition"; exit 1; }; \
+	done
+	test $$(grep -c '^FAIL' $(TOP_BAD)/routed_top_check.log) -eq 4
+	test $$(grep -c '^FAIL' $(TOP_BAD)/routed_part_check.log) -eq 2
+	grep -h '^FAIL' $(TOP_BAD)/routed_top_check.log $(TOP_BAD)/routed_part_check.log
+	@echo "check_floorplan fails the deliberately wrong routed databases, as it must"
 
 # ============================================================================
 # CI

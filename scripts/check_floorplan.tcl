@@ -4,7 +4,8 @@
 
 # Usage: CHECK_ODB=DATABASE openroad -no_init -exit scripts/check_floorplan.tcl
 # The top's flow settings come from the environment, as flow/top.mk exports
-# them. Every result prints as PASS or FAIL, and any FAIL exits non-zero.
+# them. CHECK_ROUTED=1 judges a routed database, whose wires must then exist.
+# Every result prints as PASS or FAIL, and any FAIL exits non-zero.
 
 read_db $::env(CHECK_ODB)
 
@@ -98,11 +99,38 @@ proc utilization {x0 y0 x1 y1} {
   return [expr {$rows > 0 ? $cells / $rows : 0.0}]
 }
 
+# A routed database: every signal net with two pins or more has wires, so
+# that the wire checks below cannot pass on a database without any
+proc check_routed {} {
+  if {![info exists ::env(CHECK_ROUTED)] || $::env(CHECK_ROUTED) ne "1"} {
+    return
+  }
+  set routed 0
+  set open {}
+  foreach net [$::block getNets] {
+    if {[$net getSigType] in {POWER GROUND} || [$net isSpecial]} {
+      continue
+    }
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+      continue
+    }
+    if {[$net getWire] eq "NULL"} {
+      lappend open [$net getName]
+    } else {
+      incr routed
+    }
+  }
+  verdict routing/wires [expr {$routed > 0 && ![llength $open]}] "$routed nets routed, [llength $open] without wires [lrange $open 0 4]"
+}
+
 # Scan chains: from each scan_in bit through scan flops (SCD to Q) and
 # through blocks (scan_in[k] to scan_out[k]) to a scan_out port. Repair
 # buffers may sit on any link, and a flop's Q may also feed buffered logic,
 # so each link is searched breadth first through buffers only.
-set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16}
+# Routing adds hold delay cells on scan links, which count as buffers, and
+# the top's segment reaches u_part0 through a mux that scan_en selects.
+set buffer_masters {sg13g2_buf_1 sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_16
+                    sg13g2_dlygate4sd1_1 sg13g2_dlygate4sd2_1 sg13g2_dlygate4sd3_1}
 
 # A chain's end may be gated by an AND whose other input is scan_en,
 # itself buffered
@@ -166,6 +194,12 @@ proc next_link {net} {
         set other [$inst findITerm [expr {$pin eq "A" ? "B" : "A"}]]
         set out   [[$inst findITerm X] getNet]
         if {$out ne "NULL" && [from_scan_en [$other getNet]]} {
+          lappend queue $out
+        }
+      }
+      if {[string match sg13g2_mux2_* [[$inst getMaster] getName]] && $pin eq "A1"} {
+        set out [[$inst findITerm X] getNet]
+        if {$out ne "NULL" && [from_scan_en [[$inst findITerm S] getNet]]} {
           lappend queue $out
         }
       }
@@ -416,6 +450,8 @@ proc check_top {} {
   set high [lsort -unique $high]
   verdict layers/signals [expr {![llength $high]}] "[llength $high] signal nets on TopMetal2 [lrange $high 0 4]"
 
+  check_routed
+
   # utilization of the band
   set fill [utilization [$die xMin] $band_floor [$die xMax] $band_roof]
   verdict utilization [expr {$fill > 0 && $fill <= 0.60}] "[format %.1f [expr {100 * $fill}]]% of the band's rows (at most 60%)"
@@ -521,6 +557,8 @@ proc check_part {} {
   }
   set high [lsort -unique $high]
   verdict layers [expr {![llength $high]}] "[llength $high] nets above TopMetal1 [lrange $high 0 4]"
+
+  check_routed
 
   set fill [utilization [$core xMin] [$core yMin] [$core xMax] [$core yMax]]
   verdict utilization [expr {$fill > 0 && $fill <= 0.65}] "[format %.1f [expr {100 * $fill}]]% of the rows (at most 65%)"
