@@ -100,8 +100,8 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_STAMPS)/pdn
 # nothing, an illegal instance or a loose supply)
 # ============================================================================
 
-$(eval $(call top_stamp,$(TOP_STAMPS)/place,$(TOP_BUILD)/2_floorplan.odb $(TOP_PART_LIBS) $(TOP_SDC) \
-  $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/check_place.tcl))
+$(eval $(call top_stamp,$(TOP_STAMPS)/place,$(TOP_BUILD)/2_floorplan.odb $(TOP_PART_LIBS) $(TOP_SDC) $(TOP_CONFIG) \
+  $(TOP_SCRIPTS)/place.tcl $(TOP_SCRIPTS)/scan_stitch.tcl $(TOP_SCRIPTS)/check_place.tcl $(TOP_SCRIPTS)/parasitics.tcl))
 $(TOP_BUILD)/3_place.odb: $(TOP_STAMPS)/place
 	$(TOP_OPENROAD) $(TOP_SCRIPTS)/place.tcl 2>&1 | tee $(TOP_BUILD)/logs/3_place.log
 
@@ -121,8 +121,9 @@ top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
 
 $(eval $(call top_stamp,$(TOP_STAMPS)/cts,$(TOP_BUILD)/3_place.odb $(TOP_PART_LIBS) $(TOP_SDC) $(TOP_CONFIG) $(TOP_LAYOUT) \
-  $(TOP_SCRIPTS)/post_cts.tcl))
-$(eval $(call top_stamp,$(TOP_STAMPS)/grt,$(TOP_BUILD)/4_cts.odb $(TOP_LAYOUT) $(TOP_SCRIPTS)/pre_grt.tcl))
+  $(TOP_SCRIPTS)/post_cts.tcl $(TOP_SCRIPTS)/parasitics.tcl))
+$(eval $(call top_stamp,$(TOP_STAMPS)/grt,$(TOP_BUILD)/4_cts.odb $(TOP_CONFIG) $(TOP_LAYOUT) $(TOP_SCRIPTS)/pre_grt.tcl \
+  $(TOP_SCRIPTS)/parasitics.tcl))
 $(eval $(call top_stamp,$(TOP_STAMPS)/route,$(TOP_BUILD)/5_1_grt.odb $(TOP_LAYOUT)))
 $(eval $(call top_stamp,$(TOP_STAMPS)/routed,$(TOP_BUILD)/5_route.odb $(TOP_LAYOUT) $(TOP_PART_DIR)/final.gds))
 

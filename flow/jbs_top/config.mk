@@ -110,5 +110,36 @@ export MIN_ROUTING_LAYER   = Metal2
 export MAX_ROUTING_LAYER   = TopMetal1
 export TOP_SUPPLY_LAYER    = TopMetal2
 
+# Capacitance and slew margins of every repair_design, in percent
+#
+# Sign-off holds each pin to Liberty's limits at the slow corner with max
+# RC: 300 fF per unit of drive and 2.507 ns of slew. The estimates take the
+# top's own wire RC (flow/top/parasitics.tcl). On the routed top of the
+# earlier flow, before its ECO rounds, the global route's estimate with that
+# RC against sign-off's extraction gave these ratios, extracted over
+# estimated, on every driver with an estimated load over 150 fF (half the
+# limit at unit drive) or an estimated slew over 1.5 ns, tie nets aside:
+#
+#   capacitance   median 1.02   99th percentile 1.43   worst 1.59
+#   slew          median 1.03   99th percentile 1.40   worst 1.49
+#
+# A margin of 1 - 1/worst keeps the worst net within the limit once routed:
+# 37% and 33%, rounded up.
+export TOP_CAP_MARGIN  = 40
+export TOP_SLEW_MARGIN = 35
+
+# Reset into the partitions
+#
+# A partition's timing view gives rst_n one setup figure to its clock, for
+# any input slew, and flat timing of the routed top found the synchronized
+# reset up to 0.51 ns late at the partitions' clock gates where the views
+# saw it met. The top's repair holds the path from the synchronizer's clock
+# pin to each partition's rst_n within this budget (ns), clock latency
+# aside, against which the views' setup figure (2.72 ns at the slow corner)
+# and the setup uncertainty also count: about 0.4 ns more than the views
+# ask. TOP_RESET_FLOP names the synchronizer's last flop.
+export TOP_RESET_BUDGET = 5.8
+export TOP_RESET_FLOP   = u_reset_sync/stages[1]*
+
 # Scan chains through the top and the four partitions
 export TOP_SCAN_CHAINS = 4

@@ -22,6 +22,11 @@ export CORNERS              = slow fast typ
 export DONT_USE_CELLS = sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2
 export SKIP_REPORT_METRICS = 1
 
+# The top's own wire RC, and the margins on sign-off's limits (config.mk)
+export LAYER_PARASITICS_FILE = $(JBS_TOP_HOOK)/parasitics.tcl
+export CAP_MARGIN            = $(TOP_CAP_MARGIN)
+export SLEW_MARGIN           = $(TOP_SLEW_MARGIN)
+
 # ============================================================================
 # Clock tree
 # ============================================================================
@@ -45,6 +50,8 @@ export TNS_END_PERCENT    = 100
 
 export PRE_GLOBAL_ROUTE_TCL = $(JBS_TOP_HOOK)/pre_grt.tcl
 
+# The partition's abstract carries its pins' gate and diffusion areas, so
+# the router's own repair covers the nets into the partitions
 export MAX_REPAIR_ANTENNAS_ITER_GRT = 5
 
 # The passage below the keep-out carries every bus that crosses the middle,

@@ -19,7 +19,7 @@ if {$failed} {
   error "read_sdc: $message"
 }
 
-source $platform/setRC.tcl
+source $::env(PROJECT_DIR)/flow/top/parasitics.tcl
 set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
 
 # ============================================================================
@@ -48,6 +48,54 @@ foreach region [$block getRegions] {
 }
 
 # ============================================================================
+# Tie cells
+# ============================================================================
+
+# Synthesis leaves one tie cell to each kind of constant. Every flop has a
+# reset pin, so one tiehi held some 640 reset and scan pins across the band
+# (13.8 ns of slew at sign-off). Each tied pin gets its own tie cell beside it.
+repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tielo/L_LO]
+repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
+
+# ============================================================================
+# Reset drive
+# ============================================================================
+
+# The synchronizer's last flop stands at the die's west edge, and its net
+# reaches every partition. Left to repair_design, the flop drove the first
+# 1.3 mm itself (0.35 pF, 1.1 ns of slew at sign-off), and repair_timing does
+# not rebuffer it (RSZ-0075). A sg13g2_buf_8 beside it takes all its loads,
+# and stays, so that repair_timing does not take it out again. Its supplies
+# are joined first, since global_connect skips a cell that must stay.
+set reset_flop [get_cells $::env(TOP_RESET_FLOP)]
+if {[llength $reset_flop] != 1} {
+  error "place: TOP_RESET_FLOP matches [llength $reset_flop] cells"
+}
+set reset_q   [sta::sta_to_db_pin [get_pins -of_objects $reset_flop -filter "direction == output"]]
+set reset_net [$reset_q getNet]
+set drive     [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] reset_drive]
+set driven    [odb::dbNet_create $block reset_drive_net]
+set moved     0
+foreach iterm [$reset_net getITerms] {
+  if {$iterm ne $reset_q} {
+    $iterm disconnect
+    $iterm connect $driven
+    incr moved
+  }
+}
+if {[llength [$reset_net getBTerms]]} {
+  error "place: the synchronized reset drives a port"
+}
+[$drive findITerm A] connect $reset_net
+[$drive findITerm X] connect $driven
+set location [[sta::sta_to_db_inst $reset_flop] getLocation]
+$drive setLocation [lindex $location 0] [lindex $location 1]
+$drive setPlacementStatus PLACED
+global_connect
+set_dont_touch [get_cells reset_drive]
+puts "place: reset_drive takes $moved loads of [$reset_net getName]"
+
+# ============================================================================
 # Repair and legalization
 # ============================================================================
 
@@ -55,8 +103,9 @@ foreach region [$block getRegions] {
 # driver off long nets such as scan_en's
 buffer_ports -inputs -outputs
 
+# Margins on sign-off's limits (config.mk)
 estimate_parasitics -placement
-repair_design
+repair_design -cap_margin $::env(TOP_CAP_MARGIN) -slew_margin $::env(TOP_SLEW_MARGIN)
 
 # The band's routes cross the die between regions, so setup is repaired
 # here too, ahead of legalization

@@ -22,8 +22,10 @@ set flops [lsort -integer -index 2 $flops]
 set total [llength $flops]
 
 set first_part [$block findInst u_part0]
-if {$first_part eq "NULL"} {
-  error "scan_stitch: no u_part0"
+set enable     [[$block findBTerm scan_en] getNet]
+set mux2       [[ord::get_db] findMaster sg13g2_mux2_1]
+if {$first_part eq "NULL" || $enable eq "NULL"} {
+  error "scan_stitch: no u_part0 or no scan_en net"
 }
 
 for {set chain 0} {$chain < $chains} {incr chain} {
@@ -34,6 +36,7 @@ for {set chain 0} {$chain < $chains} {incr chain} {
     [lsort -integer -decreasing -index 1 [lrange $strip $half end]]]
 
   # scan_in[k] now feeds the first flop, and u_part0 takes the last Q
+  # through the mux below
   set port   [$block findBTerm "scan_in\[$chain\]"]
   set net    [$port getNet]
   set target [$first_part findITerm "scan_in\[$chain\]"]
@@ -52,7 +55,20 @@ for {set chain 0} {$chain < $chains} {incr chain} {
       $q connect $net
     }
   }
-  $target connect $net
+
+  # The RTL joins u_part0's scan_in to the port. A mux on scan_en gives that
+  # pin the port outside shift and the top's segment in shift, so that the
+  # functional netlist keeps the RTL's connection at the partition's edge.
+  set mux    [odb::dbInst_create $block $mux2 "scan_part_mux_$chain"]
+  set joined [odb::dbNet_create $block "scan_part_in_$chain"]
+  [$mux findITerm A0] connect [$port getNet]
+  [$mux findITerm A1] connect $net
+  [$mux findITerm S]  connect $enable
+  [$mux findITerm X]  connect $joined
+  $target connect $joined
+  set box [$target getBBox]
+  $mux setLocation [$box xMin] [expr {[$box yMin] - 10 * [$block getDbUnitsPerMicron]}]
+  $mux setPlacementStatus PLACED
   puts "scan_stitch: chain $chain has [llength $order] top flops"
 }
 
@@ -65,10 +81,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
 # AND with scan_en holds the chip's scan_out low outside shift, as the RTL
 # ties it, so no output of the block is unknown after reset.
 set last_part [$block findInst u_part3]
-set enable    [[$block findBTerm scan_en] getNet]
 set and2      [[ord::get_db] findMaster sg13g2_and2_1]
-if {$last_part eq "NULL" || $enable eq "NULL"} {
-  error "scan_stitch: no u_part3 or no scan_en net"
+if {$last_part eq "NULL"} {
+  error "scan_stitch: no u_part3"
 }
 
 for {set chain 0} {$chain < $chains} {incr chain} {
