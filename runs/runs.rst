@@ -155,3 +155,36 @@ At commit fae0e22, whose load runs check the disturbed cycles (the listed
 run ``refwrap`` among them), it passed in 1,273 s with the same figures.
 At commit 4bd3ee7, which records top-route-6's run, it passed in 954 s
 with the same figures.
+
+At commit 34e88d9, which adds the scheduler change, the bench of its load
+runs and the top flow's repairs before routing, the test command passed from
+a fresh clone in 1,594 s with ``NUM_CORES=4``, beside a layout run of the top
+and bench runs. Coverage was 98.8% of lines and 98.1% of branches in the
+partition and 99.2% and 98.6% in the top. The partition's mutants were 27 of
+30 and 14 of 20 in control, the latter exactly at the bar, and the top's 28
+of 30 and 20 of 20.
+
+=================
+Surviving mutants
+=================
+
+The following table lists the mutants that survived that run, with sign-off's
+description. None has a better test yet, and each stays open.
+
+======  =======  ==========================================================================
+Level   Mutant   Change
+======  =======  ==========================================================================
+part    3        ``play_ref`` is never reset
+part    16       ``u_scheduler.d_flag`` is never reset
+part    26       bit 0 of a constant inverted in ``e_de > 0`` (``e_covered``)
+part    90 (c)   the clear of ``xrun_q`` at a visit of an unaligned flow stuck at 0
+part    92 (c)   ``b_void`` stuck at 0 in that clear, so a void visit also clears it
+part    94 (c)   ``~e_error`` inverted in the writer's ``h_taken``
+part    105 (c)  ``u_scheduler.a_valid`` stuck at 1
+part    106 (c)  ``u_regs.cfg_rvalid`` inverted
+part    108 (c)  ``u_scheduler.d_valid`` stuck at 1
+top     0        ``b_valid & b_go`` stuck at 1 in ``u_part2``'s ``vis_aligned``
+top     24       ``u_part0``'s ``c_valid`` stuck at 1
+======  =======  ==========================================================================
+
+(c) marks the control draw.
