@@ -386,9 +386,9 @@ u + 1  the aligned flag, ``head``, ``rp``, the crossfade and the decided correct
        are read (steps 1 and 2), and the decided correction is cleared
 u + 2  ``rp`` is written (step 6), an unaligned flow's flag is cleared (step 1)
        and the descriptor word is read
-u + 3  the valid flag of the slot of ``rp`` is read (step 3), the flag of the
-       slot left behind is cleared (step 6) and the rate loop reads the fill of
-       the flow
+u + 3  the valid flag of the slot of ``rp`` and the end of the coverage
+       interval are read (steps 3 and 4), the flag of the slot left behind is
+       cleared (step 6) and the rate loop reads the fill of the flow
 u + 5  the coverage interval is written (step 3) and the grant is made (step 5)
 u + 6  the decision of the rate loop is written, so that take-ups from u + 6 on
        see it, and the events of the counters are presented
@@ -631,8 +631,9 @@ high. A test of these rules therefore runs on the RTL alone.
 Every gated bank is written as though its enable were set, with the value at
 its data input in that cycle. For the two banks of per-flow state in the
 scheduler, the value is defined cycle by cycle in the following table. A
-visit taken up in cycle u presents its values from the banks as they stood
-in cycle u + 1, whether it is void or not. A bank loaded in cycle t holds
+visit taken up in cycle u presents its values from the read pointer as it
+stood in cycle u + 1 and from the coverage end as it stood in cycle u + 3,
+whether it is void or not. A bank loaded in cycle t holds
 the value from cycle t + 1 on.
 
 ==========================  ===================================================
