@@ -278,11 +278,10 @@ need the last sample of every flow to be held.
 5. Status
 =========
 
-Every fix above is in the interface specification, the reference model and
-the RTL, except the scan-chain half of R5. The top's flops are not yet
-scan-replaced, so keeping the synchronizer out of the chains and the
-shift-capture-shift simulation are still to be built. All twelve bench runs
-named above passed under the sign-off command (bench check, 15 of 15 items,
-on both levels). All twelve runs also passed at ``FLOWS`` = 6, 8 and 10 with
-``make flows-check`` (DR2, DR5). The floorplan check of DR3 and DR6 passed on
-the placed top (``make top-check``).
+Every fix above is in the specification, the interface specification, the
+reference model and the RTL. The bench runs named above pass at ``FLOWS`` = 6,
+8 and 10 (``make flows-check``, ``make refload-check``), and under the
+sign-off command's bench check at both levels. The floorplan checks of DR3
+and DR6 pass on the placed top (``make top-check``) in the test command. The
+changed design's top has not been routed yet, so the checks of DR3 and R5
+on the routed top stand open.
