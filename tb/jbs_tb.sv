@@ -4493,120 +4493,140 @@ module jbs_tb;
   // ==========================================================================
 
   // In each cycle of a window every flow's read pointer and coverage end
-  // take the values that the visits in flight present, a visit taken up in
-  // cycle u presenting its rp in cycle u + RP_LOAD and its coverage end in
-  // cycle u + END_LOAD (interface 8.1). The model follows the banks of
-  // partition 0 cycle by cycle, with every flow playing one packet [s, e)
-  // with its loop off, and counts the underruns of the visits taken up
-  // after the window. The specification leaves open when a visit reads the
-  // banks. The model reads rp in cycle u + RP_READ, the take-up cycle, and
-  // the coverage end in cycle u + COVER_READ, where the visit judges its
-  // descriptor. A flow keeps its coverage when a visit that read its rp
-  // before the window and its end inside it still finds the flag of that
-  // descriptor slot set, so that it writes e back after the window closes.
+  // take the values that the visits in flight present (interface 8.1). With
+  // u the cycle in which the register holds a visit's reference time, the
+  // visit reads both banks as they stood in cycle u + BANK_READ, reads its
+  // descriptor's flag and clears the slot that it leaves in u + FLAG_READ,
+  // and presents its underrun to the counter in u + EVENT_AT (interface 5.5).
+  // Every rp bank loads in cycle t what the visit taken up in t - RP_LOAD
+  // left after step 6, every end bank in cycle t what the visit taken up in
+  // t - END_LOAD left after step 3, and a load holds from the next cycle.
+  // The model follows the banks of partition 0 cycle by cycle, with every
+  // flow playing one packet [s, e) with its loop off, and keeps the cycles
+  // of the underruns of every visit until each flow runs dry.
   localparam int SCAN_CYCLES = 3;
-  localparam int RP_LOAD     = 1;
-  localparam int END_LOAD    = 4;
-  localparam int RP_READ     = 0;
-  localparam int COVER_READ  = 3;
+  localparam int BANK_READ   = 1;
+  localparam int RP_LOAD     = 2;
+  localparam int FLAG_READ   = 3;
+  localparam int END_LOAD    = 5;
+  localparam int EVENT_AT    = 6;
 
-  int cv_under[FLOWS];
-
-  function automatic string model_under();
-    string text;
-    text = "";
-    for (int f = 0; f < FLOWS; f++)
-      text = {text, $sformatf(" %0d", cv_under[f])};
-    return text;
-  endfunction
+  longint cv_cycle[$];
+  int     cv_flow [$];
+  longint cv_dry;
 
   function automatic int dslot(input int t);
     return (t % RING) >> 2;
   endfunction
 
+  // underruns of flow f that the model presents in cycle c or later
+  function automatic int events_from(input int f, input longint c);
+    int n;
+    n = 0;
+    foreach (cv_cycle[i])
+      if (cv_flow[i] == f && cv_cycle[i] >= c)
+        n++;
+    return n;
+  endfunction
+
   function automatic void cover_model(input longint w0, input longint u0, input int s, input int e);
-    int  rp_b [FLOWS];
-    int  end_b[FLOWS];
-    bit  flag [FLOWS];
-    bit  live [FLOWS];
-    int  v_fl [$];
-    int  v_rp [$];
-    int  v_end[$];
-    bit  v_ext[$];
-    bit  v_flag[$];
-    int  g;
-    int  r;
-    int  i;
-    int  left;
-    bit  ext;
-    bit  scan;
+    int     rp_b  [FLOWS];
+    int     end_b [FLOWS];
+    bit     flag  [FLOWS];
+    bit     live  [FLOWS];
+    int     v_fl  [$];
+    int     v_rp  [$];
+    int     v_end [$];
+    int     v_new [$];
+    bit     v_on  [$];
+    bit     v_ext [$];
+    int     g;
+    int     r;
+    int     i;
+    int     left;
+    bit     ext;
+    bit     scan;
+    longint stop;
     for (int f = 0; f < FLOWS; f++) begin
       /*verilator unroll_disable*/
-      rp_b[f]     = rp[f];
-      end_b[f]    = e;
-      flag[f]     = dslot(rp[f]) == dslot(s);
-      live[f]     = 1'b1;
-      cv_under[f] = 0;
+      rp_b[f]  = rp[f];
+      end_b[f] = e;
+      flag[f]  = tdiff(rp[f], s - s % 4 + 4) < 0;
+      live[f]  = 1'b1;
     end
-    left = FLOWS;
-    for (longint x = u0; left > 0 && x < u0 + FLOWS * 4 * RING; x++) begin
+    cv_cycle.delete();
+    cv_flow.delete();
+    left   = FLOWS;
+    stop   = u0 + FLOWS * 4 * RING;
+    cv_dry = -1;
+    for (longint x = u0; x < stop; x++) begin
       /*verilator unroll_disable*/
-      // take-up, and the rp and its slot's flag read RP_READ cycles on, ahead
-      // of the visit's own clear of that flag
+      // take-up
       v_fl.push_back(int'((ref_now(x - lref) + TAKE_LEAD) % FLOWS));
       v_rp.push_back(0);
       v_end.push_back(0);
+      v_new.push_back(0);
+      v_on.push_back(1'b0);
       v_ext.push_back(1'b0);
-      v_flag.push_back(1'b0);
-      i = int'(x - u0) - RP_READ;
-      if (i >= 0) begin
-        v_rp[i]   = rp_b[v_fl[i]];
-        v_flag[i] = flag[v_fl[i]];
-      end
 
-      // steps 1, 3 and 4 with the coverage end read COVER_READ cycles on
-      i = int'(x - u0) - COVER_READ;
+      // banks read, step 1
+      i = int'(x - u0) - BANK_READ;
       if (i >= 0) begin
         g = v_fl[i];
-        r = v_rp[i];
-        ext = 1'b0;
-        if (live[g] && tdiff(e, r) <= 0) begin
+        v_rp[i]  = rp_b[g];
+        v_end[i] = end_b[g];
+        if (live[g] && tdiff(e, v_rp[i]) <= 0) begin
           live[g] = 1'b0;
           left--;
-        end else if (live[g]) begin
-          ext = v_flag[i] && dslot(r) == dslot(s) && tdiff(s, r) <= 1 && tdiff(e, end_b[g]) > 0;
-          if (!(tdiff(r, s) >= 0 && tdiff(ext ? e : end_b[g], r) > 0) && x - COVER_READ >= w0 + SCAN_CYCLES)
-            cv_under[g]++;
+          if (left == 0) begin
+            cv_dry = x;
+            stop   = x + FLAG_READ;
+          end
         end
-        v_ext[i] = ext;
-        v_end[i] = ext ? e : r;
+        v_on[i] = live[g];
       end
 
-      // bank writes at the end of cycle x
+      // flag read, steps 3 and 4, clear of the slot left behind
+      i = int'(x - u0) - FLAG_READ;
+      if (i >= 0) begin
+        g   = v_fl[i];
+        r   = v_rp[i];
+        ext = v_on[i] && flag[g] && dslot(r) == dslot(s) && tdiff(s, r) <= 1 && tdiff(e, v_end[i]) > 0;
+        if (v_on[i] && !(tdiff(r, s) >= 0 && tdiff(ext ? e : v_end[i], r) > 0)) begin
+          cv_cycle.push_back(u0 + i + EVENT_AT);
+          cv_flow.push_back(g);
+        end
+        v_ext[i] = ext;
+        v_new[i] = ext ? e : r;
+        if (dslot(tm(r + 1)) != dslot(r) && dslot(r) == dslot(s))
+          flag[g] = 1'b0;
+      end
+
+      // bank loads at the end of cycle x
       scan = x >= w0 && x < w0 + SCAN_CYCLES;
       i = int'(x - u0) - RP_LOAD;
       if (i >= 0) begin
-        g = v_fl[i];
-        r = v_rp[i];
         for (int f = 0; f < FLOWS; f++)
-          if (scan || f == g)
-            rp_b[f] = tm(r + 1);
-        if (dslot(tm(r + 1)) != dslot(r) && dslot(r) == dslot(s))
-          flag[g] = 1'b0;
+          if (scan || f == v_fl[i])
+            rp_b[f] = tm(v_rp[i] + 1);
       end
       i = int'(x - u0) - END_LOAD;
       if (i >= 0) begin
         for (int f = 0; f < FLOWS; f++)
           if (scan || (f == v_fl[i] && v_ext[i]))
-            end_b[f] = v_end[i];
+            end_b[f] = v_new[i];
       end
     end
   endfunction
 
   // One window while every flow of partition 0 plays one packet from one
-  // start time. The flows that keep their coverage by the model must count
-  // no underrun until they run dry, and every other flow at least
-  // COVER_LOST. +cover_shift=N moves the window N cycles later.
+  // start time. UNDERRUN is a gated bank, so only its growth from a read
+  // after the window to a read after every flow ran dry is judged. The
+  // specification gives no cycle in which a read samples a counter, only
+  // that it lies between the beat of the read command and the response, so
+  // the growth must lie between the model's underruns presented from those
+  // two cycles on. A flow that loses its coverage must leave at least
+  // COVER_LOST of them. +cover_shift=N moves the window N cycles later.
   localparam int COVER_LOST   = 16;
   localparam int COVER_LENGTH = RING - 8;
 
@@ -4616,16 +4636,22 @@ module jbs_tb;
     longint      c0;
     longint      t0;
     longint      u0;
-    longint      c_first;
+    longint      w1;
+    longint      c_last;
     logic [15:0] a;
     logic [31:0] d;
     longint      c;
     int          s0;
-    int          margin;
+    int          id;
+    int          lo;
+    int          hi;
     int          growth;
     logic [15:0] under_first[FLOWS];
+    longint      sent_first [FLOWS];
+    longint      seen_first [FLOWS];
     fset_t       every;
     string       seen;
+    string       model;
     string       kept;
 
     // one long packet on every flow of partition 0, one start time for all, loop off
@@ -4665,7 +4691,13 @@ module jbs_tb;
     while (!scan_shift && (scan_left > 0 || rsp_addr.size() == 0) && cyc - t0 < 200)
       @(posedge clk);
     scan_id = -1;
+    w1 = scan_rise + SCAN_CYCLES;
+    if (scan_rise - END_LOAD < u0)
+      fail($sformatf("the coverage window rises in cycle %0d, before the model's first take-up %0d has loaded the banks",
+                     scan_rise, u0 + END_LOAD));
     cover_model(scan_rise, u0, s0, tm(s0 + COVER_LENGTH));
+    if (cv_dry < 0)
+      fail("the coverage model runs no flow of partition 0 dry");
     for (int fl = 0; fl < NFL; fl++) begin
       /*verilator unroll_disable*/
       st[fl] = FS_FREE;
@@ -4682,6 +4714,10 @@ module jbs_tb;
       rsp_pop(a, d, c);
       if (d != ID_VALUE)
         fail($sformatf("ID reads 0x%08h in the coverage window", d));
+
+      // Reads of one packet at most READ_QUEUE, so read f lies in packet
+      // f / READ_QUEUE of this flush, with its command from word 5 on.
+      id = pk_first.size();
       for (int f = 0; f < FLOWS; f++) begin
         /*verilator unroll_disable*/
         cmd_read(a_flow(0, f, R_UNDERRUN));
@@ -4691,40 +4727,51 @@ module jbs_tb;
         /*verilator unroll_disable*/
         rsp_pop(a, d, c);
         under_first[f] = d[15:0];
-        if (f == FLOWS - 1)
-          c_first = c;
+        seen_first[f]  = c;
+        sent_first[f]  = pk_hcyc[id + f / READ_QUEUE] + (5 + 2 * (f % READ_QUEUE)) / 2;
+        if (sent_first[f] < w1)
+          fail($sformatf("the read of UNDERRUN[0][%0d] starts in cycle %0d, inside the coverage window", f,
+                         sent_first[f]));
       end
 
-      // Underruns between the window and the first reads are not counted, at
-      // most one a flow every FLOWS cycles.
-      margin = int'(c_first - (scan_rise + SCAN_CYCLES)) / FLOWS + 1;
+      // every flow dry by the model before the second reads start
       wait_cycles(FLOWS * (RING + 16));
+      c_last = 0;
+      foreach (cv_cycle[i])
+        if (cv_cycle[i] > c_last)
+          c_last = cv_cycle[i];
+      if (c_last >= cyc)
+        fail($sformatf("the model presents an underrun in cycle %0d, after the second reads start", c_last));
       for (int f = 0; f < FLOWS; f++) begin
         /*verilator unroll_disable*/
         cmd_read(a_flow(0, f, R_UNDERRUN));
       end
       void'(cfg_flush());
-      seen = "";
-      kept = "";
+      seen  = "";
+      model = "";
+      kept  = "";
       for (int f = 0; f < FLOWS; f++) begin
         /*verilator unroll_disable*/
         rsp_pop(a, d, c);
         growth = int'(d[15:0] - under_first[f]);
-        seen = {seen, $sformatf(" %0d", growth)};
-        if (cv_under[f] == 0)
+        lo = events_from(f, seen_first[f]);
+        hi = events_from(f, sent_first[f]);
+        seen  = {seen, $sformatf(" %0d", growth)};
+        model = {model, (lo == hi) ? $sformatf(" %0d", lo) : $sformatf(" %0d-%0d", lo, hi)};
+        if (events_from(f, w1) == 0)
           kept = {kept, $sformatf(" %0d", f)};
-        if (cv_under[f] > 0 && cv_under[f] - margin < COVER_LOST)
-          fail($sformatf("the coverage window leaves flow 0.%0d only %0d underruns by the model, too few to judge",
-                         f, cv_under[f]));
-        if (cv_under[f] == 0 && growth != 0)
+        if (events_from(f, w1) > 0 && lo < COVER_LOST)
+          fail($sformatf("the coverage window leaves flow 0.%0d only %0d underruns by the model after its first read, too few to judge",
+                         f, lo));
+        if (hi == 0 && growth != 0)
           fail($sformatf("UNDERRUN[0][%0d] grows by %0d after the coverage window, but the flow keeps its coverage by the model",
                          f, growth));
-        if (cv_under[f] > 0 && growth < COVER_LOST)
-          fail($sformatf("UNDERRUN[0][%0d] grows by %0d after the coverage window, but the flow loses its coverage by the model (%0d underruns)",
-                         f, growth, cv_under[f]));
+        if (hi > 0 && (growth < lo || growth > hi))
+          fail($sformatf("UNDERRUN[0][%0d] grows by %0d after the coverage window, the model gives %0d to %0d (underruns presented from cycle %0d or %0d on)",
+                         f, growth, lo, hi, seen_first[f], sent_first[f]));
       end
       note($sformatf("check scan: window from cycle %0d, flows keeping their coverage by the model:%s; UNDERRUN[0][*] grows by%s, the model gives%s",
-                     scan_rise, (kept == "") ? " none" : kept, seen, model_under()));
+                     scan_rise, (kept == "") ? " none" : kept, seen, model));
     end
 
     // a reset clears the counters
