@@ -934,6 +934,12 @@ module jbs_tb;
     // silence under its tag, and no state changes
     if (is_void) begin
       known_c[p] = st[fl] != FS_FREE;
+      // the model fault "xfade" takes a crossfade step at a void visit
+      if (model_fault == "xfade" && st[fl] == FS_LOCKED && xf_kind[fl] != 0) begin
+        xf_i[fl]++;
+        if (xf_i[fl] == 8)
+          xf_kind[fl] = 0;
+      end
       return;
     end
     visits[fl]++;
@@ -5317,7 +5323,7 @@ module jbs_tb;
     if (!(test_name inside {"workload", "burst", "odd", "refwrap", "cfgnext", "restart", "statstall", "dup", "second", "reset_mid", "reset_min", "format",
                          "refload_skip", "refload_lost", "refload_repeat", "refload_multi", "refload_held"}))
       fail($sformatf("unknown test %s", test_name));
-    if (!(model_fault inside {"", "sum", "align"}))
+    if (!(model_fault inside {"", "sum", "align", "xfade"}))
       fail($sformatf("unknown model fault %s", model_fault));
     if (model_fault != "")
       note($sformatf("model fault %s: the bench's model is wrong on purpose", model_fault));
