@@ -37,7 +37,17 @@ top-route-3    jbs_top     ECO 3     +0.156     0.000      +0.045    --         
 top-route-4    jbs_top     ECO 4     +0.133     0.000      +0.056    --          0/0    477,492       ``top_route.rst``
 top-route-5    jbs_top     ECO 8     +0.177     0.000      +0.057    --          0/0    477,773       ``top_route.rst``
 top-route-6    jbs_top     ECO 9     +0.177     0.000      +0.057    --          0/0    477,811       ``top_route.rst``
+part-route-3   jbs_part    ECO, GDS  +0.121     0.000      +0.038    0           0/0    582,310       ``part_route.rst``
+top-grt-5      jbs_top     grt       --         --         --        0, stopped  --     --            ``top_route.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
+
+part-route-3 and top-grt-5 run the RTL of commit a3d8726, which changes the
+scheduler after the freeze, in the frozen outline. part-route-3's slack is
+sign-off's layout and timing checks (``--only``, ``build/so_part_layout3``);
+its area counts every standard cell, fill included. top-grt-5 is the top
+with the flow of commit e011532 on part-route-3's views; its global routing
+ended with no overflow, and the incremental routing after the repair's
+buffers then stopped (``top_route.rst``, section 17).
 
 part-place-1 ran the RTL of commit f2bfff2 at ``FLOWS`` = 8, part-place-2 the
 RTL of commit 4ef370b (clock gates open during reset). top-place-1 and
@@ -145,3 +155,36 @@ At commit fae0e22, whose load runs check the disturbed cycles (the listed
 run ``refwrap`` among them), it passed in 1,273 s with the same figures.
 At commit 4bd3ee7, which records top-route-6's run, it passed in 954 s
 with the same figures.
+
+At commit 34e88d9, which adds the scheduler change, the bench of its load
+runs and the top flow's repairs before routing, the test command passed from
+a fresh clone in 1,594 s with ``NUM_CORES=4``, beside a layout run of the top
+and bench runs. Coverage was 98.8% of lines and 98.1% of branches in the
+partition and 99.2% and 98.6% in the top. The partition's mutants were 27 of
+30 and 14 of 20 in control, the latter exactly at the bar, and the top's 28
+of 30 and 20 of 20.
+
+=================
+Surviving mutants
+=================
+
+The following table lists the mutants that survived that run, with sign-off's
+description. None has a better test yet, and each stays open.
+
+======  =======  ==========================================================================
+Level   Mutant   Change
+======  =======  ==========================================================================
+part    3        ``play_ref`` is never reset
+part    16       ``u_scheduler.d_flag`` is never reset
+part    26       bit 0 of a constant inverted in ``e_de > 0`` (``e_covered``)
+part    90 (c)   the clear of ``xrun_q`` at a visit of an unaligned flow stuck at 0
+part    92 (c)   ``b_void`` stuck at 0 in that clear, so a void visit also clears it
+part    94 (c)   ``~e_error`` inverted in the writer's ``h_taken``
+part    105 (c)  ``u_scheduler.a_valid`` stuck at 1
+part    106 (c)  ``u_regs.cfg_rvalid`` inverted
+part    108 (c)  ``u_scheduler.d_valid`` stuck at 1
+top     0        ``b_valid & b_go`` stuck at 1 in ``u_part2``'s ``vis_aligned``
+top     24       ``u_part0``'s ``c_valid`` stuck at 1
+======  =======  ==========================================================================
+
+(c) marks the control draw.
