@@ -4501,9 +4501,10 @@ module jbs_tb;
   // In each cycle of a window every flow's read pointer and coverage end
   // take the values that the visits in flight present (interface 8.1). With
   // u the cycle in which the register holds a visit's reference time, the
-  // visit reads both banks as they stood in cycle u + BANK_READ, reads its
-  // descriptor's flag and clears the slot that it leaves in u + FLAG_READ,
-  // and presents its underrun to the counter in u + EVENT_AT (interface 5.5).
+  // visit reads the rp bank as it stood in cycle u + RP_READ and the end bank
+  // as it stood in u + END_READ, reads its descriptor's flag and clears the
+  // slot that it leaves in u + FLAG_READ, and presents its underrun to the
+  // counter in u + EVENT_AT (interface 5.5).
   // Every rp bank loads in cycle t what the visit taken up in t - RP_LOAD
   // left after step 6, every end bank in cycle t what the visit taken up in
   // t - END_LOAD left after step 3, and a load holds from the next cycle.
@@ -4511,8 +4512,9 @@ module jbs_tb;
   // flow playing one packet [s, e) with its loop off, and keeps the cycles
   // of the underruns of every visit until each flow runs dry.
   localparam int SCAN_CYCLES = 3;
-  localparam int BANK_READ   = 1;
+  localparam int RP_READ     = 1;
   localparam int RP_LOAD     = 2;
+  localparam int END_READ    = 3;
   localparam int FLAG_READ   = 3;
   localparam int END_LOAD    = 5;
   localparam int EVENT_AT    = 6;
@@ -4575,12 +4577,11 @@ module jbs_tb;
       v_on.push_back(1'b0);
       v_ext.push_back(1'b0);
 
-      // banks read, step 1
-      i = int'(x - u0) - BANK_READ;
+      // rp read, step 1
+      i = int'(x - u0) - RP_READ;
       if (i >= 0) begin
         g = v_fl[i];
-        v_rp[i]  = rp_b[g];
-        v_end[i] = end_b[g];
+        v_rp[i] = rp_b[g];
         if (live[g] && tdiff(e, v_rp[i]) <= 0) begin
           live[g] = 1'b0;
           left--;
@@ -4591,6 +4592,11 @@ module jbs_tb;
         end
         v_on[i] = live[g];
       end
+
+      // end read, steps 3 and 4
+      i = int'(x - u0) - END_READ;
+      if (i >= 0)
+        v_end[i] = end_b[v_fl[i]];
 
       // flag read, steps 3 and 4, clear of the slot left behind
       i = int'(x - u0) - FLAG_READ;
