@@ -20,8 +20,7 @@ flows-check``)::
 
 The cause and the change of the scheduler are given in section 8 of the
 specification. The bench was then written anew from the interface
-specification, sections 5.1, 5.5 and 8.1, by an engineer who did not write
-the RTL. It predicts the tag and flow of every visit from its own model of
+specification, sections 5.1, 5.5 and 8.1, apart from the RTL. It predicts the tag and flow of every visit from its own model of
 the reference counter, treats a void visit as silence, and compares every
 output sample after a load with the model. The allowance of 8 disturbed
 cycles after a load is gone.
