@@ -164,6 +164,14 @@ partition and 99.2% and 98.6% in the top. The partition's mutants were 27 of
 30 and 14 of 20 in control, the latter exactly at the bar, and the top's 28
 of 30 and 20 of 20.
 
+At commit 93d3da3, with the bench that reads a visit's coverage end in
+u + 3, the test command passed again from a fresh clone in 1,226 s with
+``NUM_CORES=4``, beside a layout run of the top. The partition's mutants
+were 26 of 30, at the bar, since the proof that partition mutant 5 (bit 3 of
+the gain product) is equivalent reached its CPU limit and counted as a
+survivor, and 14 of 20 in control, also at the bar. The top's were 28 of 30
+and 20 of 20.
+
 =================
 Surviving mutants
 =================
@@ -175,6 +183,7 @@ description. None has a better test yet, and each stays open.
 Level   Mutant   Change
 ======  =======  ==========================================================================
 part    3        ``play_ref`` is never reset
+part    5        bit 3 of the gain product (equivalent; its proof can reach the CPU limit)
 part    16       ``u_scheduler.d_flag`` is never reset
 part    26       bit 0 of a constant inverted in ``e_de > 0`` (``e_covered``)
 part    90 (c)   the clear of ``xrun_q`` at a visit of an unaligned flow stuck at 0
