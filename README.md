@@ -20,7 +20,8 @@ freeze so that a `REF_TIME` load while flows play has a defined outcome
 The partition is laid out again from the changed RTL (part-route-3), and
 sign-off's layout and timing checks pass on it. The top has not been laid
 out on the changed partition yet: its trial stopped at global routing
-(`runs/top_route.rst`, section 17). No whole sign-off run and no `make
+(`runs/top_route.rst`, section 17), before the top flow's repairs before
+routing were added. No whole sign-off run and no `make
 signoff` has run on the changed design. The earlier layout of both levels
 (part-route-2, top-route-6) passed sign-off on the RTL before the change
 and is kept in `runs/` as a record.
@@ -67,9 +68,11 @@ Open:
   `--record`, the own checks on the routed top (flat timing, gate-level
   latency, four-state reset, scan flush, TopMetal2 spacing, the routed
   floorplan check) and `make signoff` from a clean checkout.
-* The top flow's repairs before routing and its shorter ECO sequence, which
-  replace the seven ECO rounds and the antenna round of top-route-6, are
-  not yet part of the main flow.
+* The top flow now repairs capacitance, slew and the reset drive before
+  routing, and the partition's abstract carries its antenna areas, so the
+  antenna round of top-route-6 is gone. Its ECO rounds on the routed top
+  are still the earlier seven and are to be cut down to those the new
+  layout needs.
 * Surviving mutants are listed in `runs/runs.rst`.
 
 ## Tools
