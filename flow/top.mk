@@ -150,80 +150,45 @@ $(TOP_BUILD)/routed.odb: $(TOP_STAMPS)/routed
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# As for the partition, each ECO round reads the parasitics that sign-off
-# extracts from its input database; seven rounds run (eco1 to eco3, eco5
-# to eco8), then the flow's report and GDS steps run again.
+# As for the partition, each round reads the parasitics that sign-off
+# extracts from its input, repairs what they show and routes the nets that
+# it touched; then the flow's report and GDS steps run again. Two rounds
+# run, because the nets that the first round reroutes read up to 0.09 ns
+# slower once extracted.
 TOP_ECO := $(TOP_BUILD)/eco
 
-# A round's input misses the limits that the round mends, so sign-off's
-# verdict on it can be FAIL (exit 1). Only its reports are read, and the
-# round stops on a configuration error (exit 2) or a missing report.
 top_eco = \
 	rm -rf $(TOP_ECO)/$(2) && mkdir -p $(TOP_ECO)/$(2) && \
-	{ signoff run signoff/jbs_top.toml -D part=$(TOP_PART_DIR) -D stage=$(1) \
-	  --only $(if $(filter signoff,$(5)),timing,parasitics) --out $(TOP_ECO)/$(2) || [ $$? -eq 1 ]; } && \
+	signoff run signoff/jbs_top.toml -j $(NUM_CORES) -D part=$(TOP_PART_DIR) -D stage=$(1) \
+	  --only parasitics --out $(TOP_ECO)/$(2) && \
 	$(TOP_ENV) ECO_SPEF_DIR=$(abspath $(TOP_ECO))/$(2)/parasitics TOP_PART_DIR=$(abspath $(TOP_PART_DIR)) \
-	  ECO_IN=$(abspath $(TOP_BUILD))/$(1).odb ECO_OUT=$(abspath $(TOP_BUILD))/$(2).odb ECO_MARGIN=$(3) ECO_SPLIT=$(or $(5),off) \
-	  ECO_SPLIT_DIR=$(abspath $(TOP_ECO))/$(2) ECO_RESET_BUDGET=$(or $(6),off) ECO_RESET_DRIVE=$(or $(7),off) \
-	  openroad -threads $(NUM_CORES) -no_init -exit $(TOP_SCRIPTS)/$(or $(4),eco).tcl 2>&1 | tee $(TOP_BUILD)/logs/$(2).log
+	  ECO_IN=$(abspath $(TOP_BUILD))/$(1).odb ECO_OUT=$(abspath $(TOP_BUILD))/$(2).odb \
+	  openroad -threads $(NUM_CORES) -no_init -exit $(TOP_SCRIPTS)/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/$(2).log
 
-TOP_ECO_INPUTS = $(TOP_BUILD)/$(1).odb $(TOP_SDC) $(TOP_PART_LIBS) $(TOP_SCRIPTS)/$(2).tcl
-$(eval $(call top_stamp,$(TOP_STAMPS)/eco1,$(call TOP_ECO_INPUTS,routed,eco)))
-$(eval $(call top_stamp,$(TOP_STAMPS)/eco2,$(call TOP_ECO_INPUTS,eco1,eco)))
-$(eval $(call top_stamp,$(TOP_STAMPS)/eco3,$(call TOP_ECO_INPUTS,eco2,eco_local)))
-$(eval $(call top_stamp,$(TOP_STAMPS)/eco4,$(call TOP_ECO_INPUTS,eco3,eco_local)))
-$(eval $(call top_stamp,$(TOP_STAMPS)/eco5,$(call TOP_ECO_INPUTS,eco3,eco_local)))
-$(eval $(call top_stamp,$(TOP_STAMPS)/eco6,$(call TOP_ECO_INPUTS,eco5,eco_local)))
-$(eval $(call top_stamp,$(TOP_STAMPS)/eco7,$(call TOP_ECO_INPUTS,eco6,eco_local)))
-$(eval $(call top_stamp,$(TOP_STAMPS)/eco8,$(call TOP_ECO_INPUTS,eco7,eco_local)))
-$(eval $(call top_stamp,$(TOP_STAMPS)/final,$(TOP_BUILD)/eco8.odb $(TOP_LAYOUT) $(TOP_PART_DIR)/final.gds))
+TOP_ECO_INPUTS = $(TOP_BUILD)/$(1).odb $(TOP_SDC) $(TOP_PART_LIBS) $(TOP_CONFIG) \
+  $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/parasitics.tcl $(TOP_SCRIPTS)/pre_grt.tcl
+$(eval $(call top_stamp,$(TOP_STAMPS)/eco1,$(call TOP_ECO_INPUTS,routed)))
+$(eval $(call top_stamp,$(TOP_STAMPS)/eco2,$(call TOP_ECO_INPUTS,eco1)))
+$(eval $(call top_stamp,$(TOP_STAMPS)/eco3,$(call TOP_ECO_INPUTS,eco2)))
+$(eval $(call top_stamp,$(TOP_STAMPS)/final,$(TOP_BUILD)/eco3.odb $(TOP_LAYOUT) $(TOP_PART_DIR)/final.gds))
 
 $(TOP_BUILD)/eco1.odb: $(TOP_STAMPS)/eco1
-	$(call top_eco,routed,eco1,10)
+	$(call top_eco,routed,eco1)
 
 $(TOP_BUILD)/eco2.odb: $(TOP_STAMPS)/eco2
-	$(call top_eco,eco1,eco2,25)
+	$(call top_eco,eco1,eco2)
 
-# The third round routes only the nets that it touches
 $(TOP_BUILD)/eco3.odb: $(TOP_STAMPS)/eco3
-	$(call top_eco,eco2,eco3,5,eco_local)
-
-# The fifth round holds the synchronized reset to a budget at the partition
-# pins, which flat timing then meets
-$(TOP_BUILD)/eco5.odb: $(TOP_STAMPS)/eco5
-	$(call top_eco,eco3,eco5,5,eco_local,,5.8)
-
-# The last two rounds split the nets that sign-off's timing run finds over
-# the capacitance limit, and keep the reset budget. The sixth split 13 nets,
-# after which one more net, rerouted beside them, was 1.4 fF over.
-$(TOP_BUILD)/eco6.odb: $(TOP_STAMPS)/eco6
-	$(call top_eco,eco5,eco6,5,eco_local,signoff,5.8)
-
-$(TOP_BUILD)/eco7.odb: $(TOP_STAMPS)/eco7
-	$(call top_eco,eco6,eco7,5,eco_local,signoff,5.8)
-
-# The splits left the reset into u_part2's clock gates 0.053 ns late in flat
-# timing; the last round buffers the synchronizer's output beside it
-$(TOP_BUILD)/eco8.odb: $(TOP_STAMPS)/eco8
-	$(call top_eco,eco7,eco8,5,eco_local,signoff,5.8,on)
+	$(call top_eco,eco2,eco3)
 
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final
-	cp $(TOP_BUILD)/eco8.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_BUILD)/eco3.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS_RUN) do-6_report do-gds 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/6_final.v
 	cp $(TOP_RESULTS)/6_final.odb $@
 
 $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
-
-# Trial of a fourth round that also splits the long nets within 5% of the
-# capacitance limit. It broke the slew and capacitance limits
-# (runs/top_route.rst, section 7), so it is not part of 6_final.
-.PHONY: top-eco-split
-top-eco-split: $(TOP_BUILD)/eco4.odb
-
-$(TOP_BUILD)/eco4.odb: $(TOP_STAMPS)/eco4
-	$(call top_eco,eco3,eco4,5,eco_local,5)
 
 # ============================================================================
 # Partition views

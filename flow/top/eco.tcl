@@ -1,13 +1,10 @@
 # ============================================================================
-# eco.tcl : ECO round on the routed jbs_top, routed again
+# eco.tcl : local ECO round on the routed jbs_top
 # ============================================================================
 
-# Runs on a routed database (ECO_IN) with the parasitics that sign-off
-# extracted from it, and writes ECO_OUT. The repaired placement is routed
-# again from global routing: the incremental global route did not end in 50
-# minutes on the 9,366 nets that the first round touched, and on the 2,361
-# of the second it left congested guides that the router refused after
-# antenna repair (DRT-0352).
+# Repairs what sign-off's extraction of ECO_IN (ECO_SPEF_DIR) shows, and
+# routes only the nets that the repair touched, so that the other nets keep
+# their extracted parasitics.
 set platform $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set build    $::env(TOP_BUILD)
 set part_dir $::env(TOP_PART_DIR)
@@ -19,14 +16,26 @@ foreach {corner view} {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_2
 }
 
 read_db $::env(ECO_IN)
+remove_fillers
 set ::clock_tree_built 1
 read_sdc $::env(TOP_SDC)
-source $platform/setRC.tcl
+source $::env(PROJECT_DIR)/flow/top/parasitics.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
+# Placement estimates first, which the SPEF then overrides: the nets that
+# the repair touches lose their extracted parasitics and are estimated
+# again. Without the estimates they were timed without wires (EST-0027), and
+# a round that read +0.161 ns lost 0.25 ns to sign-off on its touched nets.
+# The fillers go before, or the repair stops on the edit (EST-0104).
+estimate_parasitics -placement
 foreach {corner view} {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} {
   read_spef -corner $corner $::env(ECO_SPEF_DIR)/$view.spef
 }
+
+# Reset budget, as in the flow's own stages (config.mk)
+set_max_delay -ignore_clock_latency $::env(TOP_RESET_BUDGET) \
+  -from [get_pins -of_objects [get_cells $::env(TOP_RESET_FLOP)] -filter "direction == input && is_clock"] \
+  -to [get_pins u_part*/rst_n]
 
 proc report_state {stage} {
   puts [format "%-8s setup WNS %.3f ns (slow), hold WNS %.3f ns (fast)" $stage \
@@ -39,91 +48,208 @@ report_state before
 set block [ord::get_db_block]
 
 # ============================================================================
+# Snapshot
+# ============================================================================
+
+set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+source $::env(PROJECT_DIR)/flow/top/pre_grt.tcl
+
+proc net_pins {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    lappend pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+  }
+  foreach bterm [$net getBTerms] {
+    lappend pins [$bterm getName]
+  }
+  return [lsort $pins]
+}
+
+proc inst_place {inst} {
+  return "[[$inst getMaster] getName] [$inst getLocation] [$inst getOrient]"
+}
+
+set old_places [dict create]
+foreach inst [$block getInsts] {
+  dict set old_places [$inst getName] [inst_place $inst]
+}
+set old_pins [dict create]
+foreach net [$block getNets] {
+  if {![$net isSpecial]} {
+    dict set old_pins [$net getName] [net_pins $net]
+  }
+}
+
+# ============================================================================
 # Repair
 # ============================================================================
 
-remove_fillers
-set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+global_route -start_incremental
 
-# the global route's adjustments (pre_grt.tcl)
-set_global_routing_layer_adjustment Metal2    0.65
-set_global_routing_layer_adjustment Metal3    0.20
-set_global_routing_layer_adjustment Metal4    0.15
-set_global_routing_layer_adjustment Metal5    0.10
-set_global_routing_layer_adjustment TopMetal1 0.15
+# ============================================================================
+# Gated branches
+# ============================================================================
 
-# Each chain's top segment ends at u_part0's scan_in, which the RTL joins to
-# the scan_in port. A mux on scan_en gives that pin the port again outside
-# shift, so the functional netlist keeps the RTL's connection at the
-# partition's edge as well as at the ports.
-proc buffered {port} {
-  set net [[$::block findBTerm $port] getNet]
-  foreach iterm [$net getITerms] {
-    set master [[[$iterm getInst] getMaster] getName]
-    if {[$iterm isInputSignal] && ([string match sg13g2_buf_* $master] || [string match sg13g2_dlygate* $master])} {
-      return [[[$iterm getInst] findITerm X] getNet]
+# The tree builder balances a clock gate's own clock pin against the free
+# registers, so the registers behind a gate are clocked up to 0.4 ns early.
+# A setup miss that ends behind a gate is met by buffers after the gate
+# (0.1 ns each at the slow corner, 0.07 at the fast), as many as every path
+# out of the branch keeps 0.5 ns of setup and every path into it 0.05 ns of
+# hold.
+proc clock_gate {inst} {
+  if {$inst eq "NULL"} {
+    return NULL
+  }
+  set iterm [$inst findITerm CLK]
+  while {$iterm ne "NULL"} {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getFirstOutput] eq "NULL"} {
+      return NULL
+    }
+    set driver [[$net getFirstOutput] getInst]
+    set master [[$driver getMaster] getName]
+    if {[string match sg13g2_slgcp_* $master]} {
+      return $driver
+    }
+    if {![string match sg13g2_buf_* $master]} {
+      return NULL
+    }
+    set iterm [$driver findITerm A]
+  }
+  return NULL
+}
+
+proc branch_registers {iterm} {
+  set found {}
+  if {[$iterm getNet] eq "NULL"} {
+    return {}
+  }
+  foreach load [[$iterm getNet] getITerms] {
+    if {[$load getIoType] ne "INPUT"} {
+      continue
+    }
+    set inst [$load getInst]
+    if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} {
+      lappend found {*}[branch_registers [$inst findITerm X]]
+    } else {
+      lappend found [sta::find_instance [string map {\\ {}} [$inst getName]]]
     }
   }
-  error "eco: $port drives no buffer"
+  return $found
 }
 
-set first_part [$block findInst u_part0]
-set mux2       [[ord::get_db] findMaster sg13g2_mux2_1]
-set enable     [buffered scan_en]
-set chains     [expr {[$block findInst scan_part_mux_0] eq "NULL" ? 4 : 0}]
-for {set chain 0} {$chain < $chains} {incr chain} {
-  set pin     [$first_part findITerm "scan_in\[$chain\]"]
-  set segment [$pin getNet]
-  set input   [buffered "scan_in\[$chain\]"]
-  $pin disconnect
-  set joined [odb::dbNet_create $block "scan_part_in_$chain"]
-  $pin connect $joined
-
-  set mux [odb::dbInst_create $block $mux2 "scan_part_mux_$chain"]
-  [$mux findITerm A0] connect $input
-  [$mux findITerm A1] connect $segment
-  [$mux findITerm S]  connect $enable
-  [$mux findITerm X]  connect $joined
-  set box [$pin getBBox]
-  $mux setLocation [$box xMin] [expr {[$box yMin] - 10 * [$block getDbUnitsPerMicron]}]
-  $mux setPlacementStatus PLACED
+proc worst {paths} {
+  if {[llength $paths] == 0} {
+    return 1e9
+  }
+  return [sta::time_sta_ui [[lindex $paths 0] slack]]
 }
 
-# The top's floorplan left one tie cell to each kind of constant, up to 639
-# tied reset and scan pins on one net across the band (13.8 ns of slew at
-# sign-off). Each load gets its own tie cell beside it.
-repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tielo/L_LO]
-repair_tie_fanout -separation 0 [get_lib_pins */sg13g2_tiehi/L_HI]
+set skew_target 0.25
+set skew_slow 0.1
+set skew_fast 0.07
+set gates {}
+foreach end [find_timing_paths -path_delay max -group_path_count 100 -slack_max $skew_target -scenes slow] {
+  set pin [$end pin]
+  if {![$pin is_top_level_port]} {
+    set gate [clock_gate [sta::sta_to_db_inst [$pin instance]]]
+    if {$gate ne "NULL"} {
+      dict set gates [$gate getName] $gate
+    }
+  }
+}
 
-# Long nets that the first round buffered by estimate came out up to 45%
-# over the capacitance limit once extracted, so the second round takes
-# wider margins (ECO_MARGIN, in percent)
-repair_design -slew_margin $::env(ECO_MARGIN) -cap_margin $::env(ECO_MARGIN)
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
+# Paths change with each buffer, so the gates are judged first
+set skews {}
+dict for {name gate} $gates {
+  set registers [branch_registers [$gate findITerm GCLK]]
+  set miss [worst [find_timing_paths -path_delay max -to $registers -scenes slow]]
+  set setup_out [worst [find_timing_paths -path_delay max -from $registers]]
+  set hold_in [worst [find_timing_paths -path_delay min -to $registers]]
+  set count [expr {min(3, int(ceil(($skew_target - $miss) / $skew_slow)))}]
+  while {$count > 0 && ($setup_out - $count * $skew_slow < 0.5 || $hold_in - $count * $skew_fast < 0.05)} {
+    incr count -1
+  }
+  puts [format "eco: gate %s, %d registers, setup in %.3f, setup out %.3f, hold in %.3f ns, %d buffers" \
+    $name [llength $registers] $miss $setup_out $hold_in $count]
+  dict set skews $name $count
+}
+dict for {name count} $skews {
+  set gate [dict get $gates $name]
+  for {set index 0} {$index < $count} {incr index} {
+    set net [sta::find_net [string map {\\ {}} [[[$gate findITerm GCLK] getNet] getName]]]
+    insert_buffer -net $net -buffer_cell sg13g2_buf_16 -buffer_name eco_skew
+  }
+}
+report_state skewed
+
+# Small margins, so that few nets change
+repair_design -slew_margin 5 -cap_margin 5
+repair_timing -setup -setup_margin 0.15 -repair_tns 100
 repair_timing -hold -hold_margin 0.05
+
+# Only new and resized cells move
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] eq "PLACED" && [dict exists $old_places $name]
+      && [lindex [dict get $old_places $name] 0] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 check_placement -verbose
 report_state repaired
 
 # ============================================================================
-# Routing
+# Routing of the touched nets
 # ============================================================================
 
+set moved {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {![dict exists $old_places $name] || [dict get $old_places $name] ne [inst_place $inst]} {
+    lappend moved $inst
+  }
+}
+
+set touched [dict create]
+foreach inst $moved {
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && ![$net isSpecial]} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 foreach net [$block getNets] {
-  if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+  set name [$net getName]
+  if {![$net isSpecial] && (![dict exists $old_pins $name] || [dict get $old_pins $name] ne [net_pins $net])} {
+    dict set touched $name $net
+  }
+}
+puts "eco: [llength $moved] cells new, resized or moved, [dict size $touched] nets to route"
+
+dict for {name net} $touched {
+  if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
   }
 }
-global_route -congestion_iterations 30 -allow_congestion -verbose
-repair_antennas
-check_placement -verbose
-
 file mkdir $build/reports
+global_route -end_incremental -congestion_report_file $build/reports/eco_congestion.rpt
+
 set route_args [list -verbose 1 -output_drc $build/reports/eco_drc.rpt]
 detailed_route {*}$route_args
 for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
   repair_antennas
   detailed_route {*}$route_args
+}
+if {[check_antennas]} {
+  error "eco: antenna violations remain after three rounds"
 }
 if {![design_is_routed]} {
   error "eco: unrouted nets remain"
