@@ -498,6 +498,7 @@ module jbs_tb;
   int          lock_d_max;
   int          under_slack[NFL];
   bit          probe_on [NFL];
+  int          void_fade[NFL];
   longint      probe_vis[NFL];
   longint      probe_g  [NFL];
   int          probe_end[NFL];
@@ -538,6 +539,7 @@ module jbs_tb;
       cap_on[fl]      = 1'b0;
       cap_q[fl].delete();
       probe_on[fl]    = 1'b0;
+      void_fade[fl]   = 0;
       probe_end[fl]   = -1;
       probe_cv[fl].delete();
       probe_ck[fl].delete();
@@ -934,6 +936,8 @@ module jbs_tb;
     // silence under its tag, and no state changes
     if (is_void) begin
       known_c[p] = st[fl] != FS_FREE;
+      if (st[fl] == FS_LOCKED && xf_kind[fl] != 0)
+        void_fade[fl]++;
       // the model fault "xfade" takes a crossfade step at a void visit
       if (model_fault == "xfade" && st[fl] == FS_LOCKED && xf_kind[fl] != 0) begin
         xf_i[fl]++;
@@ -2193,6 +2197,7 @@ module jbs_tb;
     if (RING >= 128)
       loop_across_jumps();
     align_across_jumps();
+    fade_across_loads();
     latency_figures();
   endtask
 
@@ -2556,6 +2561,118 @@ module jbs_tb;
     wait_state(fl_bit(2, 0), FS_SILENT, 600, "drained");
     wait_cycles(16);
     check_counters("alignment counters", fl_bit(2, 0));
+  endtask
+
+  // ==========================================================================
+  // Crossfades across void visits
+  // ==========================================================================
+
+  // Every flow of partition FADE_PART plays about 30 samples above a loop
+  // target of LOAD_TARGET with LOOP bit 8 at 0, so that its accumulator
+  // saturates, and KP then drops to 0. One packet sets bit 8, so that each
+  // flow drops twice, 8 visits apart, and its crossfades run for 16 visits.
+  // The same packet loads REF_TIME twice in that span, each load skipping
+  // FLOWS - 5 slots, the first where the tags would show slot 5 and the
+  // second where they would show slot 0. Each load makes the next take-ups
+  // of five flows void, and the two sets cover every flow, so that every
+  // flow meets a void visit inside a crossfade. The crossfade must go on at
+  // the flow's next visit that is not void.
+  localparam int FADE_PART  = 2;
+  localparam int FADE_FIRST = 3 * FLOWS;
+  localparam int FADE_GAP   = 3 * FLOWS;
+
+  task automatic fade_across_loads();
+    longint c0;
+    longint due;
+    longint land;
+    longint at;
+    longint lin;
+    int     seen;
+    int     fl;
+    fset_t  used;
+    watchdog = cyc + 6000;
+    boot();
+    flow_stats_reset();
+    used = '0;
+    streams(FADE_PART, EVERY);
+    for (int f = 0; f < FLOWS; f++) begin
+      /*verilator unroll_disable*/
+      used[FADE_PART * FLOWS + f] = 1'b1;
+      cmd_write(a_flow(FADE_PART, f, R_TARGET_FILL), 3 * LOAD_TARGET);
+    end
+    cmd_write(a_part(FADE_PART, R_LOOP), 32'h00F);
+    corr_gap[FADE_PART] = 8;
+    routes_own();
+    cfg_apply();
+
+    // landing time
+    due = cyc + 16;
+    ref_jump(ref_now(due) + TAG_SPAN / 2, due);
+    land = jump_cyc - due;
+
+    // saturation, then KP 0
+    c0 = cyc + 16;
+    for (int f = 0; f < FLOWS; f++) begin
+      /*verilator unroll_disable*/
+      void'(plan_nominal(FADE_PART, f, 64'd85_000_000 + longint'(f) * 999_331, 16, c0 + 32 * f, 22));
+    end
+    wait_state(used, FS_LOCKED, 1500, "playing");
+    for (int f = 0; f < FLOWS; f++) begin
+      /*verilator unroll_disable*/
+      cmd_write(a_flow(FADE_PART, f, R_TARGET_FILL), LOAD_TARGET);
+    end
+    cfg_apply();
+    wait_cycles(FLOWS * 96);
+    cmd_write(a_part(FADE_PART, R_LOOP), 32'h000);
+    cfg_apply();
+    wait_cycles(FLOWS * 4);
+
+    // bit 8, then the two loads
+    due = cyc + 16;
+    at  = due + land + FADE_FIRST;
+    while (tag_lin(at) % FLOWS != 5) begin
+      due++;
+      at++;
+    end
+    lin = load_lin(at, FLOWS - 5);
+    cmd_write(a_part(FADE_PART, R_LOOP), 32'h100);
+    for (int i = 1; i <= FADE_FIRST + FADE_GAP; i++) begin
+      /*verilator unroll_disable*/
+      if (i == FADE_FIRST) begin
+        cmd_write(A_REF_TIME, {28'(lin / FLOWS), 4'(lin % FLOWS)});
+      end else if (i == FADE_FIRST + FADE_GAP) begin
+        lin = (lin + FADE_GAP + FLOWS - 5) % ((longint'(1) << TIME_BITS) * FLOWS);
+        cmd_write(A_REF_TIME, {28'(lin / FLOWS), 4'(lin % FLOWS)});
+      end else begin
+        cmd_buf.push_back({2'b00, 30'(rnd())});
+        cmd_buf.push_back(rnd());
+      end
+    end
+    seen = jumps.size();
+    void'(cfg_flush(1'b0, due));
+    cfg_wait();
+    wait_cycles(16);
+    anchor(1'b0);
+    if (jumps.size() != seen + 2 || jumps[seen] != at || jumps[seen + 1] != at + FADE_GAP)
+      fail($sformatf("the two REF_TIME loads showed on the pins at cycles %0d and %0d, planned %0d and %0d",
+                     (jumps.size() > seen) ? jumps[seen] : -1, (jumps.size() > seen + 1) ? jumps[seen + 1] : -1, at,
+                     at + FADE_GAP));
+
+    wait_all_sent();
+    wait_state(used, FS_SILENT, 2000, "drained");
+    wait_cycles(16);
+    for (int f = 0; f < FLOWS; f++) begin
+      /*verilator unroll_disable*/
+      fl = FADE_PART * FLOWS + f;
+      if (n_drop[fl] != 2 || n_ins[fl] != 0)
+        fail($sformatf("flow %0d.%0d made %0d drops and %0d inserts after bit 8 was set, expected 2 drops",
+                       FADE_PART, f, n_drop[fl], n_ins[fl]));
+      if (void_fade[fl] == 0)
+        fail($sformatf("no void visit of flow %0d.%0d fell inside its crossfades", FADE_PART, f));
+    end
+    note($sformatf("check crossfades across loads: every flow of partition %0d met a void visit inside a crossfade and went on",
+                   FADE_PART));
+    check_counters("crossfade counters", used);
   endtask
 
   // ==========================================================================
