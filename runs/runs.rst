@@ -172,28 +172,157 @@ the gain product) is equivalent reached its CPU limit and counted as a
 survivor, and 14 of 20 in control, also at the bar. The top's were 28 of 30
 and 20 of 20.
 
+At commit ea6bff8, whose ``refwrap`` adds a phase with void visits inside
+crossfades, the function checks ran without the rest of the test command.
+``signoff run signoff/jbs_part.toml --only lock,design,bench,coverage,mutants
+--out build/so_part_fn -j 3`` passed in 452 s (bench 202 s, coverage 203 s,
+mutants 450 s) beside layout runs, with coverage of 98.8% of lines and
+98.1% of branches and mutants at 26 of 30 and 15 of 20 in control. In that
+run the proof of mutant 5 reached its CPU limit. The top's run with ``--out
+build/so_top_fn`` passed in 670 s (bench 137 s, coverage 143 s, mutants
+669 s) with 99.2% and 98.6% and mutants at 28 of 30 and 20 of 20. The runs
+with ``--only lock,design,bench`` (``build/so_bench`` and
+``build/so_bench_top``) passed in 78 s and 73 s. With little other load
+on the machine, the partition's mutants alone took 327 s with the bench of
+commit 95df747 (``build/m_old``, run in an export of that commit) and 286 s
+with that of ea6bff8 (``build/m_new``). In both runs the proof of mutant 5
+ended, and the new bench's counts were 27 of 30 and 15 of 20. Each of
+these ``--only`` runs ended SIGNOFF PARTIAL with every check that it ran
+passed. The whole test command was not run.
+
 =================
 Surviving mutants
 =================
 
-The following table lists the mutants that survived that run, with sign-off's
-description. None has a better test yet, and each stays open.
+The following table lists the mutants that survived the test command at
+commit 93d3da3, with sign-off's description, and the outcome of each with
+the bench of commit ea6bff8 in the partition's run ``signoff run
+signoff/jbs_part.toml --only lock,design,bench,coverage,mutants --out
+build/so_part_fn`` and the top's run with ``--out build/so_top_fn``. The
+mutated partition stands in all four instances of the partition's bench,
+while a top mutant changes one instance. Partition mutants 90 and 92 change
+the logic of one flow, flow 0 and flow 2. A mutant that is not visible at
+the ports gets no test, and the table gives the reason. The control draw
+is now one above its bar. The draw over all modules stays at its bar
+whenever the proof of mutant 5 reaches its CPU limit, since its other four
+survivors cannot be seen at the ports, so CI can still fail there.
 
-======  =======  ==========================================================================
-Level   Mutant   Change
-======  =======  ==========================================================================
-part    3        ``play_ref`` is never reset
-part    5        bit 3 of the gain product (equivalent; its proof can reach the CPU limit)
-part    16       ``u_scheduler.d_flag`` is never reset
-part    26       bit 0 of a constant inverted in ``e_de > 0`` (``e_covered``)
-part    90 (c)   the clear of ``xrun_q`` at a visit of an unaligned flow stuck at 0
-part    92 (c)   ``b_void`` stuck at 0 in that clear, so a void visit also clears it
-part    94 (c)   ``~e_error`` inverted in the writer's ``h_taken``
-part    105 (c)  ``u_scheduler.a_valid`` stuck at 1
-part    106 (c)  ``u_regs.cfg_rvalid`` inverted
-part    108 (c)  ``u_scheduler.d_valid`` stuck at 1
-top     0        ``b_valid & b_go`` stuck at 1 in ``u_part2``'s ``vis_aligned``
-top     24       ``u_part0``'s ``c_valid`` stuck at 1
-======  =======  ==========================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 7 9 26 58
+
+   * - Level
+     - Mutant
+     - Change
+     - Outcome
+   * - part
+     - 3
+     - ``play_ref`` is never reset
+     - Not visible at the ports. Without its reset the register still
+       loads ``ref_q`` at every edge, and reset holds ``ref_q`` at 0, so
+       ``play_ref`` is 0 from the first edge of a reset on. A reset of
+       the 4 cycles with the clock running that interface section 8
+       requires ends in the same state as with the reset.
+   * - part
+     - 5
+     - bit 3 of the gain product
+     - Equivalent. Bit 3 lies below the rounding bit 11, and clearing a set
+       bit 3 takes 8 from the product without a borrow, so
+       ``(product + 2^11) >>> 12`` keeps its value. Sign-off's proof showed
+       this in the mutant run ``build/m1`` at commit 95df747 and reached its CPU limit in ``build/so_part_fn``, where the mutant
+       counts as a survivor.
+   * - part
+     - 16
+     - ``u_scheduler.d_flag`` is never reset
+     - Not visible at the ports. Without its reset ``d_flag`` still loads
+       the valid flag that stage C reads at every edge, and reset clears
+       every valid flag, so it is 0 from the first edge of a reset on, as
+       for mutant 3.
+   * - part
+     - 26
+     - bit 0 of a constant inverted in ``e_de > 0`` (``e_covered``)
+     - Not visible at the ports by the specification. The test changes
+       only where a visit extends its coverage by a descriptor that ends
+       one sample after ``rp``. A visit reads the descriptor of its own
+       slot, so that packet has 4 samples and ``rp`` is its last one. Its
+       flag was set while ``rp`` had not passed its start, so the visits
+       at its first three samples read it too and extend by it, unless the
+       interval already ends at or beyond its end. In functional operation
+       the end of the interval never moves back. Only a ``scan_en`` window,
+       which loads the coverage end of every flow (interface section 8.1),
+       sets up the case, and then at a flow's first visit after the
+       window. That visit's sample carries the undefined gain that the
+       window leaves in ``GAIN``, and its one underrun is counted before a
+       read that starts after the window can sample ``UNDERRUN``.
+   * - part
+     - 90 (c)
+     - the clear of ``xrun_q`` at a visit of an unaligned flow stuck at 0
+     - Not visible at the ports. The clear acts at a visit of flow 0 that
+       is not void and does not advance ``rp``. Flow 0 is then unaligned
+       from that visit on, or the writer has aligned it since the take-up
+       and cleared ``xrun_q`` already. The flow plays again only after an
+       alignment, which clears ``xrun_q`` itself, and until then
+       ``xrun_q`` reaches only the ring read address, whose data is not
+       played.
+   * - part
+     - 92 (c)
+     - ``b_void`` stuck at 0 in that clear, so a void visit also clears it
+     - Caught by ``test=refwrap``. Its phase ``fade_across_loads`` makes a
+       void visit inside a crossfade of every flow of partition 2, and the
+       mutant stops the crossfade of flow 2.2.
+   * - part
+     - 94 (c)
+     - ``~e_error`` inverted in the writer's ``h_taken``
+     - Not visible at the ports. The term counts a packet end one stage
+       ahead, of the same flow and slot, as a set flag, and acts only when
+       a header reaches the writer one cycle after the last beat of the
+       packet before it. Partition p takes packets from port p alone, and
+       the front end passes the first sample beat of a packet at its
+       fourth beat, so at least 3 cycles lie between the last beat of one
+       packet and the first of the next. The flag is set by then, and the
+       term never acts with either polarity.
+   * - part
+     - 105 (c)
+     - ``u_scheduler.a_valid`` stuck at 1
+     - Not visible at the ports. The reference slot is always below
+       ``FLOWS``, since a load of a larger slot field loads slot 0
+       (interface section 5.1), so ``a_valid`` is 1 in every cycle but the
+       first after reset. The mutant adds a take-up of flow 0, the reset
+       value of ``a_flow``, in that cycle, which makes the first take-up of
+       flow 0 after reset void. No packet can align flow 0 within those 5
+       cycles, so both visits play silence and change no state.
+   * - part
+     - 106 (c)
+     - ``u_regs.cfg_rvalid`` inverted
+     - Not visible at the ports. The mutant inverts ``cfg_rvalid`` in all
+       four partitions. The top merges the read data of partitions 0 and 1,
+       and of 2 and 3, and takes a pair's word where the ``cfg_rvalid`` of
+       either partition of the pair is set. In a response of one partition
+       the inverted flag of its partner takes the same word, and outside a
+       response all read data is 0, so the status stream is unchanged.
+   * - part
+     - 108 (c)
+     - ``u_scheduler.d_valid`` stuck at 1
+     - Not visible at the ports. ``d_valid`` is 1 in every cycle from the
+       fifth after reset, and before that stage D holds flow 0 from the
+       reset values. The mutant makes the first take-up of flow 0 after
+       reset void, as mutant 105 does, and the entries that it adds to
+       stages E and F carry no underrun, correction or fill, and a silent
+       sample.
+   * - top
+     - 0
+     - ``b_valid & b_go`` stuck at 1 in ``u_part2``'s ``vis_aligned``
+     - Not visible at the ports. The rate loop of ``u_part2`` then also
+       runs at the visits of unaligned flows and at the visit that finds a
+       flow empty, all with fill 0. Fill 0 freezes the integrator, and the
+       accumulator and a correction decided there are cleared when the
+       writer aligns the flow again, before they act.
+   * - top
+     - 24
+     - ``u_part0``'s ``c_valid`` stuck at 1
+     - Not visible at the ports. ``c_valid`` is 1 in every cycle from the
+       fourth after reset, and the mutant adds entries of flow 0 from the
+       reset values in the first three, with the effect given for
+       partition mutant 108.
 
 (c) marks the control draw.

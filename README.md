@@ -30,8 +30,8 @@ and is kept in `runs/` as a record.
 
 The following table gives each target of the specification and the figure
 measured in the run that the last column names, on the RTL of commit a3d8726
-and the bench of commit da718d7. Runs are
-listed in `runs/runs.rst`.
+and the bench of commit da718d7, or of commit ea6bff8 where the row says so.
+Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -48,8 +48,8 @@ listed in `runs/runs.rst`.
 | DRC, LVS, antennas | clean, no waiver | partition 0 DRC markers, LVS clean, 0 antenna violations | part-route-3 |
 | Capacitance, slew, fanout | each pin's limit | met at every corner of the partition | part-route-3 |
 | Size, partition | plan 16,000 cells, limit 32,000 | 23,548 logic cells, 32,474 placed | part-route-3 |
-| Coverage | 90% of lines and branches | partition 98.8% and 98.1%, top 99.2% and 98.6% | test command at 34e88d9 and 93d3da3 |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 14 of 20 (both at the bar), top 28 of 30 and 20 of 20 | test command at 93d3da3 |
+| Coverage | 90% of lines and branches | partition 98.8% and 98.1%, top 99.2% and 98.6% | bench of ea6bff8, sign-off `--only` function checks, `build/so_part_fn` and `build/so_top_fn` |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 (at the bar, 27 when the proof of mutant 5 ends) and 15 of 20, top 28 of 30 and 20 of 20 | bench of ea6bff8, `build/so_part_fn` and `build/so_top_fn` |
 | REF_TIME loads, reset rules | interface specification, 5.1 and 8.1 | 15 of 15 load runs and 36 of 36 listed runs pass at `FLOWS` = 6, 8 and 10 | `make refload-check`, `make flows-check` |
 
 ## Closed and open
@@ -73,7 +73,10 @@ Open:
   antenna round of top-route-6 is gone. Its ECO rounds on the routed top
   are still the earlier seven and are to be cut down to those the new
   layout needs.
-* Surviving mutants are listed in `runs/runs.rst`.
+* Surviving mutants are listed in `runs/runs.rst`. The partition's
+  count over all modules stays at its bar whenever the equivalence proof
+  of its mutant 5 reaches the CPU limit, since none of its other four
+  survivors can be seen at the ports, so CI can still fail there.
 
 ## Tools
 
