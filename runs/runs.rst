@@ -188,7 +188,9 @@ commit 95df747 (``build/m_old``, run in an export of that commit) and 286 s
 with that of ea6bff8 (``build/m_new``). In both runs the proof of mutant 5
 ended, and the new bench's counts were 27 of 30 and 15 of 20. Each of
 these ``--only`` runs ended SIGNOFF PARTIAL with every check that it ran
-passed. The whole test command was not run.
+passed. On the same commit ``make flows-check`` passed 36 of 36 runs and
+``make refload-check`` 15 of 15 at ``FLOWS`` = 6, 8 and 10, in 400 s and
+412 s. The whole test command was not run.
 
 =================
 Surviving mutants

@@ -50,7 +50,7 @@ Runs are listed in `runs/runs.rst`.
 | Size, partition | plan 16,000 cells, limit 32,000 | 23,548 logic cells, 32,474 placed | part-route-3 |
 | Coverage | 90% of lines and branches | partition 98.8% and 98.1%, top 99.2% and 98.6% | bench of ea6bff8, sign-off `--only` function checks, `build/so_part_fn` and `build/so_top_fn` |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 (at the bar, 27 when the proof of mutant 5 ends) and 15 of 20, top 28 of 30 and 20 of 20 | bench of ea6bff8, `build/so_part_fn` and `build/so_top_fn` |
-| REF_TIME loads, reset rules | interface specification, 5.1 and 8.1 | 15 of 15 load runs and 36 of 36 listed runs pass at `FLOWS` = 6, 8 and 10 | `make refload-check`, `make flows-check` |
+| REF_TIME loads, reset rules | interface specification, 5.1 and 8.1 | 15 of 15 load runs and 36 of 36 listed runs pass at `FLOWS` = 6, 8 and 10 | `make refload-check`, `make flows-check`, bench of ea6bff8 |
 
 ## Closed and open
 
