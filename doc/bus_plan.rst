@@ -57,13 +57,13 @@ them on Metal3 and 90% on Metal5 (about 600).
 ===============
 
 The figures of this section are from the routed top after its last ECO
-round (top-route-5, ``build/jbs_top/6_final.odb``). They use the parasitics
-that sign-off extracted from it and the timing views of the partition from
-part-route-2. ``scripts/bus_report.tcl`` reports them in openroad, one corner
-a session. For each bus of each partition it gives the worst path, the
-repeaters on it (buffers and inverters), the distance between its ends and
-the layers of its nets. Metal1, which every pin uses, is left out of the
-layers.
+round (top-route-8, ``build/jbs_top/6_final.odb``). They use the parasitics
+that sign-off extracted from it (``signoff run signoff/jbs_top.toml --only
+parasitics``) and the timing views of the partition from part-route-3.
+``scripts/bus_report.tcl`` reports them in openroad, one corner a session.
+For each bus of each partition it gives the worst path, the repeaters on it
+(buffers and inverters), the distance between its ends and the layers of
+its nets. Metal1, which every pin uses, is left out of the layers.
 
 The following table gives the setup slack at the slow corner and the hold
 slack at the fast corner, in mode ``func``.
@@ -71,41 +71,40 @@ slack at the fast corner, in mode ``func``.
 ==========  ========  ===========  ==========  =========  ==================  =========
 Bus         Copy      Setup (ns)   Repeaters   Length     Layers              Hold (ns)
 ==========  ========  ===========  ==========  =========  ==================  =========
-Ingress     u_part0   3.477        6           257 um     M2 M3 M4 M5 TM1     0.211
-Ingress     u_part1   6.144        1           273 um     M2 M3 M4 M5         0.156
-Ingress     u_part2   3.561        3           1,202 um   M2 M3 M4 M5         0.458
-Ingress     u_part3   4.022        3           1,297 um   M2 M3 M4 M5         0.475
-Config      u_part0   5.305        1           508 um     M2 M3 M4 M5         0.454
-Config      u_part1   5.321        1           562 um     M2 M3 M4 M5         0.363
-Config      u_part2   2.449        2           2,383 um   M2 M3 M4 M5         0.799
-Config      u_part3   2.438        2           2,535 um   M2 M3 M4 M5         0.761
-Read data   u_part0   4.608        1           197 um     M2 M3 M4 M5         0.482
-Read data   u_part1   4.386        5           214 um     M2 M3 M4 M5         0.496
-Read data   u_part2   3.367        3           2,101 um   M2 M3 M4 M5         0.624
-Read data   u_part3   3.533        3           2,141 um   M2 M3 M4 M5         0.595
-Ref. time   u_part0   6.066        0           356 um     M2 M3 M4 M5         0.294
-Ref. time   u_part1   6.131        0           122 um     M2 M3 M4 M5         0.262
-Ref. time   u_part2   3.759        2           2,130 um   M2 M3 M4 M5         0.994
-Ref. time   u_part3   3.771        2           1,881 um   M2 M3 M4 M5         0.986
-Playout     u_part0   2.619        7           2,226 um   M2 M3 M4 M5 TM1     0.328
-Playout     u_part1   4.556        2           1,823 um   M2 M3 M4 M5         0.350
-Playout     u_part2   6.063        0           446 um     M2 M3 M4            0.254
-Playout     u_part3   6.162        0           218 um     M2 M3 M4            0.207
-Scan        u_part0   0.218        1           1,732 um   M2 M3 M4 M5         0.387
-Scan        u_part1   4.364        0           2,147 um   M2 M3 M4 M5         0.387
-Scan        u_part2   4.364        0           2,147 um   M2 M3 M4 M5         0.401
-Scan        u_part3   6.067        0           388 um     M2 M3 M4            0.401
+Ingress     u_part0   2.926        3           250 um     M2 M3 M4 M5         0.228
+Ingress     u_part1   5.416        1           243 um     M2 M3 M4            0.225
+Ingress     u_part2   4.943        2           932 um     M2 M3 M4 M5         0.345
+Ingress     u_part3   4.921        1           816 um     M2 M3 M4 M5         0.286
+Config      u_part0   5.580        0           510 um     M2 M3 M4 M5         0.490
+Config      u_part1   5.633        0           562 um     M2 M3 M4 M5         0.404
+Config      u_part2   4.612        1           2,267 um   M2 M3 M4 M5         0.665
+Config      u_part3   4.598        1           2,321 um   M2 M3 M4 M5         0.621
+Read data   u_part0   4.526        4           204 um     M2 M3 M4 M5         0.505
+Read data   u_part1   4.318        5           214 um     M2 M3 M4 M5         0.491
+Read data   u_part2   2.826        5           1,963 um   M2 M3 M4 M5         0.669
+Read data   u_part3   3.570        3           2,200 um   M2 M3 M4 M5         0.652
+Ref. time   u_part0   5.800        0           349 um     M2 M3 M4 M5         0.531
+Ref. time   u_part1   5.860        0           100 um     M2 M3 M4 M5         0.496
+Ref. time   u_part2   4.875        1           2,108 um   M2 M3 M4 M5         0.733
+Ref. time   u_part3   4.880        1           1,859 um   M2 M3 M4 M5         0.734
+Playout     u_part0   3.670        6           2,226 um   M2 M3 M4 M5         0.198
+Playout     u_part1   4.847        0           1,957 um   M2 M3 M4 M5         0.279
+Playout     u_part2   6.014        0           1,730 um   M2 M3 M4 M5         0.265
+Playout     u_part3   6.181        0           1,618 um   M2 M3 M4 M5         0.299
+Scan        u_part0   1.409        2           1,732 um   M2 M3 M4 M5         0.584
+Scan        u_part1   4.940        0           2,147 um   M2 M3 M4 M5         0.584
+Scan        u_part2   4.940        0           2,147 um   M2 M3 M4 M5         0.607
+Scan        u_part3   3.839        2           86 um      M2 M3               0.207
 ==========  ========  ===========  ==========  =========  ==================  =========
 
 The length is the distance between the ends of the worst path, not the
 length of one bus, so a short entry can be a path to a near register.
 
-Every bus closes in one cycle. The least setup slack is 0.22 ns, on the scan
-inputs of ``u_part0``, where the ``scan_in`` ports reach the partition
+Every bus closes in one cycle. The least setup slack is 1.41 ns, on the
+scan inputs of ``u_part0``, where the ``scan_in`` ports reach the partition
 through the functional-mode mux. On a functional bus the least setup slack
-is 2.44 ns. The least hold slack is 0.16 ns. The long buses use Metal2 to
-Metal5, and a playout net and an ingress net of ``u_part0`` touch TopMetal1
-at a partition edge.
+is 2.83 ns. The least hold slack is 0.20 ns. The long buses use Metal2 to
+Metal5, and no bus net uses TopMetal1.
 
 The two spare latency edges stay unused. On the routed netlist the
 gate-level bench (``make gl-latency``) measures 10 cycles of playout latency

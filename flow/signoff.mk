@@ -45,13 +45,15 @@ sram-clock-check:
 #   1. the partition to GDS, then its LEF and three timing views
 #   2. the top to GDS, beside the partition's sign-off run
 #   3. the top's sign-off run, beside the own checks and the hand-off views,
-#      then flat timing
+#      then flat timing and the read-back of the views, which both read the
+#      top's sign-off run
 # Steps 2 and 3 go on with the other job when one fails. The flow's ORFS
 # stages run in a clean environment, so they do not inherit -j.
 signoff:
 	$(MAKE) -j2 part-abstract
 	$(MAKE) -j2 -k top-final signoff-part
-	$(MAKE) -j2 -k signoff-top $(OWN_CHECKS) handoff; status=$$?; $(MAKE) flat-timing && exit $$status
+	$(MAKE) -j2 -k signoff-top $(OWN_CHECKS) handoff; status=$$?; \
+	  $(MAKE) -k flat-timing handoff-check handoff-check-bad && exit $$status
 
 # ----------------------------------------------------------------------------
 # Layout pictures for runs/
