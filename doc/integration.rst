@@ -100,8 +100,8 @@ at each level against its share.
 ==========================  ===========  ========================  ============
 Level                       Share        Measured                  Run
 ==========================  ===========  ========================  ============
-``jbs_part``                1.5%         0.110%                    part-route-2
-``jbs_top``                 1.5%         0.49% VDD, 0.49% VSS      top-route-6
+``jbs_part``                1.5%         0.10% VDD, 0.11% VSS      part-route-3
+``jbs_top``                 1.5%         0.51% VDD, 0.51% VSS      top-route-8
 ==========================  ===========  ========================  ============
 
 The requirement of 3% a rail covers the two levels of the block. Any drop in
@@ -117,13 +117,14 @@ keep that spacing too.
 
 ``clk`` carries ``core_clk`` in the functional and scan shift modes of the
 specification, section 4.1. The following table gives the clock insertion
-from the ``clk`` pin to the registers, as the timing views state it.
+from the ``clk`` pin to the registers, as the timing views of top-route-8
+state it.
 
 =====================  ==================  ==================
 Corner                 Latest (ns)         Earliest (ns)
 =====================  ==================  ==================
-``slow_1p08V_125C``    4.37                1.38
-``fast_1p32V_m40C``    2.07                0.80
+``slow_1p08V_125C``    4.31                1.37
+``fast_1p32V_m40C``    1.94                0.75
 =====================  ==================  ==================
 
 ``rst_n`` is asynchronous, and its release is synchronized inside the block.
@@ -135,7 +136,7 @@ registers.
 5. Test
 =======
 
-The block has four scan chains of 4,586 to 4,591 flops, from ``scan_in[k]``
+The block has four scan chains of 4,638 and 4,639 flops, from ``scan_in[k]``
 to ``scan_out[k]``. Each runs through the top's own segment and then through
 the four partitions in turn. ``scan_out[3:0]`` is held at 0 while
 ``scan_en`` is low. The two reset synchronizer flops are not in a chain. The

@@ -46,7 +46,7 @@ Descriptors                        32 per flow
 Playout latency                    10 edges, bound 12
 Reference latency                  2 edges to every partition, bound 4
 SRAMs                              12 (3 per partition)
-Size (plan)                        16,000 cells per partition, 14,000 top
+Size                               section 2.5
 =================================  ==========================================
 
 2. Architecture
@@ -126,6 +126,30 @@ and 32 descriptors up to 8 flows, and 64 samples and 16 descriptors at 9 and
 ``FLOWS`` is the value whose first synthesis came nearest 16,000 cells a
 partition. That value was 6, which the design uses, and the counts are given
 in the run record of the first synthesis and ``FLOWS``.
+
+2.5 Measured size
+-----------------
+
+The following table gives the size of each level at ``FLOWS`` = 6 in the
+final layout, as sign-off counts it. Logic cells are the synthesized cells
+without buffers and tie cells. Placed cells are the standard cells of the
+routed layout without fill, and the top's figures leave out the
+partitions. The partition figures are from part-route-3 and the top's from
+top-route-8.
+
+===================  ===========  ============  ============  ==========  ===========
+Level                Plan         Synthesized   Logic         Registers   Placed
+===================  ===========  ============  ============  ==========  ===========
+``jbs_part``         16,000       25,405        23,544        3,796       34,266
+``jbs_top``          14,000       20,009        18,678        3,372       27,178
+Block                78,000       121,629       112,854       18,556      164,242
+===================  ===========  ============  ============  ==========  ===========
+
+A partition has 1.47 times the planned logic cells and the top 1.33 times.
+The outline was fixed from the synthesized netlist of the frozen RTL
+(section 6.1), not from the plan's estimate. Placement, the clock tree and
+the repairs add 46% to the logic cells of each level, mostly buffers and
+tie cells.
 
 3. Memories
 ===========
