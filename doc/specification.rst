@@ -373,6 +373,34 @@ insertion delay that the timing view of the partition states, and to the
 flops of the top. The SRAM clocks follow the rule of section 3 on their read
 data flops.
 
+6.6 Layout margins
+------------------
+
+The flow holds the margins of the following table beyond sign-off's limits.
+Each covers the difference between an estimate that a stage repairs on and
+what sign-off later extracts.
+
+=================================  ========  =====================================================
+Margin                             Value     Derivation
+=================================  ========  =====================================================
+Top, capacitance before routing    40%       worst ratio of extracted to estimated load, 1.59,
+                                             gives 1 - 1/1.59 = 37%, rounded up
+Top, slew before routing           35%       worst ratio of extracted to estimated slew, 1.49,
+                                             gives 33%, rounded up
+Partition ECO, setup               0.2 ns    the rerouted nets lost 0.12 and 0.15 ns against the
+                                             repair's estimate (part-route-3)
+Top ECO, setup                     0.15 ns   a round's rerouted nets lose up to 0.25 ns, so a
+                                             further round follows (top-route-8)
+Top ECO, gated branch              0.5 ns    setup kept on the paths out of a branch that is
+                                             clocked later, and 0.05 ns of hold on those into it
+IR drop                            1.5%      half of the 3% a rail, since the levels' drops add
+=================================  ========  =====================================================
+
+The ratios of the first two rows were measured on the routed top before its
+ECO rounds, with the top's own wire RC (``flow/top/parasitics.tcl``), on
+every driver whose estimated load exceeds 150 fF or whose estimated slew
+exceeds 1.5 ns.
+
 7. Port timing
 ==============
 
