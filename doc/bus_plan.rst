@@ -46,6 +46,16 @@ straps of the band and TopMetal2 to the supply of the top. The repeaters are
 the buffers of the ``repair_design`` and ``repair_timing`` steps of the
 flow. No repeater is placed by hand in this pass.
 
+The router alone chose the layers of each bus. The flow sets only the range
+of signal layers (Metal2 to TopMetal1) and the global-routing adjustments of
+``flow/top/pre_grt.tcl``, which keep a third of Metal2 for pin access and
+leave 80% of Metal3 and 90% of Metal5 to the router. The routed layers are
+those of the table in section 3. The next revision would give the nets of
+the ingress, configuration, read-data and playout buses a layer range of
+Metal3 to Metal5 in global routing, so that the band-length segments stay
+off Metal2, and would place the repeaters of the far pair's buses at fixed
+points in the band in place of those that the repair steps insert.
+
 Every bus that crosses the middle of the die runs through the passage below
 the monitor keep-out, which takes about 150 um of the height of the band.
 The passage holds no rows, so that its tracks carry only these buses. About

@@ -39,6 +39,8 @@ top-route-5    jbs_top     ECO 8     +0.177     0.000      +0.057    --         
 top-route-6    jbs_top     ECO 9     +0.177     0.000      +0.057    --          0/0    477,811       ``top_route.rst``
 part-route-3   jbs_part    ECO, GDS  +0.121     0.000      +0.038    0           0/0    582,310       ``part_route.rst``
 top-grt-5      jbs_top     grt       --         --         --        0, stopped  --     --            ``top_route.rst``
+top-route-7    jbs_top     drt       -0.351     --         +0.053    0           0/--   --            ``top_route.rst``
+top-route-8    jbs_top     ECO, GDS  +0.216     0.000      +0.071    0           0/DRC8 476,913       ``top_route.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
 
 part-route-3 and top-grt-5 run the RTL of commit a3d8726, which changes the
@@ -48,6 +50,20 @@ its area counts every standard cell, fill included. top-grt-5 is the top
 with the flow of commit e011532 on part-route-3's views; its global routing
 ended with no overflow, and the incremental routing after the repair's
 buffers then stopped (``top_route.rst``, section 17).
+
+top-route-7 is the top on the frozen RTL and part-route-2's views with the
+flow of commit bbd95aa (``NUM_CORES=4``), the trial of the repairs before
+routing; its slack is sign-off's timing check on the routed database before
+any ECO round (``top_route.rst``, section 18). top-route-8 is the top on
+part-route-3's views: the flow of commit 9f0e683 from an empty folder to the
+routed database (``NUM_CORES=8``), then the three ECO rounds of commit
+c6900db (``NUM_CORES`` = 4, 6 and 8). Its figures are sign-off's whole run
+(``signoff run signoff/jbs_top.toml --record -j 6`` at commit 4726791),
+which wrote the top's rows of ``signoff.csv``, and its area is sign-off's
+cell area (``top_route.rst``, section 19). The partition's rows of
+``signoff.csv`` come from part-route-3's whole run (``signoff run
+signoff/jbs_part.toml --record -j 6`` at commit 95df747), which ended
+SIGNOFF PASS with setup +0.121 ns, hold +0.037 ns and 0 DRC markers.
 
 part-place-1 ran the RTL of commit f2bfff2 at ``FLOWS`` = 8, part-place-2 the
 RTL of commit 4ef370b (clock gates open during reset). top-place-1 and
@@ -191,6 +207,13 @@ these ``--only`` runs ended SIGNOFF PARTIAL with every check that it ran
 passed. On the same commit ``make flows-check`` passed 36 of 36 runs and
 ``make refload-check`` 15 of 15 at ``FLOWS`` = 6, 8 and 10, in 400 s and
 412 s. The whole test command was not run.
+
+At commit a946fef, with that bench and the top's three ECO rounds, the
+test command passed from a fresh clone with an empty build folder in
+1,191 s, beside the top's whole sign-off run and a layout run. Coverage was
+98.8% of lines and 98.1% of branches in the partition and 99.2% and 98.6%
+in the top. The partition's mutants were 27 of 30 (the proof of mutant 5
+ended) and 15 of 20 in control, and the top's 28 of 30 and 20 of 20.
 
 =================
 Surviving mutants

@@ -10,73 +10,64 @@ with a sine-window crossfade. The top level `jbs_top` parses and checks the
 packets, decodes configuration, broadcasts the reference time and sums the
 partitions into four output ports through a masked, saturating crossbar.
 
-![Routed partition jbs_part, run part-route-3](runs/jbs_part_final.png)
+![Routed top jbs_top with its four partitions, run top-route-8](runs/jbs_top_final.png)
 
 ## Status
 
-The design is not signed off. The scheduler was changed after the RTL
-freeze so that a `REF_TIME` load while flows play has a defined outcome
-(interface specification, section 5.1, and specification, section 8).
-The partition is laid out again from the changed RTL (part-route-3), and
-sign-off's layout and timing checks pass on it. The top has not been laid
-out on the changed partition yet: its trial stopped at global routing
-(`runs/top_route.rst`, section 17), before the top flow's repairs before
-routing were added. No whole sign-off run and no `make
-signoff` has run on the changed design. The earlier layout of both levels
-(part-route-2, top-route-6) passed sign-off on the RTL before the change
-and is kept in `runs/` as a record.
+The design is not signed off yet. Both levels were laid out again from the
+changed RTL in the frozen outline (part-route-3, top-route-8), and each
+level's whole sign-off run ends SIGNOFF PASS with every own check passing
+on the routed layout (`runs/top_route.rst`, section 19). `make signoff`
+from a clean checkout has not yet run to its end on this design, so the
+figures below come from the runs that each row names, not from one
+`make signoff`.
 
 ## Targets and results
 
 The following table gives each target of the specification and the figure
-measured in the run that the last column names, on the RTL of commit a3d8726
-and the bench of commit da718d7, or of commit ea6bff8 where the row says so.
-Runs are listed in `runs/runs.rst`.
+measured in the run that the last column names. The layout figures are from
+commit 4726791 (RTL of a3d8726) and the bench figures from the bench of
+commit ea6bff8. Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.70 ns, slow corner, OCV 5% | setup +0.121 ns, routed, extracted | part-route-3, sign-off `--only` timing |
-| Hold, partition | every corner | +0.038 ns at the fast corner | part-route-3 |
-| Core clock and hold, top | as above, flat across both levels | not measured on the changed design | none yet |
+| Core clock, partition | 8.70 ns, slow corner, OCV 5% | setup +0.121 ns, routed, extracted | part-route-3, whole sign-off run |
+| Hold, partition | every corner | +0.037 ns at the fast corner | part-route-3 |
+| Core clock and hold, top | 8.70 ns, every corner | setup +0.216 ns, hold +0.071 ns | top-route-8, whole sign-off run |
+| Flat timing, both levels | setup and hold met, extracted | setup +0.121 ns, hold +0.012 ns (inside `u_part2`) | `make flat-timing` on top-route-8 |
 | Ingress, sustained | at least 115 Msps a port | 115.4 Msps | bench `+test=workload`, `make flows-check` |
 | Ingress, burst | at least 230 Msps | 230.0 Msps | bench `+test=burst` |
 | Output ports | at least 115 Msps | 115.0 Msps | bench `+test=workload` |
-| Playout latency | at most 12 cycles | 10 on the RTL | bench `+test=workload`; gate level not run yet |
-| Reference-time latency | at most 4, equal | 2, spread 0 on the RTL | bench `+test=workload` |
+| Playout latency | at most 12 cycles | 10, on the RTL and the routed flat netlist | `make gl-latency` on top-route-8 |
+| Reference-time latency | at most 4, equal | 2, spread 0, on the RTL and the routed flat netlist | `make gl-latency` on top-route-8 |
 | Outline | about 1.6:1, 52% start | die 3,558.24 x 2,229.04 um (1.60:1), partition 1,719.36 x 884.52 um | fixed at RTL freeze, held by the lock |
-| Static IR drop | at most 1.5% per level | partition 0.10% | part-route-3 |
-| DRC, LVS, antennas | clean, no waiver | partition 0 DRC markers, LVS clean, 0 antenna violations | part-route-3 |
-| Capacitance, slew, fanout | each pin's limit | met at every corner of the partition | part-route-3 |
-| Size, partition | plan 16,000 cells, limit 32,000 | 23,548 logic cells, 32,474 placed | part-route-3 |
-| Coverage | 90% of lines and branches | partition 98.8% and 98.1%, top 99.2% and 98.6% | bench of ea6bff8, sign-off `--only` function checks, `build/so_part_fn` and `build/so_top_fn` |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 (at the bar, 27 when the proof of mutant 5 ends) and 15 of 20, top 28 of 30 and 20 of 20 | bench of ea6bff8, `build/so_part_fn` and `build/so_top_fn` |
+| Static IR drop | at most 1.5% per level | partition 0.10% VDD, 0.11% VSS; top 0.51% each | part-route-3, top-route-8 |
+| DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS clean, 0 antenna violations at both levels | part-route-3, top-route-8 |
+| Capacitance, slew, fanout | each pin's limit | met at every corner of both levels | part-route-3, top-route-8 |
+| Size | plan 16,000 cells a partition, 14,000 top | 23,544 and 18,678 logic cells; 34,266 and 27,178 placed | part-route-3, top-route-8 |
+| Power, sustained workload | none | partition 52.4 mW, top POWER_TOP | part-route-3, top-route-8 |
+| Coverage | 90% of lines and branches | partition 98.8% and 98.1%, top 99.2% and 98.6% | test command at a946fef |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | test command at a946fef |
 | REF_TIME loads, reset rules | interface specification, 5.1 and 8.1 | 15 of 15 load runs and 36 of 36 listed runs pass at `FLOWS` = 6, 8 and 10 | `make refload-check`, `make flows-check`, bench of ea6bff8 |
 
 ## Closed and open
 
 Closed: the specification, interface specification and integration notes
 (`doc/`), the design review with the review of the scheduler change, the
-reference model and its self-test, the protocol model check, the RTL with the
-scheduler change, the testbench with its load runs, the partition from
-synthesis to GDS with its two ECO rounds, and the hand-off views with their
-read-back check (`make handoff`, `make handoff-check`), the last shown on the
-earlier layout.
+reference model and its self-test, the protocol model check, the RTL with
+the scheduler change, the testbench with its load runs, both levels from
+synthesis to GDS with their ECO rounds, both whole sign-off runs, the own
+checks on the routed layout, and the hand-off views with their read-back
+check.
 
 Open:
 
-* The top on the changed partition, both levels' whole sign-off runs with
-  `--record`, the own checks on the routed top (flat timing, gate-level
-  latency, four-state reset, scan flush, TopMetal2 spacing, the routed
-  floorplan check) and `make signoff` from a clean checkout.
-* The top flow now repairs capacitance, slew and the reset drive before
-  routing, and the partition's abstract carries its antenna areas, so the
-  antenna round of top-route-6 is gone. Its ECO rounds on the routed top
-  are still the earlier seven and are to be cut down to those the new
-  layout needs.
-* Surviving mutants are listed in `runs/runs.rst`. The partition's
-  count over all modules stays at its bar whenever the equivalence proof
-  of its mutant 5 reaches the CPU limit, since none of its other four
-  survivors can be seen at the ports, so CI can still fail there.
+* `make signoff` from a clean checkout with an empty build folder, and
+  then release 1.0.
+* The partition's mutant count over all modules is one above its bar only
+  when the equivalence proof of its mutant 5 ends within its CPU limit.
+  The other survivors cannot be seen at the ports, and `runs/runs.rst`
+  gives the reason for each.
 
 ## Tools
 
@@ -96,7 +87,7 @@ first run. The main targets are given in the following table.
 |---|---|
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
 | `make ci` | the model self-test; sign-off checks lock, design, bench, coverage and mutants at both levels; both levels through placement with the floorplan checks and `signoff run --early` |
-| `make signoff` | from a clean checkout: both levels to GDS, both whole sign-off runs, the own checks, the hand-off views and flat timing |
+| `make signoff` | from a clean checkout: both levels to GDS, both whole sign-off runs, the own checks, the hand-off views, flat timing and the read-back of the views |
 | `make part-final`, `make part-abstract` | the partition to GDS with its ECO rounds, and its LEF and timing views |
 | `make top-final` | the top to GDS on the partition's views |
 | `make handoff`, `make handoff-check` | the views for chip integration in `build/handoff`, and their read-back by OpenROAD, OpenSTA and KLayout |
