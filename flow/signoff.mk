@@ -27,10 +27,16 @@ refload-check:
 # signoff runs it after that run and the other own checks beside it. The
 # floorplan check runs on both routed levels, and once on deliberately
 # wrong copies that it must fail.
-OWN_CHECKS := flows-check refload-check scan-flush gl-reset gl-latency tm2-check sram-clock-check \
+OWN_CHECKS := flows-check refload-check scan-flush gl-reset gl-reset-part gl-latency tm2-check sram-clock-check \
   top-check-routed top-check-routed-bad
 
 own-checks: $(OWN_CHECKS) flat-timing
+
+# The four-state reset run on the partition's netlist alone, whose outputs
+# the top's run sees only through the top's registers
+.PHONY: gl-reset-part
+gl-reset-part:
+	$(MAKE) --no-print-directory gl-reset GL_DUT=part
 
 # SRAM clocks ahead of their read-data flops, on the partition's sign-off
 # parasitics at the slow and fast corners
