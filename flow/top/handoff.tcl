@@ -71,6 +71,11 @@ set ::env(SIGNOFF_MODE) func
 set ::clock_tree_built 1
 read_sdc $view_sdc
 set_propagated_clock [all_clocks]
+
+# The partition's view times scan_out from its clock in both modes, since a
+# Liberty arc cannot carry the gate with scan_en that holds scan_out at 0 in
+# functional mode. The view states that 0 here.
+set_case_analysis 0 [get_pins u_part*/scan_out*]
 read_spef $::env(HANDOFF_SPEF)
 
 set view $out/jbs_top_$corner.lib

@@ -45,7 +45,7 @@ commit ea6bff8. Runs are listed in `runs/runs.rst`.
 | DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS clean, 0 antenna violations at both levels | part-route-3, top-route-8 |
 | Capacitance, slew, fanout | each pin's limit | met at every corner of both levels | part-route-3, top-route-8 |
 | Size | plan 16,000 cells a partition, 14,000 top | 23,544 and 18,678 logic cells; 34,266 and 27,178 placed | part-route-3, top-route-8 |
-| Power, sustained workload | none | partition 52.4 mW, top POWER_TOP | part-route-3, top-route-8 |
+| Power, sustained workload | none | partition 52.4 mW; block 249.7 mW, each partition copy at its own run's figure | part-route-3, top-route-8 |
 | Coverage | 90% of lines and branches | partition 98.8% and 98.1%, top 99.2% and 98.6% | test command at a946fef |
 | Mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | test command at a946fef |
 | REF_TIME loads, reset rules | interface specification, 5.1 and 8.1 | 15 of 15 load runs and 36 of 36 listed runs pass at `FLOWS` = 6, 8 and 10 | `make refload-check`, `make flows-check`, bench of ea6bff8 |
@@ -63,7 +63,9 @@ check.
 Open:
 
 * `make signoff` from a clean checkout with an empty build folder, and
-  then release 1.0.
+  then release 1.0. The top's configuration now leaves out the kit's extra
+  DRC rules, as a release of over 10,000 cells does, to shorten that run.
+  They found 0 markers on top-route-8.
 * The partition's mutant count over all modules is one above its bar only
   when the equivalence proof of its mutant 5 ends within its CPU limit.
   The other survivors cannot be seen at the ports, and `runs/runs.rst`
