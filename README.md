@@ -15,12 +15,15 @@ partitions into four output ports through a masked, saturating crossbar.
 ## Status
 
 The design is not signed off yet. Both levels were laid out again from the
-changed RTL in the frozen outline (part-route-3, top-route-8), and each
-level's whole sign-off run ends SIGNOFF PASS with every own check passing
-on the routed layout (`runs/top_route.rst`, section 19). `make signoff`
-from a clean checkout has not yet run to its end on this design, so the
-figures below come from the runs that each row names, not from one
-`make signoff`.
+RTL with the scheduler change (specification, section 8) in the frozen
+outline (part-route-3, top-route-8). Each level's whole sign-off run ends
+SIGNOFF PASS, and every own check passes on the routed layout
+(`runs/top_route.rst`, section 19). `make signoff` from a clean checkout
+has not yet run to its end on this design. Its run of commit 4726791 had
+rebuilt the partition, identical to part-route-3, and was routing the top
+when this was written (`runs/top_route.rst`, section 20). The figures below
+therefore come from the runs that each row names, not from one `make
+signoff`.
 
 ## Targets and results
 
@@ -41,7 +44,7 @@ commit ea6bff8. Runs are listed in `runs/runs.rst`.
 | Playout latency | at most 12 cycles | 10, on the RTL and the routed flat netlist | `make gl-latency` on top-route-8 |
 | Reference-time latency | at most 4, equal | 2, spread 0, on the RTL and the routed flat netlist | `make gl-latency` on top-route-8 |
 | Outline | about 1.6:1, 52% start | die 3,558.24 x 2,229.04 um (1.60:1), partition 1,719.36 x 884.52 um | fixed at RTL freeze, held by the lock |
-| Static IR drop | at most 1.5% per level | partition 0.10% VDD, 0.11% VSS; top 0.51% each | part-route-3, top-route-8 |
+| Static IR drop | at most 3% per rail, 1.5% per level | partition 0.10% VDD, 0.11% VSS; top 0.51% each | part-route-3, top-route-8 |
 | DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS clean, 0 antenna violations at both levels | part-route-3, top-route-8 |
 | Capacitance, slew, fanout | each pin's limit | met at every corner of both levels | part-route-3, top-route-8 |
 | Size | plan 16,000 cells a partition, 14,000 top | 23,544 and 18,678 logic cells; 34,266 and 27,178 placed | part-route-3, top-route-8 |
