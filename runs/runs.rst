@@ -215,6 +215,11 @@ test command passed from a fresh clone with an empty build folder in
 98.8% of lines and 98.1% of branches in the partition and 99.2% and 98.6%
 in the top. The partition's mutants were 27 of 30 (the proof of mutant 5
 ended) and 15 of 20 in control, and the top's 28 of 30 and 20 of 20.
+At commit b5e889f, which records the top's whole run and leaves the extra
+DRC rules out of the top's configuration, it passed again in 1,103 s
+beside ``make signoff`` and a sign-off run. There the proof of partition
+mutant 5 reached its CPU limit, so the partition's count was 26 of 30, at
+the bar, with 15 of 20 in control.
 
 =================
 Surviving mutants
