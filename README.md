@@ -68,7 +68,9 @@ Open:
 * `make signoff` from a clean checkout with an empty build folder, and
   then release 1.0. The top's configuration now leaves out the kit's extra
   DRC rules, as a release of over 10,000 cells does, to shorten that run.
-  They found 0 markers on top-route-8.
+  They found 0 markers on top-route-8. Trial runs of `signoff run
+  --release` on part-route-3 and top-route-8 both ended SIGNOFF PASS
+  (`runs/top_route.rst`, section 19); they are not the release.
 * The partition's mutant count over all modules is one above its bar only
   when the equivalence proof of its mutant 5 ends within its CPU limit.
   The other survivors cannot be seen at the ports, and `runs/runs.rst`
