@@ -70,7 +70,7 @@ The figures of this section are from the routed top after its last ECO
 round (top-route-8, ``build/jbs_top/6_final.odb``). They use the parasitics
 that sign-off extracted from it (``signoff run signoff/jbs_top.toml --only
 parasitics``) and the timing views of the partition from part-route-3.
-``scripts/bus_report.tcl`` reports them in openroad, one corner a session.
+``make bus-report`` runs ``scripts/bus_report.tcl`` in openroad, one corner a session.
 For each bus of each partition it gives the worst path, the repeaters on it
 (buffers and inverters), the distance between its ends and the layers of
 its nets. Metal1, which every pin uses, is left out of the layers.

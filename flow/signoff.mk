@@ -47,6 +47,18 @@ sram-clock-check:
 	    openroad -no_init -exit scripts/sram_clock_check.tcl 2>&1 | grep -v '^\[WARNING STA' || exit 1; \
 	done
 
+# Routed slack, repeaters and layers of the long buses, on the top's
+# sign-off parasitics (bus plan, section 3)
+.PHONY: bus-report
+bus-report:
+	for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	  QT_QPA_PLATFORM=offscreen FLOW_HOME=$(ORFS) BUS_CORNER=$${corner%%:*} BUS_ODB=$(TOP_BUILD)/6_final.odb \
+	    BUS_PART_LIB=$(TOP_PART_DIR)/jbs_part_$${corner#*:}.lib BUS_SDC=$(TOP_SDC) \
+	    BUS_SPEF=build/signoff/jbs_top/parasitics/$${corner#*:}.spef \
+	    openroad -no_init -exit scripts/bus_report.tcl > build/bus_$${corner%%:*}.log 2>&1 || exit 1; \
+	  grep -v '^\[WARNING STA' build/bus_$${corner%%:*}.log | sed -n '/^bus /,$$p'; \
+	done
+
 # From a clean checkout, in three steps, each of two jobs at most:
 #   1. the partition to GDS, then its LEF and three timing views
 #   2. the top to GDS, beside the partition's sign-off run
