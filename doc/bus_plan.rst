@@ -67,13 +67,13 @@ them on Metal3 and 90% on Metal5 (about 600).
 ===============
 
 The figures of this section are from the routed top after its last ECO
-round (top-route-8, ``build/jbs_top/6_final.odb``). They use the parasitics
-that sign-off extracted from it (``signoff run signoff/jbs_top.toml --only
-parasitics``) and the timing views of the partition from part-route-3.
-``make bus-report`` runs ``scripts/bus_report.tcl`` in openroad, one corner a session.
-For each bus of each partition it gives the worst path, the repeaters on it
-(buffers and inverters), the distance between its ends and the layers of
-its nets. Metal1, which every pin uses, is left out of the layers.
+round (top-route-9, from ``make signoff`` at commit c1df57e). They use the
+parasitics that the top's whole sign-off run in that ``make signoff``
+extracted, and the partition's timing views from the same run.
+``make bus-report`` runs ``scripts/bus_report.tcl`` in openroad, one corner
+a session. For each bus of each partition it gives the worst path, the
+repeaters on it (buffers and inverters), the distance between its ends and
+the layers of its nets. Metal1, which every pin uses, is left out of the layers.
 
 The following table gives the setup slack at the slow corner and the hold
 slack at the fast corner, in mode ``func``.
@@ -85,18 +85,18 @@ Ingress     u_part0   2.926        3           250 um     M2 M3 M4 M5         0.
 Ingress     u_part1   5.416        1           243 um     M2 M3 M4            0.225
 Ingress     u_part2   4.943        2           932 um     M2 M3 M4 M5         0.345
 Ingress     u_part3   4.921        1           816 um     M2 M3 M4 M5         0.286
-Config      u_part0   5.580        0           510 um     M2 M3 M4 M5         0.490
+Config      u_part0   5.577        0           510 um     M2 M3 M4 M5         0.491
 Config      u_part1   5.633        0           562 um     M2 M3 M4 M5         0.404
 Config      u_part2   4.612        1           2,267 um   M2 M3 M4 M5         0.665
 Config      u_part3   4.598        1           2,321 um   M2 M3 M4 M5         0.621
-Read data   u_part0   4.526        4           204 um     M2 M3 M4 M5         0.505
+Read data   u_part0   4.525        4           204 um     M2 M3 M4 M5         0.505
 Read data   u_part1   4.318        5           214 um     M2 M3 M4 M5         0.491
 Read data   u_part2   2.826        5           1,963 um   M2 M3 M4 M5         0.669
 Read data   u_part3   3.570        3           2,200 um   M2 M3 M4 M5         0.652
-Ref. time   u_part0   5.800        0           349 um     M2 M3 M4 M5         0.531
+Ref. time   u_part0   5.801        0           349 um     M2 M3 M4 M5         0.531
 Ref. time   u_part1   5.860        0           100 um     M2 M3 M4 M5         0.496
-Ref. time   u_part2   4.875        1           2,108 um   M2 M3 M4 M5         0.733
-Ref. time   u_part3   4.880        1           1,859 um   M2 M3 M4 M5         0.734
+Ref. time   u_part2   4.876        1           2,108 um   M2 M3 M4 M5         0.733
+Ref. time   u_part3   4.881        1           1,859 um   M2 M3 M4 M5         0.734
 Playout     u_part0   3.670        6           2,226 um   M2 M3 M4 M5         0.198
 Playout     u_part1   4.847        0           1,957 um   M2 M3 M4 M5         0.279
 Playout     u_part2   6.014        0           1,730 um   M2 M3 M4 M5         0.265

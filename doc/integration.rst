@@ -101,7 +101,7 @@ at each level against its share.
 Level                       Share        Measured                  Run
 ==========================  ===========  ========================  ============
 ``jbs_part``                1.5%         0.10% VDD, 0.11% VSS      part-route-3
-``jbs_top``                 1.5%         0.51% VDD, 0.51% VSS      top-route-8
+``jbs_top``                 1.5%         0.51% VDD, 0.51% VSS      top-route-9
 ==========================  ===========  ========================  ============
 
 The requirement of 3% a rail covers the two levels of the block. Any drop in
@@ -117,7 +117,7 @@ keep that spacing too.
 
 ``clk`` carries ``core_clk`` in the functional and scan shift modes of the
 specification, section 4.1. The following table gives the clock insertion
-from the ``clk`` pin to the registers, as the timing views of top-route-8
+from the ``clk`` pin to the registers, as the timing views of top-route-9
 state it.
 
 =====================  ==================  ==================

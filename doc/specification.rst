@@ -135,14 +135,14 @@ final layout, as sign-off counts it. Logic cells are the synthesized cells
 without buffers and tie cells. Placed cells are the standard cells of the
 routed layout without fill, and the top's figures leave out the
 partitions. The partition figures are from part-route-3 and the top's from
-top-route-8.
+top-route-9.
 
 ===================  ===========  ============  ============  ==========  ===========
 Level                Plan         Synthesized   Logic         Registers   Placed
 ===================  ===========  ============  ============  ==========  ===========
 ``jbs_part``         16,000       25,405        23,544        3,796       34,266
-``jbs_top``          14,000       20,009        18,678        3,372       27,178
-Block                78,000       121,629       112,854       18,556      164,242
+``jbs_top``          14,000       20,009        18,678        3,372       27,176
+Block                78,000       121,629       112,854       18,556      164,240
 ===================  ===========  ============  ============  ==========  ===========
 
 A partition has 1.47 times the planned logic cells and the top 1.33 times.

@@ -41,6 +41,7 @@ part-route-3   jbs_part    ECO, GDS  +0.121     0.000      +0.038    0          
 top-grt-5      jbs_top     grt       --         --         --        0, stopped  --     --            ``top_route.rst``
 top-route-7    jbs_top     drt       -0.351     --         +0.053    0           0/--   --            ``top_route.rst``
 top-route-8    jbs_top     ECO, GDS  +0.216     0.000      +0.071    0           0/0    476,913       ``top_route.rst``
+top-route-9    jbs_top     ECO, GDS  +0.132     0.000      +0.071    0           0/0    476,890       ``top_route.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
 
 part-route-3 and top-grt-5 run the RTL of commit a3d8726, which changes the
@@ -60,11 +61,21 @@ routed database (``NUM_CORES=8``), then the three ECO rounds of commit
 c6900db (``NUM_CORES`` = 4, 6 and 8). Its figures are sign-off's whole run
 (``signoff run signoff/jbs_top.toml --record -j 6`` at commit 4726791),
 which ended SIGNOFF PASS in 152 minutes with 0 DRC markers and wrote the
-top's rows of ``signoff.csv``. Its area is sign-off's cell area
+top's rows of ``signoff.csv`` until top-route-9's run renewed them. Its area is sign-off's cell area
 (``top_route.rst``, section 19). The partition's rows of
 ``signoff.csv`` come from part-route-3's whole run (``signoff run
 signoff/jbs_part.toml --record -j 6`` at commit 95df747), which ended
 SIGNOFF PASS with setup +0.121 ns, hold +0.037 ns and 0 DRC markers.
+
+top-route-9 is the top of ``make signoff`` from a clean checkout with an
+empty build folder, resumed once from its content stamps and ended at
+commit c1df57e (``NUM_CORES`` = 8 up to global routing, 12 after it). Its
+placement and clock tree equal top-route-8's, and its partition equals
+part-route-3 bit for bit. Its figures are sign-off's whole run in that
+``make signoff``, which ended SIGNOFF PASS in 22 minutes
+(``top_route.rst``, section 20). A whole run with ``--record`` on the same
+database wrote the top's rows of ``signoff.csv``. It is the layout of
+release 1.0 (``release.rst``).
 
 part-place-1 ran the RTL of commit f2bfff2 at ``FLOWS`` = 8, part-place-2 the
 RTL of commit 4ef370b (clock gates open during reset). top-place-1 and

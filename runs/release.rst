@@ -1,0 +1,103 @@
+.. ============================================================================
+.. release.rst : record of release 1.0
+.. ============================================================================
+
+======================
+Release 1.0 run record
+======================
+
+Release 1.0 is the layout of ``make signoff`` at commit c1df57e: partition
+part-route-3 and top top-route-9. The release commit carries the tag
+``v1.0``. It differs from c1df57e only in documents, in ``runs/`` and in
+the ``bus-report`` target of ``flow/signoff.mk``, none of which is an input
+of a layout stage or of a sign-off run.
+
+1. What was run
+===============
+
+The following table lists the runs on which the release rests, all in one
+build folder made from an empty one.
+
+=======================================================  =======  ===========  ============
+Run                                                      Commit   Clock        Result
+=======================================================  =======  ===========  ============
+``make signoff NUM_CORES=8``                             4726791  08:09 11:41  stopped
+``make signoff NUM_CORES=12``, resumed                   c1df57e  11:58 16:11  every step
+                                                                               passed
+``signoff run signoff/jbs_part.toml --release -j 3``     c1df57e  13:01 13:34  SIGNOFF PASS
+``signoff run signoff/jbs_top.toml --release -j 8``      c1df57e  15:48 16:08  SIGNOFF PASS
+=======================================================  =======  ===========  ============
+
+The first run was stopped in the top's detailed routing by the end of a
+working session. The second was started in the same folder and kept every
+stage up to the top's global routing by its content stamps.
+
+The stages of ``make signoff`` and its own checks are given in
+``top_route.rst``, section 20. Its critical path adds up to 5.7 hours. The
+partition's release run ran beside the top's detailed routing and the top's
+beside the third step's last checks (flat timing and the read-back of the
+hand-off views). The top's release run read the partition's release report
+for its levels check.
+
+2. Figures
+==========
+
+The following table gives the main figures of the two release runs. They
+equal those of the whole runs in ``make signoff`` and lie within the record
+tolerance of ``runs/signoff.csv``.
+
+=================================  ===================  ===================
+Figure                             ``jbs_part``         ``jbs_top``
+=================================  ===================  ===================
+Setup slack, slow corner           +0.121 ns            +0.132 ns
+Hold slack, fast corner            +0.037 ns            +0.071 ns
+Static IR drop, VDD and VSS        0.10%, 0.11%         0.51%, 0.51%
+Power, sustained workload          52.4 mW              249.7 mW (block)
+DRC markers, LVS                   0, clean             0, clean
+Antenna violations                 0                    0
+Cell area                          582,402 um2          476,890 um2
+Synthesized cells                  25,405               20,009
+Line and branch coverage           98.8%, 98.1%         99.2%, 98.6%
+Mutants, all and control           27 of 30, 15 of 20   28 of 30, 20 of 20
+Checks passed                      30                   31
+Wall time                          32 min               20 min
+=================================  ===================  ===================
+
+The own checks of the same ``make signoff`` all passed: ``flows-check``
+(36 runs), ``refload-check`` (15 runs), ``scan-flush``, ``gl-reset`` at
+both levels, ``gl-latency`` (playout 10 cycles, reference time 2, spread
+0), ``tm2-check``, ``sram-clock-check``, the floorplan check on both routed
+levels and its wrong copies, flat timing at every mode and corner (setup
++0.119 ns, hold +0.012 ns), ``handoff-check`` (11 of 11 parts) and
+``handoff-check-bad``.
+
+3. Left out or unmet
+====================
+
+Nothing is open in ``signoff/pending``, and no target is unmet. The
+following was left out or estimated, as the runs' notes state.
+
+* The kit's extra DRC rules were not run by either release run, as at any
+  release of over 10,000 cells. The partition's whole run in ``make
+  signoff`` ran them and found 0 markers. The top's configuration leaves
+  them out in every run (``[decks] extra_rules = false``); top-route-8's
+  whole run ran them and found 0 markers.
+* Density was not checked by either run.
+* The SRAMs are black boxes to the equivalence and LVS checks, and the
+  partition is a black box to the top's. The top is timed by the
+  partition's Liberty views; ``make flat-timing`` times both levels flat.
+* Equivalence compares with ``scan_en`` at 0 and leaves ``scan_out``
+  uncompared. ``make scan-flush`` shifts every chain on the routed netlist.
+* Static IR drop is computed with ideal sources at the partition's pins
+  and at the top's 44 source points. The drop of the chip's ring up to
+  those points is not budgeted.
+* The power activity comes from a run without cell delays, so glitch power
+  is left out.
+* The partition's mutant count over all modules is one above its bar of 26
+  when the equivalence proof of its mutant 5 ends within its CPU limit. The
+  other survivors are listed with their reasons in ``runs.rst``; they are
+  argued, not proven.
+* Flat hold at the fast corner (+0.012 ns, inside ``u_part2``) is 0.025 ns
+  below the partition's own figure. The difference was not analysed.
+* The 15 minutes that the top's sign-off run waited for a job slot in
+  ``make signoff`` were not removed, so that the recipe stays as it ran.

@@ -10,71 +10,66 @@ with a sine-window crossfade. The top level `jbs_top` parses and checks the
 packets, decodes configuration, broadcasts the reference time and sums the
 partitions into four output ports through a masked, saturating crossbar.
 
-![Routed top jbs_top with its four partitions, run top-route-8](runs/jbs_top_final.png)
+![Routed top jbs_top with its four partitions, run top-route-9](runs/jbs_top_final.png)
 
 ## Status
 
-The design is not signed off yet. Both levels were laid out again from the
-RTL with the scheduler change (specification, section 8) in the frozen
-outline (part-route-3, top-route-8). Each level's whole sign-off run ends
-SIGNOFF PASS, and every own check passes on the routed layout
-(`runs/top_route.rst`, section 19). `make signoff` from a clean checkout
-has not yet run to its end on this design. Its run of commit 4726791 had
-rebuilt the partition, identical to part-route-3, and was routing the top
-when this was written (`runs/top_route.rst`, section 20). The figures below
-therefore come from the runs that each row names, not from one `make
-signoff`.
+Release 1.0 (tag `v1.0`) is signed off. `make signoff` from a clean
+checkout with an empty build folder, resumed once from its content stamps
+after a stop and ended at commit c1df57e, gave SIGNOFF PASS at both levels
+with every own check passing, and `signoff/pending` is empty. Its layout is
+part-route-3 and top-route-9. `signoff run --release` then passed at both
+levels on that result. The run and the release are recorded in
+`runs/top_route.rst`, section 20, and `runs/release.rst`. The release
+commit differs from c1df57e only in documents, records and the
+`bus-report` target, none of which feeds a layout stage or a sign-off run.
 
 ## Targets and results
 
 The following table gives each target of the specification and the figure
-measured in the run that the last column names. The layout figures are from
-commit 4726791 (RTL of a3d8726) and the bench figures from the bench of
-commit ea6bff8. Runs are listed in `runs/runs.rst`.
+measured in the run that the last column names. Every figure is from the
+`make signoff` of commit c1df57e and the release runs on its result, unless
+the row says otherwise. Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 8.70 ns, slow corner, OCV 5% | setup +0.121 ns, routed, extracted | part-route-3, whole sign-off run |
 | Hold, partition | every corner | +0.037 ns at the fast corner | part-route-3 |
-| Core clock and hold, top | 8.70 ns, every corner | setup +0.216 ns, hold +0.071 ns | top-route-8, whole sign-off run |
-| Flat timing, both levels | setup and hold met, extracted | setup +0.121 ns, hold +0.012 ns (inside `u_part2`) | `make flat-timing` on top-route-8 |
+| Core clock and hold, top | 8.70 ns, every corner | setup +0.132 ns, hold +0.071 ns | top-route-9, whole sign-off run |
+| Flat timing, both levels | setup and hold met, extracted | setup +0.119 ns, hold +0.012 ns (inside `u_part2`) | `make flat-timing` on top-route-9 |
 | Ingress, sustained | at least 115 Msps a port | 115.4 Msps | bench `+test=workload`, `make flows-check` |
 | Ingress, burst | at least 230 Msps | 230.0 Msps | bench `+test=burst` |
 | Output ports | at least 115 Msps | 115.0 Msps | bench `+test=workload` |
-| Playout latency | at most 12 cycles | 10, on the RTL and the routed flat netlist | `make gl-latency` on top-route-8 |
-| Reference-time latency | at most 4, equal | 2, spread 0, on the RTL and the routed flat netlist | `make gl-latency` on top-route-8 |
+| Playout latency | at most 12 cycles | 10, on the RTL and the routed flat netlist | `make gl-latency` on top-route-9 |
+| Reference-time latency | at most 4, equal | 2, spread 0, on the RTL and the routed flat netlist | `make gl-latency` on top-route-9 |
 | Outline | about 1.6:1, 52% start | die 3,558.24 x 2,229.04 um (1.60:1), partition 1,719.36 x 884.52 um | fixed at RTL freeze, held by the lock |
-| Static IR drop | at most 3% per rail, 1.5% per level | partition 0.10% VDD, 0.11% VSS; top 0.51% each | part-route-3, top-route-8 |
-| DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS clean, 0 antenna violations at both levels | part-route-3, top-route-8 |
-| Capacitance, slew, fanout | each pin's limit | met at every corner of both levels | part-route-3, top-route-8 |
-| Size | plan 16,000 cells a partition, 14,000 top | 23,544 and 18,678 logic cells; 34,266 and 27,178 placed | part-route-3, top-route-8 |
-| Power, sustained workload | none | partition 52.4 mW; block 249.7 mW, each partition copy at its own run's figure | part-route-3, top-route-8 |
-| Coverage | 90% of lines and branches | partition 98.8% and 98.1%, top 99.2% and 98.6% | test command at a946fef |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | test command at a946fef |
-| REF_TIME loads, reset rules | interface specification, 5.1 and 8.1 | 15 of 15 load runs and 36 of 36 listed runs pass at `FLOWS` = 6, 8 and 10 | `make refload-check`, `make flows-check`, bench of ea6bff8 |
+| Static IR drop | at most 3% per rail, 1.5% per level | partition 0.10% VDD, 0.11% VSS; top 0.51% each | part-route-3, top-route-9 |
+| DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS clean, 0 antenna violations at both levels | part-route-3, top-route-9 |
+| Capacitance, slew, fanout | each pin's limit | met at every corner of both levels | part-route-3, top-route-9 |
+| Size | plan 16,000 cells a partition, 14,000 top | 23,544 and 18,678 logic cells; 34,266 and 27,176 placed | part-route-3, top-route-9 |
+| Power, sustained workload | none | partition 52.4 mW; block 249.7 mW, each partition copy at its own run's figure | part-route-3, top-route-9 |
+| Coverage | 90% of lines and branches | partition 98.8% and 98.1%, top 99.2% and 98.6% | release runs |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | release runs |
+| REF_TIME loads, reset rules | interface specification, 5.1 and 8.1 | 15 of 15 load runs and 36 of 36 listed runs pass at `FLOWS` = 6, 8 and 10 | `make refload-check`, `make flows-check` |
 
 ## Closed and open
 
 Closed: the specification, interface specification and integration notes
 (`doc/`), the design review with the review of the scheduler change, the
-reference model and its self-test, the protocol model check, the RTL with
-the scheduler change, the testbench with its load runs, both levels from
-synthesis to GDS with their ECO rounds, both whole sign-off runs, the own
-checks on the routed layout, and the hand-off views with their read-back
-check.
+reference model and its self-test, the protocol model check, the RTL, the
+testbench with its load runs, both levels from synthesis to GDS with their
+ECO rounds, both whole sign-off runs, the own checks on the routed layout,
+the hand-off views with their read-back check, and release 1.0.
 
-Open:
+Open items are not targets. They are listed in `runs/release.rst`,
+section 3, with what the release runs left out:
 
-* `make signoff` from a clean checkout with an empty build folder, and
-  then release 1.0. The top's configuration now leaves out the kit's extra
-  DRC rules, as a release of over 10,000 cells does, to shorten that run.
-  They found 0 markers on top-route-8. Trial runs of `signoff run
-  --release` on part-route-3 and top-route-8 both ended SIGNOFF PASS
-  (`runs/top_route.rst`, section 19); they are not the release.
 * The partition's mutant count over all modules is one above its bar only
   when the equivalence proof of its mutant 5 ends within its CPU limit.
   The other survivors cannot be seen at the ports, and `runs/runs.rst`
   gives the reason for each.
+* The top's configuration leaves out the kit's extra DRC rules, as a
+  release of over 10,000 cells does. They found 0 markers on top-route-8.
 
 ## Tools
 
@@ -100,6 +95,7 @@ first run. The main targets are given in the following table.
 | `make handoff`, `make handoff-check` | the views for chip integration in `build/handoff`, and their read-back by OpenROAD, OpenSTA and KLayout |
 | `make flows-check`, `make refload-check` | lint and the bench runs at `FLOWS` = 6, 8 and 10, the second with the five `REF_TIME` load runs |
 | `make flat-timing`, `gl-latency`, `gl-reset`, `scan-flush`, `tm2-check`, `sram-clock-check` | the own checks on the routed layout |
+| `make bus-report` | routed slack, repeaters and layers of the long buses (bus plan, section 3) |
 | `make model` | protocol model check with rumur (outside CI) |
 
 Each own check has a target that feeds it a deliberately bad input and
