@@ -27,15 +27,15 @@ jbs_top,bench_ref_latency_cycles,2
 jbs_top,bench_ref_latency_spread_cycles,0
 jbs_top,bench_steady_end_ns,46336
 jbs_top,bench_steady_start_ns,10701
-jbs_top,cell_area_um2,476913
+jbs_top,cell_area_um2,476890
 jbs_top,core_area_um2,7.63968e+06
 jbs_top,die_area_um2,7.93146e+06
 jbs_top,excepted_endpoints,0
 jbs_top,exceptions,2
-jbs_top,hold_slack_ns,0.071028
+jbs_top,hold_slack_ns,0.071033
 jbs_top,period_ns,8.7
 jbs_top,power_mw,249.681
-jbs_top,setup_slack_ns,0.215796
+jbs_top,setup_slack_ns,0.132224
 jbs_top,synth_cells,20009
 jbs_top,timed_endpoints,18099
-jbs_top,wire_length_um,2.89868e+06
+jbs_top,wire_length_um,2.89862e+06
