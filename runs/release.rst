@@ -32,6 +32,10 @@ The first run was stopped in the top's detailed routing by the end of a
 working session. The second was started in the same folder and kept every
 stage up to the top's global routing by its content stamps.
 
+The test command (``bash .ci/run``) then passed from a fresh clone of
+commit 8651855 in 1,013 s (17 minutes), which holds this record's figures.
+The release tag follows it with this paragraph only.
+
 The stages of ``make signoff`` and its own checks are given in
 ``top_route.rst``, section 20. Its critical path adds up to 5.7 hours. The
 partition's release run ran beside the top's detailed routing and the top's

@@ -231,6 +231,11 @@ DRC rules out of the top's configuration, it passed again in 1,103 s
 beside ``make signoff`` and a sign-off run. There the proof of partition
 mutant 5 reached its CPU limit, so the partition's count was 26 of 30, at
 the bar, with 15 of 20 in control.
+At commit 8651855, which records ``make signoff`` and the release runs, it
+passed from a fresh clone in 1,013 s with no other run beside it. The
+proof of partition mutant 5 again reached its CPU limit, so the
+partition's count was 26 of 30 with 15 of 20 in control, and the top's 28
+of 30 and 20 of 20. Coverage was as at a946fef.
 
 =================
 Surviving mutants
