@@ -185,8 +185,12 @@ class Partition:
         if st.aligned and diff28(start, st.rp) < 0:
             st.late += 1
             return False
-        # One position stays free behind rp for the crossfade neighbour.
+        # One position stays free behind rp for the crossfade neighbour. An
+        # aligning packet is tested against the rp that it sets.
         if st.aligned and diff28(start + length, st.rp) > self.ring_size - 1:
+            st.overflow += 1
+            return False
+        if not st.aligned and length + st.target > self.ring_size - 1:
             st.overflow += 1
             return False
         slot = self.slot(start)
@@ -199,7 +203,7 @@ class Partition:
             st.aligned = True
             st.rp = (start - st.target) & TIME_MASK
             st.head = start
-            st.cover_start = st.cover_end = start
+            st.cover_start = st.cover_end = st.rp
             st.acc = 0
             st.pending = 0
             st.fade_step = None

@@ -57,7 +57,7 @@ class Splice(unittest.TestCase):
         # through a partition with a drop, then an insert
         partition = Partition()
         partition.loop = 0x008
-        partition.receive(0, 100, [level] * 120)
+        partition.receive(0, 100, [level] * 60)
         samples = play(partition, 0, 70)
         partition.state[0].pending = 1
         samples += play(partition, 0, 20)
@@ -95,6 +95,25 @@ class Accept(unittest.TestCase):
         self.assertFalse(self.partition.receive(0, 104, tone(0x200, 8)))
         self.assertEqual(self.drops(0), 1)
         self.assertEqual(self.partition.read(0x008), 1)
+
+    def test_overflow_bound(self):
+        self.assertTrue(self.partition.receive(0, 100, tone(0x100, 8)))
+        self.assertFalse(self.partition.receive(0, 110, tone(0x200, 54)))
+        self.assertTrue(self.partition.receive(0, 110, tone(0x200, 53)))
+        self.assertEqual(self.drops(2), 1)
+
+    def test_aligning_packet_fits(self):
+        self.assertFalse(self.partition.receive(0, 100, tone(0x100, 64)))
+        self.assertFalse(self.partition.state[0].aligned)
+        self.assertEqual(self.drops(2), 1)
+        self.assertTrue(self.partition.receive(0, 100, tone(0x100, 63)))
+        self.assertEqual(self.partition.state[0].rp, 36)
+
+    def test_interval_empty_at_new_rp(self):
+        self.assertTrue(self.partition.receive(0, 100, tone(0x100, 8)))
+        self.assertTrue(self.partition.receive(0, 80, tone(0x200, 8)))
+        samples = audible(play(self.partition, 0, 80))
+        self.assertEqual(samples, tone(0x200, 8) + tone(0x100, 8))
 
     def test_slot_taken(self):
         self.assertTrue(self.partition.receive(0, 100, tone(0x100, 8)))

@@ -424,8 +424,10 @@ module jbs_ingress
   // Partition ingress registers
   // ==========================================================================
 
-  // Time, flow and length hold from the header until the next packet's header,
-  // so they are valid with the first sample beat
+  // Time and flow hold from the header until the next packet's header, so
+  // they are valid with the first sample beat. The length is registered with
+  // the beat, since the next header reloads it one cycle before a flush beat
+  // leaves.
   logic                   beat_command;
   logic                   beat_done;
 
@@ -450,13 +452,13 @@ module jbs_ingress
 
   // A flush beat carries the odd last sample alone
   always_ff @(posedge clk) begin
-    ing_keep <= {!flush_pending, 1'b1};
+    ing_length <= length;
+    ing_keep   <= {!flush_pending, 1'b1};
     ing_data <= {pin_data[31:0], upper_prev};
   end
 
   assign ing_flow   = 4'(flow);
   assign ing_time   = sample_time;
-  assign ing_length = length;
 
   // ==========================================================================
   // Configuration commands

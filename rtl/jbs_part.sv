@@ -68,6 +68,8 @@ module jbs_part
   logic [FLOW_BITS-1:0] align_flow;
   logic [TIME_BITS-1:0] align_rp;
   logic [TIME_BITS-1:0] align_head;
+  logic                 unalign_ahead_valid;
+  logic [FLOW_BITS-1:0] unalign_ahead_flow;
   logic                 unalign_valid;
   logic [FLOW_BITS-1:0] unalign_flow;
   logic                 set_valid;
@@ -157,6 +159,10 @@ module jbs_part
     .aligned        (aligned),
     .desc_valid     (desc_valid),
     .target         (target),
+    .unalign_ahead_valid (unalign_ahead_valid),
+    .unalign_ahead_flow  (unalign_ahead_flow),
+    .unalign_valid  (unalign_valid),
+    .unalign_flow   (unalign_flow),
     .clear_valid    (clear_valid),
     .clear_flow     (clear_flow),
     .clear_slot     (clear_slot),
@@ -228,6 +234,8 @@ module jbs_part
     .align_flow     (align_flow),
     .align_rp       (align_rp),
     .rp             (rp),
+    .unalign_ahead_valid (unalign_ahead_valid),
+    .unalign_ahead_flow  (unalign_ahead_flow),
     .unalign_valid  (unalign_valid),
     .unalign_flow   (unalign_flow),
     .clear_valid    (clear_valid),

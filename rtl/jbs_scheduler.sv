@@ -28,6 +28,8 @@ module jbs_scheduler
   output logic [FLOWS-1:0][TIME_BITS-1:0]     rp,
 
   // flag and alignment updates
+  output logic                                unalign_ahead_valid,
+  output logic [FLOW_BITS-1:0]                unalign_ahead_flow,
   output logic                                unalign_valid,
   output logic [FLOW_BITS-1:0]                unalign_flow,
   output logic                                clear_valid,
@@ -174,6 +176,10 @@ module jbs_scheduler
   assign a_rp           = rp[a_flow];
   assign a_rp_play      = a_rp + {{(TIME_BITS-1){a_start_insert}}, a_start};
   assign a_diff         = head[a_flow] - a_rp;
+
+  // The writer's end test needs the unalignment one cycle ahead of stage B.
+  assign unalign_ahead_valid = a_live & a_aligned & (stime_t'(a_diff) <= 0);
+  assign unalign_ahead_flow  = a_flow;
 
   logic                 b_aligned;
   logic                 b_fresh;
@@ -420,6 +426,7 @@ module jbs_scheduler
   logic                 d_fresh;
   logic                 d_flag;
   logic                 d_fade;
+  logic                 d_drop;
   logic                 d_start_drop;
   logic                 d_start_insert;
   logic [2:0]           d_step;
@@ -456,6 +463,7 @@ module jbs_scheduler
   always_ff @(posedge clk) begin
     d_desc    <= desc_rd_data;
     d_step    <= c_step;
+    d_drop    <= c_drop;
     d_flow    <= c_flow;
     d_tag     <= c_tag;
     d_fill    <= c_fill;
@@ -477,6 +485,7 @@ module jbs_scheduler
   logic                 e_fresh;
   logic                 e_candidate;
   logic                 e_fade;
+  logic                 e_drop;
   logic                 e_start_drop;
   logic                 e_start_insert;
   logic [2:0]           e_step;
@@ -512,6 +521,7 @@ module jbs_scheduler
 
   always_ff @(posedge clk) begin
     e_step    <= d_step;
+    e_drop    <= d_drop;
     e_flow    <= d_flow;
     e_tag     <= d_tag;
     e_fill    <= d_fill;
@@ -541,6 +551,21 @@ module jbs_scheduler
     else
       e_covered = e_start_behind & (stime_t'(e_dce) > 0);
   end
+
+  // The old sample of a crossfade lies at rp - 1 after a drop and at rp + 1
+  // after an insert, and is mixed in only when the interval covers it. Its
+  // start is behind the old sample except in a running drop whose start is
+  // ahead.
+  stime_t e_end_rel;
+  logic   e_old_start_ok;
+  logic   e_old_end_ok;
+  logic   e_old_covered;
+
+  assign e_end_rel      = e_extend ? e_de_wide : e_dce;
+  assign e_old_start_ok = e_new_start ? (e_drop ? (e_ds <= -16'sd1) : (e_ds <= 16'sd1))
+                                      : ~(e_drop & ~e_start_drop & start_ahead_q[e_flow]);
+  assign e_old_end_ok   = e_drop ? (e_end_rel >= 0) : (e_end_rel > 1);
+  assign e_old_covered  = e_old_start_ok & e_old_end_ok;
 
   // ---------------------------------------------------------------- cover bank
   logic                 e_new_start;
@@ -596,7 +621,7 @@ module jbs_scheduler
       f_valid        <= e_valid;
       f_void         <= e_void;
       f_silent       <= ~(e_go & e_covered);
-      f_fade         <= e_fade;
+      f_fade         <= e_fade & e_old_covered;
       event_valid    <= e_valid & ~e_void;
       event_underrun <= e_go & ~e_covered;
       event_drop     <= e_start_drop;

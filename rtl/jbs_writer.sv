@@ -26,6 +26,12 @@ module jbs_writer
   input  logic [FLOWS-1:0][DESCS-1:0]         desc_valid,
   input  logic [FLOWS-1:0][7:0]               target,
 
+  // visits that unalign a flow, in stages A and B
+  input  logic                                unalign_ahead_valid,
+  input  logic [FLOW_BITS-1:0]                unalign_ahead_flow,
+  input  logic                                unalign_valid,
+  input  logic [FLOW_BITS-1:0]                unalign_flow,
+
   // scheduler clear, which wins over a set
   input  logic                                clear_valid,
   input  logic [FLOW_BITS-1:0]                clear_flow,
@@ -111,6 +117,7 @@ module jbs_writer
   logic [TIME_BITS-1:0] h_end_time;
   logic [TIME_BITS-1:0] h_rp_align;
   logic [TIME_BITS-1:0] h_lead;
+  logic                 h_align_over;
   logic [7:0]           h_length;
   logic [RING_BITS-1:0] h_pos;
   logic [63:0]          h_data;
@@ -159,6 +166,7 @@ module jbs_writer
       h_end_time  <= in_time + TIME_BITS'(in_length);
       h_rp_align  <= in_time - TIME_BITS'(target[in_flow_index]);
       h_lead      <= in_time - in_rp;
+      h_align_over <= (9'(in_length) + 9'(target[in_flow_index])) > 9'(RING - 1);
     end
   end
 
@@ -191,8 +199,10 @@ module jbs_writer
   // An end test in flight for the same slot counts as a set flag.
   assign h_taken    = desc_valid[h_flow][h_slot]
                     | (e_end & ~e_error & (e_flow == h_flow) & (e_slot == h_slot));
+  // An aligning packet is tested against the rp that it sets.
   assign h_late     = h_aligned & h_lead[TIME_BITS-1];
-  assign h_overflow = h_aligned & ~h_late & ((h_lead[TIME_BITS-2:9] != '0) | (h_reach > 10'(RING)));
+  assign h_overflow = h_aligned ? ~h_late & ((h_lead[TIME_BITS-2:9] != '0) | (h_reach > 10'(RING - 1)))
+                                : h_align_over;
   assign h_accept   = h_flow_ok & ~h_late & ~h_overflow & ~h_taken;
   assign h_ok       = h_sop ? h_accept : packet_ok;
 
@@ -240,10 +250,15 @@ module jbs_writer
 
   // ---------------------------------------------------------------- stage 3: end test
   logic e_late_end;
+  logic e_unaligning;
   logic e_blocked;
   logic e_later;
 
-  assign e_late_end = (stime_t'(e_time - rp[e_flow]) < 0);
+  // A visit in stage A or B that unaligns the flow read head before this
+  // test could raise it, so the packet counts as late.
+  assign e_unaligning = (unalign_ahead_valid & (unalign_ahead_flow == e_flow))
+                      | (unalign_valid & (unalign_flow == e_flow));
+  assign e_late_end   = ~aligned[e_flow] | e_unaligning | (stime_t'(e_time - rp[e_flow]) < 0);
   assign e_blocked  = clear_valid & (clear_flow == e_flow) & (clear_slot == e_slot);
   assign e_later    = (stime_t'(e_end_time - head[e_flow]) > 0);
 
