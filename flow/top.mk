@@ -10,12 +10,14 @@ TOP_RESULTS := $(TOP_BUILD)/results/ihp-sg13g2/jbs_top/base
 TOP_NETLIST := $(TOP_RESULTS)/1_2_yosys.v
 
 # Partition views: LEF abstract and timing views of the routed partition,
-# with its extracted parasitics (TOP_PART_STAGE = routed takes the one before
-# the ECO, place the placed one with estimates, as CI does)
-TOP_PART_DIR   := build/jbs_part
-TOP_PART_STAGE := final
-TOP_PART_ODB   := $(TOP_PART_DIR)/$(TOP_PART_STAGE).odb
-TOP_PART_SPEF  := $(if $(filter-out place,$(TOP_PART_STAGE)),$(TOP_PART_DIR)/$(TOP_PART_STAGE).spef)
+# each corner's view with sign-off's extraction of that corner
+# (TOP_PART_STAGE = routed takes the database before the ECO, place the
+# placed one with estimates, as CI does)
+TOP_PART_DIR        := build/jbs_part
+TOP_PART_STAGE      := final
+TOP_PART_ODB        := $(TOP_PART_DIR)/$(TOP_PART_STAGE).odb
+TOP_PART_PARASITICS := $(TOP_PART_DIR)/parasitics_$(TOP_PART_STAGE)
+top_part_spef        = $(if $(filter-out place,$(TOP_PART_STAGE)),$(TOP_PART_PARASITICS)/parasitics/$(1).spef)
 TOP_PART_LEF  := $(TOP_PART_DIR)/jbs_part.lef
 TOP_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TOP_PART_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_PART_DIR)/jbs_part_$(corner).lib)
@@ -202,7 +204,19 @@ $(TOP_BUILD)/6_final.gds $(TOP_BUILD)/6_final.v: $(TOP_BUILD)/6_final.odb
 $(eval $(call top_stamp,$(TOP_PART_DIR)/stamps/view_lef,$(TOP_PART_ODB) $(TOP_SCRIPTS)/part_abstract.tcl \
   $(TOP_SCRIPTS)/lef_antenna.py))
 $(foreach corner,$(TOP_CORNERS),$(eval $(call top_stamp,$(TOP_PART_DIR)/stamps/view_$(corner), \
-  $(TOP_PART_ODB) $(TOP_PART_SPEF) flow/jbs_part.sdc $(TOP_SCRIPTS)/part_abstract.tcl)))
+  $(TOP_PART_ODB) $(call top_part_spef,$(corner)) flow/jbs_part.sdc $(TOP_SCRIPTS)/part_abstract.tcl)))
+$(eval $(call top_stamp,$(TOP_PART_DIR)/stamps/parasitics_$(TOP_PART_STAGE),$(TOP_PART_ODB)))
+
+# Sign-off's extraction of the partition at every corner, in a folder of its
+# own
+$(TOP_PART_PARASITICS)/done: $(TOP_PART_DIR)/stamps/parasitics_$(TOP_PART_STAGE)
+	rm -rf $(@D)
+	signoff run signoff/jbs_part.toml -D build=$(TOP_PART_DIR) -D stage=$(TOP_PART_STAGE) \
+	  --only parasitics --out $(@D)
+	touch $@
+
+$(TOP_PART_PARASITICS)/parasitics/%.spef: $(TOP_PART_PARASITICS)/done
+	test -s $@
 
 # The abstract then gets its pins' antenna areas, so that the top's router
 # judges and repairs the nets into the partitions
@@ -216,7 +230,8 @@ $(TOP_PART_LEF): $(TOP_PART_DIR)/stamps/view_lef
 $(TOP_PART_DIR)/jbs_part_%.lib: $(TOP_PART_DIR)/stamps/view_%
 	mkdir -p $(TOP_PART_DIR)/logs
 	$(TOP_CLEAN_ENV) ABSTRACT_CORNER=$* ABSTRACT_DIR=$(abspath $(@D)) ABSTRACT_ODB=$(abspath $(TOP_PART_ODB)) \
-	  ABSTRACT_SDC=$(abspath flow/jbs_part.sdc) ABSTRACT_SPEF=$(if $(TOP_PART_SPEF),$(abspath $(TOP_PART_SPEF))) \
+	  ABSTRACT_SDC=$(abspath flow/jbs_part.sdc) \
+	  ABSTRACT_SPEF=$(if $(call top_part_spef,$*),$(abspath $(call top_part_spef,$*))) \
 	  openroad -no_init -exit $(TOP_SCRIPTS)/part_abstract.tcl 2>&1 | tee $(TOP_PART_DIR)/logs/abstract_$*.log
 
 # ============================================================================
@@ -242,7 +257,6 @@ $(eval $(call top_stamp,$(HANDOFF)/stamps/lef,$(TOP_BUILD)/6_final.odb $(TOP_SCR
 $(eval $(call top_stamp,$(HANDOFF)/stamps/netlists,$(TOP_BUILD)/6_final.odb $(TOP_PART_DIR)/final.odb \
   $(TOP_SCRIPTS)/handoff.tcl))
 $(eval $(call top_stamp,$(HANDOFF)/stamps/parasitics_top,$(TOP_BUILD)/6_final.odb $(TOP_PART_DIR)/final.odb))
-$(eval $(call top_stamp,$(HANDOFF)/stamps/parasitics_part,$(TOP_PART_DIR)/final.odb))
 $(foreach corner,$(TOP_CORNERS),$(eval $(call top_stamp,$(HANDOFF)/stamps/view_$(corner), \
   $(TOP_BUILD)/6_final.odb $(HANDOFF)/jbs_top_$(corner).spef $(TOP_PART_DIR)/jbs_part_$(corner).lib $(TOP_SDC) \
   $(TOP_SCRIPTS)/handoff.tcl $(TOP_SCRIPTS)/handoff_liberty.py)))
@@ -267,16 +281,11 @@ $(HANDOFF)/parasitics_top/done: $(HANDOFF)/stamps/parasitics_top
 	signoff run signoff/jbs_top.toml -D part=$(TOP_PART_DIR) --only parasitics --out $(@D)
 	touch $@
 
-$(HANDOFF)/parasitics_part/done: $(HANDOFF)/stamps/parasitics_part
-	rm -rf $(@D)
-	signoff run signoff/jbs_part.toml -D build=$(TOP_PART_DIR) --only parasitics --out $(@D)
-	touch $@
-
 $(HANDOFF)/jbs_top_%.spef: $(HANDOFF)/parasitics_top/done
 	cp $(HANDOFF)/parasitics_top/parasitics/$*.spef $@
 
-$(HANDOFF)/jbs_part_%.spef: $(HANDOFF)/parasitics_part/done
-	cp $(HANDOFF)/parasitics_part/parasitics/$*.spef $@
+$(HANDOFF)/jbs_part_%.spef: $(TOP_PART_DIR)/parasitics_final/parasitics/%.spef
+	cp $< $@
 
 $(HANDOFF)/jbs_top_%.lib: $(HANDOFF)/stamps/view_%
 	$(TOP_CLEAN_ENV) HANDOFF_CORNER=$* HANDOFF_DIR=$(abspath $(@D)) HANDOFF_ODB=$(abspath $(TOP_BUILD))/6_final.odb \
