@@ -45,9 +45,9 @@ which gives ``SPS`` = 19,166,666 and channels of 19.17 Msps.
 The top level ``jbs_top`` has the ports of the following table. Edges refer
 to the die outline.
 
-===================  =====  =====  ====  ==================================================
+===================  =====  =====  ====  ============================================================
 Port                 Dir    Width  Edge  Function
-===================  =====  =====  ====  ==================================================
+===================  =====  =====  ====  ============================================================
 ``clk``              in     1      W     core clock, 115 MHz
 ``rst_n``            in     1      W     reset, active low, asynchronous assertion
 ``in<p>_tdata``      in     64     W     ingress p = 0..3, words 2n and 2n+1 of a packet
@@ -57,7 +57,7 @@ Port                 Dir    Width  Edge  Function
 ``in<p>_tready``     out    1      W     beat accepted when tvalid and tready are high
 ``out<k>_tdata``     out    32     E     output k = 0..3, I in [15:0], Q in [31:16]
 ``out<k>_tuser``     out    8      E     visit tag {rotation[3:0], slot[3:0]}
-``out<k>_tvalid``    out    1      E     high in every cycle outside reset
+``out<k>_tvalid``    out    1      E     high from the edge at which ``in<p>_tready`` rises after reset
 ``stat_tdata``       out    32     E     status stream
 ``stat_tlast``       out    1      E     last beat of a status message
 ``stat_tvalid``      out    1      E     status beat valid
@@ -65,7 +65,7 @@ Port                 Dir    Width  Edge  Function
 ``scan_en``          in     1      W     scan shift enable, 0 in functional mode
 ``scan_in``          in     4      W     scan chain inputs
 ``scan_out``         out    4      E     scan chain outputs
-===================  =====  =====  ====  ==================================================
+===================  =====  =====  ====  ============================================================
 
 The output ports carry no ready signal. Each output port presents one sample
 in every cycle, so a channel of slot ``s`` runs at 115/``FLOWS`` Msps and
@@ -103,6 +103,10 @@ W5 ...   [31:16]      sample Q
 =======  ===========  ==========================================================
 
 N is 4 to ``RING`` samples, so the packet size is 9 to ``RING`` + 5 words.
+A flow accepts a packet only while s + n - rp <= ``RING`` - 1 at its header
+(section 5.4). A stream whose fill stands at ``TARGET_FILL[f]`` when each
+packet arrives can therefore use packets of at most
+``RING`` - 1 - ``TARGET_FILL[f]`` samples.
 The minimum length of 4 samples keeps two packets that do not overlap in
 different descriptor slots.
 
@@ -122,7 +126,8 @@ complement difference.
 The stream table of port p has ``FLOWS`` entries. Entry f holds a stream ID
 (``STREAM_ID[p][f]``) and an enable bit (``STREAM_EN[p]`` bit f). A packet
 whose stream ID equals that of an enabled entry goes to flow f of partition
-p. Where several enabled entries match, the lowest f is taken.
+p. Where several enabled entries match, the lowest f is taken. The stream
+table is read in the cycle after beat 0 is taken.
 
 The front end of port p accepts every beat that the port presents while
 ``in<p>_tready`` is high. It drops a packet in the cases of the following
@@ -142,7 +147,9 @@ A dropped packet writes nothing into the partition. When ``tlast`` is
 missing, the front end discards beats up to and including the next beat with
 ``tlast``. When ``tlast`` comes early, the packet ends there. A packet that
 was already passed to the partition when the fault is found is ended with the
-error flag, so that the partition sets no descriptor for it.
+error flag, so that the partition sets no descriptor for it. A packet is
+passed to the partition with its first sample (W5). A packet that ends before
+it is counted in ``DROP_FORMAT`` alone.
 
 3.4 Configuration packet
 ------------------------
@@ -163,15 +170,19 @@ data       [31:0]       write data, ignored by a read
 =========  ===========  ===================================================
 
 The size is 5 + 2K words for K commands, K = 0 to 64. Commands execute in
-packet order, at most one a cycle. After the last beat of a configuration
-packet, ``in0_tready`` stays low until every write of that packet has landed
-in its register, and at most 12 cycles. A packet that starts on any port
-after ``in0_tready`` rises again sees every write.
+packet order, at most one a cycle. In the cycle after the last beat of a
+configuration packet, ``in0_tready`` can still be high, and a beat taken then
+waits until every write of the packet has landed. From the next cycle,
+``in0_tready`` stays low until every write of that packet has landed in its
+register, and for at most 12 cycles. A packet that starts on any port after
+``in0_tready`` rises again, or with the beat taken in that cycle, sees every
+write.
 
-A configuration packet with an even size or with a size above 133 is dropped
-and counted in ``DROP_FORMAT[0]``. The size limits of section 3.3 apply to
-signal-data packets only. When a configuration packet ends early or lacks
-its ``tlast``, the commands of the beats before the faulty beat are executed.
+A configuration packet with a size below 5, an even size or a size above 133
+is dropped and counted in ``DROP_FORMAT[0]``. The size limits of section 3.3
+apply to signal-data packets only. When a configuration packet ends early or
+lacks its ``tlast``, the commands whose data word lies in a beat before the
+faulty beat are executed.
 The packet is then counted in ``DROP_FORMAT[0]`` and is not acknowledged.
 
 4. Status stream
@@ -181,13 +192,13 @@ The status stream carries the two kinds of message in the following table.
 Messages are never interleaved, and a message holds ``stat_tvalid`` until
 each of its beats is accepted.
 
-=================  ======  ================================================  =====
-Message            Beat    ``stat_tdata``                                    tlast
-=================  ======  ================================================  =====
-Acknowledgement    1       {4'h1, 12'h000, sequence[15:0]}                   1
-Read response      1       {4'h2, 12'h000, address[15:0]}                    0
-Read response      2       register value                                    1
-=================  ======  ================================================  =====
+=================  ======  ==================================================================  =====
+Message            Beat    ``stat_tdata``                                                      tlast
+=================  ======  ==================================================================  =====
+Acknowledgement    1       {4'h1, 12'h000, sequence[15:0]}                                     1
+Read response      1       {4'h2, 12'h000, address[15:0] of the command, bits [1:0] included}  0
+Read response      2       register value                                                      1
+=================  ======  ==================================================================  =====
 
 Writes are acknowledged cumulatively. When every write of a configuration
 packet has landed, its sequence number becomes the pending acknowledgement
@@ -205,7 +216,9 @@ keeps accepting traffic and configuration packets, and writes still land.
 Only the reads beyond the queue are lost.
 
 A read of ``REF_TIME`` returns the reference time of the first cycle in
-which its data beat is presented on ``stat_tdata``.
+which its data beat is presented on ``stat_tdata``. A read of any other
+register returns its value in the cycle in which the read executes, after
+every earlier write to it has landed, however long the response then waits.
 
 5. Playout and output
 =====================
@@ -317,25 +330,32 @@ For a packet of flow f with start time s and length n, the writer applies
 the tests of the following table at the header, in order. Each failing test
 drops the packet and increments one field of ``DROPS[f]``.
 
-============================================================  ===============
-Test (28-bit signed differences)                              Field
-============================================================  ===============
-the flow is aligned and s - rp < 0                            late
-the flow is aligned and s + n - rp > ``RING`` - 1             overflow
-the valid flag of slot ``(s mod RING) >> 2`` is set           slot taken
-============================================================  ===============
+==================================================================  ===============
+Test (28-bit signed differences)                                    Field
+==================================================================  ===============
+the flow is aligned and s - rp < 0                                  late
+the flow is aligned and s + n - rp > ``RING`` - 1                   overflow
+the flow is not aligned and n + ``TARGET_FILL[f]`` > ``RING`` - 1   overflow
+the valid flag of slot ``(s mod RING) >> 2`` is set                 slot taken
+==================================================================  ===============
 
 A dropped packet writes neither ring nor descriptor. If the flow is not
-aligned and the packet passes the slot test, the packet aligns the flow.
+aligned and the packet passes the tests, the packet aligns the flow.
 ``rp`` becomes s - ``TARGET_FILL[f]``, ``head`` becomes s and the coverage
-interval becomes empty (``[s, s)``). The accumulator, the crossfade step and
-any decided correction are cleared, and the flow is aligned from then on. The
-new ``rp`` takes effect at the next visit of the flow.
+interval becomes empty at the new ``rp``
+(``[s - TARGET_FILL[f], s - TARGET_FILL[f])``). The accumulator, the
+crossfade step and any decided correction are cleared, and the flow is
+aligned from then on. The new ``rp`` takes effect at the next visit of the
+flow. The overflow test of a flow that is not aligned is thus the test of an
+aligned flow against the ``rp`` that the packet would set.
 
 An accepted packet writes its descriptor word at the header and its samples
 as they arrive. At the end of the packet the writer repeats the late test
-against the current ``rp``, and the test also fails when the flow is no
-longer aligned. If the test passes and the packet ends without the error
+against the current ``rp``. The test also fails when the flow is no longer
+aligned, and when a visit that makes the flow unaligned (step 1 of section
+5.5) was taken up in cycle u and the end test is made in cycle u + 1 or
+u + 2, since that visit reads ``head`` before the end test could raise it.
+If the test passes and the packet ends without the error
 flag, the valid flag of the slot is set, ``head`` becomes the later of
 ``head`` and s + n, and ``ACCEPTED[f]`` increments. Otherwise the flag stays
 clear, and late (or error) increments. A packet that is both late and in
@@ -344,6 +364,14 @@ after the descriptor word is written.
 
 Packets that overlap without sharing a slot are both accepted. Where their
 samples overlap, the samples of the later packet are played.
+
+When beat 3 of a packet is taken in cycle c, the header tests are made in
+cycle c + 4 against ``rp`` as it stood at the start of cycle c + 3, and an
+alignment is written in cycle c + 4. When the last beat is taken in cycle c,
+the end test is made in cycle c + 5, or in cycle c + 6 when N is odd. The
+two samples that complete with beat k (words 2k - 1 and 2k) are written into
+the ring in cycle c + 5 when beat k is taken in cycle c, and the last sample
+of an odd N in cycle c + 6 after the last beat.
 
 5.5 Visits and grants
 ---------------------
@@ -399,10 +427,9 @@ to see every write of this one, which is why a visit taken up earlier is
 void (section 5.1). The end test of the writer (section 5.4) compares with
 ``rp`` as the register holds it in that cycle.
 
-The played sample is 0 when the flow is not aligned or the sample is not
-covered. Coverage is judged on the sample of the new stream at ``rp`` only.
-During a crossfade the neighbouring sample of the old stream is read from the
-ring as it stands. A correction counts in ``CORRECTIONS[f]`` when it starts.
+The played sample is 0 when the flow is not aligned or the sample of the new
+stream at ``rp`` is not covered. During a crossfade the sample of the old
+stream is judged against the same interval (section 5.7). A correction counts in ``CORRECTIONS[f]`` when it starts.
 ``UNDERRUN[f]`` counts uncovered samples of an aligned flow.
 
 5.6 Rate loop
@@ -448,7 +475,9 @@ with M = 16. The old sample has the weight ``1 - w(i)^2``. Because the two
 weights add to one, a correction leaves a constant signal unchanged.
 
 When the sample of the old stream is not covered, a is taken equal to b, so
-that no sample of an earlier ring lap is mixed in. The overflow test keeps
+that no sample of an earlier ring lap is mixed in. It is covered when
+``cover_start`` <= its position < ``cover_end``, with the interval after step 3
+of the same visit (section 5.5). The overflow test keeps
 one ring position free behind ``rp`` for this sample. Rounding is half up
 (add 2^15, shift right arithmetically), and the result saturates to 16 bits.
 The weights are given in the following table.
@@ -510,6 +539,7 @@ cycles after the counter held its tag.
 Addresses are byte addresses of 32-bit registers, and bits [1:0] are
 ignored. Address bit 15 selects the top (0) or a partition (1), and bits
 [14:13] select the partition. Unlisted addresses read 0 and ignore writes.
+Bits outside the fields of the tables read 0 and ignore writes.
 Counters are 16 or 8 bits wide, wrap, and are cleared only by reset.
 
 6.1 Top registers
@@ -536,6 +566,11 @@ Address                    Type  Reset           Function
 The reset value of ``ROUTE`` connects slot k of partition 0 to output k for
 k below 4 and routes nothing else.
 
+``DROP_FORMAT`` counts at the beat that shows the fault (beat 0 for type and
+size), ``DROP_UNKNOWN`` at the packet's last beat, or at the beat that the
+size gives as last where ``tlast`` is missing, and ``PKT_COUNT`` when the
+packet is passed.
+
 6.2 Partition registers
 -----------------------
 
@@ -551,18 +586,20 @@ Offset              Type  Reset        Function
 0x00C + 0x20f       RO    0            ``DROPS[f]``: late [7:0], slot taken [15:8], overflow [23:16], error [31:24]
 0x010 + 0x20f       RO    0            ``UNDERRUN[f]``, uncovered samples while aligned, 16 bits
 0x014 + 0x20f       RO    0            ``CORRECTIONS[f]``: drops [7:0], inserts [15:8]
-0x018 + 0x20f       RO    0            ``FILL[f]``: fill [7:0], valid descriptors [15:8], aligned [16]
+0x018 + 0x20f       RO    0            ``FILL[f]``: fill [7:0], the F of the flow's last visit that was not void (section 5.6); valid descriptors [15:8]; aligned [16]
 0x400               RW    0x0000_0108  ``LOOP``: KP [3:0], KI [7:4], loop enable [8]
 ==================  ====  ===========  =======================================================
 
 The count of valid descriptors in ``FILL[f]`` is the number of set valid
 flags of the flow, so it cannot drift from the flags.
 
-``TARGET_FILL[f]`` must lie below ``RING`` - 1. It must also lie above the
-number of visits during which the longest packet of the flow loads, plus 2.
-For N samples that is (N + 5) / (2 ``FLOWS``) + 2, which is 14 for 128-sample
-packets at ``FLOWS`` = 6. With a smaller value every packet that aligns the
-flow ends late, and a stopped flow never plays again.
+``TARGET_FILL[f]`` must lie at or below ``RING`` - 1 - N for the longest
+packet of the flow, N samples, since a packet is accepted only while
+s + n - rp <= ``RING`` - 1 (section 5.4). It must also lie above the number of
+visits during which that packet loads, plus 2, which is
+(N + 5) / (2 ``FLOWS``) + 2. At ``FLOWS`` = 6 both bounds hold for packets of
+up to 114 samples, with a target of 12. With a smaller value every packet
+that aligns the flow ends late, and a stopped flow never plays again.
 
 7. Ordering where requests meet
 ===============================
@@ -581,6 +618,9 @@ valid flag cleared by the scheduler and set by the writer      the clear wins, a
                                                                it late
 alignment of a flow and a visit of it in flight                visits taken up in or after the cycle of the alignment see
                                                                it, and visits taken up before it run as unaligned
+end test of a packet and a visit that makes its flow           the packet counts late when its end test is made in cycle
+unaligned                                                      u + 1 or u + 2 of the visit, or later while the flow is
+                                                               unaligned
 configuration write meeting traffic on the same flow           samples in the affected stage in that cycle use either
                                                                value
 stream table write meeting a header check in one cycle         the header check uses the old entry
@@ -611,7 +651,7 @@ follows:
 
 ``in<p>_tready`` is registered after the synchronizer. It rises at the third
 rising edge of ``clk`` after ``rst_n`` rises, one edge after the internal
-reset ends, and never earlier. A beat presented in the first cycle after
+reset ends, and never earlier. ``out<k>_tvalid`` rises at the same edge. A beat presented in the first cycle after
 ``rst_n`` rises is held by the sender until it is accepted, as AXI4-Stream
 requires.
 
@@ -654,5 +694,7 @@ per-flow counters and ``FILL``, ``GAIN``, ``TARGET_FILL``, the registers of
 the top, the read-response queue and the ingress header fields. Registers
 without a clock gate follow their functional rules. These are the valid and
 aligned flags, ``head``, the crossfade, the decided corrections, the rate
-loop, the reference counter and ``REF_LOOP``. A visit taken up while
-``scan_en`` is high is carried out on the banks as they stand.
+loop, the reference counter and ``REF_LOOP``. The coverage start is not
+defined either, until a visit taken up after ``scan_en`` falls replaces the
+interval. A visit taken up while ``scan_en`` is high is carried out on the
+banks as they stand.
