@@ -42,14 +42,16 @@ ring positions             16              128
 descriptor slots           4 of 4          32 of 4
 packet length              4, 5 and 8      4 to 128
 sample time                6 bits          28 bits
-target fill                6               1 to 127
+target fill                9               1 to 127
 crossfade                  2 visits        8 visits
 packets loading or held    2               up to 33
 samples per payload        1, then 4       1, then 2 per beat
 =========================  ==============  ====================================
 
 Lengths 4, 5 and 8 place a packet across one, two or three slots from every
-start offset, so lengths 6 and 7 add no new case. Times are compared as 6-bit
+start offset, so lengths 6 and 7 add no new case. A target fill of 9 makes an
+8-sample packet fail the overflow test of an aligning packet, while 4 and 5
+samples align the flow. Times are compared as 6-bit
 two's complement differences, which keeps every difference that the tests form
 exact and lets a stale value alias after 32 samples, the way a 28-bit time
 aliases after 2\ :sup:`27` samples. Every state is shifted so that ``rp`` lies
@@ -66,7 +68,8 @@ writer and the scheduler. A visit between the two beats of one payload message
 is not explored. The cycle-by-cycle model of the visit pipeline (descriptor
 read issued, data one cycle later, flag sampled at issue) was not written, so
 the same-cycle rows of the ordering table (interface specification, section
-7) are left to the testbench
+7), among them the end test during a visit that unaligns the flow, are left
+to the testbench
 (section 5, cases P8 and P9).
 
 1.3 Checks
@@ -113,7 +116,7 @@ following table.
 =====================================  ==========  =======  =====================================
 Run                                    States      Time     Result
 =====================================  ==========  =======  =====================================
-model as delivered                     1,294,548   68 s     no error
+model as delivered                     1,525,254   93 s     no error
 end test left out (flag set always)    1,716       < 1 s    flow that is not aligned holds a flag
 =====================================  ==========  =======  =====================================
 
@@ -128,7 +131,7 @@ runs because the two threads share the search.
 3. Changes to the specification
 ===============================
 
-The model applies changes 3.1 to 3.6 to the interface specification. A
+The model applies changes 3.1 to 3.6 and 3.8 to the interface specification. A
 switch at the top of the model file, ``model/murphi/jbs_desc.m``, turns each
 of them off, which gives the text as written. The following table lists the check that then fails and the states
 explored until the failure. Change 3.7 concerns timing, which the model does
@@ -143,6 +146,7 @@ Switch               Failing check                                  States
 ``CLEAR_FROM_OLD``   flag left behind the read pointer              24,282
 ``END_NEEDS_ALIGN``  flow that is not aligned holds a flag          8,243
 ``TRAIL_START``      underrun while the sample is held              690
+``ALIGN_FITS``       head at most one ring ahead of rp              932
 ===================  =============================================  ========
 
 3.1 Stale coverage after a stop
@@ -231,6 +235,18 @@ stream that restarts after a stop never plays again. At ``FLOWS`` = 8 a
 show this. Proposed text for ``TARGET_FILL`` in section 6.2: "1 to ``RING`` -
 1. Below (n + 5) / (2 ``FLOWS``) + 1 visits for the longest packet n of the
 flow, a flow that restarts is not played."
+
+3.8 Aligning packet longer than the ring allows
+-----------------------------------------------
+
+The overflow test of section 5.4 applies only to an aligned flow, while the
+alignment sets ``rp`` to s - ``TARGET_FILL`` whatever n is. An aligning
+packet with n + ``TARGET_FILL`` > ``RING`` - 1 then reaches past the ring
+window of its own ``rp``, and a later packet near ``rp`` overwrites its last
+samples. In the model an 8-sample packet aligns a flow with a target of 9
+and raises ``head`` 17 positions ahead of ``rp``. Proposed text for the
+table of section 5.4: "the flow is not aligned and n + ``TARGET_FILL[f]`` >
+``RING`` - 1", counted as overflow.
 
 4. Readings
 ===========

@@ -20,7 +20,7 @@ const
   HALF   : 32;
   NMIN   : 4;
   NMAX   : 8;
-  TARGET : 6;
+  TARGET : 9;
   FADE   : 2;
   FLIGHT : 2;
   BURST  : 4;
@@ -39,6 +39,7 @@ const
   RING_GUARD      : true;
   CLEAR_FROM_OLD  : true;
   END_NEEDS_ALIGN : true;
+  ALIGN_FITS      : true;
 
   -- true: a sample may be played only after its packet passed the end test
   STRICT_DATA     : false;
@@ -328,6 +329,8 @@ begin
     -- late
   elsif aligned & sdiff(wrap(s + n), rp) > RING - (RING_GUARD ? 1 : 0) then
     -- overflow
+  elsif ALIGN_FITS & !aligned & n + TARGET > RING - 1 then
+    -- overflow of the aligning packet
   elsif flag[k] then
     -- slot taken
   else
