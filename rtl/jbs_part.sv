@@ -233,6 +233,8 @@ module jbs_part
     .align_valid    (align_valid),
     .align_flow     (align_flow),
     .align_rp       (align_rp),
+    .head_valid     (head_valid),
+    .head_flow      (head_flow),
     .rp             (rp),
     .unalign_ahead_valid (unalign_ahead_valid),
     .unalign_ahead_flow  (unalign_ahead_flow),

@@ -19,10 +19,12 @@ module jbs_scheduler
   input  logic [FLOWS-1:0][DESCS-1:0]         desc_valid,
   input  logic [FLOWS-1:0][7:0]               target,
 
-  // alignment from the writer
+  // alignment and head update from the writer
   input  logic                                align_valid,
   input  logic [FLOW_BITS-1:0]                align_flow,
   input  logic [TIME_BITS-1:0]                align_rp,
+  input  logic                                head_valid,
+  input  logic [FLOW_BITS-1:0]                head_flow,
 
   // read pointers
   output logic [FLOWS-1:0][TIME_BITS-1:0]     rp,
@@ -124,6 +126,29 @@ module jbs_scheduler
   always_ff @(posedge clk)
     a_tag <= {ref_rotation + 4'(carry_ahead), flow_ahead[3:0]};
 
+  // ---------------------------------------------------------------- step 1 ahead
+  // The test head - rp <= 0 of step 1 is made in the take-up cycle, so that
+  // the writer's end test can use it without a subtractor in its path. The
+  // writes that land at the end of that cycle are applied after the flop: an
+  // end test that raises head leaves head ahead of rp, since its start was not
+  // behind rp, and an alignment leaves head TARGET_FILL ahead of rp.
+  logic [FLOW_BITS-1:0] ahead_index;
+  logic [TIME_BITS-1:0] ahead_diff;
+  logic                 ahead_empty_q;
+  logic                 ahead_raised_q;
+  logic                 ahead_aligned_q;
+  logic                 ahead_zero_q;
+
+  assign ahead_index = flow_ahead[FLOW_BITS-1:0];
+  assign ahead_diff  = head[ahead_index] - rp[ahead_index];
+
+  always_ff @(posedge clk) begin
+    ahead_empty_q   <= (stime_t'(ahead_diff) <= 0);
+    ahead_raised_q  <= head_valid & (head_flow == ahead_index);
+    ahead_aligned_q <= align_valid & (align_flow == ahead_index);
+    ahead_zero_q    <= (target[ahead_index] == 8'd0);
+  end
+
   // ---------------------------------------------------------------- void visits
   // A flow taken up again within DEPTH cycles of a visit that was carried
   // out, which only a REF_TIME load can cause, would meet its own state
@@ -177,11 +202,14 @@ module jbs_scheduler
   assign a_rp_play      = a_rp + {{(TIME_BITS-1){a_start_insert}}, a_start};
   assign a_diff         = head[a_flow] - a_rp;
 
-  // The writer's end test needs the unalignment one cycle ahead of stage B.
-  assign unalign_ahead_valid = a_live & a_aligned & (stime_t'(a_diff) <= 0);
+  logic                 a_unalign;
+
+  assign a_unalign           = a_aligned & (ahead_aligned_q ? ahead_zero_q : ahead_empty_q & ~ahead_raised_q);
+  assign unalign_ahead_valid = a_live & a_unalign;
   assign unalign_ahead_flow  = a_flow;
 
   logic                 b_aligned;
+  logic                 b_unalign_q;
   logic                 b_fresh;
   logic                 b_start_drop;
   logic                 b_start_insert;
@@ -200,6 +228,7 @@ module jbs_scheduler
       b_valid        <= 1'b0;
       b_void         <= 1'b0;
       b_aligned      <= 1'b0;
+      b_unalign_q    <= 1'b0;
       b_fresh        <= 1'b0;
       b_start_drop   <= 1'b0;
       b_start_insert <= 1'b0;
@@ -210,6 +239,7 @@ module jbs_scheduler
       b_valid        <= a_valid;
       b_void         <= a_void;
       b_aligned      <= a_live & a_aligned;
+      b_unalign_q    <= a_live & a_unalign;
       b_fresh        <= a_fresh;
       b_start_drop   <= a_start_drop;
       b_start_insert <= a_start_insert;
@@ -239,7 +269,7 @@ module jbs_scheduler
   logic [8:0]           b_fill;
   logic [RING_BITS-1:0] b_first;
 
-  assign b_unalign = b_aligned & (stime_t'(b_diff) <= 0);
+  assign b_unalign = b_unalign_q;
   assign b_go      = b_aligned & ~b_unalign;
   assign b_rp_new  = b_rp_play + 1'b1;
   assign b_leave   = (b_rp_new[RING_BITS-1:2] != b_slot_old);
