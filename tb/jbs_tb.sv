@@ -505,6 +505,20 @@ module jbs_tb;
   int          probe_cv [NFL_Q][$];
   int          probe_ck [NFL_Q][$];
 
+  // descriptors by slot of the whole time, and the coverage interval
+  int          dsc_start[NFL][int];
+  int          dsc_len  [NFL][int];
+  longint      dsc_set  [NFL][int];
+  int          cv_start [NFL];
+  int          cv_end   [NFL];
+  int          cv_alt_start[NFL];
+  int          cv_alt_end[NFL];
+  bit          cv_amb   [NFL];
+  int          gap_run  [NFL];
+  longint      drain_u  [NFL];
+  int          fade_bare[NFL];
+  logic [8:0]  xf_cand  [NFL];
+
   function automatic void flows_reset();
     for (int fl = 0; fl < NFL; fl++) begin
       /*verilator unroll_disable*/
@@ -520,6 +534,9 @@ module jbs_tb;
       align_hdr[fl]  = -1;
       align_id[fl]   = -1;
       vis_q[fl].delete();
+      gap_run[fl]    = 0;
+      xf_cand[fl]    = 0;
+      descs_clear(fl);
     end
   endfunction
 
@@ -540,6 +557,7 @@ module jbs_tb;
       cap_q[fl].delete();
       probe_on[fl]    = 1'b0;
       void_fade[fl]   = 0;
+      fade_bare[fl]   = 0;
       probe_end[fl]   = -1;
       probe_cv[fl].delete();
       probe_ck[fl].delete();
@@ -589,7 +607,13 @@ module jbs_tb;
       x_pkt[p]++;
       x_pkt_hi[p]++;
     end
-    if (fl >= 0 && pk_pass[id] && pk_out[id] != PO_ERROR && st[fl] == FS_SILENT) begin
+    // an aligning packet is tested against the rp that it would set
+    if (fl >= 0 && pk_out[id] == PO_ACCEPT && st[fl] == FS_SILENT && pk_len[id] + tfill_m[fl] > RING - 1) begin
+      pk_out[id] = PO_OVER;
+      note($sformatf("packet %0d of flow %0d.%0d, %0d samples against a target of %0d, cannot align and overflows",
+                     id, p, fl % FLOWS, pk_len[id], tfill_m[fl]));
+    end
+    if (fl >= 0 && pk_pass[id] && pk_out[id] != PO_ERROR && pk_out[id] != PO_OVER && st[fl] == FS_SILENT) begin
       st[fl]        = FS_WAIT;
       align_rp[fl]  = tm(pk_start[id] - tfill_m[fl]);
       head[fl]      = tm(pk_start[id]);
@@ -625,6 +649,9 @@ module jbs_tb;
         e = tm(s + pk_len[id]);
         if (tdiff(e, head[fl]) > 0)
           head[fl] = e;
+        dsc_start[fl][tm(s) >> 2] = tm(s);
+        dsc_len[fl][tm(s) >> 2]   = pk_len[id];
+        dsc_set[fl][tm(s) >> 2]   = cyc + 5 + pk_len[id] % 2;
       end
       PO_LATE:  x_late[fl]++;
       PO_TAKEN: x_taken[fl]++;
@@ -916,6 +943,116 @@ module jbs_tb;
                      p, fl % FLOWS, lo, hi, p, align_lo[p], align_hi[p]));
   endfunction
 
+  // ---------------------------------------------------------------- coverage interval
+  // The interval of each playing flow follows the steps of a visit, from
+  // the descriptors of its accepted packets. A flag set within a cycle of
+  // the read leaves both outcomes open, and the other one is kept aside.
+  function automatic void descs_clear(input int fl);
+    dsc_start[fl].delete();
+    dsc_len[fl].delete();
+    dsc_set[fl].delete();
+    cv_amb[fl] = 1'b0;
+  endfunction
+
+  function automatic bit in_span(input int pos, input int lo, input int hi);
+    return tdiff(pos, lo) >= 0 && tdiff(pos, hi) < 0;
+  endfunction
+
+  // step 3 of a visit taken up in cycle u that reads rp = r
+  function automatic void cover_step(input int fl, input int r, input longint u);
+    int key;
+    int s;
+    int e;
+    int ext_start;
+    bit shown;
+    cv_amb[fl] = 1'b0;
+    key = tm(r) >> 2;
+    if (!dsc_len[fl].exists(key) || dsc_set[fl][key] > u + 3)
+      return;
+    s = dsc_start[fl][key];
+    e = tm(s + dsc_len[fl][key]);
+    if (tdiff(s, r) > 1 || tdiff(e, cv_end[fl]) <= 0)
+      return;
+    ext_start = (tdiff(s, cv_end[fl]) > 0) ? s : cv_start[fl];
+    shown = dsc_set[fl][key] <= u + 2;
+    if (dsc_set[fl][key] >= u + 1) begin
+      cv_amb[fl]       = 1'b1;
+      cv_alt_start[fl] = shown ? cv_start[fl] : ext_start;
+      cv_alt_end[fl]   = shown ? cv_end[fl] : e;
+    end
+    if (shown) begin
+      cv_start[fl] = ext_start;
+      cv_end[fl]   = e;
+    end
+  endfunction
+
+  // 1 when the old sample at pos is mixed in, 0 when not, 2 when unsure
+  function automatic int old_covered(input int fl, input int pos);
+    bit hit;
+    hit = in_span(pos, cv_start[fl], cv_end[fl]);
+    if (cv_amb[fl] && hit != in_span(pos, cv_alt_start[fl], cv_alt_end[fl]))
+      return 2;
+    if (hit && !cov(fl, pos))
+      return 2;
+    return hit ? 1 : 0;
+  endfunction
+
+  // old sample of a crossfade step, the new one where it is not covered
+  function automatic logic [31:0] fade_old(input int fl, input int pos, input logic [31:0] b);
+    int oc;
+    oc = old_covered(fl, pos);
+    if (oc == 2)
+      known_c[fl / FLOWS] = 1'b0;
+    return (oc == 1) ? val(fl, pos) : b;
+  endfunction
+
+  // first step of a correction that moves rp from r by dir
+  function automatic logic [31:0] splice_first(input int fl, input int r, input int dir);
+    int          keep_start;
+    int          keep_end;
+    bit          keep_amb;
+    int          keep_alt_start;
+    int          keep_alt_end;
+    logic [31:0] a;
+    logic [31:0] b;
+    if (!cov(fl, r + dir))
+      return 32'h0;
+    keep_start     = cv_start[fl];
+    keep_end       = cv_end[fl];
+    keep_amb       = cv_amb[fl];
+    keep_alt_start = cv_alt_start[fl];
+    keep_alt_end   = cv_alt_end[fl];
+    cover_step(fl, tm(r + dir), take_up(cyc));
+    b = val(fl, r + dir);
+    a = (old_covered(fl, r) == 0) ? b : val(fl, r);
+    cv_start[fl]     = keep_start;
+    cv_end[fl]       = keep_end;
+    cv_amb[fl]       = keep_amb;
+    cv_alt_start[fl] = keep_alt_start;
+    cv_alt_end[fl]   = keep_alt_end;
+    return gain_apply(gain_m[fl], crossfade(a, b, 0));
+  endfunction
+
+  // next crossfade step, or the next of each step still possible
+  function automatic void fade_next(input int fl);
+    if (xf_cand[fl] == 0) begin
+      xf_i[fl]++;
+      if (xf_i[fl] == 8)
+        xf_kind[fl] = 0;
+      return;
+    end
+    xf_cand[fl] = {xf_cand[fl][7:0], 1'b0} | {xf_cand[fl][8], 8'h00};
+    if (xf_cand[fl] == 9'h100) begin
+      xf_cand[fl] = 0;
+      xf_kind[fl] = 0;
+    end else if ($onehot(xf_cand[fl])) begin
+      for (int i = 0; i < 8; i++)
+        if (xf_cand[fl][i])
+          xf_i[fl] = i;
+      xf_cand[fl] = 0;
+    end
+  endfunction
+
   function automatic void flow_visit(input int fl, input int k, input bit is_void);
     int          p;
     logic [31:0] obs;
@@ -927,6 +1064,7 @@ module jbs_tb;
     int          t;
     int          d;
     bit          splice;
+    logic [8:0]  keep;
     p = fl / FLOWS;
     obs = (k >= 0) ? out_tdata[k] : 32'h0;
     known_c[p]   = 1'b1;
@@ -986,6 +1124,11 @@ module jbs_tb;
             lock_d_max = d;
           st[fl]     = FS_LOCKED;
           last_obs_v[fl] = 1'b0;
+          cv_start[fl] = t;
+          cv_end[fl]   = t;
+          cover_step(fl, t, take_up(cyc));
+          gap_run[fl] = 0;
+          xf_cand[fl] = 0;
           rp[fl]     = tm(t + 1);
           lock_t[fl] = t;
           locks[fl]++;
@@ -1000,10 +1143,13 @@ module jbs_tb;
         if (tdiff(head[fl], rp[fl]) <= 0) begin
           st[fl] = FS_SILENT;
           under_slack[fl]++;
+          drain_u[fl] = take_up(cyc);
           if (probe_on[fl])
             probe_end[fl] = int'(visits[fl] - probe_vis[fl]);
           xf_kind[fl] = 0;
+          xf_cand[fl] = 0;
           vmap[fl].delete();
+          descs_clear(fl);
         end else if (xf_kind[fl] != 0 || visits[fl] == drop_due[fl]) begin
           // a drop that the test plans starts at the planned visit
           if (xf_kind[fl] == 0) begin
@@ -1021,35 +1167,50 @@ module jbs_tb;
             last_corr[fl] = visits[fl];
             corr_cyc[fl]  = cyc;
           end
+          cover_step(fl, rp[fl], take_up(cyc));
           b = val(fl, rp[fl]);
-          a = (xf_kind[fl] == 1) ? val(fl, rp[fl] - 1) : val(fl, rp[fl] + 1);
-          if (!cov(fl, rp[fl]))
+          a = fade_old(fl, (xf_kind[fl] == 1) ? rp[fl] - 1 : rp[fl] + 1, b);
+          if (cov(fl, rp[fl]) && old_covered(fl, (xf_kind[fl] == 1) ? rp[fl] - 1 : rp[fl] + 1) == 0)
+            fade_bare[fl]++;
+          if (!cov(fl, rp[fl])) begin
             x_under[fl]++;
-          else
+          end else if (xf_cand[fl] != 0) begin
+            // the crossfade began in a gap, at one of several visits
+            keep = 0;
+            for (int i = 0; i < 9; i++)
+              if (xf_cand[fl][i] && obs == gain_apply(gain_m[fl], (i == 8) ? b : crossfade(a, b, i)))
+                keep[i] = 1'b1;
+            if (k < 0) begin
+              known_c[p] = 1'b0;
+            end else begin
+              if (keep == 0)
+                fail($sformatf("flow %0d.%0d at time 0x%07h plays 0x%08h, no step of a crossfade that began in the gap behind it",
+                               p, fl % FLOWS, rp[fl], obs));
+              xf_cand[fl] = keep;
+              contrib_c[p] = obs;
+            end
+          end else begin
             contrib_c[p] = gain_apply(gain_m[fl], crossfade(a, b, xf_i[fl]));
-          if (!cov(fl, (xf_kind[fl] == 1) ? rp[fl] - 1 : rp[fl] + 1) && cov(fl, rp[fl]))
-            known_c[p] = 1'b0;
+          end
           splice = 1'b1;
-          xf_i[fl]++;
-          if (xf_i[fl] == 8)
-            xf_kind[fl] = 0;
+          fade_next(fl);
           rp[fl] = tm(rp[fl] + 1);
         end else begin
           plain = cov(fl, rp[fl]) ? gain_apply(gain_m[fl], val(fl, rp[fl])) : 32'h0;
           contrib_c[p] = plain;
           if (k >= 0 && obs != plain && loop_on(p)) begin
-            yd = cov(fl, rp[fl] + 1) ? gain_apply(gain_m[fl], crossfade(val(fl, rp[fl]), val(fl, rp[fl] + 1), 0)) : 32'h0;
-            yi = cov(fl, rp[fl] - 1) ? gain_apply(gain_m[fl], crossfade(val(fl, rp[fl]), val(fl, rp[fl] - 1), 0)) : 32'h0;
+            yd = splice_first(fl, rp[fl], 1);
+            yi = splice_first(fl, rp[fl], -1);
             if (probe_on[fl]) begin
               probe_cv[fl].push_back(int'(visits[fl] - probe_vis[fl]));
               probe_ck[fl].push_back((obs == yd) ? 1 : 2);
             end
-            if (obs == yd && cov(fl, rp[fl] + 1)) begin
+            if (obs == yd) begin
               rp[fl] = tm(rp[fl] + 1);
               xf_kind[fl] = 1;
               n_drop[fl]++;
               par_drop[fl][rp[fl] & 1]++;
-            end else if (obs == yi && cov(fl, rp[fl] - 1)) begin
+            end else if (obs == yi) begin
               rp[fl] = tm(rp[fl] - 1);
               xf_kind[fl] = 2;
               n_ins[fl]++;
@@ -1064,11 +1225,27 @@ module jbs_tb;
               min_gap[fl] = int'(visits[fl] - last_corr[fl]);
             last_corr[fl] = visits[fl];
             corr_cyc[fl]  = cyc;
-            xf_i[fl] = 1;
+            cover_step(fl, rp[fl], take_up(cyc));
+            if (cov(fl, rp[fl]) && old_covered(fl, (xf_kind[fl] == 1) ? rp[fl] - 1 : rp[fl] + 1) == 0)
+              fade_bare[fl]++;
+
+            // A correction in a gap shows only at the gap's end, so it may
+            // have begun at any visit of the gap.
+            xf_i[fl] = 0;
+            xf_cand[fl] = 0;
+            for (int i = 0; i <= gap_run[fl] && i < 9; i++)
+              xf_cand[fl][i] = 1'b1;
+            if (gap_run[fl] == 0)
+              xf_cand[fl] = 0;
             contrib_c[p] = obs;
             splice = 1'b1;
-          end else if (!cov(fl, rp[fl])) begin
-            x_under[fl]++;
+            fade_next(fl);
+            gap_run[fl] = 0;
+          end else begin
+            cover_step(fl, rp[fl], take_up(cyc));
+            if (!cov(fl, rp[fl]))
+              x_under[fl]++;
+            gap_run[fl] = (plain == 32'h0 && obs == 32'h0) ? gap_run[fl] + 1 : 0;
           end
           rp[fl] = tm(rp[fl] + 1);
         end
@@ -1655,6 +1832,23 @@ module jbs_tb;
     ck_run("partition registers after the power-up reset");
     note($sformatf("reset done, REF_LOOP %0d %0d %0d %0d, reference time anchored", ref_loop[0], ref_loop[1],
                    ref_loop[2], ref_loop[3]));
+    fit_targets();
+  endtask
+
+  // An aligning packet leaves one ring position free behind the rp that it
+  // sets. With the 64-sample ring the default target then admits packets of
+  // 31 samples, and the tests send 32, so every target is lowered by one.
+  task automatic fit_targets();
+    if (RING / 2 + 32 <= RING - 1)
+      return;
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      for (int f = 0; f < FLOWS; f++) begin
+        /*verilator unroll_disable*/
+        cmd_write(a_flow(p, f, R_TARGET_FILL), RING - 1 - 32);
+      end
+    end
+    cfg_apply();
   endtask
 
   function automatic void streams(input int p, input logic [15:0] mask);
@@ -1983,6 +2177,10 @@ module jbs_tb;
     for (int p = 0; p < 4; p++) begin
       /*verilator unroll_disable*/
       streams(p, EVERY);
+
+      // packets of RING / 2 samples align only below the default target
+      for (int f = 3; f < FLOWS; f += 4)
+        cmd_write(a_flow(p, f, R_TARGET_FILL), RING / 2 - 1);
     end
     routes_own();
     cfg_apply();
@@ -3414,8 +3612,11 @@ module jbs_tb;
     cfg_apply();
     c0 = cyc + 16;
 
-    // one packet of RING samples, which only a flow that is not aligned can take
-    send_at(data_packet(3, SPARE, 64'd90_000_000, RING, fl_seed[3 * FLOWS + SPARE], PO_ACCEPT, c0 + 300));
+    // A packet of RING samples leaves no room behind the rp that it would
+    // set, so it overflows. The largest packet that aligns at the default
+    // target then plays.
+    send_at(data_packet(3, SPARE, 64'd90_000_000, RING, fl_seed[3 * FLOWS + SPARE], PO_OVER, c0 + 300));
+    send_at(data_packet(3, SPARE, 64'd90_001_000, RING / 2 - 1, fl_seed[3 * FLOWS + SPARE], PO_ACCEPT, c0 + 500));
     for (int i = 0; i < 5; i++) begin
       /*verilator unroll_disable*/
       fl_kind[pf[i]] = (i % 2 == 0) ? SK_TRI : SK_HASH;
@@ -3424,8 +3625,9 @@ module jbs_tb;
     wait_all_sent();
     wait_state(per_part(32'h0004_0424) | fl_bit(3, SPARE) | fl_bit(3, LAST), FS_SILENT, 2500, "drained");
     wait_cycles(16);
-    if (locks[3 * FLOWS + SPARE] != 1 || x_acc[3 * FLOWS + SPARE] != 1)
-      fail("the packet of RING samples did not play");
+    if (locks[3 * FLOWS + SPARE] != 1 || x_acc[3 * FLOWS + SPARE] != 1 || x_over[3 * FLOWS + SPARE] != 1)
+      fail($sformatf("the largest packet that aligns did not play alone (%0d starts, %0d accepted, %0d overflows)",
+                     locks[3 * FLOWS + SPARE], x_acc[3 * FLOWS + SPARE], x_over[3 * FLOWS + SPARE]));
     for (int i = 0; i < 5; i++) begin
       /*verilator unroll_disable*/
       if (locks[pf[i]] != 1 || x_acc[pf[i]] != 11)
@@ -3547,8 +3749,8 @@ module jbs_tb;
     // corrections may then come 8 visits apart.
     kp = (RING > 64) ? 13 : 15;
     corr_gap[1] = 8;
-    pr_target = '{3 * RING / 16, 50 * RING / 64, 15 * RING / 16};
-    pr_length = '{RING, 25 * RING / 64, 50 * RING / 64};
+    pr_target = '{3 * RING / 16, 50 * RING / 64, 7 * RING / 8};
+    pr_length = '{RING / 2, RING / 8, RING / 8 - 1};
     for (int p = 1; p < 4; p++) begin
       /*verilator unroll_disable*/
       cmd_write(a_part(p, R_LOOP), ((p == 1) ? 32'h0C0 : 32'h1C0) | 32'(kp));
@@ -3705,7 +3907,7 @@ module jbs_tb;
       if (j == 0) begin
         c = c0;
       end else begin
-        want = c0 + FLOWS * longint'(tdiff(tm(pc_s[j] + pc_n[j] - (RING - 3)), align));
+        want = c0 + FLOWS * longint'(tdiff(tm(pc_s[j] + pc_n[j] - (RING - 4)), align));
         c = (want > busy) ? want : busy;
         if (c < pc_due[j - 1])
           c = pc_due[j - 1];
@@ -4308,8 +4510,8 @@ module jbs_tb;
     cmd_write(a_part(0, R_LOOP), 32'h1C0 | 32'(kp));
     // inserts on every flow of the partition but one, which drops
     pr_fl = '{0, 1, 2, 3, 4, 5};
-    pr_T  = '{15 * RING / 16, 50 * RING / 64, 15 * RING / 16, 3 * RING / 16, 50 * RING / 64, 15 * RING / 16};
-    pr_len = '{50 * RING / 64, 25 * RING / 64, 50 * RING / 64, RING, 25 * RING / 64, 50 * RING / 64};
+    pr_T  = '{7 * RING / 8, 50 * RING / 64, 7 * RING / 8, 3 * RING / 16, 50 * RING / 64, 7 * RING / 8};
+    pr_len = '{RING / 8 - 1, RING / 8, RING / 8 - 1, RING / 2, RING / 8, RING / 8 - 1};
     for (int k = 0; k < 6; k++) begin
       /*verilator unroll_disable*/
       cmd_write(a_flow(0, k, R_TARGET_FILL), pr_T[k]);
@@ -4320,7 +4522,9 @@ module jbs_tb;
     cfg_apply();
     c0 = cyc + 16;
 
-    // rate loop probes: one packet each, the fill far above or below the target
+    // Rate loop probes: one packet each, which fits behind the rp that it
+    // sets and is short enough that no correction comes before its first
+    // sample plays.
     for (int k = 0; k < 6; k++) begin
       /*verilator unroll_disable*/
       probe_on[k] = 1'b1;
@@ -4591,6 +4795,7 @@ module jbs_tb;
     wait_cycles(4);
     ck_reset_values();
     ck_run("register values after the scan windows and a reset");
+    fit_targets();
     check_ref_after_reset(released);
 
     // every flow of partition 0 plays again, the idle one too
@@ -4757,7 +4962,7 @@ module jbs_tb;
   // two cycles on. A flow that loses its coverage must leave at least
   // COVER_LOST of them. +cover_shift=N moves the window N cycles later.
   localparam int COVER_LOST   = 16;
-  localparam int COVER_LENGTH = RING - 8;
+  localparam int COVER_LENGTH = RING - 17;
 
   int cover_delay;
 
@@ -4973,6 +5178,7 @@ module jbs_tb;
     ck_run("registers read in the first cycle after reset");
     ck_reset_values(1);
     ck_run("register values after reset");
+    fit_targets();
     for (int p = 0; p < 4; p++) begin
       /*verilator unroll_disable*/
       held[p] = pk_hcyc[held[p]];
@@ -5114,6 +5320,7 @@ module jbs_tb;
     wait_cycles(4);
     ck_reset_values();
     ck_run("register values after the shortest reset");
+    fit_targets();
     check_ref_after_reset(released);
 
     // the first packets play as after a clean reset
@@ -5403,6 +5610,310 @@ module jbs_tb;
   endtask
 
   // ==========================================================================
+  // Tests: header and end tests, aligning packets, crossfades and flushes
+  // ==========================================================================
+
+  // Flow 0 of port 0 alone, played on output 0, with the loop off. The
+  // visit helpers below hold while the flow plays without a load or a
+  // correction, so that its visits follow each other FLOWS cycles apart.
+  task automatic single_flow(input int target, input logic [31:0] loop);
+    boot();
+    streams(0, 16'h0001);
+    cmd_write(a_flow(0, 0, R_TARGET_FILL), target);
+    cmd_write(a_part(0, R_LOOP), loop);
+    cfg_apply();
+  endtask
+
+  // take-up of the visit j visits after the last one seen of flow fl; it
+  // reads rp = rp[fl] + j - 1 and writes rp[fl] + j two cycles later
+  function automatic longint visit_ahead(input int fl, input int j);
+    return take_up(vis_q[fl][vis_q[fl].size() - 1]) + longint'(j) * FLOWS;
+  endfunction
+
+  // A packet whose beat 3 is taken in cycle c, with its beats back to back,
+  // is due in cycle c - 4. The bench checks that the port kept to it.
+  task automatic check_beat3(input int id, input longint c, input string what);
+    while (pk_ecyc[id] < 0)
+      @(posedge clk);
+    if (pk_hcyc[id] + ALIGN_BEAT != c)
+      fail($sformatf("%s: beat 3 taken in cycle %0d, planned for cycle %0d", what, pk_hcyc[id] + ALIGN_BEAT, c));
+  endtask
+
+  // ---------------------------------------------------------------- overflow bound
+  // A packet is sent so that its header test finds s + n - rp = excess. Its
+  // beat 3 is taken 3 cycles after the take-up of a visit, so that the test
+  // reads the rp of that visit and the next write of rp lies 3 cycles after
+  // the read.
+  task automatic bound_packet(input int excess, input int outcome, output int id);
+    int     j;
+    int     r;
+    longint u;
+    j = 1;
+    while (visit_ahead(0, j) + 3 - 4 < cyc + 4)
+      j++;
+    u = visit_ahead(0, j);
+    r = tm(rp[0] + j);
+    id = data_packet(0, 0, longint'(tm(r + excess - 8)), 8, fl_seed[0] + excess, outcome, u - 1);
+    send_at(id);
+    check_beat3(id, u + 3, $sformatf("packet at s + n - rp = %0d", excess));
+    note($sformatf("packet %0d: s 0x%07h, n 8, header test against rp 0x%07h, s + n - rp = %0d", id, pk_start[id], r,
+                   excess));
+  endtask
+
+  task automatic t_overflow_bound();
+    int id;
+    watchdog = 8000 + FLOWS * 2 * RING;
+    single_flow(20, 32'h008);
+    send_now(data_packet(0, 0, 64'd1000, 40, fl_seed[0], PO_ACCEPT, 0));
+    wait_state(fl_bit(0, 0), FS_LOCKED, 1500, "playing");
+    while (tdiff(rp[0], 1008) < 0)
+      @(posedge clk);
+
+    // one position past the bound, then the bound itself
+    bound_packet(RING, PO_OVER, id);
+    wait_cycles(12);
+    ck_eq(a_flow(0, 0, R_ACCEPTED), 'hFFFF, 1, "ACCEPTED[0][0] after s + n - rp = RING");
+    ck(a_flow(0, 0, R_DROPS), 16, 'hFF, 1, 1, "DROPS overflow[0][0] after s + n - rp = RING");
+    ck_run("overflow bound at RING");
+    bound_packet(RING - 1, PO_ACCEPT, id);
+    wait_cycles(12);
+    ck_eq(a_flow(0, 0, R_ACCEPTED), 'hFFFF, 2, "ACCEPTED[0][0] after s + n - rp = RING - 1");
+    ck(a_flow(0, 0, R_DROPS), 16, 'hFF, 1, 1, "DROPS overflow[0][0] after s + n - rp = RING - 1");
+    ck_run("overflow bound at RING - 1");
+
+    wait_all_sent();
+    wait_state(fl_bit(0, 0), FS_SILENT, FLOWS * (RING + 40), "drained");
+    wait_cycles(16);
+    if (locks[0] != 1)
+      fail($sformatf("flow 0.0 started %0d times", locks[0]));
+    check_counters("overflow bound counters", fl_bit(0, 0));
+    check_samples(40 + 8);
+  endtask
+
+  // ---------------------------------------------------------------- end test
+  // Flow 0.0 plays packet A and runs dry at the visit V that reads rp =
+  // head. Packet B starts at head and its last beat is taken `lead` cycles
+  // before the take-up of V, so that its end test falls 5 - `lead` cycles
+  // after the take-up. B must count as late, because V read head before B
+  // could raise it.
+  task automatic end_round(input longint base, input int lead);
+    int     id;
+    int     j;
+    longint u;
+    longint due;
+    int     acc0;
+    int     late0;
+    send_now(data_packet(0, 0, base, 40, fl_seed[0] + int'(base), PO_ACCEPT, 0));
+    wait_state(fl_bit(0, 0), FS_LOCKED, 1500, "playing");
+    acc0  = x_acc[0];
+    late0 = x_late[0];
+
+    // B has 13 words, 7 beats, so beat 0 is taken 6 cycles before the last
+    j   = 0;
+    u   = 0;
+    due = 0;
+    while (due < cyc + 40) begin
+      @(posedge clk);
+      j   = tdiff(tm(base + 40), rp[0]) + 1;
+      u   = visit_ahead(0, j);
+      due = u - lead - 7;
+    end
+    id = data_packet(0, 0, base + 40, 8, fl_seed[0] + 7, PO_LATE, due);
+    send_at(id);
+    while (pk_ecyc[id] < 0)
+      @(posedge clk);
+    if (pk_ecyc[id] != u - lead)
+      fail($sformatf("end test round: last beat taken in cycle %0d, planned for cycle %0d", pk_ecyc[id], u - lead));
+    wait_state(fl_bit(0, 0), FS_SILENT, 400, "dry");
+    if (drain_u[0] != u)
+      fail($sformatf("end test round: the visit that ran the flow dry was taken up in cycle %0d, planned for cycle %0d",
+                     drain_u[0], u));
+    note($sformatf("packet %0d at head 0x%07h: last beat in cycle %0d, end test in cycle %0d, the visit that finds head = rp taken up in cycle %0d",
+                   id, pk_start[id], pk_ecyc[id], pk_ecyc[id] + 5, u));
+    wait_cycles(16);
+    ck_eq(a_flow(0, 0, R_ACCEPTED), 'hFFFF, acc0, $sformatf("ACCEPTED[0][0] after an end test %0d cycles after the take-up", 5 - lead));
+    ck(a_flow(0, 0, R_DROPS), 0, 'hFF, late0 + 1, late0 + 1,
+       $sformatf("DROPS late[0][0] after an end test %0d cycles after the take-up", 5 - lead));
+    ck_eq(a_flow(0, 0, R_FILL), 'h1FFFF, 0, $sformatf("FILL[0][0] after an end test %0d cycles after the take-up", 5 - lead));
+    ck_run($sformatf("end test %0d cycles after the take-up", 5 - lead));
+  endtask
+
+  task automatic t_end_unaligned();
+    watchdog = 12000 + FLOWS * 600;
+    single_flow(20, 32'h008);
+    end_round(64'd1000, 2);
+    end_round(64'd3000, 3);
+    end_round(64'd5000, 4);
+
+    // a later packet in the slot of the first late one aligns and plays
+    send_now(data_packet(0, 0, 64'd1040 + RING * 8, 24, fl_seed[0] + 9, PO_ACCEPT, 0));
+    wait_state(fl_bit(0, 0), FS_LOCKED, 1500, "playing again");
+    wait_all_sent();
+    wait_state(fl_bit(0, 0), FS_SILENT, FLOWS * (RING + 40), "drained");
+    wait_cycles(16);
+    if (locks[0] != 4)
+      fail($sformatf("flow 0.0 started %0d times, expected 4", locks[0]));
+    check_counters("end test counters", fl_bit(0, 0));
+    check_samples(3 * 40 + 24);
+  endtask
+
+  // ---------------------------------------------------------------- aligning packets
+  // At the default target of RING / 2, an aligning packet may hold at most
+  // RING / 2 - 1 samples.
+  task automatic t_align_fit();
+    int target;
+    int id;
+    watchdog = 10000 + FLOWS * 2 * RING;
+    target = RING / 2;
+    single_flow(target, 32'h008);
+
+    id = data_packet(0, 0, 64'd10000, RING - 1, fl_seed[0], PO_OVER, 0);
+    send_now(id);
+    wait_sent(0);
+    wait_cycles(16);
+    ck(a_flow(0, 0, R_DROPS), 16, 'hFF, 1, 1, $sformatf("DROPS overflow[0][0] after %0d samples at target %0d", RING - 1, target));
+    ck_eq(a_flow(0, 0, R_ACCEPTED), 'hFFFF, 0, "ACCEPTED[0][0] after an aligning packet that overflows");
+    ck_eq(a_flow(0, 0, R_FILL), 'h1FFFF, 0, "FILL[0][0] after an aligning packet that overflows");
+    ck_run("aligning packet of RING - 1 samples");
+
+    send_now(data_packet(0, 0, 64'd10500, RING - target, fl_seed[0] + 1, PO_OVER, 0));
+    wait_sent(0);
+    wait_cycles(16);
+    ck(a_flow(0, 0, R_DROPS), 16, 'hFF, 2, 2, $sformatf("DROPS overflow[0][0] after n + target = %0d", RING));
+    ck_eq(a_flow(0, 0, R_FILL), 'h1FFFF, 0, "FILL[0][0] after a second aligning packet that overflows");
+    ck_run("aligning packet at n + target = RING");
+
+    // the largest packet that aligns plays at its own times
+    send_now(data_packet(0, 0, 64'd11000, RING - 1 - target, fl_seed[0] + 2, PO_ACCEPT, 0));
+    wait_state(fl_bit(0, 0), FS_LOCKED, 1500, "playing");
+    if (lock_t[0] != 11000)
+      fail($sformatf("flow 0.0 starts at time %0d, expected 11000", lock_t[0]));
+    wait_all_sent();
+    wait_state(fl_bit(0, 0), FS_SILENT, FLOWS * (RING + 40), "drained");
+    wait_cycles(16);
+    check_counters("aligning packet counters", fl_bit(0, 0));
+    check_samples(RING - 1 - target);
+  endtask
+
+  // ---------------------------------------------------------------- crossfade cover
+  // Flow 0.0 runs far above a target of 20 with the loop off, so that its
+  // accumulator saturates, and the loop is then switched on. From COVER_GAPS
+  // on, the last COVER_HOLE times of every COVER_BLOCK are never sent, and the
+  // crossfades that the drops start meet the gaps. Each step must mix in the
+  // old sample only where the interval covers it.
+  localparam int COVER_FIRST = 50000;
+  localparam int COVER_LOOP  = 50344;
+  localparam int COVER_GAPS  = 50384;
+  localparam int COVER_BLOCK = 32;
+  localparam int COVER_HOLE  = 6;
+  localparam int COVER_END   = COVER_GAPS + 48 * COVER_BLOCK;
+
+  task automatic t_fade_cover();
+    int     t;
+    int     n;
+    int     lead;
+    bit     loop_set;
+    watchdog = 10000 + FLOWS * (COVER_END - COVER_FIRST + 2 * RING);
+    corr_gap[0] = 8;
+    single_flow(20, 32'h00F);
+    lead = RING / 2 - 4;
+
+    // first packets at once, then each as playout comes within lead of it
+    t = COVER_FIRST;
+    loop_set = 1'b0;
+    while (t < COVER_END) begin
+      if (t - COVER_FIRST >= lead) begin
+        wait_state(fl_bit(0, 0), FS_LOCKED, 1500, "playing");
+        while (tdiff(t, rp_now(0)) > lead) begin
+          @(posedge clk);
+          if (!loop_set && tdiff(rp_now(0), COVER_LOOP) >= 0) begin
+            cmd_write(a_part(0, R_LOOP), 32'h10F);
+            void'(cfg_flush());
+            loop_set = 1'b1;
+          end
+        end
+      end
+      n = 8;
+      if (t >= COVER_GAPS && (t - COVER_GAPS) % COVER_BLOCK == 16)
+        n = COVER_BLOCK - COVER_HOLE - 16;
+      send_now(data_packet(0, 0, longint'(t), n, fl_seed[0], PO_ACCEPT, 0));
+      t += n;
+      if (t >= COVER_GAPS && (t - COVER_GAPS) % COVER_BLOCK == COVER_BLOCK - COVER_HOLE)
+        t += COVER_HOLE;
+    end
+
+    // loop off again before the stream ends, so that the drain makes no insert
+    cmd_write(a_part(0, R_LOOP), 32'h00F);
+    cfg_apply();
+    wait_all_sent();
+    wait_state(fl_bit(0, 0), FS_SILENT, FLOWS * (RING + 40), "drained");
+    wait_cycles(16);
+    note($sformatf("check crossfade cover: %0d drops, %0d steps whose old sample lay in a gap, %0d visits in gaps",
+                   n_drop[0], fade_bare[0], x_under[0]));
+    if (n_drop[0] < 8)
+      fail($sformatf("flow 0.0 made only %0d drops", n_drop[0]));
+    if (fade_bare[0] < 3)
+      fail($sformatf("only %0d crossfade steps had their old sample in a gap", fade_bare[0]));
+    check_counters("crossfade cover counters", fl_bit(0, 0));
+    check_samples(COVER_END - COVER_FIRST - 48 * COVER_HOLE - n_drop[0] - 8);
+  endtask
+
+  // ---------------------------------------------------------------- flush length
+  // Flow 2.1 plays a stream of 16-sample packets. Packet A ends at beat 2
+  // with its first sample, so the front end ends it with the error flag, and
+  // packet B of RING - 4 samples, which overflows on its own, starts in the
+  // next cycle. A must keep its own length of 9 samples.
+  task automatic t_flush_length();
+    int     fl;
+    int     a_id;
+    int     b_id;
+    int     s;
+    longint c0;
+    longint due;
+    watchdog = 12000 + FLOWS * 16 * 24;
+    boot();
+    streams(2, 16'h0002);
+    routes_own();
+    cmd_write(a_part(2, R_LOOP), 32'h008);
+    cfg_apply();
+    fl = 2 * FLOWS + 1;
+    c0 = cyc + 16;
+    void'(plan_nominal(2, 1, 64'd70_000_000, 16, c0, 24));
+    wait_state(fl_bit(2, 1), FS_LOCKED, 1500, "playing");
+
+    // A lies beyond every packet sent so far, and later ones overwrite its sample
+    while (cur[2] >= 0 || (sched_q[2].size() > 0 && pk_due[sched_q[2][0]] < cyc + 24))
+      @(posedge clk);
+    due = cyc + 4;
+    s = tm(pk_start[sched_q[2][0]] + 4);
+    if (tdiff(tm(s + 9), rp_now(fl)) > RING - 2)
+      fail($sformatf("packet A at 0x%07h would not fit ahead of rp 0x%07h", s, rp_now(fl)));
+    a_id = data_packet(2, 1, longint'(s), 9, 41, PO_ERROR, due);
+    pk_nw[a_id] = HEADER_WORDS + 1;
+    b_id = data_packet(2, 1, longint'(tm(s + 8)), RING - 4, 42, PO_OVER, due);
+    send_at(a_id);
+    send_at(b_id);
+    while (pk_ecyc[b_id] < 0)
+      @(posedge clk);
+    if (pk_hcyc[b_id] != pk_ecyc[a_id] + 1)
+      fail($sformatf("packet B's first beat taken in cycle %0d, A's last in cycle %0d", pk_hcyc[b_id], pk_ecyc[a_id]));
+    note($sformatf("packet A (s 0x%07h, n 9) ends at beat 2 in cycle %0d, packet B (n %0d) starts in cycle %0d",
+                   s, pk_ecyc[a_id], RING - 4, pk_hcyc[b_id]));
+    wait_cycles(16);
+    ck(a_flow(2, 1, R_DROPS), 16, 'hFF, 1, 1, "DROPS overflow[2][1] after a flush and a long packet");
+    ck(a_flow(2, 1, R_DROPS), 24, 'hFF, 1, 1, "DROPS error[2][1] after a flush and a long packet");
+    ck_run("flush length");
+
+    wait_all_sent();
+    wait_state(fl_bit(2, 1), FS_SILENT, FLOWS * (RING + 40), "drained");
+    wait_cycles(16);
+    if (locks[fl] != 1 || x_acc[fl] != 24)
+      fail($sformatf("flow 2.1 started %0d times and took %0d packets", locks[fl], x_acc[fl]));
+    check_counters("flush length counters", fl_bit(2, 1));
+    check_samples(24 * 16);
+  endtask
+
+  // ==========================================================================
   // Run
   // ==========================================================================
 
@@ -5444,7 +5955,8 @@ module jbs_tb;
     if (load_delay < 0)
       fail($sformatf("load_shift %0d: loads can only move later", load_delay));
     if (!(test_name inside {"workload", "burst", "odd", "refwrap", "cfgnext", "restart", "statstall", "dup", "second", "reset_mid", "reset_min", "format",
-                         "refload_skip", "refload_lost", "refload_repeat", "refload_multi", "refload_held"}))
+                         "refload_skip", "refload_lost", "refload_repeat", "refload_multi", "refload_held",
+                         "overflow_bound", "end_unaligned", "align_fit", "fade_cover", "flush_length"}))
       fail($sformatf("unknown test %s", test_name));
     if (!(model_fault inside {"", "sum", "align", "xfade"}))
       fail($sformatf("unknown model fault %s", model_fault));
@@ -5588,6 +6100,46 @@ module jbs_tb;
     wait (bench_ready);
     if (test_name == "refload_held") begin
       t_refload_held();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "overflow_bound") begin
+      t_overflow_bound();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "end_unaligned") begin
+      t_end_unaligned();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "align_fit") begin
+      t_align_fit();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "fade_cover") begin
+      t_fade_cover();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "flush_length") begin
+      t_flush_length();
       pass();
     end
   end
