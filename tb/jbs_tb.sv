@@ -1226,7 +1226,9 @@ module jbs_tb;
             last_corr[fl] = visits[fl];
             corr_cyc[fl]  = cyc;
             cover_step(fl, rp[fl], take_up(cyc));
-            if (cov(fl, rp[fl]) && old_covered(fl, (xf_kind[fl] == 1) ? rp[fl] - 1 : rp[fl] + 1) == 0)
+            if (!cov(fl, rp[fl]))
+              x_under[fl]++;
+            else if (old_covered(fl, (xf_kind[fl] == 1) ? rp[fl] - 1 : rp[fl] + 1) == 0)
               fade_bare[fl]++;
 
             // A correction in a gap shows only at the gap's end, so it may
@@ -2405,6 +2407,10 @@ module jbs_tb;
 
   localparam int LOAD_TARGET = 16;
 
+  // Flows start at a target that packets of 16 samples can align to in a
+  // ring of 64, one below three times the loop target.
+  localparam int LOAD_START = 3 * LOAD_TARGET - 1;
+
   longint load_visit[4];
 
   // one REF_TIME write and fifteen LOOP writes to partitions 1 to 3, the
@@ -2471,7 +2477,7 @@ module jbs_tb;
     for (int p = 1; p < 4; p++) begin
       /*verilator unroll_disable*/
       streams(p, 16'h0001);
-      cmd_write(a_flow(p, 0, R_TARGET_FILL), 3 * LOAD_TARGET);
+      cmd_write(a_flow(p, 0, R_TARGET_FILL), LOAD_START);
       corr_gap[p] = 8;
     end
     routes_own();
@@ -2796,7 +2802,7 @@ module jbs_tb;
     for (int f = 0; f < FLOWS; f++) begin
       /*verilator unroll_disable*/
       used[FADE_PART * FLOWS + f] = 1'b1;
-      cmd_write(a_flow(FADE_PART, f, R_TARGET_FILL), 3 * LOAD_TARGET);
+      cmd_write(a_flow(FADE_PART, f, R_TARGET_FILL), LOAD_START);
     end
     cmd_write(a_part(FADE_PART, R_LOOP), 32'h00F);
     corr_gap[FADE_PART] = 8;
@@ -3749,8 +3755,8 @@ module jbs_tb;
     // corrections may then come 8 visits apart.
     kp = (RING > 64) ? 13 : 15;
     corr_gap[1] = 8;
-    pr_target = '{3 * RING / 16, 50 * RING / 64, 7 * RING / 8};
-    pr_length = '{RING / 2, RING / 8, RING / 8 - 1};
+    pr_target = '{3 * RING / 16, 9 * RING / 16, 5 * RING / 8};
+    pr_length = '{RING / 2, 9 * RING / 32, 5 * RING / 16};
     for (int p = 1; p < 4; p++) begin
       /*verilator unroll_disable*/
       cmd_write(a_part(p, R_LOOP), ((p == 1) ? 32'h0C0 : 32'h1C0) | 32'(kp));
@@ -4510,8 +4516,8 @@ module jbs_tb;
     cmd_write(a_part(0, R_LOOP), 32'h1C0 | 32'(kp));
     // inserts on every flow of the partition but one, which drops
     pr_fl = '{0, 1, 2, 3, 4, 5};
-    pr_T  = '{7 * RING / 8, 50 * RING / 64, 7 * RING / 8, 3 * RING / 16, 50 * RING / 64, 7 * RING / 8};
-    pr_len = '{RING / 8 - 1, RING / 8, RING / 8 - 1, RING / 2, RING / 8, RING / 8 - 1};
+    pr_T  = '{5 * RING / 8, 9 * RING / 16, 5 * RING / 8, 3 * RING / 16, 9 * RING / 16, 5 * RING / 8};
+    pr_len = '{5 * RING / 16, 9 * RING / 32, 5 * RING / 16, RING / 2, 9 * RING / 32, 5 * RING / 16};
     for (int k = 0; k < 6; k++) begin
       /*verilator unroll_disable*/
       cmd_write(a_flow(0, k, R_TARGET_FILL), pr_T[k]);
@@ -4523,8 +4529,10 @@ module jbs_tb;
     c0 = cyc + 16;
 
     // Rate loop probes: one packet each, which fits behind the rp that it
-    // sets and is short enough that no correction comes before its first
-    // sample plays.
+    // sets. The error runs from n down to n - T before the first sample
+    // plays, so a packet of half the target sums to about 0 there and no
+    // correction comes before the lock. The flows with a high target then
+    // insert, and the one with a low target drops.
     for (int k = 0; k < 6; k++) begin
       /*verilator unroll_disable*/
       probe_on[k] = 1'b1;
