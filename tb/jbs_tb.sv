@@ -3756,7 +3756,7 @@ module jbs_tb;
     kp = (RING > 64) ? 13 : 15;
     corr_gap[1] = 8;
     pr_target = '{3 * RING / 16, 9 * RING / 16, 5 * RING / 8};
-    pr_length = '{RING / 2, 9 * RING / 32, 5 * RING / 16};
+    pr_length = '{5 * RING / 8, 9 * RING / 32, 5 * RING / 16};
     for (int p = 1; p < 4; p++) begin
       /*verilator unroll_disable*/
       cmd_write(a_part(p, R_LOOP), ((p == 1) ? 32'h0C0 : 32'h1C0) | 32'(kp));
@@ -4517,7 +4517,7 @@ module jbs_tb;
     // inserts on every flow of the partition but one, which drops
     pr_fl = '{0, 1, 2, 3, 4, 5};
     pr_T  = '{5 * RING / 8, 9 * RING / 16, 5 * RING / 8, 3 * RING / 16, 9 * RING / 16, 5 * RING / 8};
-    pr_len = '{5 * RING / 16, 9 * RING / 32, 5 * RING / 16, RING / 2, 9 * RING / 32, 5 * RING / 16};
+    pr_len = '{5 * RING / 16, 9 * RING / 32, 5 * RING / 16, 5 * RING / 8, 9 * RING / 32, 5 * RING / 16};
     for (int k = 0; k < 6; k++) begin
       /*verilator unroll_disable*/
       cmd_write(a_flow(0, k, R_TARGET_FILL), pr_T[k]);
@@ -4581,7 +4581,7 @@ module jbs_tb;
     // loads over (N + 5) / (2 FLOWS) visits. A smaller ring or fewer flows
     // shorten it, and the later packets move up by the same even amount, so
     // that starts keep their parity and no gap opens.
-    len[9] = RING - 11 - ((FLOWS < 8) ? 2 * (8 - FLOWS) : 0);
+    len[9] = RING - 13 - ((FLOWS < 8) ? 2 * (8 - FLOWS) : 0);
     for (int j = 10; j < 13; j++)
       off[j] = off[j] - (117 - len[9]);
     abs_t = 64'd60_000_001 + 4 * rnd_range(0, 1000);
