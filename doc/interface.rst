@@ -477,7 +477,9 @@ weights add to one, a correction leaves a constant signal unchanged.
 When the sample of the old stream is not covered, a is taken equal to b, so
 that no sample of an earlier ring lap is mixed in. It is covered when
 ``cover_start`` <= its position < ``cover_end``, with the interval after step 3
-of the same visit (section 5.5). The overflow test keeps
+of the same visit (section 5.5). An insert at ``rp`` = s - 1, where s starts a
+packet that the interval does not reach yet, therefore plays b alone,
+although position s holds an accepted sample. The overflow test keeps
 one ring position free behind ``rp`` for this sample. Rounding is half up
 (add 2^15, shift right arithmetically), and the result saturates to 16 bits.
 The weights are given in the following table.
