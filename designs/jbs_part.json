@@ -44,7 +44,12 @@
       "+test=second",
       "+test=reset_mid",
       "+test=reset_min",
-      "+test=format"
+      "+test=format",
+      "+test=overflow_bound",
+      "+test=end_unaligned",
+      "+test=align_fit",
+      "+test=fade_cover",
+      "+test=flush_length"
     ]
   },
   "spec": "doc/specification.rst",
