@@ -46,7 +46,8 @@
       "+test=end_unaligned",
       "+test=align_fit",
       "+test=fade_cover",
-      "+test=flush_length"
+      "+test=flush_length",
+      "+test=loop_freeze"
     ]
   },
   "spec": "doc/specification.rst",

@@ -49,7 +49,8 @@
       "+test=end_unaligned",
       "+test=align_fit",
       "+test=fade_cover",
-      "+test=flush_length"
+      "+test=flush_length",
+      "+test=loop_freeze"
     ]
   },
   "spec": "doc/specification.rst",

@@ -10,7 +10,8 @@ sram=$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_sram/verilog
 flows_list=${FLOWS_LIST:-"6 8 10"}
 tests=${TESTS:-"test=workload test=burst test=odd test=refwrap test=cfgnext test=restart
                test=statstall test=dup test=second test=reset_mid test=reset_min test=format
-               test=overflow_bound test=end_unaligned test=align_fit test=fade_cover test=flush_length"}
+               test=overflow_bound test=end_unaligned test=align_fit test=fade_cover test=flush_length
+               test=loop_freeze"}
 
 # kit models and the bench
 kit_models=(

@@ -4385,7 +4385,9 @@ module jbs_tb;
   // must exist.
   task automatic check_probes();
     string why;
-    string first;
+    string near;
+    string miss;
+    int    near_fits;
     int    fits;
     int    lo;
     int    hi;
@@ -4403,19 +4405,25 @@ module jbs_tb;
       if (pr_on[k] >= 0)
         on_last = 24;
     end
-    first = "";
+    near = "";
+    near_fits = -1;
     for (int lat = -8; lat <= 40; lat++) begin
       /*verilator unroll_disable*/
       for (int on_lat = -8; on_lat <= on_last; on_lat++) begin
         /*verilator unroll_disable*/
         fits = 0;
+        miss = "";
         for (int k = 0; k < pr_fl.size(); k++) begin
           /*verilator unroll_disable*/
           why = loop_model(k, lat, on_lat);
           if (why == "")
             fits++;
-          else if (first == "")
-            first = $sformatf("flow %0d.%0d, %s", pr_fl[k] / FLOWS, pr_fl[k] % FLOWS, why);
+          else if (miss == "")
+            miss = $sformatf("flow %0d.%0d, %s", pr_fl[k] / FLOWS, pr_fl[k] % FLOWS, why);
+        end
+        if (miss != "" && fits > near_fits) begin
+          near_fits = fits;
+          near = $sformatf("%s (packet-end delay %0d, %0d of %0d probes fit)", miss, lat, fits, pr_fl.size());
         end
         if (fits == pr_fl.size()) begin
           if (lat < lo)
@@ -4430,7 +4438,7 @@ module jbs_tb;
       end
     end
     if (hi < lo)
-      fail($sformatf("rate loop differs from the model: %s", first));
+      fail($sformatf("rate loop differs from the model: %s", near));
     fits = 0;
     for (int k = 0; k < pr_fl.size(); k++) begin
       /*verilator unroll_disable*/
@@ -4653,6 +4661,104 @@ module jbs_tb;
                    par_ins[fl][0] + par_ins[fl + 1][0], par_ins[fl][1] + par_ins[fl + 1][1]));
     check_counters("odd counters", per_part(32'h2003_083F));
     check_samples(6000);
+  endtask
+
+  // ==========================================================================
+  // Test: integrator freeze
+  // ==========================================================================
+
+  // Flow 0 of each partition runs a probe whose stream keeps the fill near
+  // RING for FREEZE_HOLD visits and then holds it lower for FREEZE_BACK
+  // visits. In partitions 0 and 2 KP is so large that e << KP comes close to
+  // 2^20 or passes it during the hold, so the integrator freezes early. In
+  // partitions 1 and 3 KP is small and u reaches 2^20 through the integrator,
+  // which must then stop near 2^28. An integrator that runs on while
+  // |u| >= 2^20 keeps the loop at its rate limit long after the fill is back.
+  localparam int FREEZE_HOLD   = 600;
+  localparam int FREEZE_BACK   = 600;
+  localparam int FREEZE_LENGTH = 8;
+
+  task automatic t_loop_freeze();
+    longint c0;
+    longint base  [4];
+    int     target[4];
+    int     low   [4];
+    int     kp    [4];
+    int     sent  [4];
+    int     fl;
+    int     rp_est;
+    int     goal;
+    int     id;
+    watchdog = 20000 + FLOWS * (FREEZE_HOLD + FREEZE_BACK + 4 * RING);
+    boot();
+    routes_own();
+
+    // loop settings and targets
+    kp     = '{14, 6, 15, 10};
+    target = '{24, RING / 2 + 8, 16, RING / 2 + 8};
+    low    = '{32, RING / 4 + 8, 24, RING / 4 + 8};
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      cmd_write(a_part(p, R_LOOP), 32'h1F0 | 32'(kp[p]));
+      cmd_write(a_flow(p, 0, R_TARGET_FILL), target[p]);
+      streams(p, 16'h0001);
+      base[p] = 64'd80_000_000 + longint'(p) * 1_048_576;
+      sent[p] = 0;
+    end
+    cfg_apply();
+
+    // aligning packets
+    c0 = cyc + 16;
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      fl = p * FLOWS;
+      probe_on[fl] = 1'b1;
+      pr_fl.push_back(fl);
+      pr_T.push_back(target[p]);
+      pr_kp.push_back(kp[p]);
+      pr_ki.push_back(15);
+      pr_on.push_back(-1);
+      pr_id.push_back(data_packet(p, 0, base[p], FREEZE_LENGTH, fl_seed[fl], PO_ACCEPT, c0 + 8 * p));
+      send_at(pr_id[p]);
+      sent[p] = 1;
+    end
+
+    // Each packet is sent once the fill that it leaves behind, measured
+    // against the rp last seen, lies within the goal of the phase. Drops only
+    // lower the fill, so the packet cannot overflow. Until the lock the fill
+    // stays below 1.5 T, so the error sums to about 0 and no correction can
+    // meet the first sample.
+    while (cyc < c0 + FLOWS * (FREEZE_HOLD + FREEZE_BACK)) begin
+      for (int p = 0; p < 4; p++) begin
+        /*verilator unroll_disable*/
+        fl = p * FLOWS;
+        goal = (cyc < c0 + FLOWS * FREEZE_HOLD) ? RING - 4 : low[p];
+        if (st[fl] == FS_LOCKED) begin
+          rp_est = rp_now(fl);
+        end else if (st[fl] == FS_WAIT) begin
+          rp_est = align_rp[fl];
+          goal   = target[p] + target[p] / 2;
+        end else begin
+          continue;
+        end
+        if (sched_q[p].size() == 0 && tdiff(tm(base[p] + FREEZE_LENGTH * (sent[p] + 1)), rp_est) <= goal) begin
+          id = data_packet(p, 0, base[p] + FREEZE_LENGTH * sent[p], FREEZE_LENGTH, fl_seed[fl], PO_ACCEPT, cyc);
+          send_at(id);
+          sent[p]++;
+        end
+      end
+      @(posedge clk);
+    end
+
+    // drain and compare
+    wait_all_sent();
+    wait_state(per_part(32'h0101_0101), FS_SILENT, 4 * FLOWS * RING, "drained");
+    wait_cycles(16);
+    check_probes();
+    note($sformatf("check loop freeze: %0d, %0d, %0d and %0d packets of %0d samples", sent[0], sent[1], sent[2], sent[3],
+                   FREEZE_LENGTH));
+    check_counters("loop freeze counters", per_part(32'h0101_0101));
+    check_samples(4 * FREEZE_HOLD);
   endtask
 
   // ==========================================================================
@@ -5964,7 +6070,7 @@ module jbs_tb;
       fail($sformatf("load_shift %0d: loads can only move later", load_delay));
     if (!(test_name inside {"workload", "burst", "odd", "refwrap", "cfgnext", "restart", "statstall", "dup", "second", "reset_mid", "reset_min", "format",
                          "refload_skip", "refload_lost", "refload_repeat", "refload_multi", "refload_held",
-                         "overflow_bound", "end_unaligned", "align_fit", "fade_cover", "flush_length"}))
+                         "overflow_bound", "end_unaligned", "align_fit", "fade_cover", "flush_length", "loop_freeze"}))
       fail($sformatf("unknown test %s", test_name));
     if (!(model_fault inside {"", "sum", "align", "xfade"}))
       fail($sformatf("unknown model fault %s", model_fault));
@@ -6148,6 +6254,14 @@ module jbs_tb;
     wait (bench_ready);
     if (test_name == "flush_length") begin
       t_flush_length();
+      pass();
+    end
+  end
+
+  initial begin
+    wait (bench_ready);
+    if (test_name == "loop_freeze") begin
+      t_loop_freeze();
       pass();
     end
   end
