@@ -39,14 +39,9 @@
       "+test=statstall",
       "+test=dup",
       "+test=second",
-      "+test=reset_mid",
-      "+test=reset_min",
+      "+test=reset_mid,reset_min",
       "+test=format",
-      "+test=overflow_bound",
-      "+test=end_unaligned",
-      "+test=align_fit",
-      "+test=fade_cover",
-      "+test=flush_length"
+      "+test=overflow_bound,end_unaligned,align_fit,fade_cover,flush_length"
     ]
   },
   "spec": "doc/specification.rst",

@@ -5925,7 +5925,257 @@ module jbs_tb;
   // Run
   // ==========================================================================
 
-  bit bench_ready;
+  string test_list[$];
+  bit    test_live;
+  bit    bench_ready;
+
+  // bench state back to its power-up values, then as bench_init sets it
+  function automatic void bench_clear();
+    words.delete();
+    pk_first.delete();
+    pk_nw.delete();
+    pk_port.delete();
+    pk_flow.delete();
+    pk_start.delete();
+    pk_len.delete();
+    pk_out.delete();
+    pk_stall.delete();
+    pk_seq.delete();
+    pk_gate.delete();
+    pk_pass.delete();
+    pk_hold.delete();
+    pk_loop.delete();
+    pk_due.delete();
+    pk_hcyc.delete();
+    pk_ecyc.delete();
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      sched_q[p].delete();
+      asap_q[p].delete();
+      for (int s = 0; s < FLOWS; s++)
+        route_m[p][s] = 0;
+    end
+    cur        = '{default: 0};
+    beat       = '{default: 0};
+    nbeat      = '{default: 0};
+    stall_left = '{default: 0};
+    gap_pct    = '{default: 0};
+    beats_acc  = '{default: 0};
+    flush_req   = 1'b0;
+    cfg_tail    = 1'b0;
+    in0_back    = 1'b0;
+    in0_low     = 0;
+    in0_low_max = 0;
+
+    // expected counters and shadows
+    x_pkt       = '{default: 0};
+    x_pkt_hi    = '{default: 0};
+    x_unknown   = '{default: 0};
+    x_format    = '{default: 0};
+    x_acc       = '{default: 0};
+    x_late      = '{default: 0};
+    x_taken     = '{default: 0};
+    x_over      = '{default: 0};
+    x_err       = '{default: 0};
+    x_err_hi    = '{default: 0};
+    x_under     = '{default: 0};
+    samples_acc = '{default: 0};
+    gain_m      = '{default: 0};
+    tfill_m     = '{default: 0};
+    loop_m      = '{default: 0};
+    loop_grace  = '{default: 0};
+    hold_cnt    = 0;
+    hold_on     = 1'b0;
+
+    // flow model
+    for (int fl = 0; fl < NFL; fl++) begin
+      /*verilator unroll_disable*/
+      vmap[fl].delete();
+      dsc_start[fl].delete();
+      dsc_len[fl].delete();
+      dsc_set[fl].delete();
+      par_drop[fl][0] = 0;
+      par_drop[fl][1] = 0;
+      par_ins[fl][0]  = 0;
+      par_ins[fl][1]  = 0;
+    end
+    for (int fl = 0; fl < NFL_Q; fl++) begin
+      /*verilator unroll_disable*/
+      cap_q[fl].delete();
+      probe_cv[fl].delete();
+      probe_ck[fl].delete();
+      vis_q[fl].delete();
+    end
+    fl_kind      = '{default: 0};
+    fl_seed      = '{default: 0};
+    st           = '{default: 0};
+    rp           = '{default: 0};
+    head         = '{default: 0};
+    xf_kind      = '{default: 0};
+    xf_i         = '{default: 0};
+    visits       = '{default: 0};
+    last_corr    = '{default: 0};
+    corr_cyc     = '{default: 0};
+    drop_due     = '{default: 0};
+    corr_gap     = '{default: 0};
+    align_rp     = '{default: 0};
+    align_cyc    = '{default: 0};
+    align_hdr    = '{default: 0};
+    align_app    = '{default: 0};
+    align_id     = '{default: 0};
+    lock_t       = '{default: 0};
+    locks        = '{default: 0};
+    n_drop       = '{default: 0};
+    n_ins        = '{default: 0};
+    min_gap      = '{default: 0};
+    step_plain   = '{default: 0};
+    step_splice  = '{default: 0};
+    last_obs     = '{default: 0};
+    last_obs_v   = '{default: 0};
+    cap_on       = '{default: 0};
+    lock_d_min   = 0;
+    lock_d_max   = 0;
+    under_slack  = '{default: 0};
+    probe_on     = '{default: 0};
+    void_fade    = '{default: 0};
+    probe_vis    = '{default: 0};
+    probe_g      = '{default: 0};
+    probe_end    = '{default: 0};
+    cv_start     = '{default: 0};
+    cv_end       = '{default: 0};
+    cv_alt_start = '{default: 0};
+    cv_alt_end   = '{default: 0};
+    cv_amb       = '{default: 0};
+    gap_run      = '{default: 0};
+    drain_u      = '{default: 0};
+    fade_bare    = '{default: 0};
+    xf_cand      = '{default: 0};
+
+    // status port
+    stat_mode    = 0;
+    stat_pct     = 0;
+    rd_exp.delete();
+    rsp_addr.delete();
+    rsp_data.delete();
+    rsp_cyc.delete();
+    rd_missing   = 0;
+    rd_strict    = 1'b0;
+    st_state     = 0;
+    st_addr      = 16'h0;
+    st_seen      = 1'b0;
+    st_cyc       = 0;
+    st_stalled   = 1'b0;
+    st_data_q    = 32'h0;
+    st_last_q    = 1'b0;
+    seq_next     = 0;
+    seq_last     = 0;
+    cfg_done_pos.delete();
+    cfg_done_n   = 0;
+    ack_pos      = 0;
+    ack_seq      = 0;
+    acks         = 0;
+    cfg_hold_seq = 0;
+    cfg_loop_seq = '{default: 0};
+
+    // outputs
+    rst_age      = 0;
+    tag_v        = 1'b0;
+    tag_prev     = 0;
+    load_q.delete();
+    jumps.delete();
+    jump_pend    = 1'b0;
+    jump_to      = 0;
+    jump_cyc     = 0;
+    jump_step    = 0;
+    load_left    = 0;
+    load_cmp.delete();
+    load_cycles  = 0;
+    load_checked = 0;
+    void_seen    = 0;
+    tag_free     = 1'b0;
+    anc_v        = 1'b0;
+    anc_cyc      = 0;
+    anc_lin      = 0;
+    lref         = 0;
+    play_min     = 0;
+    play_max     = 0;
+    eg_on        = 1'b0;
+    eg_count     = '{default: 0};
+    eg_cycles    = 0;
+    checked      = 0;
+    unchecked    = 0;
+    known_c      = '{default: 0};
+    contrib_c    = '{default: 0};
+    take_last    = '{default: 0};
+    align_lo     = '{default: 0};
+    align_hi     = '{default: 0};
+    aligns       = '{default: 0};
+
+    // configuration and register access
+    cmd_buf.delete();
+    cmd_hold       = 1'b0;
+    cmd_loop       = 0;
+    ref_loop       = '{default: 0};
+    read_drops_exp = 0;
+    ck_addr.delete();
+    ck_shift.delete();
+    ck_mask.delete();
+    ck_lo.delete();
+    ck_hi.delete();
+    ck_name.delete();
+    ck_issued      = 0;
+    sid_m          = '{default: 0};
+    abs_next       = '{default: 0};
+
+    // state of single tests
+    load_visit = '{default: 0};
+    pc_s.delete();
+    pc_n.delete();
+    pc_w.delete();
+    pc_due.delete();
+    f_pkts  = '{default: 0};
+    f_lens  = '{default: 0};
+    f_exp   = '{default: 0};
+    f_table = '{default: 0};
+    pr_fl.delete();
+    pr_T.delete();
+    pr_kp.delete();
+    pr_ki.delete();
+    pr_id.delete();
+    pr_on.delete();
+    pe_first.delete();
+    pe_num.delete();
+    pe_cyc.delete();
+    pe_end.delete();
+    cv_cycle.delete();
+    cv_flow.delete();
+    cv_dry = 0;
+
+    // scan windows
+    scan_phase = 1'b0;
+    scan_shift = 1'b0;
+    scan_rise  = 0;
+    scan_fault = "";
+    scan_id    = 0;
+    scan_left  = 0;
+
+    bench_init();
+  endfunction
+
+  // The next test of a list starts at a falling edge with rst_n low and the
+  // cycle count at 0, as at power-up, so no process at the rising edge sees
+  // the state of one test with the DUT of the other. The SRAMs and the flops
+  // without reset keep what the last test left, so a chained test meets the
+  // DUT as after a reset in operation, not as at power-up.
+  task automatic test_restart();
+    if (clk)
+      @(negedge clk);
+    rst_n    = 1'b0;
+    scan_en  = 1'b0;
+    bench_clear();
+    cyc      = 0;
+    watchdog = 40000;
+  endtask
 
   function automatic void pass();
     if (failed)
@@ -5936,16 +6186,31 @@ module jbs_tb;
       if (aligns[p] > 0)
         note($sformatf("partition %0d: %0d alignments, each applied by the visit taken up %0d to %0d cycles after the last header beat",
                        p, aligns[p], align_lo[p], align_hi[p]));
-    $display("BENCH PASS");
-    $finish;
+    test_live = 1'b0;
   endfunction
 
   initial begin
+    string list;
+    string name;
     bench_ready = 1'b0;
+    test_live = 1'b0;
     failed = 1'b0;
     seed = 1;
-    test_name = "workload";
-    void'($value$plusargs("test=%s", test_name));
+
+    // +test= takes one name or a comma-separated list
+    list = "workload";
+    void'($value$plusargs("test=%s", list));
+    name = "";
+    for (int i = 0; i <= list.len(); i++) begin
+      if (i == list.len() || list[i] == ",") begin
+        test_list.push_back(name);
+        name = "";
+      end else begin
+        name = {name, list.substr(i, i)};
+      end
+    end
+    test_name = test_list[0];
+
     void'($value$plusargs("seed=%d", seed));
     load_delay = 0;
     void'($value$plusargs("load_shift=%d", load_delay));
@@ -5962,10 +6227,11 @@ module jbs_tb;
       note($sformatf("REF_TIME loads of the refload runs moved at least %0d cycles later", load_delay));
     if (load_delay < 0)
       fail($sformatf("load_shift %0d: loads can only move later", load_delay));
-    if (!(test_name inside {"workload", "burst", "odd", "refwrap", "cfgnext", "restart", "statstall", "dup", "second", "reset_mid", "reset_min", "format",
-                         "refload_skip", "refload_lost", "refload_repeat", "refload_multi", "refload_held",
-                         "overflow_bound", "end_unaligned", "align_fit", "fade_cover", "flush_length"}))
-      fail($sformatf("unknown test %s", test_name));
+    foreach (test_list[i])
+      if (!(test_list[i] inside {"workload", "burst", "odd", "refwrap", "cfgnext", "restart", "statstall", "dup", "second", "reset_mid", "reset_min", "format",
+                                 "refload_skip", "refload_lost", "refload_repeat", "refload_multi", "refload_held",
+                                 "overflow_bound", "end_unaligned", "align_fit", "fade_cover", "flush_length"}))
+        fail($sformatf("unknown test %s", test_list[i]));
     if (!(model_fault inside {"", "sum", "align", "xfade"}))
       fail($sformatf("unknown model fault %s", model_fault));
     if (model_fault != "")
@@ -5975,181 +6241,221 @@ module jbs_tb;
     bench_ready = 1'b1;
   end
 
-  // one process a test keeps each compiled function small
+  // tests of the list in order
   initial begin
     wait (bench_ready);
+    foreach (test_list[i]) begin
+      if (i > 0) begin
+        test_restart();
+        test_name = test_list[i];
+        note($sformatf("test %s, seed %0d, clock %0.3f ns", test_name, seed, period_ns));
+      end
+      test_live = 1'b1;
+      wait (!test_live);
+    end
+    if (!failed) begin
+      $display("BENCH PASS");
+      $finish;
+    end
+  end
+
+  // one process a test keeps each compiled function small
+  initial forever begin
+    wait (test_live);
     if (test_name == "workload") begin
       t_workload();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "burst") begin
       t_burst();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "odd") begin
       t_odd();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "refwrap") begin
       t_refwrap();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "cfgnext") begin
       t_cfgnext();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "restart") begin
       t_restart();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "statstall") begin
       t_statstall();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "dup") begin
       t_dup();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "second") begin
       t_second();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "reset_mid") begin
       t_reset_mid();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "reset_min") begin
       t_reset_min();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "format") begin
       t_format();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "refload_skip") begin
       t_refload_skip();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "refload_lost") begin
       t_refload_lost();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "refload_repeat") begin
       t_refload_repeat();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "refload_multi") begin
       t_refload_multi();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "refload_held") begin
       t_refload_held();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "overflow_bound") begin
       t_overflow_bound();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "end_unaligned") begin
       t_end_unaligned();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "align_fit") begin
       t_align_fit();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "fade_cover") begin
       t_fade_cover();
       pass();
     end
+    wait (!test_live);
   end
 
-  initial begin
-    wait (bench_ready);
+  initial forever begin
+    wait (test_live);
     if (test_name == "flush_length") begin
       t_flush_length();
       pass();
     end
+    wait (!test_live);
   end
 
 endmodule
