@@ -5805,22 +5805,24 @@ module jbs_tb;
   endtask
 
   // ---------------------------------------------------------------- end test
-  // Flow 0.0 plays packet A and runs dry at the visit V that reads rp =
+  // Flow p.0 plays packet A and runs dry at the visit V that reads rp =
   // head. Packet B starts at head and its last beat is taken `lead` cycles
   // before the take-up of V, so that its end test falls 5 - `lead` cycles
   // after the take-up. B must count as late, because V read head before B
   // could raise it.
-  task automatic end_round(input longint base, input int lead);
+  task automatic end_round(input int p, input longint base, input int lead);
+    int     fl;
     int     id;
     int     j;
     longint u;
     longint due;
     int     acc0;
     int     late0;
-    send_now(data_packet(0, 0, base, 40, fl_seed[0] + int'(base), PO_ACCEPT, 0));
-    wait_state(fl_bit(0, 0), FS_LOCKED, 1500, "playing");
-    acc0  = x_acc[0];
-    late0 = x_late[0];
+    fl = p * FLOWS;
+    send_now(data_packet(p, 0, base, 40, fl_seed[fl] + int'(base), PO_ACCEPT, 0));
+    wait_state(fl_bit(p, 0), FS_LOCKED, 1500, "playing");
+    acc0  = x_acc[fl];
+    late0 = x_late[fl];
 
     // B has 13 words, 7 beats, so beat 0 is taken 6 cycles before the last
     j   = 0;
@@ -5828,47 +5830,69 @@ module jbs_tb;
     due = 0;
     while (due < cyc + 40) begin
       @(posedge clk);
-      j   = tdiff(tm(base + 40), rp[0]) + 1;
-      u   = visit_ahead(0, j);
+      j   = tdiff(tm(base + 40), rp[fl]) + 1;
+      u   = visit_ahead(fl, j);
       due = u - lead - 7;
     end
-    id = data_packet(0, 0, base + 40, 8, fl_seed[0] + 7, PO_LATE, due);
+    id = data_packet(p, 0, base + 40, 8, fl_seed[fl] + 7, PO_LATE, due);
     send_at(id);
     while (pk_ecyc[id] < 0)
       @(posedge clk);
     if (pk_ecyc[id] != u - lead)
-      fail($sformatf("end test round: last beat taken in cycle %0d, planned for cycle %0d", pk_ecyc[id], u - lead));
-    wait_state(fl_bit(0, 0), FS_SILENT, 400, "dry");
-    if (drain_u[0] != u)
-      fail($sformatf("end test round: the visit that ran the flow dry was taken up in cycle %0d, planned for cycle %0d",
-                     drain_u[0], u));
-    note($sformatf("packet %0d at head 0x%07h: last beat in cycle %0d, end test in cycle %0d, the visit that finds head = rp taken up in cycle %0d",
-                   id, pk_start[id], pk_ecyc[id], pk_ecyc[id] + 5, u));
+      fail($sformatf("end test round on flow %0d.0: last beat taken in cycle %0d, planned for cycle %0d", p, pk_ecyc[id],
+                     u - lead));
+    wait_state(fl_bit(p, 0), FS_SILENT, 400, "dry");
+    if (drain_u[fl] != u)
+      fail($sformatf("end test round on flow %0d.0: the visit that ran the flow dry was taken up in cycle %0d, planned for cycle %0d",
+                     p, drain_u[fl], u));
+    note($sformatf("flow %0d.0, packet %0d at head 0x%07h: last beat in cycle %0d, end test in cycle %0d, the visit that finds head = rp taken up in cycle %0d",
+                   p, id, pk_start[id], pk_ecyc[id], pk_ecyc[id] + 5, u));
     wait_cycles(16);
-    ck_eq(a_flow(0, 0, R_ACCEPTED), 'hFFFF, acc0, $sformatf("ACCEPTED[0][0] after an end test %0d cycles after the take-up", 5 - lead));
-    ck(a_flow(0, 0, R_DROPS), 0, 'hFF, late0 + 1, late0 + 1,
-       $sformatf("DROPS late[0][0] after an end test %0d cycles after the take-up", 5 - lead));
-    ck_eq(a_flow(0, 0, R_FILL), 'h1FFFF, 0, $sformatf("FILL[0][0] after an end test %0d cycles after the take-up", 5 - lead));
-    ck_run($sformatf("end test %0d cycles after the take-up", 5 - lead));
+    ck_eq(a_flow(p, 0, R_ACCEPTED), 'hFFFF, acc0,
+          $sformatf("ACCEPTED[%0d][0] after an end test %0d cycles after the take-up", p, 5 - lead));
+    ck(a_flow(p, 0, R_DROPS), 0, 'hFF, late0 + 1, late0 + 1,
+       $sformatf("DROPS late[%0d][0] after an end test %0d cycles after the take-up", p, 5 - lead));
+    ck_eq(a_flow(p, 0, R_FILL), 'h1FFFF, 0,
+          $sformatf("FILL[%0d][0] after an end test %0d cycles after the take-up", p, 5 - lead));
+    ck_run($sformatf("end test %0d cycles after the take-up on partition %0d", 5 - lead, p));
   endtask
 
-  task automatic t_end_unaligned();
-    watchdog = 12000 + FLOWS * 600;
-    single_flow(20, 32'h008);
-    end_round(64'd1000, 2);
-    end_round(64'd3000, 3);
-    end_round(64'd5000, 4);
+  // three rounds on flow p.0, then a realignment
+  task automatic end_rounds(input int p);
+    int fl;
+    fl = p * FLOWS;
+    end_round(p, 64'd1000, 2);
+    end_round(p, 64'd3000, 3);
+    end_round(p, 64'd5000, 4);
 
     // a later packet in the slot of the first late one aligns and plays
-    send_now(data_packet(0, 0, 64'd1040 + RING * 8, 24, fl_seed[0] + 9, PO_ACCEPT, 0));
-    wait_state(fl_bit(0, 0), FS_LOCKED, 1500, "playing again");
+    send_now(data_packet(p, 0, 64'd1040 + RING * 8, 24, fl_seed[fl] + 9, PO_ACCEPT, 0));
+    wait_state(fl_bit(p, 0), FS_LOCKED, 1500, "playing again");
     wait_all_sent();
-    wait_state(fl_bit(0, 0), FS_SILENT, FLOWS * (RING + 40), "drained");
+    wait_state(fl_bit(p, 0), FS_SILENT, FLOWS * (RING + 40), "drained");
     wait_cycles(16);
-    if (locks[0] != 4)
-      fail($sformatf("flow 0.0 started %0d times, expected 4", locks[0]));
-    check_counters("end test counters", fl_bit(0, 0));
-    check_samples(3 * 40 + 24);
+    if (locks[fl] != 4)
+      fail($sformatf("flow %0d.0 started %0d times, expected 4", p, locks[fl]));
+    check_counters($sformatf("end test counters of partition %0d", p), fl_bit(p, 0));
+    check_samples(longint'(p + 1) * (3 * 40 + 24));
+  endtask
+
+  // Each partition has its own writer, so the rounds run on flow 0 of every
+  // port in turn. Flow p.0 is played at slot 0 of output p.
+  task automatic t_end_unaligned();
+    watchdog = 4 * (12000 + FLOWS * 600);
+    single_flow(20, 32'h008);
+    for (int p = 0; p < 4; p++) begin
+      /*verilator unroll_disable*/
+      if (p > 0) begin
+        streams(p, 16'h0001);
+        cmd_write(a_flow(p, 0, R_TARGET_FILL), 20);
+        cmd_write(a_part(p, R_LOOP), 32'h008);
+        cmd_write(a_route(p, 0), 32'(1 << p));
+        cfg_apply();
+      end
+      end_rounds(p);
+    end
   endtask
 
   // ---------------------------------------------------------------- aligning packets
