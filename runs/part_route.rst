@@ -229,3 +229,67 @@ Mutants, all and control         27 of 30,       27 of 30,
                                  15 of 20        15 of 20
 Coverage, lines and branches     98.8%, 98.1%    98.8%, 98.1%
 ===============================  ==============  ==============
+
+6. Release 1.2 (part-route-5)
+=============================
+
+Release 1.2 mends five faults of the RTL (the overflow bound, the end test
+of a flow that is unaligned or being unaligned, the aligning packet's
+overflow test, the coverage of a crossfade's old sample and the length of
+a flush beat) and takes each corner's timing view of the partition from
+sign-off's extraction of that corner. The floorplan and the flow are those
+of part-route-4. The partition was built from an empty build folder in a
+clean checkout at 12 threads.
+
+The first form of the end test's unalignment term fed the scheduler's
+stage-A subtractor (``head - rp`` of the flow taken up) into the writer's
+end test, and from there into ``head`` and the valid flags. Placement
+began at -1.242 ns with -231.4 ns of TNS over 433 endpoints, against
+-0.166 ns and -0.646 ns for the RTL of release 1.1 in the same flow. Commit
+8240967 makes the test in the take-up cycle, into a flop, and applies the
+writes of that cycle after it. Placement then began at +0.116 ns with no
+TNS, and the run went on (16:47 to 18:05):
+
+====================  ==================  ==================
+Stage                 Setup (ns)          Hold (ns)
+====================  ==================  ==================
+placement, estimate   +0.116              --
+routed, sign-off RC   -0.072              +0.049
+after ECO round 1     +0.199 (estimate)   +0.049
+after ECO round 2     +0.205 (estimate)   +0.047
+====================  ==================  ==================
+
+Global routing ended without overflow and detailed routing took 31.5
+minutes. The whole run with ``--record`` (``signoff run
+signoff/jbs_part.toml -j 3 --record``, 18:09 to 19:29 beside the top's
+stages) failed only its mutants::
+
+    FAIL  mutants      1 of 2 items passed, 4701 s
+            fail control: 65 % (at least 70), 13 of 20 caught (1 others proved equivalent)
+
+The partition's bench list in ``designs/jbs_part.json`` lacked the five
+new tests, so that mutant 106 (the end test's stage-B term cut) survived
+although ``end_unaligned`` reaches that cycle. With them (commit da1f1d7),
+``signoff run signoff/jbs_part.toml -j 6 --only bench,coverage,mutants
+--record --out build/so_part_fn`` passed with 26 of 30 and 14 of 20. The
+following table compares the figures of the two runs with part-route-4's.
+
+===============================  ==============  ==============
+Figure                           part-route-4    part-route-5
+===============================  ==============  ==============
+Setup slack, slow corner         +0.206 ns       +0.163 ns
+Hold slack, fast corner          +0.040 ns       +0.047 ns
+Cell area                        583,867 um2     595,495 um2
+Synthesized cells                25,405          26,374
+Placed cells                     34,396          35,574
+Wire length                      1,666,096 um    1,781,186 um
+IR drop, worst rail              0.14%           0.11%
+Power, sustained workload        52.5 mW         53.3 mW
+Mutants, all and control         27 of 30,       26 of 30,
+                                 15 of 20        14 of 20
+Coverage, lines and branches     98.8%, 98.1%    98.6%, 97.7%
+===============================  ==============  ==============
+
+The sign-off setup slack lies 0.042 ns below the second ECO round's own
+estimate, where part-route-4's agreed with its estimate. The difference
+was not analysed. Both mutant counts stand at their bars.
