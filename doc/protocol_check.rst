@@ -116,7 +116,7 @@ following table.
 =====================================  ==========  =======  =====================================
 Run                                    States      Time     Result
 =====================================  ==========  =======  =====================================
-model as delivered                     1,525,254   93 s     no error
+model as delivered                     1,525,254   77 s     no error
 end test left out (flag set always)    1,716       < 1 s    flow that is not aligned holds a flag
 =====================================  ==========  =======  =====================================
 
