@@ -292,4 +292,8 @@ Coverage, lines and branches     98.8%, 98.1%    98.6%, 97.7%
 
 The sign-off setup slack lies 0.042 ns below the second ECO round's own
 estimate, where part-route-4's agreed with its estimate. The difference
-was not analysed. Both mutant counts stand at their bars.
+was not analysed. Both mutant counts of that run stood at their bars. The
+partition's whole run in ``make signoff`` (section 4 of ``release.rst``),
+with the test ``loop_freeze`` and the bench in twelve runs, gave the same
+figures with 26 of 30 and 15 of 20 mutants and SIGNOFF PASS (30 checks, the
+kit's extra DRC rules included, 0 markers).

@@ -23,6 +23,8 @@ Release  Commit   Layouts                      Signed off by
                                                runs at c1df57e
 1.1      open     part-route-4, top-route-10   not signed off: whole runs and release runs
                                                at 1a37d7e and a3f6a10 (section 3)
+1.2      open     part-route-5, top-route-11   not signed off: ``make signoff`` at d1cd985,
+                                               own checks missed (section 4)
 =======  =======  ===========================  ==============================================
 
 2. Release 1.0
@@ -243,4 +245,144 @@ partition's mutant margin).
   more pessimistic one, and the cause was not analysed.
 * The kit's extra DRC rules on top-route-10 (``make drc-extra``, started at
   01:52) had not finished when this record was written.
+* Design review items B4, B6 and B7 stay open.
+
+4. Release 1.2
+==============
+
+Release 1.2 is the layout of the flow of commit 0c3835e on the RTL of
+commit 8240967: partition part-route-5 and top top-route-11
+(``part_route.rst``, section 6, and ``top_route.rst``, section 23). It
+mends five faults of the RTL, writes each corner's timing view of the
+partition from sign-off's extraction of that corner, and adds the top's
+clock ECO stage.
+
+4.1 What was run
+----------------
+
+The following table lists the runs on the layout, all in one build folder
+made from an empty one, in a clean checkout that was moved forward from
+commit 1ae97e8 as the work landed. The content stamps of the flow redo a
+stage only when the content of its inputs changes, so each stage ran once
+on its final inputs, except those named in the records.
+
+==========================================================  =======  ===========  ============
+Run                                                         Commit   Clock        Result
+==========================================================  =======  ===========  ============
+``make NUM_CORES=12 part-final``                            8240967  16:47 18:05  done
+``make NUM_CORES=12 part-abstract``, then ``top-final``     d556077  18:05 19:29  done
+``signoff run signoff/jbs_part.toml -j 3 --record``         d556077  18:09 19:29  mutants failed
+``signoff run signoff/jbs_top.toml -j 6 --record``          d556077  19:31 19:55  four checks failed
+``signoff run ... --only bench,coverage,mutants --record``  da1f1d7  19:32 19:37  passed
+``make NUM_CORES=12 top-final`` (clock ECO stage)           0c3835e  20:00 20:19  done
+``signoff run signoff/jbs_top.toml --only timing``          0c3835e  20:20 20:24  passed
+``make signoff``                                            d1cd985  20:50 22:45  @@RESULT@@
+``signoff run signoff/jbs_part.toml --release -j 4``        d1cd985  20:51 21:30  SIGNOFF PASS
+``signoff run signoff/jbs_top.toml --release -j 6``         d1cd985  21:31 22:00  SIGNOFF PASS
+==========================================================  =======  ===========  ============
+
+The first whole runs on the layout failed as ``part_route.rst``, section 6,
+and ``top_route.rst``, section 23, record: the partition's bench list
+lacked the five new tests (13 of 20 control mutants), the top's bench had
+17 runs against sign-off's twelve, and the tree builder had left two
+registers on trunk nets and one clock buffer with 16 loads. The bench now
+runs a comma-separated list of tests in one simulation (the five new tests
+and ``loop_freeze`` in one run, ``reset_mid`` and ``reset_min`` in
+another), ``loop_freeze`` and the extended ``end_unaligned`` answer two
+survivors, and ``flow/top/eco_clock.tcl`` fixes the clock faults on the
+routed database. The top's record row in ``runs/signoff.csv`` is from its
+whole run before that stage, whose main figures lie within the record's
+tolerance of the final ones.
+
+``make signoff`` at commit d1cd985 redid no layout stage, since their
+inputs' content had not changed, and ran both whole runs, the own checks,
+the hand-off views, flat timing and the read-back of the views. Both whole
+runs ended SIGNOFF PASS::
+
+    PASS  drc          3 of 3 items passed, 3298 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF PASS jbs_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jbs_top: 31 passed; not applicable: frozen, rebuilt, faults
+
+Its own checks passed but two: ``flows-check`` (54 runs), ``refload-check``
+(15 runs), ``scan-flush``, ``scan-capture`` at both levels (3,804 flops of
+the partition compared, 0 mismatches), ``gl-reset`` at both levels,
+``gl-latency`` (playout 10 cycles, reference time 2, spread 0),
+``tm2-check``, ``sram-clock-check``, the floorplan check on both routed
+levels with its wrong copies, and ``handoff-check-bad``. Flat timing
+failed on hold at every corner, and ``handoff-check`` on one of 11 parts::
+
+    slow_1p08V_125C  setup_wns 0.115  hold_wns -0.071  (in1_tdata[31] to g_ingress[1].u_ingress/pin_data[31])
+    typ_1p20V_25C    setup_wns 2.352  hold_wns -0.034
+    fast_1p32V_m40C  setup_wns 3.314  hold_wns -0.024  (rst_n to u_reset_sync/stages[1])
+    FAIL timing/func/slow_1p08V_125C/hold  -0.071 ns from the views, 0.163 ns at sign-off, difference -0.234 ns (at most 0.174)
+
+The five tests of the mended rules were seen to fail on the RTL of commit
+db37771 and to pass on the mended RTL, at ``FLOWS`` = 6, 8 and 10, each with
+the following line on the old RTL at ``FLOWS`` = 6.
+
+===================  ====  ===========================================================
+Test                 Case  Failing line on the RTL of db37771
+===================  ====  ===========================================================
+``overflow_bound``   1     ACCEPTED[0][0] after s + n - rp = RING reads 2, expected 1
+``end_unaligned``    2     ACCEPTED[0][0] after an end test 3 cycles after the take-up
+                           reads 2, expected 1
+``align_fit``        3     DROPS overflow[0][0] after 127 samples at target 64 reads 0,
+                           expected 1
+``fade_cover``       4     out0 tag 0xd0 sample 0x097d139d of flow 0.0, expected
+                           0x127a0acf
+``flush_length``     5     DROPS overflow[2][1] after a flush and a long packet reads 2,
+                           expected 1
+===================  ====  ===========================================================
+
+4.2 Figures
+-----------
+
+The following table gives the main figures of the whole runs of ``make
+signoff``. The release runs gave the same at both levels.
+
+=================================  ===================  ===================
+Figure                             ``jbs_part``         ``jbs_top``
+=================================  ===================  ===================
+Setup slack, slow corner           +0.163 ns            +0.155 ns
+Hold slack, fast corner            +0.047 ns            +0.007 ns
+Static IR drop, worst rail         0.11%                0.51%
+Power, sustained workload          53.3 mW              254.0 mW (block)
+DRC markers, LVS                   0, clean             0, clean
+Antenna violations                 0                    0
+Cell area                          595,495 um2          494,720 um2
+Placed cells                       35,574               28,132
+Line and branch coverage           98.6%, 97.7%         99.0%, 98.3%
+Mutants, all and control           26 of 30, 15 of 20   28 of 30, 20 of 20
+Checks passed, whole run           30                   31
+=================================  ===================  ===================
+
+4.3 Open
+--------
+
+The following is open on release 1.2, beside the points of section 2.3
+that still hold (density, black boxes, the ring's drop, glitch power, the
+partition's mutant margin).
+
+* Flat timing misses hold on the top's input ports at every corner
+  (-0.071 ns at the slow one), and the read-back of the hand-off views
+  fails on the same path. In the flat netlist, and in the views, the input
+  delay counts from another mean-arrival register than in the top's
+  sign-off, which has +0.007 ns. The cause was read from the reports and
+  not fixed. So the release is not signed off.
+* The top's hold slack is +0.007 ns, on the removal check of ``rst_n``,
+  after the clock ECO stage (+0.058 ns before). Why its reference register
+  moved was not analysed.
+* The routed top missed setup by 0.139 ns before its ECO rounds, against
+  an aim of 0.1 ns, and after routing 19 of 73 gated branches lie more than
+  0.15 ns from their unit's free registers (``make clock-branches
+  STAGE=routed``, worst +0.285 ns).
+* ``make bus-report`` fails on one playout chain net with 206 um of Metal2
+  (``bus_playout_u_part2_play_ref_7_4_net``); it stops at the slow corner,
+  where every chain meets its slack.
+* The partition's sign-off setup slack is 0.042 ns below its last ECO
+  round's estimate, which was not analysed.
+* The kit's extra DRC rules were not run on the top (``make drc-extra``).
+* The tree builder's two faults are mended on the routed database by
+  ``eco_clock.tcl`` and not at the clock-tree stage.
 * Design review items B4, B6 and B7 stay open.

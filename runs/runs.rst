@@ -46,6 +46,8 @@ top-bus-3      jbs_top     grt       +0.104     --         +0.054    0          
 top-bus-4      jbs_top     grt       +0.081     0.000      +0.080    0           --     --            ``top_route.rst``
 part-route-4   jbs_part    ECO, GDS  +0.206     0.000      +0.040    0           0/0    583,867       ``part_route.rst``
 top-route-10   jbs_top     ECO, GDS  +0.133     0.000      +0.045    0           0/0    493,112       ``top_route.rst``
+part-route-5   jbs_part    ECO, GDS  +0.163     0.000      +0.047    0           0/0    595,495       ``part_route.rst``
+top-route-11   jbs_top     ECO, GDS  +0.155     0.000      +0.007    0           0/0    494,720       ``top_route.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
 
 part-route-3 and top-grt-5 run the RTL of commit a3d8726, which changes the
@@ -97,6 +99,13 @@ commit 1a37d7e (``NUM_CORES=12`` for both). Their figures are sign-off's
 whole runs with ``--record`` (``build/so_part_record`` and
 ``build/signoff/jbs_top``), which wrote both levels' rows of
 ``signoff.csv`` (``top_route.rst``, section 22).
+
+part-route-5 and top-route-11 are the layouts of release 1.2, built at 12
+threads from an empty build folder in one clean checkout that was moved
+forward as the work landed (``part_route.rst``, section 6, and
+``top_route.rst``, section 23). Their figures are the whole runs of ``make
+signoff`` at commit d1cd985 (``build/signoff/jbs_part`` and
+``build/signoff/jbs_top``), and the top's equal those of its release run.
 
 part-place-1 ran the RTL of commit f2bfff2 at ``FLOWS`` = 8, part-place-2 the
 RTL of commit 4ef370b (clock gates open during reset). top-place-1 and
@@ -262,18 +271,17 @@ of 30 and 20 of 20. Coverage was as at a946fef.
 Surviving mutants
 =================
 
-The following table lists the mutants that survived the test command at
-commit 93d3da3, with sign-off's description, and the outcome of each with
-the bench of commit ea6bff8 in the partition's run ``signoff run
-signoff/jbs_part.toml --only lock,design,bench,coverage,mutants --out
-build/so_part_fn`` and the top's run with ``--out build/so_top_fn``. The
-mutated partition stands in all four instances of the partition's bench,
-while a top mutant changes one instance. Partition mutants 90 and 92 change
-the logic of one flow, flow 0 and flow 2. A mutant that is not visible at
-the ports gets no test, and the table gives the reason. The control draw
-is now one above its bar. The draw over all modules stays at its bar
-whenever the proof of mutant 5 reaches its CPU limit, since its other four
-survivors cannot be seen at the ports, so CI can still fail there.
+The following table lists the mutants that survived the whole runs of
+``make signoff`` on release 1.2 (``build/signoff/jbs_part`` and
+``build/signoff/jbs_top``), with sign-off's description and the outcome of
+each. The mutated partition stands in all four instances of the
+partition's bench, while a top mutant changes one instance. A mutant that
+is not visible at the ports gets no test, and the table gives the reason.
+Two survivors of the first whole runs of release 1.2 got better tests:
+partition mutant 93 (the rate loop's integrator never frozen at the rate
+limit) is caught by ``loop_freeze``, and top mutant 10 (the end test's
+unalignment terms cut in ``u_part1``) by ``end_unaligned``, which now runs
+its rounds on every partition.
 
 .. list-table::
    :header-rows: 1
@@ -297,17 +305,18 @@ survivors cannot be seen at the ports, so CI can still fail there.
      - Equivalent. Bit 3 lies below the rounding bit 11, and clearing a set
        bit 3 takes 8 from the product without a borrow, so
        ``(product + 2^11) >>> 12`` keeps its value. Sign-off's proof showed
-       this in the mutant run ``build/m1`` at commit 95df747 and reached its CPU limit in ``build/so_part_fn``, where the mutant
-       counts as a survivor.
+       this in the mutant run ``build/m1`` at commit 95df747. In release
+       1.2's whole run the proof reached its CPU limit, so the mutant counts
+       as a survivor.
    * - part
-     - 16
+     - 18
      - ``u_scheduler.d_flag`` is never reset
      - Not visible at the ports. Without its reset ``d_flag`` still loads
        the valid flag that stage C reads at every edge, and reset clears
        every valid flag, so it is 0 from the first edge of a reset on, as
        for mutant 3.
    * - part
-     - 26
+     - 28
      - bit 0 of a constant inverted in ``e_de > 0`` (``e_covered``)
      - Not visible at the ports by the specification. The test changes
        only where a visit extends its coverage by a descriptor that ends
@@ -333,13 +342,7 @@ survivors cannot be seen at the ports, so CI can still fail there.
        ``xrun_q`` reaches only the ring read address, whose data is not
        played.
    * - part
-     - 92 (c)
-     - ``b_void`` stuck at 0 in that clear, so a void visit also clears it
-     - Caught by ``test=refwrap``. Its phase ``fade_across_loads`` makes a
-       void visit inside a crossfade of every flow of partition 2, and the
-       mutant stops the crossfade of flow 2.2.
-   * - part
-     - 94 (c)
+     - 95 (c)
      - ``~e_error`` inverted in the writer's ``h_taken``
      - Not visible at the ports. The term counts a packet end one stage
        ahead, of the same flow and slot, as a set flag, and acts only when
@@ -350,7 +353,7 @@ survivors cannot be seen at the ports, so CI can still fail there.
        packet and the first of the next. The flag is set by then, and the
        term never acts with either polarity.
    * - part
-     - 105 (c)
+     - 107 (c)
      - ``u_scheduler.a_valid`` stuck at 1
      - Not visible at the ports. The reference slot is always below
        ``FLOWS``, since a load of a larger slot field loads slot 0
@@ -360,7 +363,7 @@ survivors cannot be seen at the ports, so CI can still fail there.
        flow 0 after reset void. No packet can align flow 0 within those 5
        cycles, so both visits play silence and change no state.
    * - part
-     - 106 (c)
+     - 108 (c)
      - ``u_regs.cfg_rvalid`` inverted
      - Not visible at the ports. The mutant inverts ``cfg_rvalid`` in all
        four partitions. The top merges the read data of partitions 0 and 1,
@@ -369,14 +372,14 @@ survivors cannot be seen at the ports, so CI can still fail there.
        the inverted flag of its partner takes the same word, and outside a
        response all read data is 0, so the status stream is unchanged.
    * - part
-     - 108 (c)
-     - ``u_scheduler.d_valid`` stuck at 1
-     - Not visible at the ports. ``d_valid`` is 1 in every cycle from the
-       fifth after reset, and before that stage D holds flow 0 from the
-       reset values. The mutant makes the first take-up of flow 0 after
-       reset void, as mutant 105 does, and the entries that it adds to
-       stages E and F carry no underrun, correction or fill, and a silent
-       sample.
+     - 109 (c)
+     - the load condition of the writer's ``h_end_time`` inverted
+     - Not visible at the ports. The register then loads in every cycle
+       but the first beat of a packet, from the time and length that the
+       front end holds from the header to the next header, so at the last
+       beat of a packet of two beats or more it holds the same sum. A packet
+       of one partition beat is a flush beat that ends with the error flag,
+       whose end test does not read the register.
    * - top
      - 0
      - ``b_valid & b_go`` stuck at 1 in ``u_part2``'s ``vis_aligned``

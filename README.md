@@ -10,95 +10,89 @@ with a sine-window crossfade. The top level `jbs_top` parses and checks the
 packets, decodes configuration, broadcasts the reference time and sums the
 partitions into four output ports through a masked, saturating crossbar.
 
-![Routed top jbs_top with its four partitions, run top-route-10](runs/jbs_top_final.png)
+![Routed top jbs_top with its four partitions, run top-route-11](runs/jbs_top_final.png)
 
 ## Status
 
-Release 1.0 (commit 31ee63f, layouts part-route-3 and top-route-9) is the
-signed-off release. Release 1.1 changes the top's flow: the bus plan's
-repeater chains and layer range, clock gates on the register tree, a clock
-buffer beside each partition's `clk` pin, and the partition's port budgets
-derived from the chains. Its layouts are part-route-4 and top-route-10.
+Release 1.2 mends five faults of the RTL that tests at the ports found
+(the overflow bound, the end test of a flow that is unaligned or being
+unaligned, the aligning packet's overflow test, the coverage of a
+crossfade's old sample, and the length of a flush beat), each with a test
+that fails before the mend, and writes each corner's timing view of the
+partition from sign-off's extraction of that corner. A scripted ECO stage
+after the top's timing rounds (`flow/top/eco_clock.tcl`) moves registers
+off clock trunk nets and splits clock buffers over the fanout limit. Its
+layouts are part-route-5 and top-route-11. Release 1.0 (commit 31ee63f) is
+the last signed-off release; release 1.1 was not signed off.
 
-Release 1.1 is not signed off. Its `make signoff` from a clean checkout of
-commit 59feadf with an empty build folder built the partition and stopped
-in the top's first ECO round on a fault of the bus plan's stage (a net
-named as its repeater), which commit 1a37d7e fixed. The top was then built
-again from placement in the same folder, and the whole runs, the release
-runs and the own checks were run on that result one by one. A `make
-signoff` from a clean checkout of the release commit has not been run to
-its end. `runs/release.rst` records the runs and what is open, and
-`runs/top_route.rst`, sections 21 and 22, the flow and the layout. The
-misses of the project's own checks on release 1.1 stand in
-`signoff/pending`.
+Release 1.2 is not signed off. Its `make signoff` ran to its end in a
+clean checkout of commit d1cd985, over the build folder in which the same
+checkout, moved forward from commit 1ae97e8 as the work landed, had built
+both levels (every stage at 12 threads). Both whole sign-off runs gave
+SIGNOFF PASS (partition 30 checks, the kit's extra DRC rules included; top
+31 checks), and so did both release runs. Two of the project's own checks
+failed: flat timing and the read-back of the hand-off views, on the hold of
+the top's input ports (below). The misses of the own checks stand in
+`signoff/pending`, and `runs/release.rst`, section 4, records the runs.
 
 ## Targets and results
 
 The following table gives each target of the specification and the figure
 measured in the run that the last column names. Every figure is from
-release 1.1's layout (part-route-4 and top-route-10) and its whole runs
-with `--record`, unless the row says otherwise. Runs are listed in
+release 1.2's layout (part-route-5 and top-route-11) and the whole runs of
+`make signoff` at commit d1cd985, unless the row says otherwise. Runs are listed in
 `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.70 ns, slow corner, OCV 5% | setup +0.206 ns, routed, extracted | part-route-4, whole sign-off run |
-| Hold, partition | every corner | +0.040 ns at the fast corner | part-route-4 |
-| Core clock and hold, top | 8.70 ns, every corner | setup +0.133 ns, hold +0.045 ns | top-route-10, whole sign-off run |
-| Flat timing, both levels | setup and hold met, extracted | setup +0.133 ns; hold -0.003 ns at the fast corner on top input ports of `g_ingress[1]`, not met | `make flat-timing` on top-route-10 |
+| Core clock, partition | 8.70 ns, slow corner, OCV 5% | setup +0.163 ns, routed, extracted | part-route-5, whole sign-off run |
+| Hold, partition | every corner | +0.047 ns at the fast corner | part-route-5 |
+| Core clock and hold, top | 8.70 ns, every corner | setup +0.155 ns, hold +0.007 ns | top-route-11, whole sign-off run |
+| Flat timing, both levels | setup and hold met, extracted | setup +0.115 ns; hold -0.071 ns at the slow corner on top input ports into `g_ingress[1]`, -0.024 ns at the fast corner on `rst_n`, not met | `make flat-timing` on top-route-11 |
 | Ingress, sustained | at least 115 Msps a port | 115.4 Msps | bench `+test=workload`, `make flows-check` |
 | Ingress, burst | at least 230 Msps | 230.0 Msps | bench `+test=burst` |
 | Output ports | at least 115 Msps | 115.0 Msps | bench `+test=workload` |
-| Playout latency | at most 12 cycles | 10, on the RTL and the routed flat netlist | `make gl-latency` on top-route-10 |
-| Reference-time latency | at most 4, equal | 2, spread 0, on the RTL and the routed flat netlist | `make gl-latency` on top-route-10 |
+| Playout latency | at most 12 cycles | 10, on the RTL and the routed flat netlist | `make gl-latency` on top-route-11 |
+| Reference-time latency | at most 4, equal | 2, spread 0, on the RTL and the routed flat netlist | `make gl-latency` on top-route-11 |
 | Outline | about 1.6:1, 52% start | die 3,558.24 x 2,229.04 um (1.60:1), partition 1,719.36 x 884.52 um | fixed at RTL freeze, held by the lock |
-| Static IR drop | at most 3% per rail, 1.5% per level | partition 0.14%; top 0.50% | part-route-4, top-route-10 |
-| DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS clean, 0 antenna violations at both levels | part-route-4, top-route-10 |
-| Capacitance, slew, fanout | each pin's limit | met at every corner of both levels | part-route-4, top-route-10 |
-| Size | plan 16,000 cells a partition, 14,000 top | 34,396 and 28,073 placed cells | part-route-4, top-route-10 |
-| Power, sustained workload | none | partition 52.5 mW; block 250.3 mW, each partition copy at its own run's figure | part-route-4, top-route-10 |
-| Coverage | 90% of lines and branches | partition 98.8% and 98.1%, top 99.2% and 98.6% | whole runs |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | whole runs |
-| REF_TIME loads, reset rules | interface specification, 5.1 and 8.1 | 15 of 15 load runs and 36 of 36 listed runs pass at `FLOWS` = 6, 8 and 10 | `make refload-check`, `make flows-check` |
+| Static IR drop | at most 3% per rail, 1.5% per level | partition 0.11%; top 0.51% | part-route-5, top-route-11 |
+| DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS clean, 0 antenna violations at both levels | part-route-5, top-route-11 |
+| Capacitance, slew, fanout | each pin's limit | met at every corner of both levels | part-route-5, top-route-11 |
+| Size | plan 16,000 cells a partition, 14,000 top | 35,574 and 28,132 placed cells | part-route-5, top-route-11 |
+| Power, sustained workload | none | partition 53.3 mW; block 254.0 mW, each partition copy at its own run's figure | part-route-5, top-route-11 |
+| Coverage | 90% of lines and branches | partition 98.6% and 97.7%, top 99.0% and 98.3% | whole runs |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | whole runs |
+| REF_TIME loads, reset rules | interface specification, 5.1 and 8.1 | 15 of 15 load runs and 54 of 54 listed runs pass at `FLOWS` = 6, 8 and 10 | `make refload-check`, `make flows-check` |
 
 ## Closed and open
 
 Closed: the specification, interface specification and integration notes
-(`doc/`), the design review with its reviews of the scheduler change and of
-the bus plan, the reference model and its self-test, the protocol model
-check, the RTL, the testbench with its load runs, both levels from
-synthesis to GDS with their ECO rounds, both whole sign-off runs, the own
-checks on the routed layout (the capture simulation of design review R5
-included), the hand-off views with their read-back check, and release 1.0.
+(`doc/`), the design review, the reference model and its self-test, the
+protocol model check, the RTL with release 1.2's mends, the testbench with
+a failing-first test of each mend, both levels from synthesis to GDS with
+their ECO rounds, the partition's timing views from per-corner extraction,
+and release 1.0.
 
-Open, as `runs/release.rst`, section 3.3, lists them:
+Open, as `runs/release.rst`, section 4.3, lists them:
 
-* `make signoff` of release 1.1 from a clean checkout has not run to its
-  end, so release 1.1 is not signed off.
-* The routed top missed setup by 0.208 ns before its ECO rounds, against
-  the aim of 0.1 ns. The clock-tree hook balances the gated branches on
-  placement estimates, and after routing 25 of 73 branches lie more than
-  0.15 ns from their unit's free registers.
-* Detailed routing ran two antenna rounds (14 nets and 1 net), against the
-  aim of one.
-* `make bus-report` fails on three playout chain nets that the antenna
-  rounds rerouted with 146 to 250 um of Metal2, and the playout chain of
-  `u_part0` (1.32 ns) exceeds the output budget's derivation by 0.05 ns.
-* The kit's extra DRC rules on top-route-10 (`make drc-extra`) were
-  started at 01:52 and had not finished when this record was written.
-  On release 1.0's top they found 0 markers.
-* Flat timing misses hold by 0.003 ns at the fast corner on the top's
-  input ports `in1_tdata[*]` into `g_ingress[1]`, whose input delay it
-  counts from a register inside `u_part0` (the top's own sign-off, which
-  counts it from the top's registers, has +0.045 ns). Every path inside
-  the partitions keeps at least 0.027 ns there. `make flat-timing` only
-  reported its slack until this release, and now fails on a negative one.
-* The read-back of the hand-off views (`make handoff-check`) fails one of
-  11 parts: the top's slow-corner view gives 0.050 ns of hold where
-  sign-off gives 0.230 ns, 0.180 ns apart against its 0.174 ns.
-* Design review items B4, B6 and B7 stay open, and the partition's mutant
-  count over all modules is one above its bar only when the proof of its
-  mutant 5 ends within its CPU limit.
+* Flat timing misses hold on the top's input ports: -0.071 ns at the slow
+  corner on `in1_tdata[*]` into `g_ingress[1]`, -0.034 ns at the typical
+  one, and -0.024 ns at the fast one on `rst_n` into the reset
+  synchronizer. In the flat netlist the input delay counts from another
+  mean-arrival register than in the top's sign-off (hold +0.007 ns). Paths
+  across the partition boundary keep at least +0.275 ns. Not fixed.
+* The read-back of the hand-off views fails one of 11 parts on the same
+  path: the slow view gives -0.071 ns of hold against sign-off's
+  +0.163 ns.
+* The routed top missed setup by 0.139 ns before its ECO rounds, against
+  the aim of 0.1 ns, and after routing 19 of 73 gated branches lie more
+  than 0.15 ns from their unit's free registers.
+* `make bus-report` fails on one playout chain net with 206 um of Metal2.
+* The top's hold slack is +0.007 ns, on the removal check of `rst_n`.
+* The kit's extra DRC rules were not run on the top of release 1.2
+  (`make drc-extra`); the partition's whole run ran them and found 0
+  markers.
+* Design review items B4, B6 and B7 stay open.
 
 ## Tools
 
