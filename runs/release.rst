@@ -276,7 +276,7 @@ Run                                                         Commit   Clock      
 ``signoff run ... --only bench,coverage,mutants --record``  da1f1d7  19:32 19:37  passed
 ``make NUM_CORES=12 top-final`` (clock ECO stage)           0c3835e  20:00 20:19  done
 ``signoff run signoff/jbs_top.toml --only timing``          0c3835e  20:20 20:24  passed
-``make signoff``                                            d1cd985  20:50 22:45  @@RESULT@@
+``make signoff``                                            d1cd985  20:50 22:40  own checks failed
 ``signoff run signoff/jbs_part.toml --release -j 4``        d1cd985  20:51 21:30  SIGNOFF PASS
 ``signoff run signoff/jbs_top.toml --release -j 6``         d1cd985  21:31 22:00  SIGNOFF PASS
 ==========================================================  =======  ===========  ============
@@ -309,7 +309,7 @@ Its own checks passed but two: ``flows-check`` (54 runs), ``refload-check``
 the partition compared, 0 mismatches), ``gl-reset`` at both levels,
 ``gl-latency`` (playout 10 cycles, reference time 2, spread 0),
 ``tm2-check``, ``sram-clock-check``, the floorplan check on both routed
-levels with its wrong copies, and ``handoff-check-bad``. Flat timing
+levels with its wrong copies, and ``handoff-check-bad``. It ended with exit code 2, since flat timing
 failed on hold at every corner, and ``handoff-check`` on one of 11 parts::
 
     slow_1p08V_125C  setup_wns 0.115  hold_wns -0.071  (in1_tdata[31] to g_ingress[1].u_ingress/pin_data[31])

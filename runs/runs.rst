@@ -267,6 +267,10 @@ proof of partition mutant 5 again reached its CPU limit, so the
 partition's count was 26 of 30 with 15 of 20 in control, and the top's 28
 of 30 and 20 of 20. Coverage was as at a946fef.
 
+The test command passed from a fresh clone of commit 6e1c0a5, with an empty
+build folder and an empty ``HOME``, in 980 s (16 min 20 s), beside no
+layout run.
+
 =================
 Surviving mutants
 =================
