@@ -92,38 +92,59 @@ if {$mode eq "shift"} {
 
 # Port delays count from the mean clock arrival at the registers
 source /opt/signoff/sdc.tcl
-set outside [at_mean_arrival core_clk]
+set input_reference   [at_mean_arrival core_clk]
+set output_reference  $input_reference
+set input_min_margin  0.0
+set input_max_margin  0.0
+set output_min_margin 0.0
+set output_max_margin 0.0
+
+# Flat timing takes that mean over the partitions' registers too, so the
+# flow's repair meets it as well as sign-off's (flow/top/port_reference.tcl).
+# The margins only tighten the budgets.
+if {$mode eq "flow" && [info exists ::clock_tree_built] && $::clock_tree_built} {
+  source [file join [file dirname [info script]] top port_reference.tcl]
+}
+
+set input_min  [expr {0.0 - $input_min_margin}]
+set output_min [expr {0.0 - $output_min_margin}]
+foreach name {ingress_in status_in control_in} {
+  set ${name}_max [expr {[set ${name}_max] + $input_max_margin}]
+}
+foreach name {ingress_out output_out status_out control_out} {
+  set ${name}_max [expr {[set ${name}_max] + $output_max_margin}]
+}
 
 # ----------------------------------------------------------------------------
 # ingress, from the packet fabric
 # ----------------------------------------------------------------------------
 
-set_input_delay  {*}$outside -max $ingress_in_max  $ingress_in
-set_input_delay  {*}$outside -min 0.0              $ingress_in
-set_output_delay {*}$outside -max $ingress_out_max $ingress_out
-set_output_delay {*}$outside -min 0.0              $ingress_out
+set_input_delay  {*}$input_reference  -max $ingress_in_max  $ingress_in
+set_input_delay  {*}$input_reference  -min $input_min       $ingress_in
+set_output_delay {*}$output_reference -max $ingress_out_max $ingress_out
+set_output_delay {*}$output_reference -min $output_min      $ingress_out
 
 # ----------------------------------------------------------------------------
 # output ports, to the upconverter interface
 # ----------------------------------------------------------------------------
 
-set_output_delay {*}$outside -max $output_out_max $output_out
-set_output_delay {*}$outside -min 0.0             $output_out
+set_output_delay {*}$output_reference -max $output_out_max $output_out
+set_output_delay {*}$output_reference -min $output_min     $output_out
 
 # ----------------------------------------------------------------------------
 # status stream
 # ----------------------------------------------------------------------------
 
-set_input_delay  {*}$outside -max $status_in_max  $status_in
-set_input_delay  {*}$outside -min 0.0             $status_in
-set_output_delay {*}$outside -max $status_out_max $status_out
-set_output_delay {*}$outside -min 0.0             $status_out
+set_input_delay  {*}$input_reference  -max $status_in_max  $status_in
+set_input_delay  {*}$input_reference  -min $input_min      $status_in
+set_output_delay {*}$output_reference -max $status_out_max $status_out
+set_output_delay {*}$output_reference -min $output_min     $status_out
 
 # ----------------------------------------------------------------------------
 # reset and scan
 # ----------------------------------------------------------------------------
 
-set_input_delay  {*}$outside -max $control_in_max  $control_in
-set_input_delay  {*}$outside -min 0.0              $control_in
-set_output_delay {*}$outside -max $control_out_max $control_out
-set_output_delay {*}$outside -min 0.0              $control_out
+set_input_delay  {*}$input_reference  -max $control_in_max  $control_in
+set_input_delay  {*}$input_reference  -min $input_min       $control_in
+set_output_delay {*}$output_reference -max $control_out_max $control_out
+set_output_delay {*}$output_reference -min $output_min      $control_out

@@ -150,16 +150,16 @@ pictures: $(PART_BUILD)/final.odb $(TOP_BUILD)/6_final.odb
 # its mean is off by more than CB_THRESHOLD, or when it leaves the free
 # registers' clock path at the clock port. STAGE names a database of the
 # top's build folder: 4_cts and 5_1_grt are timed on placement estimates,
-# routed and 6_final on sign-off's slow SPEF of that database. The -bad
+# eco_clock and 6_final on sign-off's slow SPEF of that database. The -bad
 # target moves CB_BAD_GATE of the current database back onto the clock port
 # in a scratch copy and must fail on exactly that branch.
 STAGE        ?= 4_cts
 CB_THRESHOLD ?= 0.15
 CB_BAD_GATE  ?= g_ingress[2].u_ingress/u_fraction_gate
 CB_BAD_ODB   := $(TOP_BUILD)/scratch/clock_branches_bad.odb
-CB_SPEF_routed  := $(TOP_BUILD)/eco/eco1/parasitics/slow_1p08V_125C.spef
-CB_SPEF_6_final := build/signoff/jbs_top/parasitics/slow_1p08V_125C.spef
-CB_ENV = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(ORFS) PROJECT_DIR=$(CURDIR) CB_SDC=$(TOP_SDC) \
+CB_SPEF_eco_clock := $(TOP_BUILD)/eco/eco1/parasitics/slow_1p08V_125C.spef
+CB_SPEF_6_final   := build/signoff/jbs_top/parasitics/slow_1p08V_125C.spef
+CB_ENV = QT_QPA_PLATFORM=offscreen FLOW_HOME=$(ORFS) PROJECT_DIR=$(CURDIR) CB_SDC=$(TOP_SDC) TOP_PART_DIR=$(TOP_PART_DIR) \
   CB_PART_LIB=$(TOP_PART_DIR)/jbs_part_slow_1p08V_125C.lib CB_THRESHOLD=$(CB_THRESHOLD)
 
 # The log is filtered after the run, so that the exit code is openroad's

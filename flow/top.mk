@@ -22,6 +22,10 @@ TOP_PART_LEF  := $(TOP_PART_DIR)/jbs_part.lef
 TOP_CORNERS   := slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
 TOP_PART_LIBS := $(foreach corner,$(TOP_CORNERS),$(TOP_PART_DIR)/jbs_part_$(corner).lib)
 
+# The partition's register count and mean clock arrival at each corner,
+# which the top's port delays need once its tree is built
+TOP_PART_CLOCKS := $(foreach corner,$(TOP_CORNERS),$(TOP_PART_DIR)/jbs_part_$(corner).clock)
+
 # ORFS and the stage scripts run in a clean environment, with the settings
 # of config.mk passed by name, so that nothing leaks into other targets
 TOP_CLEAN_ENV = env -i PATH="$$PATH" HOME="$$HOME" TMPDIR=/tmp PDK_ROOT=$(PDK_ROOT) \
@@ -59,7 +63,7 @@ TOP_STAMPS := $(TOP_BUILD)/stamps
 top-synth:     $(TOP_NETLIST)
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place:     $(TOP_BUILD)/3_place.odb
-part-abstract: $(TOP_PART_LEF) $(TOP_PART_LIBS)
+part-abstract: $(TOP_PART_LEF) $(TOP_PART_LIBS) $(TOP_PART_CLOCKS)
 
 # ============================================================================
 # Synthesis (ORFS, partition as a black box)
@@ -123,8 +127,8 @@ top-grt:   $(TOP_BUILD)/5_1_grt.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
 
-$(eval $(call top_stamp,$(TOP_STAMPS)/cts,$(TOP_BUILD)/3_place.odb $(TOP_PART_LIBS) $(TOP_SDC) $(TOP_CONFIG) $(TOP_LAYOUT) \
-  $(TOP_SCRIPTS)/post_cts.tcl $(TOP_SCRIPTS)/cts_branches.tcl $(TOP_SCRIPTS)/cts_repair.tcl scripts/clock_branches.tcl $(TOP_SCRIPTS)/parasitics.tcl))
+$(eval $(call top_stamp,$(TOP_STAMPS)/cts,$(TOP_BUILD)/3_place.odb $(TOP_PART_LIBS) $(TOP_PART_CLOCKS) $(TOP_SDC) \
+  $(TOP_SCRIPTS)/port_reference.tcl $(TOP_CONFIG) $(TOP_LAYOUT) $(TOP_SCRIPTS)/post_cts.tcl $(TOP_SCRIPTS)/cts_branches.tcl $(TOP_SCRIPTS)/cts_repair.tcl scripts/clock_branches.tcl $(TOP_SCRIPTS)/parasitics.tcl))
 $(eval $(call top_stamp,$(TOP_STAMPS)/grt,$(TOP_BUILD)/4_cts.odb $(TOP_CONFIG) $(TOP_LAYOUT) $(TOP_SCRIPTS)/pre_grt.tcl \
   $(TOP_SCRIPTS)/bus_layers.tcl $(TOP_SCRIPTS)/post_grt.tcl $(TOP_SCRIPTS)/bus_nets.tcl $(TOP_SCRIPTS)/parasitics.tcl))
 $(eval $(call top_stamp,$(TOP_STAMPS)/route,$(TOP_BUILD)/5_1_grt.odb $(TOP_LAYOUT)))
@@ -157,11 +161,12 @@ $(TOP_BUILD)/routed.odb: $(TOP_STAMPS)/routed
 # ECO on the routed database
 # ----------------------------------------------------------------------------
 
-# As for the partition, each round reads the parasitics that sign-off
-# extracts from its input, repairs what they show and routes the nets that
-# it touched; then the flow's report and GDS steps run again. Two rounds
-# run, because the nets that the first round reroutes read up to 0.09 ns
-# slower once extracted.
+# The clock stage runs first, so that the timing rounds see the final
+# clock tree. As for the partition, each round reads the parasitics that
+# sign-off extracts from its input, repairs what they show and routes the
+# nets that it touched; then the flow's report and GDS steps run again.
+# Three rounds run, because the nets that a round reroutes read up to
+# 0.09 ns slower once extracted.
 TOP_ECO := $(TOP_BUILD)/eco
 
 top_eco = \
@@ -172,17 +177,23 @@ top_eco = \
 	  ECO_IN=$(abspath $(TOP_BUILD))/$(1).odb ECO_OUT=$(abspath $(TOP_BUILD))/$(2).odb \
 	  openroad -threads $(NUM_CORES) -no_init -exit $(TOP_SCRIPTS)/eco.tcl 2>&1 | tee $(TOP_BUILD)/logs/$(2).log
 
-TOP_ECO_INPUTS = $(TOP_BUILD)/$(1).odb $(TOP_SDC) $(TOP_PART_LIBS) $(TOP_CONFIG) \
-  $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/parasitics.tcl $(TOP_SCRIPTS)/pre_grt.tcl
-$(eval $(call top_stamp,$(TOP_STAMPS)/eco1,$(call TOP_ECO_INPUTS,routed)))
+TOP_ECO_INPUTS = $(TOP_BUILD)/$(1).odb $(TOP_SDC) $(TOP_SCRIPTS)/port_reference.tcl $(TOP_PART_LIBS) \
+  $(TOP_PART_CLOCKS) $(TOP_CONFIG) $(TOP_SCRIPTS)/eco.tcl $(TOP_SCRIPTS)/parasitics.tcl $(TOP_SCRIPTS)/pre_grt.tcl
+$(eval $(call top_stamp,$(TOP_STAMPS)/eco_clock,$(TOP_BUILD)/routed.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/eco_clock.tcl \
+  $(TOP_SCRIPTS)/pre_grt.tcl))
+$(eval $(call top_stamp,$(TOP_STAMPS)/eco1,$(call TOP_ECO_INPUTS,eco_clock)))
 $(eval $(call top_stamp,$(TOP_STAMPS)/eco2,$(call TOP_ECO_INPUTS,eco1)))
 $(eval $(call top_stamp,$(TOP_STAMPS)/eco3,$(call TOP_ECO_INPUTS,eco2)))
-$(eval $(call top_stamp,$(TOP_STAMPS)/eco_clock,$(TOP_BUILD)/eco3.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/eco_clock.tcl \
-  $(TOP_SCRIPTS)/pre_grt.tcl))
-$(eval $(call top_stamp,$(TOP_STAMPS)/final,$(TOP_BUILD)/eco_clock.odb $(TOP_LAYOUT) $(TOP_PART_DIR)/final.gds))
+$(eval $(call top_stamp,$(TOP_STAMPS)/final,$(TOP_BUILD)/eco3.odb $(TOP_LAYOUT) $(TOP_PART_DIR)/final.gds))
+
+# Registers that the tree builder left on a trunk net move to a leaf
+$(TOP_BUILD)/eco_clock.odb: $(TOP_STAMPS)/eco_clock
+	$(TOP_ENV) ECO_IN=$(abspath $(TOP_BUILD))/routed.odb ECO_OUT=$(abspath $@) \
+	  openroad -threads $(NUM_CORES) -no_init -exit $(TOP_SCRIPTS)/eco_clock.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_clock.log
+	grep -q '^eco_clock: .* registers moved' $(TOP_BUILD)/logs/eco_clock.log
 
 $(TOP_BUILD)/eco1.odb: $(TOP_STAMPS)/eco1
-	$(call top_eco,routed,eco1)
+	$(call top_eco,eco_clock,eco1)
 
 $(TOP_BUILD)/eco2.odb: $(TOP_STAMPS)/eco2
 	$(call top_eco,eco1,eco2)
@@ -190,14 +201,8 @@ $(TOP_BUILD)/eco2.odb: $(TOP_STAMPS)/eco2
 $(TOP_BUILD)/eco3.odb: $(TOP_STAMPS)/eco3
 	$(call top_eco,eco2,eco3)
 
-# Registers that the tree builder left on a trunk net move to a leaf
-$(TOP_BUILD)/eco_clock.odb: $(TOP_STAMPS)/eco_clock
-	$(TOP_ENV) ECO_IN=$(abspath $(TOP_BUILD))/eco3.odb ECO_OUT=$(abspath $@) \
-	  openroad -threads $(NUM_CORES) -no_init -exit $(TOP_SCRIPTS)/eco_clock.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_clock.log
-	grep -q '^eco_clock: .* registers moved' $(TOP_BUILD)/logs/eco_clock.log
-
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final
-	cp $(TOP_BUILD)/eco_clock.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_BUILD)/eco3.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS_RUN) do-6_report do-gds 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/6_final.v
@@ -241,6 +246,10 @@ $(TOP_PART_DIR)/jbs_part_%.lib: $(TOP_PART_DIR)/stamps/view_%
 	  ABSTRACT_SDC=$(abspath flow/jbs_part.sdc) \
 	  ABSTRACT_SPEF=$(if $(call top_part_spef,$*),$(abspath $(call top_part_spef,$*))) \
 	  openroad -no_init -exit $(TOP_SCRIPTS)/part_abstract.tcl 2>&1 | tee $(TOP_PART_DIR)/logs/abstract_$*.log
+	grep -q '^wrote .*\.clock: ' $(TOP_PART_DIR)/logs/abstract_$*.log
+
+$(TOP_PART_DIR)/jbs_part_%.clock: $(TOP_PART_DIR)/jbs_part_%.lib
+	grep -q '^registers ' $@
 
 # ============================================================================
 # Hand-off views

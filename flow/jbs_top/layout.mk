@@ -8,6 +8,7 @@
 include $(dir $(lastword $(MAKEFILE_LIST)))config.mk
 
 TOP_PART_DIR ?= $(PROJECT_DIR)/build/jbs_part
+export TOP_PART_DIR
 
 export JBS_TOP_SDC  = $(PROJECT_DIR)/flow/jbs_top.sdc
 export JBS_TOP_HOOK = $(PROJECT_DIR)/flow/top

@@ -17,8 +17,6 @@ foreach {corner view} {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_2
 
 read_db $::env(ECO_IN)
 remove_fillers
-set ::clock_tree_built 1
-read_sdc $::env(TOP_SDC)
 source $::env(PROJECT_DIR)/flow/top/parasitics.tcl
 set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 
@@ -28,9 +26,19 @@ set_dont_use {sg13g2_lgcp_1 sg13g2_sighold sg13g2_slgcp_1 sg13g2_dfrbp_2}
 # a round that read +0.161 ns lost 0.25 ns to sign-off on its touched nets.
 # The fillers go before, or the repair stops on the edit (EST-0104).
 estimate_parasitics -placement
-foreach {corner view} {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} {
-  read_spef -corner $corner $::env(ECO_SPEF_DIR)/$view.spef
+proc read_parasitics {} {
+  foreach {corner view} {slow slow_1p08V_125C fast fast_1p32V_m40C typ typ_1p20V_25C} {
+    read_spef -corner $corner $::env(ECO_SPEF_DIR)/$view.spef
+  }
 }
+read_parasitics
+
+# The SDC picks its port reference registers by their clock arrival, so it
+# is read once the clock nets have their extracted wires. Its output loads
+# then need the SPEF again.
+set ::clock_tree_built 1
+read_sdc $::env(TOP_SDC)
+read_parasitics
 
 # Reset budget, as in the flow's own stages (config.mk)
 set_max_delay -ignore_clock_latency $::env(TOP_RESET_BUDGET) \

@@ -1,25 +1,10 @@
 # ============================================================================
-# post_cts.tcl : clock gates, port budgets and partition clocks
+# post_cts.tcl : clock gates, partition clocks and port budgets
 # ============================================================================
 
 # Clock gates onto the register tree first (cts_branches.tcl), so that the
 # port budgets below and the repair see the balanced branches
 source $::env(JBS_TOP_HOOK)/cts_branches.tcl
-
-# The SDC counts port delays from the registers' mean clock arrival, which
-# needs the tree. ORFS unsets SDC_FILE by this stage.
-set ::clock_tree_built 1
-source $::env(JBS_TOP_SDC)
-
-# Reset budget (config.mk). The flow's own constraint: ORFS writes it into
-# the stage's SDC, so that the global route's repair holds it too, and
-# sign-off times the path through the partitions' views instead.
-set reset_clock [get_pins -of_objects [get_cells $::env(TOP_RESET_FLOP)] -filter "direction == input && is_clock"]
-set reset_ends  [get_pins u_part*/rst_n]
-if {[llength $reset_clock] != 1 || [llength $reset_ends] != 4} {
-  error "post_cts: reset budget from [llength $reset_clock] clock pins to [llength $reset_ends] partition pins"
-}
-set_max_delay -ignore_clock_latency $::env(TOP_RESET_BUDGET) -from $reset_clock -to $reset_ends
 
 # ============================================================================
 # Partition clock drivers
@@ -46,4 +31,26 @@ foreach part [$block getInsts] {
   $driver setPlacementStatus PLACED
   puts "post_cts: [$driver getName] drives $name/clk"
 }
+
+# ============================================================================
+# Port budgets
+# ============================================================================
+
+# The SDC counts port delays from the registers' mean clock arrival, which
+# needs the tree and, for the partitions' registers, their clk drivers
+# above. ORFS unsets SDC_FILE by this stage.
 detailed_placement
+estimate_parasitics -placement
+set ::clock_tree_built 1
+source $::env(JBS_TOP_SDC)
+
+# Reset budget (config.mk). The flow's own constraint: ORFS writes it into
+# the stage's SDC, so that the global route's repair holds it too, and
+# sign-off times the path through the partitions' views instead.
+set reset_clock [get_pins -of_objects [get_cells $::env(TOP_RESET_FLOP)] -filter "direction == input && is_clock"]
+set reset_ends  [get_pins u_part*/rst_n]
+if {[llength $reset_clock] != 1 || [llength $reset_ends] != 4} {
+  error "post_cts: reset budget from [llength $reset_clock] clock pins to [llength $reset_ends] partition pins"
+}
+set_max_delay -ignore_clock_latency $::env(TOP_RESET_BUDGET) -from $reset_clock -to $reset_ends
+
