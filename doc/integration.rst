@@ -172,7 +172,10 @@ partition's own +0.040 ns.
 The minimum assertion and the rise of ``in<p>_tready`` after reset are given
 in the interface specification, section 8. The port budgets are given in the
 specification, section 7. Each counts from the mean clock arrival at the
-registers.
+registers of both levels when the block is timed flat. Timed through the
+partition's views, the SDC takes that mean over the top's own registers
+only, which arrive later, so hold at the inputs reads higher there than in
+the flat block.
 
 5. Test
 =======

@@ -417,7 +417,20 @@ Ports                                Input      Output      Source
 
 Every outside port is driven by ``sg13g2_buf_4`` and loaded with 20 fF. In
 ``shift`` mode every input has 40% of the 40 ns period and every output
-50%, the largest shares that the ``func`` budgets take. The port budgets of the partition are derived
+50%, the largest shares that the ``func`` budgets take.
+
+The mean is taken over the registers of both levels in the flat block. The
+top's sign-off sees the partitions through their timing views and takes it
+over the top's own registers, which arrive later than the partitions' by up
+to a few tenths of a nanosecond at the slow corner. The flow meets both
+references. It adds the partitions' registers to the mean from their count
+and mean arrival behind ``clk`` at each corner, which are written beside
+each timing view. It then counts the inputs from whichever of the two
+reference registers arrives earlier and the outputs from the later one, so
+that hold is judged against the tighter reference. The maximum delays are
+raised by the distance to the other mean, the largest over the corners, so
+the flow leaves the block less time than either reference would. Sign-off
+modes use the budgets of the table unchanged. The port budgets of the partition are derived
 from the slowest repeater chains between a top station and a partition
 register (bus plan, section 2.5): 3.00 ns before an input register and at
 least 0.05 ns, 2.00 ns after an output register, and a hold of 0.40 ns after

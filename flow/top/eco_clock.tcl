@@ -99,63 +99,72 @@ puts "eco_clock: [llength $moves] registers moved"
 # Clock buffers over the fanout limit
 # ----------------------------------------------------------------------------
 
+# A twin is one more load on its parent's net, so passes repeat until no
+# buffer is over the limit
 set twins {}
-foreach inst [$block getInsts] {
-  if {![string match clkbuf_* [$inst getName]]} {
-    continue
-  }
-  set output [$inst findITerm X]
-  set net [$output getNet]
-  if {$net eq "NULL" || [loads $net] <= $max_fanout} {
-    continue
-  }
-
-  # Loads ordered along the wider side of their spread, the farther half to
-  # the twin
-  set sinks {}
-  foreach iterm [$net getITerms] {
-    if {$iterm ne $output} {
-      lappend sinks [list $iterm {*}[center [$iterm getInst]]]
+for {set pass 0} {$pass < 4} {incr pass} {
+  set split 0
+  foreach inst [$block getInsts] {
+    if {![string match clkbuf_* [$inst getName]]} {
+      continue
     }
-  }
-  set xs [lmap sink $sinks {lindex $sink 1}]
-  set ys [lmap sink $sinks {lindex $sink 2}]
-  set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
-                  >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
-  lassign [center $inst] bx by
-  set sinks [lsort -real -index $axis $sinks]
-  set half [expr {[llength $sinks] / 2}]
-  set near [lrange $sinks 0 [expr {$half - 1}]]
-  set far  [lrange $sinks $half end]
-  set origin [expr {$axis == 1 ? $bx : $by}]
-  set low_mean  [expr {[tcl::mathop::+ {*}[lmap sink $near {lindex $sink $axis}]] / double([llength $near])}]
-  set high_mean [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink $axis}]] / double([llength $far])}]
-  if {abs($low_mean - $origin) > abs($high_mean - $origin)} {
-    lassign [list $far $near] near far
-  }
+    set output [$inst findITerm X]
+    set net [$output getNet]
+    if {$net eq "NULL" || [loads $net] <= $max_fanout} {
+      continue
+    }
 
-  set index [llength $twins]
-  set twin [odb::dbInst_create $block [$inst getMaster] clkbuf_fanout_$index]
-  set twin_net [odb::dbNet_create $block clknet_fanout_$index]
-  $twin_net setSigType CLOCK
-  [$twin findITerm A] connect [[$inst findITerm A] getNet]
-  [$twin findITerm X] connect $twin_net
-  set x [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far]))}]
-  set y [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far]))}]
-  $twin setLocation $x $y
-  $twin setPlacementStatus PLACED
-  foreach sink $far {
-    set iterm [lindex $sink 0]
-    $iterm disconnect
-    $iterm connect $twin_net
+    # Loads ordered along the wider side of their spread, the farther half to
+    # the twin
+    set sinks {}
+    foreach iterm [$net getITerms] {
+      if {$iterm ne $output} {
+        lappend sinks [list $iterm {*}[center [$iterm getInst]]]
+      }
+    }
+    set xs [lmap sink $sinks {lindex $sink 1}]
+    set ys [lmap sink $sinks {lindex $sink 2}]
+    set axis [expr {([tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs])
+                    >= ([tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]) ? 1 : 2}]
+    lassign [center $inst] bx by
+    set sinks [lsort -real -index $axis $sinks]
+    set half [expr {[llength $sinks] / 2}]
+    set near [lrange $sinks 0 [expr {$half - 1}]]
+    set far  [lrange $sinks $half end]
+    set origin [expr {$axis == 1 ? $bx : $by}]
+    set low_mean  [expr {[tcl::mathop::+ {*}[lmap sink $near {lindex $sink $axis}]] / double([llength $near])}]
+    set high_mean [expr {[tcl::mathop::+ {*}[lmap sink $far {lindex $sink $axis}]] / double([llength $far])}]
+    if {abs($low_mean - $origin) > abs($high_mean - $origin)} {
+      lassign [list $far $near] near far
+    }
+
+    set index [llength $twins]
+    set twin [odb::dbInst_create $block [$inst getMaster] clkbuf_fanout_$index]
+    set twin_net [odb::dbNet_create $block clknet_fanout_$index]
+    $twin_net setSigType CLOCK
+    [$twin findITerm A] connect [[$inst findITerm A] getNet]
+    [$twin findITerm X] connect $twin_net
+    set x [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 1}]] / double([llength $far]))}]
+    set y [expr {round([tcl::mathop::+ {*}[lmap sink $far {lindex $sink 2}]] / double([llength $far]))}]
+    $twin setLocation $x $y
+    $twin setPlacementStatus PLACED
+    foreach sink $far {
+      set iterm [lindex $sink 0]
+      $iterm disconnect
+      $iterm connect $twin_net
+    }
+    dict set touched [$net getName] $net
+    dict set touched [$twin_net getName] $twin_net
+    set input_net [[$inst findITerm A] getNet]
+    dict set touched [$input_net getName] $input_net
+    lappend twins $twin
+    incr split
+    puts [format "eco_clock: %s drove %d loads, %d moved to its twin %s at (%.1f, %.1f) um" [$inst getName] \
+      [llength $sinks] [llength $far] [$twin getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
   }
-  dict set touched [$net getName] $net
-  dict set touched [$twin_net getName] $twin_net
-  set input_net [[$inst findITerm A] getNet]
-  dict set touched [$input_net getName] $input_net
-  lappend twins $twin
-  puts [format "eco_clock: %s drove %d loads, %d moved to its twin %s at (%.1f, %.1f) um" [$inst getName] \
-    [llength $sinks] [llength $far] [$twin getName] [expr {$x / 1000.0}] [expr {$y / 1000.0}]]
+  if {!$split} {
+    break
+  }
 }
 
 # Only the twins move in legalisation
