@@ -25,6 +25,8 @@ Release  Commit   Layouts                      Signed off by
                                                at 1a37d7e and a3f6a10 (section 3)
 1.2      open     part-route-5, top-route-11   not signed off: ``make signoff`` at d1cd985,
                                                own checks missed (section 4)
+1.3      open     part-route-5, top-route-12   ``make signoff`` at 4b5e445, release runs at
+                                               4b5e445 (section 5)
 =======  =======  ===========================  ==============================================
 
 2. Release 1.0
@@ -382,6 +384,135 @@ partition's mutant margin).
   where every chain meets its slack.
 * The partition's sign-off setup slack is 0.042 ns below its last ECO
   round's estimate, which was not analysed.
+* The kit's extra DRC rules were not run on the top (``make drc-extra``).
+* The tree builder's two faults are mended on the routed database by
+  ``eco_clock.tcl`` and not at the clock-tree stage.
+* Design review items B4, B6 and B7 stay open.
+
+5. Release 1.3
+==============
+
+Release 1.3 is partition part-route-5, unchanged from release 1.2, and top
+top-route-12 (``top_route.rst``, section 24), laid out again from placement
+with the flow of commits 35188fa and 4b5e445. In the flow, the top's port
+delays count from the mean clock arrival over both levels as well as over
+the top's own registers, whichever is tighter for hold, so that the top's
+repair judges the ports against the timing that flat timing sees. The
+clock ECO stage runs ahead of the timing rounds. The RTL, the testbench and
+the sign-off modes' constraints are those of release 1.2.
+
+5.1 What was run
+----------------
+
+The layout was built in a clean checkout over a copy of release 1.2's
+build folder, in which the content stamps kept the partition and its
+stages. ``make signoff`` at commit 4b5e445 then ran in a second clean
+checkout over the same build folder.
+
+==========================================================  =======  ===========  ====================
+Run                                                         Commit   Clock        Result
+==========================================================  =======  ===========  ====================
+``make signoff``, the top from placement                    35188fa  03:38 04:41  stopped in the clock
+                                                                                  ECO stage
+``make signoff``, resumed                                   4b5e445  05:11 06:24  layout done; the
+                                                                                  partition's mutants
+                                                                                  failed
+``signoff run signoff/jbs_part.toml -j 2 --only mutants``   4b5e445  07:57 08:10  passed
+The last step of ``make signoff`` by hand                   4b5e445  07:57 09:05  the top's levels
+                                                                                  check failed
+``make signoff``                                            4b5e445  14:41 16:32  every step passed
+``signoff run signoff/jbs_part.toml --release -j 4``        4b5e445  15:58 16:25  SIGNOFF PASS
+``signoff run signoff/jbs_top.toml --release -j 8``         4b5e445  18:31 18:51  SIGNOFF PASS
+==========================================================  =======  ===========  ====================
+
+The first ``make signoff`` rewrote the partition's timing views with the
+register counts beside them (the views equal release 1.2's byte for byte)
+and laid out the top to its routed database. Its clock ECO stage stopped
+on its own fanout check, which commit 4b5e445 answers (``top_route.rst``,
+section 24); the partition's whole run beside it ended SIGNOFF PASS. The
+resumed run finished the layout. Its partition whole run failed the
+mutants, 25 of 30 (at least 26), since the proof that mutant 5 changes no
+output did not finish within its time limit beside the top's layout; a
+mutants-only run afterwards gave 26 of 30 with that proof decided. The
+top's whole run of the third step then failed only its levels check, which
+read that partition report; the own checks, flat timing and
+``handoff-check`` passed.
+
+The last ``make signoff`` redid no layout stage and ran both whole runs,
+the own checks, the hand-off views, flat timing and the read-back of the
+views. It ended with exit code 0::
+
+    SIGNOFF PASS jbs_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS jbs_top: 31 passed; not applicable: frozen, rebuilt, faults
+    HANDOFF CHECK PASS: 11 parts
+    handoff-check fails each planted fault and nothing else, as it must
+
+Every own check passed: ``flows-check`` (54 runs) and ``refload-check``
+(15 runs) at ``FLOWS`` = 6, 8 and 10, ``scan-flush``, ``scan-capture``
+(partition 3,804 flops, top 18,618, 0 mismatches), ``gl-reset`` at both
+levels, ``gl-latency`` (playout 10 cycles, reference time 2, spread 0),
+``tm2-check``, ``sram-clock-check``, the floorplan check on both routed
+levels with its wrong copies, flat timing and ``handoff-check`` with its
+planted faults. Flat timing (``build/flat/summary.txt``) gave:
+
+=====  ===============  =========  ========  =======  ========
+Mode   Corner           Setup WNS  Hold WNS  In hold  Out hold
+=====  ===============  =========  ========  =======  ========
+func   slow_1p08V_125C  0.163      0.145     0.912    1.204
+func   typ_1p20V_25C    2.208      0.106     0.490    0.761
+func   fast_1p32V_m40C  3.211      0.051     0.261    0.496
+shift  slow_1p08V_125C  17.396     0.145     0.912    1.192
+shift  typ_1p20V_25C    18.298     0.106     0.490    0.702
+shift  fast_1p32V_m40C  18.804     0.051     0.261    0.437
+=====  ===============  =========  ========  =======  ========
+
+Outside ``make signoff``, ``make bus-report`` on the final top reported
+all 418 chains as planned at the slow and fast corners, and ``make
+clock-branches STAGE=eco_clock`` failed as ``signoff/pending`` records.
+
+5.2 Figures
+-----------
+
+The following table gives the main figures of the whole runs of the last
+``make signoff``. The release runs gave the same at both levels.
+
+=================================  ===================  ===================
+Figure                             ``jbs_part``         ``jbs_top``
+=================================  ===================  ===================
+Setup slack, slow corner           +0.163 ns            +0.142 ns
+Hold slack, fast corner            +0.047 ns            +0.051 ns
+Flat timing, hold, worst corner    --                   +0.051 ns (fast)
+Static IR drop, worst rail         0.11%                0.51%
+Power, sustained workload          53.3 mW              254.2 mW (block)
+DRC markers, LVS                   0, clean             0, clean
+Antenna violations                 0                    0
+Cell area                          595,495 um2          497,051 um2
+Placed cells                       35,574               28,268
+Line and branch coverage           98.6%, 97.7%         99.0%, 98.3%
+Mutants, all and control           27 of 30, 15 of 20   28 of 30, 20 of 20
+Checks passed, whole run           30                   31
+=================================  ===================  ===================
+
+5.3 Open
+--------
+
+The following is open on release 1.3, beside the points of section 2.3
+that still hold (density, black boxes, the ring's drop, glitch power).
+
+* After routing and the clock ECO stage, 28 of 73 gated branches lie more
+  than 0.15 ns from their unit's free registers (``make clock-branches
+  STAGE=eco_clock``, worst +0.324 ns), and the first timing round started
+  from -0.297 ns of setup on the flow's budgets, against an aim of 0.1 ns.
+* The top's sign-off setup slack, +0.142 ns, is 0.013 ns below the last
+  timing round's own figure; the difference was not analysed.
+* The partition's mutant figure rests on proofs with a time limit. Its
+  five runs of the mutants in this release left 2, 5, 4, 3 and 3 survivors,
+  as the proofs of mutants 5, 7 and 28 finished or not; the one with 5
+  (25 of 30) failed the bar of 26. Mutant 7 (bit 5 of the aligning sum
+  stuck at 1 in ``h_align_over``) changes no output by reasoning, since
+  setting that bit cannot carry the 9-bit sum across the overflow bound;
+  no test can catch it. Survivors 3 and 18 (registers without reset) and
+  28 have no better test yet.
 * The kit's extra DRC rules were not run on the top (``make drc-extra``).
 * The tree builder's two faults are mended on the routed database by
   ``eco_clock.tcl`` and not at the clock-tree stage.

@@ -48,6 +48,7 @@ part-route-4   jbs_part    ECO, GDS  +0.206     0.000      +0.040    0          
 top-route-10   jbs_top     ECO, GDS  +0.133     0.000      +0.045    0           0/0    493,112       ``top_route.rst``
 part-route-5   jbs_part    ECO, GDS  +0.163     0.000      +0.047    0           0/0    595,495       ``part_route.rst``
 top-route-11   jbs_top     ECO, GDS  +0.155     0.000      +0.007    0           0/0    494,720       ``top_route.rst``
+top-route-12   jbs_top     ECO, GDS  +0.142     0.000      +0.051    0           0/0    497,051       ``top_route.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
 
 part-route-3 and top-grt-5 run the RTL of commit a3d8726, which changes the
@@ -106,6 +107,13 @@ forward as the work landed (``part_route.rst``, section 6, and
 ``top_route.rst``, section 23). Their figures are the whole runs of ``make
 signoff`` at commit d1cd985 (``build/signoff/jbs_part`` and
 ``build/signoff/jbs_top``), and the top's equal those of its release run.
+
+top-route-12 is the top of release 1.3 on part-route-5, laid out again
+from placement at 12 threads with the port references of commit 35188fa
+and the clock ECO stage of commit 4b5e445 ahead of the timing rounds, in a
+clean checkout over a copy of release 1.2's build folder
+(``top_route.rst``, section 24). Its figures are the whole run of ``make
+signoff`` at commit 4b5e445 (``build/signoff/jbs_top``).
 
 part-place-1 ran the RTL of commit f2bfff2 at ``FLOWS`` = 8, part-place-2 the
 RTL of commit 4ef370b (clock gates open during reset). top-place-1 and
