@@ -25,7 +25,7 @@ Release  Commit   Layouts                      Signed off by
                                                at 1a37d7e and a3f6a10 (section 3)
 1.2      open     part-route-5, top-route-11   not signed off: ``make signoff`` at d1cd985,
                                                own checks missed (section 4)
-1.3      open     part-route-5, top-route-12   ``make signoff`` at 4b5e445, release runs at
+1.3      a1f229b  part-route-5, top-route-12   ``make signoff`` at 4b5e445, release runs at
                                                4b5e445 (section 5)
 =======  =======  ===========================  ==============================================
 
@@ -399,7 +399,9 @@ delays count from the mean clock arrival over both levels as well as over
 the top's own registers, whichever is tighter for hold, so that the top's
 repair judges the ports against the timing that flat timing sees. The
 clock ECO stage runs ahead of the timing rounds. The RTL, the testbench and
-the sign-off modes' constraints are those of release 1.2.
+the sign-off modes' constraints are those of release 1.2. Its commit,
+a1f229b, differs from 4b5e445 only in documents, in ``runs/`` and in
+``signoff/pending``, whose remaining row is an own check's.
 
 5.1 What was run
 ----------------

@@ -14,7 +14,7 @@ partitions into four output ports through a masked, saturating crossbar.
 
 ## Status
 
-Release 1.3 is the partition part-route-5 of release 1.2 and the top
+Release 1.3 (commit a1f229b) is the partition part-route-5 of release 1.2 and the top
 top-route-12, laid out again from placement. In the flow, the top's port
 delays count from the mean clock arrival over the registers of both levels
 as well as over the top's own, whichever is tighter for hold
