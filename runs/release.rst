@@ -468,6 +468,9 @@ shift  typ_1p20V_25C    18.298     0.106     0.490    0.702
 shift  fast_1p32V_m40C  18.804     0.051     0.261    0.437
 =====  ===============  =========  ========  =======  ========
 
+The test command (``bash .ci/run``) passed from a fresh clone of commit
+3c89756 with an empty home and build folder in 898 s.
+
 Outside ``make signoff``, ``make bus-report`` on the final top reported
 all 418 chains as planned at the slow and fast corners, and ``make
 clock-branches STAGE=eco_clock`` failed as ``signoff/pending`` records.
