@@ -698,5 +698,6 @@ without a clock gate follow their functional rules. These are the valid and
 aligned flags, ``head``, the crossfade, the decided corrections, the rate
 loop, the reference counter and ``REF_LOOP``. The coverage start is not
 defined either, until a visit taken up after ``scan_en`` falls replaces the
-interval. A visit taken up while ``scan_en`` is high is carried out on the
-banks as they stand.
+interval. A visit taken up in cycle u while ``scan_en`` is high is carried
+out on the banks as they stand, except that step 1 tests ``head - rp`` with
+``rp`` as it stood in cycle u, unless the writer aligns the flow in cycle u.
