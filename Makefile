@@ -108,7 +108,7 @@ PART_LAYOUT   := flow/jbs_part/layout.mk
 PART_ORFS_RUN  = $(PART_ENV) $(MAKE) -C $(ORFS) --no-print-directory \
   DESIGN_CONFIG=$(abspath $(PART_LAYOUT)) WORK_HOME=$(PART_ORFS) NUM_CORES=$(NUM_CORES)
 
-$(eval $(call content_stamp,cts,$(PART_BUILD)/place.odb $(PART_SDC) $(PART_CONFIG) $(PART_LAYOUT) $(PART_SCRIPTS)/post_cts.tcl $(PART_SCRIPTS)/sram_clocks.tcl))
+$(eval $(call content_stamp,cts,$(PART_BUILD)/place.odb $(PART_SDC) $(PART_CONFIG) $(PART_LAYOUT) $(PART_SCRIPTS)/post_cts.tcl $(PART_SCRIPTS)/sram_clocks.tcl scripts/block_diodes.tcl))
 $(eval $(call content_stamp,grt,$(PART_BUILD)/cts.odb $(PART_LAYOUT)))
 $(eval $(call content_stamp,route,$(PART_BUILD)/grt.odb $(PART_LAYOUT)))
 $(eval $(call content_stamp,routed,$(PART_BUILD)/route.odb $(PART_LAYOUT)))

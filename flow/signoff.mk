@@ -28,6 +28,63 @@ signoff-top-run:
 drc-extra: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 	signoff run signoff/jbs_top_extra.toml -j 6 --only drc --out build/signoff/jbs_top_extra
 
+# ----------------------------------------------------------------------------
+# Strict antenna check
+# ----------------------------------------------------------------------------
+
+# The kit's antenna deck, changed at run time so that a diode or a driver
+# counts for a metal layer only when the metal up to that layer joins it to
+# the gate, and every net is judged by the limit without a diode. The
+# router's check_antennas reads no metal inside a hardened block, and the
+# kit's deck counts a driver that only a higher metal joins, so nets into an
+# SRAM or a partition can break the rule in the GDS where both pass. Each
+# level's final GDS is read with its blocks' GDS, so their own metal and
+# gates count. The -bad target runs the deck on two small cases
+# (tests/cases/antenna_cases.py): a gate with 200 um of Metal3 and no diode,
+# which it must report, and the same gate with a diode, which it must pass.
+# Neither target builds the GDS it reads.
+ANT_BUILD   := build/antenna
+ANT_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+ANT_THREADS ?= 4
+ANT_PYTHON  := $(or $(PYTHON_EXE),python3)
+
+# Four lines change: the diode flag, the two of the per-layer ratio and the
+# folder of the rule values
+$(ANT_BUILD)/strict.drc: $(ANT_DECKS)/antenna.drc
+	mkdir -p $(@D)
+	sed -e 's/area(d) > 0.16 ? 1 : 0/0/; s/{ var =>/{ "d" => diode, var =>/; s/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+	  -e "s|^ *script_dir = .*|script_dir = '$(ANT_DECKS)'|" $< > $@.new
+	test "$$(diff $< $@.new | grep -c '^>')" -eq 4
+	grep -q "put('has_diode', 0)" $@.new
+	grep -q '"d" => diode, var =>' $@.new
+	grep -q 'area(d) > 0.16 ? 0 : area(#{var}) / area' $@.new
+	mv $@.new $@
+
+# GDS, top cell, label; the exit code is the summary's
+strict_antenna = rm -f $(ANT_BUILD)/$(3).lyrdb $(ANT_BUILD)/$(3).txt && \
+  klayout -b -r $(ANT_BUILD)/strict.drc -rd input=$(1) -rd topcell=$(2) -rd report=$(abspath $(ANT_BUILD))/$(3).lyrdb \
+    -rd threads=$(ANT_THREADS) > $(ANT_BUILD)/$(3).log 2>&1 && \
+  $(ANT_PYTHON) scripts/antenna_strict.py $(ANT_BUILD)/$(3).lyrdb $(3) | tee $(ANT_BUILD)/$(3).txt
+
+.PHONY: antenna-strict antenna-strict-part antenna-strict-top antenna-strict-bad
+antenna-strict: antenna-strict-part antenna-strict-top
+
+antenna-strict-part: $(ANT_BUILD)/strict.drc
+	test -f $(PART_BUILD)/final.gds
+	$(call strict_antenna,$(PART_BUILD)/final.gds,jbs_part,jbs_part)
+
+antenna-strict-top: $(ANT_BUILD)/strict.drc
+	test -f $(TOP_BUILD)/6_final.gds
+	$(call strict_antenna,$(TOP_BUILD)/6_final.gds,jbs_top,jbs_top)
+
+antenna-strict-bad: $(ANT_BUILD)/strict.drc tests/cases/antenna_cases.py
+	rm -rf $(ANT_BUILD)/cases
+	$(ANT_PYTHON) tests/cases/antenna_cases.py $(ANT_BUILD)/cases
+	( $(call strict_antenna,$(ANT_BUILD)/cases/bad.gds,antenna_case,case_bad) ); test $$? -eq 1
+	grep -q 'case_bad: Ant.b_Metal3 ' $(ANT_BUILD)/case_bad.txt
+	$(call strict_antenna,$(ANT_BUILD)/cases/good.gds,antenna_case,case_good)
+	@echo "antenna_strict reports the case without a diode and passes the one with it, as it must"
+
 # REF_TIME loads during traffic, five bench runs outside sign-off's list at
 # every FLOWS
 REFLOAD_TESTS := test=refload_skip test=refload_lost test=refload_repeat test=refload_multi test=refload_held

@@ -128,7 +128,7 @@ top-route: $(TOP_BUILD)/5_route.odb
 top-final: $(TOP_BUILD)/6_final.odb
 
 $(eval $(call top_stamp,$(TOP_STAMPS)/cts,$(TOP_BUILD)/3_place.odb $(TOP_PART_LIBS) $(TOP_PART_CLOCKS) $(TOP_SDC) \
-  $(TOP_SCRIPTS)/port_reference.tcl $(TOP_CONFIG) $(TOP_LAYOUT) $(TOP_SCRIPTS)/post_cts.tcl $(TOP_SCRIPTS)/cts_branches.tcl $(TOP_SCRIPTS)/cts_repair.tcl scripts/clock_branches.tcl $(TOP_SCRIPTS)/parasitics.tcl))
+  $(TOP_SCRIPTS)/port_reference.tcl $(TOP_CONFIG) $(TOP_LAYOUT) $(TOP_SCRIPTS)/post_cts.tcl $(TOP_SCRIPTS)/cts_branches.tcl $(TOP_SCRIPTS)/cts_repair.tcl scripts/clock_branches.tcl scripts/block_diodes.tcl $(TOP_SCRIPTS)/parasitics.tcl))
 $(eval $(call top_stamp,$(TOP_STAMPS)/grt,$(TOP_BUILD)/4_cts.odb $(TOP_CONFIG) $(TOP_LAYOUT) $(TOP_SCRIPTS)/pre_grt.tcl \
   $(TOP_SCRIPTS)/bus_layers.tcl $(TOP_SCRIPTS)/post_grt.tcl $(TOP_SCRIPTS)/bus_nets.tcl $(TOP_SCRIPTS)/parasitics.tcl))
 $(eval $(call top_stamp,$(TOP_STAMPS)/route,$(TOP_BUILD)/5_1_grt.odb $(TOP_LAYOUT)))

@@ -26,6 +26,10 @@ export CTS_BUF_DISTANCE     = 100
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(JBS_PART_HOOK)/post_cts.tcl
 
+# Antenna diodes at the SRAMs' edges and behind the input ports, placed by
+# the hook (scripts/block_diodes.tcl)
+export JBS_BLOCK_DIODES = $(PROJECT_DIR)/scripts/block_diodes.tcl
+
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN  = 0.08
 export TNS_END_PERCENT    = 100

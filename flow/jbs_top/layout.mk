@@ -51,6 +51,10 @@ export JBS_CLOCK_BRANCHES = $(PROJECT_DIR)/scripts/clock_branches.tcl
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL           = $(JBS_TOP_HOOK)/post_cts.tcl
 
+# Antenna diodes at the partitions' edges, placed by the hook
+# (scripts/block_diodes.tcl)
+export JBS_BLOCK_DIODES = $(PROJECT_DIR)/scripts/block_diodes.tcl
+
 export SETUP_SLACK_MARGIN = 0.05
 export HOLD_SLACK_MARGIN  = 0.08
 export TNS_END_PERCENT    = 100

@@ -1,5 +1,5 @@
 # ============================================================================
-# post_cts.tcl : clock gates, partition clocks and port budgets
+# post_cts.tcl : clock gates, partition clocks, antenna diodes and port budgets
 # ============================================================================
 
 # Clock gates onto the register tree first (cts_branches.tcl), so that the
@@ -31,6 +31,18 @@ foreach part [$block getInsts] {
   $driver setPlacementStatus PLACED
   puts "post_cts: [$driver getName] drives $name/clk"
 }
+
+# ============================================================================
+# Antenna diodes
+# ============================================================================
+
+# Beside each partition input, beside each gate that a partition output
+# drives and beside each gate that an input port of the top drives, since
+# the top is a hardened block of the chip (scripts/block_diodes.tcl),
+# legalised with the clk drivers below
+source $::env(JBS_BLOCK_DIODES)
+block_diodes -ports
+global_connect
 
 # ============================================================================
 # Port budgets
