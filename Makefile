@@ -114,7 +114,8 @@ $(eval $(call content_stamp,route,$(PART_BUILD)/grt.odb $(PART_LAYOUT)))
 $(eval $(call content_stamp,routed,$(PART_BUILD)/route.odb $(PART_LAYOUT)))
 $(eval $(call content_stamp,eco,$(PART_BUILD)/routed.odb $(PART_SDC) $(PART_SCRIPTS)/setup.tcl $(PART_SCRIPTS)/eco.tcl))
 $(eval $(call content_stamp,eco2,$(PART_BUILD)/eco1.odb $(PART_SDC) $(PART_SCRIPTS)/setup.tcl $(PART_SCRIPTS)/eco.tcl))
-$(eval $(call content_stamp,final,$(PART_BUILD)/eco2.odb $(PART_LAYOUT)))
+$(eval $(call content_stamp,eco3,$(PART_BUILD)/eco2.odb $(PART_SDC) $(PART_SCRIPTS)/setup.tcl $(PART_SCRIPTS)/eco_cap.tcl scripts/block_diodes.tcl))
+$(eval $(call content_stamp,final,$(PART_BUILD)/eco3.odb $(PART_LAYOUT)))
 
 .PHONY: part-cts part-grt part-route part-routed part-final
 part-cts:    $(PART_BUILD)/cts.odb
@@ -150,24 +151,30 @@ $(PART_BUILD)/routed.odb: $(PART_BUILD)/stamps/routed
 # Each ECO round reads the parasitics that sign-off extracts from its input
 # database. The first round's reroute of the nets it touched cost the
 # descriptor-count paths 0.12 ns (runs/part_route.rst, section 4), so a
-# second round repairs on the first round's own parasitics. The flow's
-# report and GDS steps then run on the second round's result.
+# second round repairs on the first round's own parasitics. A third round
+# (eco_cap.tcl) buffers each driver that the second round's parasitics
+# still put over its capacitance limit. The flow's report and GDS steps
+# then run on the third round's result.
 PART_ECO := $(PART_BUILD)/eco
 
 part_eco = \
 	rm -rf $(PART_ECO)/$(2) && mkdir -p $(PART_ECO)/$(2) && \
 	signoff run signoff/jbs_part.toml -D build=$(PART_BUILD) -D stage=$(1) --only parasitics --out $(PART_ECO)/$(2) && \
-	export ECO_SPEF_DIR=$(abspath $(PART_ECO))/$(2)/parasitics ECO_IN=$(1).odb ECO_OUT=$(2).odb && \
-	  $(PART_OPENROAD) $(abspath $(PART_SCRIPTS))/eco.tcl 2>&1 | tee $(CURDIR)/$(PART_BUILD)/logs/$(2).log
+	export ECO_SPEF_DIR=$(abspath $(PART_ECO))/$(2)/parasitics ECO_IN=$(1).odb ECO_OUT=$(2).odb \
+	  JBS_BLOCK_DIODES=$(abspath scripts/block_diodes.tcl) && \
+	  $(PART_OPENROAD) $(abspath $(PART_SCRIPTS))/$(3) 2>&1 | tee $(CURDIR)/$(PART_BUILD)/logs/$(2).log
 
 $(PART_BUILD)/eco1.odb: $(PART_BUILD)/stamps/eco
-	$(call part_eco,routed,eco1)
+	$(call part_eco,routed,eco1,eco.tcl)
 
 $(PART_BUILD)/eco2.odb: $(PART_BUILD)/stamps/eco2
-	$(call part_eco,eco1,eco2)
+	$(call part_eco,eco1,eco2,eco.tcl)
+
+$(PART_BUILD)/eco3.odb: $(PART_BUILD)/stamps/eco3
+	$(call part_eco,eco2,eco3,eco_cap.tcl)
 
 $(PART_BUILD)/final.odb: $(PART_BUILD)/stamps/final
-	cp $(PART_BUILD)/eco2.odb $(PART_RESULTS)/6_1_fill.odb
+	cp $(PART_BUILD)/eco3.odb $(PART_RESULTS)/6_1_fill.odb
 	$(PART_ORFS_RUN) do-6_report do-gds 2>&1 | tee $(PART_BUILD)/logs/final.log
 	cp $(PART_RESULTS)/6_final.gds $(PART_BUILD)/final.gds
 	cp $(PART_RESULTS)/6_final.v $(PART_BUILD)/final.v
