@@ -316,9 +316,10 @@ for {set pass 1} {$pass <= $cts_branches::passes} {incr pass} {
 # ============================================================================
 
 # The passes settle with a few branches up to two levels off, since a move
-# shifts its neighbours on the same net. A late branch goes one level up its
-# own path, and an early one takes delay cells at the gate's clock pin,
-# which change only that branch.
+# shifts its neighbours on the same net. A late branch behind a delay cell
+# loses the cell; one that is still late goes one level up its own path. An
+# early branch takes delay cells at the gate's clock pin, which change only
+# that branch.
 foreach row [cts_branches::timed_rows] {
   set skew [lindex $row end]
   if {$skew eq "" || $skew <= $cts_branches::threshold} {
@@ -326,6 +327,23 @@ foreach row [cts_branches::timed_rows] {
   }
   set gate [lindex $row 0]
   set pin [cts_branches::attach $gate]
+  set clk [$gate findITerm CLK]
+  if {$pin ne $clk} {
+    # A late branch behind a delay cell loses the cell first, which takes
+    # back what a pass added
+    set cell [[[$clk getNet] getFirstOutput] getInst]
+    set output [$clk getNet]
+    cts_branches::move $clk [$pin getNet]
+    delete_instance [sta::find_instance [string map {\\ {}} [$cell getName]]]
+    delete_net [sta::find_net [string map {\\ {}} [$output getName]]]
+    dict unset cts_branches::delays [$gate getName]
+    puts [format "cts_branches: %-42s %+.3f ns, delay cell removed" [clock_branches::gate_name $gate] $skew]
+    set skew [expr {$skew - $cts_branches::delay}]
+    if {$skew <= $cts_branches::threshold} {
+      continue
+    }
+    set pin $clk
+  }
   set driver [cts_branches::tree_driver [$pin getNet]]
   set parent NULL
   if {$driver ne "NULL"} {
