@@ -42,7 +42,9 @@ drc-extra: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.gds
 # gates count. The -bad target runs the deck on two small cases
 # (tests/cases/antenna_cases.py): a gate with 200 um of Metal3 and no diode,
 # which it must report, and the same gate with a diode, which it must pass.
-# Neither target builds the GDS it reads.
+# Neither target builds the GDS it reads. make signoff runs all three among
+# the own checks, since sign-off's antenna check runs check_antennas on the
+# routed wires and its DRC deck leaves antennas aside (signoff/pending).
 ANT_BUILD   := build/antenna
 ANT_DECKS   := $(PDK_ROOT)/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
 ANT_THREADS ?= 4
@@ -98,7 +100,8 @@ refload-check:
 # wrong copies that it must fail.
 OWN_CHECKS := flows-check refload-check scan-flush scan-capture scan-capture-part gl-reset gl-reset-part gl-latency \
   tm2-check sram-clock-check \
-  top-check-routed top-check-routed-bad
+  top-check-routed top-check-routed-bad \
+  antenna-strict-part antenna-strict-top antenna-strict-bad
 
 own-checks: $(OWN_CHECKS) flat-timing
 
