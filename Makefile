@@ -115,7 +115,8 @@ $(eval $(call content_stamp,routed,$(PART_BUILD)/route.odb $(PART_LAYOUT)))
 $(eval $(call content_stamp,eco,$(PART_BUILD)/routed.odb $(PART_SDC) $(PART_SCRIPTS)/setup.tcl $(PART_SCRIPTS)/eco.tcl))
 $(eval $(call content_stamp,eco2,$(PART_BUILD)/eco1.odb $(PART_SDC) $(PART_SCRIPTS)/setup.tcl $(PART_SCRIPTS)/eco.tcl))
 $(eval $(call content_stamp,eco3,$(PART_BUILD)/eco2.odb $(PART_SDC) $(PART_SCRIPTS)/setup.tcl $(PART_SCRIPTS)/eco_cap.tcl scripts/block_diodes.tcl))
-$(eval $(call content_stamp,final,$(PART_BUILD)/eco3.odb $(PART_LAYOUT)))
+$(eval $(call content_stamp,eco4,$(PART_BUILD)/eco3.odb $(PART_SDC) $(PART_SCRIPTS)/setup.tcl $(PART_SCRIPTS)/eco_electrical.tcl scripts/block_diodes.tcl))
+$(eval $(call content_stamp,final,$(PART_BUILD)/eco4.odb $(PART_LAYOUT)))
 
 .PHONY: part-cts part-grt part-route part-routed part-final
 part-cts:    $(PART_BUILD)/cts.odb
@@ -153,8 +154,9 @@ $(PART_BUILD)/routed.odb: $(PART_BUILD)/stamps/routed
 # descriptor-count paths 0.12 ns (runs/part_route.rst, section 4), so a
 # second round repairs on the first round's own parasitics. A third round
 # (eco_cap.tcl) buffers each driver that the second round's parasitics
-# still put over its capacitance limit. The flow's report and GDS steps
-# then run on the third round's result.
+# still put over its capacitance limit, and a fourth (eco_electrical.tcl)
+# repairs capacitance and slew on the third round's own parasitics. The
+# flow's report and GDS steps then run on the fourth round's result.
 PART_ECO := $(PART_BUILD)/eco
 
 part_eco = \
@@ -173,8 +175,11 @@ $(PART_BUILD)/eco2.odb: $(PART_BUILD)/stamps/eco2
 $(PART_BUILD)/eco3.odb: $(PART_BUILD)/stamps/eco3
 	$(call part_eco,eco2,eco3,eco_cap.tcl)
 
+$(PART_BUILD)/eco4.odb: $(PART_BUILD)/stamps/eco4
+	$(call part_eco,eco3,eco4,eco_electrical.tcl)
+
 $(PART_BUILD)/final.odb: $(PART_BUILD)/stamps/final
-	cp $(PART_BUILD)/eco3.odb $(PART_RESULTS)/6_1_fill.odb
+	cp $(PART_BUILD)/eco4.odb $(PART_RESULTS)/6_1_fill.odb
 	$(PART_ORFS_RUN) do-6_report do-gds 2>&1 | tee $(PART_BUILD)/logs/final.log
 	cp $(PART_RESULTS)/6_final.gds $(PART_BUILD)/final.gds
 	cp $(PART_RESULTS)/6_final.v $(PART_BUILD)/final.v
