@@ -201,8 +201,10 @@ The following points limit how the block may be used.
   therefore load the reference time before traffic starts, or correct it in
   whole rotations, which keeps the slot count.
 * ``jbs_top.lef`` gives each signal pin the gate area and diffusion area
-  that its net reaches inside the block (276 of the 304 inputs reach a
-  gate), but not the metal area of the wiring of the block on that net. A
-  chip-level antenna check on the abstract therefore judges the wires of the
-  chip against the right gates, and it leaves the side of the block to the
-  sign-off of the block, which passed.
+  that its net reaches inside the block, but not the metal area of the
+  wiring of the block on that net. A chip-level antenna check on the
+  abstract therefore judges the wires of the chip against the right gates,
+  and it leaves the side of the block to the block's own checks. Each gate
+  that an input of the block drives has an antenna diode beside it, and
+  ``make antenna-strict`` reads the block's GDS with the metal and gates of
+  its partitions and SRAMs; the chip's wire on a net is not in that GDS.

@@ -297,3 +297,125 @@ partition's whole run in ``make signoff`` (section 4 of ``release.rst``),
 with the test ``loop_freeze`` and the bench in twelve runs, gave the same
 figures with 26 of 30 and 15 of 20 mutants and SIGNOFF PASS (30 checks, the
 kit's extra DRC rules included, 0 markers).
+
+7. Antenna diodes at the SRAMs' edges (part-route-6)
+====================================================
+
+Release 1.3's GDS, read with the SRAMs' own metal and gates by the kit's
+antenna deck changed so that a diode or a driver counts only from the
+metal that joins it (``make antenna-strict``), breaks the technology LEF's
+ratio of 200 on two nets into SRAMs: ``u_ring_odd.u_sram/B_ADDR[8]``, 226
+on Metal3, and ``u_desc.u_sram/A_ADDR[1]``, 224 on Metal3. Sign-off's
+antenna check runs ``check_antennas`` on the routed wires, which reads no
+metal inside an SRAM, and its DRC deck leaves antennas aside, so both
+passed. part-route-6 is the partition with an ``sg13g2_antennanp`` beside
+each SRAM input and each gate that an SRAM output or an input port drives
+(``scripts/block_diodes.tcl``), placed in the post-CTS hook ahead of the
+timing repair and routing (commit 048d896), and a third and a fourth ECO
+round (``flow/part/eco_cap.tcl`` and ``flow/part/eco_electrical.tcl``). Its placement is that of
+release 1.3's RTL and flow at 12 threads; the clock-tree stage on was run
+at 12 threads in one clean checkout over one build folder (06:12 to 07:37,
+third round 14:58 to 15:16, fourth round from 19:12).
+
+The content stamp of the clock-tree stage was rewritten by hand once, after
+a change to the comments of ``scripts/block_diodes.tcl`` that left its
+commands as they were, so that the stage was not run again for it.
+
+====================  ==================  ==================
+Stage                 Setup (ns)          Hold (ns)
+====================  ==================  ==================
+after the clock tree  -0.08 (estimate)    --
+global routing        -0.057 (estimate)   --
+routed, sign-off RC   -0.239              -0.013
+after ECO round 1     +0.184 (estimate)   +0.042
+round 2, sign-off RC  -0.301              +0.049
+after ECO round 2     +0.051 (estimate)   +0.049
+round 3, sign-off RC  +0.003              +0.049
+round 4, sign-off RC  +0.007              +0.050
+====================  ==================  ==================
+
+The hook placed 1,170 diodes for 1,176 pins and gates (6 nets already had
+one nearby). Global routing ended without overflow; its antenna repair
+went from 12 nets to 1 and 0, and detailed routing (34 minutes) ended with
+0 markers and 0 antenna violations.
+
+The whole run of ``make signoff`` on the second round's layout failed two
+checks::
+
+    FAIL  electrical   17 of 19 items passed, 143 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst u_ring_odd.u_sram/B_DOUT[9] 65.68 fF (at most 64)
+    FAIL  mutants      1 of 2 items passed, 742 s
+            fail all: 83.333 % (at least 85), 25 of 30 caught (1 others proved equivalent, 2 set aside)
+
+Its setup slack was +0.003 ns and its hold slack +0.049 ns. The SRAM's
+read-data pin drives a flop 240 um away and the flop's diode. The ECO
+rounds' ``repair_design`` judges a net by its own estimate, which an ECO
+session lacks, so it left that pin over its limit. The mutant count fell
+short as in release 1.3's first whole run: the survivors were 3, 5, 7, 18
+and 28 of the "all" draw, and mutant 5 is the gain product's bit 3, whose
+equivalence proof has a CPU limit (``runs.rst``).
+
+The third ECO round puts an ``sg13g2_buf_4`` beside each driver pin that
+the second round's sign-off parasitics put over its limit, and a diode on
+each net across an SRAM's edge or from an input port that holds none. A
+first form used ``block_diodes``' own test of a diode within 10 um of its
+pin and placed 1,085 diodes again, since legalisation had put 1,029 of the
+hook's diodes 10 to 224 um from their pins and gates, mostly those of the
+SRAM pins, out of the 40 um halos; that database was discarded. The round
+as committed placed 1 buffer and 62 diodes (61 nets that the timing rounds'
+buffers had split from their diodes, and the new buffer's input), rerouted
+400 nets and ended with 0 markers.
+
+A whole run with ``--release`` on the third round's layout (18:04 to
+19:12, stopped there with its mutants still running) passed 25 checks,
+among them DRC, LVS, antenna, routing, slack (42 of 42), gate-level
+simulation and IR, and failed its electrical check on a pin that the third
+round's reroute had put over its slew limit::
+
+    FAIL  electrical   17 of 19 items passed, 2380 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_desc.u_sram/A_DIN[20] 0.6353 ns (at most 0.5952)
+
+The fourth round (``eco_electrical.tcl``) repeats the third on the third
+round's own parasitics and repairs slew as well: a load pin over its limit
+gets a buffer beside it that drives that pin alone. It placed one
+``sg13g2_buf_4`` beside ``u_desc.u_sram/A_DIN[20]`` and a diode on the new
+net, and rerouted 335 nets.
+
+The strict antenna check on part-route-6's GDS and on release 1.3's
+partition, built again from the same placement with commit 906684e's flow
+at 12 threads in a second checkout (15:00 to 16:18), is in section 8.
+
+8. Strict antenna check of the partition
+========================================
+
+``make antenna-strict-part`` reads ``build/jbs_part/final.gds`` with the
+SRAMs' GDS through the kit's antenna deck, changed at run time so that a
+diode or a driver counts for a metal layer only when the metal up to that
+layer joins it to the gate (``flow/signoff.mk``). ``make
+antenna-strict-bad`` passed: the deck reports a gate with 200 um of Metal3
+and no diode (10 markers, ratio 415.1) and passes the same gate with a
+diode. The following table gives both partitions, each read at 2 threads;
+the markers are in ``runs/antenna/``. part-route-6 was read after its third
+and after its fourth ECO round, with the same 12 markers.
+
+=============================  ===========  =========================================
+GDS                            Markers      Gates over 200
+=============================  ===========  =========================================
+release 1.3's flow, built      20           two, under ``u_ring_odd.u_sram``'s pins
+again (section 7)                           at x = 1,343.7 um (225.2 from Metal3 up)
+                                            and ``u_desc.u_sram``'s at x = 873.95 um
+                                            (222.4 from Metal3 up)
+part-route-6                   12           one, under ``u_ring_odd.u_sram``'s pins
+                                            at x = 1,399.8 um (211.2 from Metal2 up)
+=============================  ===========  =========================================
+
+The first row is the failing case of the check on the layout that it
+was written for: the two gates are those of the nets ``B_ADDR[8]`` and
+``A_ADDR[1]`` found by the same deck on release 1.3's GDS (226 and 224 on
+Metal3), built again here from the same placement. part-route-6 mends those
+two nets and leaves one gate at 211.2, against the limit of 200. The SRAM
+input whose pin lies nearest it is ``A_ADDR[6]`` (net ``net10696``), whose
+diode sits 45 um from the pin, out of the halo, and whose driver, an
+``sg13g2_buf_4`` that the repair in placement inserted, lies 400 um from the pin;
+the net was not traced further. This gate is a miss of part-route-6:
+``make antenna-strict-part`` fails on it, and ``make signoff`` with it.

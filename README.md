@@ -14,33 +14,52 @@ partitions into four output ports through a masked, saturating crossbar.
 
 ## Status
 
-Release 1.3 (commit a1f229b) is the partition part-route-5 of release 1.2 and the top
-top-route-12, laid out again from placement. In the flow, the top's port
-delays count from the mean clock arrival over the registers of both levels
-as well as over the top's own, whichever is tighter for hold
-(`flow/top/port_reference.tcl`), so that the top's repair judges its ports
-against the timing of the flat block. The clock ECO stage
-(`flow/top/eco_clock.tcl`) runs on the routed database ahead of the timing
-rounds. The RTL and the testbench are those of release 1.2, which mends
-five faults of the RTL. Releases 1.1 and 1.2 were not signed off.
+Release 1.3 (commit a1f229b, partition part-route-5, top top-route-12) is
+the last signed-off release. Its GDS breaks the technology LEF's antenna
+ratio of 200 on three nets across the edges of hardened blocks: 226 and 224
+on Metal3 at two SRAM inputs of the partition, and 259 on Metal3 at the
+partition input `u_part0/ing_data[5]` of the top. Sign-off's antenna check
+runs `check_antennas` on the routed wires and reads no metal or gate inside
+an SRAM or a partition, and its DRC deck leaves antennas aside, so both
+passed. The own check `make antenna-strict` reads each level's GDS with its
+blocks' GDS through the kit's antenna deck, changed so that a diode or a
+driver counts only from the metal that joins it; `make signoff` runs it,
+and `signoff/pending` holds its 'tool:' row.
 
-`make signoff` at commit 4b5e445 ran to its end with exit code 0 over the
-build folder in which the layout was made (every stage at 12 threads; it
-redid no layout stage). Both whole sign-off runs gave SIGNOFF PASS
-(partition 30 checks, top 31), the own checks passed, flat timing met
-setup and hold at every corner, and the read-back of the hand-off views
-passed all 11 parts. Both release runs (`signoff run --release`) gave
-SIGNOFF PASS, so release 1.3 is signed off; `runs/release.rst`, section 5,
-records every run of the release. The new layout uses every ECO stage of the flow, so no
-ECO script or patch was retired.
+The flow of this commit puts an `sg13g2_antennanp` beside each input of a
+hardened block and beside each gate that a block output or an input port
+drives (`scripts/block_diodes.tcl`), after the clock tree at both levels,
+and adds two ECO rounds at the partition for capacitance and slew
+(`flow/part/eco_cap.tcl`, `flow/part/eco_electrical.tcl`). Its layouts are
+part-route-6 and top-route-13 (`runs/part_route.rst`, sections 7 and 8,
+and `runs/top_route.rst`, section 25). They are not signed off:
+
+* The partition's whole run with `--release` on part-route-6 (stopped
+  after 14 checks) failed its electrical check: `u_desc.u_sram/A_DIN[17]`
+  reaches a slew of 0.6644 ns against 0.5952 ns at the slow corner. Each
+  ECO round's reroute has put another input of that SRAM over the limit
+  (`A_DIN[20]` after the third round), so the fourth round mends only the
+  pins that are over it when it runs. Its slack check passed, 42 of 42.
+* `make antenna-strict-part` fails on one gate of part-route-6 under an
+  input of `u_ring_odd.u_sram` near `A_ADDR[6]`: 211.2 from Metal2 up,
+  against 200. Release 1.3's partition, built again from its placement,
+  gives 225.2 and 222.4 on the two nets reported against it.
+* top-route-13 was laid out on the partition's views of the third ECO
+  round; those of the fourth differ by at most 4.3 ps, but its content
+  stamps name the fourth's, so `make top-final` would place the top again.
+  Its timing rounds had not ended when this record was written, and the
+  strict check was not run on it.
+
+`make signoff` and the release runs were not run on these layouts.
 
 ## Targets and results
 
 The following table gives each target of the specification and the figure
 measured in the run that the last column names. Every figure is from
 release 1.3's layout (part-route-5 and top-route-12) and the whole runs of
-`make signoff` at commit 4b5e445, unless the row says otherwise. Runs are
-listed in `runs/runs.rst`.
+`make signoff` at commit 4b5e445, unless the row says otherwise; the new
+layouts have no whole run that ended (Status). Runs are listed in
+`runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
@@ -55,8 +74,8 @@ listed in `runs/runs.rst`.
 | Reference-time latency | at most 4, equal | 2, spread 0, on the RTL and the routed flat netlist | `make gl-latency` on top-route-12 |
 | Outline | about 1.6:1, 52% start | die 3,558.24 x 2,229.04 um (1.60:1), partition 1,719.36 x 884.52 um | fixed at RTL freeze, held by the lock |
 | Static IR drop | at most 3% per rail, 1.5% per level | partition 0.11%; top 0.51% | part-route-5, top-route-12 |
-| DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS clean, 0 antenna violations at both levels | part-route-5, top-route-12 |
-| Capacitance, slew, fanout | each pin's limit | met at every corner of both levels | part-route-5, top-route-12 |
+| DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS clean and 0 violations of sign-off's antenna check at both levels; `make antenna-strict`: release 1.3's partition, built again, 2 gates over the ratio of 200 (225.2, 222.4), part-route-6 1 gate (211.2) | part-route-5, top-route-12; strict check `runs/part_route.rst`, section 8 |
+| Capacitance, slew, fanout | each pin's limit | met at every corner of both levels; part-route-6: one SRAM input at 0.6644 ns of slew against 0.5952 ns | part-route-5, top-route-12; part-route-6 |
 | Size | plan 16,000 cells a partition, 14,000 top | 35,574 and 28,268 placed cells | part-route-5, top-route-12 |
 | Power, sustained workload | none | partition 53.3 mW; block 254.2 mW, each partition copy at its own run's figure | part-route-5, top-route-12 |
 | Coverage | 90% of lines and branches | partition 98.6% and 97.7%, top 99.0% and 98.3% | whole runs |
@@ -73,7 +92,18 @@ their ECO rounds, the partition's timing views from per-corner extraction,
 flat timing and the read-back of the hand-off views on release 1.3, and
 release 1.0.
 
-Open, as `runs/release.rst`, section 5.3, lists them:
+Open:
+
+* The antenna ratio across the edges of hardened blocks: the strict check
+  fails on release 1.3's partition (two gates, 225.2 and 222.4) and on
+  part-route-6 (one gate, 211.2), and was not run on top-route-13 or on
+  release 1.3's top, on which 259 on Metal3 at `u_part0/ing_data[5]` was
+  measured outside the project's runs. Sign-off's own antenna check does
+  not see these (`signoff/pending`).
+* part-route-6's slew at `u_desc.u_sram/A_DIN[17]` (Status), and a
+  whole run, `make signoff` and the release runs on both new layouts.
+
+Open from release 1.3, as `runs/release.rst`, section 5.3, lists them:
 
 * After routing and the clock ECO stage, 28 of 73 gated branches lie more
   than 0.15 ns from their unit's free registers (`make clock-branches
@@ -109,17 +139,19 @@ first run. The main targets are given in the following table.
 | `bash .ci/run` | the test command: installs what it needs and runs `make ci` |
 | `make ci` | the model self-test; sign-off checks lock, design, bench, coverage and mutants at both levels; both levels through placement with the floorplan checks and `signoff run --early` |
 | `make signoff` | from a clean checkout: both levels to GDS, both whole sign-off runs, the own checks, the hand-off views, flat timing and the read-back of the views, every stage at 12 threads (`SIGNOFF_CORES` in `flow/signoff.mk`), whatever `NUM_CORES` says |
-| `make part-final`, `make part-abstract` | the partition to GDS with its ECO rounds, and its LEF and timing views |
+| `make part-final`, `make part-abstract` | the partition to GDS with its four ECO rounds, and its LEF and timing views |
 | `make top-final` | the top to GDS on the partition's views |
 | `make handoff`, `make handoff-check` | the views for chip integration in `build/handoff`, and their read-back by OpenROAD, OpenSTA and KLayout |
 | `make flows-check`, `make refload-check` | lint and the bench runs at `FLOWS` = 6, 8 and 10, the second with the five `REF_TIME` load runs |
 | `make flat-timing`, `gl-latency`, `gl-reset`, `scan-flush`, `scan-capture`, `tm2-check`, `sram-clock-check` | the own checks on the routed layout |
 | `make bus-report` | slack, repeater chains and layers of the long buses against the bus plan, on the final top or on `BUS_STAGE` (bus plan, sections 2.7 and 3) |
 | `make clock-branches STAGE=...` | the registers behind each clock gate against their unit's free registers, after the clock tree or routing |
+| `make antenna-strict` | the kit's antenna deck, changed so that a diode or a driver counts only from the metal that joins it, on each level's final GDS with its blocks' GDS; fails on any gate over the ratio (`flow/signoff.mk`) |
 | `make drc-extra` | the kit's extra DRC rules on the final top, once for each release (`signoff/jbs_top_extra.toml`) |
 | `make model` | protocol model check with rumur (outside CI) |
 
 Each own check has a target that feeds it a deliberately bad input and
 passes only if the check fails (`flat-timing-bad`, `gl-reset-bad`,
 `scan-flush-bad`, `scan-capture-bad`, `tm2-check-bad`, `top-check-bad`,
-`handoff-check-bad`, `bus-report-bad`, `clock-branches-bad`).
+`handoff-check-bad`, `bus-report-bad`, `clock-branches-bad`,
+`antenna-strict-bad`).
