@@ -4,14 +4,14 @@
 
 # The fourth ECO round. It runs on the third round's database (ECO_IN) with
 # the parasitics that sign-off extracted from it, as eco_cap.tcl runs on
-# the second's, and repairs slew as well, since the third round's reroute
-# put an SRAM input over its slew limit. repair_design in eco.tcl judges a net
+# the second's, and repairs slew as well. repair_design in eco.tcl judges a net
 # that it buffers by its own estimate, which the ECO session does not have,
 # so a driver whose routed net is over the capacitance limit of its
 # Liberty view, or a pin over its slew limit, can stay over it. Each such
 # driver gets a buffer beside its pin that takes all of its loads, and each
 # load pin over its slew limit on another net gets a buffer beside it that
-# drives that pin alone. A net across the edge of an SRAM or from
+# drives that pin alone, as does each SRAM input within 15% of its slew
+# limit. A net across the edge of an SRAM or from
 # an input port that holds no diode, because this round's buffers or the
 # timing rounds' split it from its diode, gets one beside each of its pins
 # and gates (scripts/block_diodes.tcl). The steps after the
@@ -112,6 +112,33 @@ foreach name [concat [violators -max_capacitance] [violators -max_slew]] {
     lappend drivers $name
   } else {
     lappend loads $name
+  }
+}
+# An SRAM input within 15% of its slew limit gets a buffer as well, since
+# the reroute of the nets that a round touches can move such an input over
+# it. The limit is the SRAM views' max_transition on their inputs.
+set block_slew_limit    0.5952
+set block_slew_fraction 0.85
+set near 0
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} {
+      continue
+    }
+    set name "[string map {\\ {}} [$inst getName]]/[[$iterm getMTerm] getName]"
+    set pin [sta::find_pin $name]
+    if {$pin eq ""} {
+      error "eco_electrical: no pin $name"
+    }
+    set slew [get_property $pin slew_max]
+    if {$slew > $block_slew_fraction * $block_slew_limit && $name ni $loads} {
+      lappend loads $name
+      incr near
+      puts [format "eco_electrical: %s at %.4f ns, within 15%% of its limit" $name $slew]
+    }
   }
 }
 set drivers [lsort -unique $drivers]
