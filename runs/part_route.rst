@@ -377,9 +377,49 @@ round's reroute had put over its slew limit::
 
 The fourth round (``eco_electrical.tcl``) repeats the third on the third
 round's own parasitics and repairs slew as well: a load pin over its limit
-gets a buffer beside it that drives that pin alone. It placed one
-``sg13g2_buf_4`` beside ``u_desc.u_sram/A_DIN[20]`` and a diode on the new
-net, and rerouted 335 nets.
+gets a buffer beside it that drives that pin alone. Its first form placed
+one ``sg13g2_buf_4`` beside ``u_desc.u_sram/A_DIN[20]`` and a diode on the
+new net, and rerouted 335 nets (19:12 to 19:28). The whole run with
+``--release`` on that layout (19:33 to 19:54, stopped there) failed its
+electrical check on another input of the same SRAM::
+
+    FAIL  electrical   17 of 19 items passed, 1075 s
+            fail slew/func/slow_1p08V_125C: 1 pins over; worst u_desc.u_sram/A_DIN[17] 0.6644 ns (at most 0.5952)
+
+The round as committed (commit 046a160) also buffers each SRAM input whose
+slew on the round's input parasitics is over 85% of the views'
+``max_transition`` of 0.5952 ns. On the third round's database only
+``A_DIN[17]`` was, at 0.5709 ns, so the round buffered ``A_DIN[17]`` and
+``A_DIN[20]``, placed 2 diodes, rerouted 337 nets and ended with 0 markers
+(19:56 to 20:13). This is part-route-6.
+
+Its whole run with ``--release`` (``signoff run signoff/jbs_part.toml
+--release -j 3`` at commit 046a160, 20:13 to 20:55) ended::
+
+    SIGNOFF PASS jbs_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+The following table compares its figures with part-route-5's.
+
+===============================  ==============  ==============
+Figure                           part-route-5    part-route-6
+===============================  ==============  ==============
+Setup slack, slow corner         +0.163 ns       +0.007 ns
+Hold slack, fast corner          +0.047 ns       +0.050 ns
+Cell area                        595,495 um2     602,345 um2
+Synthesized cells                26,374          26,374
+Wire length                      1,781,186 um    1,805,066 um
+IR drop, worst rail              0.11%           0.11%
+Power, sustained workload        53.3 mW         53.4 mW
+Mutants, all and control         26 of 30,       26 of 30,
+                                 14 of 20        15 of 20
+Coverage, lines and branches     98.6%, 97.7%    98.6%, 97.7%
+DRC markers                      0               0
+===============================  ==============  ==============
+
+The setup slack fell by 0.156 ns. Its worst paths were not analysed; the
+clock tree, the timing rounds and the routes all differ from
+part-route-5's, and the diodes add load to the SRAM pins and the gates
+behind the input ports.
 
 The strict antenna check on part-route-6's GDS and on release 1.3's
 partition, built again from the same placement with commit 906684e's flow
@@ -395,8 +435,9 @@ layer joins it to the gate (``flow/signoff.mk``). ``make
 antenna-strict-bad`` passed: the deck reports a gate with 200 um of Metal3
 and no diode (10 markers, ratio 415.1) and passes the same gate with a
 diode. The following table gives both partitions, each read at 2 threads;
-the markers are in ``runs/antenna/``. part-route-6 was read after its third
-and after its fourth ECO round, with the same 12 markers.
+the markers are in ``runs/antenna/``. part-route-6 was read after its
+third round, after the first form of its fourth and after the fourth as
+committed, with the same 12 markers each time.
 
 =============================  ===========  =========================================
 GDS                            Markers      Gates over 200

@@ -49,7 +49,7 @@ top-route-10   jbs_top     ECO, GDS  +0.133     0.000      +0.045    0          
 part-route-5   jbs_part    ECO, GDS  +0.163     0.000      +0.047    0           0/0    595,495       ``part_route.rst``
 top-route-11   jbs_top     ECO, GDS  +0.155     0.000      +0.007    0           0/0    494,720       ``top_route.rst``
 top-route-12   jbs_top     ECO, GDS  +0.142     0.000      +0.051    0           0/0    497,051       ``top_route.rst``
-part-route-6   jbs_part    ECO, GDS  +0.007     0.000      +0.050    0           0/--   --            ``part_route.rst``
+part-route-6   jbs_part    ECO, GDS  +0.007     0.000      +0.050    0           0/0    602,345       ``part_route.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
 
 part-route-3 and top-grt-5 run the RTL of commit a3d8726, which changes the
@@ -121,12 +121,10 @@ SRAM input and beside each gate that an SRAM output or an input port
 drives, placed after the clock tree, and two more ECO rounds for
 capacitance and slew (``part_route.rst``, sections 7 and 8). It was built
 from release 1.3's placement at 12 threads in one clean checkout moved
-forward from commit 048d896 to commit 7221eb4. Its slack is sign-off's
-extraction of the third round's database, the input of the fourth round,
-which changed one buffer, one diode and 335 routes; the router ended the
-fourth round with 0 markers. The whole run on the fourth round's layout
-was stopped after its electrical check failed, so its DRC deck and area
-were not read.
+forward from commit 048d896 to commit 046a160. Its figures are sign-off's
+whole run with ``--release`` at commit 046a160 (``signoff run
+signoff/jbs_part.toml --release -j 3``, 20:13 to 20:55), which ended
+SIGNOFF PASS.
 
 part-place-1 ran the RTL of commit f2bfff2 at ``FLOWS`` = 8, part-place-2 the
 RTL of commit 4ef370b (clock gates open during reset). top-place-1 and

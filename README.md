@@ -32,39 +32,38 @@ drives (`scripts/block_diodes.tcl`), after the clock tree at both levels,
 and adds two ECO rounds at the partition for capacitance and slew
 (`flow/part/eco_cap.tcl`, `flow/part/eco_electrical.tcl`). Its layouts are
 part-route-6 and top-route-13 (`runs/part_route.rst`, sections 7 and 8,
-and `runs/top_route.rst`, section 25). They are not signed off:
+and `runs/top_route.rst`, section 25):
 
-* The partition's whole run with `--release` on part-route-6 (stopped
-  after 14 checks) failed its electrical check: `u_desc.u_sram/A_DIN[17]`
-  reaches a slew of 0.6644 ns against 0.5952 ns at the slow corner. Each
-  ECO round's reroute has put another input of that SRAM over the limit
-  (`A_DIN[20]` after the third round), so the fourth round mends only the
-  pins that are over it when it runs. Its slack check passed, 42 of 42.
-* `make antenna-strict-part` fails on one gate of part-route-6 under an
-  input of `u_ring_odd.u_sram` near `A_ADDR[6]`: 211.2 from Metal2 up,
-  against 200. Release 1.3's partition, built again from its placement,
-  gives 225.2 and 222.4 on the two nets reported against it.
-* top-route-13 was laid out on the partition's views of the third ECO
-  round; those of the fourth differ by at most 4.3 ps, but its content
-  stamps name the fourth's, so `make top-final` would place the top again.
-  Its timing rounds had not ended when this record was written, and the
-  strict check was not run on it.
+* part-route-6's whole run with `--release` at commit 046a160 ended
+  SIGNOFF PASS (30 checks; setup +0.007 ns, hold +0.050 ns).
+  `make antenna-strict-part` fails on it, on one gate under an input of
+  `u_ring_odd.u_sram` near `A_ADDR[6]`: 211.2 from Metal2 up, against 200.
+  Release 1.3's partition, built again from its placement, gives 225.2 and
+  222.4 on the two nets reported against it.
+* top-route-13 was placed, given its clock tree and routed on the
+  partition's views of its third ECO round, and its ECO stages ran while
+  the fourth round's views were written. The views of part-route-6 differ
+  from the third round's by at most 5.0 ps at the slow corner. Its GDS
+  holds part-route-6. Its content stamps name older views, so `make
+  top-final` would lay the top out again. Its whole run and the strict
+  check on its GDS had not ended at this commit.
 
-`make signoff` and the release runs were not run on these layouts.
+`make signoff` was not run on these layouts, and neither was the top's
+release run, so this commit is not a release.
 
 ## Targets and results
 
 The following table gives each target of the specification and the figure
-measured in the run that the last column names. Every figure is from
-release 1.3's layout (part-route-5 and top-route-12) and the whole runs of
-`make signoff` at commit 4b5e445, unless the row says otherwise; the new
-layouts have no whole run that ended (Status). Runs are listed in
-`runs/runs.rst`.
+measured in the run that the last column names. A figure of a row that
+names part-route-6 is from its whole run with `--release` at commit
+046a160; the others are from release 1.3's layout (part-route-5 and
+top-route-12) and the whole runs of `make signoff` at commit 4b5e445.
+Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
-| Core clock, partition | 8.70 ns, slow corner, OCV 5% | setup +0.163 ns, routed, extracted | part-route-5, whole sign-off run |
-| Hold, partition | every corner | +0.047 ns at the fast corner | part-route-5 |
+| Core clock, partition | 8.70 ns, slow corner, OCV 5% | setup +0.007 ns, routed, extracted | part-route-6, whole run with `--release` |
+| Hold, partition | every corner | +0.050 ns at the fast corner | part-route-6 |
 | Core clock and hold, top | 8.70 ns, every corner | setup +0.142 ns, hold +0.051 ns | top-route-12, whole sign-off run |
 | Flat timing, both levels | setup and hold met, extracted | setup +0.163 ns; hold +0.145 ns at the slow corner, +0.106 ns at the typical one, +0.051 ns at the fast one; paths into the partitions at least +0.261 ns | `make flat-timing` on top-route-12 |
 | Ingress, sustained | at least 115 Msps a port | 115.4 Msps | bench `+test=workload`, `make flows-check` |
@@ -73,13 +72,13 @@ layouts have no whole run that ended (Status). Runs are listed in
 | Playout latency | at most 12 cycles | 10, on the RTL and the routed flat netlist | `make gl-latency` on top-route-12 |
 | Reference-time latency | at most 4, equal | 2, spread 0, on the RTL and the routed flat netlist | `make gl-latency` on top-route-12 |
 | Outline | about 1.6:1, 52% start | die 3,558.24 x 2,229.04 um (1.60:1), partition 1,719.36 x 884.52 um | fixed at RTL freeze, held by the lock |
-| Static IR drop | at most 3% per rail, 1.5% per level | partition 0.11%; top 0.51% | part-route-5, top-route-12 |
-| DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS clean and 0 violations of sign-off's antenna check at both levels; `make antenna-strict`: release 1.3's partition, built again, 2 gates over the ratio of 200 (225.2, 222.4), part-route-6 1 gate (211.2) | part-route-5, top-route-12; strict check `runs/part_route.rst`, section 8 |
-| Capacitance, slew, fanout | each pin's limit | met at every corner of both levels; part-route-6: one SRAM input at 0.6644 ns of slew against 0.5952 ns | part-route-5, top-route-12; part-route-6 |
+| Static IR drop | at most 3% per rail, 1.5% per level | partition 0.11%; top 0.51% | part-route-6, top-route-12 |
+| DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS clean and 0 violations of sign-off's antenna check at both levels; `make antenna-strict`: part-route-6 1 gate over the ratio of 200 (211.2), release 1.3's partition, built again, 2 gates (225.2, 222.4) | part-route-6, top-route-12; strict check `runs/part_route.rst`, section 8 |
+| Capacitance, slew, fanout | each pin's limit | met at every corner of both levels | part-route-6, top-route-12 |
 | Size | plan 16,000 cells a partition, 14,000 top | 35,574 and 28,268 placed cells | part-route-5, top-route-12 |
-| Power, sustained workload | none | partition 53.3 mW; block 254.2 mW, each partition copy at its own run's figure | part-route-5, top-route-12 |
-| Coverage | 90% of lines and branches | partition 98.6% and 97.7%, top 99.0% and 98.3% | whole runs |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 27 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | whole runs |
+| Power, sustained workload | none | partition 53.4 mW (part-route-6); block 254.2 mW, each partition copy at part-route-5's figure | part-route-6, top-route-12 |
+| Coverage | 90% of lines and branches | partition 98.6% and 97.7%, top 99.0% and 98.3% | whole runs of part-route-6 and top-route-12 |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | whole runs of part-route-6 and top-route-12 |
 | REF_TIME loads, reset rules | interface specification, 5.1 and 8.1 | 15 of 15 load runs and 54 of 54 listed runs pass at `FLOWS` = 6, 8 and 10 | `make refload-check`, `make flows-check` |
 
 ## Closed and open
@@ -100,8 +99,8 @@ Open:
   release 1.3's top, on which 259 on Metal3 at `u_part0/ing_data[5]` was
   measured outside the project's runs. Sign-off's own antenna check does
   not see these (`signoff/pending`).
-* part-route-6's slew at `u_desc.u_sram/A_DIN[17]` (Status), and a
-  whole run, `make signoff` and the release runs on both new layouts.
+* `make signoff` on the new layouts, a top laid out on part-route-6's
+  own views, and the top's release run.
 
 Open from release 1.3, as `runs/release.rst`, section 5.3, lists them:
 
