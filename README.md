@@ -45,8 +45,11 @@ and `runs/top_route.rst`, section 25):
   the fourth round's views were written. The views of part-route-6 differ
   from the third round's by at most 5.0 ps at the slow corner. Its GDS
   holds part-route-6. Its content stamps name older views, so `make
-  top-final` would lay the top out again. Its whole run and the strict
-  check on its GDS had not ended at this commit.
+  top-final` would lay the top out again. `make antenna-strict-top` on
+  its GDS finds no gate over the limit at a partition pin; it fails on
+  part-route-6's gate (211.2) and on two top-level gates at the ends of
+  bus-plan repeater chains, at 200.1 and 200.5. Its whole run had not
+  ended at this commit.
 
 `make signoff` was not run on these layouts, and neither was the top's
 release run, so this commit is not a release.
@@ -73,7 +76,7 @@ Runs are listed in `runs/runs.rst`.
 | Reference-time latency | at most 4, equal | 2, spread 0, on the RTL and the routed flat netlist | `make gl-latency` on top-route-12 |
 | Outline | about 1.6:1, 52% start | die 3,558.24 x 2,229.04 um (1.60:1), partition 1,719.36 x 884.52 um | fixed at RTL freeze, held by the lock |
 | Static IR drop | at most 3% per rail, 1.5% per level | partition 0.11%; top 0.51% | part-route-6, top-route-12 |
-| DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS clean and 0 violations of sign-off's antenna check at both levels; `make antenna-strict`: part-route-6 1 gate over the ratio of 200 (211.2), release 1.3's partition, built again, 2 gates (225.2, 222.4) | part-route-6, top-route-12; strict check `runs/part_route.rst`, section 8 |
+| DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS clean and 0 violations of sign-off's antenna check at both levels; `make antenna-strict`: part-route-6 1 gate over the ratio of 200 (211.2), top-route-13 2 more (200.1, 200.5), release 1.3's partition, built again, 2 gates (225.2, 222.4) | part-route-6, top-route-12; strict check `runs/part_route.rst`, section 8, and `runs/top_route.rst`, section 25 |
 | Capacitance, slew, fanout | each pin's limit | met at every corner of both levels | part-route-6, top-route-12 |
 | Size | plan 16,000 cells a partition, 14,000 top | 35,574 and 28,268 placed cells | part-route-5, top-route-12 |
 | Power, sustained workload | none | partition 53.4 mW (part-route-6); block 254.2 mW, each partition copy at part-route-5's figure | part-route-6, top-route-12 |
@@ -93,12 +96,14 @@ release 1.0.
 
 Open:
 
-* The antenna ratio across the edges of hardened blocks: the strict check
-  fails on release 1.3's partition (two gates, 225.2 and 222.4) and on
-  part-route-6 (one gate, 211.2), and was not run on top-route-13 or on
-  release 1.3's top, on which 259 on Metal3 at `u_part0/ing_data[5]` was
-  measured outside the project's runs. Sign-off's own antenna check does
-  not see these (`signoff/pending`).
+* The antenna ratio by the strict check, against 200: part-route-6 has
+  one gate at 211.2 under `u_ring_odd.u_sram` (near `A_ADDR[6]`), and
+  top-route-13 two gates on repeater-chain nets at 200.1 and 200.5
+  (`runs/top_route.rst`, section 25); `make antenna-strict` fails on them.
+  Release 1.3's partition, built again, has two gates (225.2, 222.4); its
+  top was not built again, and 259 on Metal3 at `u_part0/ing_data[5]` was
+  measured on it outside the project's runs. Sign-off's own antenna check
+  does not see these (`signoff/pending`).
 * `make signoff` on the new layouts, a top laid out on part-route-6's
   own views, and the top's release run.
 
