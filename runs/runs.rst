@@ -50,6 +50,7 @@ part-route-5   jbs_part    ECO, GDS  +0.163     0.000      +0.047    0          
 top-route-11   jbs_top     ECO, GDS  +0.155     0.000      +0.007    0           0/0    494,720       ``top_route.rst``
 top-route-12   jbs_top     ECO, GDS  +0.142     0.000      +0.051    0           0/0    497,051       ``top_route.rst``
 part-route-6   jbs_part    ECO, GDS  +0.007     0.000      +0.050    0           0/0    602,345       ``part_route.rst``
+top-route-13   jbs_top     ECO, GDS  +0.153     0.000      +0.052    0           0/0    502,649       ``top_route.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
 
 part-route-3 and top-grt-5 run the RTL of commit a3d8726, which changes the
@@ -125,6 +126,15 @@ forward from commit 048d896 to commit 046a160. Its figures are sign-off's
 whole run with ``--release`` at commit 046a160 (``signoff run
 signoff/jbs_part.toml --release -j 3``, 20:13 to 20:55), which ended
 SIGNOFF PASS.
+
+top-route-13 is release 1.3's top with antenna diodes beside the
+partitions' pins and behind the input ports, laid out from placement at
+12 threads in the same build folder on part-route-6's views of its third
+ECO round, with the clock-tree hook of commit 6300879; its GDS holds
+part-route-6 as committed (``top_route.rst``, section 25). Its figures are
+sign-off's whole run (``signoff run signoff/jbs_top.toml -j 8`` on the tree
+of commit 046a160, 20:55 to 21:21), which ended SIGNOFF PASS with its
+levels check on part-route-6's release run.
 
 part-place-1 ran the RTL of commit f2bfff2 at ``FLOWS`` = 8, part-place-2 the
 RTL of commit 4ef370b (clock gates open during reset). top-place-1 and

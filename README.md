@@ -48,26 +48,31 @@ and `runs/top_route.rst`, section 25):
   top-final` would lay the top out again. `make antenna-strict-top` on
   its GDS finds no gate over the limit at a partition pin; it fails on
   part-route-6's gate (211.2) and on two top-level gates at the ends of
-  bus-plan repeater chains, at 200.1 and 200.5. Its whole run had not
-  ended at this commit.
+  bus-plan repeater chains, at 200.1 and 200.5. Its whole run
+  (`signoff run signoff/jbs_top.toml -j 8`, on the tree of commit 046a160
+  with this record not yet committed) ended SIGNOFF PASS (31 checks; setup
+  +0.153 ns, hold +0.052 ns), its levels check reading part-route-6's
+  release run.
 
-`make signoff` was not run on these layouts, and neither was the top's
-release run, so this commit is not a release.
+`make signoff` was not run on these layouts, nor were the top's release
+run, flat timing, the hand-off views and the other own checks, so this
+commit is not a release.
 
 ## Targets and results
 
 The following table gives each target of the specification and the figure
 measured in the run that the last column names. A figure of a row that
 names part-route-6 is from its whole run with `--release` at commit
-046a160; the others are from release 1.3's layout (part-route-5 and
-top-route-12) and the whole runs of `make signoff` at commit 4b5e445.
+046a160, one that names top-route-13 from that top's whole run (Status);
+the others are from release 1.3's layout (part-route-5 and top-route-12)
+and the whole runs of `make signoff` at commit 4b5e445.
 Runs are listed in `runs/runs.rst`.
 
 | Target | Specification | Measured | Run |
 |---|---|---|---|
 | Core clock, partition | 8.70 ns, slow corner, OCV 5% | setup +0.007 ns, routed, extracted | part-route-6, whole run with `--release` |
 | Hold, partition | every corner | +0.050 ns at the fast corner | part-route-6 |
-| Core clock and hold, top | 8.70 ns, every corner | setup +0.142 ns, hold +0.051 ns | top-route-12, whole sign-off run |
+| Core clock and hold, top | 8.70 ns, every corner | setup +0.153 ns, hold +0.052 ns | top-route-13, whole sign-off run |
 | Flat timing, both levels | setup and hold met, extracted | setup +0.163 ns; hold +0.145 ns at the slow corner, +0.106 ns at the typical one, +0.051 ns at the fast one; paths into the partitions at least +0.261 ns | `make flat-timing` on top-route-12 |
 | Ingress, sustained | at least 115 Msps a port | 115.4 Msps | bench `+test=workload`, `make flows-check` |
 | Ingress, burst | at least 230 Msps | 230.0 Msps | bench `+test=burst` |
@@ -75,13 +80,13 @@ Runs are listed in `runs/runs.rst`.
 | Playout latency | at most 12 cycles | 10, on the RTL and the routed flat netlist | `make gl-latency` on top-route-12 |
 | Reference-time latency | at most 4, equal | 2, spread 0, on the RTL and the routed flat netlist | `make gl-latency` on top-route-12 |
 | Outline | about 1.6:1, 52% start | die 3,558.24 x 2,229.04 um (1.60:1), partition 1,719.36 x 884.52 um | fixed at RTL freeze, held by the lock |
-| Static IR drop | at most 3% per rail, 1.5% per level | partition 0.11%; top 0.51% | part-route-6, top-route-12 |
-| DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS clean and 0 violations of sign-off's antenna check at both levels; `make antenna-strict`: part-route-6 1 gate over the ratio of 200 (211.2), top-route-13 2 more (200.1, 200.5), release 1.3's partition, built again, 2 gates (225.2, 222.4) | part-route-6, top-route-12; strict check `runs/part_route.rst`, section 8, and `runs/top_route.rst`, section 25 |
-| Capacitance, slew, fanout | each pin's limit | met at every corner of both levels | part-route-6, top-route-12 |
+| Static IR drop | at most 3% per rail, 1.5% per level | partition 0.11%; top 0.51% | part-route-6, top-route-13 |
+| DRC, LVS, antennas | clean, no waiver | 0 DRC markers, LVS clean and 0 violations of sign-off's antenna check at both levels; `make antenna-strict`: part-route-6 1 gate over the ratio of 200 (211.2), top-route-13 2 more (200.1, 200.5), release 1.3's partition, built again, 2 gates (225.2, 222.4) | part-route-6, top-route-13; strict check `runs/part_route.rst`, section 8, and `runs/top_route.rst`, section 25 |
+| Capacitance, slew, fanout | each pin's limit | met at every corner of both levels | part-route-6, top-route-13 |
 | Size | plan 16,000 cells a partition, 14,000 top | 35,574 and 28,268 placed cells | part-route-5, top-route-12 |
-| Power, sustained workload | none | partition 53.4 mW (part-route-6); block 254.2 mW, each partition copy at part-route-5's figure | part-route-6, top-route-12 |
-| Coverage | 90% of lines and branches | partition 98.6% and 97.7%, top 99.0% and 98.3% | whole runs of part-route-6 and top-route-12 |
-| Mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | whole runs of part-route-6 and top-route-12 |
+| Power, sustained workload | none | partition 53.4 mW; block 254.4 mW, each partition copy at its own run's figure | part-route-6, top-route-13 |
+| Coverage | 90% of lines and branches | partition 98.6% and 97.7%, top 99.0% and 98.3% | whole runs of part-route-6 and top-route-13 |
+| Mutants | 26 of 30, and 14 of 20 in control | partition 26 of 30 and 15 of 20, top 28 of 30 and 20 of 20 | whole runs of part-route-6 and top-route-13 |
 | REF_TIME loads, reset rules | interface specification, 5.1 and 8.1 | 15 of 15 load runs and 54 of 54 listed runs pass at `FLOWS` = 6, 8 and 10 | `make refload-check`, `make flows-check` |
 
 ## Closed and open
@@ -104,8 +109,9 @@ Open:
   top was not built again, and 259 on Metal3 at `u_part0/ing_data[5]` was
   measured on it outside the project's runs. Sign-off's own antenna check
   does not see these (`signoff/pending`).
-* `make signoff` on the new layouts, a top laid out on part-route-6's
-  own views, and the top's release run.
+* `make signoff` on the new layouts (flat timing, the hand-off views and
+  their read-back, and the other own checks), a top laid out on
+  part-route-6's own views, and the top's release run.
 
 Open from release 1.3, as `runs/release.rst`, section 5.3, lists them:
 
