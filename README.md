@@ -10,7 +10,7 @@ with a sine-window crossfade. The top level `jbs_top` parses and checks the
 packets, decodes configuration, broadcasts the reference time and sums the
 partitions into four output ports through a masked, saturating crossbar.
 
-![Routed top jbs_top with its four partitions, run top-route-12](runs/jbs_top_final.png)
+![Routed top jbs_top with its four partitions, run top-route-13](runs/jbs_top_final.png)
 
 ## Status
 
