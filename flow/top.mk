@@ -184,7 +184,9 @@ $(eval $(call top_stamp,$(TOP_STAMPS)/eco_clock,$(TOP_BUILD)/routed.odb $(TOP_CO
 $(eval $(call top_stamp,$(TOP_STAMPS)/eco1,$(call TOP_ECO_INPUTS,eco_clock)))
 $(eval $(call top_stamp,$(TOP_STAMPS)/eco2,$(call TOP_ECO_INPUTS,eco1)))
 $(eval $(call top_stamp,$(TOP_STAMPS)/eco3,$(call TOP_ECO_INPUTS,eco2)))
-$(eval $(call top_stamp,$(TOP_STAMPS)/final,$(TOP_BUILD)/eco3.odb $(TOP_LAYOUT) $(TOP_PART_DIR)/final.gds))
+$(eval $(call top_stamp,$(TOP_STAMPS)/eco_antenna,$(TOP_BUILD)/eco3.odb $(TOP_CONFIG) $(TOP_SCRIPTS)/eco_antenna.tcl \
+  $(TOP_SCRIPTS)/pre_grt.tcl scripts/antenna_joins.tcl))
+$(eval $(call top_stamp,$(TOP_STAMPS)/final,$(TOP_BUILD)/eco_antenna.odb $(TOP_LAYOUT) $(TOP_PART_DIR)/final.gds))
 
 # Registers that the tree builder left on a trunk net move to a leaf
 $(TOP_BUILD)/eco_clock.odb: $(TOP_STAMPS)/eco_clock
@@ -201,8 +203,14 @@ $(TOP_BUILD)/eco2.odb: $(TOP_STAMPS)/eco2
 $(TOP_BUILD)/eco3.odb: $(TOP_STAMPS)/eco3
 	$(call top_eco,eco2,eco3)
 
+# Diodes beside the gates that the strict antenna check lists
+$(TOP_BUILD)/eco_antenna.odb: $(TOP_STAMPS)/eco_antenna
+	$(TOP_ENV) ECO_IN=$(abspath $(TOP_BUILD))/eco3.odb ECO_OUT=$(abspath $@) \
+	  openroad -threads $(NUM_CORES) -no_init -exit $(TOP_SCRIPTS)/eco_antenna.tcl 2>&1 | tee $(TOP_BUILD)/logs/eco_antenna.log
+	test -s $@
+
 $(TOP_BUILD)/6_final.odb: $(TOP_STAMPS)/final
-	cp $(TOP_BUILD)/eco3.odb $(TOP_RESULTS)/6_1_fill.odb
+	cp $(TOP_BUILD)/eco_antenna.odb $(TOP_RESULTS)/6_1_fill.odb
 	$(TOP_ORFS_RUN) do-6_report do-gds 2>&1 | tee $(TOP_BUILD)/logs/6_final.log
 	cp $(TOP_RESULTS)/6_final.gds $(TOP_BUILD)/6_final.gds
 	cp $(TOP_RESULTS)/6_final.v $(TOP_BUILD)/6_final.v

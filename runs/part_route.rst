@@ -460,3 +460,29 @@ diode sits 45 um from the pin, out of the halo, and whose driver, an
 ``sg13g2_buf_4`` that the repair in placement inserted, lies 400 um from the pin;
 the net was not traced further. This gate is a miss of part-route-6:
 ``make antenna-strict-part`` fails on it, and ``make signoff`` with it.
+
+9. Diode swap under A_ADDR[6], tried and not kept
+=================================================
+
+The wire of ``net10696`` in part-route-6 was read from the database
+(``scripts/antenna_joins.tcl``): the pin's own Metal2 is a stub of about
+5 um, which leaves the via to Metal3 2.9 um under the pin, and the diode
+is joined from Metal4. The gate's ratio of 211.2 from Metal2 up therefore
+comes from the SRAM's own Metal1 and Metal2 behind the pin with almost
+nothing of the route, and only a diode or driver joined on Metal2 mends
+it. Of the 950 diodes on SRAM inputs, 329 are joined to their pin on
+Metal2 or below and 621 only from higher metal; the others stay under
+200 on the SRAMs' own metal.
+
+``flow/part/eco_antenna.tcl`` swaps the pin's diode with the diode in the
+first row under the halo nearest the pin (``A_BIST_MEN``'s, 0.4 um aside)
+and routes both nets again. Run on part-route-6's fourth-round database at
+12 threads (22:00 to 22:11), it routed clean (0 router markers), but the
+router again joined the moved diode from Metal4, 41 um under the pin, and
+the round's own test after routing stopped it:
+``eco_antenna: MISS u_ring_odd.u_sram/A_ADDR[6] does not reach
+diode_u_ring_odd_u_sram_A_ADDR_6 on Metal2 or below``. Its test before the
+swap reported the same net as not joined, as it must on this input. The
+round is not a stage of the flow, and part-route-6 stays the fourth
+round's layout with its miss of 211.2, which is under the ratio of 220
+that may stand.
