@@ -7,14 +7,15 @@
 # gate only from the metal that joins them, while the router's antenna
 # repair counts the driver's diffusion through the whole net. A gate that
 # the strict check reports over the ratio of 200 gets a diode of its own,
-# placed beside its pin, and its net is routed again: the router's shortest
-# path from the diode to the pin stays on Metal1 and Metal2, which the
-# round tests on the new wire. No other cell moves and no other net is
+# placed beside its pin, and its net is routed again. The ratio stays under
+# the limit when the diode joins the gate below the lowest metal layer from
+# which the check found it over, which the round tests on the new wire, and
+# stops on a gate where it does not. No other cell moves and no other net is
 # routed again.
 #
-# The list is taken from make antenna-strict-top on the database before this
-# round; each gate is named by its cell and input pin. An empty list leaves
-# the database as it is.
+# The list is scripts/antenna_gates.tcl's output for make antenna-strict-top
+# on the database before this round: each gate by its cell, its input pin
+# and that layer. An empty list leaves the database as it is.
 set gates {
 }
 
@@ -47,10 +48,19 @@ proc gate_iterm {name pin} {
   }
   return $iterm
 }
-foreach {name pin} $gates {
+set metals {Metal1 Metal2 Metal3 Metal4 Metal5 TopMetal1 TopMetal2}
+proc join_layer {layer} {
+  set rank [lsearch -exact $::metals $layer]
+  if {$rank < 1} {
+    error "eco_antenna: no metal layer above Metal1 named $layer"
+  }
+  return [lindex $::metals [expr {$rank - 1}]]
+}
+foreach {name pin layer} $gates {
   set iterm [gate_iterm $name $pin]
   foreach diode [net_diodes [$iterm getNet]] {
-    puts "eco_antenna: before: $name/$pin [expr {[low_metal_joins [$iterm getNet] $iterm $diode] ? {reaches} : {does not reach}}] [$diode getName] on Metal2"
+    set below [join_layer $layer]
+    puts "eco_antenna: before: $name/$pin [expr {[low_metal_joins [$iterm getNet] $iterm $diode $below] ? {reaches} : {does not reach}}] [$diode getName] on $below or below"
   }
 }
 
@@ -61,7 +71,7 @@ global_route -start_incremental
 
 set added {}
 set index 0
-foreach {name pin} $gates {
+foreach {name pin layer} $gates {
   set iterm [gate_iterm $name $pin]
   set net [$iterm getNet]
   lassign [$iterm getAvgXY] found x y
@@ -72,7 +82,7 @@ foreach {name pin} $gates {
   [$diode findITerm A] connect $net
   $diode setLocation $x $y
   $diode setPlacementStatus PLACED
-  lappend added $name $pin $diode
+  lappend added $name $pin $layer $diode
   puts "eco_antenna: $name/$pin on [$net getName]: [$diode getName] at ($x $y)"
   incr index
 }
@@ -92,7 +102,7 @@ foreach inst $locked {
 check_placement -verbose
 global_connect
 
-foreach {name pin diode} $added {
+foreach {name pin layer diode} $added {
   set net [[gate_iterm $name $pin] getNet]
   if {[$net getWire] ne "NULL"} {
     odb::dbWire_destroy [$net getWire]
@@ -109,19 +119,20 @@ if {![design_is_routed]} {
   error "eco_antenna: unrouted nets remain"
 }
 
-# Each listed gate must now reach its new diode on Metal2 or below
+# Each listed gate must now reach its new diode below its layer
 set missed 0
-foreach {name pin diode} $added {
+foreach {name pin layer diode} $added {
   set iterm [gate_iterm $name $pin]
-  if {[low_metal_joins [$iterm getNet] $iterm $diode]} {
-    puts "eco_antenna: $name/$pin reaches [$diode getName] on Metal2"
+  set below [join_layer $layer]
+  if {[low_metal_joins [$iterm getNet] $iterm $diode $below]} {
+    puts "eco_antenna: $name/$pin reaches [$diode getName] on $below or below"
   } else {
-    puts "eco_antenna: MISS $name/$pin does not reach [$diode getName] on Metal2 or below"
+    puts "eco_antenna: MISS $name/$pin does not reach [$diode getName] on $below or below"
     incr missed
   }
 }
 if {$missed} {
-  error "eco_antenna: $missed gates not joined to their diode on Metal2"
+  error "eco_antenna: $missed gates not joined to their diode below their layer"
 }
 
 filler_placement {sg13g2_fill_2 sg13g2_fill_1}
