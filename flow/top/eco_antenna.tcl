@@ -15,8 +15,12 @@
 #
 # The list is scripts/antenna_gates.tcl's output for make antenna-strict-top
 # on the database before this round: each gate by its cell, its input pin
-# and that layer. An empty list leaves the database as it is.
+# and that layer. An empty list leaves the database as it is. These two
+# gates, 200.1 and 200.5, are on nets of the bus plan's repeater chains
+# (runs/top_route.rst, section 26).
 set gates {
+  {u_crossbar/data_q\[0\]$_DFF_P_} SCD Metal3
+  u_config/_3907_                  B   Metal4
 }
 
 read_db $::env(ECO_IN)
