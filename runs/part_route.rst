@@ -486,3 +486,31 @@ swap reported the same net as not joined, as it must on this input. The
 round is not a stage of the flow, and part-route-6 stays the fourth
 round's layout with its miss of 211.2, which is under the ratio of 220
 that may stand.
+
+10. part-route-6 built again from committed files
+=================================================
+
+The build folder of part-route-6 was lost with its machine. ``make
+signoff`` at commit 2cf2a15 (section 6 of ``release.rst``), in a clean
+checkout with an empty build folder on a new machine, built the partition
+again at 12 threads from synthesis to GDS (03:12 to 04:55) and then its
+LEF and timing views. Each stage gave part-route-6's figures: the hook
+placed 1,170 diodes for 1,176 pins and gates, global routing's antenna
+repair went from 12 nets to 1 and 0, detailed routing ended with 0
+markers, and the ECO rounds printed the same slack as in section 7
+(round 1 from -0.239 ns to +0.184 ns, round 2 from -0.301 ns to +0.051 ns).
+The partition's whole run in that ``make signoff`` (``signoff run
+signoff/jbs_part.toml``, beside the top's layout, 04:58 to 06:20) ended::
+
+    SIGNOFF PASS jbs_part: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+with setup +0.007362 ns, hold +0.049598 ns, cell area 602,344.5 um2, wire
+length 1,805,066 um, 36,824 placed cells, 53.4 mW, IR drop 0.113%,
+coverage 98.6% and 97.7%, mutants 26 of 30 and 15 of 20, and 0 DRC
+markers (the DRC check took 3,620 s). To the digits that section 7 gives,
+these are the figures of part-route-6's release run there. The release
+run on the layout built again (``signoff run signoff/jbs_part.toml
+--release -j 3``, 06:47 to 07:28) ended SIGNOFF PASS with the same
+figures, but 27 of 30 mutants. ``make antenna-strict-part`` in the same
+``make signoff`` wrote the same 12 markers as in section 8, and failed
+on them.
