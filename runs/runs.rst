@@ -51,6 +51,7 @@ top-route-11   jbs_top     ECO, GDS  +0.155     0.000      +0.007    0          
 top-route-12   jbs_top     ECO, GDS  +0.142     0.000      +0.051    0           0/0    497,051       ``top_route.rst``
 part-route-6   jbs_part    ECO, GDS  +0.007     0.000      +0.050    0           0/0    602,345       ``part_route.rst``
 top-route-13   jbs_top     ECO, GDS  +0.153     0.000      +0.052    0           0/0    502,649       ``top_route.rst``
+top-route-14   jbs_top     ECO, GDS  +0.119     0.000      +0.051    0           0/0    502,667       ``top_route.rst``
 =============  ==========  ========  =========  =========  ========  ==========  =====  ============  ==============================
 
 part-route-3 and top-grt-5 run the RTL of commit a3d8726, which changes the
@@ -135,6 +136,15 @@ part-route-6 as committed (``top_route.rst``, section 25). Its figures are
 sign-off's whole run (``signoff run signoff/jbs_top.toml -j 8`` on the tree
 of commit 046a160, 20:55 to 21:21), which ended SIGNOFF PASS with its
 levels check on part-route-6's release run.
+
+top-route-14 is top-route-13's flow on part-route-6's own views, with the
+last ECO stage ``eco_antenna``, which gives the two top-level gates that
+the strict antenna check listed a diode each (``top_route.rst``, section
+26). It and part-route-6 were built from an empty build folder by ``make
+signoff`` at commit 2cf2a15, at 12 threads, and its figures are the whole
+run of that ``make signoff`` (``build/signoff/jbs_top``), which ended
+SIGNOFF PASS; part-route-6's whole run there repeated its figures above
+(``part_route.rst``, section 10).
 
 part-place-1 ran the RTL of commit f2bfff2 at ``FLOWS`` = 8, part-place-2 the
 RTL of commit 4ef370b (clock gates open during reset). top-place-1 and

@@ -7,7 +7,10 @@
 # names for each gate over the limit the cell that holds it, the input pin
 # nearest it and the lowest metal layer from which its ratio is over, with
 # the net's highest ratio: the list that the ECO stage
-# flow/top/eco_antenna.tcl takes. A gate inside an SRAM or a partition is
+# flow/top/eco_antenna.tcl takes. The pin is the nearest one, not the one
+# whose net the gate is on: where two input pins of a cell overlap the
+# gate, the name can be wrong, as it was on top-route-14
+# (runs/top_route.rst, section 26). A gate inside an SRAM or a partition is
 # named by that block alone, since the stage cannot reach it. Stops on a
 # summary line that does not parse and on a gate that lies in no cell.
 #

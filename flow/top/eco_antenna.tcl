@@ -15,9 +15,12 @@
 #
 # The list is scripts/antenna_gates.tcl's output for make antenna-strict-top
 # on the database before this round: each gate by its cell, its input pin
-# and that layer. An empty list leaves the database as it is. These two
-# gates, 200.1 and 200.5, are on nets of the bus plan's repeater chains
-# (runs/top_route.rst, section 26).
+# and that layer. An empty list leaves the database as it is. The two gates,
+# 200.1 and 200.5, are on nets of the bus plan's repeater chains. The
+# script names the input pin nearest a gate: the first gate lies under the
+# overlapping pins SCD and D of its flop and is on D, so the diode placed
+# for SCD leaves it at 200.1. A diode for D, tried, was joined from Metal3
+# up and this round's test stopped it (runs/top_route.rst, section 26).
 set gates {
   {u_crossbar/data_q\[0\]$_DFF_P_} SCD Metal3
   u_config/_3907_                  B   Metal4
