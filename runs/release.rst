@@ -27,6 +27,8 @@ Release  Commit   Layouts                      Signed off by
                                                own checks missed (section 4)
 1.3      a1f229b  part-route-5, top-route-12   ``make signoff`` at 4b5e445, release runs at
                                                4b5e445 (section 5)
+--       open     part-route-6, top-route-14   not signed off: ``make signoff`` at 2cf2a15
+                                               fails its strict antenna check (section 6)
 =======  =======  ===========================  ==============================================
 
 2. Release 1.0
@@ -522,3 +524,103 @@ that still hold (density, black boxes, the ring's drop, glitch power).
 * The tree builder's two faults are mended on the routed database by
   ``eco_clock.tcl`` and not at the clock-tree stage.
 * Design review items B4, B6 and B7 stay open.
+
+6. Antenna diodes at the blocks' edges (not a release)
+======================================================
+
+The layouts are partition part-route-6 and top top-route-14: release
+1.3's RTL, testbench and sign-off constraints, with an antenna diode
+beside each input of a hardened block and beside each gate that a block
+output or an input port drives, two ECO rounds of the partition for
+capacitance and slew, and the top's ECO stage ``eco_antenna``
+(``part_route.rst``, sections 7 to 10, and ``top_route.rst``, section
+26). ``make signoff`` runs the strict antenna check (``make
+antenna-strict``) among its own checks, since sign-off's antenna check
+does not see a gate inside a hardened block (``signoff/pending``). The
+check fails on one gate of the partition and one of the top, so these
+layouts are not a release.
+
+6.1 What was run
+----------------
+
+The layouts were built by one ``make signoff`` in a clean checkout of
+commit 2cf2a15 with an empty build folder, on a machine that replaced
+the one of the first top-route-14 (``top_route.rst``, section 26.1).
+
+==========================================================  =======  ===========  ====================
+Run                                                         Commit   Clock        Result
+==========================================================  =======  ===========  ====================
+``bash .ci/run``, fresh clone, empty home and build folder  2cf2a15  03:13 03:35  passed
+``make signoff``                                            2cf2a15  03:12 08:44  exit code 2, from
+                                                                                  the strict antenna
+                                                                                  check
+``signoff run signoff/jbs_part.toml --release -j 3``        2cf2a15  06:47 07:28  SIGNOFF PASS
+``signoff run signoff/jbs_top.toml --release -j 6``         2cf2a15  07:23 07:48  SIGNOFF PASS
+==========================================================  =======  ===========  ====================
+
+``make signoff`` built the partition (03:12 to 04:55) and its views, laid
+out the top beside the partition's whole run (04:58 to 06:55), and ran
+the top's whole run beside the own checks and the hand-off views, then
+flat timing and the read-back of the views. Both whole runs ended SIGNOFF
+PASS (30 and 31 checks), and every own check passed but
+``antenna-strict-part`` and ``antenna-strict-top``:
+
+* the partition: 12 markers, one gate under ``u_ring_odd.u_sram``'s
+  input ``A_ADDR[6]`` at 211.2 from Metal2 up (``part_route.rst``,
+  sections 8 and 9);
+* the top: 22 markers, the partition's gate and one gate of the flop
+  ``u_crossbar/data_q[0]`` on its input ``D``, the last hop of a playout
+  chain, at 200.1 from Metal3 up (``top_route.rst``, sections 26.3 and
+  26.4).
+
+Flat timing passed (setup +0.007 ns; hold +0.220, +0.128 and +0.051 ns at
+the slow, typical and fast corners), and ``handoff-check`` passed on 11
+parts. A ``--record`` run was not made, so ``signoff.csv`` still holds
+release 1.2's figures.
+
+6.2 Figures
+-----------
+
+The following table gives the main figures of the whole runs of that
+``make signoff``. The release runs gave the same at both levels, but the
+partition's release run caught 27 mutants of 30.
+
+=================================  ===================  ===================
+Figure                             ``jbs_part``         ``jbs_top``
+=================================  ===================  ===================
+Setup slack, slow corner           +0.007 ns            +0.119 ns
+Hold slack, fast corner            +0.050 ns            +0.051 ns
+Flat timing, hold, worst corner    --                   +0.051 ns (fast)
+Static IR drop, worst rail         0.11%                0.51%
+Power, sustained workload          53.4 mW              254.4 mW (block)
+DRC markers, LVS                   0, clean             0, clean
+Sign-off's antenna check           0                    0
+Strict antenna check, over 200     1 gate (211.2)       2 gates (211.2 in
+                                                        the partition, 200.1)
+Cell area                          602,345 um2          502,667 um2
+Placed cells                       36,824               29,331
+Line and branch coverage           98.6%, 97.7%         99.0%, 98.3%
+Mutants, all and control           26 of 30, 15 of 20   28 of 30, 20 of 20
+Checks passed, whole run           30                   31
+=================================  ===================  ===================
+
+6.3 Open
+--------
+
+* The strict antenna check's two gates above: the partition's, which only
+  a diode or driver joined on Metal2 mends, and the top's on the flop's
+  ``D``, whose diode the router joined from Metal3 up when tried.
+  ``scripts/antenna_gates.tcl`` names the nearest input pin of a gate
+  without testing which net the gate is on.
+* The partition's setup slack of +0.007 ns. Its worst path, ``ref_q[0]``
+  to ``u_scheduler.ahead_empty_q`` (42 stages), has two ``sg13g2_buf_2``
+  of the placement repair at 114 and 144 fF of load and 0.37 and 0.46 ns
+  of slew, about 0.9 ns of the path; the next path has +0.140 ns.
+* After routing and the clock ECO stage, 20 of 73 gated branches lie more
+  than 0.15 ns from their unit's free registers (``signoff/pending``).
+* The kit's extra DRC rules were not run on the top (``make drc-extra``).
+* Release 1.3's top was not built again, so the failing-first case of the
+  top's strict check against the net reported on it is the figure of
+  ``top_route.rst``, section 25, not a run of this record.
+* Survivors 3, 18 and 28 of the partition's mutants have no better test
+  yet; design review items B4, B6 and B7 stay open.
