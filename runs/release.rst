@@ -609,7 +609,9 @@ Checks passed, whole run           30                   31
 
 * The strict antenna check's two gates above: the partition's, which only
   a diode or driver joined on Metal2 mends, and the top's on the flop's
-  ``D``, whose diode the router joined from Metal3 up when tried.
+  ``D``. A diode on ``D``, tried in a scratch checkout, was joined on
+  Metal3 and mended it (``top_route.rst``, section 26.4), but the stage's
+  test asks for a join one layer lower and stopped the round.
   ``scripts/antenna_gates.tcl`` names the nearest input pin of a gate
   without testing which net the gate is on.
 * The partition's setup slack of +0.007 ns. Its worst path, ``ref_q[0]``

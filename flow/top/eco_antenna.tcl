@@ -19,8 +19,9 @@
 # 200.1 and 200.5, are on nets of the bus plan's repeater chains. The
 # script names the input pin nearest a gate: the first gate lies under the
 # overlapping pins SCD and D of its flop and is on D, so the diode placed
-# for SCD leaves it at 200.1. A diode for D, tried, was joined from Metal3
-# up and this round's test stopped it (runs/top_route.rst, section 26).
+# for SCD leaves it at 200.1. A diode for D, tried, was joined on Metal3,
+# which the strict check counts, but this round's test, one layer stricter
+# than the check, stopped it (runs/top_route.rst, section 26).
 set gates {
   {u_crossbar/data_q\[0\]$_DFF_P_} SCD Metal3
   u_config/_3907_                  B   Metal4

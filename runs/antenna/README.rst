@@ -19,3 +19,7 @@ the report of the strict antenna deck (``flow/signoff.mk``), copied from
   ``jbs_top_route14_pre_eco.txt``: the same layout with that stage's list
   emptied, built in a scratch checkout (``runs/top_route.rst``, section
   26).
+* ``jbs_top_route14_d_trial.txt``: ``make antenna-strict-top`` on
+  top-route-14 with the stage's diode on the flop's ``D`` instead of
+  ``SCD``, built in a scratch checkout and not part of the flow
+  (``runs/top_route.rst``, section 26.4).

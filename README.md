@@ -41,9 +41,10 @@ section 6):
 * `make antenna-strict-top` fails on that gate and on one gate of the
   flop `u_crossbar/data_q[0]`, on its input `D`, the last hop of a playout
   chain: 200.1 from Metal3 up. `eco_antenna` gave its diode to the flop's
-  `SCD`, the pin that `scripts/antenna_gates.tcl` named, and a diode on
-  `D`, tried, was joined from Metal3 up. The stage mended the other gate
-  that it listed (200.5).
+  `SCD`, the pin that `scripts/antenna_gates.tcl` named. A diode on `D`,
+  tried outside the flow, was joined on Metal3 and mended the gate, but the
+  stage's own test asks for a join one layer under the check's rule and
+  stopped it. The stage mended the other gate that it listed (200.5).
 
 Sign-off's own antenna check runs `check_antennas` on the routed wires and
 reads no metal or gate inside an SRAM or a partition, and its DRC deck
